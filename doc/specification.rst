@@ -1,0 +1,729 @@
+Scapolite-KTF specification
+===========================
+
+``ktf`` is the Kalman track-following engine of a TPC tracking processor. The
+processor holds 36 engines, one for each sector of the chamber. This document
+describes how the engine works, how its arithmetic is defined, how it is built
+and how it is laid out. The ports, the link formats and the control registers
+are in Scapolite-KTF interface, and this document does not repeat them.
+
+The block is a flat hard macro on ASAP7. It closes at 1.06 GHz (943 ps) at the
+SS corner, 0.63 V and 100 C, and meets hold at SS and FF. It holds ten SRAM
+macros and about 50,000 placed cells.
+
+The arithmetic is defined bit for bit by ``model/ktf_model.py``. The RTL must
+give exactly the same integers. Every format and rule of the model is stated
+below, so you can check a unit against this document and the model together.
+
+The design
+----------
+
+Track model
+~~~~~~~~~~~
+
+A sector has 64 pad rows, numbered 0 to 63, at a pitch of one length unit.
+The coordinate ``x`` runs across the rows, ``y`` along a row and ``z`` along
+the beam. Both ``y`` and ``z`` of the sector run from 0 to 64 length units.
+
+A track is described at a row by five parameters. ``y`` and ``z`` are its
+position, ``phi`` and ``t`` are its slopes ``dy/dx`` and ``dz/dx`` per row,
+and ``kappa`` is the change of ``phi`` per row. One row step moves the track
+from row ``r`` to row ``r + 1``::
+
+    y'     = y + phi + kappa/2
+    z'     = z + t
+    phi'   = phi + kappa
+    t'     = t
+    kappa' = kappa
+
+In ``y`` the track is a parabola in ``x``, which is the second-order form of a
+helix step. Along with the parameters, each track carries the 5 by 5
+covariance matrix of their errors.
+
+A row step
+~~~~~~~~~~
+
+A track lives in a slot of the context store. Its row steps are issued by the
+scheduler, one step every issue interval (II) cycles, and steps of different
+tracks overlap in the pipeline. A step runs through these units in order.
+
+1. The scheduler reads the track's state from the context store, together
+   with the settings set of its buffer.
+2. The predictor moves the parameters and the covariance one row on. It adds
+   the multiple-scattering term and forms the covariance ``S`` of the
+   predicted position against a measurement. It flags a track that leaves the
+   sector and computes the 2x2 bin neighbourhood to search.
+3. The cluster grid reads the eight cluster places of that neighbourhood in
+   the next row, one word from each of its four banks.
+4. The reciprocal unit forms the scales of the two lane axes from the diagonal
+   of ``S``, and the inverse of the determinant of ``S``.
+5. The candidate search scores the eight clusters in eight lanes and the
+   minimum tree picks the best cluster inside the window.
+6. The update array computes the Kalman gain and updates the parameters and
+   the covariance if a cluster was found. Otherwise the predicted state passes
+   through.
+7. The scheduler writes the new state back, counts a hit or a miss, and
+   applies the end rules. A finished track is read out later and sent on the
+   track link by the track output.
+
+An event
+~~~~~~~~
+
+An event is handled in this order.
+
+1. The grid loader writes the 512 beats of event ``n`` into buffer ``n mod 2``.
+   The buffer goes from free to loading, and to full after the last beat.
+2. Seed intake accepts the event's seeds once the buffer is full and a track
+   slot is free. It copies the settings into the buffer's set at the first
+   seed-link beat of the event and writes each seed into a free slot.
+3. The tracks step row by row, each reading its own buffer, until each meets an
+   end rule.
+4. The end-of-event seed beat closes the event, and the buffer goes to draining.
+5. After the last track of the event and the end-of-event track beat have left,
+   the buffer is free and can take event ``n + 2``.
+
+A load waits only on older tracks, never on the seed link. Scapolite-KTF
+integration notes, section Driving the links, gives what this means for the
+sender.
+
+Number formats
+--------------
+
+``Fk`` below means a two's complement or unsigned integer with ``k`` fraction
+bits.
+
+================================  =====  ======  ==========  ===========================
+Quantity                          Width  Signed  Format      Unit
+================================  =====  ======  ==========  ===========================
+``y``, ``z``                      24     yes     F16         length
+``phi``, ``t``                    24     yes     F20         length per row
+``kappa``                         24     yes     F20         change of slope per row
+Cluster ``y``, ``z``              16     no      F10         length
+Covariance term ``C(i,j)``        18     yes     F(e_i+e_j)  product of the two units
+``MEAS_VAR_Y``, ``MEAS_VAR_Z``    18     no      F14         length squared
+``MEAS_COV_YZ``                   18     yes     F14         length squared
+``MS_COEF``                       18     no      F13
+``WINDOW``                        12     no      F2          squared residual over its
+                                                             variance
+Lane residuals ``ry``, ``rz``     24     yes     F16         length
+Update residuals                  18     yes     F12         length
+Gain ``K(i,y)``, ``K(i,z)``       18     yes     F(e_i+5)    unit of ``i`` per length
+================================  =====  ======  ==========  ===========================
+
+The reset values of the settings give a measurement error of 0.1 length units
+(164 is 0.0100), a window of three standard deviations on each axis, and a
+scattering factor of 0.0117.
+
+Error scale
+~~~~~~~~~~~
+
+The covariance uses its own fraction bits. Each parameter ``i`` has an
+error-scale fraction ``e_i``, and term ``C(i,j)`` is stored with
+``e_i + e_j`` fraction bits.
+
+==========  ====  ====  ====  ====  =======
+Parameter   y     z     phi   t     kappa
+==========  ====  ====  ====  ====  =======
+``e_i``     7     7     11    11    15
+==========  ====  ====  ====  ====  =======
+
+================================================  =============
+Terms                                             Fraction bits
+================================================  =============
+yy, yz, zz                                        14
+y-phi, y-t, z-phi, z-t                            18
+y-kappa, z-kappa, phi-phi, phi-t, t-t             22
+phi-kappa, t-kappa                                26
+kappa-kappa                                       30
+================================================  =============
+
+The largest 18-bit variance, 131071, is a standard deviation of 2.83 length
+units in ``y`` and ``z``, 0.177 in ``phi`` and ``t``, and 0.0111 in ``kappa``.
+
+In these units an entry ``F(a,b)`` of the transport matrix becomes
+``F(a,b) * 2^(e_a - e_b)``. The row step has ``F(y,phi) = F(z,t) =
+F(phi,kappa) = 1`` and ``F(y,kappa) = 1/2``, so the scaled entries are
+``2^-4``, ``2^-4``, ``2^-4`` and ``2^-9``, and the diagonal stays 1. Every
+entry is a power of two, so each propagated term is a sum of shifted
+covariance terms. Propagation needs adders and shifts, and no multiplier. The
+model writes the matrix times ``2^9``, with entries 512, 32 and 1.
+
+Arithmetic
+----------
+
+Rounding and saturation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every narrowing rounds half up and then saturates::
+
+    rnd(x, n) = (x + 2^(n-1)) >>> n      arithmetic shift, rnd(x, 0) = x
+    sat(x, w) = x clamped to the w-bit signed range
+
+The formulas below show every ``rnd`` and ``sat`` of the model. Sums between
+them are exact, at full width.
+
+Prediction
+~~~~~~~~~~
+
+::
+
+    y'     = sat(y + rnd(phi, 4) + rnd(kappa, 5), 24)
+    z'     = sat(z + rnd(t, 4), 24)
+    phi'   = sat(phi + kappa, 24)
+    t'     = t
+    kappa' = kappa
+
+A shift of 4 takes an F20 slope to F16, and one more bit halves ``kappa``.
+
+The track leaves the sector when ``y'`` or ``z'`` lies outside ``0 <= p <
+2^22`` (0 to 64 length units).
+
+Covariance propagation
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each term is the old term plus a rounded increment. The increment is a sum of
+terms shifted left, rounded once by 18 bits::
+
+    yy          C(y,y)         + rnd(2^15 C(y,phi) + 2^10 (C(y,kappa) + C(phi,phi))
+                                     + 2^6 C(phi,kappa) + C(kappa,kappa), 18)
+    yz          C(y,z)         + rnd(2^14 (C(y,t) + C(z,phi)) + 2^10 C(phi,t)
+                                     + 2^9 C(z,kappa) + 2^5 C(t,kappa), 18)
+    y-phi       C(y,phi)       + rnd(2^14 (C(y,kappa) + C(phi,phi))
+                                     + (2^10 + 2^9) C(phi,kappa) + 2^5 C(kappa,kappa), 18)
+    y-t         C(y,t)         + rnd(2^14 C(phi,t) + 2^9 C(t,kappa), 18)
+    y-kappa     C(y,kappa)     + rnd(2^14 C(phi,kappa) + 2^9 C(kappa,kappa), 18)
+    zz          C(z,z)         + rnd(2^15 C(z,t) + 2^10 C(t,t), 18)
+    z-phi       C(z,phi)       + rnd(2^14 (C(z,kappa) + C(phi,t)) + 2^10 C(t,kappa), 18)
+    z-t         C(z,t)         + rnd(2^14 C(t,t), 18)
+    z-kappa     C(z,kappa)     + rnd(2^14 C(t,kappa), 18)
+    phi-phi     C(phi,phi)     + rnd(2^15 C(phi,kappa) + 2^10 C(kappa,kappa), 18)
+    phi-t       C(phi,t)       + rnd(2^14 C(t,kappa), 18)
+    phi-kappa   C(phi,kappa)   + rnd(2^14 C(kappa,kappa), 18)
+    t-t, t-kappa, kappa-kappa  unchanged
+
+These full-width sums are the propagated terms. The scattering term is added
+to phi-phi and t-t, and then every term is saturated to 18 bits. The
+saturated terms are the predicted covariance. ``S`` is formed from the sums
+before saturation.
+
+Multiple scattering
+~~~~~~~~~~~~~~~~~~~
+
+The predictor computes the scattering term with four products on its own
+multiplier::
+
+    kappa14      = sat(rnd(kappa, 6), 18)                       F14
+    t14          = sat(rnd(t, 6), 18)                           F14
+    kappa_square = sat(rnd(kappa14 * kappa14, 11), 18)          F17
+    t_square     = sat(rnd(t14 * t14, 12), 18)                  F16
+    slope_factor = sat(rnd(t_square, 1) + 2^15, 18)             F15
+    angle_factor = sat(rnd(kappa_square * slope_factor, 15), 18)  F17
+    scatter      = sat(rnd(angle_factor * MS_COEF, 8), 18)      F22
+
+``scatter`` is ``MS_COEF * kappa^2 * (1 + t^2)``, in the F22 format of
+phi-phi and t-t.
+
+Residual covariance S and its common shift
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    s00 = yy + MEAS_VAR_Y        propagated sums, F14
+    s01 = yz + MEAS_COV_YZ
+    s11 = zz + MEAS_VAR_Z
+
+    s_shift = least k >= 0 with max(|s00|, |s01|, |s11|) < 2^(16+k)
+    n00, n01, n11 = rnd(s00, s_shift), rnd(s01, s_shift), rnd(s11, s_shift)
+
+    s_ok   = n00 > 0 and n11 > 0
+    det    = n00 * n11 - n01 * n01
+    det_ok = s_ok and det >= 4096
+
+One shift scales all three terms, so ``n`` has ``14 - s_shift`` fraction bits
+and each term is at most ``2^16`` after rounding. ``s_shift`` fits in 3 bits.
+``det`` has ``28 - 2*s_shift`` fraction bits and is at most ``2^32``. The
+floor of 4096 applies to the normalized determinant.
+
+Reciprocal
+~~~~~~~~~~
+
+The reciprocal unit takes a positive integer ``v`` and returns a mantissa and
+an exponent::
+
+    e  = bit length of v, minus 1
+    m  = (v << 16) >> e                 2^16 <= m < 2^17, low bits of v dropped
+    x  = SEED[m[15:10]]
+    SEED[i] = (floor(2^24 / (129 + 2*i)) + 1) >> 1
+
+    Newton step, done twice
+      err = sat(rnd(2^33 - m * x, 16), 18)     2 - m*x, F16
+      x   = rnd(x * err, 16)                   F16
+
+The seed table holds ``1/(1 + (2i+1)/128)`` in F16, the reciprocal of the
+middle of each of the 64 segments of ``m``. It runs from 65028 down to 32897.
+The result ``x`` is about ``2^32 / m``. It is unsigned, at most 65536, and so
+17 bits wide. Over all 65,536 mantissas it lies within one unit of
+``2^32 / m``.
+
+The unit is used three times in each step, for ``n00``, ``n11`` and ``det``.
+
+Bin address
+~~~~~~~~~~~
+
+::
+
+    bin_y = min(2, max(0, (y' - 2^19) >>> 20))
+    bin_z = min(2, max(0, (z' - 2^19) >>> 20))
+
+This is ``floor((y - 8) / 16)``, clamped to 0 to 2. The neighbourhood is the
+bins ``bin_y`` and ``bin_y + 1`` across the row and ``bin_z`` and ``bin_z + 1``
+along the beam. When the prediction lies between 8 and 56 on an axis, the
+neighbourhood reaches at least 8 length units past it on both sides. Nearer
+the sector's edge the clamp keeps the neighbourhood inside the sector.
+
+Bank ``b`` of the grid holds the bins with ``{by[0], bz[0]} = b``. It reads::
+
+    by   = bin_y if bin_y[0] == b[1] else bin_y + 1
+    bz   = bin_z if bin_z[0] == b[0] else bin_z + 1
+    word = {row + 1, by[1], bz[1]}
+
+Lane ``2b`` takes bits [31:0] of the word and lane ``2b + 1`` bits [63:32].
+``row + 1`` is the row that the step moves to.
+
+Lane scale
+~~~~~~~~~~
+
+Each axis has a scale from its diagonal term of ``S``, ``n00`` for ``y`` and
+``n11`` for ``z``::
+
+    (x, e)         = reciprocal(n)
+    E              = e + s_shift
+    residual_shift = (E + 8) >> 1
+    weight_shift   = 11 + E[0]
+    weight         = rnd(x, 5)          1024 <= weight <= 2048
+
+The model writes the weight shift as ``E - 2*((E - 10) >> 1) + 1``, which is
+11 for even ``E`` and 12 for odd ``E``.
+
+Lane score
+~~~~~~~~~~
+
+A lane whose word is ``32'hFFFF_FFFF`` is empty and takes no part. Each other
+lane computes, for each axis::
+
+    ry       = {cluster_y, 6'b0} - y'               24 bits, F16
+    scaled   = rnd(ry, residual_shift)
+    clipped  = sat(scaled, 12)                       clip = (clipped != scaled)
+    square   = min(4095, rnd(clipped * clipped, 8))
+    weighted = min(4095, rnd(square * weight, weight_shift))
+
+``weighted`` is four times the squared residual over its variance, to within
+rounding, so it is counted in quarters like ``WINDOW``. The two shifts split
+the exponent ``E`` evenly between the residual and the weight. A lane whose
+square was capped scores at least 1024 on that axis, so any ``WINDOW`` below
+1024 rejects it. The lane uses the diagonal of ``S`` only, and the y-z
+correlation enters at the update.
+
+Choice of the cluster
+~~~~~~~~~~~~~~~~~~~~~
+
+A lane is inside the window when neither axis clipped and both weighted
+values are at most ``WINDOW``. Its score is ``weighted_y + weighted_z``. The
+minimum tree picks the lowest score among the lanes inside, and the lowest
+lane number on equal scores. The step has a hit when a lane is inside. When
+``s_ok`` is low the search reports no hit.
+
+The chosen lane's residuals go to the update array in F12 as
+``res_y = sat(rnd(ry, 4), 18)`` and ``res_z = sat(rnd(rz, 4), 18)``.
+
+Update
+~~~~~~
+
+The update runs when the step has a hit and ``det_ok`` is high. It uses the
+predicted covariance ``C`` and 63 products::
+
+    (x, e)     = reciprocal(det)
+    inv00      = sat(rnd( n11 * x, 15), 18)                        3 products
+    inv01      = sat(rnd(-n01 * x, 15), 18)
+    inv11      = sat(rnd( n00 * x, 15), 18)
+
+    gain_shift = e + s_shift - 11
+    K(i,y)     = sat(rnd(C(i,y) * inv00 + C(i,z) * inv01, gain_shift), 18)
+    K(i,z)     = sat(rnd(C(i,y) * inv01 + C(i,z) * inv11, gain_shift), 18)
+                                                                   20 products
+
+    p_i'       = sat(p_i + rnd(K(i,y) * res_y + K(i,z) * res_z, u_i), 24)
+                 u = (8, 8, 8, 8, 12) for (y, z, phi, t, kappa)    10 products
+
+    C(i,j)'    = sat(C(i,j) - rnd(K(i,y) * C(y,j) + K(i,z) * C(z,j), 12), 18)
+                 for the 15 terms                                  30 products
+
+The shifts follow from the binary points. ``inv`` holds the inverse of ``S``
+with ``e + s_shift - 13`` fraction bits. A gain product ``C(i,y) * inv`` then
+has ``e_i + e + s_shift - 6`` fraction bits, and ``gain_shift`` leaves
+``e_i + 5``. A parameter change ``K * res`` has ``e_i + 17`` fraction bits, and
+``u_i`` brings it to the parameter's own format. A covariance change has
+``e_i + e_j + 12`` fraction bits, hence the shift of 12. Since ``det`` is at
+least 4096, ``e`` is at least 12 and ``gain_shift`` is at least 1.
+
+When the update does not run, the predicted parameters and covariance are the
+new state.
+
+End of a track
+~~~~~~~~~~~~~~
+
+The scheduler applies these rules at write-back, in this order.
+
+1. A step whose predicted position leaves the sector ends the track with
+   reason 1. The track keeps its state from before the step, and its row,
+   hits and misses do not change.
+2. Otherwise the row advances by one. A step with a hit and ``det_ok`` high
+   counts a hit and clears the miss run. Any other step counts a miss and
+   extends the run.
+3. If ``MAX_MISSES`` is not 0 and the run has reached it, the track ends with
+   reason 2.
+4. Otherwise, a track at row 63 ends with reason 0.
+
+A seed whose start row is 63 is finished without a step and sent as it came,
+with reason 0.
+
+Pipeline
+--------
+
+Issue interval
+~~~~~~~~~~~~~~
+
+The update array shares ``MULTIPLIERS`` multipliers among the 63 products of
+a step (3 for the inverse of ``S``, 20 for the gain, 10 for the parameters and
+30 for the covariance). A new step can therefore start every
+``II = ceil(63 / MULTIPLIERS)`` cycles. The scheduler issues a step only in
+cycles where the cycle counter modulo II is 0, and the II cycles from there
+form a window.
+
+Each multiplier with its multiplexers and accumulator adds about 1,500 cells
+to the planned total, as the last column shows.
+
+===========  ===  ==========  ============  ============  ============  =======  =======
+MULTIPLIERS  II   Write-back  Offsets of    Steps per     Earliest      Tracks   Planned
+                  cycle W     W, W+1, W+2   second        next issue    to fill  cells
+===========  ===  ==========  ============  ============  ============  =======  =======
+6            11   36          3, 4, 5       96.4 million  c44           4        46,500
+7            9    37          1, 2, 3       118 million   c45           5        48,000
+8            8    36          4, 5, 6       133 million   c40           5        49,500
+9            7    36          1, 2, 3       152 million   c42           6        51,000
+10           7    36          1, 2, 3       152 million   c42           6        52,500
+11           6    37          1, 2, 3       177 million   c42           7        54,000
+12           6    37          1, 2, 3       177 million   c42           7        55,500
+===========  ===  ==========  ============  ============  ============  =======  =======
+
+The offsets are taken modulo II. A track's next step can start no earlier
+than the first window after its write-back, which gives the earliest next
+issue. To keep every window busy, at least the number of tracks in the next
+column must be ready.
+
+Latency
+~~~~~~~
+
+Cycles count from c0, the cycle in which the scheduler drives the context
+read address. A value is available at ``cN`` when it sits on a flop output in
+that cycle together with its valid bit. Each unit pipelines whatever it needs
+later, and no unit holds state for more than II cycles without pipelining it.
+
+=====  ============================================  =======================
+Cycle  Available                                     Bus
+=====  ============================================  =======================
+c2     State before the step and its settings set    ``ctx_*``
+c4     Predicted parameters, leave flag, bin         ``pred_params``,
+       address, normalized ``S``, ``s_shift`` and    ``pred_bin_*``,
+       ``s_ok``. The grid address is decoded in c4   ``pred_s*``
+       and the macros sample it at the end of c4.
+c6     Residual and weight shifts of both axes       ``recip_lane_valid``
+c7     The eight clusters of the neighbourhood       ``grid_clusters``
+c14    Predicted covariance with scattering          ``pred_cov``
+c15    Lane weights of both axes                     ``y_weight``,
+                                                     ``z_weight``
+c19    Reciprocal of ``det``, ``gain_shift``,        ``det_*``,
+       ``det_ok``                                    ``gain_shift``
+c23    Hit and the chosen residuals                  ``search_*``,
+                                                     ``residual_*``
+c35    New state and the hit flag                    ``upd_*``
+W      Write-back to the context store
+=====  ============================================  =======================
+
+A step must reach its write-back within 40 cycles. The pipeline meets this
+with 36 or 37.
+
+Context store slots
+~~~~~~~~~~~~~~~~~~~
+
+The context store has one port. Each window gives it four fixed slots.
+
+===========  =============================
+Offset       Access
+===========  =============================
+0            Step read
+W mod II     Write-back
+W+1 mod II   Seed write
+W+2 mod II   Finished-track read
+===========  =============================
+
+The write-back may not take offset 0, which belongs to the step read. 36 is a
+multiple of II for II 6 and 9, so those write back at 37. With that, the four
+offsets differ for every II. Seed intake can write one seed per window, and
+the track output can read one finished track per window. Two tracks that
+finish in one window leave in slot order.
+
+Modulo schedule of the update array
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This table is generated by model/schedule.py.
+
+Units
+-----
+
+===========================  ===============================================  ========
+Unit                         Function                                         Planned
+                                                                              cells
+===========================  ===============================================  ========
+``ktf_seed_intake``          Seed-link rules, settings copy, seed write        1,500
+``ktf_context_store``        Track slots in the two 64x256 macros and the      1,500
+                             slot arbiter
+``ktf_scheduler``            Issue, write-back, counts and end rules           3,000
+``ktf_predictor``            Prediction, propagation, scattering, ``S``,       4,500
+                             bin address
+``ktf_grid_loader``          Cluster stream into the buffers, framing          800
+                             check, buffer states
+``ktf_cluster_grid``         Eight 256x64 macros and the neighbourhood read    1,200
+``ktf_candidate_search``     Eight ``ktf_score_lane`` and ``ktf_min_tree``     10,000
+``ktf_reciprocal``           ``det``, three reciprocals, lane scales           7,000
+``ktf_update_array``         Inverse of ``S``, gain and update on              14,000
+                             ``MULTIPLIERS`` multipliers
+``ktf_track_out``            Head, tail and end-of-event beats                 1,000
+``ktf_csr``                  AXI4-Lite slave and control registers             1,000
+Hold, repair and clock tree                                                    4,000
+Total at MULTIPLIERS 8                                                         49,500
+===========================  ===============================================  ========
+
+Macros, clock gates and synchronizers are reached only through the wrappers
+``ktf_sram_256x64``, ``ktf_sram_64x256``, ``ktf_clock_gate`` and
+``ktf_reset_sync``.
+
+Choosing MULTIPLIERS
+~~~~~~~~~~~~~~~~~~~~
+
+``MULTIPLIERS`` takes 6 to 12 and is planned at 8. At the first synthesis you
+set it between 8 and 12 to the value that comes nearest 50,000 placed cells.
+Fewer than 8 misses the throughput goal, though 6 and 7 stay legal.
+``ID[7:0]`` reports the value built.
+
+Measured cell counts
+~~~~~~~~~~~~~~~~~~~~
+
+This table is filled from the RTL and the first synthesis.
+
+Memories
+--------
+
+=======================  =====  ==============  =========================
+Macro                    Count  Size (um)       Use
+=======================  =====  ==============  =========================
+``fakeram_256x64``       8      16.72 x 42.00   Cluster grid, 4 banks for
+                                                each of 2 buffers
+``fakeram7_64x256``      2      33.25 x 46.80   Context store
+=======================  =====  ==============  =========================
+
+The macros take 8,730 um2. Neither has a write mask, so every write replaces
+a whole word.
+
+Cluster grid
+~~~~~~~~~~~~
+
+A buffer holds 64 rows of 16 bins of 64 bits, which is 1,024 words in four
+banks of 256. Bin ``(by, bz)`` of row ``r`` is in bank ``{by[0], bz[0]}`` at
+word ``{r, by[1], bz[1]}``. The four bins of any 2x2 neighbourhood have the
+four combinations of ``by[0]`` and ``bz[0]``, so the neighbourhood reads each
+bank exactly once. The two bins of a cluster beat differ only in ``bz[0]``,
+so they go to two banks and a beat is written in one cycle.
+
+Event ``n`` uses buffer ``n mod 2``. A buffer is free, loading, full or
+draining, as described in the event flow above.
+
+Context store
+~~~~~~~~~~~~~
+
+The two macros form one 512-bit word per track slot, so the store has 64
+slots. A step reads and writes the whole word.
+
+Context word layout
+~~~~~~~~~~~~~~~~~~~
+
+This table is filled from the RTL and the first synthesis.
+
+Clocking and resets
+-------------------
+
+Clocks
+~~~~~~
+
+``axi_clk`` runs at half the rate of ``clk``, 1886 ps. It is generated from
+``clk`` outside the block by a divider by 2, so each of its rising edges falls
+on every other rising edge of ``clk``. The two clocks come from one source
+and are timed together as one system, with no synchronizer between them. A
+path between the domains is timed over one core cycle. At the ports
+``axi_clk`` may arrive up to 30 ps before or after ``clk``, and the
+constraints time both bounds.
+
+The core tree runs on M5 and M6. The insertion delay of the AXI tree is
+balanced to the mean of the core tree within 30 ps. The SRAM clock pins are
+joined to the register tree after clock-tree synthesis.
+
+In scan shift both clocks are 250 MHz (4 ns) clocks of their own.
+
+Clock gates
+~~~~~~~~~~~
+
+Each unit gates its register groups through ``ktf_clock_gate``. The test
+enable of every gate is tied to ``scan_en``. The enables are forced on during
+reset, so every gated flop sees the clock edges that apply its synchronous
+reset.
+
+Resets
+~~~~~~
+
+Each reset pin has a ``ktf_reset_sync`` in its own domain, a two-stage
+synchronizer that asserts at once and releases on the second edge of the
+domain's clock. Valid bits take a
+synchronous reset. Datapath flops have no reset. No flop outside the
+synchronizers has an asynchronous reset, since no ASAP7 scan flop has one.
+
+A ``COMMAND`` write crosses to the core as a toggle. The core ignores a
+difference between the two ends while either reset is asserted and for four
+core cycles after both are released. The minimum reset lengths follow from
+this and are derived in Scapolite-KTF integration notes, section Resets.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle of about 3:2 at 54% starting utilization. The first
+estimate takes the 8,730 um2 of macros and about 7,500 um2 of standard cells,
+0.15 um2 on average for 50,000 cells. That is 16,256 um2 of placed area,
+which at 54% gives 30,100 um2, or 212 x 142 um. The outline is fixed at RTL
+freeze from the synthesized area.
+
+Edges
+~~~~~
+
+==========  ================================================
+Edge        Ports
+==========  ================================================
+North       Cluster stream ``cl_*``
+West        Seed link ``seed_*``
+East        Track link ``trk_*``
+South       ``axil_*``, clocks, resets and test ports
+==========  ================================================
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The macro pins are on M4 along one vertical edge, the west edge in R0.
+Macros are placed in R0 or MY only. These two orientations keep the pins in
+the same order from bottom to top, so bit ``i`` of both macros of a facing
+pair sits at the same height of their channel.
+
+The grid macros stand along the north edge as four facing pairs. Buffer A is
+in MY on the west of each pair and buffer B in R0 on the east, with the pins
+facing the channel between them. The channel of bank ``b`` holds both read
+registers, the buffer select and the first stage of lanes ``2b`` and
+``2b + 1``. The eight macros take 133.8 um of the north edge and leave 78 um.
+At a pitch of 53 um (a quarter of the width), each pair with a channel of
+about 17 um takes 50.4 um, and the 2.6 um between pairs is closed by halos.
+
+The context macros sit on the south edge from the south-west corner as a
+facing pair, MY and then R0, with a channel of about 25 um. That channel holds
+the operand and product registers of the update array in columns ordered by
+bit. The multipliers of the array sit north of the pair.
+
+Regions
+~~~~~~~
+
+=========================================  ========================================
+Logic                                      Region
+=========================================  ========================================
+Seed intake                                West edge, above the context pair
+Lanes and minimum tree                     In and below the grid channels
+Predictor, reciprocal, scheduler           Centre band, west of the keep-out
+Update array                               Context channel and north of the pair
+Track output                               South-east, between the keep-out and
+                                           the east edge
+Control registers and clock entry          South edge, east of the context pair
+=========================================  ========================================
+
+With the first estimate, the centre band runs from 46.8 um (top of the
+context pair) to 100 um (foot of the grid macros).
+
+Keep-out
+~~~~~~~~
+
+A keep-out of 20 x 15 um is centred ``W/3`` from the east edge at ``H/2``
+for the chip's thermal and voltage sensor. It has no cells and no routing
+below M5, and the standard-cell rails are cut at its edge. With the first
+estimate its centre is at (141.3, 71.0) um from the south-west corner.
+
+Channels and slices
+~~~~~~~~~~~~~~~~~~~
+
+A channel beside a macro is either closed by a halo or at least 14 um wide.
+Narrower rows would get no tap cells.
+
+The lane registers and the bus registers of the update array are placed by a
+slice script and fixed before global placement. After routing, none may lie
+more than two sites (0.108 um) from its place.
+
+Final outline
+~~~~~~~~~~~~~
+
+This section is filled from the RTL and the first synthesis.
+
+Power
+-----
+
+Power grid
+~~~~~~~~~~
+
+The supply pins are on M9 straps. M1 rails run under M2 followpins, the block
+mesh is on M5 and M6, and the top mesh is on M8 and M9. Signals use M1 to
+M7.
+
+Static IR drop stays within 3% on each rail at the power of the workload run.
+The SRAMs are counted at 2.0 mW for each ``fakeram_256x64`` and 2.5 mW for
+each ``fakeram7_64x256``, 21 mW in all. These are estimates, since the SRAM
+views are abstract. The SRAM timing views have a single typical corner
+(0.7 V, 25 C), so every SS figure on an SRAM path is an estimate too.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+LVT is the main flavour, and all flops and clock buffers are LVT. SLVT is
+used on critical paths only, for at most 25% of the cells.
+
+Test
+----
+
+Every flop is on a scan chain except those of the reset synchronizers. There
+are eight core chains on ``clk`` and one control chain on ``axi_clk``. No
+chain crosses between the clocks, so no lockup latch is needed. The chains are
+stitched by placement after global placement, and each starts and ends at the
+south edge. Shift runs on the scan clocks given under Clocks, with
+``test_mode`` high.
+
+Figures
+-------
+
+The bench reports the throughput as ``FIGURE step_cycles`` in the workload run
+and the latency as ``FIGURE step_latency`` in a single-track run. The first
+must meet one step every 8 cycles and the second the bound under Latency. In
+hardware, ``LATENCY_MAX`` holds the longest step since the counters were last
+cleared, and you read it over AXI.
