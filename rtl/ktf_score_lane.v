@@ -1,0 +1,169 @@
+// Candidate score lane
+module ktf_score_lane (
+    input  wire        clk,
+    input  wire [31:0] cluster,
+    input  wire [23:0] predicted_y,
+    input  wire [23:0] predicted_z,
+    input  wire [4:0]  y_residual_shift,
+    input  wire [4:0]  z_residual_shift,
+    input  wire        square_second,
+    input  wire [11:0] weight,
+    input  wire [3:0]  weight_shift,
+    input  wire [11:0] window,
+    output wire [17:0] residual_y,
+    output wire [17:0] residual_z,
+    output wire [12:0] score,
+    output wire        in_window
+);
+
+    // Square of ten bits plus the rounding half
+    // Each cross product appears once, shifted one place further, so the
+    // array holds 55 partial product bits instead of 100.
+    function [19:0] square_rounded;
+        input [9:0] value;
+        integer i;
+        begin
+            square_rounded = 20'd128;
+            for (i = 0; i < 10; i = i + 1)
+                square_rounded = square_rounded
+                               + ({20{value[i]}} & ((({10'd0, value} >> (i + 1)) << (2 * i + 2)) | (20'd1 << (2 * i))));
+        end
+    endfunction
+
+    // Capture the cluster beside the grid
+    reg [31:0] cluster_q;
+
+    always @(posedge clk) begin
+        cluster_q <= cluster;
+    end
+
+    // Form the residuals
+    reg [24:0] y_residual_q;
+    reg [24:0] z_residual_q;
+    reg        empty_c9;
+
+    always @(posedge clk) begin
+        y_residual_q <= {3'b000, cluster_q[15:0], 6'd0} - {predicted_y[23], predicted_y};
+        z_residual_q <= {3'b000, cluster_q[31:16], 6'd0} - {predicted_z[23], predicted_z};
+        empty_c9 <= (cluster_q == 32'hffffffff);
+    end
+
+    // Round the residuals for the update
+    wire [24:0] y_rounded = {{4{y_residual_q[24]}}, y_residual_q[24:4]} + {24'd0, y_residual_q[3]};
+    wire [24:0] z_rounded = {{4{z_residual_q[24]}}, z_residual_q[24:4]} + {24'd0, z_residual_q[3]};
+
+    assign residual_y = (y_rounded[24:17] == 8'h00 || y_rounded[24:17] == 8'hff) ? y_rounded[17:0]
+                      : y_rounded[24] ? 18'h20000 : 18'h1ffff;
+    assign residual_z = (z_rounded[24:17] == 8'h00 || z_rounded[24:17] == 8'hff) ? z_rounded[17:0]
+                      : z_rounded[24] ? 18'h20000 : 18'h1ffff;
+
+    // Shift the residuals by the lane scale
+    // The doubled residual shifted by n is the residual shifted by n - 1, so
+    // the rounding bit stays in the result and a shift of zero still works.
+    // Anything outside 14 bits clips, so the result is clamped to 14 bits.
+    wire signed [25:0] y_doubled = {y_residual_q, 1'b0};
+    wire signed [25:0] z_doubled = {z_residual_q, 1'b0};
+    wire [25:0] y_shifted = y_doubled >>> y_residual_shift;
+    wire [25:0] z_shifted = z_doubled >>> z_residual_shift;
+
+    reg [13:0] y_shifted_q;
+    reg [13:0] z_shifted_q;
+    reg        empty_c10;
+
+    always @(posedge clk) begin
+        y_shifted_q <= (y_shifted[25:13] == 13'h0000 || y_shifted[25:13] == 13'h1fff) ? y_shifted[13:0]
+                     : y_shifted[25] ? 14'h2000 : 14'h1fff;
+        z_shifted_q <= (z_shifted[25:13] == 13'h0000 || z_shifted[25:13] == 13'h1fff) ? z_shifted[13:0]
+                     : z_shifted[25] ? 14'h2000 : 14'h1fff;
+        empty_c10 <= empty_c9;
+    end
+
+    // Finish the rounding and take the magnitude
+    // For a negative half step h the magnitude is (~h + 1) >> 1, so one
+    // incrementer serves both signs. A clipped lane never scores, so its
+    // magnitude is left unsaturated.
+    wire signed [13:0] y_half = y_shifted_q;
+    wire signed [13:0] z_half = z_shifted_q;
+    wire y_clip = (y_half >= 14'sd4095) || (y_half <= -14'sd4098);
+    wire z_clip = (z_half >= 14'sd4095) || (z_half <= -14'sd4098);
+    wire [13:0] y_folded = y_shifted_q ^ {14{y_shifted_q[13]}};
+    wire [13:0] z_folded = z_shifted_q ^ {14{z_shifted_q[13]}};
+    wire [13:0] y_up = y_folded + 14'd1;
+    wire [13:0] z_up = z_folded + 14'd1;
+
+    reg [11:0] y_magnitude_q;
+    reg [11:0] z_magnitude_q;
+    reg        excluded_c11;
+
+    always @(posedge clk) begin
+        y_magnitude_q <= y_up[12:1];
+        z_magnitude_q <= z_up[12:1];
+        excluded_c11 <= empty_c10 || y_clip || z_clip;
+    end
+
+    // Square y, then z a cycle later
+    // From 1024 up the rounded square is past 4095, so only ten bits are
+    // squared and the top two bits force the clamp.
+    reg [11:0] z_magnitude_c12;
+
+    always @(posedge clk) begin
+        z_magnitude_c12 <= z_magnitude_q;
+    end
+
+    wire [11:0] magnitude = square_second ? z_magnitude_c12 : y_magnitude_q;
+    wire [19:0] square = square_rounded(magnitude[9:0]);
+
+    // Carry the squares to the weight multiplier
+    // The chain holds y in c12 to c16 and z one cycle behind it.
+    reg [11:0] square_c12;
+    reg [11:0] square_c13;
+    reg [11:0] square_c14;
+    reg [11:0] square_c15;
+    reg [11:0] square_c16;
+    reg [19:12] excluded_q;
+
+    always @(posedge clk) begin
+        square_c12 <= (magnitude[11:10] != 2'd0) ? 12'hfff : square[19:8];
+        square_c13 <= square_c12;
+        square_c14 <= square_c13;
+        square_c15 <= square_c14;
+        square_c16 <= square_c15;
+        excluded_q <= {excluded_q[18:12], excluded_c11};
+    end
+
+    // Weight in three slices
+    reg [15:0] weighted_low;
+    reg [15:0] weighted_middle;
+    reg [15:0] weighted_high;
+
+    always @(posedge clk) begin
+        weighted_low <= {4'd0, weight} * {12'd0, square_c16[3:0]};
+        weighted_middle <= {4'd0, weight} * {12'd0, square_c16[7:4]};
+        weighted_high <= {4'd0, weight} * {12'd0, square_c16[11:8]};
+    end
+
+    // Round by the weight shift and clamp
+    // The clamp compares the product with 4096 shifted by the same amount, so
+    // it runs beside the shifter instead of behind it.
+    wire [24:0] weight_round = (25'd1 << weight_shift) >> 1;
+    wire [24:0] product = {9'd0, weighted_low} + {5'd0, weighted_middle, 4'd0} + {1'b0, weighted_high, 8'd0}
+                        + weight_round;
+    wire [24:0] scaled = product >> weight_shift;
+    wire [27:0] weight_limit = 28'd4096 << weight_shift;
+
+    reg [11:0] weighted;
+    reg [11:0] y_weighted;
+
+    always @(posedge clk) begin
+        weighted <= ({3'd0, product} >= weight_limit) ? 12'hfff : scaled[11:0];
+        y_weighted <= weighted;
+    end
+
+    wire unused_bits = ^{y_up[13], y_up[0], z_up[13], z_up[0], square[7:0], scaled[24:12]};
+
+    // Score the lane against the window
+    // In c19 the z result is in the stage register and y one register behind.
+    assign score = {1'b0, y_weighted} + {1'b0, weighted};
+    assign in_window = !excluded_q[19] && (y_weighted <= window) && (weighted <= window);
+
+endmodule

@@ -1,0 +1,264 @@
+// Track output
+module ktf_track_out (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         rst_n,
+    input  wire         scan_en,
+
+    output wire [255:0] trk_data,
+    output wire         trk_valid,
+    input  wire         trk_ready,
+
+    input  wire         track_phase,
+    input  wire         finish,
+    input  wire [5:0]   finish_slot,
+    input  wire         finish_left,
+    input  wire         seed_finish,
+    input  wire [5:0]   seed_finish_slot,
+
+    output wire         track_read,
+    output wire [5:0]   track_slot,
+    input  wire [511:0] ctx_word,
+
+    input  wire [1:0]   buffer_a_state,
+    input  wire [1:0]   buffer_b_state,
+    input  wire [7:0]   buffer_a_event,
+    input  wire [7:0]   buffer_b_event,
+    input  wire         buffer_a_empty,
+    input  wire         buffer_b_empty,
+
+    output wire         slot_release,
+    output wire [5:0]   release_slot,
+    output wire         track_sent,
+    output wire         track_sent_buffer,
+    output wire         eoe_sent,
+    output wire         eoe_sent_buffer
+);
+
+    localparam [1:0] DRAINING = 2'd3;
+
+    localparam [1:0] TAIL = 2'd1;
+    localparam [1:0] END_OF_EVENT = 2'd2;
+
+    // Put two tracks that finish in one window in slot order
+    reg       pending_valid;
+    reg [5:0] pending_slot;
+    reg       pending_left;
+    reg       held_valid;
+    reg [6:0] held_entry;
+    reg       push;
+    reg [6:0] push_entry;
+
+    always @(posedge clk) begin
+        pending_slot <= finish_slot;
+        pending_left <= finish_left;
+    end
+
+    wire seed_first = seed_finish_slot < pending_slot;
+
+    always @* begin
+        push = 1'b0;
+        push_entry = {pending_left, pending_slot};
+        if (held_valid) begin
+            push = 1'b1;
+            push_entry = held_entry;
+        end else if (pending_valid & seed_finish) begin
+            push = 1'b1;
+            push_entry = seed_first ? {1'b0, seed_finish_slot} : {pending_left, pending_slot};
+        end else if (pending_valid) begin
+            push = 1'b1;
+            push_entry = {pending_left, pending_slot};
+        end else if (seed_finish) begin
+            push = 1'b1;
+            push_entry = {1'b0, seed_finish_slot};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            pending_valid <= 1'b0;
+            held_valid <= 1'b0;
+        end else begin
+            pending_valid <= finish;
+            held_valid <= ~held_valid & pending_valid & seed_finish;
+        end
+    end
+
+    always @(posedge clk) begin
+        held_entry <= seed_first ? {pending_left, pending_slot} : {1'b0, seed_finish_slot};
+    end
+
+    // Queue of finished slots
+    reg [6:0] queue [0:63];
+    reg [6:0] queue_head;
+    reg [6:0] queue_tail;
+    wire      queue_filled = (queue_head != queue_tail);
+    wire [6:0] queue_entry = queue[queue_head[5:0]];
+
+    always @(posedge clk) begin
+        if (push) begin
+            queue[queue_tail[5:0]] <= push_entry;
+        end
+    end
+
+    // Read a finished slot when the beat registers are empty
+    reg        out_valid;
+    reg [255:0] out_beat;
+    reg        tail_valid;
+    reg [255:0] tail_beat;
+    reg        read_first;
+    reg        read_second;
+    reg [5:0]  read_slot;
+    reg        read_left;
+
+    assign track_read = track_phase & queue_filled & ~out_valid & ~tail_valid & ~read_first & ~read_second;
+    assign track_slot = queue_entry[5:0];
+
+    always @(posedge clk) begin
+        if (rst) begin
+            queue_head <= 7'd0;
+            queue_tail <= 7'd0;
+            read_first <= 1'b0;
+            read_second <= 1'b0;
+        end else begin
+            if (push) begin
+                queue_tail <= queue_tail + 7'd1;
+            end
+            if (track_read) begin
+                queue_head <= queue_head + 7'd1;
+            end
+            read_first <= track_read;
+            read_second <= read_first;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (track_read) begin
+            read_slot <= queue_entry[5:0];
+            read_left <= queue_entry[6];
+        end
+    end
+
+    // Form the head and tail beats
+    wire       capture = read_second;
+    wire [9:0] track_index = ctx_word[427:418];
+    wire [7:0] track_event = ctx_word[435:428];
+    wire       track_buffer = ctx_word[436];
+    wire [1:0] track_end = read_left ? 2'd1 : ctx_word[411:410];
+
+    wire [255:0] head_beat = {2'd0, track_event, track_index, 8'd0, ctx_word[227:0]};
+    wire [255:0] tail_word = {TAIL, track_event, track_index, 52'd0, track_end, ctx_word[409:228]};
+
+    assign slot_release = capture;
+    assign release_slot = read_slot;
+
+    // Count the tracks of each event
+    reg [9:0] sent_a;
+    reg [9:0] sent_b;
+    reg [1:0] end_loaded;
+
+    wire end_ready_a = (buffer_a_state == DRAINING) & buffer_a_empty & ~end_loaded[0];
+    wire end_ready_b = (buffer_b_state == DRAINING) & buffer_b_empty & ~end_loaded[1];
+
+    wire trk_accept = trk_valid & trk_ready;
+    wire out_open = ~out_valid | trk_accept;
+    wire load_tail = out_open & tail_valid;
+    wire end_allowed = out_open & ~tail_valid & ~track_read & ~read_first & ~read_second;
+    wire load_end_a = end_allowed & end_ready_a;
+    wire load_end_b = end_allowed & end_ready_b & ~end_ready_a;
+
+    wire [255:0] end_beat_a = {END_OF_EVENT, buffer_a_event, 236'd0, sent_a};
+    wire [255:0] end_beat_b = {END_OF_EVENT, buffer_b_event, 236'd0, sent_b};
+
+    always @(posedge clk) begin
+        if (rst) begin
+            sent_a <= 10'd0;
+            sent_b <= 10'd0;
+            end_loaded <= 2'b00;
+        end else begin
+            if (load_end_a) begin
+                sent_a <= 10'd0;
+            end else if (capture & ~track_buffer) begin
+                sent_a <= sent_a + 10'd1;
+            end
+            if (load_end_b) begin
+                sent_b <= 10'd0;
+            end else if (capture & track_buffer) begin
+                sent_b <= sent_b + 10'd1;
+            end
+            if (load_end_a) begin
+                end_loaded[0] <= 1'b1;
+            end else if (buffer_a_state != DRAINING) begin
+                end_loaded[0] <= 1'b0;
+            end
+            if (load_end_b) begin
+                end_loaded[1] <= 1'b1;
+            end else if (buffer_b_state != DRAINING) begin
+                end_loaded[1] <= 1'b0;
+            end
+        end
+    end
+
+    // Output register, loaded when the link takes the current beat
+    wire out_load = capture | load_tail | load_end_a | load_end_b;
+    wire out_clk;
+    wire tail_clk;
+
+    ktf_clock_gate u_out_gate (
+        .clk         (clk),
+        .enable      (out_load | rst),
+        .test_enable (scan_en),
+        .gated_clk   (out_clk)
+    );
+
+    ktf_clock_gate u_tail_gate (
+        .clk         (clk),
+        .enable      (capture | rst),
+        .test_enable (scan_en),
+        .gated_clk   (tail_clk)
+    );
+
+    always @(posedge out_clk) begin
+        if (capture) begin
+            out_beat <= head_beat;
+        end else if (load_tail) begin
+            out_beat <= tail_beat;
+        end else if (load_end_a) begin
+            out_beat <= end_beat_a;
+        end else begin
+            out_beat <= end_beat_b;
+        end
+    end
+
+    always @(posedge tail_clk) begin
+        tail_beat <= tail_word;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            out_valid <= 1'b0;
+            tail_valid <= 1'b0;
+        end else begin
+            if (out_load) begin
+                out_valid <= 1'b1;
+            end else if (trk_accept) begin
+                out_valid <= 1'b0;
+            end
+            if (capture) begin
+                tail_valid <= 1'b1;
+            end else if (load_tail) begin
+                tail_valid <= 1'b0;
+            end
+        end
+    end
+
+    assign trk_data = out_beat;
+    assign trk_valid = out_valid & rst_n;
+
+    // Report beats that leave
+    assign track_sent = trk_accept & (out_beat[255:254] == TAIL);
+    assign track_sent_buffer = out_beat[246];
+    assign eoe_sent = trk_accept & (out_beat[255:254] == END_OF_EVENT);
+    assign eoe_sent_buffer = out_beat[246];
+
+endmodule
