@@ -118,16 +118,19 @@ An end-of-event beat has type 1 and the event number in [227:220]. The other
 fields are ignored. Every event ends with exactly one such beat, after all of
 its seeds.
 
-A beat of event ``e`` is handled by the first rule that applies:
+Seed intake takes a beat into a one-beat input register whenever that register
+is free, so ``seed_ready`` only says that the register can take a beat. The beat
+at the head of the register, of event ``e``, is then handled by the first rule
+that applies:
 
-1. Buffer ``e mod 2`` is full with event ``e``. A seed is accepted once a track
-   slot is free. An end-of-event beat is accepted at once and closes the event.
+1. Buffer ``e mod 2`` is full with event ``e``. A seed is taken once a track
+   slot is free. An end-of-event beat is taken at once and closes the event.
 2. The loader has started an event newer than ``e`` since the last core reset.
-   The beat is accepted and dropped. Event numbers are compared modulo 256, and
-   ``n`` is newer than ``e`` when ``(n - e) mod 256`` is 1 to 127.
-3. Otherwise ``seed_ready`` stays low until rule 1 or 2 applies.
+   The beat is dropped. Event numbers are compared modulo 256, and ``n`` is
+   newer than ``e`` when ``(n - e) mod 256`` is 1 to 127.
+3. Otherwise the beat waits in the register, and ``seed_ready`` stays low.
 
-Reserved beat types are accepted and dropped once rule 1 or 2 applies.
+Reserved beat types are dropped once rule 1 or 2 applies.
 
 Track link
 ----------
@@ -213,7 +216,9 @@ Offset    Name                Type  Reset      Function
 logic in reset.
 
 The settings (``WINDOW`` to ``MAX_MISSES``) are copied into a set for the
-buffer of an event when the first seed-link beat of that event is accepted.
+buffer of an event when the first seed-link beat of that event meets rule 1 at
+the head of the input register. Software that changes the settings for an event
+must therefore write them before it sends the event's first seed-link beat.
 Every row step of a track uses the set of its own buffer, so a register write
 or a control reset during an event never changes the event.
 

@@ -1,0 +1,206 @@
+Scapolite-KTF design review
+===========================
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row gives the failing case, its severity, the fix that the
+plan or the design now carries, and the bench run or run record that covers it.
+Bench runs are named by their ``+test`` argument. R1 to R21 come from the first
+review of the plan, S1 to S5 from a second one.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Event 0 in buffer A keeps one long track while event 1 in B has none. B
+       is freed first, ``cl_tready`` rises and event 2 overwrites A under
+       event 0.
+     - Serious
+     - Buffers are reused in event order, each with a state, and
+       ``cl_tready`` is high only while the next event's buffer is free or
+       loading.
+     - ``order``
+   * - R2
+     - A seed of event 1 is accepted before its rows are loaded, and its step
+       reads a bank that the loader writes in the same cycle.
+     - Serious
+     - Seeds carry the event number and wait until their buffer is full with
+       that event.
+     - ``early_seeds``
+   * - R3
+     - With ``axil_bready`` held high and only a registered ready, ``bvalid``
+       stays high one cycle after the handshake and a second response is
+       taken. The same holds for R and the track link.
+     - Serious
+     - On every sending link the ready input drives the output register's
+       load enable in the same cycle.
+     - ``backpressure``
+   * - R4
+     - A track of 390 bits does not fit one 256-bit beat, the link has no
+       framing, and two events' tracks cannot be told apart.
+     - Serious
+     - A track is a head and a tail beat, each with a type, event number and
+       seed index, and an event ends with a beat of its own.
+     - ``empty``, ``workload``
+   * - R5
+     - A command toggle reset at one end only is seen again after release,
+       and ``axil_awready`` stays high while core logic is in reset.
+     - Serious
+     - Both ends of a toggle are cleared by either reset and the receiver
+       masks differences while either reset is asserted and for four cycles
+       after (see S4 and S5 for the ready outputs).
+     - ``reset_core``, ``reset_control``, ``reset_both``
+   * - R6
+     - A core reset at beat 200 makes the loader write beats 201 to 511 as
+       rows 0 to 38 of a new event.
+     - Serious
+     - After ``rst_n`` the loader drops beats until one with the first-beat
+       flag ``cl_tuser[8]`` (see S1).
+     - ``reset_core``
+   * - R7
+     - S00 = 160,000, S11 = 80,000, S01 = 105,000 give det = 1.78e9, but
+       saturating S00 alone gives -5.39e8.
+     - Serious
+     - S is scaled by one common shift before det is formed, 1/det is a
+       mantissa and a shift, and a det below the floor skips the update.
+     - ``model/check_model.py`` (directed case), ``saturate``
+   * - R8
+     - Full-width lanes make the block 60,000 to 70,000 cells, and the
+       multiplier count barely moves the size.
+     - Serious
+     - Lane arithmetic of 12 bits, per-unit estimates, MULTIPLIERS chosen at
+       the first synthesis.
+     - First synthesis record in runs/
+   * - R9
+     - A ceiling of 100,000 cells lets 150,000 pass the size check.
+     - Minor
+     - Kept as a ceiling. The size is held by the MULTIPLIERS rule and the
+       placed-cell count.
+     - First synthesis record in runs/
+   * - R10
+     - A goal of 8 cycles per step rules out 6 and 7 multipliers.
+     - Minor
+     - MULTIPLIERS is set from 8 to 12, and 6 and 7 stay legal in the RTL.
+     - Unit benches of the update array and predictor at 6 to 12
+   * - R11
+     - Write-back at cycle 36 falls in slot 0 when II is 6 or 9.
+     - Minor
+     - Write-back moves to cycle 37 there.
+     - Unit benches at every MULTIPLIERS, ``latency``
+   * - R12
+     - det(S) scheduled in the cycle that S is produced.
+     - Minor
+     - S is registered at cycle 3 and det runs from cycle 4.
+     - Reciprocal unit bench
+   * - R13
+     - The ``axi_clk`` phase at the ports is taken as exact.
+     - Minor
+     - 30 ps either way is allowed, and the constraints time both bounds.
+     - Constraints, sign-off timing
+   * - R14
+     - The stock ASAP7 settings bar the scan flops and the clock gates.
+     - Minor
+     - The flow gives its own don't-use list.
+     - Flow configuration
+   * - R15
+     - With a synchronous reset ``cl_tready`` is still high at the first edge
+       after ``rst_n`` falls.
+     - Minor
+     - Each ready and valid output is gated by its own domain's reset pin.
+     - ``reset_core``, ``reset_control``
+   * - R16
+     - A receiver with registered inputs takes one beat too many.
+     - Minor
+     - Skid buffers on every receiving link.
+     - ``backpressure``
+   * - R17
+     - A prediction in the lower half of bin 0 addresses bin -1, and row 63
+       plus one reads row 0.
+     - Minor
+     - The bin pair is clamped to 0 to 2, and a track ends after row 63 or
+       when it leaves the sector.
+     - ``workload`` (end reasons 0 and 1)
+   * - R18
+     - A clock gate whose enable is low blocks the reset of its registers.
+     - Minor
+     - Gate enables are forced on during reset.
+     - ``reset_core``
+   * - R19
+     - A register write during an event changes it in a way the model cannot
+       follow.
+     - Minor
+     - Settings are copied per buffer when the event starts (see S3).
+     - ``settings``
+   * - R20
+     - A divided ``axi_clk`` in shift would be 8 ns against a 4 ns limit.
+     - Minor
+     - In shift ``axi_clk`` is a 4 ns clock of its own.
+     - Shift constraints
+   * - R21
+     - 215 by 143 um holds the first estimate at 52.8%.
+     - Minor
+     - 212 by 142 um, and the outline is set from the synthesized area.
+     - Floorplan record in runs/
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A core reset while the seed link is in event 5 and the cluster link in
+       event 6 leaves seed intake waiting for event 6, which is never loaded,
+       and both links hang.
+     - Serious
+     - Cluster beats carry the event number and a first-beat flag on
+       ``cl_tuser``. Seed intake drops a beat whose event is older than the
+       newest event the loader has started, so both links resume on a common
+       event.
+     - ``reset_core``
+   * - S2
+     - At an azimuth of 0.5 rad the helix crossing is at dy = 0.546, and the
+       slope grows by 1.48 kappa per row, but the planned step gives 0.500 and
+       kappa.
+     - Serious
+     - Open. The engine's parameters are defined as slopes per row, which
+       makes the second-order step exact for a parabola in x. The helix step
+       with tabulated secant factors needs more products in the predictor and
+       a new latency budget.
+     - Listed in signoff/pending as ``helix_step``
+   * - S3
+     - Event 4 still runs with k = 3 when software writes k = 5 for event 5,
+       and event 5's start changes event 4's settings.
+     - Serious
+     - One settings set per buffer, copied when the event's first seed-link
+       beat is taken, and each step uses its buffer's set.
+     - ``settings``
+   * - S4
+     - ``rst_n`` falling 100 ps before an ``axi_clk`` edge drops an address
+       that the master has counted as sent.
+     - Serious
+     - The control port is not gated by ``rst_n``. Its registers are in the
+       control domain, settings are copied at event start, and commands are
+       masked at the core end.
+     - ``reset_core``
+   * - S5
+     - With synchronous clears, the core copy of a toggle clears a cycle
+       before the control end, and the core sees a command nobody sent.
+     - Serious
+     - The receiving end ignores differences while either reset is asserted
+       and for four core cycles after both are released.
+     - ``reset_control``, ``reset_both``

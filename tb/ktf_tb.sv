@@ -1,0 +1,1697 @@
+// Top-level testbench of ktf
+`timescale 1ps / 1ps
+
+// Delays follow +period_ns, so none of them is a constant
+/* verilator lint_off ZERODLY */
+
+module ktf_tb;
+
+  localparam int SOURCES = 12;
+  localparam int PENDING = 1;
+  localparam int COMPLETE = 2;
+  localparam int CLEARED = 3;
+  localparam int PROBE = -1;
+  localparam longint IDLE_LIMIT = 30000;
+
+  // Register offsets
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_WINDOW = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h01C;
+  localparam logic [11:0] REG_STEP_COUNT = 12'h020;
+  localparam logic [11:0] REG_HIT_COUNT = 12'h024;
+  localparam logic [11:0] REG_TRACK_COUNT = 12'h028;
+  localparam logic [11:0] REG_LATENCY_MAX = 12'h02C;
+  localparam logic [11:0] REG_COMMAND = 12'h030;
+
+  // Design ports
+  logic clk;
+  logic axi_clk;
+  logic rst_n;
+  logic axi_rst_n;
+  logic [127:0] cl_tdata;
+  logic [8:0] cl_tuser;
+  logic cl_tlast;
+  logic cl_tvalid;
+  wire cl_tready;
+  logic [255:0] seed_data;
+  logic seed_valid;
+  wire seed_ready;
+  wire [255:0] trk_data;
+  wire trk_valid;
+  logic trk_ready;
+  logic [11:0] axil_awaddr;
+  logic axil_awvalid;
+  wire axil_awready;
+  logic [31:0] axil_wdata;
+  logic [3:0] axil_wstrb;
+  logic axil_wvalid;
+  wire axil_wready;
+  wire [1:0] axil_bresp;
+  wire axil_bvalid;
+  logic axil_bready;
+  logic [11:0] axil_araddr;
+  logic axil_arvalid;
+  wire axil_arready;
+  wire [31:0] axil_rdata;
+  wire [1:0] axil_rresp;
+  wire axil_rvalid;
+  logic axil_rready;
+  logic scan_en;
+  logic test_mode;
+  logic [8:0] scan_in;
+  wire [8:0] scan_out;
+
+  ktf dut (
+    .clk(clk),
+    .axi_clk(axi_clk),
+    .rst_n(rst_n),
+    .axi_rst_n(axi_rst_n),
+    .cl_tdata(cl_tdata),
+    .cl_tuser(cl_tuser),
+    .cl_tlast(cl_tlast),
+    .cl_tvalid(cl_tvalid),
+    .cl_tready(cl_tready),
+    .seed_data(seed_data),
+    .seed_valid(seed_valid),
+    .seed_ready(seed_ready),
+    .trk_data(trk_data),
+    .trk_valid(trk_valid),
+    .trk_ready(trk_ready),
+    .axil_awaddr(axil_awaddr),
+    .axil_awvalid(axil_awvalid),
+    .axil_awready(axil_awready),
+    .axil_wdata(axil_wdata),
+    .axil_wstrb(axil_wstrb),
+    .axil_wvalid(axil_wvalid),
+    .axil_wready(axil_wready),
+    .axil_bresp(axil_bresp),
+    .axil_bvalid(axil_bvalid),
+    .axil_bready(axil_bready),
+    .axil_araddr(axil_araddr),
+    .axil_arvalid(axil_arvalid),
+    .axil_arready(axil_arready),
+    .axil_rdata(axil_rdata),
+    .axil_rresp(axil_rresp),
+    .axil_rvalid(axil_rvalid),
+    .axil_rready(axil_rready),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run options
+  string test_name;
+  int random_seed;
+  real period_ns;
+  int period_ps;
+  int drive_delay;
+  int trk_mode;
+  bit hold_after_head;
+  bit axi_random_ready;
+  bit axi_jitter;
+  bit cluster_gaps;
+  bit seed_gaps;
+  bit axi_noise;
+  bit axi_reserved;
+  bit resend_remainder;
+  int min_checked;
+  bit need_interleave;
+  longint cycle_limit;
+
+  // Vectors of the loaded cases
+  logic [127:0] cluster_store [0:SOURCES*512-1];
+  logic [255:0] seed_store [$];
+  logic [255:0] track_store [$];
+  int source_count;
+  logic [7:0] source_event [SOURCES];
+  int source_seed_first [SOURCES];
+  int source_seed_count [SOURCES];
+  int source_track_first [SOURCES];
+  int source_track_count [SOURCES];
+  logic [5:0][31:0] source_settings [SOURCES];
+
+  // Files as read
+  logic [127:0] file_clusters [0:8*512-1];
+  logic [255:0] file_seeds [0:1023];
+  logic [255:0] file_tracks [0:1023];
+  logic [31:0] file_settings [0:47];
+  logic [31:0] file_counts [0:4];
+  logic [31:0] file_event_counts [0:15];
+  logic [7:0] file_events [0:7];
+
+  // Schedule of events to send
+  typedef struct {
+    int source;
+    logic [7:0] label;
+    int seed_first;
+    int seed_count;
+    logic [5:0][31:0] settings;
+    int tracks;
+    longint steps;
+    longint hits;
+    bit after_previous;
+    bit clusters_after_seeds;
+    bit disturb_after_seeds;
+    bit control_reset_after_seeds;
+  } job_t;
+
+  job_t jobs [$];
+  logic [255:0] send_seeds [$];
+
+  // State of each event number
+  int label_job [256];
+  int label_state [256];
+  int label_received [256];
+  bit label_started [256];
+  bit label_loaded [256];
+  longint label_loaded_cycle [256];
+  bit label_closed [256];
+  longint label_first_beat_cycle [256];
+  longint label_last_tail_cycle [256];
+  logic [255:0] expect_end [256];
+
+  // Expected tracks, keyed by event * 1024 + seed index
+  logic [255:0] expect_head [int];
+  logic [255:0] expect_tail [int];
+  logic [255:0] expect_head_mask [int];
+  logic [255:0] expect_tail_mask [int];
+  bit track_seen [int];
+  longint seed_cycle [int];
+  longint head_cycle [int];
+
+  // Bench state
+  longint cycle;
+  longint last_progress;
+  int errors;
+  int core_epoch;
+  int axi_epoch;
+  bit axi_lock;
+  bit flight_done;
+  bit flight_ok;
+  int b_outstanding;
+  int r_outstanding;
+  int cluster_job;
+  int cluster_beat;
+  int seed_job;
+  int seed_index;
+  bit held_valid;
+  logic [255:0] held_beat;
+  bit loader_newest_valid;
+  logic [7:0] loader_newest;
+  longint loader_newest_cycle;
+  bit head_pending;
+  int pending_key;
+  int last_beat_label;
+  int interleaves;
+  int checked_tracks;
+  int checked_events;
+  int cleared_events;
+  longint acc_steps;
+  longint acc_hits;
+  longint acc_tracks;
+  longint base_low;
+  longint base_high;
+  bit counts_exact;
+  int multipliers;
+  longint issue_interval;
+  logic [31:0] shadow [6];
+  logic [5:0][31:0] settings_current;
+
+  // Reset values and field widths of WINDOW to MAX_MISSES
+  localparam logic [31:0] DEFAULTS [6] = '{32'd36, 32'd164, 32'd164, 32'd0, 32'd96, 32'd8};
+  localparam logic [31:0] FIELD_MASKS [6] = '{32'hFFF, 32'h3FFFF, 32'h3FFFF, 32'h3FFFF, 32'h3FFFF, 32'h3F};
+
+  // Error reporting
+  function automatic void fail(input string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL: too many errors");
+      $fatal(1, "stopped after %0d errors", errors);
+    end
+  endfunction
+
+  // Clocks
+  task automatic run_clock();
+    int low_ps;
+    int high_ps;
+    low_ps = period_ps / 2;
+    high_ps = period_ps - low_ps;
+    forever begin
+      #(low_ps);
+      axi_clk = ~axi_clk;
+      clk = 1'b1;
+      #(high_ps);
+      clk = 1'b0;
+    end
+  endtask
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Watchdog
+  always @(posedge clk) begin
+    if ((cl_tvalid && cl_tready) || (seed_valid && seed_ready) || (trk_valid && trk_ready)) last_progress <= cycle;
+    if (cycle - last_progress > IDLE_LIMIT || cycle > cycle_limit) begin
+      $display("BENCH FAIL: watchdog at cycle %0d, last transfer at cycle %0d (limit %0d)", cycle, last_progress, cycle_limit);
+      $fatal(1, "watchdog");
+    end
+  end
+
+  // Handshake outputs held low by their resets
+  always @(posedge clk or negedge clk) begin
+    if (!rst_n && (cl_tready || seed_ready || trk_valid)) fail("core ready or valid output high while rst_n is low");
+    if (!axi_rst_n && (axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid)) begin
+      fail("AXI ready or valid output high while axi_rst_n is low");
+    end
+  end
+
+  // Track link stability
+  logic last_trk_waiting;
+  logic [255:0] last_trk_data;
+  int last_trk_epoch;
+
+  always @(posedge clk) begin
+    if (last_trk_waiting && last_trk_epoch == core_epoch && rst_n) begin
+      if (!trk_valid) fail("trk_valid fell before its beat was accepted");
+      else if (trk_data != last_trk_data) fail("trk_data changed before its beat was accepted");
+    end
+    last_trk_waiting <= trk_valid && !trk_ready;
+    last_trk_data <= trk_data;
+    last_trk_epoch <= core_epoch;
+    if (trk_valid && trk_ready) collect_beat(trk_data);
+  end
+
+  // AXI response stability and beat counting
+  logic last_b_waiting;
+  logic last_r_waiting;
+  logic [31:0] last_rdata;
+  int last_axi_epoch;
+
+  always @(posedge axi_clk) begin
+    if (last_axi_epoch == axi_epoch && axi_rst_n) begin
+      if (last_b_waiting && !axil_bvalid) fail("axil_bvalid fell before the B beat was accepted");
+      if (last_r_waiting && !axil_rvalid) fail("axil_rvalid fell before the R beat was accepted");
+      if (last_r_waiting && axil_rvalid && axil_rdata != last_rdata) fail("axil_rdata changed before the R beat was accepted");
+    end
+    last_b_waiting <= axil_bvalid && !axil_bready;
+    last_r_waiting <= axil_rvalid && !axil_rready;
+    last_rdata <= axil_rdata;
+    last_axi_epoch <= axi_epoch;
+    if (axil_bvalid && axil_bready) begin
+      if (b_outstanding == 0) fail("B beat with no write outstanding");
+      else b_outstanding--;
+    end
+    if (axil_rvalid && axil_rready) begin
+      if (r_outstanding == 0) fail("R beat with no read outstanding");
+      else r_outstanding--;
+    end
+  end
+
+  // Beat fields
+  function automatic logic [255:0] field_value(input logic [255:0] word, input int low, input int width);
+    logic [255:0] shifted;
+    shifted = word >> low;
+    return shifted & ((256'd1 << width) - 256'd1);
+  endfunction
+
+  function automatic string field_diff(input bit tail, input logic [255:0] expected, input logic [255:0] got,
+                                       input logic [255:0] mask);
+    string text;
+    string name;
+    int low;
+    int width;
+    text = "";
+    for (int f = 0; f < 18; f++) begin
+      if (!tail) begin
+        if (f < 5) begin
+          name = $sformatf("param%0d", f);
+          low = 24 * f;
+          width = 24;
+        end else if (f < 11) begin
+          name = $sformatf("cov%0d", f - 5);
+          low = 120 + 18 * (f - 5);
+          width = 18;
+        end else if (f == 11) begin
+          name = "zero";
+          low = 228;
+          width = 8;
+        end else begin
+          continue;
+        end
+      end else begin
+        if (f < 9) begin
+          name = $sformatf("cov%0d", f + 6);
+          low = 18 * f;
+          width = 18;
+        end else if (f == 9) begin
+          name = "row";
+          low = 162;
+          width = 6;
+        end else if (f == 10) begin
+          name = "hits";
+          low = 168;
+          width = 7;
+        end else if (f == 11) begin
+          name = "misses";
+          low = 175;
+          width = 7;
+        end else if (f == 12) begin
+          name = "end";
+          low = 182;
+          width = 2;
+        end else if (f == 13) begin
+          name = "zero";
+          low = 184;
+          width = 52;
+        end else begin
+          continue;
+        end
+      end
+      if (field_value((expected ^ got) & mask, low, width) != 0) begin
+        text = {text, $sformatf(" %s expected %0h got %0h", name, field_value(expected, low, width),
+                                field_value(got, low, width))};
+      end
+    end
+    if (field_value((expected ^ got) & mask, 236, 20) != 0) text = {text, " tag"};
+    return text;
+  endfunction
+
+  function automatic bit newer_than(input logic [7:0] newer, input logic [7:0] older);
+    logic [7:0] distance;
+    distance = newer - older;
+    return distance >= 8'd1 && distance <= 8'd127;
+  endfunction
+
+  // Track link checker
+  function automatic bit label_open(input int label, input string what);
+    if (label_state[label] == PENDING) return 1'b1;
+    if (label_state[label] == 0) fail($sformatf("%s of event %0d, which was never sent", what, label));
+    else if (label_state[label] == COMPLETE) fail($sformatf("%s of event %0d after its end-of-event beat", what, label));
+    else fail($sformatf("%s of event %0d, which a core reset cleared", what, label));
+    return 1'b0;
+  endfunction
+
+  function automatic void complete_event(input int label);
+    int job;
+    job = label_job[label];
+    label_state[label] = COMPLETE;
+    checked_events++;
+    acc_steps += jobs[job].steps;
+    acc_hits += jobs[job].hits;
+    acc_tracks += longint'(jobs[job].tracks);
+    $display("event %0d complete, %0d tracks, cycle %0d", label, jobs[job].tracks, cycle);
+  endfunction
+
+  function automatic void collect_beat(input logic [255:0] beat);
+    int label;
+    int index;
+    int key;
+    int job;
+    label = int'(beat[253:246]);
+    index = int'(beat[245:236]);
+    key = label * 1024 + index;
+    if (last_beat_label >= 0 && last_beat_label != label && label_state[last_beat_label] == PENDING) interleaves++;
+    last_beat_label = label;
+    case (beat[255:254])
+      2'd0: begin
+        if (head_pending) fail($sformatf("head of event %0d seed %0d not followed by its tail", pending_key / 1024, pending_key % 1024));
+        head_pending = 1'b1;
+        pending_key = key;
+        head_cycle[key] = cycle;
+        if (label_open(label, "head")) begin
+          if (!expect_head.exists(key)) fail($sformatf("head of event %0d seed %0d, a track that was not expected", label, index));
+          else if (track_seen.exists(key)) fail($sformatf("track of event %0d seed %0d sent twice", label, index));
+          else if (((beat ^ expect_head[key]) & expect_head_mask[key]) != 0) begin
+            fail($sformatf("head of event %0d seed %0d differs:%s", label, index, field_diff(1'b0, expect_head[key], beat, expect_head_mask[key])));
+            $display("  expected %h", expect_head[key]);
+            $display("  got      %h", beat);
+          end
+        end
+      end
+      2'd1: begin
+        if (!head_pending || pending_key != key) begin
+          fail($sformatf("tail of event %0d seed %0d without its head just before", label, index));
+        end else if (label_open(label, "tail") && expect_tail.exists(key) && !track_seen.exists(key)) begin
+          if (((beat ^ expect_tail[key]) & expect_tail_mask[key]) != 0) begin
+            fail($sformatf("tail of event %0d seed %0d differs:%s", label, index, field_diff(1'b1, expect_tail[key], beat, expect_tail_mask[key])));
+            $display("  expected %h", expect_tail[key]);
+            $display("  got      %h", beat);
+          end
+          track_seen[key] = 1'b1;
+          label_received[label]++;
+          label_last_tail_cycle[label] = cycle;
+          checked_tracks++;
+          if (checked_tracks % 32 == 0) $display("checked %0d tracks", checked_tracks);
+        end
+        head_pending = 1'b0;
+      end
+      2'd2: begin
+        if (head_pending) fail($sformatf("end of event %0d between a head and its tail", label));
+        head_pending = 1'b0;
+        if (label_open(label, "end-of-event beat")) begin
+          job = label_job[label];
+          if (!label_closed[label]) fail($sformatf("end of event %0d before its end-of-event seed beat was accepted", label));
+          if (label_received[label] != jobs[job].tracks) begin
+            fail($sformatf("event %0d ended after %0d of its %0d tracks", label, label_received[label], jobs[job].tracks));
+          end
+          if (beat != expect_end[label]) begin
+            fail($sformatf("end-of-event beat of event %0d: expected count %0d got %0d", label, expect_end[label][9:0], beat[9:0]));
+            $display("  expected %h", expect_end[label]);
+            $display("  got      %h", beat);
+          end
+          complete_event(label);
+        end
+      end
+      default: fail($sformatf("track beat of reserved type 3 for event %0d", label));
+    endcase
+  endfunction
+
+  // Case loading
+  task automatic load_case(input string name);
+    string folder;
+    int events;
+    int seed_offset;
+    int track_offset;
+    longint steps;
+    longint hits;
+    folder = {"tests/cases/", name, "/"};
+    for (int i = 0; i < 5; i++) file_counts[i] = 0;
+    $readmemh({folder, "counts.hex"}, file_counts);
+    $readmemh({folder, "events.hex"}, file_events);
+    $readmemh({folder, "event_counts.hex"}, file_event_counts);
+    $readmemh({folder, "settings.hex"}, file_settings);
+    $readmemh({folder, "clusters.hex"}, file_clusters);
+    $readmemh({folder, "seeds.hex"}, file_seeds);
+    $readmemh({folder, "tracks.hex"}, file_tracks);
+    events = int'(file_counts[0]);
+    if (events < 1 || events > 8 || source_count + events > SOURCES) begin
+      $display("BENCH FAIL: case %s has %0d events", name, events);
+      $fatal(1, "bad case");
+    end
+    seed_offset = 0;
+    track_offset = 0;
+    steps = 0;
+    hits = 0;
+    for (int e = 0; e < events; e++) begin
+      int s;
+      s = source_count + e;
+      source_event[s] = file_events[e];
+      source_seed_first[s] = seed_store.size();
+      source_seed_count[s] = int'(file_event_counts[2 * e]);
+      source_track_first[s] = track_store.size();
+      source_track_count[s] = int'(file_event_counts[2 * e + 1]);
+      for (int i = 0; i < 6; i++) source_settings[s][i] = file_settings[6 * e + i];
+      for (int k = 0; k < 512; k++) cluster_store[512 * s + k] = file_clusters[512 * e + k];
+      for (int b = 0; b < source_seed_count[s]; b++) seed_store.push_back(file_seeds[seed_offset + b]);
+      for (int b = 0; b < source_track_count[s]; b++) track_store.push_back(file_tracks[track_offset + b]);
+      seed_offset += source_seed_count[s];
+      track_offset += source_track_count[s];
+      steps += source_steps(s);
+      hits += source_hits(s);
+    end
+    if (seed_offset != int'(file_counts[1]) || track_offset != int'(file_counts[2])) begin
+      $display("BENCH FAIL: case %s beat counts disagree with counts.hex", name);
+      $fatal(1, "bad case");
+    end
+    if (steps != longint'(file_counts[3]) || hits != longint'(file_counts[4])) begin
+      $display("BENCH FAIL: case %s steps %0d hits %0d from the track beats, counts.hex says %0d and %0d", name, steps,
+               hits, file_counts[3], file_counts[4]);
+      $fatal(1, "bad case");
+    end
+    $display("case %s: %0d events, %0d seed beats, %0d track beats, %0d steps", name, events, seed_offset,
+             track_offset, steps);
+    source_count += events;
+  endtask
+
+  // Row steps of a track: rows advanced, plus the step that left the sector
+  function automatic longint track_steps(input logic [255:0] seed, input logic [255:0] tail);
+    return longint'(tail[167:162]) - longint'(seed[233:228]) + (tail[183:182] == 2'd1 ? 1 : 0);
+  endfunction
+
+  function automatic logic [255:0] seed_of(input int s, input int index);
+    for (int b = 0; b < source_seed_count[s]; b++) begin
+      if (seed_store[source_seed_first[s] + b][255:254] == 2'd0 &&
+          int'(seed_store[source_seed_first[s] + b][219:210]) == index) return seed_store[source_seed_first[s] + b];
+    end
+    $display("BENCH FAIL: source event %0d has a track for seed %0d but no such seed", source_event[s], index);
+    $fatal(1, "bad case");
+    return '0;
+  endfunction
+
+  function automatic longint source_steps(input int s);
+    longint total;
+    logic [255:0] tail;
+    total = 0;
+    for (int t = 0; t + 1 < source_track_count[s]; t += 2) begin
+      tail = track_store[source_track_first[s] + t + 1];
+      total += track_steps(seed_of(s, int'(tail[245:236])), tail);
+    end
+    return total;
+  endfunction
+
+  function automatic longint source_hits(input int s);
+    longint total;
+    total = 0;
+    for (int t = 0; t + 1 < source_track_count[s]; t += 2) total += longint'(track_store[source_track_first[s] + t + 1][174:168]);
+    return total;
+  endfunction
+
+  // Schedule building
+  function automatic void claim_label(input logic [7:0] label, input int job);
+    if (label_state[label] != 0) begin
+      $display("BENCH FAIL: event number %0d scheduled twice", label);
+      $fatal(1, "bad schedule");
+    end
+    label_state[label] = PENDING;
+    label_job[label] = job;
+  endfunction
+
+  function automatic int add_job(input int s, input logic [7:0] label);
+    job_t job;
+    logic [255:0] beat;
+    int key;
+    job = '{default: 0};
+    job.source = s;
+    job.label = label;
+    job.seed_first = send_seeds.size();
+    job.seed_count = source_seed_count[s];
+    job.settings = source_settings[s];
+    job.tracks = (source_track_count[s] - 1) / 2;
+    claim_label(label, jobs.size());
+    for (int b = 0; b < source_seed_count[s]; b++) begin
+      beat = seed_store[source_seed_first[s] + b];
+      beat[227:220] = label;
+      send_seeds.push_back(beat);
+    end
+    for (int t = 0; t + 1 < source_track_count[s]; t += 2) begin
+      beat = track_store[source_track_first[s] + t];
+      key = int'(label) * 1024 + int'(beat[245:236]);
+      beat[253:246] = label;
+      expect_head[key] = beat;
+      expect_head_mask[key] = '1;
+      beat = track_store[source_track_first[s] + t + 1];
+      job.steps += track_steps(seed_of(s, int'(beat[245:236])), beat);
+      job.hits += longint'(beat[174:168]);
+      beat[253:246] = label;
+      expect_tail[key] = beat;
+      expect_tail_mask[key] = '1;
+    end
+    beat = track_store[source_track_first[s] + source_track_count[s] - 1];
+    if (beat[255:254] != 2'd2 || int'(beat[9:0]) != job.tracks) begin
+      $display("BENCH FAIL: source event %0d does not end with its end-of-event beat", source_event[s]);
+      $fatal(1, "bad case");
+    end
+    beat[253:246] = label;
+    expect_end[label] = beat;
+    jobs.push_back(job);
+    return jobs.size() - 1;
+  endfunction
+
+  // Probe event: no clusters and one straight seed, so only the miss limit ends the track
+  function automatic int add_probe(input logic [7:0] label, input int miss_limit);
+    job_t job;
+    logic [255:0] seed;
+    logic [255:0] head;
+    logic [255:0] tail;
+    int rows;
+    int key;
+    job = '{default: 0};
+    job.source = PROBE;
+    job.label = label;
+    job.seed_first = send_seeds.size();
+    job.seed_count = 2;
+    for (int i = 0; i < 6; i++) job.settings[i] = DEFAULTS[i];
+    job.settings[5] = miss_limit;
+    job.tracks = 1;
+    job.after_previous = 1'b1;
+    claim_label(label, jobs.size());
+    seed = '0;
+    seed[23:0] = 24'd32 << 16;
+    seed[47:24] = 24'd32 << 16;
+    seed[137:120] = 18'd1475;
+    seed[155:138] = 18'd1475;
+    seed[173:156] = 18'd419;
+    seed[191:174] = 18'd419;
+    seed[209:192] = 18'd4295;
+    seed[227:220] = label;
+    send_seeds.push_back(seed);
+    send_seeds.push_back({2'd1, 26'd0, label, 220'd0});
+    rows = (miss_limit > 0 && miss_limit < 63) ? miss_limit : 63;
+    key = int'(label) * 1024;
+    head = '0;
+    head[119:0] = seed[119:0];
+    head[253:246] = label;
+    tail = '0;
+    tail[167:162] = rows[5:0];
+    tail[181:175] = rows[6:0];
+    tail[183:182] = miss_limit > 0 ? 2'd2 : 2'd0;
+    tail[253:246] = label;
+    tail[255:254] = 2'd1;
+    expect_head[key] = head;
+    expect_tail[key] = tail;
+    expect_head_mask[key] = {28'hFFFFFFF, 108'd0, 120'hFFFFFFFFFFFFFFFFFFFFFFFFFFFFFF};
+    expect_tail_mask[key] = {94'h3FFFFFFFFFFFFFFFFFFFFFFF, 162'd0};
+    job.steps = longint'(rows);
+    expect_end[label] = {2'd2, label, 246'd1};
+    jobs.push_back(job);
+    return jobs.size() - 1;
+  endfunction
+
+  // Cluster stream driver
+  function automatic logic [127:0] cluster_word(input int job, input int k);
+    if (jobs[job].source == PROBE) return '1;
+    return cluster_store[512 * jobs[job].source + k];
+  endfunction
+
+  function automatic void note_cluster(input int job, input int k, input longint accept_cycle);
+    logic [7:0] label;
+    logic [7:0] previous;
+    label = jobs[job].label;
+    if (k == 0) begin
+      previous = label - 8'd2;
+      if (label_state[previous] == PENDING && label_loaded[previous] && !label_closed[previous]) begin
+        fail($sformatf("event %0d loaded into the buffer of event %0d before that event was closed", label, previous));
+      end
+      label_started[label] = 1'b1;
+      label_first_beat_cycle[label] = accept_cycle;
+      loader_newest = label;
+      loader_newest_valid = 1'b1;
+      loader_newest_cycle = accept_cycle;
+    end
+    if (k == 511) begin
+      label_loaded[label] = 1'b1;
+      label_loaded_cycle[label] = accept_cycle;
+    end
+  endfunction
+
+  task automatic offer_cluster(input logic [127:0] word, input logic [8:0] user, input bit last, input int epoch,
+                               output bit accepted, output longint accept_cycle);
+    cl_tdata = word;
+    cl_tuser = user;
+    cl_tlast = last;
+    cl_tvalid = 1'b1;
+    accepted = 1'b0;
+    accept_cycle = 0;
+    while (!accepted && core_epoch == epoch) begin
+      @(posedge clk);
+      accepted = cl_tready;
+      accept_cycle = cycle;
+      #(drive_delay);
+    end
+  endtask
+
+  task automatic send_dropped_clusters(input int job, input int first);
+    bit accepted;
+    longint accept_cycle;
+    int epoch;
+    epoch = core_epoch;
+    $display("sending beats %0d to 511 of event %0d after the reset, to be dropped", first, jobs[job].label);
+    for (int k = first; k < 512; k++) begin
+      offer_cluster(cluster_word(job, k), {1'b0, jobs[job].label}, k == 511, epoch, accepted, accept_cycle);
+      if (!accepted) return;
+    end
+  endtask
+
+  task automatic send_event_clusters(input int job, output bit advance);
+    bit accepted;
+    longint accept_cycle;
+    int epoch;
+    epoch = core_epoch;
+    advance = 1'b1;
+    $display("loading event %0d, cycle %0d", jobs[job].label, cycle);
+    for (int k = 0; k < 512; k++) begin
+      cluster_beat = k;
+      if (cluster_gaps && $urandom_range(7, 0) == 0) begin
+        cl_tvalid = 1'b0;
+        repeat ($urandom_range(4, 1)) @(posedge clk);
+        #(drive_delay);
+      end
+      accepted = 1'b0;
+      if (core_epoch == epoch) begin
+        offer_cluster(cluster_word(job, k), {k == 0, jobs[job].label}, k == 511, epoch, accepted, accept_cycle);
+      end
+      if (accepted) begin
+        note_cluster(job, k, accept_cycle);
+      end else begin
+        if (k == 0) begin
+          advance = 1'b0;
+          return;
+        end
+        if (resend_remainder) send_dropped_clusters(job, k);
+        return;
+      end
+    end
+    cl_tvalid = 1'b0;
+  endtask
+
+  task automatic cluster_driver();
+    bit advance;
+    int job;
+    int waited;
+    job = 0;
+    @(posedge clk);
+    #(drive_delay);
+    while (job < jobs.size()) begin
+      cluster_job = job;
+      cluster_beat = 0;
+      if (label_state[jobs[job].label] == CLEARED) begin
+        job++;
+        continue;
+      end
+      if (jobs[job].clusters_after_seeds) begin
+        waited = 0;
+        while (!(seed_job > job || (seed_job == job && (seed_index >= 1 || waited >= 64)))) begin
+          @(posedge clk);
+          if (seed_job == job) waited++;
+          #(drive_delay);
+        end
+        repeat (40) @(posedge clk);
+        #(drive_delay);
+      end
+      send_event_clusters(job, advance);
+      if (advance) job++;
+    end
+    cl_tvalid = 1'b0;
+    cluster_job = jobs.size();
+  endtask
+
+  // Seed link driver
+  function automatic void check_held_beat();
+    logic [7:0] label;
+    bit loaded;
+    bit dropped;
+    if (!held_valid) return;
+    label = held_beat[227:220];
+    loaded = label_loaded[label] && label_loaded_cycle[label] < cycle;
+    dropped = loader_newest_valid && loader_newest_cycle < cycle && newer_than(loader_newest, label);
+    if (!loaded && !dropped) begin
+      fail($sformatf("seed beat of event %0d left the input register before its clusters were loaded", label));
+    end else if (!loaded && label_state[label] != CLEARED) begin
+      fail($sformatf("seed beat of event %0d dropped although the event was sent whole", label));
+    end
+  endfunction
+
+  function automatic void note_seed(input logic [255:0] beat);
+    logic [7:0] label;
+    check_held_beat();
+    label = beat[227:220];
+    label_started[label] = 1'b1;
+    if (beat[255:254] == 2'd0) seed_cycle[int'(label) * 1024 + int'(beat[219:210])] = cycle;
+    if (beat[255:254] == 2'd1) label_closed[label] = 1'b1;
+    held_beat = beat;
+    held_valid = 1'b1;
+  endfunction
+
+  task automatic send_seed(input logic [255:0] beat);
+    bit accepted;
+    seed_data = beat;
+    seed_valid = 1'b1;
+    accepted = 1'b0;
+    while (!accepted) begin
+      @(posedge clk);
+      accepted = seed_ready;
+      if (accepted) note_seed(beat);
+      #(drive_delay);
+    end
+    seed_valid = 1'b0;
+  endtask
+
+  task automatic write_settings(input logic [5:0][31:0] values);
+    bit ok;
+    axi_acquire();
+    settings_current = values;
+    for (int i = 0; i < 6; i++) axi_write(12'h004 + 12'(4 * i), values[i], 4'hF, ok);
+    axi_release();
+  endtask
+
+  task automatic seed_driver();
+    @(posedge clk);
+    #(drive_delay);
+    for (int job = 0; job < jobs.size(); job++) begin
+      if (jobs[job].after_previous && job > 0) begin
+        while (label_state[jobs[job - 1].label] == PENDING || !label_loaded[jobs[job].label]) @(posedge clk);
+        #(drive_delay);
+      end
+      write_settings(jobs[job].settings);
+      seed_job = job;
+      seed_index = 0;
+      for (int b = 0; b < jobs[job].seed_count; b++) begin
+        if (seed_gaps && $urandom_range(3, 0) == 0) begin
+          repeat ($urandom_range(6, 1)) @(posedge clk);
+          #(drive_delay);
+        end
+        seed_index = b;
+        send_seed(send_seeds[jobs[job].seed_first + b]);
+      end
+      if (jobs[job].disturb_after_seeds) disturb_settings(jobs[job].label);
+      if (jobs[job].control_reset_after_seeds) begin
+        $display("control reset while event %0d runs", jobs[job].label);
+        pulse_reset(1'b0, 1'b1, $urandom_range(1, 0), 0, 0);
+        check_registers("after the control reset");
+      end
+    end
+    seed_job = jobs.size();
+  endtask
+
+  // Track link ready
+  task automatic trk_ready_driver();
+    bit hold;
+    hold = 1'b0;
+    forever begin
+      @(posedge clk);
+      if (trk_valid && trk_ready && trk_data[255:254] == 2'd0 && hold_after_head) hold = 1'b1;
+      if (!hold_after_head) hold = 1'b0;
+      #(drive_delay);
+      if (hold) trk_ready = 1'b0;
+      else if (trk_mode == 0) trk_ready = 1'b1;
+      else trk_ready = $urandom_range(9, 0) < 6;
+    end
+  endtask
+
+  // AXI response ready
+  task automatic axi_ready_driver();
+    forever begin
+      @(posedge axi_clk);
+      #(drive_delay);
+      axil_bready = axi_random_ready ? $urandom_range(2, 0) != 0 : 1'b1;
+      axil_rready = axi_random_ready ? $urandom_range(2, 0) != 0 : 1'b1;
+    end
+  endtask
+
+  // AXI master
+  task automatic axi_acquire();
+    while (axi_lock) @(posedge axi_clk);
+    axi_lock = 1'b1;
+  endtask
+
+  function automatic void axi_release();
+    axi_lock = 1'b0;
+  endfunction
+
+  function automatic void shadow_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe);
+    int i;
+    if (address[11:2] < 10'd1 || address[11:2] > 10'd6) return;
+    i = int'(address[11:2]) - 1;
+    for (int b = 0; b < 4; b++) if (strobe[b]) shadow[i][8*b +: 8] = data[8*b +: 8];
+  endfunction
+
+  task automatic axi_access(input bit do_write, input logic [11:0] write_address, input logic [31:0] write_data,
+                            input logic [3:0] strobe, input bit do_read, input logic [11:0] read_address,
+                            input bit together, output logic [31:0] read_data, output int write_edge,
+                            output int read_edge, output bit ok);
+    int epoch;
+    int edges;
+    int aw_wait;
+    int w_wait;
+    int ar_wait;
+    int b_first;
+    bit aw_done;
+    bit w_done;
+    bit ar_done;
+    bit b_done;
+    bit r_done;
+    epoch = axi_epoch;
+    aw_wait = (axi_jitter && !together) ? $urandom_range(2, 0) : 0;
+    w_wait = (axi_jitter && !together) ? $urandom_range(2, 0) : 0;
+    ar_wait = (axi_jitter && !together) ? $urandom_range(1, 0) : 0;
+    aw_done = !do_write;
+    w_done = !do_write;
+    b_done = !do_write;
+    ar_done = !do_read;
+    r_done = !do_read;
+    write_edge = -1;
+    read_edge = -1;
+    b_first = -1;
+    edges = 0;
+    read_data = '0;
+    ok = 1'b0;
+    @(posedge axi_clk);
+    #(drive_delay);
+    if (axi_epoch != epoch || !axi_rst_n) return;
+    axil_awaddr = write_address;
+    axil_wdata = write_data;
+    axil_wstrb = strobe;
+    axil_araddr = read_address;
+    while (!(b_done && r_done)) begin
+      axil_awvalid = !aw_done && edges >= aw_wait;
+      axil_wvalid = !w_done && edges >= w_wait;
+      axil_arvalid = !ar_done && edges >= ar_wait;
+      @(posedge axi_clk);
+      edges++;
+      if (axi_epoch != epoch) break;
+      if (!b_done && axil_bvalid) begin
+        if (write_edge < 0) fail($sformatf("B beat before the write to %h arrived", write_address));
+        if (b_first < 0) begin
+          b_first = edges;
+          if (write_edge >= 0 && b_first - write_edge > 2) fail($sformatf("B beat %0d cycles after the write to %h arrived", b_first - write_edge, write_address));
+        end
+        if (axil_bready) begin
+          b_done = 1'b1;
+          if (axil_bresp != 2'd0) fail($sformatf("write to %h answered with response %0d", write_address, axil_bresp));
+        end
+      end
+      if (!r_done && axil_rvalid) begin
+        if (read_edge < 0) fail($sformatf("R beat before the read of %h was accepted", read_address));
+        if (axil_rready) begin
+          r_done = 1'b1;
+          read_data = axil_rdata;
+          if (axil_rresp != 2'd0) fail($sformatf("read of %h answered with response %0d", read_address, axil_rresp));
+        end
+      end
+      if (axil_awvalid && axil_awready) aw_done = 1'b1;
+      if (axil_wvalid && axil_wready) w_done = 1'b1;
+      if (axil_arvalid && axil_arready && read_edge < 0) begin
+        ar_done = 1'b1;
+        read_edge = edges;
+        r_outstanding++;
+      end
+      if (do_write && aw_done && w_done && write_edge < 0) begin
+        write_edge = edges;
+        b_outstanding++;
+      end
+      #(drive_delay);
+      if (edges > 400) begin
+        fail($sformatf("AXI access to %h timed out", do_write ? write_address : read_address));
+        break;
+      end
+    end
+    axil_awvalid = 1'b0;
+    axil_wvalid = 1'b0;
+    axil_arvalid = 1'b0;
+    ok = b_done && r_done && axi_epoch == epoch;
+    if (ok && do_write) shadow_write(write_address, write_data, strobe);
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe, output bit ok);
+    logic [31:0] unused_data;
+    int write_edge;
+    int read_edge;
+    axi_access(1'b1, address, data, strobe, 1'b0, 12'd0, 1'b0, unused_data, write_edge, read_edge, ok);
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output bit ok);
+    int write_edge;
+    int read_edge;
+    axi_access(1'b0, 12'd0, 32'd0, 4'd0, 1'b1, address, 1'b0, data, write_edge, read_edge, ok);
+  endtask
+
+  // Read one register, failing on an aborted access
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    bit ok;
+    axi_read(address, data, ok);
+    if (!ok) fail($sformatf("read of %h did not complete", address));
+  endtask
+
+  // Write and read one register, both offered in the same cycle
+  task automatic write_read_together(input logic [11:0] address, input logic [31:0] data, input string when);
+    logic [31:0] old_value;
+    logic [31:0] value;
+    int write_edge;
+    int read_edge;
+    int i;
+    bit ok;
+    i = int'(address[11:2]) - 1;
+    old_value = shadow[i];
+    axi_access(1'b1, address, data, 4'hF, 1'b1, address, 1'b1, value, write_edge, read_edge, ok);
+    if (!ok) begin
+      fail($sformatf("write and read of %h %s did not complete", address, when));
+      return;
+    end
+    if (read_edge <= write_edge && ((value ^ old_value) & FIELD_MASKS[i]) != 0) begin
+      fail($sformatf("read of %h in the cycle of its write %s returned %h, expected the old value %h", address, when, value, old_value));
+    end
+    if (read_edge >= write_edge + 2 && ((value ^ data) & FIELD_MASKS[i]) != 0) begin
+      fail($sformatf("read of %h after its write %s returned %h, expected %h", address, when, value, data));
+    end
+  endtask
+
+  // Register checks
+  task automatic check_registers(input string when);
+    logic [31:0] value;
+    axi_acquire();
+    read_register(REG_ID, value);
+    if (value[31:8] != 24'h4B5446 || int'(value[7:0]) != multipliers) fail($sformatf("ID reads %h %s", value, when));
+    for (int i = 0; i < 6; i++) begin
+      read_register(12'h004 + 12'(4 * i), value);
+      if (((value ^ shadow[i]) & FIELD_MASKS[i]) != 0) begin
+        fail($sformatf("register %h reads %h %s, expected %h", 12'h004 + 12'(4 * i), value, when, shadow[i] & FIELD_MASKS[i]));
+      end
+    end
+    axi_release();
+  endtask
+
+  task automatic check_counters_clear(input string when);
+    logic [31:0] value;
+    for (int i = 0; i < 4; i++) begin
+      read_register(REG_STEP_COUNT + 12'(4 * i), value);
+      if (value != 0) fail($sformatf("counter %h reads %0d %s, expected 0", REG_STEP_COUNT + 12'(4 * i), value, when));
+    end
+  endtask
+
+  // Background control traffic
+  task automatic axi_noise_driver();
+    logic [31:0] value;
+    logic [11:0] address;
+    int kind;
+    bit ok;
+    forever begin
+      repeat ($urandom_range(100, 12)) @(posedge axi_clk);
+      if (!axi_noise || axi_reserved || axi_lock) continue;
+      axi_acquire();
+      kind = $urandom_range(5, 0);
+      if (kind < 3) begin
+        address = 12'(4 * $urandom_range(11, 0));
+        axi_read(address, value, ok);
+        if (ok && address == REG_ID && value[31:8] != 24'h4B5446) fail($sformatf("ID reads %h", value));
+        if (ok && address >= 12'h004 && address <= 12'h018 && ((value ^ shadow[address[11:2] - 1]) & FIELD_MASKS[address[11:2] - 1]) != 0) begin
+          fail($sformatf("register %h reads %h, expected %h", address, value, shadow[address[11:2] - 1] & FIELD_MASKS[address[11:2] - 1]));
+        end
+      end else if (kind < 5) begin
+        address = 12'(4 * $urandom_range(1023, 13));
+        axi_write(address, $urandom, 4'($urandom_range(15, 0)), ok);
+        axi_read(address, value, ok);
+        if (ok && value != 0) fail($sformatf("unmapped address %h reads %h", address, value));
+      end else begin
+        axi_write(REG_ID, $urandom, 4'hF, ok);
+        axi_read(REG_ID, value, ok);
+        if (ok && (value[31:8] != 24'h4B5446 || int'(value[7:0]) != multipliers)) fail($sformatf("ID reads %h after a write to it", value));
+      end
+      axi_release();
+    end
+  endtask
+
+  // Register writes while an event runs
+  task automatic disturb_settings(input logic [7:0] label);
+    logic [31:0] value;
+    logic [11:0] address;
+    int write_edge;
+    int read_edge;
+    bit ok;
+    $display("writing the settings registers while event %0d runs", label);
+    axi_acquire();
+    for (int n = 0; n < 12; n++) begin
+      address = 12'h004 + 12'(4 * $urandom_range(5, 0));
+      axi_write(address, $urandom, 4'($urandom_range(15, 1)), ok);
+    end
+    for (int i = 0; i < 6; i++) begin
+      address = 12'h004 + 12'(4 * i);
+      axi_access(1'b1, address, $urandom, 4'hF, 1'b0, 12'd0, 1'b0, value, write_edge, read_edge, ok);
+      read_register(address, value);
+      if (((value ^ shadow[i]) & FIELD_MASKS[i]) != 0) fail($sformatf("register %h reads %h after a write of %h", address, value, shadow[i]));
+    end
+    write_read_together(REG_WINDOW, $urandom, "during an event");
+    axi_release();
+  endtask
+
+  // Reset pulse at the shortest legal length, starting inside a clk cycle of the given phase
+  task automatic pulse_reset(input bit core, input bit control, input int phase, input int stagger, input int fixed_offset);
+    int offset;
+    do @(posedge clk); while (axi_clk != (phase == 0));
+    offset = fixed_offset > 0 ? fixed_offset : $urandom_range(period_ps - 20, 20);
+    if (offset > drive_delay - 5 && offset < drive_delay + 5) offset = drive_delay + 9;
+    if (offset > period_ps / 2 - 5 && offset < period_ps / 2 + 5) offset = period_ps / 2 + 9;
+    #(offset);
+    $display("%s%s reset at cycle %0d, phase %0d, offset %0d ps", core ? "core" : "", control ? " control" : "", cycle, phase, offset);
+    if (core) begin
+      rst_n = 1'b0;
+      note_core_reset();
+    end
+    if (control && stagger > 0) #(stagger * period_ps);
+    if (control) begin
+      axi_rst_n = 1'b0;
+      note_control_reset();
+    end
+    #1;
+    if (core && (cl_tready || seed_ready || trk_valid)) fail("core handshake output high just after rst_n fell");
+    if (control && (axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid)) fail("AXI handshake output high just after axi_rst_n fell");
+    #(8 * period_ps - 1 - stagger * period_ps);
+    if (core) rst_n = 1'b1;
+    if (control && stagger > 0) #(stagger * period_ps);
+    if (control) axi_rst_n = 1'b1;
+  endtask
+
+  // A core reset also empties the seed input register, so every event with a beat taken is cleared
+  function automatic void note_core_reset();
+    int voided;
+    core_epoch++;
+    voided = 0;
+    foreach (jobs[j]) begin
+      if (label_state[jobs[j].label] == PENDING && label_started[jobs[j].label]) begin
+        label_state[jobs[j].label] = CLEARED;
+        cleared_events++;
+        voided++;
+      end
+    end
+    for (int l = 0; l < 256; l++) label_loaded[l] = 1'b0;
+    loader_newest_valid = 1'b0;
+    held_valid = 1'b0;
+    head_pending = 1'b0;
+    last_beat_label = -1;
+    acc_steps = 0;
+    acc_hits = 0;
+    acc_tracks = 0;
+    base_low = 0;
+    base_high = 0;
+    counts_exact = 1'b1;
+    $display("core reset clears %0d events in flight", voided);
+  endfunction
+
+  function automatic void note_control_reset();
+    axi_epoch++;
+    axil_awvalid = 1'b0;
+    axil_wvalid = 1'b0;
+    axil_arvalid = 1'b0;
+    b_outstanding = 0;
+    r_outstanding = 0;
+    for (int i = 0; i < 6; i++) shadow[i] = DEFAULTS[i];
+  endfunction
+
+  // Scenario helpers
+  task automatic wait_jobs(input int count);
+    bit busy;
+    do begin
+      @(posedge clk);
+      busy = 1'b0;
+      for (int j = 0; j < count && j < jobs.size(); j++) if (label_state[jobs[j].label] == PENDING) busy = 1'b1;
+    end while (busy);
+  endtask
+
+  task automatic wait_mid_loading(input int target, input int beat);
+    while (!(cluster_job >= target && cluster_beat >= beat && cluster_beat < 300 && seed_index <= 1 && seed_job == cluster_job)) begin
+      @(posedge clk);
+      if (cluster_job >= jobs.size()) begin
+        fail("reset scenario found no event loading");
+        return;
+      end
+    end
+  endtask
+
+  // Core and control resets in mid-traffic, with a command in flight
+  task automatic reset_scenario(input int round, input bit core, input bit control);
+    logic [31:0] value;
+    longint old_count;
+    longint new_count;
+    logic [5:0][31:0] pattern;
+    longint start_cycle;
+    longint window;
+    int stagger;
+    bit ok;
+    bit pending_command;
+    pending_command = !(control && !core && round % 2 == 0);
+
+    // Set the command toggle well ahead of a control reset with no command in flight
+    if (control && !core && round == 2) begin
+      axi_reserved = 1'b1;
+      axi_acquire();
+      start_cycle = cycle;
+      read_register(REG_STEP_COUNT, value);
+      old_count = longint'(value);
+      axi_write(REG_COMMAND, 32'd1, 4'hF, ok);
+      repeat (16) @(posedge clk);
+      read_register(REG_STEP_COUNT, value);
+      new_count = longint'(value);
+      window = (cycle - start_cycle) * 2 / issue_interval + 2;
+      if (new_count > window) fail($sformatf("COMMAND did not clear STEP_COUNT: %0d before, %0d after", old_count, new_count));
+      base_low += old_count;
+      base_high += old_count + window;
+      counts_exact = 1'b0;
+      axi_release();
+      axi_reserved = 1'b0;
+    end
+
+    wait_mid_loading(1 + 3 * round, $urandom_range(150, 40));
+    axi_reserved = 1'b1;
+    axi_acquire();
+    $display("reset round %0d: core %0d control %0d", round, core, control);
+    start_cycle = cycle;
+    read_register(REG_STEP_COUNT, value);
+      old_count = longint'(value);
+    if (core) begin
+      for (int i = 0; i < 6; i++) pattern[i] = DEFAULTS[i] ^ (32'h15 << i);
+      for (int i = 0; i < 6; i++) axi_write(12'h004 + 12'(4 * i), pattern[i], 4'hF, ok);
+    end
+    if (pending_command) axi_write(REG_COMMAND, 32'd1, 4'hF, ok);
+
+    // Keep a read in flight across the reset
+    flight_done = 1'b0;
+    fork
+      begin
+        logic [31:0] ignored;
+        axi_read(REG_STATUS, ignored, flight_ok);
+        flight_done = 1'b1;
+      end
+    join_none
+    repeat (round) @(posedge clk);
+    resend_remainder = round % 2 == 0;
+    stagger = round >= 2 && core && control ? 1 : 0;
+
+    // Drop rst_n 100 ps ahead of an axi_clk edge in the last core-only round
+    pulse_reset(core, control, round % 2, stagger, core && !control && round == 3 ? period_ps - 100 : 0);
+    while (!flight_done) @(posedge axi_clk);
+    if (!control && !flight_ok) fail("AXI read in flight across the core reset did not complete");
+    if (control) begin
+      write_read_together(REG_WINDOW, 32'd51, "in the first cycle after the control reset");
+      read_register(REG_WINDOW, value);
+      if ((value & 32'hFFF) != 32'd51) fail($sformatf("WINDOW reads %h after the first write following the control reset", value));
+      shadow[0] = 32'd51;
+    end
+    for (int i = 0; i < 6; i++) begin
+      read_register(12'h004 + 12'(4 * i), value);
+      if (((value ^ shadow[i]) & FIELD_MASKS[i]) != 0) begin
+        fail($sformatf("register %h reads %h after the reset, expected %h", 12'h004 + 12'(4 * i), value, shadow[i] & FIELD_MASKS[i]));
+      end
+    end
+    if (core) check_counters_clear("after the core reset");
+    for (int i = 0; i < 6; i++) axi_write(12'h004 + 12'(4 * i), settings_current[i], 4'hF, ok);
+    // Hold STEP_COUNT to a range when a command in flight may or may not have cleared it
+    if (control && !core) begin
+      repeat (32) @(posedge clk);
+      read_register(REG_STEP_COUNT, value);
+      new_count = longint'(value);
+      window = (cycle - start_cycle) * 2 / issue_interval + 2;
+      if (!pending_command) begin
+        if (new_count < old_count) fail($sformatf("STEP_COUNT fell from %0d to %0d across a control reset with no command", old_count, new_count));
+      end else if (new_count >= old_count && new_count <= window) begin
+        base_high += old_count + window;
+        counts_exact = 1'b0;
+      end else if (new_count <= window) begin
+        base_low += old_count;
+        base_high += old_count + window;
+        counts_exact = 1'b0;
+      end else if (new_count < old_count) begin
+        fail($sformatf("STEP_COUNT %0d after the control reset, %0d before it", new_count, old_count));
+      end
+      $display("STEP_COUNT %0d before the command, %0d after the control reset", old_count, new_count);
+    end
+    axi_release();
+    axi_reserved = 1'b0;
+    resend_remainder = 1'b0;
+  endtask
+
+  // Core reset between a head and its tail
+  task automatic head_tail_reset(input int job);
+    hold_after_head = 1'b1;
+    while (!(head_pending && pending_key / 1024 >= int'(jobs[job].label) && !trk_ready)) @(posedge clk);
+    repeat (3) @(posedge clk);
+    $display("core reset between the head and the tail of event %0d seed %0d", pending_key / 1024, pending_key % 1024);
+    pulse_reset(1'b1, 1'b0, $urandom_range(1, 0), 0, 0);
+    hold_after_head = 1'b0;
+  endtask
+
+  // Release order of the two buffers
+  task automatic check_release_order(input logic [7:0] older, input logic [7:0] empty);
+    logic [31:0] status;
+    bit seen;
+    int position;
+    while (label_state[older] == PENDING && label_state[empty] == PENDING) @(posedge clk);
+    if (label_state[older] != PENDING) begin
+      fail($sformatf("event %0d with no tracks ended after event %0d", empty, older));
+      return;
+    end
+    position = 2 * int'(empty[0]);
+    seen = 1'b0;
+    while (label_state[older] == PENDING && !seen) begin
+      axi_acquire();
+      read_register(REG_STATUS, status);
+      axi_release();
+      if (status[position +: 2] == 2'd0) seen = 1'b1;
+    end
+    if (!seen) fail($sformatf("buffer of event %0d was not free before event %0d ended", empty, older));
+    else $display("buffer %0d released while event %0d still runs", empty[0], older);
+  endtask
+
+  // Step throughput, from STEP_COUNT read at two times while 64 tracks are in flight
+  task automatic measure_throughput();
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    logic [31:0] steps;
+    longint first_cycle;
+    longint last_cycle;
+    longint first_steps;
+    longint last_steps;
+    longint sample_cycle;
+    bit have_first;
+    have_first = 1'b0;
+    last_cycle = 0;
+    last_steps = 0;
+    first_cycle = 0;
+    first_steps = 0;
+    while (cluster_job < jobs.size() || seed_job < jobs.size()) begin
+      repeat (24) @(posedge axi_clk);
+      axi_acquire();
+      read_register(REG_STATUS, status_before);
+      read_register(REG_STEP_COUNT, steps);
+      sample_cycle = cycle;
+      read_register(REG_STATUS, status_after);
+      axi_release();
+      if (status_before[10:4] == 7'd64 && status_after[10:4] == 7'd64) begin
+        if (!have_first) begin
+          first_cycle = sample_cycle;
+          first_steps = longint'(steps);
+          have_first = 1'b1;
+        end
+        last_cycle = sample_cycle;
+        last_steps = longint'(steps);
+      end
+    end
+    if (last_steps - first_steps < 100) begin
+      fail($sformatf("steady state with 64 tracks in flight too short: %0d steps", last_steps - first_steps));
+      return;
+    end
+    $display("steady state from cycle %0d to %0d, %0d steps", first_cycle, last_cycle, last_steps - first_steps);
+    $display("FIGURE step_cycles %0.3f", real'(last_cycle - first_cycle) / real'(last_steps - first_steps));
+  endtask
+
+  // Step latency of a lone track
+  task automatic measure_latency(input int short_job, input int long_job);
+    logic [31:0] value;
+    longint short_time;
+    longint long_time;
+    longint period;
+    int short_key;
+    int long_key;
+    longint step_difference;
+    short_key = int'(jobs[short_job].label) * 1024;
+    long_key = int'(jobs[long_job].label) * 1024;
+    if (!head_cycle.exists(short_key) || !head_cycle.exists(long_key) || !seed_cycle.exists(short_key) || !seed_cycle.exists(long_key)) begin
+      fail("probe tracks missing, no step period");
+      return;
+    end
+    short_time = head_cycle[short_key] - seed_cycle[short_key];
+    long_time = head_cycle[long_key] - seed_cycle[long_key];
+    step_difference = jobs[long_job].steps - jobs[short_job].steps;
+    period = (long_time - short_time + step_difference / 2) / step_difference;
+    axi_acquire();
+    read_register(REG_LATENCY_MAX, value);
+    axi_release();
+    $display("lone track: %0d steps in %0d cycles, %0d steps in %0d cycles, step period %0d, LATENCY_MAX %0d, II %0d",
+             jobs[short_job].steps, short_time, jobs[long_job].steps, long_time, period, value[5:0], issue_interval);
+    if (value[5:0] == 0) fail("LATENCY_MAX is 0 after row steps");
+    if (period < longint'(value[5:0]) || period >= longint'(value[5:0]) + issue_interval) begin
+      fail($sformatf("step period %0d of a lone track outside LATENCY_MAX %0d to %0d", period, value[5:0], longint'(value[5:0]) + issue_interval - 1));
+    end
+    if (long_time - short_time - period * step_difference > issue_interval || period * step_difference - (long_time - short_time) > issue_interval) begin
+      fail($sformatf("lone track steps not evenly spaced: %0d cycles for %0d steps", long_time - short_time, step_difference));
+    end
+    $display("FIGURE step_latency %0d", value[5:0]);
+  endtask
+
+  // Bench state at time zero, set in full since gate-level runs fill unset variables
+  function automatic void clear_state();
+    hold_after_head = 1'b0;
+    axi_reserved = 1'b0;
+    resend_remainder = 1'b0;
+    cycle = 0;
+    last_progress = 0;
+    cycle_limit = 1000000;
+    errors = 0;
+    core_epoch = 0;
+    axi_epoch = 0;
+    axi_lock = 1'b0;
+    flight_done = 1'b0;
+    flight_ok = 1'b0;
+    b_outstanding = 0;
+    r_outstanding = 0;
+    cluster_job = 0;
+    cluster_beat = 0;
+    seed_job = 0;
+    seed_index = 0;
+    held_valid = 1'b0;
+    held_beat = '0;
+    loader_newest_valid = 1'b0;
+    loader_newest = '0;
+    loader_newest_cycle = 0;
+    head_pending = 1'b0;
+    pending_key = 0;
+    last_beat_label = -1;
+    interleaves = 0;
+    checked_tracks = 0;
+    checked_events = 0;
+    cleared_events = 0;
+    acc_steps = 0;
+    acc_hits = 0;
+    acc_tracks = 0;
+    base_low = 0;
+    base_high = 0;
+    counts_exact = 1'b1;
+    multipliers = 0;
+    issue_interval = 1;
+    source_count = 0;
+    last_trk_waiting = 1'b0;
+    last_trk_data = '0;
+    last_trk_epoch = 0;
+    last_b_waiting = 1'b0;
+    last_r_waiting = 1'b0;
+    last_rdata = '0;
+    last_axi_epoch = 0;
+    settings_current = '0;
+    for (int i = 0; i < 6; i++) shadow[i] = DEFAULTS[i];
+    for (int l = 0; l < 256; l++) begin
+      label_job[l] = -1;
+      label_state[l] = 0;
+      label_received[l] = 0;
+      label_started[l] = 1'b0;
+      label_loaded[l] = 1'b0;
+      label_loaded_cycle[l] = 0;
+      label_closed[l] = 1'b0;
+      label_first_beat_cycle[l] = 0;
+      label_last_tail_cycle[l] = 0;
+      expect_end[l] = '0;
+    end
+  endfunction
+
+  // Test setup
+  task automatic configure();
+    int job;
+    trk_mode = 0;
+    axi_random_ready = 1'b0;
+    axi_jitter = 1'b0;
+    cluster_gaps = 1'b0;
+    seed_gaps = 1'b0;
+    axi_noise = 1'b0;
+    min_checked = 1;
+    need_interleave = 1'b0;
+    case (test_name)
+      "workload": begin
+        load_case("workload");
+        for (int s = 0; s < source_count; s++) job = add_job(s, source_event[s]);
+        min_checked = 2;
+      end
+      "latency": begin
+        load_case("single");
+        job = add_job(0, source_event[0]);
+        job = add_probe(source_event[0] + 8'd1, 4);
+        job = add_probe(source_event[0] + 8'd2, 0);
+        min_checked = 3;
+      end
+      "reset_core", "reset_control", "reset_both": begin
+        load_case("small");
+        for (int j = 0; j < 16; j++) job = add_job(j % source_count, 8'(250 + j));
+        trk_mode = 1;
+        axi_random_ready = 1'b1;
+        axi_jitter = 1'b1;
+        cluster_gaps = 1'b1;
+        seed_gaps = 1'b1;
+        axi_noise = 1'b1;
+        min_checked = 6;
+      end
+      "backpressure": begin
+        load_case("workload");
+        for (int s = 0; s < source_count; s++) job = add_job(s, source_event[s]);
+        trk_mode = 1;
+        axi_random_ready = 1'b1;
+        axi_jitter = 1'b1;
+        cluster_gaps = 1'b1;
+        seed_gaps = 1'b1;
+        axi_noise = 1'b1;
+        min_checked = 2;
+        need_interleave = 1'b1;
+      end
+      "order": begin
+        load_case("order");
+        for (int s = 0; s < source_count; s++) job = add_job(s, source_event[s]);
+        min_checked = 3;
+      end
+      "early_seeds": begin
+        load_case("early_seeds");
+        for (int s = 0; s < source_count; s++) job = add_job(s, source_event[s]);
+        jobs[1].clusters_after_seeds = 1'b1;
+        cluster_gaps = 1'b1;
+        min_checked = 2;
+      end
+      "empty": begin
+        load_case("empty");
+        load_case("early_seeds");
+        load_case("small");
+        for (int s = 0; s < source_count; s++) job = add_job(s, source_event[0] + 8'(s));
+        trk_mode = 1;
+        min_checked = 7;
+        need_interleave = 1'b1;
+      end
+      "saturate": begin
+        load_case("saturate");
+        for (int s = 0; s < source_count; s++) job = add_job(s, source_event[s]);
+      end
+      "settings": begin
+        load_case("settings");
+        for (int s = 0; s < source_count; s++) job = add_job(s, source_event[s]);
+        for (int s = 0; s < source_count; s++) job = add_job(s, source_event[s] + 8'(source_count));
+        jobs[0].disturb_after_seeds = 1'b1;
+        jobs[1].disturb_after_seeds = 1'b1;
+        jobs[1].control_reset_after_seeds = 1'b1;
+        axi_jitter = 1'b1;
+        axi_random_ready = 1'b1;
+        min_checked = 4;
+      end
+      default: begin
+        $display("BENCH FAIL: unknown test '%s'", test_name);
+        $fatal(1, "unknown test");
+      end
+    endcase
+    cycle_limit = 60000;
+    foreach (jobs[j]) cycle_limit += 3000 + 48 * jobs[j].steps;
+  endtask
+
+  task automatic run_scenario();
+    case (test_name)
+      "workload": measure_throughput();
+      "reset_core": for (int r = 0; r < 4; r++) reset_scenario(r, 1'b1, 1'b0);
+      "reset_control": for (int r = 0; r < 4; r++) reset_scenario(r, 1'b0, 1'b1);
+      "reset_both": for (int r = 0; r < 4; r++) reset_scenario(r, 1'b1, 1'b1);
+      "order": begin
+        check_release_order(jobs[0].label, jobs[1].label);
+        wait_jobs(jobs.size());
+        if (label_first_beat_cycle[jobs[2].label] + 128 < label_last_tail_cycle[jobs[0].label]) begin
+          fail($sformatf("event %0d started loading at cycle %0d, but event %0d sent its last track at cycle %0d", jobs[2].label,
+                         label_first_beat_cycle[jobs[2].label], jobs[0].label, label_last_tail_cycle[jobs[0].label]));
+        end
+      end
+      "empty": begin
+        wait_jobs(5);
+        if (interleaves == 0) fail("no two events interleaved on the track link");
+        head_tail_reset(5);
+      end
+      default: ;
+    endcase
+    wait_jobs(jobs.size());
+    if (test_name == "latency") measure_latency(1, 2);
+  endtask
+
+  // Quiet-state checks at the end of a run
+  task automatic final_checks();
+    logic [31:0] value;
+    longint count;
+    repeat (200) @(posedge clk);
+    axi_noise = 1'b0;
+    axi_acquire();
+    read_register(REG_STATUS, value);
+    if (value[12:0] != 13'd0) fail($sformatf("STATUS reads %h at the end, expected free buffers, no tracks, no error", value));
+    read_register(REG_STEP_COUNT, value);
+    count = longint'(value);
+    if (counts_exact && count != acc_steps) fail($sformatf("STEP_COUNT reads %0d, expected %0d", value, acc_steps));
+    if (!counts_exact && (count > acc_steps - base_low || count < acc_steps - base_high)) begin
+      fail($sformatf("STEP_COUNT reads %0d, expected %0d to %0d", value, acc_steps - base_high, acc_steps - base_low));
+    end
+    read_register(REG_HIT_COUNT, value);
+    if (counts_exact && longint'(value) != acc_hits) fail($sformatf("HIT_COUNT reads %0d, expected %0d", value, acc_hits));
+    read_register(REG_TRACK_COUNT, value);
+    if (counts_exact && longint'(value) != acc_tracks) fail($sformatf("TRACK_COUNT reads %0d, expected %0d", value, acc_tracks));
+    axi_release();
+    if (checked_events < min_checked) fail($sformatf("only %0d events checked, expected at least %0d", checked_events, min_checked));
+    if (need_interleave && interleaves == 0) fail("no two events interleaved on the track link");
+    if (b_outstanding != 0 || r_outstanding != 0) fail($sformatf("%0d B and %0d R beats missing", b_outstanding, r_outstanding));
+  endtask
+
+  initial begin
+    logic [31:0] value;
+    bit ok;
+
+    // Read the plusargs
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", random_seed)) random_seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
+    void'($urandom(random_seed));
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+
+    // Drive inputs a quarter period after each edge, since Verilator lets a write at the edge reach that same edge
+    drive_delay = period_ps / 4;
+    $display("test %s, seed %0d, clk period %0d ps", test_name, random_seed, period_ps);
+
+    // Start from idle inputs with both resets low
+    clk = 1'b0;
+    axi_clk = 1'b0;
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    cl_tdata = '0;
+    cl_tuser = '0;
+    cl_tlast = 1'b0;
+    cl_tvalid = 1'b0;
+    seed_data = '0;
+    seed_valid = 1'b0;
+    trk_ready = 1'b0;
+    axil_awaddr = '0;
+    axil_awvalid = 1'b0;
+    axil_wdata = '0;
+    axil_wstrb = '0;
+    axil_wvalid = 1'b0;
+    axil_bready = 1'b0;
+    axil_araddr = '0;
+    axil_arvalid = 1'b0;
+    axil_rready = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    clear_state();
+    configure();
+
+    // Run the clocks and release the resets
+    fork
+      run_clock();
+      trk_ready_driver();
+      axi_ready_driver();
+    join_none
+    repeat (16) @(posedge clk);
+    #(period_ps / 3);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    repeat (8) @(posedge clk);
+    if ($isunknown({cl_tready, seed_ready, trk_valid, trk_data, axil_awready, axil_wready, axil_bvalid, axil_bresp,
+                    axil_arready, axil_rvalid, axil_rdata, axil_rresp, scan_out})) begin
+      fail("output unknown after reset");
+    end
+
+    // Identify the design and check reset values
+    axi_acquire();
+    read_register(REG_ID, value);
+    axi_release();
+    multipliers = int'(value[7:0]);
+    issue_interval = multipliers > 0 ? (longint'(multipliers) + 62) / longint'(multipliers) : 64'd1;
+    $display("ID %h: %0d multipliers, issue interval %0d", value, multipliers, issue_interval);
+    check_registers("after reset");
+    axi_acquire();
+    read_register(REG_STATUS, value);
+    if (value != 0) fail($sformatf("STATUS reads %h after reset", value));
+    check_counters_clear("after reset");
+    if (test_name == "reset_control") axi_write(REG_COMMAND, 32'd1, 4'hF, ok);
+    axi_release();
+
+    // Stream the events
+    fork
+      cluster_driver();
+      seed_driver();
+      axi_noise_driver();
+    join_none
+    run_scenario();
+    final_checks();
+    $display("checked %0d tracks in %0d events, %0d events cleared by resets, %0d interleaved beats", checked_tracks,
+             checked_events, cleared_events, interleaves);
+    if (errors > 0) begin
+      $display("BENCH FAIL: %0d errors", errors);
+      $fatal(1, "bench failed");
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
