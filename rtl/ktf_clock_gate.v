@@ -6,7 +6,7 @@ module ktf_clock_gate (
     output wire gated_clk
 );
 
-    ICGx1_ASAP7_75t_R u_cell (
+    ICGx1_ASAP7_75t_L u_cell (
         .CLK  (clk),
         .ENA  (enable),
         .SE   (test_enable),

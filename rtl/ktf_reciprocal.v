@@ -1,0 +1,320 @@
+// Lane scales and inverse determinant
+module ktf_reciprocal (
+    input  wire        clk,
+    input  wire        rst,
+
+    input  wire        pred_valid,
+    input  wire [17:0] pred_s00,
+    input  wire [17:0] pred_s01,
+    input  wire [17:0] pred_s11,
+    input  wire [2:0]  pred_s_shift,
+    input  wire        pred_s_ok,
+
+    output wire        recip_lane_valid,
+    output wire [4:0]  y_residual_shift,
+    output wire [3:0]  y_weight_shift,
+    output wire [4:0]  z_residual_shift,
+    output wire [3:0]  z_weight_shift,
+
+    output wire [11:0] y_weight,
+    output wire [11:0] z_weight,
+
+    output wire        det_valid,
+    output wire [16:0] det_inverse,
+    output wire [5:0]  gain_shift,
+    output wire        det_ok
+);
+
+    // A name ending in _cN is on a flop output in cycle N of the row step. Each
+    // unit takes one operation per cycle, and the four units' cycles differ by
+    // 1 to 5, so two steps one II apart never meet on a unit for any legal II.
+    reg  [19:5]  valid;
+
+    wire [5:0]   exponent_y_c5;
+    wire [5:0]   exponent_z_c5;
+    wire [16:0]  mantissa_y_c6;
+    wire [16:0]  mantissa_z_c6;
+    wire [15:0]  seed_y_c6;
+    wire [15:0]  seed_z_c6;
+    reg  [2:0]   s_shift_c5;
+    reg  [2:0]   s_shift_c6;
+    reg  [2:0]   s_shift_c7;
+    reg  [2:0]   s_shift_c8;
+    reg  [4:0]   y_residual_shift_c6;
+    reg  [3:0]   y_weight_shift_c6;
+    reg  [4:0]   z_residual_shift_c6;
+    reg  [3:0]   z_weight_shift_c6;
+
+    reg  [16:0]  mantissa_y_c7;
+    reg  [16:0]  mantissa_y_c8;
+    reg  [16:0]  mantissa_y_c9;
+    reg  [16:0]  mantissa_y_c10;
+    reg  [16:0]  mantissa_z_c7;
+    reg  [16:0]  mantissa_z_c8;
+    reg  [16:0]  mantissa_z_c9;
+    reg  [16:0]  mantissa_z_c10;
+    reg  [15:0]  seed_y_c7;
+    reg  [15:0]  seed_y_c8;
+    reg  [15:0]  seed_z_c7;
+    reg  [15:0]  seed_z_c8;
+    reg  [17:0]  estimate_y_c11;
+    reg  [17:0]  estimate_y_c12;
+    reg  [17:0]  estimate_z_c11;
+    reg  [17:0]  estimate_z_c12;
+    reg  [11:0]  y_weight_c15;
+    reg  [11:0]  z_weight_c15;
+
+    reg  [35:0]  det_c7;
+    reg          s_ok_c5;
+    reg          s_ok_c6;
+    reg          s_ok_c7;
+    reg          det_ok_c8;
+    wire [5:0]   exponent_det_c8;
+    wire [16:0]  mantissa_det_c9;
+    wire [15:0]  seed_det_c9;
+    reg  [16:0]  mantissa_det_c10;
+    reg  [16:0]  mantissa_det_c11;
+    reg  [16:0]  mantissa_det_c12;
+    reg  [16:0]  mantissa_det_c13;
+    reg  [15:0]  seed_det_c10;
+    reg  [15:0]  seed_det_c11;
+    reg  [17:0]  estimate_det_c14;
+    reg  [17:0]  estimate_det_c15;
+    reg  [5:0]   gain_shift_c9;
+    reg  [5:0]   gain_shift_c10;
+    reg  [5:0]   gain_shift_c11;
+    reg  [5:0]   gain_shift_c12;
+    reg  [5:0]   gain_shift_c13;
+    reg  [5:0]   gain_shift_c14;
+    reg  [5:0]   gain_shift_c15;
+    reg  [5:0]   gain_shift_c16;
+    reg  [5:0]   gain_shift_c17;
+    reg  [5:0]   gain_shift_c18;
+    reg  [5:0]   gain_shift_c19;
+    reg  [10:0]  det_ok_delay;
+    reg  [16:0]  det_inverse_c18;
+    reg  [16:0]  det_inverse_c19;
+
+    wire [71:0]  unit_a;
+    wire [71:0]  unit_b;
+    wire [3:0]   unit_negate;
+    wire [3:0]   unit_error;
+    wire [3:0]   unit_round;
+    wire [143:0] unit_result;
+
+    // Carry the step's valid bit along the pipeline
+    always @(posedge clk) begin
+        if (rst) begin
+            valid <= 15'd0;
+        end else begin
+            valid <= {valid[18:5], pred_valid};
+        end
+    end
+
+    // Normalize S00 and S11 and look up their seeds
+    ktf_reciprocal_seed #(.WIDTH(17)) u_seed_y (
+        .clk(clk),
+        .value(pred_s00[16:0]),
+        .exponent(exponent_y_c5),
+        .mantissa(mantissa_y_c6),
+        .seed(seed_y_c6)
+    );
+
+    ktf_reciprocal_seed #(.WIDTH(17)) u_seed_z (
+        .clk(clk),
+        .value(pred_s11[16:0]),
+        .exponent(exponent_z_c5),
+        .mantissa(mantissa_z_c6),
+        .seed(seed_z_c6)
+    );
+
+    // Derive the lane shifts from the exponents
+    wire [5:0] scale_y_c5 = exponent_y_c5 + {3'd0, s_shift_c5};
+    wire [5:0] scale_z_c5 = exponent_z_c5 + {3'd0, s_shift_c5};
+
+    always @(posedge clk) begin
+        s_shift_c5 <= pred_s_shift;
+        y_residual_shift_c6 <= scale_y_c5[5:1] + 5'd4;
+        y_weight_shift_c6 <= 4'd11 + {3'd0, scale_y_c5[0]};
+        z_residual_shift_c6 <= scale_z_c5[5:1] + 5'd4;
+        z_weight_shift_c6 <= 4'd11 + {3'd0, scale_z_c5[0]};
+    end
+
+    // Form the determinant from the two products of cycle 4
+    always @(posedge clk) begin
+        det_c7 <= unit_result[35:0] + unit_result[71:36];
+    end
+
+    // Check the determinant floor
+    always @(posedge clk) begin
+        s_ok_c5 <= pred_s_ok;
+        s_ok_c6 <= s_ok_c5;
+        s_ok_c7 <= s_ok_c6;
+        det_ok_c8 <= s_ok_c7 & ~det_c7[35] & (|det_c7[34:12]);
+    end
+
+    // Normalize the determinant and look up its seed
+    ktf_reciprocal_seed #(.WIDTH(33)) u_seed_det (
+        .clk(clk),
+        .value(det_c7[32:0]),
+        .exponent(exponent_det_c8),
+        .mantissa(mantissa_det_c9),
+        .seed(seed_det_c9)
+    );
+
+    // Combine the exponent and the S shift into the gain shift
+    always @(posedge clk) begin
+        s_shift_c6 <= s_shift_c5;
+        s_shift_c7 <= s_shift_c6;
+        s_shift_c8 <= s_shift_c7;
+        gain_shift_c9 <= exponent_det_c8 + {3'd0, s_shift_c8} - 6'd11;
+    end
+
+    // Delay the Newton operands to the cycles that use them again
+    always @(posedge clk) begin
+        mantissa_y_c7 <= mantissa_y_c6;
+        mantissa_y_c8 <= mantissa_y_c7;
+        mantissa_y_c9 <= mantissa_y_c8;
+        mantissa_y_c10 <= mantissa_y_c9;
+        mantissa_z_c7 <= mantissa_z_c6;
+        mantissa_z_c8 <= mantissa_z_c7;
+        mantissa_z_c9 <= mantissa_z_c8;
+        mantissa_z_c10 <= mantissa_z_c9;
+        seed_y_c7 <= seed_y_c6;
+        seed_y_c8 <= seed_y_c7;
+        seed_z_c7 <= seed_z_c6;
+        seed_z_c8 <= seed_z_c7;
+        estimate_y_c11 <= unit_result[33:16];
+        estimate_y_c12 <= estimate_y_c11;
+        estimate_z_c11 <= unit_result[69:52];
+        estimate_z_c12 <= estimate_z_c11;
+        mantissa_det_c10 <= mantissa_det_c9;
+        mantissa_det_c11 <= mantissa_det_c10;
+        mantissa_det_c12 <= mantissa_det_c11;
+        mantissa_det_c13 <= mantissa_det_c12;
+        seed_det_c10 <= seed_det_c9;
+        seed_det_c11 <= seed_det_c10;
+        estimate_det_c14 <= unit_result[105:88];
+        estimate_det_c15 <= estimate_det_c14;
+    end
+
+    // Select the operands of unit 0
+    assign unit_a[17:0] = ({18{pred_valid}} & pred_s00)
+                        | ({18{valid[6]}} & {1'b0, mantissa_y_c6})
+                        | ({18{valid[8]}} & {2'b0, seed_y_c8});
+    assign unit_b[17:0] = ({18{pred_valid}} & pred_s11)
+                        | ({18{valid[6]}} & {2'b0, seed_y_c6})
+                        | ({18{valid[8]}} & unit_result[33:16]);
+    assign unit_negate[0] = valid[6];
+    assign unit_error[0] = valid[6];
+    assign unit_round[0] = valid[8];
+
+    // Select the operands of unit 1
+    assign unit_a[35:18] = ({18{pred_valid}} & pred_s01)
+                         | ({18{valid[6]}} & {1'b0, mantissa_z_c6})
+                         | ({18{valid[8]}} & {2'b0, seed_z_c8});
+    assign unit_b[35:18] = ({18{pred_valid}} & pred_s01)
+                         | ({18{valid[6]}} & {2'b0, seed_z_c6})
+                         | ({18{valid[8]}} & unit_result[69:52]);
+    assign unit_negate[1] = pred_valid | valid[6];
+    assign unit_error[1] = valid[6];
+    assign unit_round[1] = valid[8];
+
+    // Select the operands of unit 2
+    assign unit_a[53:36] = ({18{valid[9]}} & {1'b0, mantissa_det_c9})
+                         | ({18{valid[10]}} & {1'b0, mantissa_y_c10})
+                         | ({18{valid[11]}} & {2'b0, seed_det_c11})
+                         | ({18{valid[12]}} & estimate_y_c12);
+    assign unit_b[53:36] = ({18{valid[9]}} & {2'b0, seed_det_c9})
+                         | ({18{valid[10]}} & unit_result[33:16])
+                         | ({18{valid[11]}} & unit_result[105:88])
+                         | ({18{valid[12]}} & unit_result[105:88]);
+    assign unit_negate[2] = valid[9] | valid[10];
+    assign unit_error[2] = valid[9] | valid[10];
+    assign unit_round[2] = valid[11] | valid[12];
+
+    // Select the operands of unit 3
+    assign unit_a[71:54] = ({18{valid[10]}} & {1'b0, mantissa_z_c10})
+                         | ({18{valid[12]}} & estimate_z_c12)
+                         | ({18{valid[13]}} & {1'b0, mantissa_det_c13})
+                         | ({18{valid[15]}} & estimate_det_c15);
+    assign unit_b[71:54] = ({18{valid[10]}} & unit_result[69:52])
+                         | ({18{valid[12]}} & unit_result[141:124])
+                         | ({18{valid[13]}} & unit_result[105:88])
+                         | ({18{valid[15]}} & unit_result[141:124]);
+    assign unit_negate[3] = valid[10] | valid[13];
+    assign unit_error[3] = valid[10] | valid[13];
+    assign unit_round[3] = valid[12] | valid[15];
+
+    // Multiply and add the rounding and error constants
+    genvar k;
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : gen_unit
+            wire [35:0] addend = {2'd0, unit_error[k], 17'd0, unit_error[k] | unit_round[k], 15'd0};
+            wire [35:0] sum_row;
+            wire [35:0] carry_row;
+            reg  [35:0] sum_q;
+            reg  [35:0] carry_q;
+            reg  [35:0] result_q;
+
+            ktf_booth_rows u_rows (
+                .operand_a(unit_a[18*k +: 18]),
+                .operand_b(unit_b[18*k +: 18]),
+                .negate(unit_negate[k]),
+                .addend(addend),
+                .sum_row(sum_row),
+                .carry_row(carry_row)
+            );
+
+            always @(posedge clk) begin
+                sum_q <= sum_row;
+                carry_q <= carry_row;
+                result_q <= sum_q + carry_q;
+            end
+
+            assign unit_result[36*k +: 36] = result_q;
+        end
+    endgenerate
+
+    // Round the lane inverses to weights
+    wire [16:0] weight_y_c14 = unit_result[104:88] + 17'd16;
+    wire [16:0] weight_z_c14 = unit_result[140:124] + 17'd16;
+
+    always @(posedge clk) begin
+        y_weight_c15 <= weight_y_c14[16:5];
+        z_weight_c15 <= weight_z_c14[16:5];
+    end
+
+    // Hold the det results until cycle 19
+    always @(posedge clk) begin
+        det_inverse_c18 <= unit_result[140:124];
+        det_inverse_c19 <= det_inverse_c18;
+        gain_shift_c10 <= gain_shift_c9;
+        gain_shift_c11 <= gain_shift_c10;
+        gain_shift_c12 <= gain_shift_c11;
+        gain_shift_c13 <= gain_shift_c12;
+        gain_shift_c14 <= gain_shift_c13;
+        gain_shift_c15 <= gain_shift_c14;
+        gain_shift_c16 <= gain_shift_c15;
+        gain_shift_c17 <= gain_shift_c16;
+        gain_shift_c18 <= gain_shift_c17;
+        gain_shift_c19 <= gain_shift_c18;
+        det_ok_delay <= {det_ok_delay[9:0], det_ok_c8};
+    end
+
+    // Mark the product bits that no step reads
+    wire unused_result = ^{unit_result[143:142], unit_result[123:106], unit_result[87:72], weight_y_c14[4:0], weight_z_c14[4:0]};
+
+    assign recip_lane_valid = valid[6];
+    assign y_residual_shift = y_residual_shift_c6;
+    assign y_weight_shift = y_weight_shift_c6;
+    assign z_residual_shift = z_residual_shift_c6;
+    assign z_weight_shift = z_weight_shift_c6;
+    assign y_weight = y_weight_c15;
+    assign z_weight = z_weight_c15;
+    assign det_valid = valid[19];
+    assign det_inverse = det_inverse_c19;
+    assign gain_shift = gain_shift_c19;
+    assign det_ok = det_ok_delay[10];
+
+endmodule

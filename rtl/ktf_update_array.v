@@ -1,0 +1,640 @@
+// Kalman update on a shared multiplier array
+module ktf_update_array #(
+    parameter MULTIPLIERS = 8
+) (
+    input  wire         clk,
+    input  wire         rst,
+
+    input  wire         pred_valid,
+    input  wire [119:0] pred_params,
+    input  wire [17:0]  pred_s00,
+    input  wire [17:0]  pred_s01,
+    input  wire [17:0]  pred_s11,
+    input  wire [2:0]   pred_s_shift,
+    input  wire         pred_s_ok,
+    input  wire [269:0] pred_cov,
+
+    input  wire         det_valid,
+    input  wire [16:0]  det_inverse,
+    input  wire [5:0]   gain_shift,
+    input  wire         det_ok,
+
+    input  wire         search_valid,
+    input  wire         search_hit,
+    input  wire [17:0]  residual_y,
+    input  wire [17:0]  residual_z,
+
+    output wire         upd_valid,
+    output wire [119:0] upd_params,
+    output wire [269:0] upd_cov,
+    output wire         upd_hit
+);
+
+    // Schedule offsets count from cycle 19, where det_inverse arrives.
+    localparam PRODUCTS = 63;
+    localparam INTERVAL = (PRODUCTS + MULTIPLIERS - 1) / MULTIPLIERS;
+    localparam INVERSE_READY = 3;
+    localparam GAIN_READY = 4;
+    localparam RESULT_READY = 5;
+    localparam RESIDUAL_READY = 4;
+    localparam [10*PRODUCTS-1:0] SCHEDULE = schedule_table(MULTIPLIERS);
+    localparam LATENCY = result_latency(MULTIPLIERS);
+    localparam LAST = 19 + LATENCY;
+
+    // Contract cycles of the inputs
+    localparam S_START = 4;
+    localparam PARAMS_START = 4;
+    localparam COV_START = 14;
+    localparam DET_START = 19;
+    localparam SEARCH_START = 23;
+
+    localparam S_STAGES = (LAST - S_START - 1) / INTERVAL + 1;
+    localparam PARAMS_STAGES = (LAST - PARAMS_START - 1) / INTERVAL + 1;
+    localparam COV_STAGES = (LAST - COV_START - 1) / INTERVAL + 1;
+    localparam DET_STAGES = (LAST - DET_START - 1) / INTERVAL + 1;
+    localparam SEARCH_STAGES = (LAST - SEARCH_START - 1) / INTERVAL + 1;
+
+    reg  [18:5]                   early_valid_q;
+    reg  [LAST:20]                late_valid_q;
+    wire [LAST:4]                 valid = {late_valid_q, det_valid, early_valid_q, pred_valid};
+
+    wire [S_STAGES-1:0]           s_load;
+    wire [PARAMS_STAGES-1:0]      params_load;
+    wire [COV_STAGES-1:0]         cov_load;
+    wire [DET_STAGES-1:0]         det_load;
+    wire [SEARCH_STAGES-1:0]      search_load;
+    wire [54*(S_STAGES+1)-1:0]    s_word;
+    wire [120*(PARAMS_STAGES+1)-1:0] params_word;
+    wire [270*(COV_STAGES+1)-1:0] cov_word;
+    wire [62*(DET_STAGES+1)-1:0]  det_word;
+    wire [37*(SEARCH_STAGES+1)-1:0] search_word;
+
+    wire [18*PRODUCTS-1:0]        masked_a;
+    wire [18*PRODUCTS-1:0]        masked_b;
+    wire [36*MULTIPLIERS-1:0]     product;
+    wire [36*3-1:0]               inverse_word;
+    wire [36*10-1:0]              gain_word;
+    wire [119:0]                  params_result;
+    wire [269:0]                  cov_result;
+
+    // Carry the step's valid bit to every cycle of the array
+    always @(posedge clk) begin
+        if (rst) begin
+            early_valid_q <= 14'd0;
+            late_valid_q <= {(LAST - 19){1'b0}};
+        end else begin
+            early_valid_q <= {early_valid_q[17:5], pred_valid};
+            late_valid_q <= {valid[LAST-1:19]};
+        end
+    end
+
+    // Load each input's hold stages one interval apart
+    genvar s;
+    generate
+        for (s = 0; s < S_STAGES; s = s + 1) begin : gen_s_load
+            assign s_load[s] = valid[S_START + s * INTERVAL];
+        end
+        for (s = 0; s < PARAMS_STAGES; s = s + 1) begin : gen_params_load
+            assign params_load[s] = valid[PARAMS_START + s * INTERVAL];
+        end
+        for (s = 0; s < COV_STAGES; s = s + 1) begin : gen_cov_load
+            assign cov_load[s] = valid[COV_START + s * INTERVAL];
+        end
+        for (s = 0; s < DET_STAGES; s = s + 1) begin : gen_det_load
+            assign det_load[s] = valid[DET_START + s * INTERVAL];
+        end
+        for (s = 0; s < SEARCH_STAGES; s = s + 1) begin : gen_search_load
+            assign search_load[s] = valid[SEARCH_START + s * INTERVAL];
+        end
+    endgenerate
+
+    // Hold the step's inputs until their last use
+    ktf_hold_chain #(.WIDTH(54), .STAGES(S_STAGES)) u_s_chain (
+        .clk(clk),
+        .load(s_load),
+        .value({pred_s00, 18'd0 - pred_s01, pred_s11}),
+        .stages(s_word[54*S_STAGES+53:54])
+    );
+    assign s_word[53:0] = {pred_s00, 18'd0 - pred_s01, pred_s11};
+
+    ktf_hold_chain #(.WIDTH(120), .STAGES(PARAMS_STAGES)) u_params_chain (
+        .clk(clk),
+        .load(params_load),
+        .value(pred_params),
+        .stages(params_word[120*PARAMS_STAGES+119:120])
+    );
+    assign params_word[119:0] = pred_params;
+
+    ktf_hold_chain #(.WIDTH(270), .STAGES(COV_STAGES)) u_cov_chain (
+        .clk(clk),
+        .load(cov_load),
+        .value(pred_cov),
+        .stages(cov_word[270*COV_STAGES+269:270])
+    );
+    assign cov_word[269:0] = pred_cov;
+
+    // Decode the gain's rounding bit at cycle 19, because at the sum it would
+    // sit in front of the carry chain.
+    wire [37:0] gain_round = 38'd1 << (gain_shift - 6'd1);
+
+    ktf_hold_chain #(.WIDTH(62), .STAGES(DET_STAGES)) u_det_chain (
+        .clk(clk),
+        .load(det_load),
+        .value({gain_round, det_ok, gain_shift, det_inverse}),
+        .stages(det_word[62*DET_STAGES+61:62])
+    );
+    assign det_word[61:0] = {gain_round, det_ok, gain_shift, det_inverse};
+
+    // Decide at cycle 23 whether the step updates, with the det_ok of the same step
+    wire update_c23 = search_valid & search_hit & det_word[62*hold_index(SEARCH_START, DET_START) + 23];
+
+    ktf_hold_chain #(.WIDTH(37), .STAGES(SEARCH_STAGES)) u_search_chain (
+        .clk(clk),
+        .load(search_load),
+        .value({update_c23, residual_z, residual_y}),
+        .stages(search_word[37*SEARCH_STAGES+36:37])
+    );
+    assign search_word[36:0] = {update_c23, residual_z, residual_y};
+
+    // Route each product's operands into its slot
+    genvar p;
+    generate
+        for (p = 0; p < PRODUCTS; p = p + 1) begin : gen_product
+            localparam TIME = 19 + offset_of(p);
+            wire [17:0] source_a;
+            wire [17:0] source_b;
+
+            if (p < 3) begin : gen_inverse
+                assign source_a = s_word[54*hold_index(TIME, S_START) + 18*p +: 18];
+                assign source_b = {1'b0, det_word[62*hold_index(TIME, DET_START) +: 17]};
+            end else if (p < 23) begin : gen_gain
+                localparam ROW = (p - 3) / 4;
+                localparam HALF = ((p - 3) / 2) % 2;
+                localparam TERM = (p - 3) % 2;
+                localparam INVERSE = HALF + TERM;
+                localparam COV_AT = 270 * hold_index(TIME, COV_START) + 18 * cov_index(ROW, TERM);
+                localparam INVERSE_AT = 36 * INVERSE + 18 * hold_index(TIME, inverse_time(INVERSE));
+
+                assign source_a = cov_word[COV_AT +: 18];
+                assign source_b = inverse_word[INVERSE_AT +: 18];
+            end else begin : gen_update
+                localparam ROW = row_of(p);
+                localparam PLACE = p - row_start(ROW);
+                localparam HALF = PLACE % 2;
+                localparam GAIN = 2 * ROW + HALF;
+                localparam GAIN_AT = 36 * GAIN + 18 * hold_index(TIME, gain_time(GAIN));
+
+                assign source_a = gain_word[GAIN_AT +: 18];
+                if (PLACE < 2) begin : gen_param
+                    assign source_b = search_word[37*hold_index(TIME, SEARCH_START) + 18*HALF +: 18];
+                end else begin : gen_cov
+                    localparam COV_AT = 270 * hold_index(TIME, COV_START) + 18 * cov_index(HALF, ROW + (PLACE - 2) / 2);
+
+                    assign source_b = cov_word[COV_AT +: 18];
+                end
+            end
+
+            assign masked_a[18*p +: 18] = {18{valid[TIME]}} & source_a;
+            assign masked_b[18*p +: 18] = {18{valid[TIME]}} & source_b;
+        end
+    endgenerate
+
+    // Multiply on the shared array
+    genvar k;
+    generate
+        for (k = 0; k < MULTIPLIERS; k = k + 1) begin : gen_multiplier
+            reg [17:0] next_a;
+            reg [17:0] next_b;
+            reg [17:0] operand_a_q;
+            reg [17:0] operand_b_q;
+            integer    n;
+
+            // Merge the operands of the products scheduled on this multiplier
+            always @* begin
+                next_a = 18'd0;
+                next_b = 18'd0;
+                for (n = 0; n < PRODUCTS; n = n + 1) begin
+                    if (SCHEDULE[10*n+6 +: 4] == k) begin
+                        next_a = next_a | masked_a[18*n +: 18];
+                        next_b = next_b | masked_b[18*n +: 18];
+                    end
+                end
+            end
+
+            always @(posedge clk) begin
+                operand_a_q <= next_a;
+                operand_b_q <= next_b;
+            end
+
+            ktf_multiplier u_multiplier (
+                .clk(clk),
+                .operand_a(operand_a_q),
+                .operand_b(operand_b_q),
+                .product(product[36*k +: 36])
+            );
+        end
+    endgenerate
+
+    // Round and saturate the three terms of the S inverse
+    genvar v;
+    generate
+        for (v = 0; v < 3; v = v + 1) begin : gen_inverse_term
+            localparam TIME = inverse_time(v);
+            wire [20:0] rounded = product[36*unit_of(v)+15 +: 21] + {20'd0, product[36*unit_of(v)+14]};
+            wire [17:0] term = saturate18({{17{rounded[20]}}, rounded});
+            wire [17:0] held;
+
+            ktf_hold_chain #(.WIDTH(18), .STAGES(1)) u_hold (
+                .clk(clk),
+                .load(valid[TIME]),
+                .value(term),
+                .stages(held)
+            );
+
+            assign inverse_word[36*v +: 36] = {held, term};
+        end
+    endgenerate
+
+    // Sum, round and saturate the gains
+    genvar g;
+    generate
+        for (g = 0; g < 10; g = g + 1) begin : gen_gain
+            localparam FIRST = 3 + 2 * g;
+            localparam TIME = gain_time(g) - 1;
+            wire [35:0]  first_product;
+            wire [35:0]  second_product;
+            wire [37:0]  round_bit = det_word[62*hold_index(TIME, DET_START) + 24 +: 38];
+            wire [5:0]   shift_result = det_word[62*hold_index(TIME + 1, DET_START) + 17 +: 6];
+            reg  [37:0]  sum_q;
+            wire [37:0]  shifted = $signed(sum_q) >>> shift_result;
+            wire [17:0]  gain = saturate18(shifted);
+            wire [17:0]  held;
+
+            ktf_product_pair #(
+                .OFFSET_A(offset_of(FIRST)),
+                .OFFSET_B(offset_of(FIRST + 1))
+            ) u_pair (
+                .clk(clk),
+                .capture(valid[pair_capture_time(FIRST)]),
+                .product_a(product[36*unit_of(FIRST) +: 36]),
+                .product_b(product[36*unit_of(FIRST + 1) +: 36]),
+                .first(first_product),
+                .second(second_product)
+            );
+
+            always @(posedge clk) begin
+                sum_q <= add3(widen(first_product), widen(second_product), round_bit);
+            end
+
+            ktf_hold_chain #(.WIDTH(18), .STAGES(1)) u_hold (
+                .clk(clk),
+                .load(valid[TIME + 1]),
+                .value(gain),
+                .stages(held)
+            );
+
+            assign gain_word[36*g +: 36] = {held, gain};
+        end
+    endgenerate
+
+    // Update the parameters
+    genvar r;
+    generate
+        for (r = 0; r < 5; r = r + 1) begin : gen_param
+            localparam FIRST = row_start(r);
+            localparam TIME = pair_time(FIRST);
+            localparam SHIFT = (r == 4) ? 12 : 8;
+            wire [35:0]  first_product;
+            wire [35:0]  second_product;
+            wire [23:0]  param = params_word[120*hold_index(TIME, PARAMS_START) + 24*r +: 24];
+            wire [23:0]  param_pass = params_word[120*hold_index(TIME + 1, PARAMS_START) + 24*r +: 24];
+            wire         update = search_word[37*hold_index(TIME + 1, SEARCH_START) + 36];
+            wire [37:0]  scaled = {{14{param[23]}}, param} << SHIFT;
+            reg  [37:0]  sum_q;
+            reg  [23:0]  result_q;
+            wire [37:0]  shifted = $signed(sum_q) >>> SHIFT;
+
+            ktf_product_pair #(
+                .OFFSET_A(offset_of(FIRST)),
+                .OFFSET_B(offset_of(FIRST + 1))
+            ) u_pair (
+                .clk(clk),
+                .capture(valid[pair_capture_time(FIRST)]),
+                .product_a(product[36*unit_of(FIRST) +: 36]),
+                .product_b(product[36*unit_of(FIRST + 1) +: 36]),
+                .first(first_product),
+                .second(second_product)
+            );
+
+            always @(posedge clk) begin
+                sum_q <= add3(widen(first_product), widen(second_product), scaled | (38'd1 << (SHIFT - 1)));
+            end
+
+            // Keep the predicted parameter unless the step updates
+            always @(posedge clk) begin
+                if (valid[TIME + 1]) begin
+                    if (update) begin
+                        result_q <= saturate24(shifted);
+                    end else begin
+                        result_q <= param_pass;
+                    end
+                end
+            end
+
+            assign params_result[24*r +: 24] = result_q;
+        end
+    endgenerate
+
+    // Update the covariance
+    genvar c;
+    generate
+        for (c = 0; c < 15; c = c + 1) begin : gen_cov
+            localparam ROW = cov_row(c);
+            localparam COLUMN = c - cov_index(ROW, ROW) + ROW;
+            localparam FIRST = row_start(ROW) + 2 + 2 * (COLUMN - ROW);
+            localparam TIME = pair_time(FIRST);
+            wire [35:0]  first_product;
+            wire [35:0]  second_product;
+            wire [17:0]  term = cov_word[270*hold_index(TIME, COV_START) + 18*c +: 18];
+            wire [17:0]  term_pass = cov_word[270*hold_index(TIME + 1, COV_START) + 18*c +: 18];
+            wire         update = search_word[37*hold_index(TIME + 1, SEARCH_START) + 36];
+            wire [37:0]  scaled = {{8{term[17]}}, term, 12'd0};
+            reg  [37:0]  sum_q;
+            reg  [17:0]  result_q;
+            wire [37:0]  shifted = $signed(sum_q) >>> 12;
+
+            ktf_product_pair #(
+                .OFFSET_A(offset_of(FIRST)),
+                .OFFSET_B(offset_of(FIRST + 1))
+            ) u_pair (
+                .clk(clk),
+                .capture(valid[pair_capture_time(FIRST)]),
+                .product_a(product[36*unit_of(FIRST) +: 36]),
+                .product_b(product[36*unit_of(FIRST + 1) +: 36]),
+                .first(first_product),
+                .second(second_product)
+            );
+
+            // Form c - rnd(x, 12) as (4096 c - x + 2047) >> 12, so that one carry chain does both steps
+            always @(posedge clk) begin
+                sum_q <= add3(~widen(first_product), ~widen(second_product), scaled | 38'd2049);
+            end
+
+            // Keep the predicted term unless the step updates
+            always @(posedge clk) begin
+                if (valid[TIME + 1]) begin
+                    if (update) begin
+                        result_q <= saturate18(shifted);
+                    end else begin
+                        result_q <= term_pass;
+                    end
+                end
+            end
+
+            assign cov_result[18*c +: 18] = result_q;
+        end
+    endgenerate
+
+    assign upd_valid = valid[LAST];
+    assign upd_params = params_result;
+    assign upd_cov = cov_result;
+    assign upd_hit = search_word[37*hold_index(LAST, SEARCH_START) + 36];
+
+    // Mark the inputs and valid bits that a given MULTIPLIERS leaves unread
+    wire unused_inputs = ^{pred_s_shift, pred_s_ok, valid, s_word, params_word, cov_word, det_word, search_word, inverse_word, gain_word};
+
+    // List schedule in product order. Each product takes the earliest slot at or
+    // after its ready time that has a free multiplier, and the lowest such multiplier.
+    function [10*PRODUCTS-1:0] schedule_table;
+        input integer multipliers;
+        integer       period;
+        integer       index;
+        integer       row;
+        integer       place;
+        integer       pair;
+        integer       ready;
+        integer       slot;
+        integer       unit;
+        integer       chosen;
+        integer       tries;
+        reg   [127:0] busy;
+        reg   [10*PRODUCTS-1:0] table_value;
+        begin
+            period = (PRODUCTS + multipliers - 1) / multipliers;
+            busy = 128'd0;
+            table_value = {(10*PRODUCTS){1'b0}};
+            for (index = 0; index < PRODUCTS; index = index + 1) begin
+                if (index < 3) begin
+                    ready = 0;
+                end else if (index < 23) begin
+                    ready = field(table_value, ((index - 3) / 2) % 2 + (index - 3) % 2, 0, 6) + INVERSE_READY;
+                end else begin
+                    row = row_of(index);
+                    place = index - row_start(row);
+                    pair = 3 + 4 * row + 2 * (place % 2);
+                    ready = max_of(field(table_value, pair, 0, 6), field(table_value, pair + 1, 0, 6)) + GAIN_READY;
+                    if (place < 2 && ready < RESIDUAL_READY) begin
+                        ready = RESIDUAL_READY;
+                    end
+                end
+                slot = ready;
+                chosen = -1;
+                for (tries = 0; tries < period; tries = tries + 1) begin
+                    if (chosen < 0) begin
+                        for (unit = multipliers - 1; unit >= 0; unit = unit - 1) begin
+                            if (!busy[unit * period + (ready + tries) % period]) begin
+                                chosen = unit;
+                            end
+                        end
+                        slot = ready + tries;
+                    end
+                end
+                busy[chosen * period + slot % period] = 1'b1;
+                table_value[10*index +: 10] = {chosen[3:0], slot[5:0]};
+            end
+            schedule_table = table_value;
+        end
+    endfunction
+
+    // Cycles from 19 to the last parameter or covariance result
+    function integer result_latency;
+        input integer multipliers;
+        integer       index;
+        reg   [10*PRODUCTS-1:0] table_value;
+        begin
+            table_value = schedule_table(multipliers);
+            result_latency = 0;
+            for (index = 23; index < PRODUCTS; index = index + 1) begin
+                if (field(table_value, index, 0, 6) + RESULT_READY > result_latency) begin
+                    result_latency = field(table_value, index, 0, 6) + RESULT_READY;
+                end
+            end
+        end
+    endfunction
+
+    function integer offset_of;
+        input integer index;
+        begin
+            offset_of = field(SCHEDULE, index, 0, 6);
+        end
+    endfunction
+
+    function integer unit_of;
+        input integer index;
+        begin
+            unit_of = field(SCHEDULE, index, 6, 4);
+        end
+    endfunction
+
+    // One entry of a schedule table, zero-extended
+    function integer field;
+        input [10*PRODUCTS-1:0] table_value;
+        input integer           index;
+        input integer           low;
+        input integer           width;
+        integer                 b;
+        begin
+            field = 0;
+            for (b = 0; b < width; b = b + 1) begin
+                if (table_value[10*index + low + b]) begin
+                    field = field + (1 << b);
+                end
+            end
+        end
+    endfunction
+
+    function integer max_of;
+        input integer first;
+        input integer second;
+        begin
+            max_of = (first > second) ? first : second;
+        end
+    endfunction
+
+    // First product of a row's parameter and covariance products
+    function integer row_start;
+        input integer row;
+        begin
+            row_start = 23 + 13 * row - row * row;
+        end
+    endfunction
+
+    function integer row_of;
+        input integer index;
+        integer       row;
+        begin
+            row_of = 0;
+            for (row = 1; row < 5; row = row + 1) begin
+                if (index >= row_start(row)) begin
+                    row_of = row;
+                end
+            end
+        end
+    endfunction
+
+    // Position of a term in the upper triangle
+    function integer cov_index;
+        input integer first;
+        input integer second;
+        integer       low;
+        integer       high;
+        begin
+            low = (first < second) ? first : second;
+            high = (first < second) ? second : first;
+            cov_index = 5 * low - low * (low - 1) / 2 + high - low;
+        end
+    endfunction
+
+    function integer cov_row;
+        input integer index;
+        integer       row;
+        begin
+            cov_row = 0;
+            for (row = 1; row < 5; row = row + 1) begin
+                if (index >= cov_index(row, row)) begin
+                    cov_row = row;
+                end
+            end
+        end
+    endfunction
+
+    // Cycle of the later product of a pair
+    function integer pair_time;
+        input integer first;
+        begin
+            pair_time = 19 + max_of(offset_of(first), offset_of(first + 1)) + 3;
+        end
+    endfunction
+
+    function integer pair_capture_time;
+        input integer first;
+        begin
+            pair_capture_time = 19 + ((offset_of(first) < offset_of(first + 1)) ? offset_of(first) : offset_of(first + 1)) + 3;
+        end
+    endfunction
+
+    function integer inverse_time;
+        input integer term;
+        begin
+            inverse_time = 19 + offset_of(term) + INVERSE_READY;
+        end
+    endfunction
+
+    function integer gain_time;
+        input integer gain;
+        begin
+            gain_time = pair_time(3 + 2 * gain) + 1;
+        end
+    endfunction
+
+    // Hold stage with the step's value in a cycle, 0 for the input
+    function integer hold_index;
+        input integer time_value;
+        input integer start;
+        begin
+            hold_index = (time_value == start) ? 0 : (time_value - start - 1) / INTERVAL + 1;
+        end
+    endfunction
+
+    function [37:0] widen;
+        input [35:0] value;
+        begin
+            widen = {{2{value[35]}}, value};
+        end
+    endfunction
+
+    // Add three rows through one carry-save stage and one carry chain
+    function [37:0] add3;
+        input [37:0] first;
+        input [37:0] second;
+        input [37:0] third;
+        reg   [36:0] carries;
+        begin
+            carries = (first[36:0] & second[36:0]) | (first[36:0] & third[36:0]) | (second[36:0] & third[36:0]);
+            add3 = (first ^ second ^ third) + {carries, 1'b0};
+        end
+    endfunction
+
+    function [17:0] saturate18;
+        input [37:0] value;
+        begin
+            if (value[37:17] == {21{value[17]}}) begin
+                saturate18 = value[17:0];
+            end else begin
+                saturate18 = value[37] ? 18'h20000 : 18'h1FFFF;
+            end
+        end
+    endfunction
+
+    function [23:0] saturate24;
+        input [37:0] value;
+        begin
+            if (value[37:23] == {15{value[23]}}) begin
+                saturate24 = value[23:0];
+            end else begin
+                saturate24 = value[37] ? 24'h800000 : 24'h7FFFFF;
+            end
+        end
+    endfunction
+
+endmodule
