@@ -50,7 +50,8 @@
       "+test=early_seeds",
       "+test=empty",
       "+test=saturate",
-      "+test=settings"
+      "+test=settings",
+      "+test=corners"
     ]
   },
   "spec": "doc/specification.rst",

@@ -149,6 +149,82 @@ def main():
     events = [make_event(rng, 30 + n, 6, rows=(45, 58)) for n in range(4)]
     write_case("small", events, [settings] * 4)
 
+    # Corner cases: lone large terms of S, extreme slopes, start row 63, a full track table
+    def add_seed(event, params, row, var=(1475, 1475, 419, 419, 4295)):
+        event["seeds"].append({"event": event["event"], "index": len(event["seeds"]), "row": row,
+                               "params": list(params), "var": list(var)})
+
+    def random_seed_values():
+        params = [rng.randrange(0, 1 << 22), rng.randrange(0, 1 << 22)]
+        params += [rng.randrange(-(1 << 23), 1 << 23) for _ in range(3)]
+        return params, [rng.randrange(-(1 << 17), 1 << 17) for _ in range(5)]
+
+    # Extreme slopes, saturated squares and a negative variance
+    wide_y = dict(settings, var_y=90000, ms_coef=200000, window=300, max_misses=0)
+    slopes = make_event(rng, 40, 8, rows=(20, 40))
+    add_seed(slopes, [1 << 16, 2 << 16, -0x480000, 0x7FFFF0, 0x7FFFF0], 5)
+    add_seed(slopes, [62 << 16, 62 << 16, 0x480000, -0x800000, -0x800000], 5)
+    add_seed(slopes, [32 << 16, 32 << 16, 0, 0, 0], 30, [-(1 << 17)] * 5)
+    add_seed(slopes, [32 << 16, 32 << 16, 0x70000, -0x70000, 0x100], 30, [(1 << 17) - 1] * 5)
+
+    # Slopes held at the limits by updates beside the path
+    wide_z = dict(settings, var_z=200000)
+    limits = make_event(rng, 41, 8, rows=(20, 40))
+    for (y_start, phi, offset) in ((2.0, 0x7FFFFF, 0.4), (62.0, -0x800000, -0.4)):
+        add_seed(limits, [int(y_start * 65536), 30 << 16, phi, 0, 0], 10)
+        for step in range(1, 8):
+            place_cluster(limits["grid"], 10 + step, y_start + step * phi / (1 << 20) + offset, 30.2)
+
+    # Seeds at row 63 among short tracks
+    finish = make_event(rng, 43, 20, rows=(60, 62), noise=20)
+    for _ in range(30):
+        params, var = random_seed_values()
+        add_seed(finish, params, 63, var)
+    rng.shuffle(finish["seeds"])
+    for number, seed in enumerate(finish["seeds"]):
+        seed["index"] = number
+
+    # Largest measurement variance in y alone
+    widest_y = dict(settings, var_y=262000)
+    widest = make_event(rng, 44, 8, rows=(20, 40))
+
+    # Smallest measurement variance, with clusters on both sides of the window edge
+    narrow = dict(settings, var_y=1, var_z=1, window=1007, max_misses=0)
+    fine = make_event(rng, 45, 0, noise=0)
+    for term in range(4):
+        scale = model.lane_scale(term + 1, 0)
+        edge = next(d for d in range(1, 4096) if model.lane_axis(d << 6, scale)[0] > narrow["window"])
+        for (place, (axis, offset)) in enumerate(((0, edge), (0, edge - 1), (1, edge), (1, edge - 1))):
+            centre = [8 + 16 * term, 8 + 16 * place]
+            var = [0, 0, 0, 0, 0]
+            var[1 - axis] = 8191
+            var[axis] = term
+            add_seed(fine, [centre[0] << 16, centre[1] << 16, 0, 0, 0], 50, var)
+            for row in range(51, 64):
+                cluster = list(centre)
+                cluster[axis] += offset / 1024
+                place_cluster(fine["grid"], row, cluster[0], cluster[1])
+
+    # Short tracks ahead of two long ones, for a track table held full
+    open_ended = dict(settings, max_misses=0)
+    full = make_event(rng, 46, 0, noise=0)
+    for number in range(61):
+        if number >= 59:
+            add_seed(full, [(20 + 8 * (number % 2)) << 16, 32 << 16, 1 << 16, -(1 << 16), 0], 0)
+        else:
+            add_seed(full, [rng.randrange(8 << 16, 56 << 16), rng.randrange(8 << 16, 56 << 16), 0, 0, 0],
+                     62 + number % 2)
+
+    # Largest measurement covariance
+    correlated = dict(settings, cov_yz=-(1 << 17))
+    linked = make_event(rng, 47, 6, rows=(30, 50))
+
+    # Older event number after a core reset
+    late = make_event(rng, 30, 6, rows=(40, 55))
+
+    write_case("corners", [slopes, limits, finish, widest, fine, full, linked, late],
+               [wide_y, wide_z, settings, widest_y, narrow, open_ended, correlated, settings])
+
 
 if __name__ == "__main__":
     main()

@@ -12,6 +12,8 @@ module ktf_tb;
   localparam int CLEARED = 3;
   localparam int PROBE = -1;
   localparam longint IDLE_LIMIT = 30000;
+  localparam int LAST_MISSING = 1;
+  localparam int LAST_EARLY = 2;
 
   // Register offsets
   localparam logic [11:0] REG_ID = 12'h000;
@@ -154,6 +156,9 @@ module ktf_tb;
     bit clusters_after_seeds;
     bit disturb_after_seeds;
     bit control_reset_after_seeds;
+    int framing;
+    bit hold_track_link;
+    bit after_reset;
   } job_t;
 
   job_t jobs [$];
@@ -217,6 +222,11 @@ module ktf_tb;
   longint issue_interval;
   logic [31:0] shadow [6];
   logic [5:0][31:0] settings_current;
+  bit track_link_held;
+  bit late_release;
+  bit expect_framing;
+  int core_release_edges;
+  int control_release_edges;
 
   // Reset values and field widths of WINDOW to MAX_MISSES
   localparam logic [31:0] DEFAULTS [6] = '{32'd36, 32'd164, 32'd164, 32'd0, 32'd96, 32'd8};
@@ -263,6 +273,30 @@ module ktf_tb;
     if (!rst_n && (cl_tready || seed_ready || trk_valid)) fail("core ready or valid output high while rst_n is low");
     if (!axi_rst_n && (axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid)) begin
       fail("AXI ready or valid output high while axi_rst_n is low");
+    end
+  end
+
+  // Reset release through two synchronizer stages
+  always @(posedge clk) begin
+    if (!rst_n) core_release_edges <= 0;
+    else if (core_release_edges < 3) core_release_edges <= core_release_edges + 1;
+  end
+
+  always @(posedge axi_clk) begin
+    if (!axi_rst_n) control_release_edges <= 0;
+    else if (control_release_edges < 3) control_release_edges <= control_release_edges + 1;
+  end
+
+  always @(negedge clk) begin
+    if (rst_n && core_release_edges > 0 && core_release_edges < 3 && (cl_tready || seed_ready || trk_valid)) begin
+      fail($sformatf("core ready or valid output high %0d clk edges after rst_n rose", core_release_edges));
+    end
+  end
+
+  always @(negedge axi_clk) begin
+    if (axi_rst_n && control_release_edges > 0 && control_release_edges < 3 &&
+        (axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid)) begin
+      fail($sformatf("AXI ready or valid output high %0d axi_clk edges after axi_rst_n rose", control_release_edges));
     end
   end
 
@@ -658,6 +692,24 @@ module ktf_tb;
     return jobs.size() - 1;
   endfunction
 
+  // Seed-link beats of the reserved types 2 and 3, one ahead of the seeds and one among them
+  function automatic void add_reserved_beats(input int job);
+    logic [255:0] beat;
+    if (job != jobs.size() - 1) begin
+      $display("BENCH FAIL: reserved beats go only into the last job scheduled");
+      $fatal(1, "bad schedule");
+    end
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int i = 0; i < 8; i++) beat[32*i +: 32] = $urandom;
+      beat[255:254] = 2'd2 + 2'(kind);
+      beat[253:234] = '0;
+      beat[227:220] = jobs[job].label;
+      beat[219:210] = 10'd1022 + 10'(kind);
+      send_seeds.insert(jobs[job].seed_first + kind * (jobs[job].seed_count / 2), beat);
+      jobs[job].seed_count++;
+    end
+  endfunction
+
   // Cluster stream driver
   function automatic logic [127:0] cluster_word(input int job, input int k);
     if (jobs[job].source == PROBE) return '1;
@@ -683,6 +735,15 @@ module ktf_tb;
       label_loaded[label] = 1'b1;
       label_loaded_cycle[label] = accept_cycle;
     end
+  endfunction
+
+  // Last flag of a cluster beat
+  function automatic bit last_flag(input int job, input int k);
+    case (jobs[job].framing)
+      LAST_MISSING: return 1'b0;
+      LAST_EARLY: return k == 100 || k == 511;
+      default: return k == 511;
+    endcase
   endfunction
 
   task automatic offer_cluster(input logic [127:0] word, input logic [8:0] user, input bit last, input int epoch,
@@ -729,7 +790,7 @@ module ktf_tb;
       end
       accepted = 1'b0;
       if (core_epoch == epoch) begin
-        offer_cluster(cluster_word(job, k), {k == 0, jobs[job].label}, k == 511, epoch, accepted, accept_cycle);
+        offer_cluster(cluster_word(job, k), {k == 0, jobs[job].label}, last_flag(job, k), epoch, accepted, accept_cycle);
       end
       if (accepted) begin
         note_cluster(job, k, accept_cycle);
@@ -758,6 +819,10 @@ module ktf_tb;
       if (label_state[jobs[job].label] == CLEARED) begin
         job++;
         continue;
+      end
+      while (jobs[job].after_reset && !late_release) begin
+        @(posedge clk);
+        #(drive_delay);
       end
       if (jobs[job].clusters_after_seeds) begin
         waited = 0;
@@ -833,6 +898,14 @@ module ktf_tb;
         while (label_state[jobs[job - 1].label] == PENDING || !label_loaded[jobs[job].label]) @(posedge clk);
         #(drive_delay);
       end
+      while (jobs[job].after_reset && !late_release) begin
+        @(posedge clk);
+        #(drive_delay);
+      end
+      if (jobs[job].hold_track_link) begin
+        $display("holding trk_ready low while event %0d takes its seeds", jobs[job].label);
+        track_link_held = 1'b1;
+      end
       write_settings(jobs[job].settings);
       seed_job = job;
       seed_index = 0;
@@ -843,6 +916,11 @@ module ktf_tb;
         end
         seed_index = b;
         send_seed(send_seeds[jobs[job].seed_first + b]);
+      end
+      if (jobs[job].hold_track_link) begin
+        repeat (400) @(posedge clk);
+        #(drive_delay);
+        track_link_held = 1'b0;
       end
       if (jobs[job].disturb_after_seeds) disturb_settings(jobs[job].label);
       if (jobs[job].control_reset_after_seeds) begin
@@ -863,7 +941,7 @@ module ktf_tb;
       if (trk_valid && trk_ready && trk_data[255:254] == 2'd0 && hold_after_head) hold = 1'b1;
       if (!hold_after_head) hold = 1'b0;
       #(drive_delay);
-      if (hold) trk_ready = 1'b0;
+      if (hold || track_link_held) trk_ready = 1'b0;
       else if (trk_mode == 0) trk_ready = 1'b1;
       else trk_ready = $urandom_range(9, 0) < 6;
     end
@@ -1446,6 +1524,11 @@ module ktf_tb;
     last_rdata = '0;
     last_axi_epoch = 0;
     settings_current = '0;
+    track_link_held = 1'b0;
+    late_release = 1'b0;
+    expect_framing = 1'b0;
+    core_release_edges = 0;
+    control_release_edges = 0;
     for (int i = 0; i < 6; i++) shadow[i] = DEFAULTS[i];
     for (int l = 0; l < 256; l++) begin
       label_job[l] = -1;
@@ -1544,6 +1627,21 @@ module ktf_tb;
         axi_random_ready = 1'b1;
         min_checked = 4;
       end
+      "corners": begin
+        // Skip event number 42, so that event 43 waits for the buffer of event 41
+        load_case("corners");
+        for (int s = 0; s < source_count; s++) begin
+          job = add_job(s, s < 2 ? 8'(40 + s) : s < 7 ? 8'(41 + s) : 8'd30);
+          if (s == 2) add_reserved_beats(job);
+        end
+        jobs[0].framing = LAST_MISSING;
+        jobs[5].after_previous = 1'b1;
+        jobs[5].hold_track_link = 1'b1;
+        jobs[7].after_reset = 1'b1;
+        jobs[7].clusters_after_seeds = 1'b1;
+        jobs[7].framing = LAST_EARLY;
+        min_checked = 8;
+      end
       default: begin
         $display("BENCH FAIL: unknown test '%s'", test_name);
         $fatal(1, "unknown test");
@@ -1567,6 +1665,7 @@ module ktf_tb;
                          label_first_beat_cycle[jobs[2].label], jobs[0].label, label_last_tail_cycle[jobs[0].label]));
         end
       end
+      "corners": corner_scenario();
       "empty": begin
         wait_jobs(5);
         if (interleaves == 0) fail("no two events interleaved on the track link");
@@ -1578,6 +1677,56 @@ module ktf_tb;
     if (test_name == "latency") measure_latency(1, 2);
   endtask
 
+  // Framing error bit of STATUS
+  task automatic check_framing(input bit expected, input string when);
+    logic [31:0] value;
+    axi_acquire();
+    read_register(REG_STATUS, value);
+    axi_release();
+    if (value[11] != expected) fail($sformatf("STATUS framing error bit reads %0d %s, expected %0d", value[11], when, expected));
+    else $display("STATUS framing error bit %0d %s", value[11], when);
+  endtask
+
+  // Core reset with test_mode raised while rst_n is low
+  task automatic test_mode_reset();
+    @(posedge clk);
+    #(drive_delay);
+    $display("core reset with test_mode high, cycle %0d", cycle);
+    rst_n = 1'b0;
+    note_core_reset();
+    repeat (2) @(posedge clk);
+    test_mode = 1'b1;
+    repeat (4) @(posedge clk);
+    test_mode = 1'b0;
+    repeat (4) @(posedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // Framing errors, a core reset, and seeds of an older event number ahead of its clusters
+  task automatic corner_scenario();
+    logic [31:0] value;
+    logic [7:0] late_label;
+    late_label = jobs[7].label;
+    while (cluster_job == 0 && cluster_beat < 300) @(posedge clk);
+    check_framing(1'b0, "before the last beat of an event without cl_tlast");
+    while (!label_loaded[jobs[0].label]) @(posedge clk);
+    repeat (8) @(posedge clk);
+    check_framing(1'b1, "after an event without cl_tlast");
+    wait_jobs(7);
+    test_mode_reset();
+    repeat (16) @(posedge clk);
+    axi_acquire();
+    read_register(REG_STATUS, value);
+    if (value[12:0] != 13'd0) fail($sformatf("STATUS reads %h after the core reset, expected 0", value));
+    check_counters_clear("after the core reset");
+    axi_release();
+    late_release = 1'b1;
+    while (!label_loaded[late_label]) @(posedge clk);
+    repeat (8) @(posedge clk);
+    check_framing(1'b1, "after an event with cl_tlast on beat 100");
+    expect_framing = 1'b1;
+  endtask
+
   // Quiet-state checks at the end of a run
   task automatic final_checks();
     logic [31:0] value;
@@ -1586,7 +1735,9 @@ module ktf_tb;
     axi_noise = 1'b0;
     axi_acquire();
     read_register(REG_STATUS, value);
-    if (value[12:0] != 13'd0) fail($sformatf("STATUS reads %h at the end, expected free buffers, no tracks, no error", value));
+    if (value[12:0] != {expect_framing, 11'd0}) begin
+      fail($sformatf("STATUS reads %h at the end, expected free buffers, no tracks, framing error %0d", value, expect_framing));
+    end
     read_register(REG_STEP_COUNT, value);
     count = longint'(value);
     if (counts_exact && count != acc_steps) fail($sformatf("STEP_COUNT reads %0d, expected %0d", value, acc_steps));
