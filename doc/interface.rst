@@ -54,7 +54,10 @@ Port              Dir    Width   Clock      Function
 
 A transfer takes place on a rising edge at which valid and ready are both high.
 Every output is driven by a flip-flop. The only logic after it is the gating by
-the own domain's reset pin described under Resets.
+the own domain's reset pin described under Resets. ``trk_data``,
+``axil_rdata`` and ``axil_bresp`` carry no meaning while their valid is low,
+and ``scan_out`` only has a meaning in scan shift. ``test_mode`` is held low in
+functional operation.
 
 Cluster stream
 --------------
@@ -83,8 +86,11 @@ The loader ends an event at its 512th beat whatever ``cl_tlast`` says. A
 ``cl_tlast`` on any other beat, or its absence on beat 511, sets the framing
 error bit in ``STATUS``.
 
-Event ``n`` is loaded into buffer ``n mod 2``. ``cl_tready`` is high only while
-that buffer is free or loading.
+Event ``n`` is loaded into buffer ``n mod 2``. The loader has an input register
+of two beats, and ``cl_tready`` says only that this register can take a beat.
+Beats are written into a buffer only while it is free or loading with their
+event, so the first beats of an event whose buffer is still draining wait in the
+register, and ``cl_tready`` then stays low.
 
 Seed link
 ---------
@@ -212,8 +218,9 @@ Offset    Name                Type  Reset      Function
 ========  ==================  ====  =========  =====================================
 
 ``STATUS``: [1:0] buffer A state, [3:2] buffer B state (0 free, 1 loading,
-2 full, 3 draining), [10:4] tracks in flight, [11] framing error, [12] core
-logic in reset.
+2 full, 3 draining), [10:4] tracks in flight, [11] framing error (set
+by the first framing fault and cleared only by ``rst_n``), [12] core logic in
+reset.
 
 The settings (``WINDOW`` to ``MAX_MISSES``) are copied into a set for the
 buffer of an event when the first seed-link beat of that event meets rule 1 at
