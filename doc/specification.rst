@@ -403,23 +403,27 @@ form a window.
 Each multiplier with its multiplexers and accumulator adds about 1,500 cells
 to the planned total, as the last column shows.
 
-===========  ===  ==========  ============  ============  ============  =======  =======
-MULTIPLIERS  II   Write-back  Offsets of    Steps per     Earliest      Tracks   Planned
-                  cycle W     W, W+1, W+2   second        next issue    to fill  cells
-===========  ===  ==========  ============  ============  ============  =======  =======
-6            11   36          3, 4, 5       96.4 million  c44           4        46,500
-7            9    37          1, 2, 3       118 million   c45           5        48,000
-8            8    36          4, 5, 6       133 million   c40           5        49,500
-9            7    36          1, 2, 3       152 million   c42           6        51,000
-10           7    36          1, 2, 3       152 million   c42           6        52,500
-11           6    37          1, 2, 3       177 million   c42           7        54,000
-12           6    37          1, 2, 3       177 million   c42           7        55,500
-===========  ===  ==========  ============  ============  ============  =======  =======
+===========  ===  ==========  ==========  ============  ============  ============  =======  =======
+MULTIPLIERS  II   Update      Write-back  Offsets of    Steps per     Earliest      Tracks   Planned
+                  cycle       cycle W     write-back,   second        next issue    to fill  cells
+                                          seed, read
+===========  ===  ==========  ==========  ============  ============  ============  =======  =======
+6            11   c39         c40         7, 8, 9       96.4 million  c44           4        46,500
+7            9    c37         c38         2, 3, 4       118 million   c45           5        48,000
+8            8    c36         c37         5, 6, 7       133 million   c40           5        49,500
+9            7    c35         c36         1, 2, 3       152 million   c42           6        51,000
+10           7    c35         c36         1, 2, 3       152 million   c42           6        52,500
+11           6    c34         c35         5, 1, 2       177 million   c36           6        54,000
+12           6    c33         c34         4, 5, 1       177 million   c36           6        55,500
+===========  ===  ==========  ==========  ============  ============  ============  =======  =======
 
-The offsets are taken modulo II. A track's next step can start no earlier
-than the first window after its write-back, which gives the earliest next
-issue. To keep every window busy, at least the number of tracks in the next
-column must be ready.
+The offsets are those of the write-back, the seed write and the
+finished-track read within the window. A track's next step can start in the
+first window after its write-back, which gives the earliest next issue. The
+scheduler samples its candidates at offset II-2, so it releases a track that
+goes on as soon as ``upd_valid`` arrives. The step read still comes after the
+write-back. To keep every window busy, at least the number of tracks in the
+next column must be ready.
 
 Latency
 ~~~~~~~
@@ -429,49 +433,55 @@ read address. A value is available at ``cN`` when it sits on a flop output in
 that cycle together with its valid bit. Each unit pipelines whatever it needs
 later, and no unit holds state for more than II cycles without pipelining it.
 
-=====  ============================================  =======================
-Cycle  Available                                     Bus
-=====  ============================================  =======================
-c2     State before the step and its settings set    ``ctx_*``
-c4     Predicted parameters, leave flag, bin         ``pred_params``,
-       address, normalized ``S``, ``s_shift`` and    ``pred_bin_*``,
-       ``s_ok``. The grid address is decoded in c4   ``pred_s*``
-       and the macros sample it at the end of c4.
-c6     Residual and weight shifts of both axes       ``recip_lane_valid``
-c7     The eight clusters of the neighbourhood       ``grid_clusters``
-c14    Predicted covariance with scattering          ``pred_cov``
-c15    Lane weights of both axes                     ``y_weight``,
-                                                     ``z_weight``
-c19    Reciprocal of ``det``, ``gain_shift``,        ``det_*``,
-       ``det_ok``                                    ``gain_shift``
-c23    Hit and the chosen residuals                  ``search_*``,
-                                                     ``residual_*``
-c35    New state and the hit flag                    ``upd_*``
-W      Write-back to the context store
-=====  ============================================  =======================
+======  ============================================  =======================
+Cycle   Available                                     Bus
+======  ============================================  =======================
+c2      State before the step and its settings set    ``ctx_*``
+c4      Predicted parameters, leave flag, bin         ``pred_params``,
+        address, normalized ``S``, ``s_shift`` and    ``pred_bin_*``,
+        ``s_ok``. The grid address is decoded in c4   ``pred_s*``
+        and the macros sample it at the end of c4.
+c6      Residual and weight shifts of both axes       ``recip_lane_valid``
+c7      The eight clusters of the neighbourhood       ``grid_clusters``
+c14     Predicted covariance with scattering          ``pred_cov``
+c15     Lane weights of both axes                     ``y_weight``,
+                                                      ``z_weight``
+c17     Reciprocal of ``det``, ``gain_shift``,        ``det_*``,
+        ``det_ok``                                    ``gain_shift``
+c23     Hit and the chosen residuals                  ``search_*``,
+                                                      ``residual_*``
+c33 to  New state and the hit flag, at the update     ``upd_*``
+c39     cycle of the table under Issue interval
+W       Write-back to the context store
+======  ============================================  =======================
 
-A step must reach its write-back within 40 cycles. The pipeline meets this
-with 36 or 37.
+The update array starts its schedule at c17 and takes 16 to 22 cycles, fewer
+with more multipliers. Its parameter products start no earlier than c24, so
+the residuals of c23 are in time. A step must reach its write-back within 40
+cycles. The pipeline meets this with 34 to 40, and with 37 at MULTIPLIERS 8.
 
 Context store slots
 ~~~~~~~~~~~~~~~~~~~
 
 The context store has one port. Each window gives it four fixed slots.
 
-===========  =============================
-Offset       Access
-===========  =============================
-0            Step read
-W mod II     Write-back
-W+1 mod II   Seed write
-W+2 mod II   Finished-track read
-===========  =============================
+==================  =============================
+Offset              Access
+==================  =============================
+0                   Step read
+W mod II            Write-back
+Next after W        Seed write
+Next after that     Finished-track read
+==================  =============================
 
-The write-back may not take offset 0, which belongs to the step read. 36 is a
-multiple of II for II 6 and 9, so those write back at 37. With that, the four
+The write-back takes the cycle after ``upd_valid``. It may not take offset 0,
+which belongs to the step read, so where that cycle is a multiple of II it
+moves one cycle later. The seed write and the finished-track read take the
+next two offsets after the write-back, passing over 0. With that, the four
 offsets differ for every II. Seed intake can write one seed per window, and
-the track output can read one finished track per window. Two tracks that
-finish in one window leave in slot order.
+the track output can read one finished track per window. A track that finishes
+at write-back waits for the seed offset, so two tracks that finish in one
+window leave in slot order.
 
 Modulo schedule of the update array
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -2,10 +2,12 @@
 import sys
 
 PRODUCTS = 63
+DET_CYCLE = 17
+SEARCH_CYCLE = 23
 INVERSE_READY = 3
 GAIN_READY = 4
 RESULT_READY = 5
-RESIDUAL_READY = 4
+RESIDUAL_READY = SEARCH_CYCLE - DET_CYCLE
 COV_PAIRS = [(i, j) for i in range(5) for j in range(i, 5)]
 AXES = ("y", "z", "phi", "t", "kappa")
 
@@ -73,7 +75,7 @@ def schedule(multipliers):
 
 
 def latency(multipliers):
-    """Offset from cycle 19 at which every parameter and covariance result is on its flop."""
+    """Offset from DET_CYCLE at which every parameter and covariance result is on its flop."""
     offsets, _ = schedule(multipliers)
     return max(offsets[23:]) + RESULT_READY
 
@@ -96,7 +98,7 @@ def main():
     chosen = [int(argument) for argument in sys.argv[1:]] or list(range(6, 13))
     for multipliers in chosen:
         title = "MULTIPLIERS = %d (II %d, results at cycle %d)" % (
-            multipliers, interval(multipliers), 19 + latency(multipliers))
+            multipliers, interval(multipliers), DET_CYCLE + latency(multipliers))
         print(title)
         print("-" * len(title))
         print()

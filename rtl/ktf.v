@@ -45,6 +45,9 @@ module ktf #(
     output wire [8:0]   scan_out
 );
 
+    // Cycle of upd_valid, from the update array's schedule
+    localparam UPDATE_CYCLE = update_cycle(MULTIPLIERS);
+
     // Tie the scan outputs low until the flow stitches the chains
     assign scan_out = 9'd0;
 
@@ -295,7 +298,8 @@ module ktf #(
     wire       eoe_sent_buffer;
 
     ktf_scheduler #(
-        .MULTIPLIERS (MULTIPLIERS)
+        .MULTIPLIERS  (MULTIPLIERS),
+        .UPDATE_CYCLE (UPDATE_CYCLE)
     ) u_scheduler (
         .clk               (clk),
         .rst               (rst),
@@ -486,6 +490,7 @@ module ktf #(
         .trk_data          (trk_data),
         .trk_valid         (trk_valid),
         .trk_ready         (trk_ready),
+        .seed_phase        (seed_phase),
         .track_phase       (track_phase),
         .finish            (finish),
         .finish_slot       (finish_slot),
@@ -508,5 +513,22 @@ module ktf #(
         .eoe_sent          (eoe_sent),
         .eoe_sent_buffer   (eoe_sent_buffer)
     );
+
+    // Keep this table equal to the update array's LAST. A stale entry costs
+    // latency only, since the write-back still waits for upd_valid.
+    function integer update_cycle;
+        input integer multipliers;
+        begin
+            case (multipliers)
+                6: update_cycle = 39;
+                7: update_cycle = 37;
+                8: update_cycle = 36;
+                9: update_cycle = 35;
+                10: update_cycle = 35;
+                11: update_cycle = 34;
+                default: update_cycle = 33;
+            endcase
+        end
+    endfunction
 
 endmodule

@@ -28,7 +28,7 @@ module ktf_reciprocal (
     // A name ending in _cN is on a flop output in cycle N of the row step. Each
     // unit takes one operation per cycle, and the four units' cycles differ by
     // 1 to 5, so two steps one II apart never meet on a unit for any legal II.
-    reg  [19:5]  valid;
+    reg  [17:5]  valid;
 
     wire [5:0]   exponent_y_c5;
     wire [5:0]   exponent_z_c5;
@@ -89,11 +89,7 @@ module ktf_reciprocal (
     reg  [5:0]   gain_shift_c15;
     reg  [5:0]   gain_shift_c16;
     reg  [5:0]   gain_shift_c17;
-    reg  [5:0]   gain_shift_c18;
-    reg  [5:0]   gain_shift_c19;
-    reg  [10:0]  det_ok_delay;
-    reg  [16:0]  det_inverse_c18;
-    reg  [16:0]  det_inverse_c19;
+    reg  [8:0]   det_ok_delay;
 
     wire [71:0]  unit_a;
     wire [71:0]  unit_b;
@@ -105,9 +101,9 @@ module ktf_reciprocal (
     // Carry the step's valid bit along the pipeline
     always @(posedge clk) begin
         if (rst) begin
-            valid <= 15'd0;
+            valid <= 13'd0;
         end else begin
-            valid <= {valid[18:5], pred_valid};
+            valid <= {valid[16:5], pred_valid};
         end
     end
 
@@ -285,10 +281,8 @@ module ktf_reciprocal (
         z_weight_c15 <= weight_z_c14[16:5];
     end
 
-    // Hold the det results until cycle 19
+    // Delay the gain shift and det_ok to the inverse in cycle 17
     always @(posedge clk) begin
-        det_inverse_c18 <= unit_result[140:124];
-        det_inverse_c19 <= det_inverse_c18;
         gain_shift_c10 <= gain_shift_c9;
         gain_shift_c11 <= gain_shift_c10;
         gain_shift_c12 <= gain_shift_c11;
@@ -297,9 +291,7 @@ module ktf_reciprocal (
         gain_shift_c15 <= gain_shift_c14;
         gain_shift_c16 <= gain_shift_c15;
         gain_shift_c17 <= gain_shift_c16;
-        gain_shift_c18 <= gain_shift_c17;
-        gain_shift_c19 <= gain_shift_c18;
-        det_ok_delay <= {det_ok_delay[9:0], det_ok_c8};
+        det_ok_delay <= {det_ok_delay[7:0], det_ok_c8};
     end
 
     // Mark the product bits that no step reads
@@ -312,9 +304,9 @@ module ktf_reciprocal (
     assign z_weight_shift = z_weight_shift_c6;
     assign y_weight = y_weight_c15;
     assign z_weight = z_weight_c15;
-    assign det_valid = valid[19];
-    assign det_inverse = det_inverse_c19;
-    assign gain_shift = gain_shift_c19;
-    assign det_ok = det_ok_delay[10];
+    assign det_valid = valid[17];
+    assign det_inverse = unit_result[140:124];
+    assign gain_shift = gain_shift_c17;
+    assign det_ok = det_ok_delay[8];
 
 endmodule

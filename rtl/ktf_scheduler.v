@@ -1,6 +1,7 @@
 // Row-step scheduler
 module ktf_scheduler #(
-    parameter MULTIPLIERS = 8
+    parameter MULTIPLIERS = 8,
+    parameter UPDATE_CYCLE = 36
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -77,18 +78,22 @@ module ktf_scheduler #(
     output reg  [6:0]   tracks_in_flight
 );
 
+    // Write back in the cycle after the update, or one later where that cycle
+    // falls on offset 0, which belongs to the step read.
     localparam integer II = (63 + MULTIPLIERS - 1) / MULTIPLIERS;
-    localparam integer WRITEBACK_DELAY = (36 % II == 0) ? 37 : 36;
+    localparam integer WRITEBACK_CYCLE = ((UPDATE_CYCLE + 1) % II == 0) ? UPDATE_CYCLE + 2 : UPDATE_CYCLE + 1;
     localparam integer LAST_NUMBER = II - 1;
     localparam integer SELECT_NUMBER = II - 1;
     localparam integer SAMPLE_NUMBER = II - 2;
-    localparam integer WRITEBACK_NUMBER = WRITEBACK_DELAY % II;
-    localparam integer SEED_NUMBER = (WRITEBACK_DELAY + 1) % II;
-    localparam integer TRACK_NUMBER = (WRITEBACK_DELAY + 2) % II;
+    localparam integer WRITEBACK_NUMBER = WRITEBACK_CYCLE % II;
+    localparam integer SEED_NUMBER = next_offset(WRITEBACK_NUMBER);
+    localparam integer TRACK_NUMBER = next_offset(SEED_NUMBER);
+    localparam integer UPDATE_NUMBER = UPDATE_CYCLE % II;
     localparam [3:0] LAST_PHASE = LAST_NUMBER[3:0];
     localparam [3:0] SELECT_PHASE = SELECT_NUMBER[3:0];
     localparam [3:0] SAMPLE_PHASE = SAMPLE_NUMBER[3:0];
     localparam [3:0] WRITEBACK_PHASE = WRITEBACK_NUMBER[3:0];
+    localparam [3:0] UPDATE_PHASE = UPDATE_NUMBER[3:0];
     localparam [3:0] SEED_PHASE = SEED_NUMBER[3:0];
     localparam [3:0] TRACK_PHASE = TRACK_NUMBER[3:0];
 
@@ -96,6 +101,17 @@ module ktf_scheduler #(
     localparam [1:0] LOADING = 2'd1;
     localparam [1:0] FULL = 2'd2;
     localparam [1:0] DRAINING = 2'd3;
+
+    // Offset of the window that follows another, passing over the step read at 0
+    function integer next_offset;
+        input integer offset;
+        begin
+            next_offset = (offset + 1) % II;
+            if (next_offset == 0) begin
+                next_offset = 1;
+            end
+        end
+    endfunction
 
     function [5:0] lowest_index;
         input [63:0] bits;
@@ -177,7 +193,8 @@ module ktf_scheduler #(
     reg [5:0]  last_issued;
     reg        issue_ready;
     reg [5:0]  issue_slot;
-    wire [63:0] runnable = active & ~in_flight;
+    wire [63:0] release_mask;
+    wire [63:0] runnable = active & ~(in_flight & ~release_mask);
     wire [63:0] above_last = {64{1'b1}} << ({1'b0, last_issued} + 7'd1);
 
     always @(posedge clk) begin
@@ -314,6 +331,15 @@ module ktf_scheduler #(
     wire       retire_miss_limit = (retire_max_misses != 6'd0) && (retire_run >= retire_max_misses);
     wire       retire_last_row = (retire_row == 6'd63);
     wire [1:0] retire_end = retire_miss_limit ? 2'd2 : 2'd0;
+    wire       retire_finished = retire_leave | retire_miss_limit | retire_last_row;
+
+    // Release a continuing track as its update arrives, so that the sample at
+    // offset II-2 sees it even where the write-back comes later in the window.
+    // The step it issues reads the context store after the write-back. An
+    // update off its expected cycle is released at write-back instead.
+    wire       release_early = upd_valid & (phase == UPDATE_PHASE) & ~retire_finished;
+
+    assign release_mask = {63'd0, release_early} << step_slot_of[retire_tag];
 
     wire [511:0] retire_word = {
         75'd0,
@@ -361,7 +387,7 @@ module ktf_scheduler #(
         if (upd_valid) begin
             writeback_slot <= step_slot_of[retire_tag];
             writeback_leave <= retire_leave;
-            writeback_finished <= retire_leave | retire_miss_limit | retire_last_row;
+            writeback_finished <= retire_finished;
             writeback_hit <= upd_hit & ~retire_leave;
             writeback_start <= step_start_of[retire_tag];
         end
@@ -394,6 +420,9 @@ module ktf_scheduler #(
         end else begin
             if (issue) begin
                 in_flight[issue_slot] <= 1'b1;
+            end
+            if (release_early) begin
+                in_flight[step_slot_of[retire_tag]] <= 1'b0;
             end
             if (writeback_now) begin
                 in_flight[writeback_slot] <= 1'b0;

@@ -9,6 +9,7 @@ module ktf_track_out (
     output wire         trk_valid,
     input  wire         trk_ready,
 
+    input  wire         seed_phase,
     input  wire         track_phase,
     input  wire         finish,
     input  wire [5:0]   finish_slot,
@@ -40,7 +41,8 @@ module ktf_track_out (
     localparam [1:0] TAIL = 2'd1;
     localparam [1:0] END_OF_EVENT = 2'd2;
 
-    // Put two tracks that finish in one window in slot order
+    // Put two tracks that finish in one window in slot order. A write-back
+    // finish waits for the seed slot, which need not be the next cycle.
     reg       pending_valid;
     reg [5:0] pending_slot;
     reg       pending_left;
@@ -48,10 +50,13 @@ module ktf_track_out (
     reg [6:0] held_entry;
     reg       push;
     reg [6:0] push_entry;
+    wire      pending_due = pending_valid & seed_phase;
 
     always @(posedge clk) begin
-        pending_slot <= finish_slot;
-        pending_left <= finish_left;
+        if (finish) begin
+            pending_slot <= finish_slot;
+            pending_left <= finish_left;
+        end
     end
 
     wire seed_first = seed_finish_slot < pending_slot;
@@ -62,10 +67,10 @@ module ktf_track_out (
         if (held_valid) begin
             push = 1'b1;
             push_entry = held_entry;
-        end else if (pending_valid & seed_finish) begin
+        end else if (pending_due & seed_finish) begin
             push = 1'b1;
             push_entry = seed_first ? {1'b0, seed_finish_slot} : {pending_left, pending_slot};
-        end else if (pending_valid) begin
+        end else if (pending_due) begin
             push = 1'b1;
             push_entry = {pending_left, pending_slot};
         end else if (seed_finish) begin
@@ -79,8 +84,12 @@ module ktf_track_out (
             pending_valid <= 1'b0;
             held_valid <= 1'b0;
         end else begin
-            pending_valid <= finish;
-            held_valid <= ~held_valid & pending_valid & seed_finish;
+            if (finish) begin
+                pending_valid <= 1'b1;
+            end else if (pending_due) begin
+                pending_valid <= 1'b0;
+            end
+            held_valid <= ~held_valid & pending_due & seed_finish;
         end
     end
 
@@ -176,12 +185,12 @@ module ktf_track_out (
             sent_b <= 10'd0;
             end_loaded <= 2'b00;
         end else begin
-            if (load_end_a) begin
+            if (end_loaded[0]) begin
                 sent_a <= 10'd0;
             end else if (capture & ~track_buffer) begin
                 sent_a <= sent_a + 10'd1;
             end
-            if (load_end_b) begin
+            if (end_loaded[1]) begin
                 sent_b <= 10'd0;
             end else if (capture & track_buffer) begin
                 sent_b <= sent_b + 10'd1;
@@ -199,7 +208,9 @@ module ktf_track_out (
         end
     end
 
-    // Output register, loaded when the link takes the current beat
+    // Output register, loaded when the link takes the current beat. Only the
+    // clock enable and the valid bit see trk_ready, because it arrives late in
+    // the cycle, so the beat select uses the states alone.
     wire out_load = capture | load_tail | load_end_a | load_end_b;
     wire out_clk;
     wire tail_clk;
@@ -221,9 +232,9 @@ module ktf_track_out (
     always @(posedge out_clk) begin
         if (capture) begin
             out_beat <= head_beat;
-        end else if (load_tail) begin
+        end else if (tail_valid) begin
             out_beat <= tail_beat;
-        end else if (load_end_a) begin
+        end else if (end_ready_a) begin
             out_beat <= end_beat_a;
         end else begin
             out_beat <= end_beat_b;
@@ -255,10 +266,28 @@ module ktf_track_out (
     assign trk_data = out_beat;
     assign trk_valid = out_valid & rst_n;
 
-    // Report beats that leave
-    assign track_sent = trk_accept & (out_beat[255:254] == TAIL);
-    assign track_sent_buffer = out_beat[246];
-    assign eoe_sent = trk_accept & (out_beat[255:254] == END_OF_EVENT);
-    assign eoe_sent_buffer = out_beat[246];
+    // Report beats that leave one cycle later, so that no count sees trk_ready
+    reg tail_sent;
+    reg end_sent;
+    reg sent_buffer;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            tail_sent <= 1'b0;
+            end_sent <= 1'b0;
+        end else begin
+            tail_sent <= trk_accept & (out_beat[255:254] == TAIL);
+            end_sent <= trk_accept & (out_beat[255:254] == END_OF_EVENT);
+        end
+    end
+
+    always @(posedge clk) begin
+        sent_buffer <= out_beat[246];
+    end
+
+    assign track_sent = tail_sent;
+    assign track_sent_buffer = sent_buffer;
+    assign eoe_sent = end_sent;
+    assign eoe_sent_buffer = sent_buffer;
 
 endmodule

@@ -30,23 +30,23 @@ module ktf_update_array #(
     output wire         upd_hit
 );
 
-    // Schedule offsets count from cycle 19, where det_inverse arrives.
+    // Contract cycles of the inputs
+    localparam S_START = 4;
+    localparam PARAMS_START = 4;
+    localparam COV_START = 14;
+    localparam DET_START = 17;
+    localparam SEARCH_START = 23;
+
+    // Schedule offsets count from DET_START, where det_inverse arrives.
     localparam PRODUCTS = 63;
     localparam INTERVAL = (PRODUCTS + MULTIPLIERS - 1) / MULTIPLIERS;
     localparam INVERSE_READY = 3;
     localparam GAIN_READY = 4;
     localparam RESULT_READY = 5;
-    localparam RESIDUAL_READY = 4;
+    localparam RESIDUAL_READY = SEARCH_START - DET_START;
     localparam [10*PRODUCTS-1:0] SCHEDULE = schedule_table(MULTIPLIERS);
     localparam LATENCY = result_latency(MULTIPLIERS);
-    localparam LAST = 19 + LATENCY;
-
-    // Contract cycles of the inputs
-    localparam S_START = 4;
-    localparam PARAMS_START = 4;
-    localparam COV_START = 14;
-    localparam DET_START = 19;
-    localparam SEARCH_START = 23;
+    localparam LAST = DET_START + LATENCY;
 
     localparam S_STAGES = (LAST - S_START - 1) / INTERVAL + 1;
     localparam PARAMS_STAGES = (LAST - PARAMS_START - 1) / INTERVAL + 1;
@@ -54,8 +54,8 @@ module ktf_update_array #(
     localparam DET_STAGES = (LAST - DET_START - 1) / INTERVAL + 1;
     localparam SEARCH_STAGES = (LAST - SEARCH_START - 1) / INTERVAL + 1;
 
-    reg  [18:5]                   early_valid_q;
-    reg  [LAST:20]                late_valid_q;
+    reg  [16:5]                   early_valid_q;
+    reg  [LAST:18]                late_valid_q;
     wire [LAST:4]                 valid = {late_valid_q, det_valid, early_valid_q, pred_valid};
 
     wire [S_STAGES-1:0]           s_load;
@@ -80,11 +80,11 @@ module ktf_update_array #(
     // Carry the step's valid bit to every cycle of the array
     always @(posedge clk) begin
         if (rst) begin
-            early_valid_q <= 14'd0;
-            late_valid_q <= {(LAST - 19){1'b0}};
+            early_valid_q <= 12'd0;
+            late_valid_q <= {(LAST - 17){1'b0}};
         end else begin
-            early_valid_q <= {early_valid_q[17:5], pred_valid};
-            late_valid_q <= {valid[LAST-1:19]};
+            early_valid_q <= {early_valid_q[15:5], pred_valid};
+            late_valid_q <= {valid[LAST-1:17]};
         end
     end
 
@@ -133,7 +133,7 @@ module ktf_update_array #(
     );
     assign cov_word[269:0] = pred_cov;
 
-    // Decode the gain's rounding bit at cycle 19, because at the sum it would
+    // Decode the gain's rounding bit at cycle 17, because at the sum it would
     // sit in front of the carry chain.
     wire [37:0] gain_round = 38'd1 << (gain_shift - 6'd1);
 
@@ -160,7 +160,7 @@ module ktf_update_array #(
     genvar p;
     generate
         for (p = 0; p < PRODUCTS; p = p + 1) begin : gen_product
-            localparam TIME = 19 + offset_of(p);
+            localparam TIME = DET_START + offset_of(p);
             wire [17:0] source_a;
             wire [17:0] source_b;
 
@@ -456,7 +456,7 @@ module ktf_update_array #(
         end
     endfunction
 
-    // Cycles from 19 to the last parameter or covariance result
+    // Cycles from DET_START to the last parameter or covariance result
     function integer result_latency;
         input integer multipliers;
         integer       index;
@@ -562,21 +562,21 @@ module ktf_update_array #(
     function integer pair_time;
         input integer first;
         begin
-            pair_time = 19 + max_of(offset_of(first), offset_of(first + 1)) + 3;
+            pair_time = DET_START + max_of(offset_of(first), offset_of(first + 1)) + 3;
         end
     endfunction
 
     function integer pair_capture_time;
         input integer first;
         begin
-            pair_capture_time = 19 + ((offset_of(first) < offset_of(first + 1)) ? offset_of(first) : offset_of(first + 1)) + 3;
+            pair_capture_time = DET_START + ((offset_of(first) < offset_of(first + 1)) ? offset_of(first) : offset_of(first + 1)) + 3;
         end
     endfunction
 
     function integer inverse_time;
         input integer term;
         begin
-            inverse_time = 19 + offset_of(term) + INVERSE_READY;
+            inverse_time = DET_START + offset_of(term) + INVERSE_READY;
         end
     endfunction
 

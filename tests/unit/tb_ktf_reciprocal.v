@@ -82,7 +82,7 @@ module tb_ktf_reciprocal;
         begin
             lane_step = issued[(cycle - 2) & 31];
             weight_step = issued[(cycle - 11) & 31];
-            det_step = issued[(cycle - 15) & 31];
+            det_step = issued[(cycle - 13) & 31];
             if (recip_lane_valid !== (lane_step >= 0)) begin
                 fail("recip_lane_valid", lane_step);
             end

@@ -6,6 +6,7 @@ module tb_ktf_update_array;
 
     localparam MAX_VECTORS = 32768;
     localparam INTERVAL = (63 + MULTIPLIERS - 1) / MULTIPLIERS;
+    localparam DET_CYCLE = 17;
 
     reg          clk = 1'b0;
     reg          rst = 1'b1;
@@ -90,7 +91,7 @@ module tb_ktf_update_array;
     task check_outputs;
         integer due;
         begin
-            due = issued[(cycle - 19 - latency) & 63];
+            due = issued[(cycle - DET_CYCLE - latency) & 63];
             if (upd_valid !== (due >= 0)) begin
                 fail("upd_valid", due);
             end
@@ -133,7 +134,7 @@ module tb_ktf_update_array;
             word = (step >= 0) ? vectors[step] : {32{$random(seed)}};
             pred_cov = word[443:174];
 
-            step = issued[(cycle - 19) & 63];
+            step = issued[(cycle - DET_CYCLE) & 63];
             word = (step >= 0) ? vectors[step] : {32{$random(seed)}};
             det_valid = (step >= 0);
             det_inverse = word[460:444];
@@ -202,7 +203,7 @@ module tb_ktf_update_array;
             $finish;
         end
         $display("ktf_update_array MULTIPLIERS %0d II %0d: %0d vectors, results at cycle %0d", MULTIPLIERS, INTERVAL,
-                 count - 1, 19 + latency);
+                 count - 1, DET_CYCLE + latency);
         check_schedule;
         $display("schedule of 63 products checked, %0d errors", errors);
         for (slot = 0; slot < 64; slot = slot + 1) begin
