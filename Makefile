@@ -1,8 +1,7 @@
 # Build targets of ktf
 
-ifeq ($(strip $(FLOW_HOME)),)
-$(error FLOW_HOME must name the flow directory of OpenROAD-flow-scripts)
-endif
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 RTL_DIR ?= $(CURDIR)/rtl
 FLOW_WORK ?= $(CURDIR)/build/flow/work
@@ -22,7 +21,7 @@ LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_LEFS = $(addprefix $(LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_64x256.lef)
 
-.PHONY: synth floorplan place check_floorplan place_image
+.PHONY: synth floorplan place check_floorplan place_image cases model-check unit function early ci
 
 synth floorplan place:
 	$(ORFS) $@
@@ -34,3 +33,28 @@ place_image: place
 	$(ORFS) 3_place.odb.def
 	klayout -zz -r scripts/place_image.py -rd design=$(RESULTS)/3_place.odb.def \
 		-rd image=$(CURDIR)/build/flow/ktf_place.png -rd lefs="$(IMAGE_LEFS)"
+
+# Model, vectors and unit benches
+cases:
+	python3 model/gen_cases.py
+	git diff --exit-code --stat -- tests/cases
+
+model-check:
+	python3 model/check_model.py
+
+unit:
+	for unit in reciprocal predictor candidate_search update_array; do \
+		bash tests/unit/run_ktf_$$unit.sh || exit 1; \
+	done
+
+# Sign-off checks that need only the sources
+function:
+	signoff run signoff/ktf.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
+
+# Constraints and taps on the placed database
+early: place
+	signoff run signoff/ktf.toml --early $(RESULTS)/3_place.odb -j 8
+
+# Everything that CI runs
+ci: cases model-check function check_floorplan early
+	@echo "ci: 5 passed, 0 failed"
