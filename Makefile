@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 RTL_DIR ?= $(CURDIR)/rtl
+SIGNOFF_JOBS ?= 8
 FLOW_WORK ?= $(CURDIR)/build/flow/work
 
 # Keep DFFHQx4 out of synthesis, since it has no scan twin. The platform bars SDF* and ICG*,
@@ -49,11 +50,11 @@ unit:
 
 # Sign-off checks that need only the sources
 function:
-	signoff run signoff/ktf.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
+	signoff run signoff/ktf.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # Constraints and taps on the placed database
 early: place
-	signoff run signoff/ktf.toml --early $(RESULTS)/3_place.odb -j 8
+	signoff run signoff/ktf.toml --early $(RESULTS)/3_place.odb -j $(SIGNOFF_JOBS)
 
 # Everything that CI runs
 ci: cases model-check function check_floorplan early
