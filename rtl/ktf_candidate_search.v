@@ -39,7 +39,6 @@ module ktf_candidate_search (
     reg [48 * 4 - 1:0]  position_line;
     reg [10 * 3 - 1:0]  residual_shift_line;
     reg [8 * 10 - 1:0]  weight_shift_line;
-    reg [3:0]           z_weight_shift_c17;
     reg [19:5]          s_ok_line;
 
     always @(posedge clk) begin
@@ -47,33 +46,26 @@ module ktf_candidate_search (
         position_line <= {position_line[48 * 3 - 1:0], pred_params[47:0]};
         residual_shift_line <= {residual_shift_line[10 * 2 - 1:0], z_residual_shift, y_residual_shift};
         weight_shift_line <= {weight_shift_line[8 * 9 - 1:0], z_weight_shift, y_weight_shift};
-        z_weight_shift_c17 <= weight_shift_line[8 * 9 + 4 +: 4];
         s_ok_line <= {s_ok_line[18:5], pred_s_ok};
     end
 
-    wire        unused_params = ^pred_params[119:48];
+    wire        unused_params = ^{pred_params[119:48], weight_shift_line[8 * 9 +: 4]};
     wire [11:0] window_c19 = window_line[12 * 16 +: 12];
     wire [23:0] pred_y_c8 = position_line[48 * 3 +: 24];
     wire [23:0] pred_z_c8 = position_line[48 * 3 + 24 +: 24];
     wire [4:0]  y_residual_shift_c9 = residual_shift_line[10 * 2 +: 5];
     wire [4:0]  z_residual_shift_c9 = residual_shift_line[10 * 2 + 5 +: 5];
-    wire [3:0]  y_weight_shift_c16 = weight_shift_line[8 * 9 +: 4];
+    wire [3:0]  y_weight_shift_c15 = weight_shift_line[8 * 8 +: 4];
+    wire [3:0]  z_weight_shift_c16 = weight_shift_line[8 * 9 + 4 +: 4];
 
     // Share the square and weight stages between the axes
-    // Each lane squares y in c11 and z in c12, and weights y in c16 and z in
-    // c17, so the z operands here arrive one cycle late. The weights and
-    // shifts are selected a cycle ahead into registers, because each bit
-    // drives every lane.
-    wire        square_second = valid_at[12];
-
+    // Each lane squares y in c11 and z in c12, and weights y from c16 and z
+    // from c17, so the z operands here arrive one cycle late. The lanes
+    // select the axis and decode the weight shift in their own registers.
     reg [11:0] z_weight_c16;
-    reg [11:0] lane_weight;
-    reg [3:0]  lane_weight_shift;
 
     always @(posedge clk) begin
         z_weight_c16 <= z_weight;
-        lane_weight <= valid_at[16] ? z_weight_c16 : y_weight;
-        lane_weight_shift <= valid_at[17] ? z_weight_shift_c17 : y_weight_shift_c16;
     end
 
     // Score the eight lanes
@@ -89,9 +81,12 @@ module ktf_candidate_search (
         .predicted_z      (pred_z_c8),
         .y_residual_shift (y_residual_shift_c9),
         .z_residual_shift (z_residual_shift_c9),
-        .square_second    (square_second),
-        .weight           (lane_weight),
-        .weight_shift     (lane_weight_shift),
+        .y_square_done    (valid_at[11]),
+        .y_weight_due     (valid_at[15]),
+        .y_weight         (y_weight),
+        .z_weight         (z_weight_c16),
+        .y_weight_shift   (y_weight_shift_c15),
+        .z_weight_shift   (z_weight_shift_c16),
         .window           (window_c19),
         .residual_y       (lane_residual_y[17:0]),
         .residual_z       (lane_residual_z[17:0]),
@@ -106,9 +101,12 @@ module ktf_candidate_search (
         .predicted_z      (pred_z_c8),
         .y_residual_shift (y_residual_shift_c9),
         .z_residual_shift (z_residual_shift_c9),
-        .square_second    (square_second),
-        .weight           (lane_weight),
-        .weight_shift     (lane_weight_shift),
+        .y_square_done    (valid_at[11]),
+        .y_weight_due     (valid_at[15]),
+        .y_weight         (y_weight),
+        .z_weight         (z_weight_c16),
+        .y_weight_shift   (y_weight_shift_c15),
+        .z_weight_shift   (z_weight_shift_c16),
         .window           (window_c19),
         .residual_y       (lane_residual_y[35:18]),
         .residual_z       (lane_residual_z[35:18]),
@@ -123,9 +121,12 @@ module ktf_candidate_search (
         .predicted_z      (pred_z_c8),
         .y_residual_shift (y_residual_shift_c9),
         .z_residual_shift (z_residual_shift_c9),
-        .square_second    (square_second),
-        .weight           (lane_weight),
-        .weight_shift     (lane_weight_shift),
+        .y_square_done    (valid_at[11]),
+        .y_weight_due     (valid_at[15]),
+        .y_weight         (y_weight),
+        .z_weight         (z_weight_c16),
+        .y_weight_shift   (y_weight_shift_c15),
+        .z_weight_shift   (z_weight_shift_c16),
         .window           (window_c19),
         .residual_y       (lane_residual_y[53:36]),
         .residual_z       (lane_residual_z[53:36]),
@@ -140,9 +141,12 @@ module ktf_candidate_search (
         .predicted_z      (pred_z_c8),
         .y_residual_shift (y_residual_shift_c9),
         .z_residual_shift (z_residual_shift_c9),
-        .square_second    (square_second),
-        .weight           (lane_weight),
-        .weight_shift     (lane_weight_shift),
+        .y_square_done    (valid_at[11]),
+        .y_weight_due     (valid_at[15]),
+        .y_weight         (y_weight),
+        .z_weight         (z_weight_c16),
+        .y_weight_shift   (y_weight_shift_c15),
+        .z_weight_shift   (z_weight_shift_c16),
         .window           (window_c19),
         .residual_y       (lane_residual_y[71:54]),
         .residual_z       (lane_residual_z[71:54]),
@@ -157,9 +161,12 @@ module ktf_candidate_search (
         .predicted_z      (pred_z_c8),
         .y_residual_shift (y_residual_shift_c9),
         .z_residual_shift (z_residual_shift_c9),
-        .square_second    (square_second),
-        .weight           (lane_weight),
-        .weight_shift     (lane_weight_shift),
+        .y_square_done    (valid_at[11]),
+        .y_weight_due     (valid_at[15]),
+        .y_weight         (y_weight),
+        .z_weight         (z_weight_c16),
+        .y_weight_shift   (y_weight_shift_c15),
+        .z_weight_shift   (z_weight_shift_c16),
         .window           (window_c19),
         .residual_y       (lane_residual_y[89:72]),
         .residual_z       (lane_residual_z[89:72]),
@@ -174,9 +181,12 @@ module ktf_candidate_search (
         .predicted_z      (pred_z_c8),
         .y_residual_shift (y_residual_shift_c9),
         .z_residual_shift (z_residual_shift_c9),
-        .square_second    (square_second),
-        .weight           (lane_weight),
-        .weight_shift     (lane_weight_shift),
+        .y_square_done    (valid_at[11]),
+        .y_weight_due     (valid_at[15]),
+        .y_weight         (y_weight),
+        .z_weight         (z_weight_c16),
+        .y_weight_shift   (y_weight_shift_c15),
+        .z_weight_shift   (z_weight_shift_c16),
         .window           (window_c19),
         .residual_y       (lane_residual_y[107:90]),
         .residual_z       (lane_residual_z[107:90]),
@@ -191,9 +201,12 @@ module ktf_candidate_search (
         .predicted_z      (pred_z_c8),
         .y_residual_shift (y_residual_shift_c9),
         .z_residual_shift (z_residual_shift_c9),
-        .square_second    (square_second),
-        .weight           (lane_weight),
-        .weight_shift     (lane_weight_shift),
+        .y_square_done    (valid_at[11]),
+        .y_weight_due     (valid_at[15]),
+        .y_weight         (y_weight),
+        .z_weight         (z_weight_c16),
+        .y_weight_shift   (y_weight_shift_c15),
+        .z_weight_shift   (z_weight_shift_c16),
         .window           (window_c19),
         .residual_y       (lane_residual_y[125:108]),
         .residual_z       (lane_residual_z[125:108]),
@@ -208,9 +221,12 @@ module ktf_candidate_search (
         .predicted_z      (pred_z_c8),
         .y_residual_shift (y_residual_shift_c9),
         .z_residual_shift (z_residual_shift_c9),
-        .square_second    (square_second),
-        .weight           (lane_weight),
-        .weight_shift     (lane_weight_shift),
+        .y_square_done    (valid_at[11]),
+        .y_weight_due     (valid_at[15]),
+        .y_weight         (y_weight),
+        .z_weight         (z_weight_c16),
+        .y_weight_shift   (y_weight_shift_c15),
+        .z_weight_shift   (z_weight_shift_c16),
         .window           (window_c19),
         .residual_y       (lane_residual_y[143:126]),
         .residual_z       (lane_residual_z[143:126]),

@@ -86,28 +86,127 @@ module ktf_predictor #(
         bank_q <= bank_at[12:2];
     end
 
-    // Split the context
-    wire [23:0] y = ctx_params[23:0];
-    wire [23:0] z = ctx_params[47:24];
-    wire [23:0] phi = ctx_params[71:48];
-    wire [23:0] t = ctx_params[95:72];
-    wire [23:0] kappa = ctx_params[119:96];
+    function [37:0] row_term;
+        input [17:0] value;
+        begin
+            row_term = {20'd0, ~value[17], value[16:0]};
+        end
+    endfunction
 
-    wire [38:0] cov_yy = offset(ctx_cov[0*18 +: 18]);
-    wire [38:0] cov_yz_term = offset(ctx_cov[1*18 +: 18]);
-    wire [38:0] cov_yphi = offset(ctx_cov[2*18 +: 18]);
-    wire [38:0] cov_yt = offset(ctx_cov[3*18 +: 18]);
-    wire [38:0] cov_ykappa = offset(ctx_cov[4*18 +: 18]);
-    wire [38:0] cov_zz = offset(ctx_cov[5*18 +: 18]);
-    wire [38:0] cov_zphi = offset(ctx_cov[6*18 +: 18]);
-    wire [38:0] cov_zt = offset(ctx_cov[7*18 +: 18]);
-    wire [38:0] cov_zkappa = offset(ctx_cov[8*18 +: 18]);
-    wire [38:0] cov_phiphi = offset(ctx_cov[9*18 +: 18]);
-    wire [38:0] cov_phit = offset(ctx_cov[10*18 +: 18]);
-    wire [38:0] cov_phikappa = offset(ctx_cov[11*18 +: 18]);
-    wire [38:0] cov_tt = offset(ctx_cov[12*18 +: 18]);
-    wire [38:0] cov_tkappa = offset(ctx_cov[13*18 +: 18]);
-    wire [38:0] cov_kappakappa = offset(ctx_cov[14*18 +: 18]);
+    function [75:0] compress;
+        input [37:0] first;
+        input [37:0] second;
+        input [37:0] third;
+        begin
+            compress[37:0] = first ^ second ^ third;
+            compress[75:38] = {(first[36:0] & second[36:0]) | (first[36:0] & third[36:0])
+                               | (second[36:0] & third[36:0]), 1'b0};
+        end
+    endfunction
+
+    function [17:0] slope14;
+        input [18:0] value;
+        reg   [18:0] cut;
+        begin
+            cut = {value[18], value[18:1]} + {18'd0, value[0]};
+            slope14 = (cut == 19'd131072) ? 18'h1ffff : cut[17:0];
+        end
+    endfunction
+
+    // Register the context beside the predictor
+    // The context store sits at the far corner of the die, so c2 only
+    // registers the context and compresses the innovation sums. Everything
+    // else waits for c3.
+    reg [119:0] params_c3;
+    reg [269:0] cov_c3;
+
+    always @(posedge clk) begin
+        params_c3 <= ctx_params;
+        cov_c3 <= ctx_cov;
+    end
+
+    // Compress the innovation terms to two rows
+    // Each sum carries the measurement setting in the 2^18 column, so the
+    // rows give S without a second adder behind them. Every signed term
+    // enters with its sign bit inverted, and the bias takes back 2^17 for each
+    // of them together with the rounding half, so no term is sign extended.
+    localparam [38:0] HALF = 39'd131072;
+    localparam [38:0] SIGN = 39'd131072;
+    localparam [38:0] S00_BIAS = HALF - (SIGN << 18) - (SIGN << 15) - (SIGN << 10) - (SIGN << 10) - (SIGN << 6)
+                                 - SIGN;
+    localparam [38:0] S01_BIAS = HALF - (SIGN << 18) - (SIGN << 18) - (SIGN << 14) - (SIGN << 14) - (SIGN << 10)
+                                 - (SIGN << 9) - (SIGN << 5);
+    localparam [38:0] S11_BIAS = HALF - (SIGN << 18) - (SIGN << 15) - (SIGN << 10);
+
+    wire [37:0] ctx_yy = row_term(ctx_cov[0*18 +: 18]);
+    wire [37:0] ctx_yz = row_term(ctx_cov[1*18 +: 18]);
+    wire [37:0] ctx_yphi = row_term(ctx_cov[2*18 +: 18]);
+    wire [37:0] ctx_yt = row_term(ctx_cov[3*18 +: 18]);
+    wire [37:0] ctx_ykappa = row_term(ctx_cov[4*18 +: 18]);
+    wire [37:0] ctx_zz = row_term(ctx_cov[5*18 +: 18]);
+    wire [37:0] ctx_zphi = row_term(ctx_cov[6*18 +: 18]);
+    wire [37:0] ctx_zt = row_term(ctx_cov[7*18 +: 18]);
+    wire [37:0] ctx_zkappa = row_term(ctx_cov[8*18 +: 18]);
+    wire [37:0] ctx_phiphi = row_term(ctx_cov[9*18 +: 18]);
+    wire [37:0] ctx_phit = row_term(ctx_cov[10*18 +: 18]);
+    wire [37:0] ctx_phikappa = row_term(ctx_cov[11*18 +: 18]);
+    wire [37:0] ctx_tt = row_term(ctx_cov[12*18 +: 18]);
+    wire [37:0] ctx_tkappa = row_term(ctx_cov[13*18 +: 18]);
+    wire [37:0] ctx_kappakappa = row_term(ctx_cov[14*18 +: 18]);
+    wire [37:0] var_y_term = {20'd0, var_y};
+    wire [37:0] var_z_term = {20'd0, var_z};
+    wire [37:0] cov_yz_setting = row_term(cov_yz);
+
+    wire [75:0] s00_first = compress(ctx_yy << 18, var_y_term << 18, ctx_yphi << 15);
+    wire [75:0] s00_second = compress(ctx_ykappa << 10, ctx_phiphi << 10, ctx_phikappa << 6);
+    wire [75:0] s00_third = compress(s00_first[37:0], s00_first[75:38], s00_second[37:0]);
+    wire [75:0] s00_fourth = compress(s00_second[75:38], ctx_kappakappa, S00_BIAS[37:0]);
+    wire [75:0] s00_fifth = compress(s00_third[37:0], s00_third[75:38], s00_fourth[37:0]);
+    wire [75:0] s00_rows = compress(s00_fifth[37:0], s00_fifth[75:38], s00_fourth[75:38]);
+
+    wire [75:0] s01_first = compress(ctx_yz << 18, cov_yz_setting << 18, ctx_yt << 14);
+    wire [75:0] s01_second = compress(ctx_zphi << 14, ctx_phit << 10, ctx_zkappa << 9);
+    wire [75:0] s01_third = compress(s01_first[37:0], s01_first[75:38], s01_second[37:0]);
+    wire [75:0] s01_fourth = compress(s01_second[75:38], ctx_tkappa << 5, S01_BIAS[37:0]);
+    wire [75:0] s01_fifth = compress(s01_third[37:0], s01_third[75:38], s01_fourth[37:0]);
+    wire [75:0] s01_rows = compress(s01_fifth[37:0], s01_fifth[75:38], s01_fourth[75:38]);
+
+    wire [75:0] s11_first = compress(ctx_zz << 18, var_z_term << 18, ctx_zt << 15);
+    wire [75:0] s11_second = compress(s11_first[37:0], s11_first[75:38], ctx_tt << 10);
+    wire [75:0] s11_rows = compress(s11_second[37:0], s11_second[75:38], S11_BIAS[37:0]);
+
+    reg [75:0] s00_rows_c3;
+    reg [75:0] s01_rows_c3;
+    reg [75:0] s11_rows_c3;
+
+    always @(posedge clk) begin
+        s00_rows_c3 <= s00_rows;
+        s01_rows_c3 <= s01_rows;
+        s11_rows_c3 <= s11_rows;
+    end
+
+    // Split the registered context
+    wire [23:0] y = params_c3[23:0];
+    wire [23:0] z = params_c3[47:24];
+    wire [23:0] phi = params_c3[71:48];
+    wire [23:0] t = params_c3[95:72];
+    wire [23:0] kappa = params_c3[119:96];
+
+    wire [38:0] cov_yy = offset(cov_c3[0*18 +: 18]);
+    wire [38:0] cov_yz_term = offset(cov_c3[1*18 +: 18]);
+    wire [38:0] cov_yphi = offset(cov_c3[2*18 +: 18]);
+    wire [38:0] cov_yt = offset(cov_c3[3*18 +: 18]);
+    wire [38:0] cov_ykappa = offset(cov_c3[4*18 +: 18]);
+    wire [38:0] cov_zz = offset(cov_c3[5*18 +: 18]);
+    wire [38:0] cov_zphi = offset(cov_c3[6*18 +: 18]);
+    wire [38:0] cov_zt = offset(cov_c3[7*18 +: 18]);
+    wire [38:0] cov_zkappa = offset(cov_c3[8*18 +: 18]);
+    wire [38:0] cov_phiphi = offset(cov_c3[9*18 +: 18]);
+    wire [38:0] cov_phit = offset(cov_c3[10*18 +: 18]);
+    wire [38:0] cov_phikappa = offset(cov_c3[11*18 +: 18]);
+    wire [38:0] cov_tt = offset(cov_c3[12*18 +: 18]);
+    wire [38:0] cov_tkappa = offset(cov_c3[13*18 +: 18]);
+    wire [38:0] cov_kappakappa = offset(cov_c3[14*18 +: 18]);
 
     // Transport the track parameters
     wire [25:0] y_moved = {{2{y[23]}}, y} + {{6{phi[23]}}, phi[23:4]} + {25'd0, phi[3]}
@@ -115,28 +214,12 @@ module ktf_predictor #(
     wire [25:0] z_moved = {{2{z[23]}}, z} + {{6{t[23]}}, t[23:4]} + {25'd0, t[3]};
     wire [25:0] phi_moved = {{2{phi[23]}}, phi} + {{2{kappa[23]}}, kappa};
 
-    // Sum the innovation terms at full width
-    // Each sum carries the measurement setting in the 2^18 column, so one
-    // carry chain gives S without a second adder behind it. Every signed term
-    // enters with its sign bit inverted, and the bias takes back 2^17 for each
-    // of them together with the rounding half, so no term is sign extended.
-    localparam [38:0] HALF = 39'd131072;
-    localparam [38:0] SIGN = 39'd131072;
-    wire [38:0] var_y_term = {21'd0, var_y};
-    wire [38:0] var_z_term = {21'd0, var_z};
-    wire [38:0] cov_yz_setting = offset(cov_yz);
-    localparam [38:0] S00_BIAS = HALF - (SIGN << 18) - (SIGN << 15) - (SIGN << 10) - (SIGN << 10) - (SIGN << 6)
-                                 - SIGN;
-    localparam [38:0] S01_BIAS = HALF - (SIGN << 18) - (SIGN << 18) - (SIGN << 14) - (SIGN << 14) - (SIGN << 10)
-                                 - (SIGN << 9) - (SIGN << 5);
-    localparam [38:0] S11_BIAS = HALF - (SIGN << 18) - (SIGN << 15) - (SIGN << 10);
-    wire [38:0] s00_total = (cov_yy << 18) + (var_y_term << 18) + (cov_yphi << 15) + (cov_ykappa << 10)
-                            + (cov_phiphi << 10) + (cov_phikappa << 6) + cov_kappakappa + S00_BIAS;
-    wire [38:0] s01_total = (cov_yz_term << 18) + (cov_yz_setting << 18) + (cov_yt << 14) + (cov_zphi << 14)
-                            + (cov_phit << 10) + (cov_zkappa << 9) + (cov_tkappa << 5) + S01_BIAS;
-    wire [38:0] s11_total = (cov_zz << 18) + (var_z_term << 18) + (cov_zt << 15) + (cov_tt << 10) + S11_BIAS;
-
-    // Propagate the other covariance terms
+    // Propagate the covariance terms
+    // The measured block is summed again without the settings, since S
+    // itself is only complete at the end of c3.
+    localparam [38:0] YY_BIAS = S00_BIAS;
+    localparam [38:0] YZ_BIAS = S01_BIAS + (SIGN << 18);
+    localparam [38:0] ZZ_BIAS = S11_BIAS;
     localparam [38:0] YPHI_BIAS = HALF - (SIGN << 18) - (SIGN << 14) - (SIGN << 14) - (SIGN << 10) - (SIGN << 9)
                                   - (SIGN << 5);
     localparam [38:0] YT_BIAS = HALF - (SIGN << 18) - (SIGN << 14) - (SIGN << 9);
@@ -147,6 +230,11 @@ module ktf_predictor #(
     localparam [38:0] PHIPHI_BIAS = HALF - (SIGN << 18) - (SIGN << 15) - (SIGN << 10);
     localparam [38:0] PHIT_BIAS = HALF - (SIGN << 18) - (SIGN << 14);
     localparam [38:0] PHIKAPPA_BIAS = HALF - (SIGN << 18) - (SIGN << 14);
+    wire [38:0] yy_total = (cov_yy << 18) + (cov_yphi << 15) + (cov_ykappa << 10) + (cov_phiphi << 10)
+                           + (cov_phikappa << 6) + cov_kappakappa + YY_BIAS;
+    wire [38:0] yz_total = (cov_yz_term << 18) + (cov_yt << 14) + (cov_zphi << 14) + (cov_phit << 10)
+                           + (cov_zkappa << 9) + (cov_tkappa << 5) + YZ_BIAS;
+    wire [38:0] zz_total = (cov_zz << 18) + (cov_zt << 15) + (cov_tt << 10) + ZZ_BIAS;
     wire [38:0] yphi_total = (cov_yphi << 18) + (cov_ykappa << 14) + (cov_phiphi << 14) + (cov_phikappa << 10)
                              + (cov_phikappa << 9) + (cov_kappakappa << 5) + YPHI_BIAS;
     wire [38:0] yt_total = (cov_yt << 18) + (cov_phit << 14) + (cov_tkappa << 9) + YT_BIAS;
@@ -158,74 +246,58 @@ module ktf_predictor #(
     wire [38:0] phit_total = (cov_phit << 18) + (cov_tkappa << 14) + PHIT_BIAS;
     wire [38:0] phikappa_total = (cov_phikappa << 18) + (cov_kappakappa << 14) + PHIKAPPA_BIAS;
 
-
     // Keep the covariance image until the scatter arrives
-    // Two banks alternate between steps. A bank is read last at c13, eleven
+    // Two banks alternate between steps. A bank is read last at c13, ten
     // cycles after its write, and is written again two steps later, at least
-    // twelve cycles on, so II down to 6 is safe.
+    // twelve cycles on, so II down to 6 is safe. The propagated terms are
+    // stored before saturation, which is left to the read.
     reg [17:0]  ms_bank [0:1];
     reg [37:0]  angle_variance_bank [0:1];
-    reg [179:0] early_bank [0:1];
-    reg [53:0]  late_bank [0:1];
+    reg [203:0] early_bank [0:1];
+    reg [62:0]  late_bank [0:1];
 
     always @(posedge clk) begin
-        if (ctx_valid) begin
+        if (ctx_valid)
             ms_bank[bank_next] <= ms_coef;
-            angle_variance_bank[bank_next] <= {phiphi_total[37:18], ctx_cov[12*18 +: 18]};
-            early_bank[bank_next] <= {ctx_cov[14*18 +: 18], ctx_cov[13*18 +: 18], saturate18(phikappa_total[38:18]),
-                                      saturate18(phit_total[38:18]), saturate18(zkappa_total[38:18]),
-                                      saturate18(zt_total[38:18]), saturate18(zphi_total[38:18]),
-                                      saturate18(ykappa_total[38:18]), saturate18(yt_total[38:18]),
-                                      saturate18(yphi_total[38:18])};
-        end
     end
-
-    // Register the transported state
-    reg signed [23:0] y_moved_q;
-    reg signed [23:0] z_moved_q;
-    reg [23:0]        phi_moved_q;
-    reg [23:0]        t_q;
-    reg [23:0]        kappa_q;
-    reg signed [19:0] s00_q;
-    reg signed [19:0] s01_q;
-    reg signed [19:0] s11_q;
-    reg [17:0]        var_y_q;
-    reg [17:0]        var_z_q;
-    reg [17:0]        cov_yz_q;
-
-    always @(posedge clk) begin
-        y_moved_q <= saturate24(y_moved);
-        z_moved_q <= saturate24(z_moved);
-        phi_moved_q <= saturate24(phi_moved);
-        t_q <= t;
-        kappa_q <= kappa;
-        s00_q <= s00_total[37:18];
-        s01_q <= s01_total[37:18];
-        s11_q <= s11_total[37:18];
-        var_y_q <= var_y;
-        var_z_q <= var_z;
-        cov_yz_q <= cov_yz;
-    end
-
-    // Recover the measured terms without the settings
-    wire [20:0] yy_full = {s00_q[19], s00_q} - {3'b000, var_y_q};
-    wire [20:0] yz_full = {s01_q[19], s01_q} - {{3{cov_yz_q[17]}}, cov_yz_q};
-    wire [20:0] zz_full = {s11_q[19], s11_q} - {3'b000, var_z_q};
 
     always @(posedge clk) begin
         if (valid_at[3]) begin
-            late_bank[bank_at[3]] <= {saturate18(zz_full), saturate18(yz_full), saturate18(yy_full)};
+            angle_variance_bank[bank_at[3]] <= {phiphi_total[37:18], cov_c3[12*18 +: 18]};
+            early_bank[bank_at[3]] <= {cov_c3[14*18 +: 18], cov_c3[13*18 +: 18], phikappa_total[38:18],
+                                       phit_total[38:18], zkappa_total[38:18], zt_total[38:18], zphi_total[38:18],
+                                       ykappa_total[38:18], yt_total[38:18], yphi_total[38:18]};
+            late_bank[bank_at[3]] <= {zz_total[38:18], yz_total[38:18], yy_total[38:18]};
         end
     end
 
+    // Add the innovation rows
+    // Each term is also formed less one, whose complement is the magnitude
+    // of a negative term, so the shift test reads only the top bits.
+    localparam [37:0] LESS_ONE = {38{1'b1}} << 18;
+
+    wire [75:0]        s00_less_rows = compress(s00_rows_c3[37:0], s00_rows_c3[75:38], LESS_ONE);
+    wire [75:0]        s01_less_rows = compress(s01_rows_c3[37:0], s01_rows_c3[75:38], LESS_ONE);
+    wire [75:0]        s11_less_rows = compress(s11_rows_c3[37:0], s11_rows_c3[75:38], LESS_ONE);
+    wire [37:0]        s00_sum = s00_rows_c3[37:0] + s00_rows_c3[75:38];
+    wire [37:0]        s01_sum = s01_rows_c3[37:0] + s01_rows_c3[75:38];
+    wire [37:0]        s11_sum = s11_rows_c3[37:0] + s11_rows_c3[75:38];
+    wire [37:0]        s00_less = s00_less_rows[37:0] + s00_less_rows[75:38];
+    wire [37:0]        s01_less = s01_less_rows[37:0] + s01_less_rows[75:38];
+    wire [37:0]        s11_less = s11_less_rows[37:0] + s11_less_rows[75:38];
+    wire signed [19:0] s00_q = s00_sum[37:18];
+    wire signed [19:0] s01_q = s01_sum[37:18];
+    wire signed [19:0] s11_q = s11_sum[37:18];
+    wire [19:16]       s00_magnitude = s00_q[19] ? ~s00_less[37:34] : s00_q[19:16];
+    wire [19:16]       s01_magnitude = s01_q[19] ? ~s01_less[37:34] : s01_q[19:16];
+    wire [19:16]       s11_magnitude = s11_q[19] ? ~s11_less[37:34] : s11_q[19:16];
+
     // Find the common S shift
-    wire large16 = (s00_q >= 20'sd65536) || (s00_q <= -20'sd65536) || (s01_q >= 20'sd65536) || (s01_q <= -20'sd65536)
-                || (s11_q >= 20'sd65536) || (s11_q <= -20'sd65536);
-    wire large17 = (s00_q >= 20'sd131072) || (s00_q <= -20'sd131072) || (s01_q >= 20'sd131072) || (s01_q <= -20'sd131072)
-                || (s11_q >= 20'sd131072) || (s11_q <= -20'sd131072);
-    wire large18 = (s00_q >= 20'sd262144) || (s00_q <= -20'sd262144) || (s01_q >= 20'sd262144) || (s01_q <= -20'sd262144)
-                || (s11_q >= 20'sd262144) || (s11_q <= -20'sd262144);
-    wire [1:0] s_shift = large18 ? 2'd3 : large17 ? 2'd2 : large16 ? 2'd1 : 2'd0;
+    wire [19:16] magnitude_top = s00_magnitude[19:16] | s01_magnitude[19:16] | s11_magnitude[19:16];
+    wire         large16 = magnitude_top != 4'd0;
+    wire         large17 = magnitude_top[19:17] != 3'd0;
+    wire         large18 = magnitude_top[19:18] != 2'd0;
+    wire [1:0]   s_shift = large18 ? 2'd3 : large17 ? 2'd2 : large16 ? 2'd1 : 2'd0;
 
     // Round S by every candidate shift
     wire [19:0] s00_by1 = {{1{s00_q[19]}}, s00_q[19:1]} + {19'd0, s00_q[0]};
@@ -238,9 +310,9 @@ module ktf_predictor #(
     wire [19:0] s11_by2 = {{2{s11_q[19]}}, s11_q[19:2]} + {19'd0, s11_q[1]};
     wire [19:0] s11_by3 = {{3{s11_q[19]}}, s11_q[19:3]} + {19'd0, s11_q[2]};
 
-    reg signed [19:0] s00_norm;
-    reg [19:0]        s01_norm;
-    reg signed [19:0] s11_norm;
+    reg [19:0] s00_norm;
+    reg [19:0] s01_norm;
+    reg [19:0] s11_norm;
 
     always @(*) begin
         case (s_shift)
@@ -267,10 +339,24 @@ module ktf_predictor #(
         endcase
     end
 
+    // Test the rounded diagonal beside the rounding
+    // A term rounded by n places stays positive exactly when it is at least
+    // 2^(n-1), so the test needs no rounded value.
+    wire [2:0] s00_above = {!s00_q[19] && (s00_q[18:2] != 17'd0), !s00_q[19] && (s00_q[18:1] != 18'd0),
+                            !s00_q[19] && (s00_q[18:0] != 19'd0)};
+    wire [2:0] s11_above = {!s11_q[19] && (s11_q[18:2] != 17'd0), !s11_q[19] && (s11_q[18:1] != 18'd0),
+                            !s11_q[19] && (s11_q[18:0] != 19'd0)};
+    wire       s_ok = (s_shift == 2'd3) ? (s00_above[2] && s11_above[2])
+                    : (s_shift == 2'd2) ? (s00_above[1] && s11_above[1]) : (s00_above[0] && s11_above[0]);
+
     // Place the new position in the grid
-    wire leave = (y_moved_q[23:22] != 2'b00) || (z_moved_q[23:22] != 2'b00);
-    wire [1:0] bin_y = (y_moved_q >= 24'sd2621440) ? 2'd2 : (y_moved_q >= 24'sd1572864) ? 2'd1 : 2'd0;
-    wire [1:0] bin_z = (z_moved_q >= 24'sd2621440) ? 2'd2 : (z_moved_q >= 24'sd1572864) ? 2'd1 : 2'd0;
+    // Saturation keeps the order of the positions, so the bins and the leave
+    // flag are taken from the sums before it.
+    wire signed [25:0] y_sum = y_moved;
+    wire signed [25:0] z_sum = z_moved;
+    wire leave = y_moved[25] || (y_sum >= 26'sd4194304) || z_moved[25] || (z_sum >= 26'sd4194304);
+    wire [1:0] bin_y = (y_sum >= 26'sd2621440) ? 2'd2 : (y_sum >= 26'sd1572864) ? 2'd1 : 2'd0;
+    wire [1:0] bin_z = (z_sum >= 26'sd2621440) ? 2'd2 : (z_sum >= 26'sd1572864) ? 2'd1 : 2'd0;
 
     always @(posedge clk) begin
         if (rst)
@@ -280,7 +366,7 @@ module ktf_predictor #(
     end
 
     always @(posedge clk) begin
-        pred_params <= {kappa_q, t_q, phi_moved_q, z_moved_q, y_moved_q};
+        pred_params <= {kappa, t, saturate24(phi_moved), saturate24(z_moved), saturate24(y_moved)};
         pred_leave <= leave;
         pred_bin_y <= bin_y;
         pred_bin_z <= bin_z;
@@ -288,23 +374,20 @@ module ktf_predictor #(
         pred_s01 <= s01_norm[17:0];
         pred_s11 <= s11_norm[17:0];
         pred_s_shift <= {1'b0, s_shift};
-        pred_s_ok <= (s00_norm > 20'sd0) && (s11_norm > 20'sd0);
+        pred_s_ok <= s_ok;
     end
 
     // Scale the slopes for the squares
-    wire [18:0] kappa_cut = {kappa[23], kappa[23:6]} + {18'd0, kappa[5]};
-    wire [18:0] t_cut = {t[23], t[23:6]} + {18'd0, t[5]};
-    wire [17:0] kappa14 = (kappa_cut == 19'd131072) ? 18'h1ffff : kappa_cut[17:0];
-    wire [17:0] t14 = (t_cut == 19'd131072) ? 18'h1ffff : t_cut[17:0];
+    // The square issued at c3 takes its slope from the context, the others
+    // from the registered copy.
+    wire [17:0] kappa14_c2 = slope14(ctx_params[119:101]);
+    wire [17:0] kappa14 = slope14(kappa[23:5]);
+    wire [17:0] t14 = slope14(t[23:5]);
 
-    reg [17:0] kappa14_c3;
-    reg [17:0] t14_c3;
     reg [17:0] t14_c4;
 
     always @(posedge clk) begin
-        kappa14_c3 <= kappa14;
-        t14_c3 <= t14;
-        t14_c4 <= t14_c3;
+        t14_c4 <= t14;
     end
 
     // Shared multiplier
@@ -342,8 +425,8 @@ module ktf_predictor #(
 
     // Select the next operands
     // Only one step can load the operands in a cycle, so the sources are ORed.
-    wire [17:0] kappa_operand = (KAPPA_SQUARE_ISSUE == 3) ? kappa14 : kappa14_c3;
-    wire [17:0] t_operand = (T_SQUARE_ISSUE == 4) ? t14_c3 : t14_c4;
+    wire [17:0] kappa_operand = (KAPPA_SQUARE_ISSUE == 3) ? kappa14_c2 : kappa14;
+    wire [17:0] t_operand = (T_SQUARE_ISSUE == 4) ? t14 : t14_c4;
     wire [16:0] slope_operand = (T_SQUARE_ISSUE == 5) ? slope : slope_q;
     wire        load_kappa_square = valid_at[KAPPA_SQUARE_ISSUE - 1];
     wire        load_t_square = valid_at[T_SQUARE_ISSUE - 1];
@@ -393,18 +476,24 @@ module ktf_predictor #(
     end
 
     // Add the scatter to the angle variances
-    wire [179:0] early_c13 = early_bank[bank_at[13]];
-    wire [53:0]  late_c13 = late_bank[bank_at[13]];
+    wire [203:0] early_read = early_bank[bank_at[13]];
+    wire [62:0]  late_read = late_bank[bank_at[13]];
+    wire [179:0] early_c13 = {early_read[203:168], saturate18(early_read[167:147]), saturate18(early_read[146:126]),
+                              saturate18(early_read[125:105]), saturate18(early_read[104:84]),
+                              saturate18(early_read[83:63]), saturate18(early_read[62:42]),
+                              saturate18(early_read[41:21]), saturate18(early_read[20:0])};
+    wire [53:0]  late_c13 = {saturate18(late_read[62:42]), saturate18(late_read[41:21]), saturate18(late_read[20:0])};
     wire         scatter_full = ({1'b0, product} + {2'b00, scatter_addend}) >= 37'd33554432;
     wire [28:0]  phiphi_sum = product[28:0] + phiphi_addend;
     wire [28:0]  tt_sum = product[28:0] + tt_addend;
     wire [17:0]  phiphi_cov = scatter_full ? phiphi_full_scatter : saturate18(phiphi_sum[28:8]);
     wire [17:0]  tt_cov = scatter_full ? tt_full_scatter : saturate18(tt_sum[28:8]);
 
-    wire unused_bits = ^{s00_total[38], s00_total[17:0], s01_total[38], s01_total[17:0], s11_total[38], s11_total[17:0],
-                         yphi_total[17:0], yt_total[17:0], ykappa_total[17:0], zphi_total[17:0], zt_total[17:0],
-                         zkappa_total[17:0], phiphi_total[38], phiphi_total[17:0], phit_total[17:0],
-                         phikappa_total[17:0], s01_norm[19:18], phiphi_sum[7:0], tt_sum[7:0]};
+    wire unused_bits = ^{s00_sum[17:0], s01_sum[17:0], s11_sum[17:0], s00_less[33:0], s01_less[33:0], s11_less[33:0],
+                         yy_total[17:0], yz_total[17:0], zz_total[17:0], yphi_total[17:0], yt_total[17:0],
+                         ykappa_total[17:0], zphi_total[17:0], zt_total[17:0], zkappa_total[17:0], phiphi_total[38],
+                         phiphi_total[17:0], phit_total[17:0], phikappa_total[17:0], s00_norm[19:18], s01_norm[19:18],
+                         s11_norm[19:18], phiphi_sum[7:0], tt_sum[7:0]};
 
     always @(posedge clk) begin
         pred_cov <= {early_c13[179:162], early_c13[161:144], tt_cov, early_c13[143:126], early_c13[125:108], phiphi_cov,

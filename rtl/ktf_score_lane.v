@@ -6,9 +6,12 @@ module ktf_score_lane (
     input  wire [23:0] predicted_z,
     input  wire [4:0]  y_residual_shift,
     input  wire [4:0]  z_residual_shift,
-    input  wire        square_second,
-    input  wire [11:0] weight,
-    input  wire [3:0]  weight_shift,
+    input  wire        y_square_done,
+    input  wire        y_weight_due,
+    input  wire [11:0] y_weight,
+    input  wire [11:0] z_weight,
+    input  wire [3:0]  y_weight_shift,
+    input  wire [3:0]  z_weight_shift,
     input  wire [11:0] window,
     output wire [17:0] residual_y,
     output wire [17:0] residual_z,
@@ -27,6 +30,17 @@ module ktf_score_lane (
             for (i = 0; i < 10; i = i + 1)
                 square_rounded = square_rounded
                                + ({20{value[i]}} & ((({10'd0, value} >> (i + 1)) << (2 * i + 2)) | (20'd1 << (2 * i))));
+        end
+    endfunction
+
+    function [49:0] compress;
+        input [24:0] first;
+        input [24:0] second;
+        input [24:0] third;
+        begin
+            compress[24:0] = first ^ second ^ third;
+            compress[49:25] = {(first[23:0] & second[23:0]) | (first[23:0] & third[23:0])
+                               | (second[23:0] & third[23:0]), 1'b0};
         end
     endfunction
 
@@ -101,6 +115,20 @@ module ktf_score_lane (
         excluded_c11 <= empty_c10 || y_clip || z_clip;
     end
 
+    // Keep the axis selects in the lane
+    // Each lane takes its own copy of the step timing, so that no distant
+    // flop drives the selects of every lane. The copies have no reset and are
+    // kept, so synthesis merges them neither with the valid flops of other
+    // units nor with each other.
+    reg square_second;
+    reg weight_second;
+
+    (* keep *)
+    always @(posedge clk) begin
+        square_second <= y_square_done;
+        weight_second <= y_weight_due;
+    end
+
     // Square y, then z a cycle later
     // From 1024 up the rounded square is past 4095, so only ten bits are
     // squared and the top two bits force the clamp.
@@ -131,31 +159,73 @@ module ktf_score_lane (
         excluded_q <= {excluded_q[18:12], excluded_c11};
     end
 
-    // Weight in three slices
-    reg [15:0] weighted_low;
-    reg [15:0] weighted_middle;
-    reg [15:0] weighted_high;
+    // Take the weight and the weight shift of the axis
+    // The rounding half is decoded into the register, and the shift and the
+    // clamp mask follow a cycle later for the second stage.
+    wire [3:0] weight_shift = weight_second ? z_weight_shift : y_weight_shift;
+
+    reg [11:0]  weight;
+    reg [3:0]   shift_c16;
+    reg [14:0]  round_c16;
+    reg [3:0]   shift_c17;
+    reg [24:12] clamp_mask;
+
+    integer j;
 
     always @(posedge clk) begin
-        weighted_low <= {4'd0, weight} * {12'd0, square_c16[3:0]};
-        weighted_middle <= {4'd0, weight} * {12'd0, square_c16[7:4]};
-        weighted_high <= {4'd0, weight} * {12'd0, square_c16[11:8]};
+        weight <= weight_second ? z_weight : y_weight;
+        shift_c16 <= weight_shift;
+        for (j = 0; j < 15; j = j + 1)
+            round_c16[j] <= ({28'd0, weight_shift} == j + 1);
+        shift_c17 <= shift_c16;
+        for (j = 12; j < 25; j = j + 1)
+            clamp_mask[j] <= ({28'd0, shift_c16} <= j - 12);
     end
 
-    // Round by the weight shift and clamp
-    // The clamp compares the product with 4096 shifted by the same amount, so
-    // it runs beside the shifter instead of behind it.
-    wire [24:0] weight_round = (25'd1 << weight_shift) >> 1;
-    wire [24:0] product = {9'd0, weighted_low} + {5'd0, weighted_middle, 4'd0} + {1'b0, weighted_high, 8'd0}
-                        + weight_round;
-    wire [24:0] scaled = product >> weight_shift;
-    wire [27:0] weight_limit = 28'd4096 << weight_shift;
+    // Weight the square in carry-save form
+    // The twelve rows and the rounding half are compressed to two rows here,
+    // and the carry chain is left to the next stage, which also shifts.
+    wire [24:0] row [0:11];
+
+    genvar k;
+
+    generate
+        for (k = 0; k < 12; k = k + 1) begin : gen_row
+            assign row[k] = {25{square_c16[k]}} & ({13'd0, weight} << k);
+        end
+    endgenerate
+
+    wire [49:0] first_a = compress(row[0], row[1], row[2]);
+    wire [49:0] first_b = compress(row[3], row[4], row[5]);
+    wire [49:0] first_c = compress(row[6], row[7], row[8]);
+    wire [49:0] first_d = compress(row[9], row[10], row[11]);
+    wire [49:0] second_a = compress(first_a[24:0], first_a[49:25], first_b[24:0]);
+    wire [49:0] second_b = compress(first_b[49:25], first_c[24:0], first_c[49:25]);
+    wire [49:0] second_c = compress(first_d[24:0], first_d[49:25], {10'd0, round_c16});
+    wire [49:0] third_a = compress(second_a[24:0], second_a[49:25], second_b[24:0]);
+    wire [49:0] third_b = compress(second_b[49:25], second_c[24:0], second_c[49:25]);
+    wire [49:0] fourth = compress(third_a[24:0], third_a[49:25], third_b[24:0]);
+    wire [49:0] product_rows = compress(fourth[24:0], fourth[49:25], third_b[49:25]);
+
+    reg [49:0] product_rows_q;
+
+    always @(posedge clk) begin
+        product_rows_q <= product_rows;
+    end
+
+    wire [24:0] product = product_rows_q[24:0] + product_rows_q[49:25];
+
+    // Shift and clamp
+    // The product clamps when it reaches 4096 shifted by the weight shift,
+    // which the mask tests beside the shifter instead of behind it.
+    wire [24:0] scaled = product >> shift_c17;
+    wire        clamped = |(product[24:12] & clamp_mask);
 
     reg [11:0] weighted;
     reg [11:0] y_weighted;
 
     always @(posedge clk) begin
-        weighted <= ({3'd0, product} >= weight_limit) ? 12'hfff : scaled[11:0];
+        weighted <= clamped ? 12'hfff : scaled[11:0];
         y_weighted <= weighted;
     end
 
