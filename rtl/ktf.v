@@ -520,13 +520,13 @@ module ktf #(
         input integer multipliers;
         begin
             case (multipliers)
-                6: update_cycle = 39;
-                7: update_cycle = 37;
-                8: update_cycle = 36;
-                9: update_cycle = 35;
-                10: update_cycle = 35;
-                11: update_cycle = 34;
-                default: update_cycle = 33;
+                6: update_cycle = 41;
+                7: update_cycle = 39;
+                8: update_cycle = 38;
+                9: update_cycle = 37;
+                10: update_cycle = 36;
+                11: update_cycle = 36;
+                default: update_cycle = 36;
             endcase
         end
     endfunction

@@ -31,30 +31,75 @@ module ktf_grid_loader (
 
     localparam [1:0] FREE = 2'd0;
 
-    // Skid buffer
+    // Port register
     reg         ready;
+    reg         port_valid;
+    reg         port_accept;
+    reg [137:0] port_beat;
+
+    assign cl_tready = ready & rst_n;
+
+    // Take every port input straight into a flop. A beat is taken only while
+    // ready is high, and ready then guarantees that the port register drains
+    // into the queue in the same cycle.
+    always @(posedge clk) begin
+        if (ready) begin
+            port_beat <= {cl_tlast, cl_tuser, cl_tdata};
+        end
+    end
+
+    // Queue of two beats behind the port register
     reg         head_valid;
     reg [137:0] head_beat;
     reg         skid_valid;
     reg [137:0] skid_beat;
     wire        head_take;
-    wire        accept = cl_tvalid & cl_tready;
     wire        head_open = ~head_valid | head_take;
-    wire        skid_valid_next = ~head_open & (skid_valid | accept);
+    wire        port_move = port_valid & (head_open | ~skid_valid);
 
-    assign cl_tready = ready & rst_n;
+    always @(posedge clk) begin
+        if (rst) begin
+            port_valid <= 1'b0;
+            port_accept <= 1'b0;
+            head_valid <= 1'b0;
+            skid_valid <= 1'b0;
+        end else begin
+            if (ready) begin
+                port_valid <= cl_tvalid & cl_tready;
+            end else if (port_move) begin
+                port_valid <= 1'b0;
+            end
+            port_accept <= cl_tvalid & cl_tready;
+            if (head_open) begin
+                head_valid <= skid_valid | port_valid;
+                skid_valid <= skid_valid & port_valid;
+            end else if (port_valid) begin
+                skid_valid <= 1'b1;
+            end
+        end
+    end
 
-    // Predict the buffer of the next beat so that ready stays low while it is busy
+    always @(posedge clk) begin
+        if (head_open) begin
+            head_beat <= skid_valid ? skid_beat : port_beat;
+        end
+        if (head_open | ~skid_valid) begin
+            skid_beat <= port_beat;
+        end
+    end
+
+    // Follow the events of the accepted beats, one cycle behind the port
     reg       port_in_event;
     reg       port_started;
     reg       port_buffer;
     reg [8:0] port_count;
-    wire      port_start = accept & ~port_in_event & cl_tuser[8];
-    wire      port_end = accept & port_in_event & (port_count == 9'd511);
+    wire      port_first = port_beat[136];
+    wire      port_start = port_accept & ~port_in_event & port_first;
+    wire      port_end = port_accept & port_in_event & (port_count == 9'd511);
     wire      port_in_event_next = port_start | (port_in_event & ~port_end);
-    wire      port_buffer_next = port_start ? cl_tuser[0] : port_buffer;
-    wire [1:0] other_state = port_buffer_next ? buffer_a_state : buffer_b_state;
-    wire      port_open = port_in_event_next | ~(port_started | port_start) | (other_state == FREE);
+    wire      port_started_next = port_started | port_start;
+    wire      port_buffer_next = port_start ? port_beat[128] : port_buffer;
+    wire      port_last_next = port_in_event & ~port_end & (port_count == (port_accept ? 9'd510 : 9'd511));
 
     always @(posedge clk) begin
         if (rst) begin
@@ -62,7 +107,7 @@ module ktf_grid_loader (
             port_started <= 1'b0;
         end else begin
             port_in_event <= port_in_event_next;
-            port_started <= port_started | port_start;
+            port_started <= port_started_next;
         end
     end
 
@@ -70,31 +115,24 @@ module ktf_grid_loader (
         port_buffer <= port_buffer_next;
         if (port_start) begin
             port_count <= 9'd1;
-        end else if (accept) begin
+        end else if (port_accept) begin
             port_count <= port_count + 9'd1;
         end
     end
 
+    // Compute ready from registered values only. It assumes that the beat
+    // offered in this cycle is taken, so an event may close one cycle early
+    // and the queue is never overrun.
+    wire [1:0] next_state = port_buffer_next ? buffer_a_state : buffer_b_state;
+    wire       port_open = (port_in_event_next & ~(port_last_next & ready)) | ~port_started_next | (next_state == FREE);
+    wire [2:0] queue_worst = {2'd0, port_valid} + {2'd0, head_valid} + {2'd0, skid_valid} + {2'd0, ready} - {2'd0, head_take};
+    wire       queue_room = (queue_worst <= 3'd2);
+
     always @(posedge clk) begin
         if (rst) begin
             ready <= 1'b0;
-            head_valid <= 1'b0;
-            skid_valid <= 1'b0;
         end else begin
-            ready <= ~skid_valid_next & port_open;
-            skid_valid <= skid_valid_next;
-            if (head_open) begin
-                head_valid <= skid_valid | accept;
-            end
-        end
-    end
-
-    always @(posedge clk) begin
-        if (head_open) begin
-            head_beat <= skid_valid ? skid_beat : {cl_tlast, cl_tuser, cl_tdata};
-        end
-        if (accept & ~head_open) begin
-            skid_beat <= {cl_tlast, cl_tuser, cl_tdata};
+            ready <= queue_room & port_open;
         end
     end
 

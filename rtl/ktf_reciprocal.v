@@ -97,6 +97,8 @@ module ktf_reciprocal (
     wire [3:0]   unit_error;
     wire [3:0]   unit_round;
     wire [143:0] unit_result;
+    wire [143:0] unit_sum;
+    wire [143:0] unit_carry;
 
     // Carry the step's valid bit along the pipeline
     always @(posedge clk) begin
@@ -136,9 +138,19 @@ module ktf_reciprocal (
         z_weight_shift_c6 <= 4'd11 + {3'd0, scale_z_c5[0]};
     end
 
-    // Form the determinant from the two products of cycle 4
+    // Form the determinant from the carry-save rows of units 0 and 1, so that
+    // its carry chain starts on local flops instead of the unit results.
+    wire [35:0] partial_sum = unit_sum[35:0] ^ unit_carry[35:0] ^ unit_sum[71:36];
+    wire [35:0] partial_carry = majority(unit_sum[35:0], unit_carry[35:0], unit_sum[71:36]) << 1;
+    wire [35:0] det_sum_row = partial_sum ^ partial_carry ^ unit_carry[71:36];
+    wire [35:0] det_carry_row = majority(partial_sum, partial_carry, unit_carry[71:36]) << 1;
+    reg  [35:0] det_sum_c6;
+    reg  [35:0] det_carry_c6;
+
     always @(posedge clk) begin
-        det_c7 <= unit_result[35:0] + unit_result[71:36];
+        det_sum_c6 <= det_sum_row;
+        det_carry_c6 <= det_carry_row;
+        det_c7 <= det_sum_c6 + det_carry_c6;
     end
 
     // Check the determinant floor
@@ -269,6 +281,8 @@ module ktf_reciprocal (
             end
 
             assign unit_result[36*k +: 36] = result_q;
+            assign unit_sum[36*k +: 36] = sum_q;
+            assign unit_carry[36*k +: 36] = carry_q;
         end
     endgenerate
 
@@ -295,7 +309,9 @@ module ktf_reciprocal (
     end
 
     // Mark the product bits that no step reads
-    wire unused_result = ^{unit_result[143:142], unit_result[123:106], unit_result[87:72], weight_y_c14[4:0], weight_z_c14[4:0]};
+    wire unused_result = ^{unit_result[143:142], unit_result[123:106], unit_result[87:72], unit_result[71:70],
+                           unit_result[51:34], unit_result[15:0],
+                           unit_sum[143:72], unit_carry[143:72], weight_y_c14[4:0], weight_z_c14[4:0]};
 
     assign recip_lane_valid = valid[6];
     assign y_residual_shift = y_residual_shift_c6;
@@ -308,5 +324,14 @@ module ktf_reciprocal (
     assign det_inverse = unit_result[140:124];
     assign gain_shift = gain_shift_c17;
     assign det_ok = det_ok_delay[8];
+
+    function [35:0] majority;
+        input [35:0] x;
+        input [35:0] y;
+        input [35:0] z;
+        begin
+            majority = (x & y) | (x & z) | (y & z);
+        end
+    endfunction
 
 endmodule

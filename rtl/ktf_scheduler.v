@@ -320,18 +320,37 @@ module ktf_scheduler #(
         end
     end
 
+    // Copy the oldest step's entry one cycle ahead, so that upd_hit meets only
+    // a few gates on its way to the candidates. The copy is refreshed every
+    // cycle, and the last entry field is written at c4, long before the update.
+    wire [2:0]  retire_tag_next = upd_valid ? retire_tag + 3'd1 : retire_tag;
+    reg  [5:0]  oldest_slot;
+    reg  [63:0] oldest_mask;
+    reg  [5:0]  oldest_run_next;
+    reg         oldest_buffer;
+    reg         oldest_leave;
+    reg         oldest_last_row;
+
+    always @(posedge clk) begin
+        oldest_slot <= step_slot_of[retire_tag_next];
+        oldest_mask <= 64'd1 << step_slot_of[retire_tag_next];
+        oldest_run_next <= step_run_of[retire_tag_next] + 6'd1;
+        oldest_buffer <= step_buffer_of[retire_tag_next];
+        oldest_leave <= step_leave_of[retire_tag_next];
+        oldest_last_row <= (step_row_of[retire_tag_next] == 6'd62);
+    end
+
     // Apply the row-step rules to the update
     wire [5:0] retire_row = step_row_of[retire_tag] + 6'd1;
     wire [6:0] retire_hits = step_hits_of[retire_tag] + {6'd0, upd_hit};
     wire [6:0] retire_misses = step_misses_of[retire_tag] + {6'd0, ~upd_hit};
-    wire [5:0] retire_run = upd_hit ? 6'd0 : step_run_of[retire_tag] + 6'd1;
-    wire       retire_buffer = step_buffer_of[retire_tag];
-    wire       retire_leave = step_leave_of[retire_tag];
+    wire [5:0] retire_run = upd_hit ? 6'd0 : oldest_run_next;
+    wire       retire_buffer = oldest_buffer;
+    wire       retire_leave = oldest_leave;
     wire [5:0] retire_max_misses = retire_buffer ? set_b[89:84] : set_a[89:84];
-    wire       retire_miss_limit = (retire_max_misses != 6'd0) && (retire_run >= retire_max_misses);
-    wire       retire_last_row = (retire_row == 6'd63);
+    wire       retire_miss_limit = ~upd_hit & (retire_max_misses != 6'd0) & (oldest_run_next >= retire_max_misses);
     wire [1:0] retire_end = retire_miss_limit ? 2'd2 : 2'd0;
-    wire       retire_finished = retire_leave | retire_miss_limit | retire_last_row;
+    wire       retire_finished = retire_leave | retire_miss_limit | oldest_last_row;
 
     // Release a continuing track as its update arrives, so that the sample at
     // offset II-2 sees it even where the write-back comes later in the window.
@@ -339,7 +358,7 @@ module ktf_scheduler #(
     // update off its expected cycle is released at write-back instead.
     wire       release_early = upd_valid & (phase == UPDATE_PHASE) & ~retire_finished;
 
-    assign release_mask = {63'd0, release_early} << step_slot_of[retire_tag];
+    assign release_mask = {64{release_early}} & oldest_mask;
 
     wire [511:0] retire_word = {
         75'd0,
@@ -385,7 +404,7 @@ module ktf_scheduler #(
 
     always @(posedge clk) begin
         if (upd_valid) begin
-            writeback_slot <= step_slot_of[retire_tag];
+            writeback_slot <= oldest_slot;
             writeback_leave <= retire_leave;
             writeback_finished <= retire_finished;
             writeback_hit <= upd_hit & ~retire_leave;
@@ -422,7 +441,7 @@ module ktf_scheduler #(
                 in_flight[issue_slot] <= 1'b1;
             end
             if (release_early) begin
-                in_flight[step_slot_of[retire_tag]] <= 1'b0;
+                in_flight[oldest_slot] <= 1'b0;
             end
             if (writeback_now) begin
                 in_flight[writeback_slot] <= 1'b0;
@@ -572,5 +591,8 @@ module ktf_scheduler #(
             end
         end
     end
+
+    // Mark the context fields and settings that other blocks read
+    wire unused_fields = ^{ctx_word[511:436], ctx_word[411:410], ctx_word[389:0], step_set[89:84]};
 
 endmodule

@@ -41,8 +41,8 @@ module ktf_update_array #(
     localparam PRODUCTS = 63;
     localparam INTERVAL = (PRODUCTS + MULTIPLIERS - 1) / MULTIPLIERS;
     localparam INVERSE_READY = 3;
-    localparam GAIN_READY = 4;
-    localparam RESULT_READY = 5;
+    localparam GAIN_READY = 5;
+    localparam RESULT_READY = 6;
     localparam RESIDUAL_READY = SEARCH_START - DET_START;
     localparam [10*PRODUCTS-1:0] SCHEDULE = schedule_table(MULTIPLIERS);
     localparam LATENCY = result_latency(MULTIPLIERS);
@@ -71,6 +71,7 @@ module ktf_update_array #(
 
     wire [18*PRODUCTS-1:0]        masked_a;
     wire [18*PRODUCTS-1:0]        masked_b;
+    wire [PRODUCTS-1:0]           masked_round;
     wire [36*MULTIPLIERS-1:0]     product;
     wire [36*3-1:0]               inverse_word;
     wire [36*10-1:0]              gain_word;
@@ -133,8 +134,7 @@ module ktf_update_array #(
     );
     assign cov_word[269:0] = pred_cov;
 
-    // Decode the gain's rounding bit at cycle 17, because at the sum it would
-    // sit in front of the carry chain.
+    // Decode the gain's rounding bit at cycle 17
     wire [37:0] gain_round = 38'd1 << (gain_shift - 6'd1);
 
     ktf_hold_chain #(.WIDTH(62), .STAGES(DET_STAGES)) u_det_chain (
@@ -196,6 +196,7 @@ module ktf_update_array #(
 
             assign masked_a[18*p +: 18] = {18{valid[TIME]}} & source_a;
             assign masked_b[18*p +: 18] = {18{valid[TIME]}} & source_b;
+            assign masked_round[p] = valid[TIME] & (p < 3);
         end
     endgenerate
 
@@ -205,18 +206,22 @@ module ktf_update_array #(
         for (k = 0; k < MULTIPLIERS; k = k + 1) begin : gen_multiplier
             reg [17:0] next_a;
             reg [17:0] next_b;
+            reg        next_round;
             reg [17:0] operand_a_q;
             reg [17:0] operand_b_q;
+            reg        round_q;
             integer    n;
 
             // Merge the operands of the products scheduled on this multiplier
             always @* begin
                 next_a = 18'd0;
                 next_b = 18'd0;
+                next_round = 1'b0;
                 for (n = 0; n < PRODUCTS; n = n + 1) begin
                     if (SCHEDULE[10*n+6 +: 4] == k) begin
                         next_a = next_a | masked_a[18*n +: 18];
                         next_b = next_b | masked_b[18*n +: 18];
+                        next_round = next_round | masked_round[n];
                     end
                 end
             end
@@ -224,23 +229,26 @@ module ktf_update_array #(
             always @(posedge clk) begin
                 operand_a_q <= next_a;
                 operand_b_q <= next_b;
+                round_q <= next_round;
             end
 
-            ktf_multiplier u_multiplier (
+            // Round the S inverse terms in the multiplier's tree
+            ktf_rounding_multiplier #(.ROUND_BIT(14)) u_multiplier (
                 .clk(clk),
                 .operand_a(operand_a_q),
                 .operand_b(operand_b_q),
+                .round(round_q),
                 .product(product[36*k +: 36])
             );
         end
     endgenerate
 
-    // Round and saturate the three terms of the S inverse
+    // Saturate the three terms of the S inverse, rounded by their multipliers
     genvar v;
     generate
         for (v = 0; v < 3; v = v + 1) begin : gen_inverse_term
             localparam TIME = inverse_time(v);
-            wire [20:0] rounded = product[36*unit_of(v)+15 +: 21] + {20'd0, product[36*unit_of(v)+14]};
+            wire [20:0] rounded = product[36*unit_of(v)+15 +: 21];
             wire [17:0] term = saturate18({{17{rounded[20]}}, rounded});
             wire [17:0] held;
 
@@ -260,35 +268,41 @@ module ktf_update_array #(
     generate
         for (g = 0; g < 10; g = g + 1) begin : gen_gain
             localparam FIRST = 3 + 2 * g;
-            localparam TIME = gain_time(g) - 1;
-            wire [35:0]  first_product;
-            wire [35:0]  second_product;
+            localparam TIME = pair_time(FIRST);
             wire [37:0]  round_bit = det_word[62*hold_index(TIME, DET_START) + 24 +: 38];
-            wire [5:0]   shift_result = det_word[62*hold_index(TIME + 1, DET_START) + 17 +: 6];
-            reg  [37:0]  sum_q;
-            wire [37:0]  shifted = $signed(sum_q) >>> shift_result;
-            wire [17:0]  gain = saturate18(shifted);
+            wire [5:0]   shift_pass = det_word[62*hold_index(TIME + 1, DET_START) + 17 +: 6];
+            wire [37:0]  sum;
+            reg  [5:0]   shift_q;
+            reg  [37:0]  high_q;
+            wire [37:0]  shifted = $signed(sum) >>> shift_q;
+            wire         overflow = |((sum ^ {38{sum[37]}}) & high_q);
+            wire [17:0]  gain = overflow ? (sum[37] ? 18'h20000 : 18'h1FFFF) : shifted[17:0];
+            wire         unused_shifted = ^shifted[37:18];
             wire [17:0]  held;
 
             ktf_product_pair #(
                 .OFFSET_A(offset_of(FIRST)),
-                .OFFSET_B(offset_of(FIRST + 1))
+                .OFFSET_B(offset_of(FIRST + 1)),
+                .INVERT(0)
             ) u_pair (
                 .clk(clk),
                 .capture(valid[pair_capture_time(FIRST)]),
                 .product_a(product[36*unit_of(FIRST) +: 36]),
                 .product_b(product[36*unit_of(FIRST + 1) +: 36]),
-                .first(first_product),
-                .second(second_product)
+                .addend(round_bit),
+                .sum(sum)
             );
 
+            // Decode the shift next to the gain a cycle ahead. The sum saturates
+            // where its bits from 17 + shift upwards differ from its sign.
             always @(posedge clk) begin
-                sum_q <= add3(widen(first_product), widen(second_product), round_bit);
+                shift_q <= shift_pass;
+                high_q <= {38{1'b1}} << ({1'b0, shift_pass} + 7'd17);
             end
 
             ktf_hold_chain #(.WIDTH(18), .STAGES(1)) u_hold (
                 .clk(clk),
-                .load(valid[TIME + 1]),
+                .load(valid[TIME + 2]),
                 .value(gain),
                 .stages(held)
             );
@@ -304,35 +318,30 @@ module ktf_update_array #(
             localparam FIRST = row_start(r);
             localparam TIME = pair_time(FIRST);
             localparam SHIFT = (r == 4) ? 12 : 8;
-            wire [35:0]  first_product;
-            wire [35:0]  second_product;
             wire [23:0]  param = params_word[120*hold_index(TIME, PARAMS_START) + 24*r +: 24];
-            wire [23:0]  param_pass = params_word[120*hold_index(TIME + 1, PARAMS_START) + 24*r +: 24];
-            wire         update = search_word[37*hold_index(TIME + 1, SEARCH_START) + 36];
+            wire [23:0]  param_pass = params_word[120*hold_index(TIME + 2, PARAMS_START) + 24*r +: 24];
+            wire         update = search_word[37*hold_index(TIME + 2, SEARCH_START) + 36];
             wire [37:0]  scaled = {{14{param[23]}}, param} << SHIFT;
-            reg  [37:0]  sum_q;
+            wire [37:0]  sum;
             reg  [23:0]  result_q;
-            wire [37:0]  shifted = $signed(sum_q) >>> SHIFT;
+            wire [37:0]  shifted = $signed(sum) >>> SHIFT;
 
             ktf_product_pair #(
                 .OFFSET_A(offset_of(FIRST)),
-                .OFFSET_B(offset_of(FIRST + 1))
+                .OFFSET_B(offset_of(FIRST + 1)),
+                .INVERT(0)
             ) u_pair (
                 .clk(clk),
                 .capture(valid[pair_capture_time(FIRST)]),
                 .product_a(product[36*unit_of(FIRST) +: 36]),
                 .product_b(product[36*unit_of(FIRST + 1) +: 36]),
-                .first(first_product),
-                .second(second_product)
+                .addend(scaled | (38'd1 << (SHIFT - 1))),
+                .sum(sum)
             );
-
-            always @(posedge clk) begin
-                sum_q <= add3(widen(first_product), widen(second_product), scaled | (38'd1 << (SHIFT - 1)));
-            end
 
             // Keep the predicted parameter unless the step updates
             always @(posedge clk) begin
-                if (valid[TIME + 1]) begin
+                if (valid[TIME + 2]) begin
                     if (update) begin
                         result_q <= saturate24(shifted);
                     end else begin
@@ -353,36 +362,31 @@ module ktf_update_array #(
             localparam COLUMN = c - cov_index(ROW, ROW) + ROW;
             localparam FIRST = row_start(ROW) + 2 + 2 * (COLUMN - ROW);
             localparam TIME = pair_time(FIRST);
-            wire [35:0]  first_product;
-            wire [35:0]  second_product;
             wire [17:0]  term = cov_word[270*hold_index(TIME, COV_START) + 18*c +: 18];
-            wire [17:0]  term_pass = cov_word[270*hold_index(TIME + 1, COV_START) + 18*c +: 18];
-            wire         update = search_word[37*hold_index(TIME + 1, SEARCH_START) + 36];
+            wire [17:0]  term_pass = cov_word[270*hold_index(TIME + 2, COV_START) + 18*c +: 18];
+            wire         update = search_word[37*hold_index(TIME + 2, SEARCH_START) + 36];
             wire [37:0]  scaled = {{8{term[17]}}, term, 12'd0};
-            reg  [37:0]  sum_q;
+            wire [37:0]  sum;
             reg  [17:0]  result_q;
-            wire [37:0]  shifted = $signed(sum_q) >>> 12;
+            wire [37:0]  shifted = $signed(sum) >>> 12;
 
+            // Form c - rnd(x, 12) as (4096 c - x + 2047) >> 12, so that one carry chain does both steps
             ktf_product_pair #(
                 .OFFSET_A(offset_of(FIRST)),
-                .OFFSET_B(offset_of(FIRST + 1))
+                .OFFSET_B(offset_of(FIRST + 1)),
+                .INVERT(1)
             ) u_pair (
                 .clk(clk),
                 .capture(valid[pair_capture_time(FIRST)]),
                 .product_a(product[36*unit_of(FIRST) +: 36]),
                 .product_b(product[36*unit_of(FIRST + 1) +: 36]),
-                .first(first_product),
-                .second(second_product)
+                .addend(scaled | 38'd2049),
+                .sum(sum)
             );
-
-            // Form c - rnd(x, 12) as (4096 c - x + 2047) >> 12, so that one carry chain does both steps
-            always @(posedge clk) begin
-                sum_q <= add3(~widen(first_product), ~widen(second_product), scaled | 38'd2049);
-            end
 
             // Keep the predicted term unless the step updates
             always @(posedge clk) begin
-                if (valid[TIME + 1]) begin
+                if (valid[TIME + 2]) begin
                     if (update) begin
                         result_q <= saturate18(shifted);
                     end else begin
@@ -583,7 +587,7 @@ module ktf_update_array #(
     function integer gain_time;
         input integer gain;
         begin
-            gain_time = pair_time(3 + 2 * gain) + 1;
+            gain_time = pair_time(3 + 2 * gain) + 2;
         end
     endfunction
 
@@ -593,25 +597,6 @@ module ktf_update_array #(
         input integer start;
         begin
             hold_index = (time_value == start) ? 0 : (time_value - start - 1) / INTERVAL + 1;
-        end
-    endfunction
-
-    function [37:0] widen;
-        input [35:0] value;
-        begin
-            widen = {{2{value[35]}}, value};
-        end
-    endfunction
-
-    // Add three rows through one carry-save stage and one carry chain
-    function [37:0] add3;
-        input [37:0] first;
-        input [37:0] second;
-        input [37:0] third;
-        reg   [36:0] carries;
-        begin
-            carries = (first[36:0] & second[36:0]) | (first[36:0] & third[36:0]) | (second[36:0] & third[36:0]);
-            add3 = (first ^ second ^ third) + {carries, 1'b0};
         end
     endfunction
 
