@@ -93,7 +93,7 @@ First review
    * - R11
      - Write-back at cycle 36 falls in slot 0 when II is 6 or 9.
      - Minor
-     - Write-back is one cycle after the update array's result (cycle 37 at
+     - Write-back is one cycle after the update array's result (cycle 39 at
        8 multipliers), or one more when that cycle is slot 0, and the seed
        and finished-track slots take the next free non-zero slots.
      - Unit benches at every MULTIPLIERS, ``latency``

@@ -86,8 +86,10 @@ The loader ends an event at its 512th beat whatever ``cl_tlast`` says. A
 ``cl_tlast`` on any other beat, or its absence on beat 511, sets the framing
 error bit in ``STATUS``.
 
-Event ``n`` is loaded into buffer ``n mod 2``. The loader has an input register
-of two beats, and ``cl_tready`` says only that this register can take a beat.
+Event ``n`` is loaded into buffer ``n mod 2``. Every cluster input goes straight
+into a flip-flop, and the loader queues up to three beats. ``cl_tready`` says
+only that the queue can take a beat, and it may fall one cycle early at the end
+of an event.
 Beats are written into a buffer only while it is free or loading with their
 event, so the first beats of an event whose buffer is still draining wait in the
 register, and ``cl_tready`` then stays low.

@@ -408,13 +408,13 @@ MULTIPLIERS  II   Update      Write-back  Offsets of    Steps per     Earliest  
                   cycle       cycle W     write-back,   second        next issue    to fill  cells
                                           seed, read
 ===========  ===  ==========  ==========  ============  ============  ============  =======  =======
-6            11   c39         c40         7, 8, 9       96.4 million  c44           4        46,500
-7            9    c37         c38         2, 3, 4       118 million   c45           5        48,000
-8            8    c36         c37         5, 6, 7       133 million   c40           5        49,500
-9            7    c35         c36         1, 2, 3       152 million   c42           6        51,000
-10           7    c35         c36         1, 2, 3       152 million   c42           6        52,500
-11           6    c34         c35         5, 1, 2       177 million   c36           6        54,000
-12           6    c33         c34         4, 5, 1       177 million   c36           6        55,500
+6            11   c41         c42         9, 10, 1      96.4 million  c44           4        46,500
+7            9    c39         c40         4, 5, 6       118 million   c45           5        48,000
+8            8    c38         c39         7, 1, 2       133 million   c40           5        49,500
+9            7    c37         c38         3, 4, 5       152 million   c42           6        51,000
+10           7    c36         c37         2, 3, 4       152 million   c42           6        52,500
+11           6    c36         c37         1, 2, 3       177 million   c42           7        54,000
+12           6    c36         c37         1, 2, 3       177 million   c42           7        55,500
 ===========  ===  ==========  ==========  ============  ============  ============  =======  =======
 
 The offsets are those of the write-back, the seed write and the
@@ -450,15 +450,18 @@ c17     Reciprocal of ``det``, ``gain_shift``,        ``det_*``,
         ``det_ok``                                    ``gain_shift``
 c23     Hit and the chosen residuals                  ``search_*``,
                                                       ``residual_*``
-c33 to  New state and the hit flag, at the update     ``upd_*``
-c39     cycle of the table under Issue interval
+c36 to  New state and the hit flag, at the update     ``upd_*``
+c41     cycle of the table under Issue interval
 W       Write-back to the context store
 ======  ============================================  =======================
 
-The update array starts its schedule at c17 and takes 16 to 22 cycles, fewer
-with more multipliers. Its parameter products start no earlier than c24, so
-the residuals of c23 are in time. A step must reach its write-back within 40
-cycles. The pipeline meets this with 34 to 40, and with 37 at MULTIPLIERS 8.
+The update array starts its schedule at c17 and takes 19 to 24 cycles, fewer
+with more multipliers. Each pair of products is summed over two cycles and
+rounded in a third. Its parameter products start no earlier than c24, so the
+residuals of c23 are in time. A step must reach its write-back within 40
+cycles. The pipeline meets this with 37 to 40 cycles at MULTIPLIERS 7 to 12,
+and with 39 at MULTIPLIERS 8. At MULTIPLIERS 6 the write-back comes at c42, so
+6 is legal but misses the latency bound as well as the throughput.
 
 Context store slots
 ~~~~~~~~~~~~~~~~~~~
