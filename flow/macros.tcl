@@ -34,7 +34,7 @@ proc place_sram {inst x y orientation} {
 }
 
 # Channel widths
-set grid_channel [expr {round([expr {[info exists ::env(GRID_CHANNEL)] ? $::env(GRID_CHANNEL) : 18.0}] * $micron)}]
+set grid_channel [expr {round([expr {[info exists ::env(GRID_CHANNEL)] ? $::env(GRID_CHANNEL) : 18.5}] * $micron)}]
 set context_channel [expr {round([expr {[info exists ::env(CONTEXT_CHANNEL)] ? $::env(CONTEXT_CHANNEL) : 25.0}] * $micron)}]
 set narrowest_rows [expr {14 * $micron}]
 

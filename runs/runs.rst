@@ -1,0 +1,16 @@
+Runs
+====
+
+One row per run of the flow that decided something. Slack is setup at the slow
+corner with placement parasitics and ideal clocks, so hold is not timed before
+the clock tree. A dash means the stage was not reached.
+
+======================  ========  ===============  ========  =========  ====  ========  ===  ============
+Run                     Commit    Stage reached    WNS (ps)  TNS (ps)   Hold  Overflow  DRC  Area (um2)
+======================  ========  ===============  ========  =========  ====  ========  ===  ============
+first_synthesis         f440367   synthesis        -         -          -     -         -    21,911
+place_first_rtl         f440367   global place     -375      -26,276    -     0.85%     -    22,526
+======================  ========  ===============  ========  =========  ====  ========  ===  ============
+
+Overflow is the share of global-placement tiles whose routing estimate
+overflows. Area is the design area that the flow reports, macros included.
