@@ -225,6 +225,48 @@ def main():
     write_case("corners", [slopes, limits, finish, widest, fine, full, linked, late],
                [wide_y, wide_z, settings, widest_y, narrow, open_ended, correlated, settings])
 
+    # Weights of every y seed entry at the window edge, in lane 7
+    # Each entry is tried at the S00 whose weight follows the most seed bits,
+    # and the cluster sits in the second place of an odd bin, which is lane 7.
+    def seeded_weight(value, seed):
+        exponent = value.bit_length() - 1
+        mantissa = (value << 16) >> exponent
+        return model.rnd(model.newton(mantissa, model.newton(mantissa, seed)), 5)
+
+    sensitive = {}
+    for value in range(1, 1 << 16):
+        index = (((value << 16) >> (value.bit_length() - 1)) >> 10) & 63
+        seed = model.SEED_TABLE[index]
+        weight = seeded_weight(value, seed)
+        changes = sum(seeded_weight(value, seed ^ (1 << bit)) != weight for bit in range(16))
+        if index not in sensitive or changes > sensitive[index][0]:
+            sensitive[index] = (changes, value)
+
+    lane_edge = dict(settings, var_y=1, var_z=4096, window=200, max_misses=1)
+    edge_events = [make_event(rng, 60 + half, 0, noise=0) for half in (0, 1)]
+    for index in range(64):
+        s00 = sensitive[index][1]
+        scale = model.lane_scale(s00, 0)
+        edge = 0
+        while True:
+            weighted, clipped = model.lane_axis((edge + 1) << 6, scale)
+            if clipped or weighted > lane_edge["window"]:
+                break
+            edge += 1
+        for side in (0, 1):
+            event = edge_events[index // 32]
+            slot = 2 * (index % 32) + side
+            row = 2 * (slot // 4)
+            centre = ((17, 24), (17, 56), (49, 24), (49, 56))[slot % 4]
+            add_seed(event, [centre[0] << 16, centre[1] << 16, 0, 0, 0], row, [s00 - 1, 0, 0, 0, 0])
+            place_cluster(event["grid"], row + 1, centre[0] + 14.5, centre[1] + 7.5)
+            place_cluster(event["grid"], row + 1, centre[0] + (edge + side) / 1024, centre[1])
+
+    # S11 alone above 2^16
+    tall = make_event(rng, 62, 6, rows=(30, 50), variance=[1475, 90000, 419, 419, 4295])
+
+    write_case("lane_edge", edge_events + [tall], [lane_edge, lane_edge, settings])
+
 
 if __name__ == "__main__":
     main()

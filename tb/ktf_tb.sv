@@ -1614,7 +1614,9 @@ module ktf_tb;
       end
       "saturate": begin
         load_case("saturate");
+        load_case("lane_edge");
         for (int s = 0; s < source_count; s++) job = add_job(s, source_event[s]);
+        min_checked = 4;
       end
       "settings": begin
         load_case("settings");
