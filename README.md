@@ -15,25 +15,30 @@ OpenROAD-flow-scripts and the Tcl hooks in `flow/`, and aimed at 1.06 GHz
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Row-step throughput | 8 cycles per step | 8.001 | bench `+test=workload` |
-| Row-step latency | 40 cycles | LATENCY_FIGURE | bench `+test=latency` |
-| Core clock at SS | 943 ps | PLACED_WNS | runs/ |
+| Row-step throughput | 8 cycles per step | 7.999 | bench `+test=workload` |
+| Row-step latency | 40 cycles | 39 cycles | bench `+test=latency` |
+| Core clock at SS | 943 ps, slack within -47 ps once placed | -21 ps at global placement, before scan | runs/place_timing_fixes.rst |
 | Synthesized cells | about 50,000 (ceiling 100,000) | 102,478 | runs/first_synthesis.rst |
 | Outline | 3:2 at 54% | 246.24 x 164.16 um core, 54.2% | runs/first_synthesis.rst |
-| Line and branch coverage | 90% | 100% and 100% | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | sign-off `mutants` |
-| Hold at SS and FF, IR drop, DRC, LVS | | not run yet | |
+| Line and branch coverage | 90% | 100% and 99.6% | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | sign-off `mutants` |
+| Scan chains, slice placement, clock trees, routing, hold, IR drop, DRC, LVS | | not built yet | |
 
 ## What is closed and what is open
 
 Closed: the specification and the bit-exact reference model, the full RTL at
 MULTIPLIERS = 8, the self-checking bench with twelve runs, coverage and
-mutants, the constraints of both modes, and the flow through detailed
-placement with the designed floorplan.
+mutants, the constraints of both modes, the early sign-off checks of the
+constraints and taps on the placed database, and the flow through detailed
+placement with the designed floorplan and its checks.
 
-Open, each listed in `signoff/pending`: routing, the clock trees, GDS and
-every check that needs them, placed timing at the slow corner, the helix step
-of the predictor, and the size of the design against the planned 50,000 cells.
+Open, each listed in `signoff/pending`: scan insertion and chain stitching,
+the slice placement script, the clock trees, routing, GDS and every check that
+needs them, the helix step of the predictor, and the size of the design
+against the planned 50,000 cells. Two surviving mutants cannot be seen at the
+ports: a wrong shift of a negative S11, which `s_ok` already rejects, and the
+order of two tracks that finish in one window. At MULTIPLIERS 6, which is
+legal but not planned, a row step takes 42 cycles, over the bound of 40.
 
 ## Using it
 
