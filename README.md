@@ -10,8 +10,9 @@ OpenROAD-flow-scripts and the Tcl hooks in `flow/`, and aimed at 1.06 GHz
 
 ![Placed layout](runs/ktf_place.png)
 
-**The block is not signed off.** The figures below come from commit
-`FIGURES_COMMIT` and name the run that made them.
+**The block is not signed off.** The placement figures below come from commit
+`6dd13f4`, and the bench, coverage and mutant figures from commit `1357e54`,
+whose RTL is the same. Each row names the run that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
