@@ -34,6 +34,10 @@ Failing endpoints          about 700       20
 Row-step latency           44 cycles       39 cycles
 =========================  ==============  ==============
 
-The worst slack is within 5% of the period (47 ps). Scan flops are not in this
+After detailed placement, timed again in OpenSTA with the slow libraries,
+placement parasitics and the functional SDC, the worst slack is -23.5 ps over
+24 endpoints, the same groups led by the covariance pair (-23.5 ps) and the
+predictor's c3 stage (-8.9 ps). The worst slack is within 5% of the period
+(47 ps). Scan flops are not in this
 run: the scan swap costs about 18 ps a path and has still to be placed and
 timed. The clock trees, routing and hold are not reached.

@@ -11,6 +11,7 @@ Run                     Commit    Stage reached    WNS (ps)  TNS (ps)   Hold  Ov
 first_synthesis         f440367   synthesis        -         -          -     -         -    21,911
 place_first_rtl         f440367   global place     -375      -26,276    -     0.85%     -    22,526
 place_timing_fixes      6dd13f4   global place     -21       -93        -     0.83%     -    22,766
+place_timing_fixes      6dd13f4   detailed place   -23.5     -         -     -         -    22,769
 ======================  ========  ===============  ========  =========  ====  ========  ===  ============
 
 Overflow is the share of global-placement tiles whose routing estimate

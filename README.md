@@ -18,7 +18,7 @@ whose RTL is the same. Each row names the run that made it.
 |---|---|---|---|
 | Row-step throughput | 8 cycles per step | 7.999 | bench `+test=workload` |
 | Row-step latency | 40 cycles | 39 cycles | bench `+test=latency` |
-| Core clock at SS | 943 ps, slack within -47 ps once placed | -21 ps at global placement, before scan | runs/place_timing_fixes.rst |
+| Core clock at SS | 943 ps, slack within -47 ps once placed | -23.5 ps after detailed placement, before scan | runs/place_timing_fixes.rst |
 | Synthesized cells | about 50,000 (ceiling 100,000) | 102,478 | runs/first_synthesis.rst |
 | Outline | 3:2 at 54% | 246.24 x 164.16 um core, 54.2% | runs/first_synthesis.rst |
 | Line and branch coverage | 90% | 100% and 99.6% | sign-off `coverage` |
