@@ -1,0 +1,161 @@
+# Datapath slices of ktf
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# Find registers by a pattern on their flat names, with the escapes taken out. The pattern
+# captures the indices, and any suffix that synthesis appends may follow.
+proc find_registers {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        set match [regexp -inline "^$pattern\(\\\$.*)?\$" $name]
+        if {[llength $match]} {
+            dict set found [lrange $match 1 end-1] $inst
+        }
+    }
+    if {![dict size $found]} {
+        error "no register matches $pattern"
+    }
+    return $found
+}
+
+proc find_macro {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "macro $name not found"
+    }
+    return $inst
+}
+
+proc pin_y {macro pin} {
+    set iterm [$macro findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "[$macro getName] has no pin $pin"
+    }
+    set box [$iterm getBBox]
+    return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc um {dbu} {
+    return [format %.3f [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+}
+
+# Note the fixed cells of each row, the taps among them
+set ::slice_taken {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIXED FIRM LOCKED} && ![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        dict lappend ::slice_taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+
+proc free {left right bottom} {
+    if {[dict exists $::slice_taken $bottom]} {
+        foreach span [dict get $::slice_taken $bottom] {
+            if {$left < [lindex $span 1] && [lindex $span 0] < $right} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# Fix a register in the row under y, centred on the site nearest x. A cell in the way
+# moves it along the row by up to its own width, alternately east and west.
+set ::slice_places {}
+proc place_register {inst x y} {
+    set width [[$inst getMaster] getWidth]
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {$y < [$box yMin] || $y >= [$box yMax] || $x < [$box xMin] || $x >= [$box xMax]} {
+            continue
+        }
+        set site [$row getSpacing]
+        set left [expr {[$box xMin] + round(double($x - $width / 2 - [$box xMin]) / $site) * $site}]
+        for {set shift 0} {$shift <= $width} {incr shift $site} {
+            foreach start [list [expr {$left + $shift}] [expr {$left - $shift}]] {
+                set right [expr {$start + $width}]
+                if {$start < [$box xMin] || $right > [$box xMax] || ![free $start $right [$box yMin]]} {
+                    continue
+                }
+                $inst setOrient [$row getOrient]
+                $inst setLocation $start [$box yMin]
+                $inst setPlacementStatus FIRM
+                dict lappend ::slice_taken [$box yMin] [list $start $right]
+                lappend ::slice_places [list [$inst getName] $start [$box yMin]]
+                return
+            }
+        }
+        error "no free site for [$inst getName] near [um $x] [um $y]"
+    }
+    error "no row under [$inst getName] at [um $x] [um $y]"
+}
+
+# Scoring lanes' first stage in the grid channels. Lane l reads bank l >> 1, and its bit b
+# leaves the bank at rd_out[32 * (l & 1) + b], so both lanes of a bank share one column
+# in the middle of the bank's channel, each bit level with its pin.
+set clusters [find_registers {u_search\.u_lane([0-7])\.cluster_q\[(\d+)\]}]
+set lane_count 0
+for {set bank 0} {$bank < 4} {incr bank} {
+    set buffer_a [find_macro u_grid.u_buffer_a_bank$bank.u_macro]
+    set buffer_b [find_macro u_grid.u_buffer_b_bank$bank.u_macro]
+    set middle [expr {([[$buffer_a getBBox] xMax] + [[$buffer_b getBBox] xMin]) / 2}]
+    foreach lane [list [expr {2 * $bank}] [expr {2 * $bank + 1}]] {
+        for {set bit 0} {$bit < 32} {incr bit} {
+            if {![dict exists $clusters [list $lane $bit]]} {
+                error "no register u_search.u_lane$lane.cluster_q\[$bit\]"
+            }
+            set pin "rd_out\[[expr {32 * ($lane & 1) + $bit}]\]"
+            place_register [dict get $clusters [list $lane $bit]] $middle [pin_y $buffer_a $pin]
+            incr lane_count
+        }
+    }
+    puts "Slice: lanes [expr {2 * $bank}] and [expr {2 * $bank + 1}] at x [um $middle] in the channel of grid bank $bank"
+}
+
+# Update array's bus registers in the context channel, one column a multiplier from west
+# to east. The operands climb beside the read pins and the product beside the write pins,
+# a row a bit. Columns stand one widest scan flop and a site apart, so that resizing a
+# fixed register cannot make it overlap its neighbour.
+set operands [find_registers {u_update\.gen_multiplier\[(\d+)\]\.(operand_a_q|operand_b_q)\[(\d+)\]}]
+set products [find_registers {u_update\.gen_multiplier\[(\d+)\]\.u_multiplier\.product_q\[(\d+)\]}]
+set half0 [find_macro u_context.u_half0.u_macro]
+set half1 [find_macro u_context.u_half1.u_macro]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set pitch [expr {[[[ord::get_db] findMaster SDFHx4_ASAP7_75t_L] getWidth] + $site_width}]
+set read_y [pin_y $half0 {rd_out[0]}]
+set write_y [pin_y $half0 {wd_in[0]}]
+set middle [expr {([[$half0 getBBox] xMax] + [[$half1 getBBox] xMin]) / 2}]
+set update_count 0
+for {set k 0} {$k < 8} {incr k} {
+    set x [expr {$middle + round(($k - 3.5) * $pitch)}]
+    for {set bit 0} {$bit < 18} {incr bit} {
+        foreach bus {operand_a_q operand_b_q} offset {0 18} {
+            if {![dict exists $operands [list $k $bus $bit]]} {
+                error "no register u_update.gen_multiplier\[$k\].$bus\[$bit\]"
+            }
+            place_register [dict get $operands [list $k $bus $bit]] $x [expr {$read_y + ($offset + $bit) * $row_height}]
+            incr update_count
+        }
+    }
+    for {set bit 0} {$bit < 36} {incr bit} {
+        if {![dict exists $products [list $k $bit]]} {
+            error "no register u_update.gen_multiplier\[$k\].u_multiplier.product_q\[$bit\]"
+        }
+        place_register [dict get $products [list $k $bit]] $x [expr {$write_y + $bit * $row_height}]
+        incr update_count
+    }
+}
+puts "Slice: $lane_count lane and $update_count update registers fixed, multipliers in columns from x [um [expr {$middle - round(3.5 * $pitch)}]] to [um [expr {$middle + round(3.5 * $pitch)}]]"
+
+# Record the scripted places
+set file_name [file join $::env(RESULTS_DIR) slice_places.txt]
+set file [open $file_name w]
+foreach place $::slice_places {
+    lassign $place name x y
+    puts $file "$name [um $x] [um $y]"
+}
+close $file
+puts "Slice: places written to $file_name"
