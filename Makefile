@@ -22,13 +22,19 @@ LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_LEFS = $(addprefix $(LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_64x256.lef)
 
-.PHONY: synth floorplan place check_floorplan place_image cases model-check unit function early ci
+.PHONY: synth floorplan place cts grt route finish check_floorplan check_slice scan_shift_sim place_image cases model-check unit function early ci
 
-synth floorplan place:
+synth floorplan place cts grt route finish:
 	$(ORFS) $@
 
 check_floorplan: place
 	CHECK_ODB=$(RESULTS)/3_place.odb openroad -no_splash -exit scripts/check_floorplan.tcl
+
+check_slice: place
+	CHECK_ODB=$(RESULTS)/3_place.odb openroad -no_splash -exit scripts/check_slice.tcl
+
+scan_shift_sim: place
+	python3 scripts/scan_shift_sim.py --odb $(RESULTS)/3_place.odb --work $(FLOW_WORK)/scan_shift_sim
 
 place_image: place
 	$(ORFS) 3_place.odb.def

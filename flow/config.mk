@@ -46,18 +46,42 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/macro_check.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/power_check.tcl
 
-# Placement
+# Scan, with the flops swapped from floorplan.tcl and the chains stitched from global_place.tcl.
+# scan_enable.tcl buffers the enable before timing-driven placement.
+export SCAN_REPLACE_TCL = $(FLOW_DIR)/scan_replace.tcl
+export SCAN_STITCH_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# Placement, with the datapath slices fixed before the first global placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/slice.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_enable.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 
-# Routing
+# Clock trees: the SRAM clock pins leave the clock net before the tree builder and join the
+# register tree after it; cts_post.tcl balances axi_clk to clk, reads the SDC again so that
+# the port budgets follow the trees, and repairs timing.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# Routing on M1 to M7; M8 and M9 carry the supply mesh alone
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export DETAILED_ROUTE_END_ITERATION = 30
+export SKIP_REPORT_METRICS = 1
+
+# Final report: resistance for the M8 and M9 straps
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
 
 # Run
-export NUM_CORES = 6
+export NUM_CORES = 12
 export OR_SEED = 7

@@ -1,5 +1,8 @@
 # Floorplan additions of ktf
 
+# Swap the flops for scan flops, so that the sizes below count them
+source $::env(SCAN_REPLACE_TCL)
+
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set micron [$block getDbUnitsPerMicron]

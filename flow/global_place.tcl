@@ -1,5 +1,8 @@
 # Checks after global placement of ktf
 
+# Stitch the scan chains by location before the checks see the netlist
+source $::env(SCAN_STITCH_TCL)
+
 source $::env(FLOW_DIR)/checks.tcl
 check_constraints_complete
 

@@ -78,6 +78,14 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 set_port_budget $control 950 {scan_in[8] scan_out[8]}
 
+# In the layout flow, where both controls are free, bound them by the shift clock's period
+# from the pin. Either changes only while the clocks run at the 250 MHz shift rate, or stays
+# static through a capture, so no path from them has to fit one functional cycle. Sign-off
+# holds both by case analysis in each mode and never sees this bound.
+if {[info exists ::env(KTF_SCAN_FREE)]} {
+    set_max_delay 4000 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+}
+
 # Give each reset a zero input delay on its own clock, so that no input lacks one. The bound
 # below replaces the clock relation on every path from the pin.
 set_input_delay {*}$core 0 [get_ports rst_n]

@@ -305,6 +305,160 @@ dict for {net layers} $supplies {
         "on [expr {[llength $layers] ? $layers : {no layer}}], target M9"
 }
 
+# Scan chains
+source [file join [file dirname $::check_config] scan_trace.tcl]
+
+proc port_side {bterm} {
+    set die [[ord::get_db_block] getDieArea]
+    set box [$bterm getBBox]
+    if {[$box xMin] <= [$die xMin]} {
+        return left
+    } elseif {[$box xMax] >= [$die xMax]} {
+        return right
+    } elseif {[$box yMax] >= [$die yMax]} {
+        return top
+    }
+    return bottom
+}
+
+# Collect the SI pins and scan outputs that a net reaches through buffers and inverters
+proc scan_loads {net} {
+    set loads {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend loads [list port $bterm]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend loads [list flop $iterm]
+            } elseif {[is_buffer $inst] || [is_inverter $inst]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $loads
+}
+
+set scannable {}
+set unscanned {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(DFF|SDF)} $master]} {
+        continue
+    }
+    if {[regexp {^u_(core|control)_reset\.stage_} [$inst getName]]} {
+        continue
+    }
+    dict set scannable $inst 0
+    if {![string match SDFH* $master]} {
+        lappend unscanned [$inst getName]
+    }
+}
+judge [expr {![llength $unscanned]}] "scan replacement" \
+    "[dict size $scannable] flops outside the synchronizers, [llength $unscanned] without scan[expr {[llength $unscanned] ? ", such as [lindex $unscanned 0]" : ""}]"
+
+# Trace each chain from scan_in through QN and SI to scan_out
+set traced {}
+for {set chain 0} {$chain < 9} {incr chain} {
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    if {$input eq "NULL"} {
+        judge 0 "scan chain $chain" "no port scan_in\[$chain\]"
+        continue
+    }
+    set flops {}
+    set seen {}
+    set problem ""
+    set end ""
+    set loads [scan_loads [$input getNet]]
+    while {$problem eq "" && $end eq ""} {
+        if {[llength $loads] != 1} {
+            set problem "[llength $loads] scan loads after [expr {[llength $flops] ? [[lindex $flops end] getName] : "the input"}]"
+        } elseif {[lindex $loads 0 0] eq "port"} {
+            set end [lindex $loads 0 1]
+        } else {
+            set inst [[lindex $loads 0 1] getInst]
+            if {[dict exists $seen $inst]} {
+                set problem "loops back to [$inst getName]"
+            } else {
+                dict set seen $inst 1
+                lappend flops $inst
+                set loads [scan_loads [[$inst findITerm QN] getNet]]
+            }
+        }
+    }
+    if {$problem eq "" && [$end getName] ne "scan_out\[$chain\]"} {
+        set problem "ends at [$end getName]"
+    }
+    if {$problem eq "" && ([port_side $input] ne "bottom" || [port_side $end] ne "bottom")} {
+        set problem "ports on the [port_side $input] and [port_side $end] edges"
+    }
+    if {$problem eq "" && [regexp {stage_first} [[lindex $flops end] getName]]} {
+        set problem "ends on a synchronizer's first stage"
+    }
+
+    # Hold the chain to one clock domain
+    set roots [lsort -unique [lmap inst $flops {clock_root [$inst findITerm CLK]}]]
+    set wanted [expr {$chain < 8 ? "clk" : "axi_clk"}]
+    if {$problem eq "" && $roots ne $wanted} {
+        set problem "clocked from $roots, not $wanted"
+    }
+    judge [expr {$problem eq ""}] "scan chain $chain" \
+        [expr {$problem eq "" ? "[llength $flops] flops on $wanted, scan_in\[$chain\] to scan_out\[$chain\]" : $problem}]
+    dict set traced $chain $flops
+    foreach inst $flops {
+        if {[dict exists $scannable $inst]} {
+            dict incr scannable $inst
+        }
+    }
+}
+
+# Count each scannable flop once
+set missing 0
+set repeated 0
+dict for {inst count} $scannable {
+    if {$count == 0} {
+        incr missing
+    } elseif {$count > 1} {
+        incr repeated
+    }
+}
+judge [expr {!$missing && !$repeated}] "scan coverage" \
+    "[dict size $scannable] scannable flops, $missing in no chain, $repeated in more than one"
+
+set lengths [lmap chain {0 1 2 3 4 5 6 7} {expr {[dict exists $traced $chain] ? [llength [dict get $traced $chain]] : 0}}]
+judge [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}] "scan balance" \
+    "core chains of $lengths flops"
+
+# Compare with the chain order that the stitcher wrote beside the database
+set chain_file [file join [expr {[info exists ::env(CHECK_ODB)] ? [file dirname $::env(CHECK_ODB)] : $::env(RESULTS_DIR)}] scan_chains.txt]
+if {[file exists $chain_file]} {
+    set written {}
+    set file [open $chain_file]
+    while {[gets $file line] >= 0} {
+        lassign [split $line] chain position name
+        dict lappend written $chain $name
+    }
+    close $file
+    set differing {}
+    dict for {chain flops} $traced {
+        if {![dict exists $written $chain] || [dict get $written $chain] ne [lmap inst $flops {$inst getName}]} {
+            lappend differing $chain
+        }
+    }
+    judge [expr {![llength $differing] && [dict size $written] == 9}] "scan chain file" \
+        "[file tail $chain_file], [dict size $written] chains, differing from the netlist: [expr {[llength $differing] ? $differing : {none}}]"
+} else {
+    judge 0 "scan chain file" "$chain_file not found"
+}
+
 if {$::check_failures} {
     error "$::check_failures floorplan targets missed"
 }

@@ -4,9 +4,9 @@ design = "design.json"
 patience = 4.0
 
 [files]
-synth = "build/flow/results/asap7/ktf/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/ktf/base/6_final.odb"
-gds = "build/flow/results/asap7/ktf/base/6_final.gds"
+synth = "build/flow/work/results/asap7/ktf/base/1_2_yosys.v"
+odb = "build/flow/work/results/asap7/ktf/base/6_final.odb"
+gds = "build/flow/work/results/asap7/ktf/base/6_final.gds"
 
 [[mode]]
 name = "func"

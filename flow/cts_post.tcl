@@ -1,0 +1,125 @@
+# After the clock trees of ktf: SRAM clocks, domain balance, timing repair
+
+set block [ord::get_db_block]
+
+proc ktf_is_buffer {inst} {
+    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+# The driver of a net: a port name, or an instance
+proc ktf_driver {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [list port [$bterm getName]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [list inst [$iterm getInst]]
+        }
+    }
+    return [list none {}]
+}
+
+# The port that drives a clock net through buffers and inverters alone, or "" behind a gate
+proc ktf_clock_port {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        lassign [ktf_driver $net] kind driver
+        if {$kind eq "port"} {
+            return $driver
+        }
+        if {$kind ne "inst" || ![ktf_is_buffer $driver]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Hang each SRAM clock pin on the nearest leaf of the register tree of its own clock: a net
+# driven by a tree buffer that clocks flops and is reached from the port through buffers
+# alone, so not behind a clock gate.
+set leaves {}
+foreach net [$block getNets] {
+    lassign [ktf_driver $net] kind driver
+    if {$kind ne "inst" || ![ktf_is_buffer $driver] || ![string match clkbuf* [$driver getName]]} {
+        continue
+    }
+    set clocks_flops 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+            set clocks_flops 1
+            break
+        }
+    }
+    if {!$clocks_flops} {
+        continue
+    }
+    set port [ktf_clock_port $net]
+    if {$port ne ""} {
+        dict lappend leaves $port [list $net [$driver getLocation]]
+    }
+}
+foreach entry $::ktf_sram_clocks {
+    lassign $entry name root
+    set macro [$block findInst $name]
+    set iterm [$macro findITerm clk]
+    if {![dict exists $leaves $root]} {
+        error "no register-tree leaf of $root for $name"
+    }
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach leaf [dict get $leaves $root] {
+        lassign $leaf net location
+        set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+    puts [format "Clock: %s clk on %s, driver %.1f um from the pin" $name [$best getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Time with the built trees: port budgets follow the trees' mean arrival
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $::env(KTF_SDC_FILE)
+
+# Balance the control domain's tree to the core tree's mean: each buffer ahead of the
+# axi_clk tree adds its delay to every control register alike
+set core_mean [mean_clock_arrival clk slow]
+set control_mean [mean_clock_arrival axi_clk slow]
+puts [format "Clock: mean insertion at SS, clk %.1f ps, axi_clk %.1f ps" $core_mean $control_mean]
+set added 0
+while {$core_mean - $control_mean > 10.0 && $added < 20} {
+    # Put the buffer at the port, ahead of the whole tree
+    set root_net [[$block findBTerm axi_clk] getNet]
+    set box [[$block findBTerm axi_clk] getBBox]
+    set micron [$block getDbUnitsPerMicron]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 + 2 * $micron}]
+    insert_buffer -net [$root_net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+        -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+        -buffer_name ktf_axi_balance_$added -net_name ktf_axi_balance_net_$added
+    incr added
+    estimate_parasitics -placement
+    set control_mean [mean_clock_arrival axi_clk slow]
+}
+puts [format "Clock: %d balance buffers on axi_clk; mean insertion at SS, clk %.1f ps, axi_clk %.1f ps" \
+    $added $core_mean $control_mean]
+if {$added} {
+    read_sdc $::env(KTF_SDC_FILE)
+}
+
+# Repair setup and hold with the trees in, then legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose
