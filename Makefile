@@ -18,11 +18,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(DONT_USE)"
 
 RESULTS = $(FLOW_WORK)/results/asap7/ktf/base
+VIEWS = $(CURDIR)/build/flow/views
 LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_LEFS = $(addprefix $(LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_64x256.lef)
 
-.PHONY: synth floorplan place cts grt route finish check_floorplan check_slice scan_shift_sim place_image cases model-check unit function early ci
+.PHONY: synth floorplan place cts grt route finish views final_checks signoff check_floorplan check_slice scan_shift_sim place_image cases model-check unit function early ci
 
 synth floorplan place cts grt route finish:
 	$(ORFS) $@
@@ -40,6 +41,20 @@ place_image: place
 	$(ORFS) 3_place.odb.def
 	klayout -zz -r scripts/place_image.py -rd design=$(RESULTS)/3_place.odb.def \
 		-rd image=$(CURDIR)/build/flow/ktf_place.png -rd lefs="$(IMAGE_LEFS)"
+
+# Own checks of the final layout: floorplan and scan targets, slice displacement, the
+# targets that sign-off does not measure, a shift through every chain and a four-state
+# simulation from reset
+final_checks: finish
+	CHECK_ODB=$(RESULTS)/6_final.odb openroad -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_ODB=$(RESULTS)/6_final.odb SLICE_PLACES=$(RESULTS)/slice_places.txt openroad -no_splash -exit scripts/check_slice.tcl
+	CHECK_ODB=$(RESULTS)/6_final.odb CHECK_SPEF=$(VIEWS)/ktf.spef openroad -no_splash -exit scripts/check_final.tcl
+	python3 scripts/scan_shift_sim.py --odb $(RESULTS)/6_final.odb --chains $(RESULTS)/scan_chains.txt --work $(FLOW_WORK)/scan_shift_sim
+	bash scripts/x_reset_sim.sh $(RESULTS)/6_final.v
+
+# Whole sign-off run with the own checks, from the sources
+signoff: finish views final_checks
+	signoff run signoff/ktf.toml -j $(SIGNOFF_JOBS)
 
 # Model, vectors and unit benches
 cases:
@@ -63,5 +78,6 @@ early: place
 	signoff run signoff/ktf.toml --early $(RESULTS)/3_place.odb -j $(SIGNOFF_JOBS)
 
 # Everything that CI runs
-ci: cases model-check function check_floorplan early
-	@echo "ci: 5 passed, 0 failed"
+CI_TARGETS = cases model-check function check_floorplan check_slice scan_shift_sim early
+ci: $(CI_TARGETS)
+	@echo "ci: $(words $(CI_TARGETS)) targets passed: $(CI_TARGETS)"

@@ -137,6 +137,11 @@ Hold ``test_mode`` high for the whole scan session and drive ``scan_en`` high
 to shift. ``scan_en`` also opens every clock gate of the block, so shift
 needs no other clock control.
 
+Change ``scan_en`` and ``test_mode`` only while the clocks run at the shift
+rate, and give each one shift period (4 ns) to settle before the next clock
+edge. The enable reaches some 17,500 scan flops and every clock gate through
+a buffer tree that is built for that period, not for a functional cycle.
+
 Reading the block
 -----------------
 

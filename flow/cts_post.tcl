@@ -99,19 +99,34 @@ set core_mean [mean_clock_arrival clk slow]
 set control_mean [mean_clock_arrival axi_clk slow]
 puts [format "Clock: mean insertion at SS, clk %.1f ps, axi_clk %.1f ps" $core_mean $control_mean]
 set added 0
-while {$core_mean - $control_mean > 10.0 && $added < 20} {
-    # Put the buffer at the port, ahead of the whole tree
-    set root_net [[$block findBTerm axi_clk] getNet]
-    set box [[$block findBTerm axi_clk] getBBox]
-    set micron [$block getDbUnitsPerMicron]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2 + 2 * $micron}]
-    insert_buffer -net [$root_net getName] -buffer_cell BUFx4_ASAP7_75t_L \
-        -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
-        -buffer_name ktf_axi_balance_$added -net_name ktf_axi_balance_net_$added
-    incr added
+set start_mean $control_mean
+set per_buffer 0.0
+set block_micron [$block getDbUnitsPerMicron]
+set port_box [[$block findBTerm axi_clk] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $block_micron}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $block_micron + 2.0}]
+while {$core_mean - $control_mean > 10.0 && $added < 40} {
+    # Add one buffer first, then as many as the measured delay of one calls for
+    set count 1
+    if {$per_buffer > 0} {
+        set count [expr {max(1, int(($core_mean - $control_mean) / $per_buffer))}]
+    }
+
+    # Put each buffer at the port, ahead of the whole tree
+    for {set index 0} {$index < $count} {incr index} {
+        set port_net [[$block findBTerm axi_clk] getNet]
+        insert_buffer -net [$port_net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+            -location [list $port_x $port_y] \
+            -buffer_name ktf_axi_balance_$added -net_name ktf_axi_balance_net_$added
+        incr added
+    }
     estimate_parasitics -placement
     set control_mean [mean_clock_arrival axi_clk slow]
+    set per_buffer [expr {($control_mean - $start_mean) / $added}]
+    puts [format "Clock: %d balance buffers, axi_clk mean %.1f ps, %.1f ps a buffer" $added $control_mean $per_buffer]
+    if {$per_buffer <= 0} {
+        error "a balance buffer on axi_clk added no delay"
+    }
 }
 puts [format "Clock: %d balance buffers on axi_clk; mean insertion at SS, clk %.1f ps, axi_clk %.1f ps" \
     $added $core_mean $control_mean]

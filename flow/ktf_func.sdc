@@ -87,9 +87,11 @@ if {[info exists ::env(KTF_SCAN_FREE)]} {
 }
 
 # Give each reset a zero input delay on its own clock, so that no input lacks one. The bound
-# below replaces the clock relation on every path from the pin.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$control 0 [get_ports axi_rst_n]
+# below replaces the clock relation on every path from the pin. No reference pin here: its
+# latency would count in the arrival of a path whose clock latency the bound ignores, and
+# charge a reset that gates an output combinationally with the whole tree.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock axi_clk 0 [get_ports axi_rst_n]
 
 # Bound the core reset to one clk cycle from its pin. Assertion is asynchronous and release
 # passes a two-stage synchronizer, so only the length of the path matters.
