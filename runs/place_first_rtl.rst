@@ -19,18 +19,18 @@ that core::
 The failing endpoints at global placement, grouped by start and end register
 (ideal clocks, placement parasitics, slow corner):
 
-=======================================================================  =========  ==========
-Path group                                                               Endpoints  Worst (ps)
-=======================================================================  =========  ==========
-``trk_ready`` to ``u_scheduler.track_count``                             25         -375
-``u_update`` products to covariance sums                                 85         -132
-``trk_ready`` to ``u_scheduler.outstanding_a``                           7          -103
-``u_update`` products to gain sums                                      18         -101
-``u_context.ctx_word`` to ``u_predictor.early_bank``                    112        -99
-``u_update`` products to parameter sums                                 25         -91
-``u_search.lane_weight_shift`` to each lane's ``weighted``               96         -73
-``trk_ready`` to ``u_track_out.out_beat``                                37         -68
-=======================================================================  =========  ==========
+==========================================================  =========  ==========
+Path group                                                  Endpoints  Worst (ps)
+==========================================================  =========  ==========
+``trk_ready`` to ``u_scheduler.track_count``                25         -375
+``u_update`` products to covariance sums                    85         -132
+``trk_ready`` to ``u_scheduler.outstanding_a``              7          -103
+``u_update`` products to gain sums                          18         -101
+``u_context.ctx_word`` to ``u_predictor.early_bank``        112        -99
+``u_update`` products to parameter sums                     25         -91
+``u_search.lane_weight_shift`` to each lane's ``weighted``  96         -73
+``trk_ready`` to ``u_track_out.out_beat``                   37         -68
+==========================================================  =========  ==========
 
 Diagnosis. ``trk_ready`` arrives 515 ps into the cycle and was used by the
 track counter and the outstanding-track counts as well as by the output

@@ -14,25 +14,25 @@ ended with::
 The failing groups left at global placement (ideal clocks, placement
 parasitics, slow corner):
 
-=====================================================================  =========  ==========
-Path group                                                             Endpoints  Worst (ps)
-=====================================================================  =========  ==========
-``u_update`` covariance pair, carry row to sum                         5          -21.0
-``u_predictor.s00_rows_c3`` to ``pred_s01``                            3          -6.0
-``u_predictor.params_c3`` to ``pred_params``                           9          -3.4
-``u_predictor.s00_rows_c3`` to ``pred_s11``                            2          -3.0
-=====================================================================  =========  ==========
+==============================================  =========  ==========
+Path group                                      Endpoints  Worst (ps)
+==============================================  =========  ==========
+``u_update`` covariance pair, carry row to sum  5          -21.0
+``u_predictor.s00_rows_c3`` to ``pred_s01``     3          -6.0
+``u_predictor.params_c3`` to ``pred_params``    9          -3.4
+``u_predictor.s00_rows_c3`` to ``pred_s11``     2          -3.0
+==============================================  =========  ==========
 
 Before and after, at global placement:
 
-=========================  ==============  ==============
-Figure                     First placement  This placement
-=========================  ==============  ==============
-WNS at SS                  -375.3 ps       -21.0 ps
-TNS at SS                  -26,276 ps      -93.3 ps
-Failing endpoints          about 700       20
-Row-step latency           44 cycles       39 cycles
-=========================  ==============  ==============
+=================  ===============  ==============
+Figure             First placement  This placement
+=================  ===============  ==============
+WNS at SS          -375.3 ps        -21.0 ps
+TNS at SS          -26,276 ps       -93.3 ps
+Failing endpoints  about 700        20
+Row-step latency   44 cycles        39 cycles
+=================  ===============  ==============
 
 After detailed placement, timed again in OpenSTA with the slow libraries,
 placement parasitics and the functional SDC, the worst slack is -23.5 ps over
