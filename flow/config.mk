@@ -75,6 +75,14 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+
+# Let detailed routing take the last global overflow: the context channel stayed at about
+# 1,400 overflowed tiles from the 10th to the 20th of 30 congestion iterations
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# Repair after the clock tree only. At about 125,000 cells the global router's repair of
+# slew alone took 20 minutes and each incremental reroute after it over 20 more.
+export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export DETAILED_ROUTE_END_ITERATION = 30
 export SKIP_REPORT_METRICS = 1

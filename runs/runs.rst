@@ -5,17 +5,21 @@ One row per run of the flow that decided something. Slack is setup at the slow
 corner with placement parasitics and ideal clocks, so hold is not timed before
 the clock tree. A dash means the stage was not reached.
 
-==================  =======  ==============  ========  ========  ====  ========  ===  ==========
-Run                 Commit   Stage reached   WNS (ps)  TNS (ps)  Hold  Overflow  DRC  Area (um2)
-==================  =======  ==============  ========  ========  ====  ========  ===  ==========
-first_synthesis     f440367  synthesis       -         -         -     -         -    21,911
-place_first_rtl     f440367  global place    -375      -26,276   -     0.85%     -    22,526
-place_timing_fixes  6dd13f4  global place    -21       -93       -     0.83%     -    22,766
-place_timing_fixes  6dd13f4  detailed place  -23.5     -         -     -         -    22,769
-place_scan          4bb8c95  global place    -46.1     -2,423    -     -         -    -
-place_scan          4bb8c95  detailed place  -55.2     -4,078    -     -         -    -
-place_scan          1746159  place repair    -41.9     -227      -     -         -    -
-==================  =======  ==============  ========  ========  ====  ========  ===  ==========
+==================  =======  ==============  ========  ========  =======  ========  ===  ==========
+Run                 Commit   Stage reached   WNS (ps)  TNS (ps)  Hold     Overflow  DRC  Area (um2)
+==================  =======  ==============  ========  ========  =======  ========  ===  ==========
+first_synthesis     f440367  synthesis       -         -         -        -         -    21,911
+place_first_rtl     f440367  global place    -375      -26,276   -        0.85%     -    22,526
+place_timing_fixes  6dd13f4  global place    -21       -93       -        0.83%     -    22,766
+place_timing_fixes  6dd13f4  detailed place  -23.5     -         -        -         -    22,769
+place_scan          4bb8c95  global place    -46.1     -2,423    -        -         -    -
+place_scan          4bb8c95  detailed place  -55.2     -4,078    -        -         -    -
+place_scan          1746159  place repair    -41.9     -227      -        -         -    -
+clock_tree          1746159  clock tree      -163.2    -222      -15.8    -         -    -
+clock_tree          1746159  global route    -         -         -        2,126     -    -
+==================  =======  ==============  ========  ========  =======  ========  ===  ==========
 
 Overflow is the share of global-placement tiles whose routing estimate
-overflows. Area is the design area that the flow reports, macros included.
+overflows, and at global routing the router's total overflow in tracks. Hold
+is the worst hold slack at FF in ps, timed from the clock tree on. Area is the
+design area that the flow reports, macros included.
