@@ -23,7 +23,7 @@ LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_LEFS = $(addprefix $(LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_64x256.lef)
 
-.PHONY: synth floorplan place cts grt route finish views final_checks signoff check_floorplan check_slice scan_shift_sim place_image cases model-check unit function early ci
+.PHONY: synth floorplan place cts grt route finish views final_checks signoff check_floorplan check_slice scan_shift_sim x_reset_sim place_image cases model-check unit function early ci
 
 synth floorplan place cts grt route finish:
 	$(ORFS) $@
@@ -33,6 +33,9 @@ check_floorplan: place
 
 check_slice: place
 	CHECK_ODB=$(RESULTS)/3_place.odb openroad -no_splash -exit scripts/check_slice.tcl
+
+x_reset_sim: synth
+	bash scripts/x_reset_sim.sh $(RESULTS)/1_2_yosys.v $(FLOW_WORK)/x_reset_sim/synth
 
 scan_shift_sim: place
 	python3 scripts/scan_shift_sim.py --odb $(RESULTS)/3_place.odb --work $(FLOW_WORK)/scan_shift_sim
@@ -50,7 +53,7 @@ final_checks: finish
 	CHECK_ODB=$(RESULTS)/6_final.odb SLICE_PLACES=$(RESULTS)/slice_places.txt openroad -no_splash -exit scripts/check_slice.tcl
 	CHECK_ODB=$(RESULTS)/6_final.odb CHECK_SPEF=$(VIEWS)/ktf.spef openroad -no_splash -exit scripts/check_final.tcl
 	python3 scripts/scan_shift_sim.py --odb $(RESULTS)/6_final.odb --chains $(RESULTS)/scan_chains.txt --work $(FLOW_WORK)/scan_shift_sim
-	bash scripts/x_reset_sim.sh $(RESULTS)/6_final.v
+	bash scripts/x_reset_sim.sh $(RESULTS)/6_final.v $(FLOW_WORK)/x_reset_sim/final
 
 # Whole sign-off run with the own checks, from the sources
 signoff: finish views final_checks
@@ -78,6 +81,6 @@ early: place
 	signoff run signoff/ktf.toml --early $(RESULTS)/3_place.odb -j $(SIGNOFF_JOBS)
 
 # Everything that CI runs
-CI_TARGETS = cases model-check function check_floorplan check_slice scan_shift_sim early
+CI_TARGETS = cases model-check function check_floorplan check_slice scan_shift_sim x_reset_sim early
 ci: $(CI_TARGETS)
 	@echo "ci: $(words $(CI_TARGETS)) targets passed: $(CI_TARGETS)"

@@ -82,8 +82,22 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100 * $used / ([$core dx] * double([$core dy]))}]
-judge [expr {$utilization >= 49 && $utilization <= 62}] "utilization" \
-    [format "%.1f%% of the core by cells and macros, sized at 54%%, allowed 49%% to 62%%" $utilization]
+
+# Hold the placed design to its band. Hold buffers and the clock tree add several points
+# after it, so a database with a tree goes to the final limit of check_final.tcl instead.
+set tree_cells 0
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+        incr tree_cells
+    }
+}
+if {$tree_cells} {
+    puts [format "NOTE utilization: %.1f%% of the core with %d clock-tree buffers; the placed band of 49%% to 62%% is not applied, check_final.tcl holds the final layout" \
+        $utilization $tree_cells]
+} else {
+    judge [expr {$utilization >= 49 && $utilization <= 62}] "utilization" \
+        [format "%.1f%% of the core by cells and macros, sized at 54%%, allowed 49%% to 62%%" $utilization]
+}
 
 # Macro count and orientation
 set grid [find_macros fakeram_256x64 *]
