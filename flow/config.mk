@@ -83,8 +83,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # Repair after the clock tree only. At about 125,000 cells the global router's repair of
 # slew alone took 20 minutes and each incremental reroute after it over 20 more.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
-export DETAILED_ROUTE_END_ITERATION = 30
+export DETAILED_ROUTE_END_ITERATION = 12
 export SKIP_REPORT_METRICS = 1
 
 # Final report: resistance for the M8 and M9 straps
