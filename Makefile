@@ -45,6 +45,18 @@ place_image: place
 	klayout -zz -r scripts/place_image.py -rd design=$(RESULTS)/3_place.odb.def \
 		-rd image=$(CURDIR)/build/flow/ktf_place.png -rd lefs="$(IMAGE_LEFS)"
 
+# Hand-off views of the routed block, each Liberty file in a session with one corner
+VIEW_RUN = VIEW_ODB=$(RESULTS)/6_final.odb openroad -no_splash -threads 3 -exit
+
+views: finish
+	mkdir -p $(VIEWS)
+	VIEW_OUTPUT=$(VIEWS)/ktf.lef $(VIEW_RUN) scripts/views/abstract.tcl
+	VIEW_OUTPUT=$(VIEWS)/ktf.spef $(VIEW_RUN) scripts/views/spef.tcl
+	VIEW_CORNER=slow VIEW_SPEF=$(VIEWS)/ktf.spef VIEW_OUTPUT=$(VIEWS)/ktf_slow.lib $(VIEW_RUN) scripts/views/liberty.tcl
+	VIEW_CORNER=fast VIEW_SPEF=$(VIEWS)/ktf.spef VIEW_OUTPUT=$(VIEWS)/ktf_fast.lib $(VIEW_RUN) scripts/views/liberty.tcl
+	cp $(RESULTS)/6_final.v $(VIEWS)/ktf.v
+	cp $(RESULTS)/6_final.sdc $(VIEWS)/ktf.sdc
+
 # Own checks of the final layout: floorplan and scan targets, slice displacement, the
 # targets that sign-off does not measure, a shift through every chain and a four-state
 # simulation from reset
