@@ -74,7 +74,9 @@ export SETUP_SLACK_MARGIN = 0
 # Routing on M1 to M7; M8 and M9 carry the supply mesh alone
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+# ASAP7's technology LEF has no antenna rules, and the router's antenna repair on the
+# congested routes dropped them (EST-0005 after it), so it is left out
+export SKIP_ANTENNA_REPAIR = 1
 
 # Let detailed routing take the last global overflow: the context channel stayed at about
 # 1,400 overflowed tiles from the 10th to the 20th of 30 congestion iterations
@@ -84,7 +86,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # slew alone took 20 minutes and each incremental reroute after it over 20 more.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export DETAILED_ROUTE_END_ITERATION = 12
 export SKIP_REPORT_METRICS = 1
 

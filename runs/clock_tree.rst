@@ -92,3 +92,17 @@ That is 1,280,003 um of wire on 123,523 nets. The router's repair then took
 20 minutes to fix slew on 492 nets and its incremental reroute more than 20
 minutes, so that run was stopped too, and the flow now repairs after the
 clock tree only (``SKIP_INCREMENTAL_REPAIR``).
+
+Three more runs of the stage, each about 26 minutes, stopped after the same
+route:
+
+====================================  =============================================
+Run                                   Stop
+====================================  =============================================
+Repair skipped                        GRT-0116 in the reroute around power recovery
+Reroute allowed to end with overflow  EST-0005 after the antenna repair
+No-op reroute skipped                 EST-0005 after the antenna repair
+====================================  =============================================
+
+ASAP7's technology LEF has no antenna rules, so the antenna repair is now
+left out of the flow. Detailed routing has not started yet.

@@ -50,8 +50,10 @@ Open, each listed in `signoff/pending`:
   (runs/clock_tree.rst); registering `trk_ready` with a second beat register
   is the next one.
 - Routing: global routing leaves 2,126 overflowed tracks in and around the
-  context channel to the detailed router. Detailed routing, GDS, the hand-off
-  views and every sign-off check that needs them have not completed a run.
+  context channel to the detailed router (runs/clock_tree.rst). Detailed
+  routing, GDS, the hand-off views, `make final_checks` and every sign-off
+  check that needs a final layout have not completed a run, so `make signoff`
+  has not run end to end and RTL freeze is not declared.
 - Flops and clock cells are meant to be LVT; the repair after the clock tree
   swaps some flops to SLVT.
 - The helix step of the predictor, and the size of the design against the
