@@ -105,4 +105,6 @@ No-op reroute skipped                 EST-0005 after the antenna repair
 ====================================  =============================================
 
 ASAP7's technology LEF has no antenna rules, so the antenna repair is now
-left out of the flow. Detailed routing has not started yet.
+left out of the flow. With that (commit ``9732150``) the stage completed in
+about 26 minutes and wrote its database. Detailed routing started from it
+and was stopped unfinished, so no routed layout exists yet.

@@ -16,7 +16,7 @@ place_scan          4bb8c95  global place    -46.1     -2,423    -        -     
 place_scan          4bb8c95  detailed place  -55.2     -4,078    -        -         -    -
 place_scan          1746159  place repair    -41.9     -227      -        -         -    -
 clock_tree          1746159  clock tree      -163.2    -222      -15.8    -         -    -
-clock_tree          1746159  global route    -         -         -        2,126     -    -
+clock_tree          9732150  global route    -         -         -        2,126     -    -
 ==================  =======  ==============  ========  ========  =======  ========  ===  ==========
 
 Overflow is the share of global-placement tiles whose routing estimate
