@@ -88,6 +88,11 @@ foreach entry $::ktf_sram_clocks {
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# Flops and clock-tree cells in LVT, before the trees are measured and repaired
+source $::env(FLOW_DIR)/lvt_clock.tcl
+ktf_lvt_clock_cells {clk axi_clk}
+ktf_bar_slvt_sequential
+
 # Time with the built trees: port budgets follow the trees' mean arrival
 set ::clock_tree_built 1
 estimate_parasitics -placement
@@ -136,5 +141,6 @@ if {$added} {
 
 # Repair setup and hold with the trees in, then legalize
 repair_timing_helper
+ktf_lvt_clock_cells {clk axi_clk}
 detailed_placement
 check_placement -verbose

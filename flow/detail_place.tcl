@@ -4,6 +4,8 @@ source $::env(FLOW_DIR)/checks.tcl
 
 # Repair setup with placement parasitics, then legalize the changed cells
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FLOW_DIR)/lvt_clock.tcl
+ktf_bar_slvt_sequential
 repair_timing -setup -verbose
 detailed_placement
 estimate_parasitics -placement

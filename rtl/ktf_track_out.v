@@ -169,21 +169,53 @@ module ktf_track_out (
     wire end_ready_a = (buffer_a_state == DRAINING) & buffer_a_empty & ~end_loaded[0];
     wire end_ready_b = (buffer_b_state == DRAINING) & buffer_b_empty & ~end_loaded[1];
 
-    wire trk_accept = trk_valid & trk_ready;
-    wire out_open = ~out_valid | trk_accept;
-    wire load_tail = out_open & tail_valid;
-    wire end_allowed = out_open & ~tail_valid & ~track_read & ~read_first & ~read_second;
-    wire load_end_a = end_allowed & end_ready_a;
-    wire load_end_b = end_allowed & end_ready_b & ~end_ready_a;
-
     wire [255:0] end_beat_a = {END_OF_EVENT, buffer_a_event, 236'd0, sent_a};
     wire [255:0] end_beat_b = {END_OF_EVENT, buffer_b_event, 236'd0, sent_b};
+
+    wire trk_accept = trk_valid & trk_ready;
+
+    // trk_ready arrives late in the cycle, so every register that sees it
+    // takes it as the last select ahead of its input: each next state is
+    // formed twice from the states alone, once for a cycle in which the link
+    // takes the current beat and once for a cycle in which it does not.
+    // Nothing that sees trk_ready goes through a clock gate enable.
+    wire end_states = ~tail_valid & ~track_read & ~read_first & ~read_second;
+    wire end_ready_any = end_ready_a | end_ready_b;
+
+    // Next beat when the output register is open: a head beat, then its tail,
+    // then an end-of-event beat once the event's tracks have left
+    wire load_open = capture | tail_valid | (end_states & end_ready_any);
+    wire [255:0] beat_next = capture ? head_beat :
+                             tail_valid ? tail_beat :
+                             end_ready_a ? end_beat_a : end_beat_b;
+
+    // The register is open when it is empty, or when the link takes its beat.
+    // A capture comes only while it is empty. Reset loads it too, so that the
+    // beat is known once reset ends.
+    wire load_taken = load_open | rst;
+    wire load_kept = capture | rst | (~out_valid & load_open);
+    wire [255:0] beat_taken = load_taken ? beat_next : out_beat;
+    wire [255:0] beat_kept = load_kept ? beat_next : out_beat;
+    wire valid_taken = load_open;
+    wire valid_kept = out_valid | load_open;
+    wire tail_taken = capture;
+    wire tail_kept = capture | (tail_valid & out_valid);
+    wire load_end_a_open = end_states & end_ready_a;
+    wire load_end_b_open = end_states & end_ready_b & ~end_ready_a;
+
+    wire [1:0] end_kept = {
+        (~out_valid & load_end_b_open) | (end_loaded[1] & (buffer_b_state == DRAINING)),
+        (~out_valid & load_end_a_open) | (end_loaded[0] & (buffer_a_state == DRAINING))
+    };
+    wire [1:0] end_taken = {
+        load_end_b_open | (end_loaded[1] & (buffer_b_state == DRAINING)),
+        load_end_a_open | (end_loaded[0] & (buffer_a_state == DRAINING))
+    };
 
     always @(posedge clk) begin
         if (rst) begin
             sent_a <= 10'd0;
             sent_b <= 10'd0;
-            end_loaded <= 2'b00;
         end else begin
             if (end_loaded[0]) begin
                 sent_a <= 10'd0;
@@ -195,32 +227,37 @@ module ktf_track_out (
             end else if (capture & track_buffer) begin
                 sent_b <= sent_b + 10'd1;
             end
-            if (load_end_a) begin
-                end_loaded[0] <= 1'b1;
-            end else if (buffer_a_state != DRAINING) begin
-                end_loaded[0] <= 1'b0;
-            end
-            if (load_end_b) begin
-                end_loaded[1] <= 1'b1;
-            end else if (buffer_b_state != DRAINING) begin
-                end_loaded[1] <= 1'b0;
-            end
         end
     end
 
-    // Output register, loaded when the link takes the current beat. Only the
-    // clock enable and the valid bit see trk_ready, because it arrives late in
-    // the cycle, so the beat select uses the states alone.
-    wire out_load = capture | load_tail | load_end_a | load_end_b;
-    wire out_clk;
-    wire tail_clk;
+    wire       link_takes = trk_ready & rst_n;
+    wire [1:0] end_loaded_next = link_takes ? end_taken : end_kept;
 
-    ktf_clock_gate u_out_gate (
-        .clk         (clk),
-        .enable      (out_load | rst),
-        .test_enable (scan_en),
-        .gated_clk   (out_clk)
-    );
+    always @(posedge clk) begin
+        if (rst) begin
+            end_loaded <= 2'b00;
+        end else begin
+            end_loaded <= end_loaded_next;
+        end
+    end
+
+    // Output register
+    always @(posedge clk) begin
+        out_beat <= link_takes ? beat_taken : beat_kept;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            out_valid <= 1'b0;
+            tail_valid <= 1'b0;
+        end else begin
+            out_valid <= link_takes ? valid_taken : valid_kept;
+            tail_valid <= link_takes ? tail_taken : tail_kept;
+        end
+    end
+
+    // Tail beat, written when the head beat is formed
+    wire tail_clk;
 
     ktf_clock_gate u_tail_gate (
         .clk         (clk),
@@ -229,38 +266,8 @@ module ktf_track_out (
         .gated_clk   (tail_clk)
     );
 
-    always @(posedge out_clk) begin
-        if (capture) begin
-            out_beat <= head_beat;
-        end else if (tail_valid) begin
-            out_beat <= tail_beat;
-        end else if (end_ready_a) begin
-            out_beat <= end_beat_a;
-        end else begin
-            out_beat <= end_beat_b;
-        end
-    end
-
     always @(posedge tail_clk) begin
         tail_beat <= tail_word;
-    end
-
-    always @(posedge clk) begin
-        if (rst) begin
-            out_valid <= 1'b0;
-            tail_valid <= 1'b0;
-        end else begin
-            if (out_load) begin
-                out_valid <= 1'b1;
-            end else if (trk_accept) begin
-                out_valid <= 1'b0;
-            end
-            if (capture) begin
-                tail_valid <= 1'b1;
-            end else if (load_tail) begin
-                tail_valid <= 1'b0;
-            end
-        end
     end
 
     assign trk_data = out_beat;
