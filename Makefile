@@ -69,7 +69,7 @@ final_checks: finish
 
 # Whole sign-off run with the own checks, from the sources
 signoff: finish views final_checks
-	signoff run signoff/ktf.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/ktf.toml -j $(SIGNOFF_JOBS) --record
 
 # Model, vectors and unit benches
 cases:
