@@ -14,6 +14,8 @@ module ktf_tb;
   localparam longint IDLE_LIMIT = 30000;
   localparam int LAST_MISSING = 1;
   localparam int LAST_EARLY = 2;
+  localparam int OVERLAP_TAIL_ROUNDS = 4;
+  localparam int OVERLAP_READ_ROUNDS = 11;
 
   // Register offsets
   localparam logic [11:0] REG_ID = 12'h000;
@@ -159,6 +161,8 @@ module ktf_tb;
     int framing;
     bit hold_track_link;
     bit after_reset;
+    bit clusters_after_previous;
+    bit hold_end;
   } job_t;
 
   job_t jobs [$];
@@ -174,6 +178,7 @@ module ktf_tb;
   bit label_closed [256];
   longint label_first_beat_cycle [256];
   longint label_last_tail_cycle [256];
+  longint label_end_cycle [256];
   logic [255:0] expect_end [256];
 
   // Expected tracks, keyed by event * 1024 + seed index
@@ -224,6 +229,7 @@ module ktf_tb;
   logic [5:0][31:0] settings_current;
   bit track_link_held;
   bit late_release;
+  bit end_release;
   bit expect_framing;
   int core_release_edges;
   int control_release_edges;
@@ -430,6 +436,7 @@ module ktf_tb;
     int job;
     job = label_job[label];
     label_state[label] = COMPLETE;
+    label_end_cycle[label] = cycle;
     checked_events++;
     acc_steps += jobs[job].steps;
     acc_hits += jobs[job].hits;
@@ -710,6 +717,18 @@ module ktf_tb;
     end
   endfunction
 
+  // Probe pairs for the end-of-event overlap rounds, a long and a short probe first and two equal probes after them
+  function automatic void add_overlap_jobs(input logic [7:0] first_label);
+    int job;
+    for (int r = 0; r < OVERLAP_TAIL_ROUNDS + OVERLAP_READ_ROUNDS; r++) begin
+      job = add_probe(first_label + 8'(2 * r), r < OVERLAP_TAIL_ROUNDS ? 40 : 3);
+      jobs[job].clusters_after_previous = r == 0;
+      job = add_probe(first_label + 8'(2 * r + 1), r < OVERLAP_TAIL_ROUNDS ? 2 : 3);
+      jobs[job].after_previous = 1'b0;
+      jobs[job].hold_end = r < OVERLAP_TAIL_ROUNDS;
+    end
+  endfunction
+
   // Cluster stream driver
   function automatic logic [127:0] cluster_word(input int job, input int k);
     if (jobs[job].source == PROBE) return '1;
@@ -824,6 +843,10 @@ module ktf_tb;
         @(posedge clk);
         #(drive_delay);
       end
+      while (jobs[job].clusters_after_previous && label_state[jobs[job - 1].label] == PENDING) begin
+        @(posedge clk);
+        #(drive_delay);
+      end
       if (jobs[job].clusters_after_seeds) begin
         waited = 0;
         while (!(seed_job > job || (seed_job == job && (seed_index >= 1 || waited >= 64)))) begin
@@ -915,6 +938,13 @@ module ktf_tb;
           #(drive_delay);
         end
         seed_index = b;
+        if (jobs[job].hold_end && b == jobs[job].seed_count - 1) begin
+          while (!end_release) begin
+            @(posedge clk);
+            #(drive_delay);
+          end
+          end_release = 1'b0;
+        end
         send_seed(send_seeds[jobs[job].seed_first + b]);
       end
       if (jobs[job].hold_track_link) begin
@@ -1399,6 +1429,139 @@ module ktf_tb;
     else $display("buffer %0d released while event %0d still runs", empty[0], older);
   endtask
 
+  // Wait a bounded time for two events to end, and stop the run if one never does
+  task automatic wait_pair_ended(input logic [7:0] first, input logic [7:0] second, input int limit);
+    int waited;
+    waited = 0;
+    while ((label_state[first] == PENDING || label_state[second] == PENDING) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (label_state[first] == PENDING) fail($sformatf("event %0d sent no end-of-event beat within %0d cycles of the link release", first, limit));
+    if (label_state[second] == PENDING) fail($sformatf("event %0d sent no end-of-event beat within %0d cycles of the link release", second, limit));
+    if (label_state[first] == PENDING || label_state[second] == PENDING) begin
+      $display("BENCH FAIL: %0d errors, an end-of-event beat was lost", errors);
+      $fatal(1, "end-of-event beat lost");
+    end
+  endtask
+
+  // Read STATUS and check that both buffers drain
+  task automatic expect_draining(input logic [7:0] first, input logic [7:0] second, input string when);
+    logic [31:0] status;
+    axi_acquire();
+    read_register(REG_STATUS, status);
+    axi_release();
+    if (status[2 * int'(first[0]) +: 2] != 2'd3 || status[2 * int'(second[0]) +: 2] != 2'd3) begin
+      fail($sformatf("STATUS reads %h %s, expected both buffers draining", status, when));
+    end
+  endtask
+
+  // End-of-event beat that falls due while the other event's head and tail wait on a held link
+  task automatic end_behind_pair(input int round, input int first_job);
+    logic [7:0] older;
+    logic [7:0] newer;
+    longint release_cycle;
+    older = jobs[first_job].label;
+    newer = jobs[first_job + 1].label;
+
+    // Hold the link once the short event has sent its track
+    while (label_received[newer] == 0) @(posedge clk);
+    if (label_received[older] != 0) begin
+      fail($sformatf("event %0d sent its track before event %0d, so overlap round %0d has no overlap", older, newer, round));
+      end_release = 1'b1;
+      return;
+    end
+    track_link_held = 1'b1;
+
+    // Close the short event while the long event's head waits
+    while (!(trk_valid && trk_data[255:254] == 2'd0 && trk_data[253:246] == older)) @(posedge clk);
+    $display("overlap round %0d: head of event %0d waits on the link, closing event %0d, cycle %0d", round, older, newer, cycle);
+    end_release = 1'b1;
+    while (!label_closed[newer]) @(posedge clk);
+    repeat (8) @(posedge clk);
+    expect_draining(older, newer, $sformatf("with the end of event %0d due behind a waiting head", newer));
+    if (!(trk_valid && trk_data[255:254] == 2'd0 && trk_data[253:246] == older)) fail($sformatf("head of event %0d no longer waits on the held link", older));
+
+    // Release the link after a hold that differs in each round
+    repeat (5 * round) @(posedge clk);
+    track_link_held = 1'b0;
+    release_cycle = cycle;
+    wait_pair_ended(older, newer, 400);
+    if (label_end_cycle[newer] <= label_last_tail_cycle[older]) begin
+      fail($sformatf("end of event %0d at cycle %0d, ahead of the tail of event %0d at cycle %0d, whose head waited before the end fell due",
+                     newer, label_end_cycle[newer], older, label_last_tail_cycle[older]));
+    end
+    $display("overlap round %0d: link released at cycle %0d, tail of event %0d at %0d, ends of events %0d and %0d at %0d and %0d", round,
+             release_cycle, older, label_last_tail_cycle[older], newer, older, label_end_cycle[newer], label_end_cycle[older]);
+  endtask
+
+  // End-of-event beat that falls due while the other event's track is read, at each phase of the issue window
+  task automatic end_beside_read(input int round, input int first_job, inout int behind);
+    string order;
+    logic [31:0] value;
+    logic [7:0] first;
+    logic [7:0] second;
+    longint target;
+    int phase;
+
+    // Hold the link until both tracks have finished
+    track_link_held = 1'b1;
+    target = acc_steps + jobs[first_job].steps + jobs[first_job + 1].steps;
+
+    // Poll STEP_COUNT with a gap, so that the seed driver can take the control port for its settings
+    do begin
+      repeat (32) @(posedge clk);
+      axi_acquire();
+      read_register(REG_STEP_COUNT, value);
+      axi_release();
+    end while (longint'(value) < target);
+    repeat (100) @(posedge clk);
+    if (!(trk_valid && trk_data[255:254] == 2'd0)) begin
+      fail($sformatf("no head waits on the held link in overlap round %0d", round));
+      track_link_held = 1'b0;
+      return;
+    end
+    first = trk_data[253:246];
+    second = first == jobs[first_job].label ? jobs[first_job + 1].label : jobs[first_job].label;
+    expect_draining(first, second, "with two finished tracks on a held link");
+
+    // Take one head and tail at a chosen phase, then hold the link over the next track read
+    phase = round % int'(issue_interval);
+    do @(posedge clk); while (int'(cycle % issue_interval) != phase);
+    track_link_held = 1'b0;
+    repeat (2) @(posedge clk);
+    track_link_held = 1'b1;
+    #(drive_delay + 1);
+    if (label_received[first] != 1 || head_pending) fail($sformatf("two open link cycles did not take the head and tail of event %0d", first));
+    repeat (12) @(posedge clk);
+    track_link_held = 1'b0;
+    wait_pair_ended(first, second, 400);
+
+    // Tell whether the end of the first event waited for the read of the second
+    order = "before";
+    if (label_end_cycle[first] > head_cycle[int'(second) * 1024]) begin
+      order = "after";
+      behind++;
+    end
+    $display("overlap round %0d: phase %0d, end of event %0d at cycle %0d, %s the head of event %0d at %0d", round, phase, first,
+             label_end_cycle[first], order, second, head_cycle[int'(second) * 1024]);
+  endtask
+
+  // End-of-event beats that fall due beside another event's tracks
+  task automatic overlap_scenario(input int first_pair);
+    int behind;
+    int first_job;
+    behind = 0;
+    for (int r = 0; r < OVERLAP_TAIL_ROUNDS; r++) end_behind_pair(r, first_pair + 2 * r);
+    for (int r = 0; r < OVERLAP_READ_ROUNDS; r++) begin
+      first_job = first_pair + 2 * (OVERLAP_TAIL_ROUNDS + r);
+      wait_jobs(first_job);
+      end_beside_read(r, first_job, behind);
+    end
+    $display("%0d of %0d rounds held an end-of-event beat behind a track read", behind, OVERLAP_READ_ROUNDS);
+    if (behind == 0) fail("no round had an end-of-event beat fall due during a track read");
+  endtask
+
   // Step throughput, from STEP_COUNT read at two times while 64 tracks are in flight
   task automatic measure_throughput();
     logic [31:0] status_before;
@@ -1526,6 +1689,7 @@ module ktf_tb;
     settings_current = '0;
     track_link_held = 1'b0;
     late_release = 1'b0;
+    end_release = 1'b0;
     expect_framing = 1'b0;
     core_release_edges = 0;
     control_release_edges = 0;
@@ -1540,6 +1704,7 @@ module ktf_tb;
       label_closed[l] = 1'b0;
       label_first_beat_cycle[l] = 0;
       label_last_tail_cycle[l] = 0;
+      label_end_cycle[l] = 0;
       expect_end[l] = '0;
     end
   endfunction
@@ -1594,7 +1759,8 @@ module ktf_tb;
       "order": begin
         load_case("order");
         for (int s = 0; s < source_count; s++) job = add_job(s, source_event[s]);
-        min_checked = 3;
+        add_overlap_jobs(source_event[source_count - 1] + 8'd1);
+        min_checked = 3 + 2 * (OVERLAP_TAIL_ROUNDS + OVERLAP_READ_ROUNDS);
       end
       "early_seeds": begin
         load_case("early_seeds");
@@ -1654,18 +1820,21 @@ module ktf_tb;
   endtask
 
   task automatic run_scenario();
+    int overlap_job;
     case (test_name)
       "workload": measure_throughput();
       "reset_core": for (int r = 0; r < 4; r++) reset_scenario(r, 1'b1, 1'b0);
       "reset_control": for (int r = 0; r < 4; r++) reset_scenario(r, 1'b0, 1'b1);
       "reset_both": for (int r = 0; r < 4; r++) reset_scenario(r, 1'b1, 1'b1);
       "order": begin
+        overlap_job = jobs.size() - 2 * (OVERLAP_TAIL_ROUNDS + OVERLAP_READ_ROUNDS);
         check_release_order(jobs[0].label, jobs[1].label);
-        wait_jobs(jobs.size());
+        wait_jobs(overlap_job);
         if (label_first_beat_cycle[jobs[2].label] + 128 < label_last_tail_cycle[jobs[0].label]) begin
           fail($sformatf("event %0d started loading at cycle %0d, but event %0d sent its last track at cycle %0d", jobs[2].label,
                          label_first_beat_cycle[jobs[2].label], jobs[0].label, label_last_tail_cycle[jobs[0].label]));
         end
+        overlap_scenario(overlap_job);
       end
       "corners": corner_scenario();
       "empty": begin
