@@ -600,6 +600,12 @@ enable of every gate is tied to ``scan_en``. The enables are forced on during
 reset, so every gated flop sees the clock edges that apply its synchronous
 reset.
 
+The track output's beat register has no gate. ``trk_ready`` arrives 515 ps
+after the registers' mean clock edge, and the tree builder clocks a gate about
+200 ps ahead of its registers, so a gate enable that saw ``trk_ready`` could
+not close. The register instead takes ``trk_ready`` as the last select of its
+next state, which is formed from the other states alone for both values.
+
 Resets
 ~~~~~~
 
