@@ -2,6 +2,29 @@
 
 source $::env(FLOW_DIR)/checks.tcl
 
+# Put each port's buffer beside its pin. Global placement pulls it toward its loads, and the
+# port's driver then charges the whole wire: 85 ps on trk_ready after the clock tree.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![regexp {^(input|output)\d+$} [$inst getName]]} {
+        continue
+    }
+    set pin [$bterm getBBox]
+    set master [$inst getMaster]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    incr moved
+}
+puts "Ports: $moved port buffers moved beside their pins"
+
 # Repair setup with placement parasitics, then legalize the changed cells
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FLOW_DIR)/lvt_clock.tcl
