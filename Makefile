@@ -23,7 +23,7 @@ LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_LEFS = $(addprefix $(LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_64x256.lef)
 
-.PHONY: synth floorplan place cts grt route finish views final_checks signoff check_floorplan check_slice scan_shift_sim x_reset_sim place_image cases model-check unit function early ci
+.PHONY: synth floorplan place cts grt route finish eco views final_checks signoff check_floorplan check_slice scan_shift_sim x_reset_sim place_image cases model-check unit function early ci
 
 synth floorplan place cts grt route finish:
 	$(ORFS) $@
@@ -44,6 +44,18 @@ place_image: place
 	$(ORFS) 3_place.odb.def
 	klayout -zz -r scripts/place_image.py -rd design=$(RESULTS)/3_place.odb.def \
 		-rd image=$(CURDIR)/build/flow/ktf_place.png -rd lefs="$(IMAGE_LEFS)"
+
+# Timing ECO on the routed block, then fill, final report and GDS of the repaired block
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/ktf/eco
+
+eco: finish
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb flow/eco.tcl flow/lvt_clock.tcl
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
+	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
 
 # Hand-off views of the routed block, each Liberty file in a session with one corner
 VIEW_RUN = VIEW_ODB=$(RESULTS)/6_final.odb openroad -no_splash -threads 3 -exit

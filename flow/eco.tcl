@@ -1,0 +1,106 @@
+# Timing ECO on the routed block of ktf
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/lvt_clock.tcl
+load_design ../base/5_route.odb ../base/5_route.sdc
+set block [ord::get_db_block]
+
+# Time with the routed parasitics and the built trees, as after the clock tree
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set ::clock_tree_built 1
+read_sdc $::env(KTF_SDC_FILE)
+
+proc ktf_report_slack {label} {
+    puts [format "ECO %s: setup at SS %.1f ps (TNS %.1f ps), hold at FF %.1f ps, hold at SS %.1f ps" $label \
+        [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] \
+        [worst_slack -corner fast -min] [worst_slack -corner slow -min]]
+}
+ktf_report_slack "before repair"
+
+# Record each cell and the pin count of each net, to find what the repair changes
+set cells_before {}
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+    dict set pins_before [$net getName] [llength [$net getITerms]]
+}
+
+# Repair with the same cell choices as the flow: no SLVT flops or clock cells
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+ktf_bar_slvt_sequential
+repair_timing -setup -setup_margin 0 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+ktf_lvt_clock_cells {clk axi_clk}
+
+# Legalize the new and resized cells alone: lock the rest for the placer
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name]} {
+        lassign [dict get $cells_before $name] master location orient status
+        if {$master eq [[$inst getMaster] getName] && $status eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Drop the wires of each net whose pins changed or moved, for the router to redo
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $cells_before $name] && [lrange [dict get $cells_before $name] 0 2] eq $now} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial]} {
+        continue
+    }
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
+        dict set touched $name $net
+    }
+}
+set destroyed 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "ECO: [dict size $touched] nets changed, $destroyed of them lose their wires"
+
+# Route the changed nets again
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+# Fill the rows again and join the new cells to the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Time the repaired block with fresh parasitics
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+ktf_report_slack "after repair"
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
