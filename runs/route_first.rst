@@ -70,3 +70,57 @@ do. The hold repair took the worst endpoint from -100.8 ps to -34.9 ps within
 40 passes and then held at -34.7 ps on ``u_csr.axil_rdata[10]`` for over
 2,800 passes, so the run was stopped before detailed routing. The ECO stage
 has therefore not produced a database yet.
+
+Own final checks
+----------------
+
+The views (LEF abstract, SPEF, Liberty at SS and at FF, each in a session of
+its own, netlist and SDC) were written, and the own checks ran on
+``6_final.odb``:
+
+=====================================  ==============================================
+Check                                  Result
+=====================================  ==============================================
+Floorplan, keep-out, pins, macros      all targets met
+Sliced registers displaced             0 of 832
+SLVT share                             5,350 of 123,594 cells, 4.3%
+Signal layers                          nothing on M8 or M9
+Utilization                            64.1% of the 40,423 um2 core
+LVT flops and clock cells              238 SLVT flops, 1 SLVT buffer and 292 SLVT
+                                       dummy loads in the trees (missed)
+Domains                                ``clk`` mean 401.3 ps, ``axi_clk`` 397.4 ps,
+                                       -3.9 ps apart
+Scan shift on the final netlist        9 of 9 chains
+Four-state reset simulation            X-RESET PASS
+=====================================  ==============================================
+
+Sign-off
+--------
+
+``signoff run signoff/ktf.toml -j 10 --record``. The misses, each also in
+``signoff/pending``:
+
+============  ==================================================================
+Check         Result
+============  ==================================================================
+structure     12 constant outputs and 39 unread inputs not listed under
+              ``[[allow]]``
+crossings     the raw ``axi_rst_n`` and ``rst_n`` reach logic ahead of flops
+              other than their synchronizers (184 first stages)
+lvs           29 shorts in the context channel
+routing       the detailed router's violations in the context channel
+ir            4.75% on VDD (33.3 mV) and 4.22% on VSS, against 3%, worst at
+              x = 38 to 58 um near the south edge
+slack         setup -202.5 ps at SS (637 endpoints, the update array's
+              multipliers), hold -214.0 ps at SS and -197.0 ps at FF,
+              ``axi_rst_n`` removal in shift mode -43.1 ps
+electrical    2,366 pins over the slew limit at SS, the worst 1.21 ns on scan
+              enables of the update array, and 4 flop outputs over 46.08 fF
+clocks        port registers up to 184.4 ps from the mean (``ctx_word[45]``),
+              and clock slew up to 196 ps on 7 pins
+============  ==================================================================
+
+Lock, design, bench, coverage, mutants, gatesim (both netlists), size, equiv,
+placement, macros, grid, antenna (the kit has no antenna rules), power, drc
+(89 of 442 windows), corners, parasitics, sdc and constrained passed. Most
+misses gather in the context channel, where the routing is overfull.

@@ -17,6 +17,13 @@ place_scan          4bb8c95  detailed place  -55.2     -4,078    -        -     
 place_scan          1746159  place repair    -41.9     -227      -        -         -    -
 clock_tree          1746159  clock tree      -163.2    -222      -15.8    -         -    -
 clock_tree          9732150  global route    -         -         -        2,126     -    -
+route_first         9732150  sign-off        -202.5    -27,350   -197.0   -         177  -
+track_ready         392fb56  place repair    -23.8     -4,026    -        -         -    -
+track_ready         392fb56  clock tree      -66.3     -18,262   -32.9    -         -    -
+track_ready         392fb56  global route    -         -         -        2,170     -    -
+port_buffers        b25a37e  place repair    -13.5     -61       -        -         -    -
+port_buffers        b25a37e  clock tree      -40.0     -8,794    -32.9    -         -    -
+port_buffers        b25a37e  global route    -         -         -        2,154     -    -
 ==================  =======  ==============  ========  ========  =======  ========  ===  ==========
 
 Overflow is the share of global-placement tiles whose routing estimate

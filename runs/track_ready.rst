@@ -73,3 +73,27 @@ second context macro. M6 is the only horizontal layer over the macros, and it
 carries 1,001 of the 2,170 overflowed tracks here. The context read register
 ``ctx_word`` (437 flops) sits east of the macros, centred at x = 137.8 um, so
 each macro output crosses the second macro on its way there.
+
+Port buffers at their pins
+--------------------------
+
+The same synthesis, floorplan and global placement went on through detailed
+placement, clock trees and global routing with each port's buffer moved
+beside its pin before the repair after detailed placement (commit
+``b25a37e``; 701 buffers moved), seven threads:
+
+============================================  ==================  ==================
+Figure                                        ``392fb56``         With the move
+============================================  ==================  ==================
+Repair after detailed placement, setup at SS  -23.8 ps, TNS       -13.5 ps, TNS
+                                              -4,026 ps           -61.4 ps
+After the clock tree, setup at SS             -66.3 ps, 567       -40.0 ps, 501
+                                              endpoints           endpoints
+After the clock tree, TNS at SS               -18,261.9 ps        -8,793.6 ps
+After the clock tree, hold at FF              -32.9 ps            -32.9 ps
+Global routing overflow                       2,170 (M6 1,001)    2,154 (M6 996)
+============================================  ==================  ==================
+
+The worst paths after the tree are still ``trk_ready`` into the beat
+register. The overflow, in the context channel, is unchanged. This placement
+was not routed in detail.

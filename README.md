@@ -8,54 +8,67 @@ out with its five helix parameters and fifteen covariance terms. The block
 OpenROAD-flow-scripts and the Tcl hooks in `flow/`, and aimed at 1.06 GHz
 (943 ps) at the SS corner.
 
-![Placed layout](runs/ktf_place.png)
+![Routed layout](runs/ktf_route.png)
 
-**The block is not signed off.** The flow now runs with scan, slices, clock
-trees and routing; the figures below name the run and commit that made them.
-The bench, coverage and mutant figures come from commit `1357e54`, whose RTL
-is the one laid out.
+**The block is not signed off.** One layout has gone the whole way from RTL
+to GDS, hand-off views and a whole `signoff run`, which ends SIGNOFF FAIL
+(runs/route_first.rst). That layout was built with the flow of commit
+`9732150` and the RTL of `1357e54`. The RTL and flow of this commit were run
+through global routing from a fresh clone of `392fb56`
+(runs/track_ready.rst). Bench, coverage and mutant figures are from the
+sign-off run recorded in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Row-step throughput | 8 cycles per step | 7.999 | bench `+test=workload` |
 | Row-step latency | 40 cycles | 39 cycles | bench `+test=latency` |
-| Placed slack at SS, with scan | within -47 ps | -41.9 ps (TNS -227 ps) | runs/place_scan.rst, `1746159` |
-| Slack at SS after the clock tree | 0 | -163.2 ps on 10 endpoints, all but one -26.7 ps or better | runs/clock_tree.rst, `1746159` |
-| Hold at FF after the clock tree | 0 | -15.8 ps on 28 scan inputs | runs/clock_tree.rst, `1746159` |
-| axi_clk tree against the core tree | within 30 ps of its mean | 407.2 against 404.7 ps | runs/clock_tree.rst, `1746159` |
-| Scan | 8 core chains and 1 AXI chain | 8 of 2,169 or 2,170 flops, 1 of 173, all shifted | runs/place_scan.rst, `4bb8c95` |
-| Sliced registers off their place | 0 | 0 of 832 after placement | runs/place_scan.rst, `1746159` |
-| SLVT share | at most 25% | 4.5% after placement | runs/place_scan.rst, `1746159` |
-| Synthesized cells | about 50,000 (ceiling 100,000) | 103,275 | runs/place_scan.rst |
-| Outline | 3:2 at 54% | 246.24 x 164.16 um core, 54.2% | runs/first_synthesis.rst |
+| Setup at SS, routed | 0 | -202.5 ps, 637 endpoints (multiplier product registers) | runs/route_first.rst |
+| Hold at SS and FF, routed | 0 | -214.0 ps at SS, -197.0 ps at FF | runs/route_first.rst |
+| Setup at SS after the clock tree, this RTL | 0 | -66.3 ps, 567 endpoints (`trk_ready` into the beat register) | runs/track_ready.rst, `392fb56` |
+| Detailed routing | no violation | 177 (shorts and spacing on M6 in the context channel) | runs/route_first.rst |
+| axi_clk tree against the core tree | within 30 ps of its mean | 397.4 against 401.3 ps, routed | runs/route_first.rst |
+| Scan | 8 core chains and 1 AXI chain | 8 of 2,169 or 2,170 flops, 1 of 173, all shifted on the final netlist | runs/route_first.rst |
+| Sliced registers off their place | 0 | 0 of 832, routed | runs/route_first.rst |
+| SLVT share | at most 25% | 4.3%, routed | runs/route_first.rst |
+| Flops and clock cells LVT | all | 238 SLVT flops and 293 clock cells routed; 0 after the tree in `392fb56` | runs/route_first.rst, runs/track_ready.rst |
+| Synthesized cells | about 50,000 (ceiling 100,000) | 103,843 | runs/track_ready.rst |
+| Outline | 3:2 at 54% | 246.24 x 164.16 um core, 64.1% routed | runs/route_first.rst |
 | Line and branch coverage | 90% | 100% and 99.6% | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | sign-off `mutants` |
-| Routing, IR drop, DRC, LVS, power | | see below | |
 
 ## What is closed and what is open
 
 Closed: the specification and the bit-exact reference model, the full RTL at
 MULTIPLIERS = 8, the self-checking bench with twelve runs, coverage and
 mutants, the constraints of both modes, scan insertion and stitching with the
-shift simulation, the slice placement, the flow through detailed placement
-with its checks (placed slack within 5% of the period), the clock trees with
-the SRAM clock pins on the register tree and the AXI tree balanced, and the
-early sign-off checks on the placed database.
+shift simulation, the slice placement, the clock trees with the SRAM clock
+pins on the register tree and the AXI tree balanced, detailed routing, GDS,
+the hand-off views, and the own final checks (floorplan, keep-out, pins,
+macros, layers, SLVT share, utilization, domain balance, slices, the shift
+through every chain and the four-state reset simulation of the final
+netlist). On the routed layout sign-off passes lock, design, bench, coverage,
+mutants, gatesim, size, equiv, placement, macros, grid, antenna, power, drc,
+corners, parasitics, sdc and constrained.
 
 Open, each listed in `signoff/pending`:
 
-- The track output's clock gate: `trk_ready` reaches its enable 163 ps late
-  after the clock tree, because the gate is clocked about 200 ps before the
-  registers. Two ways round it were measured and not kept
-  (runs/clock_tree.rst); registering `trk_ready` with a second beat register
-  is the next one.
-- Routing: global routing leaves 2,126 overflowed tracks in and around the
-  context channel to the detailed router (runs/clock_tree.rst). Detailed
-  routing, GDS, the hand-off views, `make final_checks` and every sign-off
-  check that needs a final layout have not completed a run, so `make signoff`
-  has not run end to end and RTL freeze is not declared.
-- Flops and clock cells are meant to be LVT; the repair after the clock tree
-  swaps some flops to SLVT.
+- Timing of the routed layout: setup, hold, slew on the scan enables, four
+  flop outputs over their capacitance limit, reset removal in shift mode, and
+  clock skew and slew at registers in the context channel.
+- Static IR drop: 4.75% on VDD and 4.22% on VSS against 3%.
+- Routing: 177 violations and 29 shorts that sign-off's LVS finds, all in the
+  context channel, where global routing overflows on M6 over the second
+  context macro.
+- `trk_ready` into the track output's beat register: -66.3 ps after the
+  clock tree with this RTL; with the port buffers at their pins the repair
+  after placement ends at -13.5 ps (runs/track_ready.rst).
+- The raw reset pins reach logic ahead of flops other than the synchronizers,
+  which the crossing check rejects, and the structure check wants the
+  constant outputs and unread inputs listed.
+- The ECO stage (`make eco`, `flow/eco.tcl`) has run once, on the first routed
+  layout, and was stopped in its hold repair, so it has produced no database.
+- `make signoff` has not run end to end from a clean checkout, and RTL freeze
+  is not declared.
 - The helix step of the predictor, and the size of the design against the
   planned 50,000 cells.
 
@@ -79,9 +92,10 @@ a `signoff` run that ends in SIGNOFF PASS signs the block off.
 | `make unit` | Unit benches of the datapath at every legal MULTIPLIERS |
 | `make function` | `signoff run` for design, bench, coverage and mutants |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | The flow, stage by stage, in `build/flow/work` |
+| `make eco` | Timing repair on the routed block, then fill, final report and GDS of the repaired block (variant `eco`) |
 | `make check_floorplan`, `check_slice`, `scan_shift_sim`, `x_reset_sim` | The project's own checks of the placed design and the synthesized netlist |
 | `make final_checks` | The same checks and `scripts/check_final.tcl` on the final layout |
-| `make signoff` | Rebuilds every stage, the views and the own checks, then runs `signoff` whole |
+| `make signoff` | Rebuilds every stage, the views and the own checks, then runs `signoff` whole and records its figures in `runs/signoff.csv` |
 | `make place_image` | Draws the placed layout |
 
 ## Documents
