@@ -118,9 +118,15 @@ electrical    2,366 pins over the slew limit at SS, the worst 1.21 ns on scan
               enables of the update array, and 4 flop outputs over 46.08 fF
 clocks        port registers up to 184.4 ps from the mean (``ctx_word[45]``),
               and clock slew up to 196 ps on 7 pins
+rtl           3,992 of 18,860 register next states and 20 of 1,130 macro inputs
+              not matched to the RTL, with 1,468 RTL registers without a partner
 ============  ==================================================================
 
 Lock, design, bench, coverage, mutants, gatesim (both netlists), size, equiv,
-placement, macros, grid, antenna (the kit has no antenna rules), power, drc
-(89 of 442 windows), corners, parasitics, sdc and constrained passed. Most
-misses gather in the context channel, where the routing is overfull.
+placement, macros, grid, antenna (the kit has no antenna rules), power
+(108.8 mW), drc (89 of 442 windows), corners, parasitics, sdc, constrained,
+exceptions and goals passed. The run took 73 minutes on ten cores and ended
+SIGNOFF FAIL, since the pending list still held rows for checks that now pass
+(the list is corrected since) and ``rtl`` was not listed. Its 15 figures are
+in ``runs/signoff.csv``. Most misses gather in the context channel, where the
+routing is overfull.

@@ -11,8 +11,8 @@ OpenROAD-flow-scripts and the Tcl hooks in `flow/`, and aimed at 1.06 GHz
 ![Routed layout](runs/ktf_route.png)
 
 **The block is not signed off.** One layout has gone the whole way from RTL
-to GDS, hand-off views and a whole `signoff run`, which ends SIGNOFF FAIL
-(runs/route_first.rst). That layout was built with the flow of commit
+to GDS, hand-off views and a whole `signoff run`, which ended SIGNOFF FAIL
+(runs/route_first.rst, figures in `runs/signoff.csv`). That layout was built with the flow of commit
 `9732150` and the RTL of `1357e54`. The RTL and flow of this commit were run
 through global routing from a fresh clone of `392fb56`
 (runs/track_ready.rst). Bench, coverage and mutant figures are from the
@@ -65,6 +65,8 @@ Open, each listed in `signoff/pending`:
 - The raw reset pins reach logic ahead of flops other than the synchronizers,
   which the crossing check rejects, and the structure check wants the
   constant outputs and unread inputs listed.
+- The `rtl` check leaves 3,992 register next states of the routed netlist
+  unmatched to the RTL; `equiv` and the bench on both netlists pass.
 - The ECO stage (`make eco`, `flow/eco.tcl`) has run once, on the first routed
   layout, and was stopped in its hold repair, so it has produced no database.
 - `make signoff` has not run end to end from a clean checkout, and RTL freeze
