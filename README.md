@@ -13,9 +13,9 @@ OpenROAD-flow-scripts and the Tcl hooks in `flow/`, and aimed at 1.06 GHz
 **The block is not signed off.** One layout has gone the whole way from RTL
 to GDS, hand-off views and a whole `signoff run`, which ended SIGNOFF FAIL
 (runs/route_first.rst, figures in `runs/signoff.csv`). That layout was built with the flow of commit
-`9732150` and the RTL of `1357e54`. The RTL and flow of this commit were run
-through global routing from a fresh clone of `392fb56`
-(runs/track_ready.rst). Bench, coverage and mutant figures are from the
+`9732150` and the RTL of `1357e54`. The RTL of this commit went through
+global routing from a fresh clone of `392fb56`, and again with the port
+buffers of `b25a37e` (runs/track_ready.rst). Bench, coverage and mutant figures are from the
 sign-off run recorded in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
@@ -24,7 +24,7 @@ sign-off run recorded in `runs/signoff.csv`.
 | Row-step latency | 40 cycles | 39 cycles | bench `+test=latency` |
 | Setup at SS, routed | 0 | -202.5 ps, 637 endpoints (multiplier product registers) | runs/route_first.rst |
 | Hold at SS and FF, routed | 0 | -214.0 ps at SS, -197.0 ps at FF | runs/route_first.rst |
-| Setup at SS after the clock tree, this RTL | 0 | -66.3 ps, 567 endpoints (`trk_ready` into the beat register) | runs/track_ready.rst, `392fb56` |
+| Setup at SS after the clock tree, this RTL | 0 | -40.0 ps, 501 endpoints (`trk_ready` into the beat register); -66.3 ps without the port buffers at their pins | runs/track_ready.rst, `b25a37e` and `392fb56` |
 | Detailed routing | no violation | 177 (shorts and spacing on M6 in the context channel) | runs/route_first.rst |
 | axi_clk tree against the core tree | within 30 ps of its mean | 397.4 against 401.3 ps, routed | runs/route_first.rst |
 | Scan | 8 core chains and 1 AXI chain | 8 of 2,169 or 2,170 flops, 1 of 173, all shifted on the final netlist | runs/route_first.rst |
@@ -42,7 +42,8 @@ Closed: the specification and the bit-exact reference model, the full RTL at
 MULTIPLIERS = 8, the self-checking bench with twelve runs, coverage and
 mutants, the constraints of both modes, scan insertion and stitching with the
 shift simulation, the slice placement, the clock trees with the SRAM clock
-pins on the register tree and the AXI tree balanced, detailed routing, GDS,
+pins on the register tree and the AXI tree balanced, a detailed route run to
+its end (177 violations left, listed below), GDS,
 the hand-off views, and the own final checks (floorplan, keep-out, pins,
 macros, layers, SLVT share, utilization, domain balance, slices, the shift
 through every chain and the four-state reset simulation of the final
