@@ -104,7 +104,8 @@ Sign-off
 Check         Result
 ============  ==================================================================
 structure     12 constant outputs and 39 unread inputs not listed under
-              ``[[allow]]``
+              ``[[allow]]``; passes with them listed (``--only structure``
+              on the same layout)
 crossings     the raw ``axi_rst_n`` and ``rst_n`` reach logic ahead of flops
               other than their synchronizers (184 first stages)
 lvs           29 shorts in the context channel

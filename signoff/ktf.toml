@@ -56,3 +56,20 @@ name = ["scan_in[8]", "scan_out[8]"]
 modes = ["func"]
 input_ns = [0.0, 0.950]
 output_ns = [0.0, 0.950]
+
+# Outputs that the interface fixes: every AXI response is OKAY, and bits 235 to 228 of the
+# track link are zero in head, tail and end-of-event beats alike
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp", "axil_rresp", "trk_data[228]", "trk_data[229]", "trk_data[230]", "trk_data[231]", "trk_data[232]", "trk_data[233]", "trk_data[234]", "trk_data[235]"]
+reason = "the AXI responses are always OKAY, and trk_data[235:228] lies in a zero field of every beat type"
+
+# Inputs that the interface leaves unused: the byte offset of an AXI address, write data above
+# the widest register field of 18 bits with its byte enable, and the zero field of a seed beat
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]",
+         "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]",
+         "axil_wstrb[3]",
+         "seed_data[234]", "seed_data[235]", "seed_data[236]", "seed_data[237]", "seed_data[238]", "seed_data[239]", "seed_data[240]", "seed_data[241]", "seed_data[242]", "seed_data[243]", "seed_data[244]", "seed_data[245]", "seed_data[246]", "seed_data[247]", "seed_data[248]", "seed_data[249]", "seed_data[250]", "seed_data[251]", "seed_data[252]", "seed_data[253]"]
+reason = "the slave decodes address bits 11 to 2, no register field reaches write-data bit 18, and seed_data[253:234] is a zero field"

@@ -49,7 +49,8 @@ macros, layers, SLVT share, utilization, domain balance, slices, the shift
 through every chain and the four-state reset simulation of the final
 netlist). On the routed layout sign-off passes lock, design, bench, coverage,
 mutants, gatesim, size, equiv, placement, macros, grid, antenna, power, drc,
-corners, parasitics, sdc and constrained.
+corners, parasitics, sdc and constrained, and structure once the interface's
+constant outputs and unused inputs were listed.
 
 Open, each listed in `signoff/pending`:
 
@@ -64,8 +65,7 @@ Open, each listed in `signoff/pending`:
   clock tree with this RTL; with the port buffers at their pins the repair
   after placement ends at -13.5 ps (runs/track_ready.rst).
 - The raw reset pins reach logic ahead of flops other than the synchronizers,
-  which the crossing check rejects, and the structure check wants the
-  constant outputs and unread inputs listed.
+  which the crossing check rejects.
 - The `rtl` check leaves 3,992 register next states of the routed netlist
   unmatched to the RTL; `equiv` and the bench on both netlists pass.
 - The ECO stage (`make eco`, `flow/eco.tcl`) has run once, on the first routed
