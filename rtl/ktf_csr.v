@@ -84,11 +84,14 @@ module ktf_csr #(
     assign axil_bresp = 2'b00;
     assign axil_rresp = 2'b00;
 
-    wire aw_take = axil_awvalid & axil_awready;
-    wire w_take = axil_wvalid & axil_wready;
-    wire ar_take = axil_arvalid & axil_arready;
-    wire b_done = axil_bvalid & axil_bready;
-    wire r_done = axil_rvalid & axil_rready;
+    // The raw reset pin gates only the handshake outputs, so that they fall with it. The
+    // registers take the handshakes from their own state: while the pin is low the
+    // synchronized reset is asserted too, and every register below is held in reset.
+    wire aw_take = axil_awvalid & aw_ready;
+    wire w_take = axil_wvalid & w_ready;
+    wire ar_take = axil_arvalid & ar_ready;
+    wire b_done = b_valid & axil_bready;
+    wire r_done = r_valid & axil_rready;
 
     wire write_now = aw_full & w_full & (~b_valid | b_done);
     wire read_now = ar_full & (~r_valid | r_done);

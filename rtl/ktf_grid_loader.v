@@ -37,6 +37,8 @@ module ktf_grid_loader (
     reg         port_accept;
     reg [137:0] port_beat;
 
+    // The raw reset pin gates only the port, so that cl_tready falls with it. The port
+    // registers take ready itself: while the pin is low the synchronized reset holds them.
     assign cl_tready = ready & rst_n;
 
     // Take every port input straight into a flop. A beat is taken only while
@@ -65,11 +67,11 @@ module ktf_grid_loader (
             skid_valid <= 1'b0;
         end else begin
             if (ready) begin
-                port_valid <= cl_tvalid & cl_tready;
+                port_valid <= cl_tvalid & ready;
             end else if (port_move) begin
                 port_valid <= 1'b0;
             end
-            port_accept <= cl_tvalid & cl_tready;
+            port_accept <= cl_tvalid & ready;
             if (head_open) begin
                 head_valid <= skid_valid | port_valid;
                 skid_valid <= skid_valid & port_valid;

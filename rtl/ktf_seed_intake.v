@@ -41,7 +41,9 @@ module ktf_seed_intake (
     reg         ready;
     reg [255:0] beat;
     wire        beat_clk;
-    wire        accept = seed_valid & seed_ready;
+    // The raw reset pin gates only the port, so that seed_ready falls with it. A beat is
+    // taken on ready itself: while the pin is low the synchronized reset holds the intake.
+    wire        accept = seed_valid & ready;
     wire        take;
 
     assign seed_ready = ready & rst_n;

@@ -172,7 +172,10 @@ module ktf_track_out (
     wire [255:0] end_beat_a = {END_OF_EVENT, buffer_a_event, 236'd0, sent_a};
     wire [255:0] end_beat_b = {END_OF_EVENT, buffer_b_event, 236'd0, sent_b};
 
-    wire trk_accept = trk_valid & trk_ready;
+    // The raw reset pin gates only the port, so that trk_valid falls with it. The registers
+    // take the link's handshake from out_valid: while the pin is low the synchronized reset
+    // holds them, and the beat register loads the next beat in either case.
+    wire trk_accept = out_valid & trk_ready;
 
     // trk_ready arrives late in the cycle, so every register that sees it
     // takes it as the last select ahead of its input: each next state is
@@ -230,7 +233,7 @@ module ktf_track_out (
         end
     end
 
-    wire       link_takes = trk_ready & rst_n;
+    wire       link_takes = trk_ready;
     wire [1:0] end_loaded_next = link_takes ? end_taken : end_kept;
 
     always @(posedge clk) begin
