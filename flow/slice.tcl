@@ -150,6 +150,29 @@ for {set k 0} {$k < 8} {incr k} {
 }
 puts "Slice: $lane_count lane and $update_count update registers fixed, multipliers in columns from x [um [expr {$middle - round(3.5 * $pitch)}]] to [um [expr {$middle + round(3.5 * $pitch)}]]"
 
+# Context read register at the mouth of the context channel, just north of the pair. Both
+# macros' read pins take every M4 track beside them, and a register placed east of the
+# pair drew its read nets across the second macro, where M6 is the only horizontal layer
+# left. Here each half's bits climb the channel on vertical layers: the first half's in
+# columns west of the channel's middle, the second half's east of it, a fixed number of
+# rows a column, at the same column pitch as the update array.
+set words [find_registers {u_context\.ctx_word\[(\d+)\]}]
+set word_rows 28
+set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $micron)}]
+set word_y [expr {max([[$half0 getBBox] yMax], [[$half1 getBBox] yMax]) + $halo_y + $row_height / 2}]
+set counts {0 0}
+foreach key [lsort -integer [dict keys $words]] {
+    set bit [lindex $key 0]
+    set half [expr {$bit >= 256 ? 1 : 0}]
+    set index [lindex $counts $half]
+    lset counts $half [expr {$index + 1}]
+    set column [expr {$index / $word_rows}]
+    set side [expr {$half ? 1 : -1}]
+    set x [expr {$middle + $side * round(($column + 0.5) * $pitch)}]
+    place_register [dict get $words $key] $x [expr {$word_y + ($index % $word_rows) * $row_height}]
+}
+puts "Slice: [lindex $counts 0] and [lindex $counts 1] context read registers fixed at the channel mouth from y [um $word_y], [expr {([lindex $counts 0] + $word_rows - 1) / $word_rows}] and [expr {([lindex $counts 1] + $word_rows - 1) / $word_rows}] columns"
+
 # Record the scripted places
 set file_name [file join $::env(RESULTS_DIR) slice_places.txt]
 set file [open $file_name w]
