@@ -18,6 +18,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(DONT_USE)"
 
 RESULTS = $(FLOW_WORK)/results/asap7/ktf/base
+LOGS = $(FLOW_WORK)/logs/asap7/ktf/base
 VIEWS = $(CURDIR)/build/flow/views
 LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_LEFS = $(addprefix $(LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
@@ -25,8 +26,15 @@ IMAGE_LEFS = $(addprefix $(LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1
 
 .PHONY: synth floorplan place cts grt route finish eco views final_checks signoff check_floorplan check_slice scan_shift_sim x_reset_sim place_image cases model-check unit function early ci
 
+# Each stage is built again when the content of what it reads changes, not its date
+# (scripts/stages.py): results whose key still holds are stamped current first.
+STAGE_KEYS = python3 scripts/stages.py --results $(RESULTS) --logs $(LOGS) --keys $(FLOW_WORK)/stage_keys \
+	--settings 'DONT_USE_CELLS=$(DONT_USE)'
+
 synth floorplan place cts grt route finish:
+	$(STAGE_KEYS) prepare $@
 	$(ORFS) $@
+	$(STAGE_KEYS) record $@
 
 check_floorplan: place
 	CHECK_ODB=$(RESULTS)/3_place.odb openroad -no_splash -exit scripts/check_floorplan.tcl
