@@ -158,8 +158,27 @@ puts "Slice: $lane_count lane and $update_count update registers fixed, multipli
 # rows a column, at the same column pitch as the update array.
 set words [find_registers {u_context\.ctx_word\[(\d+)\]}]
 set word_rows 28
-set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $micron)}]
-set word_y [expr {max([[$half0 getBBox] yMax], [[$half1 getBBox] yMax]) + $halo_y + $row_height / 2}]
+set low_bits 0
+foreach key [dict keys $words] {
+    if {[lindex $key 0] < 256} {
+        incr low_bits
+    }
+}
+set word_left [expr {$middle - (($low_bits + $word_rows - 1) / $word_rows) * $pitch}]
+set word_right [expr {$middle + (([dict size $words] - $low_bits + $word_rows - 1) / $word_rows) * $pitch}]
+set macro_top [expr {max([[$half0 getBBox] yMax], [[$half1 getBBox] yMax])}]
+set word_y ""
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $macro_top && [$box xMin] <= $word_left && $word_right <= [$box xMax]
+        && ($word_y eq "" || [$box yMin] < $word_y)} {
+        set word_y [$box yMin]
+    }
+}
+if {$word_y eq ""} {
+    error "no row above the context pair spans x [um $word_left] to [um $word_right]"
+}
+set word_y [expr {$word_y + $row_height / 2}]
 set counts {0 0}
 foreach key [lsort -integer [dict keys $words]] {
     set bit [lindex $key 0]
