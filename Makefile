@@ -36,6 +36,14 @@ synth floorplan place cts grt route finish:
 	$(ORFS) $@
 	$(STAGE_KEYS) record $@
 
+# Each stage records its key when it ends, so that a stopped build resumes there
+floorplan: synth
+place: floorplan
+cts: place
+grt: cts
+route: grt
+finish: route
+
 check_floorplan: place
 	CHECK_ODB=$(RESULTS)/3_place.odb openroad -no_splash -exit scripts/check_floorplan.tcl
 
