@@ -18,7 +18,6 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(DONT_USE)"
 
 RESULTS = $(FLOW_WORK)/results/asap7/ktf/base
-LOGS = $(FLOW_WORK)/logs/asap7/ktf/base
 VIEWS = $(CURDIR)/build/flow/views
 LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_LEFS = $(addprefix $(LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
@@ -28,7 +27,7 @@ IMAGE_LEFS = $(addprefix $(LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1
 
 # Each stage is built again when the content of what it reads changes, not its date
 # (scripts/stages.py): results whose key still holds are stamped current first.
-STAGE_KEYS = python3 scripts/stages.py --results $(RESULTS) --logs $(LOGS) --keys $(FLOW_WORK)/stage_keys \
+STAGE_KEYS = python3 scripts/stages.py --work $(FLOW_WORK) --keys $(FLOW_WORK)/stage_keys \
 	--settings 'DONT_USE_CELLS=$(DONT_USE)'
 
 synth floorplan place cts grt route finish:
@@ -61,42 +60,42 @@ place_image: place
 	klayout -zz -r scripts/place_image.py -rd design=$(RESULTS)/3_place.odb.def \
 		-rd image=$(CURDIR)/build/flow/ktf_place.png -rd lefs="$(IMAGE_LEFS)"
 
-# Timing ECO on the routed block, then fill, final report and GDS of the repaired block
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/ktf/eco
+# Timing ECO on the routed block, then fill, final report and GDS of the repaired block. The
+# flow's own rules would build this variant again from synthesis, so its steps run directly.
+FINAL = $(FLOW_WORK)/results/asap7/ktf/eco
 
-eco: finish
-	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
-
-$(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb flow/eco.tcl flow/lvt_clock.tcl
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
-	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
+eco: route
+	$(STAGE_KEYS) prepare eco
+	$(STAGE_KEYS) current eco || { \
+		$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+		test -f $(FINAL)/5_route.odb && \
+		$(ORFS) FLOW_VARIANT=eco do-finish do-gds && \
+		$(STAGE_KEYS) record eco; }
 
 # Hand-off views of the routed block, each Liberty file in a session with one corner
-VIEW_RUN = VIEW_ODB=$(RESULTS)/6_final.odb openroad -no_splash -threads 3 -exit
+VIEW_RUN = VIEW_ODB=$(FINAL)/6_final.odb openroad -no_splash -threads 3 -exit
 
-views: finish
+views: eco
 	mkdir -p $(VIEWS)
 	VIEW_OUTPUT=$(VIEWS)/ktf.lef $(VIEW_RUN) scripts/views/abstract.tcl
 	VIEW_OUTPUT=$(VIEWS)/ktf.spef $(VIEW_RUN) scripts/views/spef.tcl
 	VIEW_CORNER=slow VIEW_SPEF=$(VIEWS)/ktf.spef VIEW_OUTPUT=$(VIEWS)/ktf_slow.lib $(VIEW_RUN) scripts/views/liberty.tcl
 	VIEW_CORNER=fast VIEW_SPEF=$(VIEWS)/ktf.spef VIEW_OUTPUT=$(VIEWS)/ktf_fast.lib $(VIEW_RUN) scripts/views/liberty.tcl
-	cp $(RESULTS)/6_final.v $(VIEWS)/ktf.v
-	cp $(RESULTS)/6_final.sdc $(VIEWS)/ktf.sdc
+	cp $(FINAL)/6_final.v $(VIEWS)/ktf.v
+	cp $(FINAL)/6_final.sdc $(VIEWS)/ktf.sdc
 
 # Own checks of the final layout: floorplan and scan targets, slice displacement, the
 # targets that sign-off does not measure, a shift through every chain and a four-state
 # simulation from reset
-final_checks: finish
-	CHECK_ODB=$(RESULTS)/6_final.odb openroad -no_splash -exit scripts/check_floorplan.tcl
-	CHECK_ODB=$(RESULTS)/6_final.odb SLICE_PLACES=$(RESULTS)/slice_places.txt openroad -no_splash -exit scripts/check_slice.tcl
-	CHECK_ODB=$(RESULTS)/6_final.odb CHECK_SPEF=$(VIEWS)/ktf.spef openroad -no_splash -exit scripts/check_final.tcl
-	python3 scripts/scan_shift_sim.py --odb $(RESULTS)/6_final.odb --chains $(RESULTS)/scan_chains.txt --work $(FLOW_WORK)/scan_shift_sim
-	bash scripts/x_reset_sim.sh $(RESULTS)/6_final.v $(FLOW_WORK)/x_reset_sim/final
+final_checks: views
+	CHECK_ODB=$(FINAL)/6_final.odb openroad -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_ODB=$(FINAL)/6_final.odb SLICE_PLACES=$(RESULTS)/slice_places.txt openroad -no_splash -exit scripts/check_slice.tcl
+	CHECK_ODB=$(FINAL)/6_final.odb CHECK_SPEF=$(VIEWS)/ktf.spef openroad -no_splash -exit scripts/check_final.tcl
+	python3 scripts/scan_shift_sim.py --odb $(FINAL)/6_final.odb --chains $(RESULTS)/scan_chains.txt --work $(FLOW_WORK)/scan_shift_sim
+	bash scripts/x_reset_sim.sh $(FINAL)/6_final.v $(FLOW_WORK)/x_reset_sim/final
 
 # Whole sign-off run with the own checks, from the sources
-signoff: finish views final_checks
+signoff: eco views final_checks
 	signoff run signoff/ktf.toml -j $(SIGNOFF_JOBS) --record
 
 # Model, vectors and unit benches

@@ -35,9 +35,10 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export POST_SYNTH_TCL = $(FLOW_DIR)/synth_check.tcl
 
-# Floorplan: a 246.24 x 164.16 um core, 54% of it filled by macros and cells after the first synthesis
-export DIE_AREA = 0 0 250.56 168.48
-export CORE_AREA = 2.16 2.16 248.40 166.32
+# Floorplan: a 249.48 x 166.32 um core (41,493 um2), 3:2, which the 22,444 um2 of cells and
+# macros of the frozen RTL's synthesis fill to 54.1%
+export DIE_AREA = 0 0 253.80 170.64
+export CORE_AREA = 2.16 2.16 251.64 168.48
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

@@ -5,7 +5,12 @@ source $::env(FLOW_DIR)/lvt_clock.tcl
 load_design ../base/5_route.odb ../base/5_route.sdc
 set block [ord::get_db_block]
 
-# Time with the routed parasitics and the built trees, as after the clock tree
+# Time with the routed parasitics and the built trees, as after the clock tree. The cut
+# resistances are those of the sign-off extraction, which the technology LEF leaves out.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set ::clock_tree_built 1
 read_sdc $::env(KTF_SDC_FILE)
@@ -33,7 +38,9 @@ global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 ktf_bar_slvt_sequential
 repair_timing -setup -setup_margin 0 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Bound the hold repair's passes: on the first routed block it held one endpoint at the same
+# slack for thousands of passes
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 200 -verbose
 ktf_lvt_clock_cells {clk axi_clk}
 
 # Legalize the new and resized cells alone: lock the rest for the placer

@@ -5,8 +5,8 @@ patience = 4.0
 
 [files]
 synth = "build/flow/work/results/asap7/ktf/base/1_2_yosys.v"
-odb = "build/flow/work/results/asap7/ktf/base/6_final.odb"
-gds = "build/flow/work/results/asap7/ktf/base/6_final.gds"
+odb = "build/flow/work/results/asap7/ktf/eco/6_final.odb"
+gds = "build/flow/work/results/asap7/ktf/eco/6_final.gds"
 
 [[mode]]
 name = "func"
