@@ -22,8 +22,9 @@ East        258    The output merger, across the die
 South       130    Control port, clocks, resets and test
 ==========  =====  =============================================
 
-The outline is fixed at RTL freeze. Until then, plan with the first estimate
-in Scapolite-KTF specification, section Outline.
+The outline is fixed at RTL freeze: the die is 253.80 x 170.64 um, as given
+in Scapolite-KTF specification, section Final outline. The LEF abstract of
+the routed block gives the pin shapes.
 
 Sensor hole
 ~~~~~~~~~~~

@@ -665,6 +665,13 @@ facing pair, MY and then R0, with a channel of about 25 um. That channel holds
 the operand and product registers of the update array in columns ordered by
 bit. The multipliers of the array sit north of the pair.
 
+The context read register (``ctx_word``) sits at the mouth of the channel,
+just north of the pair, in columns of 28 rows: the bits of the first macro
+west of the channel's middle and those of the second macro east of it. Both
+macros' read pins take every M4 track beside them, so the read nets must
+leave the channel on vertical layers. A read register placed anywhere else
+draws them across a macro, where M6 is the only horizontal layer left.
+
 Regions
 ~~~~~~~
 
@@ -697,14 +704,17 @@ Channels and slices
 A channel beside a macro is either closed by a halo or at least 14 um wide.
 Narrower rows would get no tap cells.
 
-The lane registers and the bus registers of the update array are placed by a
-slice script and fixed before global placement. After routing, none may lie
+The lane registers, the bus registers of the update array and the context
+read register are placed by a slice script and fixed before global placement. After routing, none may lie
 more than two sites (0.108 um) from its place.
 
 Final outline
 ~~~~~~~~~~~~~
 
-This section is filled from the RTL and the first synthesis.
+The synthesis of the frozen RTL at MULTIPLIERS 8 gives 102,901 cells and
+22,444 um2 with the macros. At 54% and 3:2 the core is 249.48 x 166.32 um
+(41,493 um2, 616 rows), which they fill to 54.1%. With a margin of 2.16 um
+the die is 253.80 x 170.64 um (43,309 um2).
 
 Power
 -----
@@ -715,6 +725,23 @@ Power grid
 The supply pins are on M9 straps. M1 rails run under M2 followpins, the block
 mesh is on M5 and M6, and the top mesh is on M8 and M9. Signals use M1 to
 M7.
+
+================  ========  ==========  =========
+Layer             Width um  Pitch um    Direction
+================  ========  ==========  =========
+M1, M2 rails      0.018     0.54        horizontal
+M5                0.12      5.4         vertical
+M6                0.288     10.8        horizontal
+M7                0.544     10.8        vertical
+M8                1.6       21.6        horizontal
+M9                1.6       21.6        vertical
+================  ========  ==========  =========
+
+Each pitch holds one VDD and one VSS strap. Straps that fall in a macro's
+halo get no vias to the rails, so a 25 um channel between two macros keeps
+only the straps in its middle. The M5 and M7 pitches are halved from the
+first layout, where the context channel was fed by one M5 and one M7 strap
+of each net and its static drop reached 4.75%.
 
 Static IR drop stays within 3% on each rail at the power of the workload run.
 The SRAMs are counted at 2.0 mW for each ``fakeram_256x64`` and 2.5 mW for
