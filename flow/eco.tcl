@@ -37,6 +37,10 @@ remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 ktf_bar_slvt_sequential
+
+# Repair slew and load first. On the first routed block, routes around the context channel
+# left 2,366 pins over the slew limit, most on the update array's scan enables.
+repair_design -verbose
 repair_timing -setup -setup_margin 0 -verbose
 # Bound the hold repair's passes: on the first routed block it held one endpoint at the same
 # slack for thousands of passes
