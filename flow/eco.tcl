@@ -42,9 +42,9 @@ ktf_bar_slvt_sequential
 # left 2,366 pins over the slew limit, most on the update array's scan enables.
 repair_design -verbose
 repair_timing -setup -setup_margin 0 -verbose
-# Bound the hold repair's passes: on the first routed block it held one endpoint at the same
+# Bound the hold repair's iterations: on the first routed block it held one endpoint at the same
 # slack for thousands of passes
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 200 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 150 -verbose
 ktf_lvt_clock_cells {clk axi_clk}
 
 # Legalize the new and resized cells alone: lock the rest for the placer
