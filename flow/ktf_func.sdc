@@ -100,5 +100,12 @@ set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
 # Bound the control reset to one axi_clk cycle from its pin, for the same reason
 set_max_delay 1886 -ignore_clock_latency -from [get_ports axi_rst_n]
 
-# Drop the resets' hold checks, since their edges have no fixed relation to either clock
-set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
+# Drop the resets' hold checks, since their edges have no fixed relation to either clock. The
+# layout flow keeps them instead, from the mean clock arrival, as the tester drives both pins
+# in shift mode, so that its hold repair covers the reset paths that shift mode checks.
+if {[info exists ::env(KTF_SCAN_FREE)]} {
+    set_input_delay {*}$core -min 0 [get_ports rst_n]
+    set_input_delay {*}$control -min 0 [get_ports axi_rst_n]
+} else {
+    set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
+}
