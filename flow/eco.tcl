@@ -2,7 +2,13 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/lvt_clock.tcl
-load_design ../base/5_route.odb ../base/5_route.sdc
+
+# Read the routed block without the flow's written constraints, which keep scan_en and
+# test_mode free and cannot be taken back in one session
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/../base/5_route.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
 # Time with the routed parasitics and the built trees, as after the clock tree. The cut
@@ -12,7 +18,16 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# Hand the extracted parasitics to the timer, once for each corner
+set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+# Repair against sign-off's functional mode, with scan and test held by case analysis
 set ::clock_tree_built 1
+unset -nocomplain ::env(KTF_SCAN_FREE)
 read_sdc $::env(KTF_SDC_FILE)
 
 proc ktf_report_slack {label} {
@@ -32,6 +47,17 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [llength [$net getITerms]]
 }
 
+# Keep the sliced registers as they are. They are fixed, and their neighbours are locked for
+# the legalization below, so a larger size would overlap them.
+set sliced {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+        $inst setDoNotTouch 1
+        lappend sliced $inst
+    }
+}
+puts "ECO: [llength $sliced] sliced registers kept at their size"
+
 # Repair with the same cell choices as the flow: no SLVT flops or clock cells
 remove_fillers
 global_route -start_incremental
@@ -45,7 +71,19 @@ repair_timing -setup -setup_margin 0 -verbose
 # Bound the hold repair's iterations: on the first routed block it held one endpoint at the same
 # slack for thousands of passes
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 150 -verbose
+
+# Repair hold on the scan paths too, which shift mode times. Both controls are freed rather
+# than set to 1, since OpenSTA passes no clock edge through a clock gate whose enable is held.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+ktf_report_slack "with scan_en and test_mode free"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 150 -verbose
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 ktf_lvt_clock_cells {clk axi_clk}
+foreach inst $sliced {
+    $inst setDoNotTouch 0
+}
 
 # Legalize the new and resized cells alone: lock the rest for the placer
 set locked {}
@@ -111,6 +149,10 @@ check_placement -verbose
 
 # Time the repaired block with fresh parasitics
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 ktf_report_slack "after repair"
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
