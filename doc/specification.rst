@@ -432,6 +432,9 @@ Cycles count from c0, the cycle in which the scheduler drives the context
 read address. A value is available at ``cN`` when it sits on a flop output in
 that cycle together with its valid bit. Each unit pipelines whatever it needs
 later, and no unit holds state for more than II cycles without pipelining it.
+The step's valid bit is the exception. The predictor carries it from c3 to c23
+for the grid, the reciprocal unit, the search and the update array, and the
+update array carries it on to its last cycle, so that each cycle has one copy.
 
 ======  ============================================  =======================
 Cycle   Available                                     Bus
@@ -441,7 +444,8 @@ c4      Predicted parameters, leave flag, bin         ``pred_params``,
         address, normalized ``S``, ``s_shift`` and    ``pred_bin_*``,
         ``s_ok``. The grid address is decoded in c4   ``pred_s*``
         and the macros sample it at the end of c4.
-c6      Residual and weight shifts of both axes       ``recip_lane_valid``
+c6      Residual and weight shifts of both axes       ``*_residual_shift``,
+                                                      ``*_weight_shift``
 c7      The eight clusters of the neighbourhood       ``grid_clusters``
 c14     Predicted covariance with scattering          ``pred_cov``
 c15     Lane weights of both axes                     ``y_weight``,

@@ -267,6 +267,12 @@ def main():
 
     write_case("lane_edge", edge_events + [tall], [lane_edge, lane_edge, settings])
 
+    # Kappa gains near and past their limit, from a sharp y measurement and a loose curvature
+    sharp_y = dict(settings, var_y=1, var_z=10, window=1000)
+    strong = make_event(rng, 70, 8, rows=(10, 40), variance=[10, 100, 419, 131071, 50000])
+    loose = make_event(rng, 71, 8, rows=(10, 40), variance=[1475, 10, 419, 131071, 131071])
+    write_case("gains", [strong, loose], [sharp_y, dict(settings, var_y=10, var_z=1000)])
+
 
 if __name__ == "__main__":
     main()

@@ -252,6 +252,7 @@ module ktf #(
     wire [17:0]  ms_coef;
     wire [11:0]  window;
     wire         pred_valid;
+    wire [23:5]  step_valid;
     wire [119:0] pred_params;
     wire         pred_leave;
     wire [1:0]   pred_bin_y;
@@ -262,7 +263,7 @@ module ktf #(
     wire [2:0]   pred_s_shift;
     wire         pred_s_ok;
     wire [269:0] pred_cov;
-    wire         recip_lane_valid;
+    wire         recip_s_ok;
     wire [4:0]   y_residual_shift;
     wire [3:0]   y_weight_shift;
     wire [4:0]   z_residual_shift;
@@ -318,6 +319,7 @@ module ktf #(
         .cov_yz            (cov_yz),
         .ms_coef           (ms_coef),
         .window            (window),
+        .pred_valid        (pred_valid),
         .pred_leave        (pred_leave),
         .grid_row          (grid_row),
         .grid_buffer       (grid_buffer),
@@ -378,6 +380,7 @@ module ktf #(
         .write_address      (grid_write_address),
         .write_data         (grid_write_data),
         .pred_valid         (pred_valid),
+        .step_valid         (step_valid[6:5]),
         .pred_bin_y         (pred_bin_y),
         .pred_bin_z         (pred_bin_z),
         .read_row           (grid_row),
@@ -408,19 +411,19 @@ module ktf #(
         .pred_s11     (pred_s11),
         .pred_s_shift (pred_s_shift),
         .pred_s_ok    (pred_s_ok),
-        .pred_cov     (pred_cov)
+        .pred_cov     (pred_cov),
+        .step_valid   (step_valid)
     );
 
     ktf_reciprocal u_reciprocal (
         .clk              (clk),
-        .rst              (rst),
         .pred_valid       (pred_valid),
+        .step_valid       (step_valid[17:5]),
         .pred_s00         (pred_s00),
         .pred_s01         (pred_s01),
         .pred_s11         (pred_s11),
         .pred_s_shift     (pred_s_shift),
         .pred_s_ok        (pred_s_ok),
-        .recip_lane_valid (recip_lane_valid),
         .y_residual_shift (y_residual_shift),
         .y_weight_shift   (y_weight_shift),
         .z_residual_shift (z_residual_shift),
@@ -430,18 +433,18 @@ module ktf #(
         .det_valid        (det_valid),
         .det_inverse      (det_inverse),
         .gain_shift       (gain_shift),
-        .det_ok           (det_ok)
+        .det_ok           (det_ok),
+        .s_ok             (recip_s_ok)
     );
 
     ktf_candidate_search u_search (
         .clk              (clk),
         .rst              (rst),
-        .pred_valid       (pred_valid),
+        .step_valid       (step_valid[23:9]),
         .pred_params      (pred_params),
-        .pred_s_ok        (pred_s_ok),
+        .s_ok             (recip_s_ok),
         .window           (window),
         .grid_clusters    (grid_clusters),
-        .recip_lane_valid (recip_lane_valid),
         .y_residual_shift (y_residual_shift),
         .y_weight_shift   (y_weight_shift),
         .z_residual_shift (z_residual_shift),
@@ -460,6 +463,7 @@ module ktf #(
         .clk          (clk),
         .rst          (rst),
         .pred_valid   (pred_valid),
+        .step_valid   (step_valid[22:5]),
         .pred_params  (pred_params),
         .pred_s00     (pred_s00),
         .pred_s01     (pred_s01),

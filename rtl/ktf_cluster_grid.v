@@ -11,6 +11,7 @@ module ktf_cluster_grid (
     input  wire [127:0] write_data,
 
     input  wire         pred_valid,
+    input  wire [6:5]   step_valid,
     input  wire [1:0]   pred_bin_y,
     input  wire [1:0]   pred_bin_z,
     input  wire [5:0]   read_row,
@@ -124,21 +125,11 @@ module ktf_cluster_grid (
         .read_data  (data_b_3)
     );
 
-    // Track the read through c5 and c6
-    reg read_c5;
-    reg read_c6;
-    reg buffer_c5;
-    reg buffer_c6;
-
-    always @(posedge clk) begin
-        if (rst) begin
-            read_c5 <= 1'b0;
-            read_c6 <= 1'b0;
-        end else begin
-            read_c5 <= pred_valid;
-            read_c6 <= read_c5;
-        end
-    end
+    // Track the read through c5 and c6 with the step valid
+    wire read_c5 = step_valid[5];
+    wire read_c6 = step_valid[6];
+    reg  buffer_c5;
+    reg  buffer_c6;
 
     always @(posedge clk) begin
         buffer_c5 <= read_buffer;

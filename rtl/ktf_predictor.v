@@ -11,7 +11,7 @@ module ktf_predictor #(
     input  wire [17:0]  var_z,
     input  wire [17:0]  cov_yz,
     input  wire [17:0]  ms_coef,
-    output reg          pred_valid,
+    output wire         pred_valid,
     output reg  [119:0] pred_params,
     output reg          pred_leave,
     output reg  [1:0]   pred_bin_y,
@@ -19,9 +19,10 @@ module ktf_predictor #(
     output reg  [17:0]  pred_s00,
     output reg  [17:0]  pred_s01,
     output reg  [17:0]  pred_s11,
-    output reg  [2:0]   pred_s_shift,
+    output wire [2:0]   pred_s_shift,
     output reg          pred_s_ok,
-    output reg  [269:0] pred_cov
+    output reg  [269:0] pred_cov,
+    output wire [23:5]  step_valid
 );
 
     // Issue cycles of the four scattering products
@@ -66,18 +67,20 @@ module ktf_predictor #(
     endfunction
 
     // Step valid and bank pipeline
-    reg  [14:3] valid_q;
+    // The step valid runs on to c23 for the reciprocal, the grid, the search
+    // and the update array, which take it from here instead of keeping copies.
+    reg  [23:3] valid_q;
     reg  [13:3] bank_q;
     reg         bank_next;
-    wire [14:2] valid_at = {valid_q, ctx_valid};
+    wire [23:2] valid_at = {valid_q, ctx_valid};
     wire [13:2] bank_at = {bank_q, bank_next};
 
     always @(posedge clk) begin
         if (rst) begin
-            valid_q <= 12'd0;
+            valid_q <= 21'd0;
             bank_next <= 1'b0;
         end else begin
-            valid_q <= valid_at[13:2];
+            valid_q <= valid_at[22:2];
             bank_next <= bank_next ^ ctx_valid;
         end
     end
@@ -175,15 +178,29 @@ module ktf_predictor #(
     wire [75:0] s11_second = compress(s11_first[37:0], s11_first[75:38], ctx_tt << 10);
     wire [75:0] s11_rows = compress(s11_second[37:0], s11_second[75:38], S11_BIAS[37:0]);
 
-    reg [75:0] s00_rows_c3;
-    reg [75:0] s01_rows_c3;
-    reg [75:0] s11_rows_c3;
+    // Register the rows from the lowest bit where the carry row can be set,
+    // which is 8, 11 and 17 for the three terms. Below it the sum row carries
+    // nothing up, and no reader takes those bits of S.
+    reg [37:8]  s00_sum_row_c3;
+    reg [37:8]  s00_carry_row_c3;
+    reg [37:11] s01_sum_row_c3;
+    reg [37:11] s01_carry_row_c3;
+    reg [37:17] s11_sum_row_c3;
+    reg [37:17] s11_carry_row_c3;
 
     always @(posedge clk) begin
-        s00_rows_c3 <= s00_rows;
-        s01_rows_c3 <= s01_rows;
-        s11_rows_c3 <= s11_rows;
+        s00_sum_row_c3 <= s00_rows[37:8];
+        s00_carry_row_c3 <= s00_rows[75:46];
+        s01_sum_row_c3 <= s01_rows[37:11];
+        s01_carry_row_c3 <= s01_rows[75:49];
+        s11_sum_row_c3 <= s11_rows[37:17];
+        s11_carry_row_c3 <= s11_rows[75:55];
     end
+
+    wire [75:0] s00_rows_c3 = {s00_carry_row_c3, 8'd0, s00_sum_row_c3, 8'd0};
+    wire [75:0] s01_rows_c3 = {s01_carry_row_c3, 11'd0, s01_sum_row_c3, 11'd0};
+    wire [75:0] s11_rows_c3 = {s11_carry_row_c3, 17'd0, s11_sum_row_c3, 17'd0};
+    wire        unused_rows = ^{s00_rows[45:38], s00_rows[7:0], s01_rows[48:38], s01_rows[10:0], s11_rows[54:38], s11_rows[16:0]};
 
     // Split the registered context
     wire [23:0] y = params_c3[23:0];
@@ -358,12 +375,9 @@ module ktf_predictor #(
     wire [1:0] bin_y = (y_sum >= 26'sd2621440) ? 2'd2 : (y_sum >= 26'sd1572864) ? 2'd1 : 2'd0;
     wire [1:0] bin_z = (z_sum >= 26'sd2621440) ? 2'd2 : (z_sum >= 26'sd1572864) ? 2'd1 : 2'd0;
 
-    always @(posedge clk) begin
-        if (rst)
-            pred_valid <= 1'b0;
-        else
-            pred_valid <= valid_at[3];
-    end
+    // Register the step's outputs
+    // The S shift is at most 3, so the top bit of its output is tied low.
+    reg [1:0] s_shift_q;
 
     always @(posedge clk) begin
         pred_params <= {kappa, t, saturate24(phi_moved), saturate24(z_moved), saturate24(y_moved)};
@@ -373,7 +387,7 @@ module ktf_predictor #(
         pred_s00 <= s00_norm[17:0];
         pred_s01 <= s01_norm[17:0];
         pred_s11 <= s11_norm[17:0];
-        pred_s_shift <= {1'b0, s_shift};
+        s_shift_q <= s_shift;
         pred_s_ok <= s_ok;
     end
 
@@ -391,14 +405,18 @@ module ktf_predictor #(
     end
 
     // Shared multiplier
+    // Bit 17 of an operand is set only in a square, whose two operands are
+    // equal, so the second operand takes bit 17 from the first.
     reg  [17:0] operand_a;
-    reg  [17:0] operand_b;
+    reg  [16:0] operand_b;
     wire [35:0] product;
 
-    ktf_multiplier u_multiplier (
+    // No reduction reads the product below bit 7, and the scatter addends
+    // are zero there, so nothing carries out of those bits either.
+    ktf_multiplier #(.RESULT_LOW(7)) u_multiplier (
         .clk       (clk),
         .operand_a (operand_a),
-        .operand_b (operand_b),
+        .operand_b ({operand_a[17], operand_b}),
         .product   (product)
     );
 
@@ -437,8 +455,8 @@ module ktf_predictor #(
     always @(posedge clk) begin
         operand_a <= ({18{load_kappa_square}} & kappa_operand) | ({18{load_t_square}} & t_operand)
                    | ({18{load_angle}} & {1'b0, kappa_square_q}) | ({18{load_scatter}} & {1'b0, angle});
-        operand_b <= ({18{load_kappa_square}} & kappa_operand) | ({18{load_t_square}} & t_operand)
-                   | ({18{load_angle}} & {1'b0, slope_operand}) | ({18{load_scatter}} & {1'b0, ms_low});
+        operand_b <= ({17{load_kappa_square}} & kappa_operand[16:0]) | ({17{load_t_square}} & t_operand[16:0])
+                   | ({17{load_angle}} & slope_operand) | ({17{load_scatter}} & ms_low);
     end
 
     // Follow the angle factor to the scatter product
@@ -500,5 +518,9 @@ module ktf_predictor #(
                      early_c13[107:90], early_c13[89:72], early_c13[71:54], late_c13[53:36], early_c13[53:36],
                      early_c13[35:18], early_c13[17:0], late_c13[35:18], late_c13[17:0]};
     end
+
+    assign pred_valid = valid_q[4];
+    assign pred_s_shift = {1'b0, s_shift_q};
+    assign step_valid = valid_q[23:5];
 
 endmodule

@@ -1,16 +1,15 @@
 // Lane scales and inverse determinant
 module ktf_reciprocal (
     input  wire        clk,
-    input  wire        rst,
 
     input  wire        pred_valid,
+    input  wire [17:5] step_valid,
     input  wire [17:0] pred_s00,
     input  wire [17:0] pred_s01,
     input  wire [17:0] pred_s11,
     input  wire [2:0]  pred_s_shift,
     input  wire        pred_s_ok,
 
-    output wire        recip_lane_valid,
     output wire [4:0]  y_residual_shift,
     output wire [3:0]  y_weight_shift,
     output wire [4:0]  z_residual_shift,
@@ -22,13 +21,14 @@ module ktf_reciprocal (
     output wire        det_valid,
     output wire [16:0] det_inverse,
     output wire [5:0]  gain_shift,
-    output wire        det_ok
+    output wire        det_ok,
+    output wire        s_ok
 );
 
     // A name ending in _cN is on a flop output in cycle N of the row step. Each
     // unit takes one operation per cycle, and the four units' cycles differ by
     // 1 to 5, so two steps one II apart never meet on a unit for any legal II.
-    reg  [17:5]  valid;
+    wire [17:5]  valid = step_valid;
 
     wire [5:0]   exponent_y_c5;
     wire [5:0]   exponent_z_c5;
@@ -41,9 +41,9 @@ module ktf_reciprocal (
     reg  [2:0]   s_shift_c7;
     reg  [2:0]   s_shift_c8;
     reg  [4:0]   y_residual_shift_c6;
-    reg  [3:0]   y_weight_shift_c6;
+    reg          y_weight_odd_c6;
     reg  [4:0]   z_residual_shift_c6;
-    reg  [3:0]   z_weight_shift_c6;
+    reg          z_weight_odd_c6;
 
     reg  [16:0]  mantissa_y_c7;
     reg  [16:0]  mantissa_y_c8;
@@ -100,15 +100,6 @@ module ktf_reciprocal (
     wire [143:0] unit_sum;
     wire [143:0] unit_carry;
 
-    // Carry the step's valid bit along the pipeline
-    always @(posedge clk) begin
-        if (rst) begin
-            valid <= 13'd0;
-        end else begin
-            valid <= {valid[16:5], pred_valid};
-        end
-    end
-
     // Normalize S00 and S11 and look up their seeds
     ktf_reciprocal_seed #(.WIDTH(17)) u_seed_y (
         .clk(clk),
@@ -127,15 +118,17 @@ module ktf_reciprocal (
     );
 
     // Derive the lane shifts from the exponents
+    // The weight shift is 11 for an even scale and 12 for an odd one, so
+    // only the flag of an odd weight shift is kept.
     wire [5:0] scale_y_c5 = exponent_y_c5 + {3'd0, s_shift_c5};
     wire [5:0] scale_z_c5 = exponent_z_c5 + {3'd0, s_shift_c5};
 
     always @(posedge clk) begin
         s_shift_c5 <= pred_s_shift;
         y_residual_shift_c6 <= scale_y_c5[5:1] + 5'd4;
-        y_weight_shift_c6 <= 4'd11 + {3'd0, scale_y_c5[0]};
+        y_weight_odd_c6 <= ~scale_y_c5[0];
         z_residual_shift_c6 <= scale_z_c5[5:1] + 5'd4;
-        z_weight_shift_c6 <= 4'd11 + {3'd0, scale_z_c5[0]};
+        z_weight_odd_c6 <= ~scale_z_c5[0];
     end
 
     // Form the determinant from the carry-save rows of units 0 and 1, so that
@@ -144,13 +137,16 @@ module ktf_reciprocal (
     wire [35:0] partial_carry = majority(unit_sum[35:0], unit_carry[35:0], unit_sum[71:36]) << 1;
     wire [35:0] det_sum_row = partial_sum ^ partial_carry ^ unit_carry[71:36];
     wire [35:0] det_carry_row = majority(partial_sum, partial_carry, unit_carry[71:36]) << 1;
+    // The carry row is zero in its two low bits, since the units' carry rows
+    // are zero in bit 0.
     reg  [35:0] det_sum_c6;
-    reg  [35:0] det_carry_c6;
+    reg  [35:2] det_carry_c6;
+    wire        unused_det_carry = ^det_carry_row[1:0];
 
     always @(posedge clk) begin
         det_sum_c6 <= det_sum_row;
-        det_carry_c6 <= det_carry_row;
-        det_c7 <= det_sum_c6 + det_carry_c6;
+        det_carry_c6 <= det_carry_row[35:2];
+        det_c7 <= det_sum_c6 + {det_carry_c6, 2'b00};
     end
 
     // Check the determinant floor
@@ -255,15 +251,20 @@ module ktf_reciprocal (
     assign unit_round[3] = valid[12] | valid[15];
 
     // Multiply and add the rounding and error constants
+    // Steps read result bits 33 to 16 alone, so only those are kept. Units 2
+    // and 3 give nothing but their results, and as their carry rows are zero
+    // below bit 5, their rows are kept from bit 5 up.
     genvar k;
     generate
         for (k = 0; k < 4; k = k + 1) begin : gen_unit
-            wire [35:0] addend = {2'd0, unit_error[k], 17'd0, unit_error[k] | unit_round[k], 15'd0};
-            wire [35:0] sum_row;
-            wire [35:0] carry_row;
-            reg  [35:0] sum_q;
-            reg  [35:0] carry_q;
-            reg  [35:0] result_q;
+            localparam ROW_LOW = (k < 2) ? 0 : 5;
+            wire [35:0]       addend = {2'd0, unit_error[k], 17'd0, unit_error[k] | unit_round[k], 15'd0};
+            wire [35:0]       sum_row;
+            wire [35:0]       carry_row;
+            reg  [35:ROW_LOW] sum_q;
+            reg  [35:ROW_LOW] carry_q;
+            reg  [33:16]      result_q;
+            wire [35:ROW_LOW] total = sum_q + carry_q;
 
             ktf_booth_rows u_rows (
                 .operand_a(unit_a[18*k +: 18]),
@@ -275,14 +276,24 @@ module ktf_reciprocal (
             );
 
             always @(posedge clk) begin
-                sum_q <= sum_row;
-                carry_q <= carry_row;
-                result_q <= sum_q + carry_q;
+                sum_q <= sum_row[35:ROW_LOW];
+                carry_q <= carry_row[35:ROW_LOW];
+                result_q <= total[33:16];
             end
 
-            assign unit_result[36*k +: 36] = result_q;
-            assign unit_sum[36*k +: 36] = sum_q;
-            assign unit_carry[36*k +: 36] = carry_q;
+            assign unit_result[36*k +: 36] = {2'd0, result_q, 16'd0};
+
+            if (k < 2) begin : gen_rows
+                wire unused_total = ^{total[35:34], total[15:0]};
+
+                assign unit_sum[36*k +: 36] = sum_q;
+                assign unit_carry[36*k +: 36] = carry_q;
+            end else begin : gen_result_only
+                wire unused_bits = ^{total[35:34], total[15:5], sum_row[4:0], carry_row[4:0]};
+
+                assign unit_sum[36*k +: 36] = {sum_q, 5'd0};
+                assign unit_carry[36*k +: 36] = {carry_q, 5'd0};
+            end
         end
     endgenerate
 
@@ -308,22 +319,23 @@ module ktf_reciprocal (
         det_ok_delay <= {det_ok_delay[7:0], det_ok_c8};
     end
 
-    // Mark the product bits that no step reads
+    // Mark the product bits and valid cycles that no step reads
+    wire unused_valid = ^{valid[5], valid[7], valid[14], valid[16]};
     wire unused_result = ^{unit_result[143:142], unit_result[123:106], unit_result[87:72], unit_result[71:70],
                            unit_result[51:34], unit_result[15:0],
                            unit_sum[143:72], unit_carry[143:72], weight_y_c14[4:0], weight_z_c14[4:0]};
 
-    assign recip_lane_valid = valid[6];
     assign y_residual_shift = y_residual_shift_c6;
-    assign y_weight_shift = y_weight_shift_c6;
+    assign y_weight_shift = {1'b1, ~y_weight_odd_c6, y_weight_odd_c6, y_weight_odd_c6};
     assign z_residual_shift = z_residual_shift_c6;
-    assign z_weight_shift = z_weight_shift_c6;
+    assign z_weight_shift = {1'b1, ~z_weight_odd_c6, z_weight_odd_c6, z_weight_odd_c6};
     assign y_weight = y_weight_c15;
     assign z_weight = z_weight_c15;
     assign det_valid = valid[17];
     assign det_inverse = unit_result[140:124];
     assign gain_shift = gain_shift_c17;
     assign det_ok = det_ok_delay[8];
+    assign s_ok = s_ok_c7;
 
     function [35:0] majority;
         input [35:0] x;

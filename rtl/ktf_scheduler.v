@@ -23,6 +23,7 @@ module ktf_scheduler #(
     output reg  [17:0]  cov_yz,
     output reg  [17:0]  ms_coef,
     output reg  [11:0]  window,
+    input  wire         pred_valid,
     input  wire         pred_leave,
     output reg  [5:0]   grid_row,
     output reg          grid_buffer,
@@ -252,7 +253,8 @@ module ktf_scheduler #(
     reg       step_leave_of [0:7];
 
     // Carry the step from c0 to c4
-    reg [4:1] stage_valid;
+    // The step valid is the predictor's from c3 on, so only c1 and c2 are kept here.
+    reg [2:1] stage_valid;
     reg [2:0] tag_c1;
     reg [2:0] tag_c2;
     reg [2:0] tag_c3;
@@ -264,10 +266,10 @@ module ktf_scheduler #(
 
     always @(posedge clk) begin
         if (rst) begin
-            stage_valid <= 4'd0;
+            stage_valid <= 2'd0;
             issue_tag <= 3'd0;
         end else begin
-            stage_valid <= {stage_valid[3:1], issue};
+            stage_valid <= {stage_valid[1], issue};
             if (issue) begin
                 issue_tag <= issue_tag + 3'd1;
             end
@@ -315,7 +317,7 @@ module ktf_scheduler #(
             step_index_of[tag_c2] <= ctx_word[427:418];
             step_event_of[tag_c2] <= ctx_word[435:428];
         end
-        if (stage_valid[4]) begin
+        if (pred_valid) begin
             step_leave_of[tag_c4] <= pred_leave;
         end
     end

@@ -2,16 +2,20 @@
 module ktf_score_lane (
     input  wire        clk,
     input  wire [31:0] cluster,
-    input  wire [23:0] predicted_y,
-    input  wire [23:0] predicted_z,
+    input  wire [23:6] predicted_y,
+    input  wire [23:6] predicted_z,
+    input  wire        y_residual_borrow,
+    input  wire        z_residual_borrow,
+    input  wire [5:0]  y_residual_low,
+    input  wire [5:0]  z_residual_low,
     input  wire [4:0]  y_residual_shift,
     input  wire [4:0]  z_residual_shift,
     input  wire        y_square_done,
     input  wire        y_weight_due,
     input  wire [11:0] y_weight,
     input  wire [11:0] z_weight,
-    input  wire [3:0]  y_weight_shift,
-    input  wire [3:0]  z_weight_shift,
+    input  wire        y_weight_odd,
+    input  wire        z_weight_odd,
     input  wire [11:0] window,
     output wire [17:0] residual_y,
     output wire [17:0] residual_z,
@@ -51,20 +55,23 @@ module ktf_score_lane (
         cluster_q <= cluster;
     end
 
-    // Form the residuals
-    reg [24:0] y_residual_q;
-    reg [24:0] z_residual_q;
+    // Form the residuals above the six low bits, which all lanes share
+    reg [24:6] y_residual_q;
+    reg [24:6] z_residual_q;
     reg        empty_c9;
 
     always @(posedge clk) begin
-        y_residual_q <= {3'b000, cluster_q[15:0], 6'd0} - {predicted_y[23], predicted_y};
-        z_residual_q <= {3'b000, cluster_q[31:16], 6'd0} - {predicted_z[23], predicted_z};
+        y_residual_q <= {3'b000, cluster_q[15:0]} - {predicted_y[23], predicted_y} - {18'd0, y_residual_borrow};
+        z_residual_q <= {3'b000, cluster_q[31:16]} - {predicted_z[23], predicted_z} - {18'd0, z_residual_borrow};
         empty_c9 <= (cluster_q == 32'hffffffff);
     end
 
+    wire [24:0] y_residual = {y_residual_q, y_residual_low};
+    wire [24:0] z_residual = {z_residual_q, z_residual_low};
+
     // Round the residuals for the update
-    wire [24:0] y_rounded = {{4{y_residual_q[24]}}, y_residual_q[24:4]} + {24'd0, y_residual_q[3]};
-    wire [24:0] z_rounded = {{4{z_residual_q[24]}}, z_residual_q[24:4]} + {24'd0, z_residual_q[3]};
+    wire [24:0] y_rounded = {{4{y_residual[24]}}, y_residual[24:4]} + {24'd0, y_residual[3]};
+    wire [24:0] z_rounded = {{4{z_residual[24]}}, z_residual[24:4]} + {24'd0, z_residual[3]};
 
     assign residual_y = (y_rounded[24:17] == 8'h00 || y_rounded[24:17] == 8'hff) ? y_rounded[17:0]
                       : y_rounded[24] ? 18'h20000 : 18'h1ffff;
@@ -75,8 +82,8 @@ module ktf_score_lane (
     // The doubled residual shifted by n is the residual shifted by n - 1, so
     // the rounding bit stays in the result and a shift of zero still works.
     // Anything outside 14 bits clips, so the result is clamped to 14 bits.
-    wire signed [25:0] y_doubled = {y_residual_q, 1'b0};
-    wire signed [25:0] z_doubled = {z_residual_q, 1'b0};
+    wire signed [25:0] y_doubled = {y_residual, 1'b0};
+    wire signed [25:0] z_doubled = {z_residual, 1'b0};
     wire [25:0] y_shifted = y_doubled >>> y_residual_shift;
     wire [25:0] z_shifted = z_doubled >>> z_residual_shift;
 
@@ -160,27 +167,19 @@ module ktf_score_lane (
     end
 
     // Take the weight and the weight shift of the axis
-    // The rounding half is decoded into the register, and the shift and the
-    // clamp mask follow a cycle later for the second stage.
-    wire [3:0] weight_shift = weight_second ? z_weight_shift : y_weight_shift;
-
+    // The weight shift is 11 when the odd flag is set and 12 otherwise. The
+    // flag places the rounding half here and selects the shift a cycle later.
     reg [11:0]  weight;
-    reg [3:0]   shift_c16;
-    reg [14:0]  round_c16;
-    reg [3:0]   shift_c17;
-    reg [24:12] clamp_mask;
-
-    integer j;
+    reg         odd_c16;
+    reg         odd_c17;
 
     always @(posedge clk) begin
         weight <= weight_second ? z_weight : y_weight;
-        shift_c16 <= weight_shift;
-        for (j = 0; j < 15; j = j + 1)
-            round_c16[j] <= ({28'd0, weight_shift} == j + 1);
-        shift_c17 <= shift_c16;
-        for (j = 12; j < 25; j = j + 1)
-            clamp_mask[j] <= ({28'd0, shift_c16} <= j - 12);
+        odd_c16 <= weight_second ? z_weight_odd : y_weight_odd;
+        odd_c17 <= odd_c16;
     end
+
+    wire [11:10] round_c16 = {~odd_c16, odd_c16};
 
     // Weight the square in carry-save form
     // The twelve rows and the rounding half are compressed to two rows here,
@@ -201,25 +200,30 @@ module ktf_score_lane (
     wire [49:0] first_d = compress(row[9], row[10], row[11]);
     wire [49:0] second_a = compress(first_a[24:0], first_a[49:25], first_b[24:0]);
     wire [49:0] second_b = compress(first_b[49:25], first_c[24:0], first_c[49:25]);
-    wire [49:0] second_c = compress(first_d[24:0], first_d[49:25], {10'd0, round_c16});
+    wire [49:0] second_c = compress(first_d[24:0], first_d[49:25], {13'd0, round_c16, 10'd0});
     wire [49:0] third_a = compress(second_a[24:0], second_a[49:25], second_b[24:0]);
     wire [49:0] third_b = compress(second_b[49:25], second_c[24:0], second_c[49:25]);
     wire [49:0] fourth = compress(third_a[24:0], third_a[49:25], third_b[24:0]);
     wire [49:0] product_rows = compress(fourth[24:0], fourth[49:25], third_b[49:25]);
 
-    reg [49:0] product_rows_q;
+    // Keep the rows from bit 6 up. The tree leaves the carry row zero below
+    // bit 6, so the low sum bits carry nothing into the scaled product, and
+    // it leaves the sum row zero in bit 24.
+    reg [23:6] sum_row_q;
+    reg [24:6] carry_row_q;
 
     always @(posedge clk) begin
-        product_rows_q <= product_rows;
+        sum_row_q <= product_rows[23:6];
+        carry_row_q <= product_rows[49:31];
     end
 
-    wire [24:0] product = product_rows_q[24:0] + product_rows_q[49:25];
+    wire [24:0] product = {{1'b0, sum_row_q} + carry_row_q, 6'd0};
 
     // Shift and clamp
     // The product clamps when it reaches 4096 shifted by the weight shift,
-    // which the mask tests beside the shifter instead of behind it.
-    wire [24:0] scaled = product >> shift_c17;
-    wire        clamped = |(product[24:12] & clamp_mask);
+    // which is tested beside the shifter instead of behind it.
+    wire [24:0] scaled = odd_c17 ? (product >> 11) : (product >> 12);
+    wire        clamped = product[24] | (product[23] & odd_c17);
 
     reg [11:0] weighted;
     reg [11:0] y_weighted;
@@ -229,7 +233,7 @@ module ktf_score_lane (
         y_weighted <= weighted;
     end
 
-    wire unused_bits = ^{y_up[13], y_up[0], z_up[13], z_up[0], square[7:0], scaled[24:12]};
+    wire unused_bits = ^{y_up[13], y_up[0], z_up[13], z_up[0], square[7:0], scaled[24:12], product_rows[30:24], product_rows[5:0]};
 
     // Score the lane against the window
     // In c19 the z result is in the stage register and y one register behind.

@@ -6,6 +6,7 @@ module ktf_update_array #(
     input  wire         rst,
 
     input  wire         pred_valid,
+    input  wire [22:5]  step_valid,
     input  wire [119:0] pred_params,
     input  wire [17:0]  pred_s00,
     input  wire [17:0]  pred_s01,
@@ -54,9 +55,8 @@ module ktf_update_array #(
     localparam DET_STAGES = (LAST - DET_START - 1) / INTERVAL + 1;
     localparam SEARCH_STAGES = (LAST - SEARCH_START - 1) / INTERVAL + 1;
 
-    reg  [16:5]                   early_valid_q;
-    reg  [LAST:18]                late_valid_q;
-    wire [LAST:4]                 valid = {late_valid_q, det_valid, early_valid_q, pred_valid};
+    reg  [LAST:24]                late_valid_q;
+    wire [LAST:4]                 valid = {late_valid_q, search_valid, step_valid[22:18], det_valid, step_valid[16:5], pred_valid};
 
     wire [S_STAGES-1:0]           s_load;
     wire [PARAMS_STAGES-1:0]      params_load;
@@ -71,21 +71,18 @@ module ktf_update_array #(
 
     wire [18*PRODUCTS-1:0]        masked_a;
     wire [18*PRODUCTS-1:0]        masked_b;
-    wire [PRODUCTS-1:0]           masked_round;
     wire [36*MULTIPLIERS-1:0]     product;
     wire [36*3-1:0]               inverse_word;
     wire [36*10-1:0]              gain_word;
     wire [119:0]                  params_result;
     wire [269:0]                  cov_result;
 
-    // Carry the step's valid bit to every cycle of the array
+    // Carry the step's valid bit on from c24, where the predictor's copy ends
     always @(posedge clk) begin
         if (rst) begin
-            early_valid_q <= 12'd0;
-            late_valid_q <= {(LAST - 17){1'b0}};
+            late_valid_q <= {(LAST - 23){1'b0}};
         end else begin
-            early_valid_q <= {early_valid_q[15:5], pred_valid};
-            late_valid_q <= {valid[LAST-1:17]};
+            late_valid_q <= valid[LAST-1:23];
         end
     end
 
@@ -196,32 +193,37 @@ module ktf_update_array #(
 
             assign masked_a[18*p +: 18] = {18{valid[TIME]}} & source_a;
             assign masked_b[18*p +: 18] = {18{valid[TIME]}} & source_b;
-            assign masked_round[p] = valid[TIME] & (p < 3);
         end
     endgenerate
+
+    // Register the rounding flag of the S inverse products once
+    // All three take the first slot, so each multiplier that runs one of
+    // them sees the same flag.
+    reg inverse_round_q;
+
+    always @(posedge clk) begin
+        inverse_round_q <= valid[DET_START];
+    end
 
     // Multiply on the shared array
     genvar k;
     generate
         for (k = 0; k < MULTIPLIERS; k = k + 1) begin : gen_multiplier
+            localparam ROUNDS = (unit_of(0) == k) || (unit_of(1) == k) || (unit_of(2) == k);
             reg [17:0] next_a;
             reg [17:0] next_b;
-            reg        next_round;
             reg [17:0] operand_a_q;
             reg [17:0] operand_b_q;
-            reg        round_q;
             integer    n;
 
             // Merge the operands of the products scheduled on this multiplier
             always @* begin
                 next_a = 18'd0;
                 next_b = 18'd0;
-                next_round = 1'b0;
                 for (n = 0; n < PRODUCTS; n = n + 1) begin
                     if (SCHEDULE[10*n+6 +: 4] == k) begin
                         next_a = next_a | masked_a[18*n +: 18];
                         next_b = next_b | masked_b[18*n +: 18];
-                        next_round = next_round | masked_round[n];
                     end
                 end
             end
@@ -229,7 +231,6 @@ module ktf_update_array #(
             always @(posedge clk) begin
                 operand_a_q <= next_a;
                 operand_b_q <= next_b;
-                round_q <= next_round;
             end
 
             // Round the S inverse terms in the multiplier's tree
@@ -237,7 +238,7 @@ module ktf_update_array #(
                 .clk(clk),
                 .operand_a(operand_a_q),
                 .operand_b(operand_b_q),
-                .round(round_q),
+                .round(ROUNDS ? inverse_round_q : 1'b0),
                 .product(product[36*k +: 36])
             );
         end
@@ -264,40 +265,72 @@ module ktf_update_array #(
     endgenerate
 
     // Sum, round and saturate the gains
+    wire [38*10-1:0] gain_sums;
+    wire [6*10-1:0]  gain_shifts;
+    wire [20*10-1:0] gain_highs;
+
     genvar g;
     generate
         for (g = 0; g < 10; g = g + 1) begin : gen_gain
             localparam FIRST = 3 + 2 * g;
             localparam TIME = pair_time(FIRST);
-            wire [37:0]  round_bit = det_word[62*hold_index(TIME, DET_START) + 24 +: 38];
-            wire [5:0]   shift_pass = det_word[62*hold_index(TIME + 1, DET_START) + 17 +: 6];
-            wire [37:0]  sum;
-            reg  [5:0]   shift_q;
-            reg  [37:0]  high_q;
-            wire [37:0]  shifted = $signed(sum) >>> shift_q;
-            wire         overflow = |((sum ^ {38{sum[37]}}) & high_q);
+            localparam PAIR_SOURCE = pair_source(g);
+            localparam SHIFT_SOURCE = shift_source(g);
+            wire [37:0]  sum = gain_sums[38*g +: 38];
+            wire [5:0]   shift = gain_shifts[6*g +: 6];
+            wire [36:17] high = gain_highs[20*g +: 20];
+            wire [37:0]  shifted = $signed(sum) >>> shift;
+            wire         overflow = |((sum[36:17] ^ {20{sum[37]}}) & high);
             wire [17:0]  gain = overflow ? (sum[37] ? 18'h20000 : 18'h1FFFF) : shifted[17:0];
             wire         unused_shifted = ^shifted[37:18];
             wire [17:0]  held;
 
-            ktf_product_pair #(
-                .OFFSET_A(offset_of(FIRST)),
-                .OFFSET_B(offset_of(FIRST + 1)),
-                .INVERT(0)
-            ) u_pair (
-                .clk(clk),
-                .capture(valid[pair_capture_time(FIRST)]),
-                .product_a(product[36*unit_of(FIRST) +: 36]),
-                .product_b(product[36*unit_of(FIRST + 1) +: 36]),
-                .addend(round_bit),
-                .sum(sum)
-            );
+            // Take the sum of an earlier gain whose pair sees the same products
+            // and rounding bit in every cycle, since the pairs run freely.
+            if (PAIR_SOURCE == g) begin : gen_pair
+                wire [37:0] round_bit = det_word[62*hold_index(TIME, DET_START) + 24 +: 38];
+                wire [37:0] unused_sum_row;
+                wire [36:0] unused_carry_row;
 
-            // Decode the shift next to the gain a cycle ahead. The sum saturates
-            // where its bits from 17 + shift upwards differ from its sign.
-            always @(posedge clk) begin
-                shift_q <= shift_pass;
-                high_q <= {38{1'b1}} << ({1'b0, shift_pass} + 7'd17);
+                ktf_product_pair #(
+                    .OFFSET_A(offset_of(FIRST)),
+                    .OFFSET_B(offset_of(FIRST + 1)),
+                    .INVERT(0),
+                    .ADDEND_WIDTH(38)
+                ) u_pair (
+                    .clk(clk),
+                    .capture(valid[pair_capture_time(FIRST)]),
+                    .product_a(product[36*unit_of(FIRST) +: 36]),
+                    .product_b(product[36*unit_of(FIRST + 1) +: 36]),
+                    .addend(round_bit),
+                    .shared_sum_row(38'd0),
+                    .shared_carry_row(37'd0),
+                    .sum(gain_sums[38*g +: 38]),
+                    .sum_row(unused_sum_row),
+                    .carry_row(unused_carry_row)
+                );
+            end else begin : gen_pair_shared
+                assign gain_sums[38*g +: 38] = gain_sums[38*PAIR_SOURCE +: 38];
+            end
+
+            // Decode the shift next to the gain a cycle ahead, once for each
+            // hold stage. The sum saturates where its bits from 17 + shift
+            // upwards differ from its sign.
+            if (SHIFT_SOURCE == g) begin : gen_shift
+                wire [5:0]   shift_pass = det_word[62*hold_index(TIME + 1, DET_START) + 17 +: 6];
+                reg  [5:0]   shift_q;
+                reg  [36:17] high_q;
+
+                always @(posedge clk) begin
+                    shift_q <= shift_pass;
+                    high_q <= {20{1'b1}} << shift_pass;
+                end
+
+                assign gain_shifts[6*g +: 6] = shift_q;
+                assign gain_highs[20*g +: 20] = high_q;
+            end else begin : gen_shift_shared
+                assign gain_shifts[6*g +: 6] = gain_shifts[6*SHIFT_SOURCE +: 6];
+                assign gain_highs[20*g +: 20] = gain_highs[20*SHIFT_SOURCE +: 20];
             end
 
             ktf_hold_chain #(.WIDTH(18), .STAGES(1)) u_hold (
@@ -312,16 +345,21 @@ module ktf_update_array #(
     endgenerate
 
     // Update the parameters
+    wire [38*5-1:0] param_sum_rows;
+    wire [37*5-1:0] param_carry_rows;
+
     genvar r;
     generate
         for (r = 0; r < 5; r = r + 1) begin : gen_param
             localparam FIRST = row_start(r);
             localparam TIME = pair_time(FIRST);
-            localparam SHIFT = (r == 4) ? 12 : 8;
+            localparam SHIFT = param_shift(r);
+            localparam LOW_SOURCE = param_low_source(r);
+            localparam SHARED_LOW = (LOW_SOURCE == r) ? 0 : common_low(SHIFT, param_shift(LOW_SOURCE));
             wire [23:0]  param = params_word[120*hold_index(TIME, PARAMS_START) + 24*r +: 24];
             wire [23:0]  param_pass = params_word[120*hold_index(TIME + 2, PARAMS_START) + 24*r +: 24];
             wire         update = search_word[37*hold_index(TIME + 2, SEARCH_START) + 36];
-            wire [37:0]  scaled = {{14{param[23]}}, param} << SHIFT;
+            wire [35:0]  scaled = {{12{param[23]}}, param} << SHIFT;
             wire [37:0]  sum;
             reg  [23:0]  result_q;
             wire [37:0]  shifted = $signed(sum) >>> SHIFT;
@@ -329,14 +367,21 @@ module ktf_update_array #(
             ktf_product_pair #(
                 .OFFSET_A(offset_of(FIRST)),
                 .OFFSET_B(offset_of(FIRST + 1)),
-                .INVERT(0)
+                .INVERT(0),
+                .ADDEND_WIDTH(36),
+                .RESULT_LOW(SHIFT),
+                .SHARED_LOW(SHARED_LOW)
             ) u_pair (
                 .clk(clk),
                 .capture(valid[pair_capture_time(FIRST)]),
                 .product_a(product[36*unit_of(FIRST) +: 36]),
                 .product_b(product[36*unit_of(FIRST + 1) +: 36]),
-                .addend(scaled | (38'd1 << (SHIFT - 1))),
-                .sum(sum)
+                .addend(scaled | (36'd1 << (SHIFT - 1))),
+                .shared_sum_row(param_sum_rows[38*LOW_SOURCE +: 38]),
+                .shared_carry_row(param_carry_rows[37*LOW_SOURCE +: 37]),
+                .sum(sum),
+                .sum_row(param_sum_rows[38*r +: 38]),
+                .carry_row(param_carry_rows[37*r +: 37])
             );
 
             // Keep the predicted parameter unless the step updates
@@ -355,17 +400,21 @@ module ktf_update_array #(
     endgenerate
 
     // Update the covariance
+    wire [38*15-1:0] cov_sum_rows;
+    wire [37*15-1:0] cov_carry_rows;
+
     genvar c;
     generate
         for (c = 0; c < 15; c = c + 1) begin : gen_cov
-            localparam ROW = cov_row(c);
-            localparam COLUMN = c - cov_index(ROW, ROW) + ROW;
-            localparam FIRST = row_start(ROW) + 2 + 2 * (COLUMN - ROW);
+            localparam FIRST = cov_first(c);
             localparam TIME = pair_time(FIRST);
+            localparam LOW_SOURCE = cov_low_source(c);
+            // Below bit 12 every covariance addend is 2049
+            localparam SHARED_LOW = (LOW_SOURCE == c) ? 0 : 12;
             wire [17:0]  term = cov_word[270*hold_index(TIME, COV_START) + 18*c +: 18];
             wire [17:0]  term_pass = cov_word[270*hold_index(TIME + 2, COV_START) + 18*c +: 18];
             wire         update = search_word[37*hold_index(TIME + 2, SEARCH_START) + 36];
-            wire [37:0]  scaled = {{8{term[17]}}, term, 12'd0};
+            wire [35:0]  scaled = {{6{term[17]}}, term, 12'd0};
             wire [37:0]  sum;
             reg  [17:0]  result_q;
             wire [37:0]  shifted = $signed(sum) >>> 12;
@@ -374,14 +423,21 @@ module ktf_update_array #(
             ktf_product_pair #(
                 .OFFSET_A(offset_of(FIRST)),
                 .OFFSET_B(offset_of(FIRST + 1)),
-                .INVERT(1)
+                .INVERT(1),
+                .ADDEND_WIDTH(36),
+                .RESULT_LOW(12),
+                .SHARED_LOW(SHARED_LOW)
             ) u_pair (
                 .clk(clk),
                 .capture(valid[pair_capture_time(FIRST)]),
                 .product_a(product[36*unit_of(FIRST) +: 36]),
                 .product_b(product[36*unit_of(FIRST + 1) +: 36]),
-                .addend(scaled | 38'd2049),
-                .sum(sum)
+                .addend(scaled | 36'd2049),
+                .shared_sum_row(cov_sum_rows[38*LOW_SOURCE +: 38]),
+                .shared_carry_row(cov_carry_rows[37*LOW_SOURCE +: 37]),
+                .sum(sum),
+                .sum_row(cov_sum_rows[38*c +: 38]),
+                .carry_row(cov_carry_rows[37*c +: 37])
             );
 
             // Keep the predicted term unless the step updates
@@ -405,7 +461,8 @@ module ktf_update_array #(
     assign upd_hit = search_word[37*hold_index(LAST, SEARCH_START) + 36];
 
     // Mark the inputs and valid bits that a given MULTIPLIERS leaves unread
-    wire unused_inputs = ^{pred_s_shift, pred_s_ok, valid, s_word, params_word, cov_word, det_word, search_word, inverse_word, gain_word};
+    wire unused_inputs = ^{pred_s_shift, pred_s_ok, valid, step_valid[17], s_word, params_word, cov_word, det_word, search_word, inverse_word, gain_word,
+                           param_sum_rows, param_carry_rows, cov_sum_rows, cov_carry_rows};
 
     // List schedule in product order. Each product takes the earliest slot at or
     // after its ready time that has a free multiplier, and the lowest such multiplier.
@@ -507,6 +564,14 @@ module ktf_update_array #(
         end
     endfunction
 
+    function integer min_of;
+        input integer first;
+        input integer second;
+        begin
+            min_of = (first < second) ? first : second;
+        end
+    endfunction
+
     function integer max_of;
         input integer first;
         input integer second;
@@ -574,6 +639,107 @@ module ktf_update_array #(
         input integer first;
         begin
             pair_capture_time = DET_START + ((offset_of(first) < offset_of(first + 1)) ? offset_of(first) : offset_of(first + 1)) + 3;
+        end
+    endfunction
+
+    // First gain whose pair takes the same products in the same slot and the same rounding bit
+    function integer pair_source;
+        input integer gain;
+        integer       other;
+        integer       first;
+        integer       mine;
+        begin
+            pair_source = gain;
+            mine = 3 + 2 * gain;
+            for (other = gain - 1; other >= 0; other = other - 1) begin
+                first = 3 + 2 * other;
+                if (same_products(mine, first) && hold_index(pair_time(first), DET_START) == hold_index(pair_time(mine), DET_START)) begin
+                    pair_source = other;
+                end
+            end
+        end
+    endfunction
+
+    // Whether two pairs take both products from the same units in one slot,
+    // so that their rows agree in every bit where their addends do
+    function same_products;
+        input integer first;
+        input integer other;
+        begin
+            same_products = offset_of(first) == offset_of(first + 1) && offset_of(other) == offset_of(other + 1)
+                            && unit_of(first) == unit_of(other) && unit_of(first + 1) == unit_of(other + 1);
+        end
+    endfunction
+
+    // First parameter pair with the same products
+    function integer param_low_source;
+        input integer row;
+        integer       other;
+        begin
+            param_low_source = row;
+            for (other = row - 1; other >= 0; other = other - 1) begin
+                if (same_products(row_start(row), row_start(other))) begin
+                    param_low_source = other;
+                end
+            end
+        end
+    endfunction
+
+    // First covariance pair with the same products
+    function integer cov_low_source;
+        input integer term;
+        integer       other;
+        begin
+            cov_low_source = term;
+            for (other = term - 1; other >= 0; other = other - 1) begin
+                if (same_products(cov_first(term), cov_first(other))) begin
+                    cov_low_source = other;
+                end
+            end
+        end
+    endfunction
+
+    // Low addend bits that two parameter rounding shifts both leave constant
+    // and equal, the rounding bit included only when the shifts match
+    function integer common_low;
+        input integer shift;
+        input integer other;
+        begin
+            common_low = (shift == other) ? shift : min_of(shift, other) - 1;
+        end
+    endfunction
+
+    // Rounding shift of a parameter update
+    function integer param_shift;
+        input integer row;
+        begin
+            param_shift = (row == 4) ? 12 : 8;
+        end
+    endfunction
+
+    // First product of a covariance term's pair
+    function integer cov_first;
+        input integer term;
+        integer       row;
+        integer       column;
+        begin
+            row = cov_row(term);
+            column = term - cov_index(row, row) + row;
+            cov_first = row_start(row) + 2 + 2 * (column - row);
+        end
+    endfunction
+
+    // First gain whose shift comes from the same hold stage
+    function integer shift_source;
+        input integer gain;
+        integer       other;
+        begin
+            shift_source = gain;
+            for (other = gain - 1; other >= 0; other = other - 1) begin
+                if (hold_index(pair_time(3 + 2 * other) + 1, DET_START) == hold_index(pair_time(3 + 2 * gain) + 1, DET_START)) begin
+                    shift_source = other;
+                end
+            end
         end
     endfunction
 

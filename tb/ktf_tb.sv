@@ -1781,8 +1781,9 @@ module ktf_tb;
       "saturate": begin
         load_case("saturate");
         load_case("lane_edge");
+        load_case("gains");
         for (int s = 0; s < source_count; s++) job = add_job(s, source_event[s]);
-        min_checked = 4;
+        min_checked = 6;
       end
       "settings": begin
         load_case("settings");

@@ -100,8 +100,9 @@ def random_steps(rng, count):
             scale_y = (rng.randint(4, 13), rng.randint(1024, 2048), rng.choice([11, 12]))
             scale_z = (rng.randint(4, 13), rng.randint(1024, 2048), rng.choice([11, 12]))
         else:
-            scale_y = (rng.randrange(32), rng.randrange(4096), rng.randrange(16))
-            scale_z = (rng.randrange(32), rng.randrange(4096), rng.randrange(16))
+            # Any residual shift and weight, with the only weight shifts the reciprocal gives
+            scale_y = (rng.randrange(32), rng.randrange(4096), rng.choice([11, 12]))
+            scale_z = (rng.randrange(32), rng.randrange(4096), rng.choice([11, 12]))
         s_ok = rng.random() < 0.9
         steps.append((py, pz, s_ok, clusters, window, scale_y, scale_z))
     return steps

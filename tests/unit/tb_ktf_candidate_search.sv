@@ -12,10 +12,10 @@ module tb_ktf_candidate_search;
     always #5 clk = ~clk;
 
     reg  [11:0]  window;
-    reg          pred_valid;
+    reg          step_c8 = 1'b0;
+    reg  [23:9]  step_valid = 15'd0;
     reg  [119:0] pred_params;
-    reg          pred_s_ok;
-    reg          recip_lane_valid;
+    reg          s_ok;
     reg  [4:0]   y_residual_shift;
     reg  [3:0]   y_weight_shift;
     reg  [4:0]   z_residual_shift;
@@ -28,14 +28,17 @@ module tb_ktf_candidate_search;
     wire [17:0]  residual_y;
     wire [17:0]  residual_z;
 
+    // Carry the step valid from c9 on, as the predictor does in the block
+    always @(posedge clk)
+        step_valid <= {step_valid[22:9], step_c8};
+
     ktf_candidate_search dut (
         .clk              (clk),
         .rst              (rst),
         .window           (window),
-        .pred_valid       (pred_valid),
+        .step_valid       (step_valid),
         .pred_params      (pred_params),
-        .pred_s_ok        (pred_s_ok),
-        .recip_lane_valid (recip_lane_valid),
+        .s_ok             (s_ok),
         .y_residual_shift (y_residual_shift),
         .y_weight_shift   (y_weight_shift),
         .z_residual_shift (z_residual_shift),
@@ -100,17 +103,24 @@ module tb_ktf_candidate_search;
             else
                 window = $urandom;
 
+            // Step at c8, whose valid the predictor carries on in the block
+            step_c8 = is_cycle(cycle, 8);
+
             // Prediction at c4
-            pred_valid = is_cycle(cycle, 4);
-            if (pred_valid)
-                {pred_s_ok, pred_params[47:0]} = stimulus[(cycle - 4) / II][60:12];
+            if (is_cycle(cycle, 4))
+                pred_params[47:0] = stimulus[(cycle - 4) / II][59:12];
             else
-                {pred_s_ok, pred_params[47:0]} = {$urandom, $urandom};
+                pred_params[47:0] = {$urandom, $urandom};
             pred_params[119:48] = {$urandom, $urandom, $urandom};
 
+            // S check at c7, as the reciprocal passes it on
+            if (is_cycle(cycle, 7))
+                s_ok = stimulus[(cycle - 7) / II][60];
+            else
+                s_ok = $urandom;
+
             // Lane scale at c6
-            recip_lane_valid = is_cycle(cycle, 6);
-            if (recip_lane_valid)
+            if (is_cycle(cycle, 6))
                 {z_weight_shift, z_residual_shift, y_weight_shift, y_residual_shift} = stimulus[(cycle - 6) / II][78:61];
             else
                 {z_weight_shift, z_residual_shift, y_weight_shift, y_residual_shift} = $urandom;

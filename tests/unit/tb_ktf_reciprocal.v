@@ -12,8 +12,8 @@ module tb_ktf_reciprocal;
     reg  [17:0] pred_s11 = 18'd0;
     reg  [2:0]  pred_s_shift = 3'd0;
     reg         pred_s_ok = 1'b0;
+    reg  [17:5] step_valid = 13'd0;
 
-    wire        recip_lane_valid;
     wire [4:0]  y_residual_shift;
     wire [3:0]  y_weight_shift;
     wire [4:0]  z_residual_shift;
@@ -24,6 +24,7 @@ module tb_ktf_reciprocal;
     wire [16:0] det_inverse;
     wire [5:0]  gain_shift;
     wire        det_ok;
+    wire        s_ok;
 
     reg  [127:0] vectors [0:MAX_VECTORS];
     integer      issued [0:31];
@@ -41,14 +42,13 @@ module tb_ktf_reciprocal;
 
     ktf_reciprocal dut (
         .clk(clk),
-        .rst(rst),
         .pred_valid(pred_valid),
+        .step_valid(step_valid),
         .pred_s00(pred_s00),
         .pred_s01(pred_s01),
         .pred_s11(pred_s11),
         .pred_s_shift(pred_s_shift),
         .pred_s_ok(pred_s_ok),
-        .recip_lane_valid(recip_lane_valid),
         .y_residual_shift(y_residual_shift),
         .y_weight_shift(y_weight_shift),
         .z_residual_shift(z_residual_shift),
@@ -58,10 +58,20 @@ module tb_ktf_reciprocal;
         .det_valid(det_valid),
         .det_inverse(det_inverse),
         .gain_shift(gain_shift),
-        .det_ok(det_ok)
+        .det_ok(det_ok),
+        .s_ok(s_ok)
     );
 
     always #1 clk = ~clk;
+
+    // Carry the step valid from c5 on, as the predictor does in the block
+    always @(posedge clk) begin
+        if (rst) begin
+            step_valid <= 13'd0;
+        end else begin
+            step_valid <= {step_valid[16:5], pred_valid};
+        end
+    end
 
     task fail;
         input [8*48-1:0] what;
@@ -79,12 +89,14 @@ module tb_ktf_reciprocal;
         integer lane_step;
         integer weight_step;
         integer det_step;
+        integer s_step;
         begin
             lane_step = issued[(cycle - 2) & 31];
+            s_step = issued[(cycle - 3) & 31];
             weight_step = issued[(cycle - 11) & 31];
             det_step = issued[(cycle - 13) & 31];
-            if (recip_lane_valid !== (lane_step >= 0)) begin
-                fail("recip_lane_valid", lane_step);
+            if (s_step >= 0 && s_ok !== vectors[s_step][57]) begin
+                fail("s_ok", s_step);
             end
             if (det_valid !== (det_step >= 0)) begin
                 fail("det_valid", det_step);

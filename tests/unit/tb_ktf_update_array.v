@@ -11,6 +11,7 @@ module tb_ktf_update_array;
     reg          clk = 1'b0;
     reg          rst = 1'b1;
     reg          pred_valid = 1'b0;
+    reg  [22:5]  step_valid = 18'd0;
     reg  [119:0] pred_params = 120'd0;
     reg  [17:0]  pred_s00 = 18'd0;
     reg  [17:0]  pred_s01 = 18'd0;
@@ -49,10 +50,20 @@ module tb_ktf_update_array;
     reg  [1023:0] path;
     reg  [1023:0] schedule_path;
 
+    // Carry the step valid from c5 on, as the predictor does in the block
+    always @(posedge clk) begin
+        if (rst) begin
+            step_valid <= 18'd0;
+        end else begin
+            step_valid <= {step_valid[21:5], pred_valid};
+        end
+    end
+
     ktf_update_array #(.MULTIPLIERS(MULTIPLIERS)) dut (
         .clk(clk),
         .rst(rst),
         .pred_valid(pred_valid),
+        .step_valid(step_valid),
         .pred_params(pred_params),
         .pred_s00(pred_s00),
         .pred_s01(pred_s01),
