@@ -114,20 +114,58 @@ for {set bank 0} {$bank < 4} {incr bank} {
     puts "Slice: lanes [expr {2 * $bank}] and [expr {2 * $bank + 1}] at x [um $middle] in the channel of grid bank $bank"
 }
 
-# Update array's bus registers in the context channel, one column a multiplier from west
-# to east. The operands climb beside the read pins and the product beside the write pins,
-# a row a bit. Columns stand one widest scan flop and a site apart, so that resizing a
-# fixed register cannot make it overlap its neighbour.
-set operands [find_registers {u_update\.gen_multiplier\[(\d+)\]\.(operand_a_q|operand_b_q)\[(\d+)\]}]
-set products [find_registers {u_update\.gen_multiplier\[(\d+)\]\.u_multiplier\.product_q\[(\d+)\]}]
+# Context read register in the context channel, each bit level with its read pin, in
+# columns that stand out from the pin edge of its own macro. Both macros' read pins take
+# every M4 track beside them, so the read nets turn up here and reach their flops in the
+# channel, and only the register's outputs leave it.
 set half0 [find_macro u_context.u_half0.u_macro]
 set half1 [find_macro u_context.u_half1.u_macro]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set pitch [expr {[[[ord::get_db] findMaster SDFHx4_ASAP7_75t_L] getWidth] + $site_width}]
-set read_y [pin_y $half0 {rd_out[0]}]
-set write_y [pin_y $half0 {wd_in[0]}]
+set halo [expr {round(2.0 * $micron)}]
+set words [find_registers {u_context\.ctx_word\[(\d+)\]}]
+set word_columns 6
+set word_count 0
+foreach key [lsort -integer [dict keys $words]] {
+    set bit [lindex $key 0]
+    if {$bit < 256} {
+        set pin [expr {$bit}]
+        set x [expr {[[$half0 getBBox] xMax] + $halo + round((($pin % $word_columns) + 0.5) * $pitch)}]
+        set y [pin_y $half0 "rd_out\[$pin\]"]
+    } else {
+        set pin [expr {$bit - 256}]
+        set x [expr {[[$half1 getBBox] xMin] - $halo - round((($pin % $word_columns) + 0.5) * $pitch)}]
+        set y [pin_y $half1 "rd_out\[$pin\]"]
+    }
+    place_register [dict get $words $key] $x $y
+    incr word_count
+}
+puts "Slice: $word_count context read registers fixed beside their read pins, $word_columns columns from each macro"
+
+# Update array's bus registers at the mouth of the context channel, just north of the pair
+# and south of the multipliers: one column a multiplier from west to east, the operands
+# in its lower rows and the product above them, a row a bit. Columns stand one widest scan
+# flop and a site apart, so that resizing a fixed register cannot make it overlap its
+# neighbour.
+set operands [find_registers {u_update\.gen_multiplier\[(\d+)\]\.(operand_a_q|operand_b_q)\[(\d+)\]}]
+set products [find_registers {u_update\.gen_multiplier\[(\d+)\]\.u_multiplier\.product_q\[(\d+)\]}]
 set middle [expr {([[$half0 getBBox] xMax] + [[$half1 getBBox] xMin]) / 2}]
+set array_left [expr {$middle - round(4 * $pitch)}]
+set array_right [expr {$middle + round(4 * $pitch)}]
+set macro_top [expr {max([[$half0 getBBox] yMax], [[$half1 getBBox] yMax])}]
+set array_y ""
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $macro_top && [$box xMin] <= $array_left && $array_right <= [$box xMax]
+        && ($array_y eq "" || [$box yMin] < $array_y)} {
+        set array_y [$box yMin]
+    }
+}
+if {$array_y eq ""} {
+    error "no row above the context pair spans x [um $array_left] to [um $array_right]"
+}
+set array_y [expr {$array_y + $row_height / 2}]
 set update_count 0
 for {set k 0} {$k < 8} {incr k} {
     set x [expr {$middle + round(($k - 3.5) * $pitch)}]
@@ -136,7 +174,7 @@ for {set k 0} {$k < 8} {incr k} {
             if {![dict exists $operands [list $k $bus $bit]]} {
                 error "no register u_update.gen_multiplier\[$k\].$bus\[$bit\]"
             }
-            place_register [dict get $operands [list $k $bus $bit]] $x [expr {$read_y + ($offset + $bit) * $row_height}]
+            place_register [dict get $operands [list $k $bus $bit]] $x [expr {$array_y + ($offset + $bit) * $row_height}]
             incr update_count
         }
     }
@@ -144,53 +182,11 @@ for {set k 0} {$k < 8} {incr k} {
         if {![dict exists $products [list $k $bit]]} {
             error "no register u_update.gen_multiplier\[$k\].u_multiplier.product_q\[$bit\]"
         }
-        place_register [dict get $products [list $k $bit]] $x [expr {$write_y + $bit * $row_height}]
+        place_register [dict get $products [list $k $bit]] $x [expr {$array_y + (36 + $bit) * $row_height}]
         incr update_count
     }
 }
-puts "Slice: $lane_count lane and $update_count update registers fixed, multipliers in columns from x [um [expr {$middle - round(3.5 * $pitch)}]] to [um [expr {$middle + round(3.5 * $pitch)}]]"
-
-# Context read register at the mouth of the context channel, just north of the pair. Both
-# macros' read pins take every M4 track beside them, and a register placed east of the
-# pair drew its read nets across the second macro, where M6 is the only horizontal layer
-# left. Here each half's bits climb the channel on vertical layers: the first half's in
-# columns west of the channel's middle, the second half's east of it, a fixed number of
-# rows a column, at the same column pitch as the update array.
-set words [find_registers {u_context\.ctx_word\[(\d+)\]}]
-set word_rows 28
-set low_bits 0
-foreach key [dict keys $words] {
-    if {[lindex $key 0] < 256} {
-        incr low_bits
-    }
-}
-set word_left [expr {$middle - (($low_bits + $word_rows - 1) / $word_rows) * $pitch}]
-set word_right [expr {$middle + (([dict size $words] - $low_bits + $word_rows - 1) / $word_rows) * $pitch}]
-set macro_top [expr {max([[$half0 getBBox] yMax], [[$half1 getBBox] yMax])}]
-set word_y ""
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] >= $macro_top && [$box xMin] <= $word_left && $word_right <= [$box xMax]
-        && ($word_y eq "" || [$box yMin] < $word_y)} {
-        set word_y [$box yMin]
-    }
-}
-if {$word_y eq ""} {
-    error "no row above the context pair spans x [um $word_left] to [um $word_right]"
-}
-set word_y [expr {$word_y + $row_height / 2}]
-set counts {0 0}
-foreach key [lsort -integer [dict keys $words]] {
-    set bit [lindex $key 0]
-    set half [expr {$bit >= 256 ? 1 : 0}]
-    set index [lindex $counts $half]
-    lset counts $half [expr {$index + 1}]
-    set column [expr {$index / $word_rows}]
-    set side [expr {$half ? 1 : -1}]
-    set x [expr {$middle + $side * round(($column + 0.5) * $pitch)}]
-    place_register [dict get $words $key] $x [expr {$word_y + ($index % $word_rows) * $row_height}]
-}
-puts "Slice: [lindex $counts 0] and [lindex $counts 1] context read registers fixed at the channel mouth from y [um $word_y], [expr {([lindex $counts 0] + $word_rows - 1) / $word_rows}] and [expr {([lindex $counts 1] + $word_rows - 1) / $word_rows}] columns"
+puts "Slice: $lane_count lane and $update_count update registers fixed, multipliers in columns from x [um [expr {$middle - round(3.5 * $pitch)}]] to [um [expr {$middle + round(3.5 * $pitch)}]] from y [um $array_y]"
 
 # Record the scripted places
 set file_name [file join $::env(RESULTS_DIR) slice_places.txt]
