@@ -665,16 +665,19 @@ At a pitch of 53 um (a quarter of the width), each pair with a channel of
 about 17 um takes 50.4 um, and the 2.6 um between pairs is closed by halos.
 
 The context macros sit on the south edge from the south-west corner as a
-facing pair, MY and then R0, with a channel of about 25 um. That channel holds
-the operand and product registers of the update array in columns ordered by
-bit. The multipliers of the array sit north of the pair.
+facing pair, MY and then R0, with a channel of about 25 um. The context read
+register (``ctx_word``) stands in that channel, each bit level with its read
+pin, in six columns beside the pin edge of its own macro. The update array's
+operand and product registers stand at the mouth of the channel, just north of
+the pair, in one column for each multiplier ordered by bit, and the
+multipliers sit north of them.
 
-The context read register (``ctx_word``) sits at the mouth of the channel,
-just north of the pair, in columns of 28 rows: the bits of the first macro
-west of the channel's middle and those of the second macro east of it. Both
-macros' read pins take every M4 track beside them, so the read nets must
-leave the channel on vertical layers. A read register placed anywhere else
-draws them across a macro, where M6 is the only horizontal layer left.
+This follows the data. Both macros' read pins take every M4 track beside
+them, and the operands are loaded from the read register, not from the pins.
+With the register anywhere but beside its pins, the read nets cross a macro,
+where M6 is the only horizontal layer left, or climb the channel and come back
+down to the operands. Only the register's outputs and the write data now
+cross the channel's mouth.
 
 Regions
 ~~~~~~~
@@ -685,7 +688,8 @@ Logic                                      Region
 Seed intake                                West edge, above the context pair
 Lanes and minimum tree                     In and below the grid channels
 Predictor, reciprocal, scheduler           Centre band, west of the keep-out
-Update array                               Context channel and north of the pair
+Update array                               Mouth of the context channel and
+                                           north of the pair
 Track output                               South-east, between the keep-out and
                                            the east edge
 Control registers and clock entry          South edge, east of the context pair

@@ -54,22 +54,27 @@ Timing ECO
 ----------
 
 ``flow/eco.tcl`` was run on this routed database (``make eco``'s command).
-With OpenRCX parasitics it read, before any change:
+That first version extracted with OpenRCX but never handed the parasitics to
+the timer, so its figures (setup +45.8 ps, hold -77.0 ps at FF and -100.8 ps
+at SS) were timed without wires and are void. Once it wrote the extracted SPEF
+and read it back for each corner (``0380e3d``), it read on this
+database exactly what sign-off read:
 
 ============  ==========
 Check         Slack (ps)
 ============  ==========
-Setup at SS   +45.8
-Hold at FF    -77.0
-Hold at SS    -100.8
+Setup at SS   -202.5
+Hold at FF    -197.0
+Hold at SS    -214.0
 ============  ==========
 
-The 4,725 hold endpoints start mostly at the control registers, where data
-crosses between ``clk`` and ``axi_clk``. The setup repair found nothing to
-do. The hold repair took the worst endpoint from -100.8 ps to -34.9 ps within
-40 passes and then held at -34.7 ps on ``u_csr.axil_rdata[10]`` for over
-2,800 passes, so the run was stopped before detailed routing. The ECO stage
-has therefore not produced a database yet.
+On that database the setup repair took the worst setup slack from -202.5 ps
+to -149.8 ps and the violating endpoints from 567 to 27, and the hold repair
+inserted 4,756 buffers and ended at -164.6 ps on
+``u_scheduler.writeback_word[181]``, whose gated clock arrives 300 ps after
+its launch. The legalization after the repair then failed: repair had resized
+sliced registers, which are fixed, beside locked neighbours. The stage keeps
+the sliced registers at their size since. It has not yet produced a database.
 
 Own final checks
 ----------------
