@@ -24,6 +24,11 @@ track_ready         392fb56  global route    -         -         -        2,170 
 port_buffers        b25a37e  place repair    -13.5     -61       -        -         -    -
 port_buffers        b25a37e  clock tree      -40.0     -8,794    -32.9    -         -    -
 port_buffers        b25a37e  global route    -         -         -        2,154     -    -
+context_channel     9ef48bf  synthesis       -         -         -        -         -    22,444
+context_channel     9ef48bf  global place    -66.3     -11,300   -        2.83%     -    -
+context_channel     9ef48bf  place repair    -39.7     -3,636    -        -         -    -
+context_channel     9ef48bf  clock tree      -82.8     -17,035   7.6      -         -    -
+context_channel     9ef48bf  global route    -         -         -        7,750     -    -
 ==================  =======  ==============  ========  ========  =======  ========  ===  ==========
 
 Overflow is the share of global-placement tiles whose routing estimate

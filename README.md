@@ -12,73 +12,88 @@ OpenROAD-flow-scripts and the Tcl hooks in `flow/`, and aimed at 1.06 GHz
 
 **The block is not signed off.** One layout has gone the whole way from RTL
 to GDS, hand-off views and a whole `signoff run`, which ended SIGNOFF FAIL
-(runs/route_first.rst, figures in `runs/signoff.csv`). That layout was built with the flow of commit
-`9732150` and the RTL of `1357e54`. The RTL of this commit went through
-global routing from a fresh clone of `392fb56`, and again with the port
-buffers of `b25a37e` (runs/track_ready.rst). Bench, coverage and mutant figures are from the
-sign-off run recorded in `runs/signoff.csv`.
+(runs/route_first.rst, figures in `runs/signoff.csv`). That layout was built
+with the flow of commit `9732150` and the RTL of `1357e54`, and the picture
+above is that routed block. Later layouts have reached global routing only
+(runs/context_channel.rst). Bench, coverage and mutant figures below are from
+`make function` at commit `07deb43`.
+
+**RTL freeze.** The RTL of commit `07deb43` is frozen. It takes the raw reset
+pins out of the registers' next states (`eb2067a`) and computes every register
+once. The outline is fixed from its synthesis: a core of 249.48 x 166.32 um in
+a die of 253.80 x 170.64 um (43,309 um2). A later RTL change needs a reason
+from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Row-step throughput | 8 cycles per step | 7.999 | bench `+test=workload` |
-| Row-step latency | 40 cycles | 39 cycles | bench `+test=latency` |
+| Row-step throughput | 8 cycles per step | 7.999 | bench `+test=workload`, `07deb43` |
+| Row-step latency | 40 cycles | 39 cycles | bench `+test=latency`, `07deb43` |
 | Setup at SS, routed | 0 | -202.5 ps, 637 endpoints (multiplier product registers) | runs/route_first.rst |
 | Hold at SS and FF, routed | 0 | -214.0 ps at SS, -197.0 ps at FF | runs/route_first.rst |
-| Setup at SS after the clock tree, this RTL | 0 | -40.0 ps, 501 endpoints (`trk_ready` into the beat register); -66.3 ps without the port buffers at their pins | runs/track_ready.rst, `b25a37e` and `392fb56` |
+| Setup at SS after the clock tree | 0 | -82.8 ps, 527 endpoints (`trk_ready` into the beat register, then the multipliers) | runs/context_channel.rst, `9ef48bf` |
+| Hold after the clock tree | 0 | +7.6 ps at FF, +18.8 ps at SS | runs/context_channel.rst, `9ef48bf` |
 | Detailed routing | no violation | 177 (shorts and spacing on M6 in the context channel) | runs/route_first.rst |
-| axi_clk tree against the core tree | within 30 ps of its mean | 397.4 against 401.3 ps, routed | runs/route_first.rst |
+| Global routing | no overflow | 7,750 tracks in the context channel | runs/context_channel.rst, `9ef48bf` |
+| axi_clk tree against the core tree | within 30 ps of its mean | 397.4 against 401.3 ps, routed; 403.1 against 389.3 ps after the tree of `9ef48bf` | runs/route_first.rst, runs/context_channel.rst |
 | Scan | 8 core chains and 1 AXI chain | 8 of 2,169 or 2,170 flops, 1 of 173, all shifted on the final netlist | runs/route_first.rst |
 | Sliced registers off their place | 0 | 0 of 832, routed | runs/route_first.rst |
 | SLVT share | at most 25% | 4.3%, routed | runs/route_first.rst |
-| Flops and clock cells LVT | all | 238 SLVT flops and 293 clock cells routed; 0 after the tree in `392fb56` | runs/route_first.rst, runs/track_ready.rst |
-| Synthesized cells | about 50,000 (ceiling 100,000) | 103,843 | runs/track_ready.rst |
-| Outline | 3:2 at 54% | 246.24 x 164.16 um core, 64.1% routed | runs/route_first.rst |
-| Line and branch coverage | 90% | 100% and 99.6% | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | sign-off `mutants` |
+| Flops and clock cells LVT | all | 238 SLVT flops and 293 clock cells routed; 0 after the tree from `392fb56` | runs/route_first.rst, runs/context_channel.rst |
+| Static IR drop | 3% | 4.75% VDD, 4.22% VSS, routed | runs/route_first.rst |
+| Synthesized cells | about 50,000 (ceiling 100,000) | 103,324 (22,450 um2 with the macros) | `07deb43` |
+| Outline | 3:2 at 54% | 249.48 x 166.32 um core, 54.1% after synthesis | `07deb43` |
+| Line and branch coverage | 90% | 100% and 99.6% | sign-off `coverage`, `07deb43` |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | sign-off `mutants`, `07deb43` |
 
 ## What is closed and what is open
 
 Closed: the specification and the bit-exact reference model, the full RTL at
-MULTIPLIERS = 8, the self-checking bench with twelve runs, coverage and
-mutants, the constraints of both modes, scan insertion and stitching with the
-shift simulation, the slice placement, the clock trees with the SRAM clock
-pins on the register tree and the AXI tree balanced, a detailed route run to
-its end (177 violations left, listed below), GDS,
-the hand-off views, and the own final checks (floorplan, keep-out, pins,
-macros, layers, SLVT share, utilization, domain balance, slices, the shift
-through every chain and the four-state reset simulation of the final
-netlist). On the routed layout sign-off passes lock, design, bench, coverage,
-mutants, gatesim, size, equiv, placement, macros, grid, antenna, power, drc,
-corners, parasitics, sdc and constrained, and structure once the interface's
-constant outputs and unused inputs were listed.
+MULTIPLIERS = 8 with every register computed once, the self-checking bench
+with twelve runs, coverage and mutants, the constraints of both modes, scan
+insertion and stitching with the shift simulation, the slice placement, the
+clock trees with the SRAM clock pins on the register tree and the AXI tree
+balanced, a detailed route run to its end (177 violations left), GDS, the
+hand-off views, and the own final checks (floorplan, keep-out, pins, macros,
+layers, SLVT share, utilization, domain balance, slices, the shift through
+every chain and the four-state reset simulation of the final netlist). On that
+routed layout sign-off passes lock, design, bench, coverage, mutants, gatesim,
+size, equiv, placement, macros, grid, antenna, power, drc, corners,
+parasitics, sdc and constrained, and structure once the interface's constant
+outputs and unused inputs were listed. Each layout stage is rebuilt when the
+content of what it reads changes (`scripts/stages.py`), so `make signoff`
+resumes a stopped build at its last finished stage.
 
 Open, each listed in `signoff/pending`:
 
+- The context channel. Global routing of `9ef48bf`, with the context read
+  register at the channel's mouth, overflowed 7,750 tracks, all in and beside
+  the channel; the routed layout of `9732150` left 177 violations and 29 LVS
+  shorts there. `51d45f1` places the read register beside its pins and the
+  update array's bus registers at the mouth, so that fewer nets cross the
+  mouth; it has not yet been routed.
 - Timing of the routed layout: setup, hold, slew on the scan enables, four
   flop outputs over their capacitance limit, reset removal in shift mode, and
-  clock skew and slew at registers in the context channel.
-- Static IR drop: 4.75% on VDD and 4.22% on VSS against 3%.
-- Routing: 177 violations and 29 shorts that sign-off's LVS finds, all in the
-  context channel, where global routing overflows on M6 over the second
-  context macro.
-- `trk_ready` into the track output's beat register: -66.3 ps after the
-  clock tree with this RTL; with the port buffers at their pins the repair
-  after placement ends at -13.5 ps (runs/track_ready.rst).
-- The raw reset pins reach logic ahead of flops other than the synchronizers,
-  which the crossing check rejects.
-- The `rtl` check leaves 3,992 register next states of the routed netlist
-  unmatched to the RTL; `equiv` and the bench on both netlists pass.
-- The ECO stage (`make eco`, `flow/eco.tcl`) has run once, on the first routed
-  layout, and was stopped in its hold repair, so it has produced no database.
-- `make signoff` has not run end to end from a clean checkout, and RTL freeze
-  is not declared.
+  clock skew and slew in the context channel. `trk_ready` into the track
+  output's beat register misses by 82.8 ps after the clock tree.
+- Static IR drop on the routed layout, 4.75% on VDD. The M5 and M7 straps are
+  at half pitch since `6b24583`, which is not yet routed.
+- The crossing and rtl checks on the routed layout, whose RTL predates
+  `eb2067a` and `07deb43`.
+- The ECO stage (`make eco`) reads sign-off's figures but has not yet produced
+  a database; `make signoff` now runs it and takes its result.
+- `make signoff` has not run end to end from a clean checkout: a full pass
+  takes longer than one working session, and the builds of this commit's
+  inputs reached global routing at most.
+- The layout flow's reset constraint also moves the resets' maximum arrival by
+  the clock tree, which the flow's repair then chases.
+- The bench does not check that two tracks that finish in one window leave in
+  slot order, so one control mutant that is visible at the ports survives.
 - The helix step of the predictor, and the size of the design against the
   planned 50,000 cells.
 
-Two surviving mutants cannot be seen at the ports: a wrong shift of a negative
-S11, which `s_ok` already rejects, and the order of two tracks that finish in
-one window. At MULTIPLIERS 6, which is legal but not planned, a row step takes
-42 cycles, over the bound of 40.
+The other surviving mutant cannot be seen at the ports: a wrong shift of a
+negative S11, which `s_ok` already rejects. At MULTIPLIERS 6, which is legal
+but not planned, a row step takes 42 cycles, over the bound of 40.
 
 ## Using it
 
@@ -94,11 +109,11 @@ a `signoff` run that ends in SIGNOFF PASS signs the block off.
 | `make model-check` | Holds the model's arithmetic to exact values |
 | `make unit` | Unit benches of the datapath at every legal MULTIPLIERS |
 | `make function` | `signoff run` for design, bench, coverage and mutants |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | The flow, stage by stage, in `build/flow/work` |
-| `make eco` | Timing repair on the routed block, then fill, final report and GDS of the repaired block (variant `eco`) |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | The flow, stage by stage, in `build/flow/work`; a stage whose inputs' content is unchanged is not run again |
+| `make eco` | Timing repair on the routed block in sign-off's modes, then fill, final report and GDS of the repaired block (variant `eco`), which the views, the own checks and sign-off read |
 | `make check_floorplan`, `check_slice`, `scan_shift_sim`, `x_reset_sim` | The project's own checks of the placed design and the synthesized netlist |
 | `make final_checks` | The same checks and `scripts/check_final.tcl` on the final layout |
-| `make signoff` | Rebuilds every stage, the views and the own checks, then runs `signoff` whole and records its figures in `runs/signoff.csv` |
+| `make signoff` | Builds every stage that is not current, the ECO, the views and the own checks, then runs `signoff` whole and records its figures in `runs/signoff.csv` |
 | `make place_image` | Draws the placed layout |
 
 ## Documents
