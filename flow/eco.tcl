@@ -47,16 +47,14 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [llength [$net getITerms]]
 }
 
-# Keep the sliced registers as they are. They are fixed, and their neighbours are locked for
-# the legalization below, so a larger size would overlap them.
+# Note the sliced registers' sizes. They are fixed, and their neighbours are locked for the
+# legalization below, so a register that the repair enlarges would overlap them.
 set sliced {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "FIRM"} {
-        $inst setDoNotTouch 1
-        lappend sliced $inst
+        lappend sliced [list $inst [$inst getMaster]]
     }
 }
-puts "ECO: [llength $sliced] sliced registers kept at their size"
 
 # Repair with the same cell choices as the flow: no SLVT flops or clock cells
 remove_fillers
@@ -81,9 +79,17 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 150 -
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 ktf_lvt_clock_cells {clk axi_clk}
-foreach inst $sliced {
-    $inst setDoNotTouch 0
+
+# Give the sliced registers back their sizes
+set restored 0
+foreach entry $sliced {
+    lassign $entry inst master
+    if {[$inst getMaster] ne $master} {
+        $inst swapMaster $master
+        incr restored
+    }
 }
+puts "ECO: $restored of [llength $sliced] sliced registers given back their sizes"
 
 # Legalize the new and resized cells alone: lock the rest for the placer
 set locked {}

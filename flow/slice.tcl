@@ -66,6 +66,10 @@ proc free {left right bottom} {
 set ::slice_places {}
 proc place_register {inst x y} {
     set width [[$inst getMaster] getWidth]
+
+    # Keep room for the widest scan flop, so that the repair can enlarge the register in
+    # place without reaching a fixed neighbour
+    set width [expr {max($width, [[[ord::get_db] findMaster SDFHx4_ASAP7_75t_L] getWidth])}]
     foreach row [[ord::get_db_block] getRows] {
         set box [$row getBBox]
         if {$y < [$box yMin] || $y >= [$box yMax] || $x < [$box xMin] || $x >= [$box xMax]} {
@@ -114,10 +118,11 @@ for {set bank 0} {$bank < 4} {incr bank} {
     puts "Slice: lanes [expr {2 * $bank}] and [expr {2 * $bank + 1}] at x [um $middle] in the channel of grid bank $bank"
 }
 
-# Context read register in the context channel, each bit level with its read pin, in
-# columns that stand out from the pin edge of its own macro. Both macros' read pins take
-# every M4 track beside them, so the read nets turn up here and reach their flops in the
-# channel, and only the register's outputs leave it.
+# Context read register in the context channel, six bits a row upward from the first read
+# pin, each within 0.8 um of its pin's height, in columns that stand out from the pin edge
+# of its own macro. Both macros' read pins take every M4 track beside them, so the read
+# nets turn up here and reach their flops in the channel, and only the register's outputs
+# leave it.
 set half0 [find_macro u_context.u_half0.u_macro]
 set half1 [find_macro u_context.u_half1.u_macro]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -132,11 +137,11 @@ foreach key [lsort -integer [dict keys $words]] {
     if {$bit < 256} {
         set pin [expr {$bit}]
         set x [expr {[[$half0 getBBox] xMax] + $halo + round((($pin % $word_columns) + 0.5) * $pitch)}]
-        set y [pin_y $half0 "rd_out\[$pin\]"]
+        set y [expr {[pin_y $half0 {rd_out[0]}] + ($pin / $word_columns) * $row_height}]
     } else {
         set pin [expr {$bit - 256}]
         set x [expr {[[$half1 getBBox] xMin] - $halo - round((($pin % $word_columns) + 0.5) * $pitch)}]
-        set y [pin_y $half1 "rd_out\[$pin\]"]
+        set y [expr {[pin_y $half1 {rd_out[0]}] + ($pin / $word_columns) * $row_height}]
     }
     place_register [dict get $words $key] $x $y
     incr word_count
