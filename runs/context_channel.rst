@@ -125,4 +125,33 @@ pin in six columns beside its own macro, and the update array's operand and
 product columns at the mouth, under the multipliers. Only the register's
 outputs and the write data then cross the mouth. ``871b1be`` leaves the read
 register to the placer, as in ``b25a37e``, with the same grid and RTL, for
-comparison.
+comparison. Both were built with ``make signoff`` from fresh clones, side by
+side, and ``871b1be`` was stopped after global placement:
+
+===================================  ================  ================
+Global placement                     ``871b1be``       ``51d45f1``
+===================================  ================  ================
+Cells after synthesis                103,324           103,324
+Overflowed tiles                     3.38%             1.58%
+WNS / TNS at SS (ps)                 -80.5 / -15,289   -109.2 / -7,952
+===================================  ================  ================
+
+With the read register beside its pins, the placer's routing estimate
+overflows in about half as many tiles as with the register at the mouth
+(2.83%) or left to the placer (3.38%).
+
+The build of ``51d45f1`` then stopped in the repair after detailed placement
+(DPL-0033): tap cells had shifted some of the update array's registers at the
+mouth, so that neighbouring columns stood one SDFHx1 apart, and the repair
+enlarged them into each other. From ``3a93e6c`` every sliced register reserves
+the width of SDFHx4 in its row, and the context read register takes six bits a
+row. That build resumed at placement, its synthesis and floorplan being
+current by their keys.
+
+===================================  ================
+Global placement of ``3a93e6c``      Result
+===================================  ================
+Overflowed tiles                     1.29%
+WNS / TNS at SS (ps)                 -81.5 / -5,468
+Utilization                          58.3% of the core
+===================================  ================

@@ -29,6 +29,10 @@ context_channel     9ef48bf  global place    -66.3     -11,300   -        2.83% 
 context_channel     9ef48bf  place repair    -39.7     -3,636    -        -         -    -
 context_channel     9ef48bf  clock tree      -82.8     -17,035   7.6      -         -    -
 context_channel     9ef48bf  global route    -         -         -        7,750     -    -
+context_channel     871b1be  global place    -80.5     -15,289   -        3.38%     -    -
+context_channel     51d45f1  synthesis       -         -         -        -         -    22,450
+context_channel     51d45f1  global place    -109.2    -7,952    -        1.58%     -    -
+context_channel     3a93e6c  global place    -81.5     -5,468    -        1.29%     -    -
 ==================  =======  ==============  ========  ========  =======  ========  ===  ==========
 
 Overflow is the share of global-placement tiles whose routing estimate

@@ -14,7 +14,7 @@ OpenROAD-flow-scripts and the Tcl hooks in `flow/`, and aimed at 1.06 GHz
 to GDS, hand-off views and a whole `signoff run`, which ended SIGNOFF FAIL
 (runs/route_first.rst, figures in `runs/signoff.csv`). That layout was built
 with the flow of commit `9732150` and the RTL of `1357e54`, and the picture
-above is that routed block. Later layouts have reached global routing only
+above is that routed block. Later layouts have reached global routing at most
 (runs/context_channel.rst). Bench, coverage and mutant figures below are from
 `make function` at commit `07deb43`.
 
@@ -68,9 +68,10 @@ Open, each listed in `signoff/pending`:
 - The context channel. Global routing of `9ef48bf`, with the context read
   register at the channel's mouth, overflowed 7,750 tracks, all in and beside
   the channel; the routed layout of `9732150` left 177 violations and 29 LVS
-  shorts there. `51d45f1` places the read register beside its pins and the
-  update array's bus registers at the mouth, so that fewer nets cross the
-  mouth; it has not yet been routed.
+  shorts there. From `51d45f1` (with `3a93e6c`) the read register stands
+  beside its pins and the update array's bus registers at the mouth, so that
+  fewer nets cross the mouth. Its global placement overflows in 1.29% of the
+  tiles against 2.83% and 3.38% before; it has not yet been routed.
 - Timing of the routed layout: setup, hold, slew on the scan enables, four
   flop outputs over their capacitance limit, reset removal in shift mode, and
   clock skew and slew in the context channel. `trk_ready` into the track
