@@ -73,8 +73,12 @@ to -149.8 ps and the violating endpoints from 567 to 27, and the hold repair
 inserted 4,756 buffers and ended at -164.6 ps on
 ``u_scheduler.writeback_word[181]``, whose gated clock arrives 300 ps after
 its launch. The legalization after the repair then failed: repair had resized
-sliced registers, which are fixed, beside locked neighbours. The stage keeps
-the sliced registers at their size since. It has not yet produced a database.
+sliced registers, which are fixed, beside locked neighbours. From ``3a93e6c``
+the stage gives those registers back their sizes (22 of 832 here), and the
+legalization passed. The repair had changed 14,680 nets, and 6,712 of them lost
+their wires. The detailed route of those nets, on four threads, grew to 47 GB
+within the first fifth of its first pass and was killed by the kernel for lack
+of memory, so the stage has not yet produced a database.
 
 Own final checks
 ----------------

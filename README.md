@@ -80,8 +80,10 @@ Open, each listed in `signoff/pending`:
   at half pitch since `6b24583`, which is not yet routed.
 - The crossing and rtl checks on the routed layout, whose RTL predates
   `eb2067a` and `07deb43`.
-- The ECO stage (`make eco`) reads sign-off's figures but has not yet produced
-  a database; `make signoff` now runs it and takes its result.
+- The ECO stage (`make eco`) reads sign-off's figures, and `make signoff` now
+  runs it and takes its result, but it has not yet produced a database: on the
+  first routed layout its detailed route of 6,712 rerouted nets grew to 47 GB
+  and was killed.
 - `make signoff` has not run end to end from a clean checkout: a full pass
   takes longer than one working session, and the builds of this commit's
   inputs reached global routing at most.
