@@ -155,3 +155,16 @@ Overflowed tiles                     1.29%
 WNS / TNS at SS (ps)                 -81.5 / -5,468
 Utilization                          58.3% of the core
 ===================================  ================
+
+The repair after detailed placement ended at -5.9 ps (TNS -39.1 ps) at SS,
+the best of any placement of this block so far. All nine scan chains passed
+the checks after placement, and none of the 1,269 sliced registers is
+displaced (``scripts/check_slice.tcl`` on ``3_place.odb``).
+
+.. image:: context_place.png
+   :width: 600
+
+Placed block of ``3a93e6c``, drawn from ``3_place.odb`` with
+``scripts/place_image.py``. The context read register fills the foot of the
+channel between the two context macros (bottom left), and the channel's
+middle, where the write pins are, is left to the write data.

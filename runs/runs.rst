@@ -33,6 +33,7 @@ context_channel     871b1be  global place    -80.5     -15,289   -        3.38% 
 context_channel     51d45f1  synthesis       -         -         -        -         -    22,450
 context_channel     51d45f1  global place    -109.2    -7,952    -        1.58%     -    -
 context_channel     3a93e6c  global place    -81.5     -5,468    -        1.29%     -    -
+context_channel     3a93e6c  place repair    -5.9      -39       -        -         -    -
 ==================  =======  ==============  ========  ========  =======  ========  ===  ==========
 
 Overflow is the share of global-placement tiles whose routing estimate
