@@ -30,6 +30,7 @@ from a report, a review or a failing test.
 | Row-step latency | 40 cycles | 39 cycles | bench `+test=latency`, `07deb43` |
 | Setup at SS, routed | 0 | -202.5 ps, 637 endpoints (multiplier product registers) | runs/route_first.rst |
 | Hold at SS and FF, routed | 0 | -214.0 ps at SS, -197.0 ps at FF | runs/route_first.rst |
+| Setup at SS after placement repair | 0 | -5.9 ps, TNS -39.1 ps | runs/context_channel.rst, `3a93e6c` |
 | Setup at SS after the clock tree | 0 | -82.8 ps, 527 endpoints (`trk_ready` into the beat register, then the multipliers) | runs/context_channel.rst, `9ef48bf` |
 | Hold after the clock tree | 0 | +7.6 ps at FF, +18.8 ps at SS | runs/context_channel.rst, `9ef48bf` |
 | Detailed routing | no violation | 177 (shorts and spacing on M6 in the context channel) | runs/route_first.rst |
