@@ -168,3 +168,21 @@ Placed block of ``3a93e6c``, drawn from ``3_place.odb`` with
 ``scripts/place_image.py``. The context read register fills the foot of the
 channel between the two context macros (bottom left), and the channel's
 middle, where the write pins are, is left to the write data.
+
+The clock trees of ``3a93e6c`` came out at a mean insertion of 387.8 ps for
+``clk`` and 400.4 ps for ``axi_clk`` after 13 balance buffers, 298 SLVT tree
+cells and flops were swapped to LVT, and the hold repair inserted 14,000
+buffers and met its 15 ps margin. Timed in sign-off's functional mode with
+placement parasitics:
+
+============  ================================================
+Check         Result
+============  ================================================
+Setup at SS   -30.7 ps, TNS -3,534 ps, 213 endpoints
+Hold at FF    +7.5 ps
+Hold at SS    +21.2 ps
+============  ================================================
+
+Every one of the worst setup paths runs from ``trk_ready`` into the track
+output's beat register. Global routing of this layout had begun when the
+session's work stopped, so its overflow is not known.

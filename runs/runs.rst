@@ -34,6 +34,7 @@ context_channel     51d45f1  synthesis       -         -         -        -     
 context_channel     51d45f1  global place    -109.2    -7,952    -        1.58%     -    -
 context_channel     3a93e6c  global place    -81.5     -5,468    -        1.29%     -    -
 context_channel     3a93e6c  place repair    -5.9      -39       -        -         -    -
+context_channel     3a93e6c  clock tree      -30.7     -3,534    7.5      -         -    -
 ==================  =======  ==============  ========  ========  =======  ========  ===  ==========
 
 Overflow is the share of global-placement tiles whose routing estimate

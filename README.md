@@ -31,11 +31,11 @@ from a report, a review or a failing test.
 | Setup at SS, routed | 0 | -202.5 ps, 637 endpoints (multiplier product registers) | runs/route_first.rst |
 | Hold at SS and FF, routed | 0 | -214.0 ps at SS, -197.0 ps at FF | runs/route_first.rst |
 | Setup at SS after placement repair | 0 | -5.9 ps, TNS -39.1 ps | runs/context_channel.rst, `3a93e6c` |
-| Setup at SS after the clock tree | 0 | -82.8 ps, 527 endpoints (`trk_ready` into the beat register, then the multipliers) | runs/context_channel.rst, `9ef48bf` |
-| Hold after the clock tree | 0 | +7.6 ps at FF, +18.8 ps at SS | runs/context_channel.rst, `9ef48bf` |
+| Setup at SS after the clock tree | 0 | -30.7 ps, 213 endpoints (`trk_ready` into the beat register) | runs/context_channel.rst, `3a93e6c` |
+| Hold after the clock tree | 0 | +7.5 ps at FF, +21.2 ps at SS | runs/context_channel.rst, `3a93e6c` |
 | Detailed routing | no violation | 177 (shorts and spacing on M6 in the context channel) | runs/route_first.rst |
 | Global routing | no overflow | 7,750 tracks in the context channel | runs/context_channel.rst, `9ef48bf` |
-| axi_clk tree against the core tree | within 30 ps of its mean | 397.4 against 401.3 ps, routed; 403.1 against 389.3 ps after the tree of `9ef48bf` | runs/route_first.rst, runs/context_channel.rst |
+| axi_clk tree against the core tree | within 30 ps of its mean | 397.4 against 401.3 ps, routed; 400.4 against 387.8 ps after the tree of `3a93e6c` | runs/route_first.rst, runs/context_channel.rst |
 | Scan | 8 core chains and 1 AXI chain | 8 of 2,169 or 2,170 flops, 1 of 173, all shifted on the final netlist | runs/route_first.rst |
 | Sliced registers off their place | 0 | 0 of 832, routed | runs/route_first.rst |
 | SLVT share | at most 25% | 4.3%, routed | runs/route_first.rst |
@@ -76,7 +76,7 @@ Open, each listed in `signoff/pending`:
 - Timing of the routed layout: setup, hold, slew on the scan enables, four
   flop outputs over their capacitance limit, reset removal in shift mode, and
   clock skew and slew in the context channel. `trk_ready` into the track
-  output's beat register misses by 82.8 ps after the clock tree.
+  output's beat register misses by 30.7 ps after the clock tree of `3a93e6c`.
 - Static IR drop on the routed layout, 4.75% on VDD. The M5 and M7 straps are
   at half pitch since `6b24583`, which is not yet routed.
 - The crossing and rtl checks on the routed layout, whose RTL predates
