@@ -61,13 +61,17 @@ place_image: place
 		-rd image=$(CURDIR)/build/flow/ktf_place.png -rd lefs="$(IMAGE_LEFS)"
 
 # Timing ECO on the routed block, then fill, final report and GDS of the repaired block. The
-# flow's own rules would build this variant again from synthesis, so its steps run directly.
+# repair and the detailed route run in sessions of their own, since both together outgrew the
+# memory. The flow's own rules would build this variant again from synthesis, so its steps run
+# directly.
 FINAL = $(FLOW_WORK)/results/asap7/ktf/eco
 
 eco: route
 	$(STAGE_KEYS) prepare eco
 	$(STAGE_KEYS) current eco || { \
 		$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+		test -f $(FINAL)/5_4_eco_grt.odb && \
+		$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route && \
 		test -f $(FINAL)/5_route.odb && \
 		$(ORFS) FLOW_VARIANT=eco do-finish do-gds && \
 		$(STAGE_KEYS) record eco; }

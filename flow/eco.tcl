@@ -143,23 +143,8 @@ dict for {name net} $touched {
 }
 puts "ECO: [dict size $touched] nets changed, $destroyed of them lose their wires"
 
-# Route the changed nets again
+# Route the changed nets globally and hand the guides to a session of its own
+# Detailed routing takes about 35 GB on this block, and with the timer's graph and both
+# corners' parasitics beside it the ECO session ran out of memory.
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-
-# Fill the rows again and join the new cells to the supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# Time the repaired block with fresh parasitics
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-ktf_report_slack "after repair"
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
