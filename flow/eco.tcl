@@ -11,30 +11,13 @@ read_db $::env(RESULTS_DIR)/../base/5_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
-# Time with the routed parasitics and the built trees, as after the clock tree. The cut
-# resistances are those of the sign-off extraction, which the technology LEF leaves out.
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+source $::env(FLOW_DIR)/eco_parasitics.tcl
 
-# Hand the extracted parasitics to the timer, once for each corner
-set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+# Time with the routed parasitics and the built trees, as after the clock tree
+ktf_read_routed_parasitics $::env(RESULTS_DIR)/5_4_eco_before.spef
 
 # Repair against sign-off's functional mode, with scan and test held by case analysis
-set ::clock_tree_built 1
-unset -nocomplain ::env(KTF_SCAN_FREE)
-read_sdc $::env(KTF_SDC_FILE)
-
-proc ktf_report_slack {label} {
-    puts [format "ECO %s: setup at SS %.1f ps (TNS %.1f ps), hold at FF %.1f ps, hold at SS %.1f ps" $label \
-        [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] \
-        [worst_slack -corner fast -min] [worst_slack -corner slow -min]]
-}
+ktf_read_functional_mode
 ktf_report_slack "before repair"
 
 # Record each cell and the pin count of each net, to find what the repair changes
