@@ -190,6 +190,16 @@ module ktf_tb;
   longint seed_cycle [int];
   longint head_cycle [int];
 
+  // Track order on the link
+  int seed_rank [int];
+  int label_seed_total [256];
+  int label_first_final_row [256];
+  int final_row_keys [256][$];
+  int link_event [2];
+  int final_row_checked;
+  int buffer_checked;
+  bit need_final_row_order;
+
   // Bench state
   longint cycle;
   longint last_progress;
@@ -444,6 +454,38 @@ module ktf_tb;
     $display("event %0d complete, %0d tracks, cycle %0d", label, jobs[job].tracks, cycle);
   endfunction
 
+  // Fail a beat that overtakes the end-of-event beat of the older event in its buffer
+  function automatic void check_link_buffer(input int label, input bit ending);
+    int buffer;
+    buffer = label % 2;
+    if (link_event[buffer] >= 0 && link_event[buffer] != label) begin
+      fail($sformatf("beat of event %0d before the end-of-event beat of event %0d, which holds the same buffer", label,
+                     link_event[buffer]));
+    end
+    if (link_event[1 - buffer] >= 0) buffer_checked++;
+    link_event[buffer] = ending ? -1 : label;
+  endfunction
+
+  // A seed that starts at row 63 finishes at its seed write. Seeds are written in link order, one
+  // in each window, so such a track leaves ahead of the track of every later seed of its event.
+  function automatic void check_finish_order(input int label, input int key);
+    int rank;
+    int position;
+    if (!seed_rank.exists(key)) begin
+      fail($sformatf("head of event %0d seed %0d before its seed beat was accepted", label, key % 1024));
+      return;
+    end
+    rank = seed_rank[key];
+    if (label_first_final_row[label] >= 0 && label_first_final_row[label] < rank) final_row_checked++;
+    if (final_row_keys[label].size() > 0 && final_row_keys[label][0] != key && seed_rank[final_row_keys[label][0]] < rank) begin
+      fail($sformatf("track of event %0d seed %0d left ahead of seed %0d, which starts at row 63 and came first on the seed link",
+                     label, key % 1024, final_row_keys[label][0] % 1024));
+    end
+    position = -1;
+    foreach (final_row_keys[label][i]) if (final_row_keys[label][i] == key) position = i;
+    if (position >= 0) final_row_keys[label].delete(position);
+  endfunction
+
   function automatic void collect_beat(input logic [255:0] beat);
     int label;
     int index;
@@ -461,12 +503,16 @@ module ktf_tb;
         pending_key = key;
         head_cycle[key] = cycle;
         if (label_open(label, "head")) begin
+          check_link_buffer(label, 1'b0);
           if (!expect_head.exists(key)) fail($sformatf("head of event %0d seed %0d, a track that was not expected", label, index));
           else if (track_seen.exists(key)) fail($sformatf("track of event %0d seed %0d sent twice", label, index));
-          else if (((beat ^ expect_head[key]) & expect_head_mask[key]) != 0) begin
-            fail($sformatf("head of event %0d seed %0d differs:%s", label, index, field_diff(1'b0, expect_head[key], beat, expect_head_mask[key])));
-            $display("  expected %h", expect_head[key]);
-            $display("  got      %h", beat);
+          else begin
+            check_finish_order(label, key);
+            if (((beat ^ expect_head[key]) & expect_head_mask[key]) != 0) begin
+              fail($sformatf("head of event %0d seed %0d differs:%s", label, index, field_diff(1'b0, expect_head[key], beat, expect_head_mask[key])));
+              $display("  expected %h", expect_head[key]);
+              $display("  got      %h", beat);
+            end
           end
         end
       end
@@ -491,6 +537,7 @@ module ktf_tb;
         if (head_pending) fail($sformatf("end of event %0d between a head and its tail", label));
         head_pending = 1'b0;
         if (label_open(label, "end-of-event beat")) begin
+          check_link_buffer(label, 1'b1);
           job = label_job[label];
           if (!label_closed[label]) fail($sformatf("end of event %0d before its end-of-event seed beat was accepted", label));
           if (label_received[label] != jobs[job].tracks) begin
@@ -880,12 +927,25 @@ module ktf_tb;
     end
   endfunction
 
+  // Rank a seed within its event, and queue it when it starts at row 63
+  function automatic void note_seed_rank(input logic [7:0] label, input logic [255:0] beat);
+    int key;
+    key = int'(label) * 1024 + int'(beat[219:210]);
+    seed_cycle[key] = cycle;
+    seed_rank[key] = label_seed_total[label];
+    if (beat[233:228] == 6'd63) begin
+      if (label_first_final_row[label] < 0) label_first_final_row[label] = label_seed_total[label];
+      final_row_keys[label].push_back(key);
+    end
+    label_seed_total[label]++;
+  endfunction
+
   function automatic void note_seed(input logic [255:0] beat);
     logic [7:0] label;
     check_held_beat();
     label = beat[227:220];
     label_started[label] = 1'b1;
-    if (beat[255:254] == 2'd0) seed_cycle[int'(label) * 1024 + int'(beat[219:210])] = cycle;
+    if (beat[255:254] == 2'd0) note_seed_rank(label, beat);
     if (beat[255:254] == 2'd1) label_closed[label] = 1'b1;
     held_beat = beat;
     held_valid = 1'b1;
@@ -1251,7 +1311,12 @@ module ktf_tb;
         voided++;
       end
     end
-    for (int l = 0; l < 256; l++) label_loaded[l] = 1'b0;
+    for (int l = 0; l < 256; l++) begin
+      label_loaded[l] = 1'b0;
+      final_row_keys[l].delete();
+    end
+    link_event[0] = -1;
+    link_event[1] = -1;
     loader_newest_valid = 1'b0;
     held_valid = 1'b0;
     head_pending = 1'b0;
@@ -1667,6 +1732,10 @@ module ktf_tb;
     pending_key = 0;
     last_beat_label = -1;
     interleaves = 0;
+    link_event[0] = -1;
+    link_event[1] = -1;
+    final_row_checked = 0;
+    buffer_checked = 0;
     checked_tracks = 0;
     checked_events = 0;
     cleared_events = 0;
@@ -1706,6 +1775,9 @@ module ktf_tb;
       label_last_tail_cycle[l] = 0;
       label_end_cycle[l] = 0;
       expect_end[l] = '0;
+      label_seed_total[l] = 0;
+      label_first_final_row[l] = -1;
+      final_row_keys[l].delete();
     end
   endfunction
 
@@ -1720,6 +1792,7 @@ module ktf_tb;
     axi_noise = 1'b0;
     min_checked = 1;
     need_interleave = 1'b0;
+    need_final_row_order = 1'b0;
     case (test_name)
       "workload": begin
         load_case("workload");
@@ -1810,6 +1883,7 @@ module ktf_tb;
         jobs[7].clusters_after_seeds = 1'b1;
         jobs[7].framing = LAST_EARLY;
         min_checked = 8;
+        need_final_row_order = 1'b1;
       end
       default: begin
         $display("BENCH FAIL: unknown test '%s'", test_name);
@@ -1923,6 +1997,7 @@ module ktf_tb;
     axi_release();
     if (checked_events < min_checked) fail($sformatf("only %0d events checked, expected at least %0d", checked_events, min_checked));
     if (need_interleave && interleaves == 0) fail("no two events interleaved on the track link");
+    if (need_final_row_order && final_row_checked == 0) fail("no track left behind a seed of its event that starts at row 63");
     if (b_outstanding != 0 || r_outstanding != 0) fail($sformatf("%0d B and %0d R beats missing", b_outstanding, r_outstanding));
   endtask
 
@@ -2009,6 +2084,8 @@ module ktf_tb;
     final_checks();
     $display("checked %0d tracks in %0d events, %0d events cleared by resets, %0d interleaved beats", checked_tracks,
              checked_events, cleared_events, interleaves);
+    $display("track order: %0d heads after a seed that starts at row 63, %0d beats beside the other buffer's event", final_row_checked,
+             buffer_checked);
     if (errors > 0) begin
       $display("BENCH FAIL: %0d errors", errors);
       $fatal(1, "bench failed");
