@@ -23,7 +23,7 @@ LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_LEFS = $(addprefix $(LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_64x256.lef)
 
-.PHONY: synth floorplan place cts grt route finish eco views final_checks signoff check_floorplan check_slice scan_shift_sim x_reset_sim place_image cases model-check unit function early ci
+.PHONY: synth floorplan place cts grt route finish eco views final_checks signoff check_floorplan check_slice scan_shift_sim x_reset_sim place_image route_image cases model-check unit function early ci
 
 # Each stage is built again when the content of what it reads changes, not its date
 # (scripts/stages.py): results whose key still holds are stamped current first.
@@ -59,6 +59,10 @@ place_image: place
 	$(ORFS) 3_place.odb.def
 	klayout -zz -r scripts/place_image.py -rd design=$(RESULTS)/3_place.odb.def \
 		-rd image=$(CURDIR)/build/flow/ktf_place.png -rd lefs="$(IMAGE_LEFS)"
+
+route_image: eco
+	klayout -zz -r scripts/place_image.py -rd design=$(FINAL)/6_final.def \
+		-rd image=$(CURDIR)/build/flow/ktf_route.png -rd lefs="$(IMAGE_LEFS)"
 
 # Timing ECO on the routed block, then fill, final report and GDS of the repaired block. The
 # repair and the detailed route run in sessions of their own, since both together outgrew the
