@@ -96,6 +96,8 @@ views: eco
 # targets that sign-off does not measure, a shift through every chain and a four-state
 # simulation from reset
 final_checks: views
+	# The chains are those stitched after placement; the ECO adds no flop
+	cp $(RESULTS)/scan_chains.txt $(FINAL)/scan_chains.txt
 	CHECK_ODB=$(FINAL)/6_final.odb openroad -no_splash -exit scripts/check_floorplan.tcl
 	CHECK_ODB=$(FINAL)/6_final.odb SLICE_PLACES=$(RESULTS)/slice_places.txt openroad -no_splash -exit scripts/check_slice.tcl
 	CHECK_ODB=$(FINAL)/6_final.odb CHECK_SPEF=$(VIEWS)/ktf.spef openroad -no_splash -exit scripts/check_final.tcl

@@ -35,6 +35,8 @@ context_channel     51d45f1  global place    -109.2    -7,952    -        1.58% 
 context_channel     3a93e6c  global place    -81.5     -5,468    -        1.29%     -    -
 context_channel     3a93e6c  place repair    -5.9      -39       -        -         -    -
 context_channel     3a93e6c  clock tree      -30.7     -3,534    7.5      -         -    -
+route_second        3a93e6c  global route    -         -         -        8         -    -
+route_second        3a93e6c  detailed route  -234.0    -30,286   -97.2    -         0    -
 ==================  =======  ==============  ========  ========  =======  ========  ===  ==========
 
 Overflow is the share of global-placement tiles whose routing estimate

@@ -10,13 +10,13 @@ OpenROAD-flow-scripts and the Tcl hooks in `flow/`, and aimed at 1.06 GHz
 
 ![Routed layout](runs/ktf_route.png)
 
-**The block is not signed off.** One layout has gone the whole way from RTL
-to GDS, hand-off views and a whole `signoff run`, which ended SIGNOFF FAIL
-(runs/route_first.rst, figures in `runs/signoff.csv`). That layout was built
-with the flow of commit `9732150` and the RTL of `1357e54`, and the picture
-above is that routed block. Later layouts have reached global routing at most
-(runs/context_channel.rst). Bench, coverage and mutant figures below are from
-`make function` at commit `07deb43`.
+**The block is not signed off.** The current layout has gone the whole way
+from RTL to GDS, the hand-off views, the own final checks and a whole
+`signoff run`, which ended SIGNOFF FAIL (runs/route_second.rst, figures in
+`runs/signoff.csv`). It was built by `make signoff` from the stage inputs of
+commit `3a93e6c` (the frozen RTL of `07deb43`) with the ECO stage of `72215d9`,
+and sign-off ran at `72215d9`; the picture above is that block. Bench,
+coverage and mutant figures are from that sign-off run.
 
 **RTL freeze.** The RTL of commit `07deb43` is frozen. It takes the raw reset
 pins out of the registers' next states (`eb2067a`) and computes every register
@@ -26,72 +26,62 @@ from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Row-step throughput | 8 cycles per step | 7.999 | bench `+test=workload`, `07deb43` |
-| Row-step latency | 40 cycles | 39 cycles | bench `+test=latency`, `07deb43` |
-| Setup at SS, routed | 0 | -202.5 ps, 637 endpoints (multiplier product registers) | runs/route_first.rst |
-| Hold at SS and FF, routed | 0 | -214.0 ps at SS, -197.0 ps at FF | runs/route_first.rst |
-| Setup at SS after placement repair | 0 | -5.9 ps, TNS -39.1 ps | runs/context_channel.rst, `3a93e6c` |
-| Setup at SS after the clock tree | 0 | -30.7 ps, 213 endpoints (`trk_ready` into the beat register) | runs/context_channel.rst, `3a93e6c` |
-| Hold after the clock tree | 0 | +7.5 ps at FF, +21.2 ps at SS | runs/context_channel.rst, `3a93e6c` |
-| Detailed routing | no violation | 177 (shorts and spacing on M6 in the context channel) | runs/route_first.rst |
-| Global routing | no overflow | 7,750 tracks in the context channel | runs/context_channel.rst, `9ef48bf` |
-| axi_clk tree against the core tree | within 30 ps of its mean | 397.4 against 401.3 ps, routed; 400.4 against 387.8 ps after the tree of `3a93e6c` | runs/route_first.rst, runs/context_channel.rst |
-| Scan | 8 core chains and 1 AXI chain | 8 of 2,169 or 2,170 flops, 1 of 173, all shifted on the final netlist | runs/route_first.rst |
-| Sliced registers off their place | 0 | 0 of 832, routed | runs/route_first.rst |
-| SLVT share | at most 25% | 4.3%, routed | runs/route_first.rst |
-| Flops and clock cells LVT | all | 238 SLVT flops and 293 clock cells routed; 0 after the tree from `392fb56` | runs/route_first.rst, runs/context_channel.rst |
-| Static IR drop | 3% | 4.75% VDD, 4.22% VSS, routed | runs/route_first.rst |
+| Row-step throughput | 8 cycles per step | 7.999 | sign-off `bench`, `72215d9` |
+| Row-step latency | 40 cycles | 39 cycles | sign-off `bench`, `72215d9` |
+| Setup at SS, routed | 0 | -234.0 ps, 717 endpoints (update array adders after a detoured clock net) | runs/route_second.rst, `3a93e6c` |
+| Hold at SS and FF, routed | 0 | -90.9 ps at SS, -97.2 ps at FF | runs/route_second.rst, `3a93e6c` |
+| Setup at SS after the ECO | 0 | -624.1 ps, 1,058 endpoints (rerouted operand nets) | runs/route_second.rst, `72215d9` |
+| Hold after the ECO | 0 | +6.0 ps at SS, -27.6 ps at FF | runs/route_second.rst, `72215d9` |
+| Global routing | no overflow | 8 tracks | runs/route_second.rst, `3a93e6c` |
+| Detailed routing | no violation | 0 before the ECO, 91 after it (first context macro's pin edge) | runs/route_second.rst |
+| axi_clk tree against the core tree | within 30 ps of its mean | 395.6 against 425.5 ps, routed | `make final_checks`, `72215d9` |
+| Scan | 8 core chains and 1 AXI chain | 8 of 2,151 or 2,152 flops, 1 of 173, all shifted on the final netlist | `make final_checks`, `72215d9` |
+| Sliced registers off their place | 0 | 0 of 1,269, routed | `make final_checks`, `72215d9` |
+| SLVT share | at most 25% | 3.8%, routed | `make final_checks`, `72215d9` |
+| Flops and clock cells LVT | all | all, routed | `make final_checks`, `72215d9` |
+| Static IR drop | 3% | 1.37% VDD, 1.36% VSS, routed | sign-off `ir`, `72215d9` |
 | Synthesized cells | about 50,000 (ceiling 100,000) | 103,324 (22,450 um2 with the macros) | `07deb43` |
-| Outline | 3:2 at 54% | 249.48 x 166.32 um core, 54.1% after synthesis | `07deb43` |
-| Line and branch coverage | 90% | 100% and 99.6% | sign-off `coverage`, `07deb43` |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | sign-off `mutants`, `07deb43` |
+| Outline | 3:2 at 54% | 249.48 x 166.32 um core, 54.1% after synthesis, 63.4% routed | `07deb43`, `72215d9` |
+| Line and branch coverage | 90% | 100% and 99.6% | sign-off `coverage`, `72215d9` |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | sign-off `mutants`, `72215d9` |
 
 ## What is closed and what is open
 
 Closed: the specification and the bit-exact reference model, the full RTL at
 MULTIPLIERS = 8 with every register computed once, the self-checking bench
-with twelve runs, coverage and mutants, the constraints of both modes, scan
+with twelve runs (with the order of the track link against the seed link and
+the buffers), coverage and mutants, the constraints of both modes, scan
 insertion and stitching with the shift simulation, the slice placement, the
 clock trees with the SRAM clock pins on the register tree and the AXI tree
-balanced, a detailed route run to its end (177 violations left), GDS, the
-hand-off views, and the own final checks (floorplan, keep-out, pins, macros,
-layers, SLVT share, utilization, domain balance, slices, the shift through
-every chain and the four-state reset simulation of the final netlist). On that
-routed layout sign-off passes lock, design, bench, coverage, mutants, gatesim,
-size, equiv, placement, macros, grid, antenna, power, drc, corners,
-parasitics, sdc and constrained, and structure once the interface's constant
-outputs and unused inputs were listed. Each layout stage is rebuilt when the
-content of what it reads changes (`scripts/stages.py`), so `make signoff`
-resumes a stopped build at its last finished stage.
+balanced, global and detailed routing without overflow or violation, the ECO
+stage run to its end, GDS, the hand-off views (LEF, SPEF, Liberty at SS and FF
+each in a session of its own, netlist, SDC), and the own final checks
+(floorplan, keep-out, pins, macros, layers, SLVT share, LVT clock cells,
+utilization, domain balance, slices, the shift through every chain and the
+four-state reset simulation of the final netlist). On the final layout
+sign-off passes, among others, crossings (the resets reach no next state),
+IR drop, power, gatesim, equiv, macros, grid, corners and parasitics. Each
+layout stage is rebuilt when the content of what it reads changes
+(`scripts/stages.py`), so `make signoff` resumes a stopped build at its last
+finished stage.
 
 Open, each listed in `signoff/pending`:
 
-- The context channel. Global routing of `9ef48bf`, with the context read
-  register at the channel's mouth, overflowed 7,750 tracks, all in and beside
-  the channel; the routed layout of `9732150` left 177 violations and 29 LVS
-  shorts there. From `51d45f1` (with `3a93e6c`) the read register stands
-  beside its pins and the update array's bus registers at the mouth, so that
-  fewer nets cross the mouth. Its global placement overflows in 1.29% of the
-  tiles against 2.83% and 3.38% before; it has not yet been routed.
-- Timing of the routed layout: setup, hold, slew on the scan enables, four
-  flop outputs over their capacitance limit, reset removal in shift mode, and
-  clock skew and slew in the context channel. `trk_ready` into the track
-  output's beat register misses by 30.7 ps after the clock tree of `3a93e6c`.
-- Static IR drop on the routed layout, 4.75% on VDD. The M5 and M7 straps are
-  at half pitch since `6b24583`, which is not yet routed.
-- The crossing and rtl checks on the routed layout, whose RTL predates
-  `eb2067a` and `07deb43`.
-- The ECO stage (`make eco`) reads sign-off's figures, and `make signoff` now
-  runs it and takes its result, but it has not yet produced a database: on the
-  first routed layout its detailed route of 6,712 rerouted nets grew to 47 GB
-  and was killed.
-- `make signoff` has not run end to end from a clean checkout: a full pass
-  takes longer than one working session, and the builds of this commit's
-  inputs reached global routing at most.
+- Timing. The routed block misses setup by 234.0 ps and hold by 97.2 ps. The
+  worst paths launch through `clknet_3_0_0_clk_regs`, which the global router
+  sent 130 um round the crowded mouth of the context channel (177.7 um of wire
+  for a half-perimeter of 48.0 um). `trk_ready` into the track output's beat
+  register misses too (-145.1 ps routed).
+- The ECO. Its repair reached -85.7 ps of setup, but its hold buffers and the
+  incremental global route again sent nets round the channel's mouth, so the
+  rerouted block misses setup by 624.1 ps and leaves 91 routing violations at
+  the first context macro's pin edge, where the write data's hold buffers
+  stand. Slew, capacitance, LVS and the GDS rules follow from it.
 - The layout flow's reset constraint also moves the resets' maximum arrival by
   the clock tree, which the flow's repair then chases.
-- The bench does not check that two tracks that finish in one window leave in
-  slot order, so one control mutant that is visible at the ports survives.
+- The bench does not check which of two tracks finishing in one window leaves
+  first, since the interface does not fix it at the ports, so one control
+  mutant survives.
 - The helix step of the predictor, and the size of the design against the
   planned 50,000 cells.
 
@@ -118,7 +108,7 @@ a `signoff` run that ends in SIGNOFF PASS signs the block off.
 | `make check_floorplan`, `check_slice`, `scan_shift_sim`, `x_reset_sim` | The project's own checks of the placed design and the synthesized netlist |
 | `make final_checks` | The same checks and `scripts/check_final.tcl` on the final layout |
 | `make signoff` | Builds every stage that is not current, the ECO, the views and the own checks, then runs `signoff` whole and records its figures in `runs/signoff.csv` |
-| `make place_image` | Draws the placed layout |
+| `make place_image`, `route_image` | Draw the placed and the final layout |
 
 ## Documents
 
