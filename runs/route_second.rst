@@ -119,3 +119,52 @@ SDFHx1 drives 60.4 fF at 791 ps of slew. The incremental global route sent it,
 like ``clknet_3_0_0_clk_regs`` before, round the mouth of the context channel.
 The hold repair, which the routed clock skew made large, fills that area
 further.
+
+Own final checks
+----------------
+
+``make final_checks`` on ``6_final.odb`` of the ECO (its first call stopped
+because ``check_floorplan.tcl`` looks for the chain file beside the database;
+the target now copies it there, and the checks were run again):
+
+=====================================  ==============================================
+Check                                  Result
+=====================================  ==============================================
+Floorplan, keep-out, pins, macros      all targets met
+Scan                                   8 chains of 2,151 or 2,152 flops on ``clk``,
+                                       1 of 173 on ``axi_clk``, each shifted on the
+                                       final netlist
+Sliced registers displaced             0 of 1,269
+SLVT share                             4,982 of 129,765 cells, 3.8%
+LVT flops and clock cells              no SLVT flop or clock-tree cell
+Utilization                            63.4% of the 41,494 um2 core
+Domains                                ``clk`` mean 425.5 ps, ``axi_clk`` 395.6 ps,
+                                       29.8 ps apart, within 30
+Four-state reset simulation            passes
+=====================================  ==============================================
+
+Sign-off
+--------
+
+``signoff run signoff/ktf.toml -j 12 --record`` at ``72215d9``, with the own
+final checks beside it. Crossings, rtl and IR drop, which missed on the first
+routed layout, now pass: the raw resets reach no register's next state, the
+RTL's registers all have partners, and the static drop is 1.37% on VDD and
+1.36% on VSS against 4.75% and 4.22% before. Lock, size, placement, design,
+structure, bench, grid, coverage, equiv, mutants, macros, gatesim, power,
+parasitics and corners pass too. The misses:
+
+============  ==================================================================
+Check         Result
+============  ==================================================================
+slack         setup -624.1 ps at SS on 1,055 endpoints, hold -27.6 ps at FF on
+              42 endpoints
+electrical    1,067 pins over the slew limit at SS, 2 outputs over their
+              capacitance limit
+lvs           13 shorts, 11 database wires missing from the GDS
+drc           the same 11 wires, 32,004 V1 enclosures by M2, 2,378 M3 and 356
+              M2 corner spacings and 18 more, on 94 of the die's 468 windows
+clocks        13 of 649 port registers more than 47.15 ps from the mean clock
+              arrival at SS (``u_context.ctx_word[0]`` by 96.4 ps), clock slew of
+              133.4 ps at TT on 2 pins
+============  ==================================================================

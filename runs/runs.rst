@@ -37,6 +37,7 @@ context_channel     3a93e6c  place repair    -5.9      -39       -        -     
 context_channel     3a93e6c  clock tree      -30.7     -3,534    7.5      -         -    -
 route_second        3a93e6c  global route    -         -         -        8         -    -
 route_second        3a93e6c  detailed route  -234.0    -30,286   -97.2    -         0    -
+route_second        72215d9  sign-off        -624.1    -86,130   -27.6    -         91   -
 ==================  =======  ==============  ========  ========  =======  ========  ===  ==========
 
 Overflow is the share of global-placement tiles whose routing estimate
