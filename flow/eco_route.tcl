@@ -30,11 +30,13 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# Write the database before extraction, which drops the router's patches
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+
 # Time the repaired block with fresh parasitics
 source $::env(FLOW_DIR)/eco_parasitics.tcl
 ktf_read_routed_parasitics $::env(RESULTS_DIR)/5_5_eco_after.spef
 ktf_read_functional_mode
 ktf_report_slack "after repair"
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc

@@ -161,6 +161,8 @@ slack         setup -624.1 ps at SS on 1,055 endpoints, hold -27.6 ps at FF on
               42 endpoints
 electrical    1,067 pins over the slew limit at SS, 2 outputs over their
               capacitance limit
+routing       44,499 violations: 28,700 minimum areas (24,973 on M2), 15,698
+              corner spacings, 23 shorts and 78 more
 lvs           13 shorts, 11 database wires missing from the GDS
 drc           the same 11 wires, 32,004 V1 enclosures by M2, 2,378 M3 and 356
               M2 corner spacings and 18 more, on 94 of the die's 468 windows
@@ -168,3 +170,9 @@ clocks        13 of 649 port registers more than 47.15 ps from the mean clock
               arrival at SS (``u_context.ctx_word[0]`` by 96.4 ps), clock slew of
               133.4 ps at TT on 2 pins
 ============  ==================================================================
+
+The run took 58 minutes on twelve jobs and ended SIGNOFF FAIL. The routing
+check notes that no wire has a patch: ``flow/eco_route.tcl`` wrote its
+database after ``extract_parasitics``, which drops the detailed router's
+patches, the likely cause of the minimum-area misses. The script
+now writes the database before it extracts; that change has not yet run.

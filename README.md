@@ -76,7 +76,12 @@ Open, each listed in `signoff/pending`:
   incremental global route again sent nets round the channel's mouth, so the
   rerouted block misses setup by 624.1 ps and leaves 91 routing violations at
   the first context macro's pin edge, where the write data's hold buffers
-  stand. Slew, capacitance, LVS and the GDS rules follow from it.
+  stand. Slew, capacitance, LVS and the GDS rules follow from it, and the
+  context read registers' clock arrival is up to 96.4 ps from the mean.
+  Sign-off's routing check counts 44,499 violations, most of them minimum
+  areas and corner spacings: the ECO wrote its database after extraction,
+  which drops the router's patches. The script writes it first since this
+  run, which has not yet been repeated.
 - The layout flow's reset constraint also moves the resets' maximum arrival by
   the clock tree, which the flow's repair then chases.
 - The bench does not check which of two tracks finishing in one window leaves
