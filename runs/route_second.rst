@@ -6,7 +6,11 @@ This layout comes from the stage inputs of ``3a93e6c``, which are those of
 floorplan, placement and the clock trees ran from a fresh clone with an empty
 build folder (``context_channel.rst``); global routing, detailed routing, the
 ECO, the views, the own checks and sign-off resumed from those stages' recorded
-keys with ``make`` (``scripts/stages.py``). Every stage ran on twelve threads.
+keys with ``make`` (``scripts/stages.py``). The ECO's detailed route, the
+finish, the own checks and sign-off were then started by hand with the
+commands of the Makefile's recipes, after ``flow/eco_route.tcl`` changed
+between the two ECO sessions, and the ECO's key was recorded afterwards. Every
+stage ran on twelve threads.
 
 Global and detailed routing
 ---------------------------

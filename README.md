@@ -13,9 +13,11 @@ OpenROAD-flow-scripts and the Tcl hooks in `flow/`, and aimed at 1.06 GHz
 **The block is not signed off.** The current layout has gone the whole way
 from RTL to GDS, the hand-off views, the own final checks and a whole
 `signoff run`, which ended SIGNOFF FAIL (runs/route_second.rst, figures in
-`runs/signoff.csv`). It was built by `make signoff` from the stage inputs of
-commit `3a93e6c` (the frozen RTL of `07deb43`) with the ECO stage of `72215d9`,
-and sign-off ran at `72215d9`; the picture above is that block. Bench,
+`runs/signoff.csv`). It was built from the stage inputs of commit `3a93e6c`
+(the frozen RTL of `07deb43`) with the ECO stage of `72215d9`, by `make` up to
+the ECO's global route and then by the same commands as `make signoff`'s
+recipe, run by hand, and sign-off ran at `72215d9`; the picture above is that
+block. Bench,
 coverage and mutant figures are from that sign-off run.
 
 **RTL freeze.** The RTL of commit `07deb43` is frozen. It takes the raw reset
