@@ -604,11 +604,37 @@ enable of every gate is tied to ``scan_en``. The enables are forced on during
 reset, so every gated flop sees the clock edges that apply its synchronous
 reset.
 
-The track output's beat register has no gate. ``trk_ready`` arrives 515 ps
-after the registers' mean clock edge, and the tree builder clocks a gate about
-200 ps ahead of its registers, so a gate enable that saw ``trk_ready`` could
-not close. The register instead takes ``trk_ready`` as the last select of its
-next state, which is formed from the other states alone for both values.
+No gate enable may see ``trk_ready``. It arrives 515 ps after the registers'
+mean clock edge, and the tree builder clocks a gate about 200 ps ahead of its
+registers, so such an enable could not close. The track output therefore sends
+its beats from a queue of two entries that is written from registered state
+alone. ``trk_ready`` moves only the read pointer and the two valid flags, and
+the flops that report a sent tail or end-of-event beat in the next cycle.
+
+=================  =====  =====  ==================  ============================================
+Register           Width  Reset  Sees ``trk_ready``  Loaded
+=================  =====  =====  ==================  ============================================
+``entry_0``        256    none   no                  Head beat or end-of-event beat, gated
+``entry_1``        256    none   no                  Tail beat or end-of-event beat, gated
+``entry_valid``    2      0      yes                 Set when its entry is written, cleared when
+                                                     the link takes the entry's beat
+``read_entry``     1      0      yes                 Advanced when the link takes a beat, set to
+                                                     0 when a track is written
+``write_entry``    1      0      no                  Advanced by an end-of-event beat, set to 0
+                                                     when a track is written
+``tail_sent``      1      0      yes                 The link took a tail beat in the last cycle
+``end_sent``       1      0      yes                 The link took an end-of-event beat in the
+                                                     last cycle
+=================  =====  =====  ==================  ============================================
+
+A finished track is read from the context store only while the queue is
+empty. Two cycles later its head is written into ``entry_0`` and its tail into
+``entry_1`` in the same cycle, so no other beat can come between them. An
+end-of-event beat is written into the entry at ``write_entry`` when that entry
+is free and no track read is in flight. ``trk_data`` is the entry at
+``read_entry``, and ``trk_valid`` is its valid flag gated by ``rst_n``. While
+beats wait and ``trk_ready`` is held high, a beat leaves in every cycle, so a
+head and its tail leave in two consecutive cycles.
 
 Resets
 ~~~~~~

@@ -110,17 +110,15 @@ module ktf_track_out (
         end
     end
 
-    // Read a finished slot when the beat registers are empty
-    reg        out_valid;
-    reg [255:0] out_beat;
-    reg        tail_valid;
-    reg [255:0] tail_beat;
+    // Read a finished slot when the output queue is empty
+    reg  [1:0] entry_valid;
     reg        read_first;
     reg        read_second;
-    reg [5:0]  read_slot;
+    reg  [5:0] read_slot;
     reg        read_left;
+    wire       entries_empty = ~entry_valid[0] & ~entry_valid[1];
 
-    assign track_read = track_phase & queue_filled & ~out_valid & ~tail_valid & ~read_first & ~read_second;
+    assign track_read = track_phase & queue_filled & entries_empty & ~read_first & ~read_second;
     assign track_slot = queue_entry[5:0];
 
     always @(posedge clk) begin
@@ -156,7 +154,7 @@ module ktf_track_out (
     wire [1:0] track_end = read_left ? 2'd1 : ctx_word[411:410];
 
     wire [255:0] head_beat = {2'd0, track_event, track_index, 8'd0, ctx_word[227:0]};
-    wire [255:0] tail_word = {TAIL, track_event, track_index, 52'd0, track_end, ctx_word[409:228]};
+    wire [255:0] tail_beat = {TAIL, track_event, track_index, 52'd0, track_end, ctx_word[409:228]};
 
     assign slot_release = capture;
     assign release_slot = read_slot;
@@ -169,51 +167,8 @@ module ktf_track_out (
     wire end_ready_a = (buffer_a_state == DRAINING) & buffer_a_empty & ~end_loaded[0];
     wire end_ready_b = (buffer_b_state == DRAINING) & buffer_b_empty & ~end_loaded[1];
 
-    wire [255:0] end_beat_a = {END_OF_EVENT, buffer_a_event, 236'd0, sent_a};
-    wire [255:0] end_beat_b = {END_OF_EVENT, buffer_b_event, 236'd0, sent_b};
-
-    // The raw reset pin gates only the port, so that trk_valid falls with it. The registers
-    // take the link's handshake from out_valid: while the pin is low the synchronized reset
-    // holds them, and the beat register loads the next beat in either case.
-    wire trk_accept = out_valid & trk_ready;
-
-    // trk_ready arrives late in the cycle, so every register that sees it
-    // takes it as the last select ahead of its input: each next state is
-    // formed twice from the states alone, once for a cycle in which the link
-    // takes the current beat and once for a cycle in which it does not.
-    // Nothing that sees trk_ready goes through a clock gate enable.
-    wire end_states = ~tail_valid & ~track_read & ~read_first & ~read_second;
-    wire end_ready_any = end_ready_a | end_ready_b;
-
-    // Next beat when the output register is open: a head beat, then its tail,
-    // then an end-of-event beat once the event's tracks have left
-    wire load_open = capture | tail_valid | (end_states & end_ready_any);
-    wire [255:0] beat_next = capture ? head_beat :
-                             tail_valid ? tail_beat :
-                             end_ready_a ? end_beat_a : end_beat_b;
-
-    // The register is open when it is empty, or when the link takes its beat.
-    // A capture comes only while it is empty. Reset loads it too, so that the
-    // beat is known once reset ends.
-    wire load_taken = load_open | rst;
-    wire load_kept = capture | rst | (~out_valid & load_open);
-    wire [255:0] beat_taken = load_taken ? beat_next : out_beat;
-    wire [255:0] beat_kept = load_kept ? beat_next : out_beat;
-    wire valid_taken = load_open;
-    wire valid_kept = out_valid | load_open;
-    wire tail_taken = capture;
-    wire tail_kept = capture | (tail_valid & out_valid);
-    wire load_end_a_open = end_states & end_ready_a;
-    wire load_end_b_open = end_states & end_ready_b & ~end_ready_a;
-
-    wire [1:0] end_kept = {
-        (~out_valid & load_end_b_open) | (end_loaded[1] & (buffer_b_state == DRAINING)),
-        (~out_valid & load_end_a_open) | (end_loaded[0] & (buffer_a_state == DRAINING))
-    };
-    wire [1:0] end_taken = {
-        load_end_b_open | (end_loaded[1] & (buffer_b_state == DRAINING)),
-        load_end_a_open | (end_loaded[0] & (buffer_a_state == DRAINING))
-    };
+    wire [255:0] end_beat = end_ready_a ? {END_OF_EVENT, buffer_a_event, 236'd0, sent_a} :
+                                          {END_OF_EVENT, buffer_b_event, 236'd0, sent_b};
 
     always @(posedge clk) begin
         if (rst) begin
@@ -233,48 +188,86 @@ module ktf_track_out (
         end
     end
 
-    wire       link_takes = trk_ready;
-    wire [1:0] end_loaded_next = link_takes ? end_taken : end_kept;
+    // Output queue of two beats. The writer sees only the registered valid
+    // flags, and trk_ready moves only the read pointer and the valid flags.
+    // A track is read only into an empty queue, so its capture writes the
+    // head into entry 0 and the tail into entry 1 in one cycle, and points
+    // both pointers at entry 0. An end-of-event beat takes either entry.
+    reg [255:0] entry_0;
+    reg [255:0] entry_1;
+    reg         read_entry;
+    reg         write_entry;
+
+    // Write an end-of-event beat into a free entry once no track read is in
+    // flight, so that it never lands between a head and its tail
+    wire end_states = ~track_read & ~read_first & ~read_second;
+    wire end_write = end_states & (end_ready_a | end_ready_b) & ~entry_valid[write_entry];
+    wire end_write_a = end_write & end_ready_a;
+    wire end_write_b = end_write & end_ready_b & ~end_ready_a;
+
+    wire [1:0] entry_write = {
+        capture | (end_write & write_entry),
+        capture | (end_write & ~write_entry)
+    };
 
     always @(posedge clk) begin
         if (rst) begin
             end_loaded <= 2'b00;
         end else begin
-            end_loaded <= end_loaded_next;
+            end_loaded <= {
+                end_write_b | (end_loaded[1] & (buffer_b_state == DRAINING)),
+                end_write_a | (end_loaded[0] & (buffer_a_state == DRAINING))
+            };
         end
     end
 
-    // Output register
-    always @(posedge clk) begin
-        out_beat <= link_takes ? beat_taken : beat_kept;
+    // Gate the entries
+    wire entry_0_clk;
+    wire entry_1_clk;
+
+    ktf_clock_gate u_entry_0_gate (
+        .clk         (clk),
+        .enable      (entry_write[0] | rst),
+        .test_enable (scan_en),
+        .gated_clk   (entry_0_clk)
+    );
+
+    ktf_clock_gate u_entry_1_gate (
+        .clk         (clk),
+        .enable      (entry_write[1] | rst),
+        .test_enable (scan_en),
+        .gated_clk   (entry_1_clk)
+    );
+
+    always @(posedge entry_0_clk) begin
+        entry_0 <= capture ? head_beat : end_beat;
     end
+
+    always @(posedge entry_1_clk) begin
+        entry_1 <= capture ? tail_beat : end_beat;
+    end
+
+    // The raw reset pin gates only the port, so that trk_valid falls with it. The registers
+    // take the link's handshake from the valid flags: while the pin is low the synchronized
+    // reset holds them.
+    wire head_valid = read_entry ? entry_valid[1] : entry_valid[0];
+    wire link_takes = head_valid & trk_ready;
 
     always @(posedge clk) begin
         if (rst) begin
-            out_valid <= 1'b0;
-            tail_valid <= 1'b0;
+            entry_valid <= 2'b00;
+            read_entry <= 1'b0;
+            write_entry <= 1'b0;
         end else begin
-            out_valid <= link_takes ? valid_taken : valid_kept;
-            tail_valid <= link_takes ? tail_taken : tail_kept;
+            entry_valid[0] <= entry_write[0] | (entry_valid[0] & ~(link_takes & ~read_entry));
+            entry_valid[1] <= entry_write[1] | (entry_valid[1] & ~(link_takes & read_entry));
+            read_entry <= ~capture & (read_entry ^ link_takes);
+            write_entry <= ~capture & (write_entry ^ end_write);
         end
     end
 
-    // Tail beat, written when the head beat is formed
-    wire tail_clk;
-
-    ktf_clock_gate u_tail_gate (
-        .clk         (clk),
-        .enable      (capture | rst),
-        .test_enable (scan_en),
-        .gated_clk   (tail_clk)
-    );
-
-    always @(posedge tail_clk) begin
-        tail_beat <= tail_word;
-    end
-
-    assign trk_data = out_beat;
-    assign trk_valid = out_valid & rst_n;
+    assign trk_data = read_entry ? entry_1 : entry_0;
+    assign trk_valid = head_valid & rst_n;
 
     // Report beats that leave one cycle later, so that no count sees trk_ready
     reg tail_sent;
@@ -286,13 +279,13 @@ module ktf_track_out (
             tail_sent <= 1'b0;
             end_sent <= 1'b0;
         end else begin
-            tail_sent <= trk_accept & (out_beat[255:254] == TAIL);
-            end_sent <= trk_accept & (out_beat[255:254] == END_OF_EVENT);
+            tail_sent <= link_takes & (trk_data[255:254] == TAIL);
+            end_sent <= link_takes & (trk_data[255:254] == END_OF_EVENT);
         end
     end
 
     always @(posedge clk) begin
-        sent_buffer <= out_beat[246];
+        sent_buffer <= trk_data[246];
     end
 
     assign track_sent = tail_sent;
