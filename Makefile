@@ -18,12 +18,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(DONT_USE)"
 
 RESULTS = $(FLOW_WORK)/results/asap7/ktf/base
-VIEWS = $(CURDIR)/build/flow/views
+VIEWS ?= $(CURDIR)/build/flow/views
 LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_LEFS = $(addprefix $(LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_64x256.lef)
 
-.PHONY: synth floorplan place cts grt route finish eco views final_checks signoff check_floorplan check_slice scan_shift_sim x_reset_sim place_image route_image cases model-check unit function early ci
+.PHONY: synth floorplan place cts grt route finish eco views view_files view_check final_checks signoff check_floorplan check_slice scan_shift_sim x_reset_sim place_image route_image cases model-check unit function early ci
 
 # Each stage is built again when the content of what it reads changes, not its date
 # (scripts/stages.py): results whose key still holds are stamped current first.
@@ -68,7 +68,7 @@ route_image: eco
 # repair and the detailed route run in sessions of their own, since both together outgrew the
 # memory. The flow's own rules would build this variant again from synthesis, so its steps run
 # directly.
-FINAL = $(FLOW_WORK)/results/asap7/ktf/eco
+FINAL ?= $(FLOW_WORK)/results/asap7/ktf/eco
 
 eco: route
 	$(STAGE_KEYS) prepare eco
@@ -80,17 +80,56 @@ eco: route
 		$(ORFS) FLOW_VARIANT=eco do-finish do-gds && \
 		$(STAGE_KEYS) record eco; }
 
-# Hand-off views of the routed block, each Liberty file in a session with one corner
-VIEW_RUN = VIEW_ODB=$(FINAL)/6_final.odb openroad -no_splash -threads 3 -exit
+# Hand-off views of the final layout. Every session loads one corner or one mode, and each view
+# is read back by the tool that the chip uses for it.
+VIEW_ODB = $(FINAL)/6_final.odb
+VIEW_RUN = VIEW_ODB=$(VIEW_ODB) openroad -no_splash -threads 3
+VIEW_LOGS = $(VIEWS)/logs
+VIEW_CORNERS = ss ff tt
+VIEW_MODES = func shift
 
 views: eco
-	mkdir -p $(VIEWS)
-	VIEW_OUTPUT=$(VIEWS)/ktf.lef $(VIEW_RUN) scripts/views/abstract.tcl
-	VIEW_OUTPUT=$(VIEWS)/ktf.spef $(VIEW_RUN) scripts/views/spef.tcl
-	VIEW_CORNER=slow VIEW_SPEF=$(VIEWS)/ktf.spef VIEW_OUTPUT=$(VIEWS)/ktf_slow.lib $(VIEW_RUN) scripts/views/liberty.tcl
-	VIEW_CORNER=fast VIEW_SPEF=$(VIEWS)/ktf.spef VIEW_OUTPUT=$(VIEWS)/ktf_fast.lib $(VIEW_RUN) scripts/views/liberty.tcl
-	cp $(FINAL)/6_final.v $(VIEWS)/ktf.v
-	cp $(FINAL)/6_final.sdc $(VIEWS)/ktf.sdc
+	$(MAKE) --no-print-directory view_files view_check
+
+view_files:
+	mkdir -p $(VIEW_LOGS)
+	cp $(FINAL)/6_final.gds $(VIEWS)/ktf.gds
+	VIEW_OUTPUT=$(VIEWS)/ktf.lef $(VIEW_RUN) -log $(VIEW_LOGS)/abstract.log -exit scripts/views/abstract.tcl
+	VIEW_OUTPUT=$(VIEWS)/ktf.spef $(VIEW_RUN) -log $(VIEW_LOGS)/spef.log -exit scripts/views/spef.tcl
+	for corner in $(VIEW_CORNERS); do \
+		ln -f $(VIEWS)/ktf.spef $(VIEWS)/ktf_$$corner.spef || exit 1; \
+		VIEW_CORNER=$$corner VIEW_SPEF=$(VIEWS)/ktf_$$corner.spef VIEW_OUTPUT=$(VIEWS)/ktf_$$corner.lib \
+			$(VIEW_RUN) -log $(VIEW_LOGS)/liberty_$$corner.log -exit scripts/views/liberty.tcl || exit 1; \
+	done
+	for mode in $(VIEW_MODES); do \
+		VIEW_MODE=$$mode VIEW_SPEF=$(VIEWS)/ktf.spef VIEW_OUTPUT=$(VIEWS)/ktf_$$mode.sdc \
+			$(VIEW_RUN) -log $(VIEW_LOGS)/sdc_$$mode.log -exit scripts/views/sdc.tcl || exit 1; \
+	done
+	VIEW_OUTPUT=$(VIEWS)/ktf.v VIEW_PHYSICAL_OUTPUT=$(VIEWS)/ktf_physical.v \
+		$(VIEW_RUN) -log $(VIEW_LOGS)/netlist.log -exit scripts/views/netlist.tcl
+	python3 scripts/views/manifest.py --views $(VIEWS) --odb $(VIEW_ODB) --output $(VIEWS)/MANIFEST
+
+# Read each view back: GDS into KLayout, the abstract and each Liberty model into OpenROAD beside
+# the platform, and the netlists with the parasitics and the constraints of each mode into OpenSTA
+view_check:
+	klayout -zz -r scripts/views/gds_check.py -rd gds=$(VIEWS)/ktf.gds -rd lef=$(VIEWS)/ktf.lef \
+		> $(VIEW_LOGS)/check_gds.log 2>&1 || { cat $(VIEW_LOGS)/check_gds.log; exit 1; }
+	cat $(VIEW_LOGS)/check_gds.log
+	for corner in $(VIEW_CORNERS); do \
+		VIEW_CORNER=$$corner VIEW_LEF=$(VIEWS)/ktf.lef VIEW_LIBERTY=$(VIEWS)/ktf_$$corner.lib \
+			$(VIEW_RUN) -log $(VIEW_LOGS)/check_$$corner.log -exit scripts/views/readback.tcl || exit 1; \
+		python3 scripts/views/check_log.py $(VIEW_LOGS)/check_$$corner.log || exit 1; \
+	done
+	for mode in $(VIEW_MODES); do \
+		VIEW_MODE=$$mode VIEW_NETLIST=$(VIEWS)/ktf.v VIEW_SPEF=$(VIEWS)/ktf_ss.spef VIEW_SDC=$(VIEWS)/ktf_$$mode.sdc \
+			sta -no_splash -threads 3 -exit scripts/views/netlist_check.tcl > $(VIEW_LOGS)/check_$$mode.log 2>&1 \
+			|| { cat $(VIEW_LOGS)/check_$$mode.log; exit 1; }; \
+		cat $(VIEW_LOGS)/check_$$mode.log; \
+		python3 scripts/views/check_log.py $(VIEW_LOGS)/check_$$mode.log || exit 1; \
+	done
+	VIEW_NETLIST=$(VIEWS)/ktf_physical.v $(VIEW_RUN) -log $(VIEW_LOGS)/check_physical.log -exit scripts/views/physical_check.tcl
+	python3 scripts/views/check_log.py $(VIEW_LOGS)/check_physical.log
+	cd $(VIEWS) && sha256sum --check --quiet MANIFEST.sha256
 
 # Own checks of the final layout: floorplan and scan targets, slice displacement, the
 # targets that sign-off does not measure, a shift through every chain and a four-state

@@ -1,0 +1,50 @@
+#!/usr/bin/env python3
+"""Fail a read-back log that has an error, or a warning that the integration notes do not explain."""
+
+import re
+import sys
+
+# Warnings that the integration notes explain, by message id
+EXPLAINED = {
+    "STA-1212": "the platform's SIMPLE libraries put timing groups on some output pins; "
+                "OpenROAD suppresses it by the platform's own list, OpenSTA alone shows it",
+}
+
+# OpenROAD writes [WARNING STA-1212], OpenSTA alone Warning 1212:
+WARNING = re.compile(r"^(?:\[WARNING (\S+)\]|Warning (\d+):)")
+ERROR = re.compile(r"^(\[ERROR \S+\]|Error\b)")
+
+
+def main():
+    if len(sys.argv) != 2:
+        sys.exit("usage: check_log.py LOG")
+    path = sys.argv[1]
+    explained = {}
+    unexplained = []
+    errors = []
+    with open(path, errors="replace") as log:
+        for line in log:
+            line = line.rstrip("\n")
+            if ERROR.match(line):
+                errors.append(line)
+                continue
+            match = WARNING.match(line)
+            if not match:
+                continue
+            message_id = match.group(1) or f"STA-{match.group(2)}"
+            if message_id in EXPLAINED:
+                explained[message_id] = explained.get(message_id, 0) + 1
+            else:
+                unexplained.append(line)
+
+    for message_id, count in sorted(explained.items()):
+        print(f"{path}: {count} x {message_id}, explained: {EXPLAINED[message_id]}")
+    for line in errors + unexplained:
+        print(f"{path}: {line}")
+    if errors or unexplained:
+        sys.exit(f"{path}: {len(errors)} errors and {len(unexplained)} unexplained warnings")
+    print(f"{path}: no error and no unexplained warning")
+
+
+if __name__ == "__main__":
+    main()
