@@ -1,84 +1,198 @@
 Scapolite-KTF integration notes
 ===============================
 
-These notes tell you how to place, clock, reset, time, power and test ``ktf``
-in the tracking processor. The design, its floorplan and its clocks are
-described in Scapolite-KTF specification. The ports and registers are listed
-in Scapolite-KTF interface.
+``ktf`` is a flat hard macro of 253.80 x 170.64 um on ASAP7 with ten SRAM
+macros inside. You place 36 instances of it in the tracking processor, one for
+each sector, and clock it with ``clk`` (943 ps) and ``axi_clk`` (``clk``
+divided by 2). The design, its floorplan and its clocks are described in
+Scapolite-KTF specification. The ports, beat formats, registers and resets are
+given in Scapolite-KTF interface.
+
+The block is not signed off. On its final layout, the ECO stage of commit
+``72215d9``, sign-off measured setup at -624.1 ps (SS) and hold at -27.6 ps
+(FF), and it counts routing, LVS and DRC misses. The views described here are
+written from that layout and carry its timing. Unless a figure names another
+source, it was measured on that final database (``6_final.odb`` of the
+``eco`` variant) by the view sessions of ``make views``.
+
+The views
+---------
+
+``make views`` writes the views and reads each one back. The manifest that it
+writes beside them lists every file with its checksum, the commit and the
+database.
+
+======================================  ==================================================
+File                                    Contents
+======================================  ==================================================
+``ktf.gds``                             Final layout, with filler, decap and tap cells as
+                                        the flow streams it
+``ktf.lef``                             Abstract: outline, pins, obstructions and the
+                                        sensor keep-out
+``ktf_ss.lib``, ``ktf_ff.lib``          Timing models of the functional mode at SS and FF
+``ktf_tt.lib``                          Timing model at TT, for power analysis
+``ktf_ss.spef``, ``_ff``, ``_tt``       Parasitics for each corner
+``ktf.v``                               Netlist for timing, without filler, decap and tap
+                                        cells
+``ktf_physical.v``                      Netlist for LVS, with those cells and the supply
+                                        pins
+``ktf_func.sdc``, ``ktf_shift.sdc``     Constraints of the functional and the scan shift
+                                        mode
+``items/``                              Slice placement script, reference model,
+                                        Scapolite-KTF interface and specification, these
+                                        notes
+======================================  ==================================================
+
+Each timing model is written in an OpenROAD session that loads that corner
+alone, because a fast model written with the slow libraries loaded takes the
+slow clock-to-output and would hide hold misses at the chip. The models are
+written from constraints without the block's driving cell and loads, so no
+arc carries the driver of the clock port. Each model also states the block's
+leakage at its corner and declares ``VDD`` and ``VSS`` as supply pins.
+
+ASAP7 comes with one set of extraction rules, so the three SPEF files hold the
+same parasitics, extracted once with sign-off's via resistances.
+
+Read beside the platform's files, the views give no error and no warning in
+OpenROAD. OpenSTA alone, which has no list of suppressed messages, repeats the
+platform's warning on timing groups of output pins in its SIMPLE libraries
+(STA-1212).
+
+The SRAMs are ASAP7's ``fakeram`` macros. The platform has no layout for them,
+so their cells in ``ktf.gds`` are empty, and your stream-out must put the
+memories' own layout in their place.
 
 Placing the block
 -----------------
 
-The processor holds 36 instances of ``ktf``, one for each sector. Each
-instance is a flat hard macro with its ports grouped by edge, as given in
-Scapolite-KTF specification, section Edges.
+The signal pins sit on the edges of the outline, each 0.024 x 0.084 um, with
+the buses in bit order. The coordinates are from the block's origin.
 
-==========  =====  =============================================
-Edge        Pins   Neighbour
-==========  =====  =============================================
-North       140    The sector's cluster finder, which abuts it
-West        258    The seed source
-East        258    The output merger, across the die
-South       130    Control port, clocks, resets and test
-==========  =====  =============================================
+==========  =====  =====  ========================  ==================================
+Edge        Pins   Layer  Span (um)                 Interface and neighbour
+==========  =====  =====  ========================  ==================================
+North       140    M5     x = 125.568 to 186.144    ``cl_*``, the abutting cluster
+                                                    finder
+West        258    M4     y = 50.976 to 100.032     ``seed_*``, the seed source
+East        258    M4     y = 28.224 to 97.440      ``trk_*``, the output merger across
+                                                    the die
+South       130    M5     x = 0.768 to 250.464      ``axil_*``, clocks, resets, test
+==========  =====  =====  ========================  ==================================
 
-The outline is fixed at RTL freeze: the die is 253.80 x 170.64 um, as given
-in Scapolite-KTF specification, section Final outline. The LEF abstract of
-the routed block gives the pin shapes.
+The block uses M1 to M7 for signals and M8 and M9 for its supply mesh. The
+abstract blocks the whole outline on M1 to M9, so your routing cannot cross
+the block. Route your nets to the pins from outside the outline.
 
-Sensor hole
-~~~~~~~~~~~
+Sensor keep-out
+~~~~~~~~~~~~~~~
 
-The keep-out in Scapolite-KTF specification, section Keep-out, is the place
-for the chip's thermal and voltage sensor. Inside it the block places no
-cells and routes nothing below M5, and its standard-cell rails are cut. M1 to
-M4 of the hole are free for the sensor, which brings its own supply
-connection. The block's own routing on M5 and above may cross the hole.
+The keep-out of Scapolite-KTF specification, section Keep-out, is the place for
+the chip's thermal and voltage sensor. It spans x = 158.480 to 178.480 um and
+y = 77.820 to 92.820 um (20 x 15 um). Inside it the block has no cells and no
+rows, its standard-cell rails are cut at the edge, and it has no wire, via or
+supply shape below M5. The sensor may use M1 to M4 inside the keep-out and
+brings its own supply connection. The block's signal wires and its straps on
+M5 and above cross the keep-out.
+
+The abstract repeats the keep-out rectangle as an obstruction on M1 to M4, so
+that your router keeps the chip's own nets out of it. Place the sensor and
+draw its wiring inside the keep-out as a fixed part of your floorplan.
+
+Power
+-----
+
+The supply pins are the block's M9 straps: 12 for ``VDD`` and 12 for ``VSS``,
+each 1.6 um wide and running from y = 2.151 to 168.489 um.
+
+======  ============================  ========
+Net     Strap centres, x (um)         Pitch
+======  ============================  ========
+VDD     10.76, 32.36 ... 248.36       21.6 um
+VSS     7.56, 29.16 ... 245.16        21.6 um
+======  ============================  ========
+
+The block's own M8 mesh lies under them, so M8 is blocked. Connect to the
+straps from above, with your bumps or pads on them, or run your M9 straps at
+the same pitch and offset so that they overlap the block's straps. Feed every
+strap. The drop figures below assume all 12 of each net are fed.
+
+The IR-drop limit of Scapolite-KTF specification, section Power grid, gives
+the block 3% of VDD for each rail, counted from its supply pins. The drop in
+your grid and bumps up to the pins comes on top of it.
+
+==========================  ===================  ===================================
+Figure                      Value                Source
+==========================  ===================  ===================================
+Static drop, VDD            1.37% (9.6 mV)       sign-off ``ir``, ``72215d9``
+Static drop, VSS            1.36% (9.5 mV)       sign-off ``ir``, ``72215d9``
+Power of the block          107.8 mW, estimate   sign-off ``power``, TT, workload
+                                                 run, ``72215d9``
+Leakage at TT               1.47 mW              ``ktf_tt.lib``
+SRAM ``fakeram_256x64``     2.0 mW each (8),     used by the IR and power analysis
+                            estimate
+SRAM ``fakeram7_64x256``    2.5 mW each (2),     used by the IR and power analysis
+                            estimate
+==========================  ===================  ===================================
+
+The SRAM views are abstract, so their power is an estimate, and with it the
+block's power and its IR drop. The drop was analysed statically with ideal
+supplies on the 12 pin straps of each net.
 
 Clocks
 ------
 
 You provide ``clk`` and ``axi_clk`` as described in Scapolite-KTF
-specification, section Clocks. The divider that makes ``axi_clk`` is yours,
-and so is the alignment of the two clocks at the ports.
+specification, section Clocks. The divider that makes ``axi_clk`` is yours.
+At the block's pins the rising edge of ``axi_clk`` may arrive up to 30 ps
+before or after the ``clk`` edge that it falls on. The constraints cover this
+by adding 30 ps to the uncertainty between the two clocks.
 
-The constraints use these uncertainties on top of the port budgets.
+The constraints declare ``axi_clk`` as generated from ``clk``. Where the block
+or its model is timed without your divider, OpenSTA warns that no path joins
+the two pins (STA-1062). The warning is expected, and ``axi_clk`` is then
+timed from its own pin.
 
-===========  =========  ========
-Clock        Setup      Hold
-===========  =========  ========
-``clk``      28 ps      8 ps
-``axi_clk``  57 ps      8 ps
-===========  =========  ========
+===========  =========  ========  ===================================
+Clock        Setup      Hold      Between the clocks (setup, hold)
+===========  =========  ========  ===================================
+``clk``      28 ps      8 ps      87 ps into ``axi_clk``, 38 ps
+``axi_clk``  57 ps      8 ps      58 ps into ``clk``, 38 ps
+===========  =========  ========  ===================================
 
-Resets
-------
+Insertion delay
+~~~~~~~~~~~~~~~
 
-Scapolite-KTF interface, section Resets, asks for ``rst_n`` low for at least
-8 ``clk`` cycles and ``axi_rst_n`` low for at least 4 ``axi_clk`` cycles. One
-AXI cycle is two core cycles, so both minima are the same 8 core cycles,
-7.5 ns. They are the sum of three parts, counted in core cycles.
+The routed trees delay each clock from its pin to the registers as below. The
+figures come from the final database with its extracted parasitics, in the
+functional mode with the constraints' derates of 0.95 early and 1.05 late.
+Early and late are the extremes over the clock pins, and the mean takes each
+pin midway between its early and late arrival. The SRAM figures rest on the
+typical-only SRAM view and are estimates.
 
-===============================================================  ===========
-Part                                                             Core cycles
-===============================================================  ===========
-The two-stage synchronizer of the domain                         2
-One AXI cycle, so that the AXI flops see an edge with the reset  2
-The mask on ``COMMAND`` toggles                                  4
-Total                                                            8
-===============================================================  ===========
+===========  ======  ============  ==========  =========  ==========
+Clock        Corner  Sinks         Early (ps)  Mean (ps)  Late (ps)
+===========  ======  ============  ==========  =========  ==========
+``clk``      SS      17,215 flops  314.0       395.2      554.0
+``clk``      SS      10 SRAMs      372.2       428.8      532.9
+``axi_clk``  SS      175 flops     365.0       391.3      417.3
+``clk``      FF      17,215 flops  210.9       263.8      392.9
+``clk``      FF      10 SRAMs      248.1       290.1      364.5
+``axi_clk``  FF      175 flops     213.1       228.4      243.9
+===========  ======  ============  ==========  =========  ==========
 
-A reset that lasts this long has reached every flop of both domains, and the
-command crossing has settled, before it is released. You may assert either
-reset alone.
+The timing models carry the insertion delay of each clock pin as its
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. Balance your tree
+to them, and give the block's ``clk`` and ``axi_clk`` pins the same source
+latency within the 30 ps above.
 
 Port timing
 -----------
 
-The budgets below are the delays outside the block, from the clock at the
-port. What is left inside is the period less the budget, and the margin is
-what remains after the setup uncertainty. The minimum delay outside is 0 for
-every port, and hold is met with it.
+The budgets below are the delays outside the block, counted from the clock
+arrival at the block's registers, so the insertion delay is not part of them.
+What is left inside is the period less the budget, and the margin is what
+remains after the setup uncertainty. The minimum delay outside is 0 for every
+port.
 
 =============  ===========  ========  ========  ========
 Ports          Clock        Budget    Left      Margin
@@ -91,19 +205,39 @@ Ports          Clock        Budget    Left      Margin
 All, in shift  own, 4 ns    1.0 ns    3.0 ns    2.94 ns
 =============  ===========  ========  ========  ========
 
-Each budget applies to the inputs and to the outputs of its group. The
-cluster finder abuts the block, so its stream gets the smallest budget. The
-track link crosses the die to the output merger and gets the largest one on
-``clk``.
+In ``ktf_func.sdc`` and ``ktf_shift.sdc`` each budget counts from one register
+clock pin near the mean arrival of its clock (``-reference_pin``), as chosen
+at SS. Those names are leaf pins of ``ktf.v``, so the files apply where the
+block's netlist is loaded. At the chip the timing models carry the same
+arcs, and every ``axil_*`` arc is timed against ``axi_clk``.
 
-The inputs are timed as driven by ``BUFx4_ASAP7_75t_L``. The outputs are
-timed into 5 fF, and the ``trk_*`` outputs into 10 fF.
+The block was timed with each input driven by ``BUFx4_ASAP7_75t_L`` and each
+output loaded with 5 fF (10 fF on ``trk_*``). Drive each input at least as
+strongly, and load each output with no more. The constraints handed to you leave the driver and the
+loads out, for your own cells to replace. The largest input loads at SS are:
 
-The receivers of the cluster stream and the seed link use skid buffers, so
-each input goes straight into a flop and each ready output comes from one. On
-the links where the block sends, the ready input drives the load enable of the
-output register in the same cycle. That leaves about 400 ps for ``trk_ready``
-to reach 258 load enables, and about 880 ps for the AXI ready inputs.
+==================  ===========
+Pin                 Capacitance
+==================  ===========
+``clk``             26.7 fF
+``seed_valid``      28.0 fF
+``scan_en``         19.0 fF
+``scan_in``         8.1 to 22.3 fF
+other ``seed_*``    up to 8.5 fF
+``cl_*``            up to 4.3 fF
+``axil_*``          up to 1.5 fF
+==================  ===========
+
+The cluster stream and the seed link are received by skid buffers, so each
+input goes straight into a flop and each ready output comes from one. On the
+links where the block sends, the ready input drives the load enable of the
+output register in the same cycle.
+
+Some ports have no arc in the models, because nothing inside reads them or a
+tie cell drives them: ``axil_araddr[1:0]``, ``axil_awaddr[1:0]``,
+``axil_wdata[31:18]``, ``axil_wstrb[3]``, ``seed_data[253:234]``,
+``axil_bresp``, ``axil_rresp`` and ``trk_data[235:228]``. Tie them off or
+leave them unconnected as you like.
 
 Driving the links
 -----------------
@@ -116,32 +250,75 @@ the other moved, it could deadlock the block.
 Send the seed-link beats event by event, in the order of the events on the
 cluster stream, and close each event with its end-of-event beat. A seed of a
 later event sent ahead of that beat would wait for a buffer that cannot be
-released.
+released. The output merger must accept the tracks of two events interleaved,
+as Scapolite-KTF interface, section Track link, describes.
 
-The output merger must accept the tracks of two events interleaved, as
-Scapolite-KTF interface, section Track link, describes.
+Resets
+------
 
-Power
------
+Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``axi_rst_n`` low for at
+least 4 ``axi_clk`` cycles, with both clocks running. Both minima are 8 core
+cycles (7.5 ns), the sum of three parts.
 
-Connect your supply to the M9 straps that form the block's supply pins. The
-layers of the block's grid and its IR-drop limit are given in Scapolite-KTF
-specification, section Power grid. That limit counts from the supply pins, so
-the drop in your own grid up to the pins comes on top. The SRAM power in the
-figure is an estimate.
+===============================================================  ===========
+Part                                                             Core cycles
+===============================================================  ===========
+The two-stage synchronizer of the domain                         2
+One AXI cycle, so that the AXI flops see an edge with the reset  2
+The mask on ``COMMAND`` toggles                                  4
+Total                                                            8
+===============================================================  ===========
+
+You may assert either reset alone.
+
+=============  ============================================================
+Reset          Effect on its own
+=============  ============================================================
+``rst_n``      Clears the track table, track slots, buffer states, settings
+               sets, loader, counters, ``LATENCY_MAX`` and every valid flag
+               of the core. ``cl_tready``, ``seed_ready`` and ``trk_valid``
+               fall at once. After release, both links resume at the next
+               event. The control registers and port keep working.
+``axi_rst_n``  Returns the control registers to their reset values and ends
+               any AXI transaction. The AXI ready and valid outputs fall at
+               once. The core runs on with its copied settings, and later
+               events take the reset values.
+=============  ============================================================
+
+Each reset asserts at once and is released through its domain's two-stage
+synchronizer. The constraints bound each reset from its pin to one cycle of
+its clock (943 ps for ``rst_n``, 1886 ps for ``axi_rst_n``) and check no hold
+on it.
 
 Test
 ----
 
-The scan chains are described in Scapolite-KTF specification, section Test.
+Every flop except those of the two reset synchronizers is on one of nine scan
+chains, stitched by placement. The chains start and end on the south edge.
+
+==================  ===========  ======  =====================
+Chain               Clock        Flops   ``scan_out`` against
+                                         ``scan_in``
+==================  ===========  ======  =====================
+0, 2, 5             ``clk``      2,151   inverted
+1, 3, 4, 6, 7       ``clk``      2,152   true
+8                   ``axi_clk``  173     inverted
+==================  ===========  ======  =====================
+
+The scan flops have only an inverted output, so a chain with an odd number of
+flops inverts. Every chain was shifted on the final netlist by the project's
+final checks at ``72215d9``.
+
 Hold ``test_mode`` high for the whole scan session and drive ``scan_en`` high
-to shift. ``scan_en`` also opens every clock gate of the block, so shift
-needs no other clock control.
+to shift, with both clocks at the shift rate of 4 ns. ``scan_en`` also opens
+every clock gate, so shift needs no other clock control. ``test_mode``
+bypasses both reset synchronizers, so the tester drives each reset pin
+directly between shift cycles. In functional operation hold both low.
 
 Change ``scan_en`` and ``test_mode`` only while the clocks run at the shift
-rate, and give each one shift period (4 ns) to settle before the next clock
-edge. The enable reaches some 17,500 scan flops and every clock gate through
-a buffer tree that is built for that period, not for a functional cycle.
+rate, and give each one shift period to settle before the next clock edge.
+The enable reaches 17,386 scan flops and every clock gate through a
+buffer tree that is built for that period, not for a functional cycle.
 
 Reading the block
 -----------------
