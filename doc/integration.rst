@@ -53,10 +53,14 @@ leakage at its corner and declares ``VDD`` and ``VSS`` as supply pins.
 ASAP7 comes with one set of extraction rules, so the three SPEF files hold the
 same parasitics, extracted once with sign-off's via resistances.
 
-Read beside the platform's files, the views give no error and no warning in
-OpenROAD. OpenSTA alone, which has no list of suppressed messages, repeats the
-platform's warning on timing groups of output pins in its SIMPLE libraries
-(STA-1212).
+Read beside the platform's files, the views give no error, and no warning
+other than STA-1062, which is explained under Clocks. OpenSTA alone, which has
+no list of suppressed messages, also repeats the platform's warning on timing
+groups of output pins in its SIMPLE libraries (STA-1212). In the shift mode it
+also reports 3,915 unconstrained endpoints, the scan inputs and outputs of
+flops behind clock gates, because OpenSTA passes no clock edge through a gate
+whose test enable is held high. The functional mode leaves no endpoint
+unconstrained.
 
 The SRAMs are ASAP7's ``fakeram`` macros. The platform has no layout for them,
 so their cells in ``ktf.gds`` are empty, and your stream-out must put the
@@ -183,7 +187,10 @@ Clock        Corner  Sinks         Early (ps)  Mean (ps)  Late (ps)
 The timing models carry the insertion delay of each clock pin as its
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. Balance your tree
 to them, and give the block's ``clk`` and ``axi_clk`` pins the same source
-latency within the 30 ps above.
+latency within the 30 ps above. Note that with ideal clocks OpenSTA takes
+these arcs off the capturing edge at the block, as if your tree were already
+balanced to them. Time the block's ports with propagated clocks once your
+tree is built.
 
 Port timing
 -----------

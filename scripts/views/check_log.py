@@ -12,8 +12,16 @@ EXPLAINED = {
                 "pins and the generated clock is timed from its own pin",
 }
 
-# OpenROAD writes [WARNING STA-1212], OpenSTA alone Warning 1212:
-WARNING = re.compile(r"^(?:\[WARNING (\S+)\]|Warning (\d+):)")
+# Warnings without an id, by their text
+EXPLAINED_TEXT = {
+    r"There are \d+ unconstrained endpoints\.":
+        "in scan shift OpenSTA passes no clock edge through a clock gate whose test enable is held "
+        "high, so the flops behind the gates are untimed in that mode; the functional mode "
+        "check fails on any unconstrained endpoint",
+}
+
+# OpenROAD writes [WARNING STA-1212], OpenSTA alone Warning 1212:, and some warnings have no id
+WARNING = re.compile(r"^(?:\[WARNING (\S+)\]|Warning (\d+):|Warning: (.*))")
 ERROR = re.compile(r"^(\[ERROR \S+\]|Error\b)")
 
 
@@ -33,14 +41,22 @@ def main():
             match = WARNING.match(line)
             if not match:
                 continue
+            if match.group(3) is not None:
+                pattern = next((text for text in EXPLAINED_TEXT if re.fullmatch(text, match.group(3))), None)
+                if pattern:
+                    explained[pattern] = explained.get(pattern, 0) + 1
+                else:
+                    unexplained.append(line)
+                continue
             message_id = match.group(1) or f"STA-{match.group(2)}"
             if message_id in EXPLAINED:
                 explained[message_id] = explained.get(message_id, 0) + 1
             else:
                 unexplained.append(line)
 
+    reasons = {**EXPLAINED, **EXPLAINED_TEXT}
     for message_id, count in sorted(explained.items()):
-        print(f"{path}: {count} x {message_id}, explained: {EXPLAINED[message_id]}")
+        print(f"{path}: {count} x {message_id}, explained: {reasons[message_id]}")
     for line in errors + unexplained:
         print(f"{path}: {line}")
     if errors or unexplained:

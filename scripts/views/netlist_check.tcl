@@ -55,7 +55,14 @@ check_setup -unconstrained_endpoints -no_clock -verbose
 set listing [sta::redirect_string_end]
 puts [join [lrange [split $listing \n] 0 19] \n]
 set unconstrained [regexp -all -line {^\s+\S} $listing]
-puts "Netlist check: clocks $clocks, $unconstrained lines of unclocked or unconstrained items"
+puts "Netlist check: clocks $clocks, $unconstrained unclocked or unconstrained items"
+
+# Leave nothing untimed in the functional mode
+# In scan shift OpenSTA passes no edge through a clock gate whose test enable is held high, so
+# the flops behind the gates stay untimed there.
+if {$mode eq "func" && $unconstrained} {
+    error "Netlist check: $unconstrained unclocked or unconstrained items in the functional mode"
+}
 
 # Report the timing of the mode
 report_worst_slack -max -digits 1

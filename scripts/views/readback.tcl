@@ -218,6 +218,7 @@ judge [expr {[get_property $instance ref_name] eq "ktf" && [llength [get_pins u_
 
 create_clock -name clk -period 943 [get_ports clk]
 create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_ports axi_clk]
+set_propagated_clock [all_clocks]
 set control_inputs [get_ports -filter "direction == input" axil_*]
 set control_outputs [get_ports -filter "direction == output" axil_*]
 set_input_delay -clock axi_clk 0 $control_inputs
