@@ -185,8 +185,20 @@ Clock        Corner  Sinks         Early (ps)  Mean (ps)  Late (ps)
 ===========  ======  ============  ==========  =========  ==========
 
 The timing models carry the insertion delay of each clock pin as its
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. Balance your tree
-to them, and give the block's ``clk`` and ``axi_clk`` pins the same source
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (rising edge, with
+the derates):
+
+===========  =============  =============  =============  =============
+Clock        SS min (ps)    SS max (ps)    FF min (ps)    FF max (ps)
+===========  =============  =============  =============  =============
+``clk``      330.5          527.6          221.9          374.1
+``axi_clk``  384.3          397.4          224.4          232.2
+===========  =============  =============  =============  =============
+
+Because the clock reaches the registers this much later than the pins, the
+models ask each input to hold for a while after the clock edge at the block's
+pin: up to 336 ps at SS and 211 ps at FF (``scan_in[7]``), and up to 319 ps
+at SS on the seed link. Balance your tree to the arcs, and give the block's ``clk`` and ``axi_clk`` pins the same source
 latency within the 30 ps above. Note that with ideal clocks OpenSTA takes
 these arcs off the capturing edge at the block, as if your tree were already
 balanced to them. Time the block's ports with propagated clocks once your

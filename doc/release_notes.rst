@@ -62,6 +62,21 @@ Manifest            every file's checksum
 A read-back log may hold no error and no warning other than those that the
 integration notes explain.
 
+Each read-back was seen to fail on a damaged copy of its view:
+
+=====================================  ============================================
+Damaged view                           Read-back result
+=====================================  ============================================
+GDS cut at 80 MB                       KLayout: unexpected end of file
+LEF cut after 3,000 lines              OpenROAD: ODB-0292, LEF data discarded
+Liberty cut at 300 kB                  OpenSTA: STA-0164, syntax error
+Liberty with one ``axil_wvalid`` arc   AXI4-Lite timing fails, ``axil_wvalid``
+related to ``clk``                     against ``clk``
+Netlist cut after 200,000 lines        OpenSTA: syntax error
+SPEF cut at 100 MB                     OpenSTA: syntax error
+SPEF without one net                   one driver with a load has no parasitics
+=====================================  ============================================
+
 Known limitations
 -----------------
 
