@@ -75,6 +75,8 @@ related to ``clk``                     against ``clk``
 Netlist cut after 200,000 lines        OpenSTA: syntax error
 SPEF cut at 100 MB                     OpenSTA: syntax error
 SPEF without one net                   one driver with a load has no parasitics
+SDC without ``axi_clk``                clocks ``clk`` alone, not ``clk`` and
+                                       ``axi_clk``
 =====================================  ============================================
 
 Known limitations
