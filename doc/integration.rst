@@ -57,10 +57,10 @@ Read beside the platform's files, the views give no error, and no warning
 other than STA-1062, which is explained under Clocks. OpenSTA alone, which has
 no list of suppressed messages, also repeats the platform's warning on timing
 groups of output pins in its SIMPLE libraries (STA-1212). In the shift mode it
-also reports 3,915 unconstrained endpoints, the scan inputs and outputs of
-flops behind clock gates, because OpenSTA passes no clock edge through a gate
-whose test enable is held high. The functional mode leaves no endpoint
-unconstrained.
+also reports 3,915 unconstrained endpoints, the scan inputs of flops behind
+clock gates and the chain outputs that they feed, because OpenSTA passes no
+clock edge through a gate whose test enable is held high. The functional mode
+leaves no endpoint unconstrained.
 
 The SRAMs are ASAP7's ``fakeram`` macros. The platform has no layout for them,
 so their cells in ``ktf.gds`` are empty, and your stream-out must put the
@@ -196,13 +196,13 @@ Clock        SS min (ps)    SS max (ps)    FF min (ps)    FF max (ps)
 ===========  =============  =============  =============  =============
 
 Because the clock reaches the registers this much later than the pins, the
-models ask each input to hold for a while after the clock edge at the block's
-pin: up to 336 ps at SS and 211 ps at FF (``scan_in[7]``), and up to 319 ps
-at SS on the seed link. Balance your tree to the arcs, and give the block's ``clk`` and ``axi_clk`` pins the same source
-latency within the 30 ps above. Note that with ideal clocks OpenSTA takes
-these arcs off the capturing edge at the block, as if your tree were already
-balanced to them. Time the block's ports with propagated clocks once your
-tree is built.
+models ask each input to stay stable after the clock edge at the block's pin,
+for up to 336 ps at SS and 211 ps at FF (``scan_in[7]``), and up to 319 ps at
+SS on the seed link. Balance your tree to the arcs, and give the block's
+``clk`` and ``axi_clk`` pins the same source latency within the 30 ps above.
+Note that with ideal clocks OpenSTA takes these arcs off the capturing edge at
+the block, as if your tree were already balanced to them. Time the block's
+ports with propagated clocks once your tree is built.
 
 Port timing
 -----------
@@ -232,8 +232,9 @@ arcs, and every ``axil_*`` arc is timed against ``axi_clk``.
 
 The block was timed with each input driven by ``BUFx4_ASAP7_75t_L`` and each
 output loaded with 5 fF (10 fF on ``trk_*``). Drive each input at least as
-strongly, and load each output with no more. The constraints handed to you leave the driver and the
-loads out, for your own cells to replace. The largest input loads at SS are:
+strongly, and load each output with no more. The constraints handed to you
+leave the driver and the loads out, for your own cells to replace. The largest
+input loads at SS are:
 
 ==================  ===========
 Pin                 Capacitance
@@ -255,8 +256,8 @@ output register in the same cycle.
 Some ports have no arc in the models, because nothing inside reads them or a
 tie cell drives them: ``axil_araddr[1:0]``, ``axil_awaddr[1:0]``,
 ``axil_wdata[31:18]``, ``axil_wstrb[3]``, ``seed_data[253:234]``,
-``axil_bresp``, ``axil_rresp`` and ``trk_data[235:228]``. Tie them off or
-leave them unconnected as you like.
+``axil_bresp``, ``axil_rresp`` and ``trk_data[235:228]``. You may tie those
+inputs off and leave those outputs unconnected.
 
 Driving the links
 -----------------
@@ -307,7 +308,8 @@ Reset          Effect on its own
 Each reset asserts at once and is released through its domain's two-stage
 synchronizer. The constraints bound each reset from its pin to one cycle of
 its clock (943 ps for ``rst_n``, 1886 ps for ``axi_rst_n``) and check no hold
-on it.
+on it. The timing models give each reset pin only its arcs to the outputs that
+it clears at once.
 
 Test
 ----

@@ -38,7 +38,7 @@ if abs(box.left) > 0.001 or abs(box.bottom) > 0.001 or abs(box.right - width) > 
     fail("the extent differs from the abstract's outline")
 
 # Count the placed cells by kind
-kinds = {"filler": 0, "tap": 0, "sram": 0, "other": 0}
+kinds = {"filler": 0, "tap": 0, "sram": 0, "logic and via": 0}
 for instance in top.each_inst():
     name = instance.cell.name
     count = instance.size() if instance.is_regular_array() else 1
@@ -49,9 +49,9 @@ for instance in top.each_inst():
     elif name.startswith("fakeram"):
         kinds["sram"] += count
     else:
-        kinds["other"] += count
+        kinds["logic and via"] += count
 print("GDS: " + ", ".join(f"{count} {kind}" for kind, count in kinds.items()))
-if not kinds["filler"] or not kinds["tap"] or kinds["sram"] != 10 or not kinds["other"]:
+if not kinds["filler"] or not kinds["tap"] or kinds["sram"] != 10 or not kinds["logic and via"]:
     fail("fillers, taps, the 10 SRAMs or the logic are missing")
 
 # Look for empty cell views, which a missing GDS of a cell leaves

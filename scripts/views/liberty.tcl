@@ -49,6 +49,9 @@ foreach clock {clk axi_clk} {
         set group [expr {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]] ? "srams" : "flops"}]
         dict lappend groups $group [list $early $late]
     }
+    if {![llength [dict get $groups flops]]} {
+        error "Liberty: no flop is clocked by $clock"
+    }
     dict for {group arrivals} $groups {
         if {![llength $arrivals]} {
             continue

@@ -225,6 +225,9 @@ set_input_delay -clock axi_clk 0 $control_inputs
 set_output_delay -clock axi_clk 0 $control_outputs
 set_input_delay -clock clk 0 [get_ports -filter "direction == input" {cl_* seed_* trk_*}]
 set_output_delay -clock clk 0 [get_ports -filter "direction == output" {cl_* seed_* trk_*}]
+# Report a few paths through the block
+# The wrapper has no clock tree, so hold at the pins shows the model's whole hold requirement.
+puts "Read-back: paths through u_ktf with the clocks at its pins"
 report_checks -path_delay max -through [get_pins u_ktf/axil_wvalid] -format end -digits 1
 report_checks -path_delay max -through [get_pins u_ktf/axil_rvalid] -format end -digits 1
 report_checks -path_delay min -group_path_count 3 -format end -digits 1
