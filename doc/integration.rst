@@ -60,7 +60,10 @@ groups of output pins in its SIMPLE libraries (STA-1212). In the shift mode it
 also reports 3,915 unconstrained endpoints, the scan inputs of flops behind
 clock gates and the chain outputs that they feed, because OpenSTA passes no
 clock edge through a gate whose test enable is held high. The functional mode
-leaves no endpoint unconstrained.
+leaves no endpoint unconstrained. Linked from the LEF views alone, as an LVS
+tool sees it, ``ktf_physical.v`` makes OpenROAD note each master that has no
+Liberty cell (ORD-2011). Link it against the LEF views, because the SRAMs'
+Liberty has no supply pins and their supply connections would be dropped.
 
 The SRAMs are ASAP7's ``fakeram`` macros. The platform has no layout for them,
 so their cells in ``ktf.gds`` are empty, and your stream-out must put the

@@ -54,8 +54,8 @@ LEF and Liberty     OpenROAD, at each corner: the platform's technology, cell an
                     ``axil_*`` arc must count from ``axi_clk``
 Netlist, SPEF, SDC  OpenSTA, for each mode at SS: the netlist linked, every driver
                     with a load annotated, both clocks defined, the mode timed
-LVS netlist         OpenROAD: linked with the platform's LEFs, as many instances as
-                    the final database, every supply pin connected
+LVS netlist         OpenROAD: linked with the platform's LEFs alone, as many instances
+                    as the final database, every supply pin connected
 Manifest            every file's checksum
 ==================  =================================================================
 
@@ -64,20 +64,20 @@ integration notes explain.
 
 Each read-back was seen to fail on a damaged copy of its view:
 
-=====================================  ============================================
-Damaged view                           Read-back result
-=====================================  ============================================
-GDS cut at 80 MB                       KLayout: unexpected end of file
-LEF cut after 3,000 lines              OpenROAD: ODB-0292, LEF data discarded
-Liberty cut at 300 kB                  OpenSTA: STA-0164, syntax error
-Liberty with one ``axil_wvalid`` arc   AXI4-Lite timing fails, ``axil_wvalid``
-related to ``clk``                     against ``clk``
-Netlist cut after 200,000 lines        OpenSTA: syntax error
-SPEF cut at 100 MB                     OpenSTA: syntax error
-SPEF without one net                   one driver with a load has no parasitics
-SDC without ``axi_clk``                clocks ``clk`` alone, not ``clk`` and
-                                       ``axi_clk``
-=====================================  ============================================
+=================================================  ==========================================
+Damaged view                                       Read-back result
+=================================================  ==========================================
+GDS cut at 80 MB                                   KLayout: unexpected end of file
+LEF cut after 3,000 lines                          OpenROAD: ODB-0292, LEF data discarded
+Liberty cut at 300 kB                              OpenSTA: STA-0164, syntax error
+Liberty with an ``axil_wvalid`` arc from ``clk``   AXI4-Lite timing fails on ``axil_wvalid``
+Netlist cut after 200,000 lines                    OpenSTA: syntax error
+SPEF cut at 100 MB                                 OpenSTA: syntax error
+SPEF without one net                               one driver with a load has no parasitics
+SDC without ``axi_clk``                            clocks ``clk`` alone
+LVS netlist without one ``VDD`` connection         one supply pin unconnected
+Hand-off item with one line added                  checksum differs from the manifest
+=================================================  ==========================================
 
 Known limitations
 -----------------

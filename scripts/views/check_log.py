@@ -8,6 +8,8 @@ import sys
 EXPLAINED = {
     "STA-1212": "the platform's SIMPLE libraries put timing groups on some output pins; "
                 "OpenROAD suppresses it by the platform's own list, OpenSTA alone shows it",
+    "ORD-2011": "the netlist for LVS is linked against the LEF views alone, so OpenROAD notes "
+                "each master without a Liberty cell",
     "STA-1062": "axi_clk is divided from clk outside the block, so no path joins the two "
                 "pins and the generated clock is timed from its own pin",
 }

@@ -3,6 +3,8 @@
 source [file join [file dirname [info script]] session.tcl]
 
 # Read the platform's technology, cells and SRAMs, then link the netlist
+# The link uses the LEF views alone, as an LVS tool sees the netlist. The SRAMs' Liberty has no
+# supply pins, so with it the SRAMs' supply connections would be dropped.
 set lef_dir [file join $::view_platform lef]
 read_lef -tech [file join $lef_dir asap7_tech_1x_201209.lef]
 foreach name {asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_64x256.lef} {
@@ -25,7 +27,7 @@ foreach inst [$block getInsts] {
     }
 }
 set total [llength [$block getInsts]]
-puts "Physical netlist check: $total instances, [join [lmap {kind count} $kinds {list $count $kind}] {, }]"
+puts "Physical netlist check: $total instances, [join [lmap {kind count} $kinds {format "%d %s" $count $kind}] {, }]"
 
 # Compare with the final database
 set reference [odb::dbDatabase_create]
