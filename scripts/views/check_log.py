@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fail a read-back log that has an error, or a warning that the integration notes do not explain."""
+"""Read-back log check of the ktf views."""
 
 import re
 import sys
