@@ -51,7 +51,8 @@ arc carries the driver of the clock port. Each model also states the block's
 leakage at its corner and declares ``VDD`` and ``VSS`` as supply pins.
 
 ASAP7 comes with one set of extraction rules, so the three SPEF files hold the
-same parasitics, extracted once with sign-off's via resistances.
+same parasitics, extracted once by OpenRCX with the platform's rules. They
+equal the SPEF of the flow's final report.
 
 Read beside the platform's files, the views give no error, and no warning
 other than STA-1062, which is explained under Clocks. OpenSTA alone, which has

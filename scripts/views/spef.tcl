@@ -33,13 +33,6 @@ if {[llength $unrouted]} {
     error "Parasitics: [llength $unrouted] signal nets have no detailed route, first [lrange $unrouted 0 4]"
 }
 
-# Give the cuts the resistances of the sign-off extraction
-# The technology LEF leaves them out. The values are those that the ECO's extraction uses, so
-# that these parasitics match the ECO's timing.
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-
 # Extract with the platform's rules
 # The rules describe one process corner, so the same parasitics serve every timing corner.
 define_process_corner -ext_model_index 0 X
