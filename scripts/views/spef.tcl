@@ -34,7 +34,7 @@ if {[llength $unrouted]} {
 }
 
 # Extract with the platform's rules
-# The rules describe one process corner, so one SPEF serves the slow and the fast model.
+# The rules describe one process corner, so the same parasitics serve every timing corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
 
