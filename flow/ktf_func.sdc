@@ -103,9 +103,14 @@ set_max_delay 1886 -ignore_clock_latency -from [get_ports axi_rst_n]
 # Drop the resets' hold checks, since their edges have no fixed relation to either clock. The
 # layout flow keeps them instead, from the mean clock arrival, as the tester drives both pins
 # in shift mode, so that its hold repair covers the reset paths that shift mode checks.
+#
+# Give that arrival as a number: the mean at the fast corner, where hold is tightest, less the
+# 5% early derate. A reference pin here would move the maximum arrival as well, by the whole
+# tree, and the flow would repair the reset paths against a tighter bound than sign-off's.
+# At the slow corner the number lies earlier than the tree, so the check is pessimistic there.
 if {[info exists ::env(KTF_SCAN_FREE)]} {
-    set_input_delay {*}$core -min 0 [get_ports rst_n]
-    set_input_delay {*}$control -min 0 [get_ports axi_rst_n]
+    set_input_delay -clock clk -min [expr {0.95 * [mean_clock_arrival clk fast]}] [get_ports rst_n]
+    set_input_delay -clock axi_clk -min [expr {0.95 * [mean_clock_arrival axi_clk fast]}] [get_ports axi_rst_n]
 } else {
     set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 }
