@@ -96,12 +96,12 @@ views: eco
 # targets that sign-off does not measure, a shift through every chain and a four-state
 # simulation from reset
 final_checks: views
-	# The chains are those stitched after placement; the ECO adds no flop
-	cp $(RESULTS)/scan_chains.txt $(FINAL)/scan_chains.txt
+	# The chains are those ordered by leaf after the clock tree; the ECO adds no flop
+	cp $(RESULTS)/4_scan_chains.txt $(FINAL)/scan_chains.txt
 	CHECK_ODB=$(FINAL)/6_final.odb openroad -no_splash -exit scripts/check_floorplan.tcl
 	CHECK_ODB=$(FINAL)/6_final.odb SLICE_PLACES=$(RESULTS)/slice_places.txt openroad -no_splash -exit scripts/check_slice.tcl
 	CHECK_ODB=$(FINAL)/6_final.odb CHECK_SPEF=$(VIEWS)/ktf.spef openroad -no_splash -exit scripts/check_final.tcl
-	python3 scripts/scan_shift_sim.py --odb $(FINAL)/6_final.odb --chains $(RESULTS)/scan_chains.txt --work $(FLOW_WORK)/scan_shift_sim
+	python3 scripts/scan_shift_sim.py --odb $(FINAL)/6_final.odb --chains $(RESULTS)/4_scan_chains.txt --work $(FLOW_WORK)/scan_shift_sim
 	bash scripts/x_reset_sim.sh $(FINAL)/6_final.v $(FLOW_WORK)/x_reset_sim/final
 
 # Whole sign-off run with the own checks, from the sources

@@ -139,8 +139,16 @@ if {$added} {
     read_sdc $::env(KTF_SDC_FILE)
 }
 
+# Order the scan chains by leaf before the hold repair sees their links
+source $::env(FLOW_DIR)/scan_leaves.tcl
+ktf_order_chains_by_leaf [file join $::env(RESULTS_DIR) scan_chains.txt] \
+    [file join $::env(RESULTS_DIR) 4_scan_chains.txt]
+estimate_parasitics -placement
+
 # Repair setup and hold with the trees in, then legalize
 repair_timing_helper
+source $::env(FLOW_DIR)/closure_reports.tcl
+ktf_report_hold_buffers "after the clock tree"
 ktf_lvt_clock_cells {clk axi_clk}
 detailed_placement
 check_placement -verbose
