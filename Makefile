@@ -23,7 +23,7 @@ LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_LEFS = $(addprefix $(LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_64x256.lef)
 
-.PHONY: synth floorplan place cts grt route finish eco views final_checks signoff check_floorplan check_slice scan_shift_sim x_reset_sim place_image route_image cases model-check unit function early ci
+.PHONY: synth floorplan place cts grt grt_timing route finish eco views final_checks signoff check_floorplan check_slice scan_shift_sim x_reset_sim place_image route_image cases model-check unit function early ci
 
 # Each stage is built again when the content of what it reads changes, not its date
 # (scripts/stages.py): results whose key still holds are stamped current first.
@@ -42,6 +42,11 @@ cts: place
 grt: cts
 route: grt
 finish: route
+
+# Timing of the globally routed block in the functional mode, with the scan controls held as
+# sign-off holds them
+grt_timing: grt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_timing.tcl RUN_LOG_NAME_STEM=5_1_grt_timing
 
 check_floorplan: place
 	CHECK_ODB=$(RESULTS)/3_place.odb openroad -no_splash -exit scripts/check_floorplan.tcl

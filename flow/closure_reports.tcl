@@ -77,7 +77,7 @@ proc ktf_report_insertion {label} {
 # Global-route length of each clock net against the half-perimeter of its pins
 proc ktf_report_clock_routes {label file_name} {
     set block [ord::get_db_block]
-    set micron [double [$block getDbUnitsPerMicron]]
+    set micron [expr {double([$block getDbUnitsPerMicron])}]
     set names {}
     set perimeters {}
     foreach net [$block getNets] {

@@ -83,10 +83,12 @@ export SKIP_ANTENNA_REPAIR = 1
 # 1,400 overflowed tiles from the 10th to the 20th of 30 congestion iterations
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
-# Repair after the clock tree only. At about 125,000 cells the global router's repair of
-# slew alone took 20 minutes and each incremental reroute after it over 20 more.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair slew, load, setup and hold again on the global routes' parasitics, since the routed
+# clock tree and nets differ from the placement estimate that the clock tree stage repaired
+# against. The incremental reroutes after each repair may end with overflow.
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 export DETAILED_ROUTE_END_ITERATION = 12
 export SKIP_REPORT_METRICS = 1
 

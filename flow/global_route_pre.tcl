@@ -21,5 +21,22 @@ if {[info commands ::ktf_global_route] eq ""} {
             lappend args -allow_congestion
         }
         ::ktf_global_route {*}$args
+
+        # Time the first route before anything repairs it
+        if {!$incremental} {
+            set_propagated_clock [all_clocks]
+            estimate_parasitics -global_routing
+            puts [format "Flow mode on the global routes before repair: setup at SS %.1f ps, TNS %.1f ps; hold at FF %.1f ps; hold at SS %.1f ps" \
+                [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] \
+                [worst_slack -corner fast -min] [worst_slack -corner slow -min]]
+        }
     }
 }
+
+# Route the clock nets on M5 to M7. On M4 to M7 they shared M4, 37% used, with the crowded
+# mouth of the context channel, and the router sent clknet_3_0_0_clk_regs round it. M5, M6 and
+# M7 were 15%, 20% and 3% used, and their lower resistance brings the routed insertion delay
+# nearer the tree's estimate on M5. A rule of double width and spacing, on every clock net or
+# only on those that drive no register, made the router drop it net by net (GRT-0273), each
+# time after ten more congestion iterations, so the clock nets keep the default rule.
+set_routing_layers -clock M5-M7
