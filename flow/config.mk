@@ -64,11 +64,16 @@ export PLACE_DENSITY = 0.60
 
 # Clock trees: the SRAM clock pins leave the clock net before the tree builder and join the
 # register tree after it; cts_post.tcl balances axi_clk to clk, reads the SDC again so that
-# the port budgets follow the trees, and repairs timing.
+# the port budgets follow the trees, orders the scan chains by leaf and repairs timing.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# Hold margin of both repairs. On the block of the second detailed route the functional
+# hold slack at FF was -92.3 ps on the global routes and -97.2 ps once routed and extracted, so
+# 15 ps covers the step from global to detailed routing. The clock tree stage repairs against
+# placement parasitics and lost 42.5 ps of hold to the global routes, more than the margin,
+# and the repair on the global routes takes that up.
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 

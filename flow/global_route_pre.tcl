@@ -36,7 +36,8 @@ if {[info commands ::ktf_global_route] eq ""} {
 # Route the clock nets on M5 to M7. On M4 to M7 they shared M4, 37% used, with the crowded
 # mouth of the context channel, and the router sent clknet_3_0_0_clk_regs round it. M5, M6 and
 # M7 were 15%, 20% and 3% used, and their lower resistance brings the routed insertion delay
-# nearer the tree's estimate on M5. A rule of double width and spacing, on every clock net or
-# only on those that drive no register, made the router drop it net by net (GRT-0273), each
-# time after ten more congestion iterations, so the clock nets keep the default rule.
+# nearer the tree's estimate on M5. The tree builder gives its 48 upper nets rules of its
+# own. A rule of double width and spacing on more of them, on every clock net or on the 232
+# that drive no register, made the router drop it net by net (GRT-0273), each time after ten
+# more congestion iterations, so the other clock nets keep the default rule.
 set_routing_layers -clock M5-M7

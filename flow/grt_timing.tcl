@@ -3,6 +3,7 @@
 # Read the block alone, since the flow's written constraints carry port delays with
 # reference pins, which OpenSTA can't replace
 source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_1_grt.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
