@@ -23,7 +23,7 @@ LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_LEFS = $(addprefix $(LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_64x256.lef)
 
-.PHONY: synth floorplan place cts grt route finish eco views view_files view_check final_checks signoff check_floorplan check_slice scan_shift_sim x_reset_sim place_image route_image cases model-check unit function early ci
+.PHONY: synth floorplan place cts grt grt_timing route finish eco views view_files view_check final_checks signoff check_floorplan check_slice scan_shift_sim x_reset_sim place_image route_image cases model-check unit function early ci
 
 # Each stage is built again when the content of what it reads changes, not its date
 # (scripts/stages.py): results whose key still holds are stamped current first.
@@ -42,6 +42,11 @@ cts: place
 grt: cts
 route: grt
 finish: route
+
+# Timing of the globally routed block in the functional mode, with the scan controls held as
+# sign-off holds them
+grt_timing: grt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_timing.tcl RUN_LOG_NAME_STEM=5_1_grt_timing
 
 check_floorplan: place
 	CHECK_ODB=$(RESULTS)/3_place.odb openroad -no_splash -exit scripts/check_floorplan.tcl
@@ -135,12 +140,12 @@ view_check:
 # targets that sign-off does not measure, a shift through every chain and a four-state
 # simulation from reset
 final_checks: views
-	# The chains are those stitched after placement; the ECO adds no flop
-	cp $(RESULTS)/scan_chains.txt $(FINAL)/scan_chains.txt
+	# The chains are those ordered by leaf after the clock tree; the ECO adds no flop
+	cp $(RESULTS)/4_scan_chains.txt $(FINAL)/scan_chains.txt
 	CHECK_ODB=$(FINAL)/6_final.odb openroad -no_splash -exit scripts/check_floorplan.tcl
 	CHECK_ODB=$(FINAL)/6_final.odb SLICE_PLACES=$(RESULTS)/slice_places.txt openroad -no_splash -exit scripts/check_slice.tcl
 	CHECK_ODB=$(FINAL)/6_final.odb CHECK_SPEF=$(VIEWS)/ktf.spef openroad -no_splash -exit scripts/check_final.tcl
-	python3 scripts/scan_shift_sim.py --odb $(FINAL)/6_final.odb --chains $(RESULTS)/scan_chains.txt --work $(FLOW_WORK)/scan_shift_sim
+	python3 scripts/scan_shift_sim.py --odb $(FINAL)/6_final.odb --chains $(RESULTS)/4_scan_chains.txt --work $(FLOW_WORK)/scan_shift_sim
 	bash scripts/x_reset_sim.sh $(FINAL)/6_final.v $(FLOW_WORK)/x_reset_sim/final
 
 # Whole sign-off run with the own checks, from the sources
