@@ -38,9 +38,14 @@ context_channel     3a93e6c  clock tree      -30.7     -3,534    7.5      -     
 route_second        3a93e6c  global route    -         -         -        8         -    -
 route_second        3a93e6c  detailed route  -234.0    -30,286   -97.2    -         0    -
 route_second        72215d9  sign-off        -624.1    -86,130   -27.6    -         91   -
+grt_closure         3a93e6c  global route    -239.0    -45,005   -92.3    8         -    -
+grt_closure         1354253  clock tree      -18.3     -417      8.7      -         -    -
+grt_closure         0bf8c47  global route    -69.8     -458      -0.1     78        -    -
 ==================  =======  ==============  ========  ========  =======  ========  ===  ==========
 
 Overflow is the share of global-placement tiles whose routing estimate
-overflows, and at global routing the router's total overflow in tracks. Hold
-is the worst hold slack at FF in ps, timed from the clock tree on. Area is the
+overflows, and at global routing the router's total overflow in tracks after
+its first route. Hold is the worst hold slack at FF in ps, timed from the
+clock tree on. The global route rows of grt_closure are timed on the global
+routes, in sign-off's functional mode. Area is the
 design area that the flow reports, macros included.
