@@ -131,8 +131,9 @@ Total                      14,000       9,828        10,930
 
 A buffer counts in the first class that it reaches through other hold
 buffers. The scan class fell by 76%. The functional class grew by 1,650 at
-the tree, which this run does not explain. The reset pins account for at most
-14 of them (below).
+the tree only because of that order: on the tree before, 3,209 of the buffers
+counted as scan also delayed functional pins. Buffers that reach any
+functional pin fell from 8,553 to 7,671.
 
 Reset constraint
 ----------------
