@@ -75,9 +75,9 @@ After global routing in this run:
    Clock insertion on the global routes: clk mean 430.2 ps
    Clock insertion on the global routes: axi_clk mean 413.0 ps
 
-The worst ratios belong to leaf nets of a dozen pins in a 5 um box, whose
-Steiner tree is itself three to four times the half-perimeter. The nets that
-detoured before are now short:
+The worst ratios belong to leaf nets, which join a dozen flops on average
+within about 5 um, where the half-perimeter understates any tree that joins
+them. The two nets that detoured in the build's routes compare as follows:
 
 =============================  =================  =================
 Net                            Rerun, M4 to M7    This run, M5 to M7
@@ -86,8 +86,9 @@ Net                            Rerun, M4 to M7    This run, M5 to M7
 ``delaynet_2_clk``             205.2 um, 4.46 x   77.5 um, 1.69 x
 =============================  =================  =================
 
-``clknet_3_0_0_clk_regs`` now keeps within y = 51 to 72 um, and
-``delaynet_2_clk``, which links a delay buffer above the second context macro
+``clknet_3_0_0_clk_regs`` now keeps within y = 51 to 72 um, where the build
+sent it to y = 93 um, and ``delaynet_2_clk``, which links a delay buffer above
+the second context macro
 with one inside the context channel, no longer goes round the channel's mouth
 through (31, 72) and (65, 87) um. On the global routes the latest clk register
 is clocked at 507.0 ps and the clk skew is 169.2 ps, against 467.1 ps and
@@ -167,10 +168,13 @@ The flow now repairs slew, load, setup and hold again on the global routes
 controls are free, the first route read -66.6 ps of setup and -27.5 ps of
 hold at FF. The repair fixed 232 slew violations with 361 buffers, brought the
 setup failures from 708 endpoints to 41 with 781 resized cells and 108
-buffers, and inserted 795 hold buffers for 819 endpoints. Both incremental
-reroutes ended within 80 s.
+buffers, and inserted 795 hold buffers for 819 endpoints. It ended at
+-82.1 ps of setup, all on the clock-gating check described below, and -0.1 ps
+of hold at FF. Both incremental reroutes ended within 80 s.
 
-In sign-off's functional mode (``flow/grt_timing.tcl``, scan controls held):
+In sign-off's functional mode (``flow/grt_timing.tcl``, scan controls held),
+against the build's own global routes and the rerun of the build's tree with
+its settings (see Clock routes):
 
 ============================  ===============  ===============  ==============
 Check                         Build, global    Rerun, global    This run,
@@ -226,10 +230,10 @@ Total  27.84%     8         27.80%     78
 
 The overflow moved to M6, the only horizontal layer the clocks may use. The
 congestion report of the first route lists two tiles, over the second context
-macro and at the channel's mouth. After the repairs and both incremental reroutes the
-congestion report lists 2 tiles with one track of overflow each, at (74.7,
-53.0) and (59.9, 48.5) um. The incremental routes print no layer table.
-Wire length is 1,071,063 um after the first route.
+macro and at the channel's mouth. After the repairs and both incremental
+reroutes it lists 2 tiles with one track of overflow each, at (74.7, 53.0) and
+(59.9, 48.5) um. The incremental routes print no layer table. The first route
+has 1,071,063 um of wire.
 
 Open
 ----
