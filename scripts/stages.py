@@ -46,9 +46,10 @@ STAGES = [
                  "flow/scan_stitch.tcl", "flow/scan_trace.tcl", "flow/checks.tcl", "flow/detail_place.tcl",
                  "flow/lvt_clock.tcl", "scripts/check_floorplan.tcl"]),
     dict(name="cts", after="place", variant="base", marker="4_cts.odb", prefixes=["4_"], names=[],
-         inputs=["flow/cts_pre.tcl", "flow/cts_post.tcl", "flow/lvt_clock.tcl", "flow/ktf_func.sdc"]),
+         inputs=["flow/cts_pre.tcl", "flow/cts_post.tcl", "flow/lvt_clock.tcl", "flow/ktf_func.sdc",
+                 "flow/scan_leaves.tcl", "flow/closure_reports.tcl"]),
     dict(name="grt", after="cts", variant="base", marker="5_1_grt.odb", prefixes=["5_1_"], names=["route.guide"],
-         inputs=["flow/global_route_pre.tcl"]),
+         inputs=["flow/global_route_pre.tcl", "flow/global_route_post.tcl", "flow/closure_reports.tcl"]),
     dict(name="route", after="grt", variant="base", marker="5_route.odb", prefixes=["5_2_", "5_3_", "5_route"],
          names=[], inputs=[]),
     dict(name="finish", after="route", variant="base", marker="6_final.gds", prefixes=["6_"], names=[],
@@ -59,7 +60,7 @@ STAGES = [
 NAMES = [stage["name"] for stage in STAGES]
 
 # Files of flow/ that no stage of the main flow reads
-OUTSIDE = set()
+OUTSIDE = {"flow/grt_timing.tcl"}
 
 
 def stage_files(pattern_list):
