@@ -48,9 +48,12 @@ module ktf_seed_intake (
 
     assign seed_ready = ready & rst_n;
 
+    // The register is empty whenever ready is high, so it takes the port in every such
+    // cycle. The gate then sees only flops, since seed_valid would reach its enable
+    // ahead of the gate's early clock.
     ktf_clock_gate u_beat_gate (
         .clk         (clk),
-        .enable      (accept | rst),
+        .enable      (ready | rst),
         .test_enable (scan_en),
         .gated_clk   (beat_clk)
     );
