@@ -11,6 +11,7 @@ module ktf_tb;
   localparam int COMPLETE = 2;
   localparam int CLEARED = 3;
   localparam int PROBE = -1;
+  localparam int READY_EVENTS = 4;
   localparam longint IDLE_LIMIT = 30000;
   localparam int LAST_MISSING = 1;
   localparam int LAST_EARLY = 2;
@@ -199,6 +200,14 @@ module ktf_tb;
   int final_row_checked;
   int buffer_checked;
   bit need_final_row_order;
+
+  // Track order within an event, and trk_ready falls by beat kind and length
+  int expect_sequence [256][$];
+  int ready_low_left;
+  int ready_falls [4][3];
+  int ready_fall_total [4];
+  int ready_busy_falls;
+  bit need_ready_phases;
 
   // Bench state
   longint cycle;
@@ -486,6 +495,18 @@ module ktf_tb;
     if (position >= 0) final_row_keys[label].delete(position);
   endfunction
 
+  // Check that the tracks of an event leave in the order in which they finish
+  function automatic void check_sequence(input int label, input int index);
+    if (expect_sequence[label].size() == 0) return;
+    if (expect_sequence[label][0] != index) begin
+      fail($sformatf("track of event %0d seed %0d left ahead of seed %0d, which finishes first", label, index,
+                     expect_sequence[label][0]));
+      foreach (expect_sequence[label][i]) if (expect_sequence[label][i] == index) expect_sequence[label].delete(i);
+    end else begin
+      void'(expect_sequence[label].pop_front());
+    end
+  endfunction
+
   function automatic void collect_beat(input logic [255:0] beat);
     int label;
     int index;
@@ -508,6 +529,7 @@ module ktf_tb;
           else if (track_seen.exists(key)) fail($sformatf("track of event %0d seed %0d sent twice", label, index));
           else begin
             check_finish_order(label, key);
+            check_sequence(label, index);
             if (((beat ^ expect_head[key]) & expect_head_mask[key]) != 0) begin
               fail($sformatf("head of event %0d seed %0d differs:%s", label, index, field_diff(1'b0, expect_head[key], beat, expect_head_mask[key])));
               $display("  expected %h", expect_head[key]);
@@ -776,6 +798,62 @@ module ktf_tb;
     end
   endfunction
 
+  // Straight tracks without clusters, started so that they finish in the reverse of their seed order
+  function automatic int add_ready_event(input logic [7:0] label, input bit hold);
+    localparam int ROWS [6] = '{15, 35, 47, 55, 61, 63};
+    job_t job;
+    logic [255:0] seed;
+    logic [255:0] head;
+    logic [255:0] tail;
+    int key;
+    job = '{default: 0};
+    job.source = PROBE;
+    job.label = label;
+    job.seed_first = send_seeds.size();
+    job.seed_count = 7;
+    for (int i = 0; i < 6; i++) job.settings[i] = DEFAULTS[i];
+    job.settings[5] = 0;
+    job.tracks = 6;
+    job.after_previous = 1'b1;
+    job.hold_track_link = hold;
+    claim_label(label, jobs.size());
+    for (int i = 0; i < 6; i++) begin
+      seed = '0;
+      seed[23:0] = 24'd32 << 16;
+      seed[47:24] = 24'd32 << 16;
+      seed[137:120] = 18'd1475;
+      seed[155:138] = 18'd1475;
+      seed[173:156] = 18'd419;
+      seed[191:174] = 18'd419;
+      seed[209:192] = 18'd4295;
+      seed[219:210] = 10'(i);
+      seed[227:220] = label;
+      seed[233:228] = 6'(ROWS[i]);
+      send_seeds.push_back(seed);
+      key = int'(label) * 1024 + i;
+      head = '0;
+      head[119:0] = seed[119:0];
+      head[245:236] = 10'(i);
+      head[253:246] = label;
+      tail = '0;
+      tail[167:162] = 6'd63;
+      tail[181:175] = 7'(63 - ROWS[i]);
+      tail[245:236] = 10'(i);
+      tail[253:246] = label;
+      tail[255:254] = 2'd1;
+      expect_head[key] = head;
+      expect_tail[key] = tail;
+      expect_head_mask[key] = {28'hFFFFFFF, 108'd0, 120'hFFFFFFFFFFFFFFFFFFFFFFFFFFFFFF};
+      expect_tail_mask[key] = {94'h3FFFFFFFFFFFFFFFFFFFFFFF, 162'd0};
+      job.steps += longint'(63 - ROWS[i]);
+      expect_sequence[label].push_front(i);
+    end
+    send_seeds.push_back({2'd1, 26'd0, label, 220'd0});
+    expect_end[label] = {2'd2, label, 246'd6};
+    jobs.push_back(job);
+    return jobs.size() - 1;
+  endfunction
+
   // Cluster stream driver
   function automatic logic [127:0] cluster_word(input int job, input int k);
     if (jobs[job].source == PROBE) return '1;
@@ -1022,18 +1100,47 @@ module ktf_tb;
     seed_job = jobs.size();
   endtask
 
+  // Drop trk_ready for 1 to 3 cycles in turn at a waiting head, tail or end-of-event beat, and in the cycle after a
+  // tail. After the last tail of an event the link stays ready, so that the end-of-event beat gets its own fall.
+  function automatic bit sweep_ready(input bit tail_taken, input int tail_label);
+    int kind;
+    int length;
+    if (ready_low_left > 0) begin
+      ready_low_left--;
+      return 1'b0;
+    end
+    if (!trk_ready) return 1'b1;
+    if (tail_taken && label_received[tail_label] >= jobs[label_job[tail_label]].tracks) return 1'b1;
+    if (tail_taken) kind = 2;
+    else if (!trk_valid) return 1'b1;
+    else if (trk_data[255:254] == 2'd0) kind = 0;
+    else if (trk_data[255:254] == 2'd1) kind = 1;
+    else kind = 3;
+    length = ready_fall_total[kind] % 3;
+    ready_falls[kind][length]++;
+    ready_fall_total[kind]++;
+    if (kind == 2 && trk_valid) ready_busy_falls++;
+    ready_low_left = length;
+    return 1'b0;
+  endfunction
+
   // Track link ready
   task automatic trk_ready_driver();
     bit hold;
+    bit tail_taken;
+    int tail_label;
     hold = 1'b0;
     forever begin
       @(posedge clk);
       if (trk_valid && trk_ready && trk_data[255:254] == 2'd0 && hold_after_head) hold = 1'b1;
       if (!hold_after_head) hold = 1'b0;
+      tail_taken = trk_valid && trk_ready && trk_data[255:254] == 2'd1;
+      tail_label = int'(trk_data[253:246]);
       #(drive_delay);
       if (hold || track_link_held) trk_ready = 1'b0;
       else if (trk_mode == 0) trk_ready = 1'b1;
-      else trk_ready = $urandom_range(9, 0) < 6;
+      else if (trk_mode == 1) trk_ready = $urandom_range(9, 0) < 6;
+      else trk_ready = sweep_ready(tail_taken, tail_label);
     end
   endtask
 
@@ -1762,6 +1869,12 @@ module ktf_tb;
     expect_framing = 1'b0;
     core_release_edges = 0;
     control_release_edges = 0;
+    ready_low_left = 0;
+    ready_busy_falls = 0;
+    for (int kind = 0; kind < 4; kind++) begin
+      ready_fall_total[kind] = 0;
+      for (int length = 0; length < 3; length++) ready_falls[kind][length] = 0;
+    end
     for (int i = 0; i < 6; i++) shadow[i] = DEFAULTS[i];
     for (int l = 0; l < 256; l++) begin
       label_job[l] = -1;
@@ -1778,6 +1891,7 @@ module ktf_tb;
       label_seed_total[l] = 0;
       label_first_final_row[l] = -1;
       final_row_keys[l].delete();
+      expect_sequence[l].delete();
     end
   endfunction
 
@@ -1793,6 +1907,7 @@ module ktf_tb;
     min_checked = 1;
     need_interleave = 1'b0;
     need_final_row_order = 1'b0;
+    need_ready_phases = 1'b0;
     case (test_name)
       "workload": begin
         load_case("workload");
@@ -1820,14 +1935,16 @@ module ktf_tb;
       "backpressure": begin
         load_case("workload");
         for (int s = 0; s < source_count; s++) job = add_job(s, source_event[s]);
+        for (int e = 0; e < READY_EVENTS; e++) job = add_ready_event(8'(100 + e), e % 2 == 1);
         trk_mode = 1;
         axi_random_ready = 1'b1;
         axi_jitter = 1'b1;
         cluster_gaps = 1'b1;
         seed_gaps = 1'b1;
         axi_noise = 1'b1;
-        min_checked = 2;
+        min_checked = source_count + READY_EVENTS;
         need_interleave = 1'b1;
+        need_ready_phases = 1'b1;
       end
       "order": begin
         load_case("order");
@@ -1912,6 +2029,7 @@ module ktf_tb;
         overlap_scenario(overlap_job);
       end
       "corners": corner_scenario();
+      "backpressure": ready_phase_scenario();
       "empty": begin
         wait_jobs(5);
         if (interleaves == 0) fail("no two events interleaved on the track link");
@@ -1922,6 +2040,29 @@ module ktf_tb;
     wait_jobs(jobs.size());
     if (test_name == "latency") measure_latency(1, 2);
   endtask
+
+  // Sweep trk_ready over the probe events once the workload has left. Seeds and clusters then flow without gaps,
+  // so that the tracks of each event finish in the reverse of their seed order.
+  task automatic ready_phase_scenario();
+    wait_jobs(jobs.size() - READY_EVENTS);
+    seed_gaps = 1'b0;
+    cluster_gaps = 1'b0;
+    trk_mode = 2;
+    $display("sweeping trk_ready falls from cycle %0d", cycle);
+  endtask
+
+  // Every kind of beat must have seen trk_ready fall for 1, 2 and 3 cycles
+  function automatic void check_ready_phases();
+    string kinds [4] = '{"head", "tail", "after a tail", "end of event"};
+    for (int kind = 0; kind < 4; kind++) begin
+      $display("trk_ready falls at %s: %0d, %0d, %0d for 1, 2, 3 cycles", kinds[kind], ready_falls[kind][0],
+               ready_falls[kind][1], ready_falls[kind][2]);
+      for (int length = 0; length < 3; length++) begin
+        if (ready_falls[kind][length] == 0) fail($sformatf("trk_ready never fell for %0d cycles at %s", length + 1, kinds[kind]));
+      end
+    end
+    $display("%0d falls after a tail met the next beat already waiting", ready_busy_falls);
+  endfunction
 
   // Framing error bit of STATUS
   task automatic check_framing(input bit expected, input string when);
@@ -1998,6 +2139,10 @@ module ktf_tb;
     if (checked_events < min_checked) fail($sformatf("only %0d events checked, expected at least %0d", checked_events, min_checked));
     if (need_interleave && interleaves == 0) fail("no two events interleaved on the track link");
     if (need_final_row_order && final_row_checked == 0) fail("no track left behind a seed of its event that starts at row 63");
+    for (int l = 0; l < 256; l++) begin
+      if (expect_sequence[l].size() != 0) fail($sformatf("event %0d: %0d tracks never left in order", l, expect_sequence[l].size()));
+    end
+    if (need_ready_phases) check_ready_phases();
     if (b_outstanding != 0 || r_outstanding != 0) fail($sformatf("%0d B and %0d R beats missing", b_outstanding, r_outstanding));
   endtask
 
