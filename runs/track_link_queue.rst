@@ -135,6 +135,22 @@ reset_core, empty and saturate tests (1,637 beats). With a read pointer that
 did not always advance, it reported errors and the bench stopped on its
 watchdog.
 
+The ``backpressure`` run now ends with four probe events of six tracks each,
+over which ``trk_ready`` is dropped for 1, 2 and 3 cycles in turn at a waiting
+head, a waiting tail, a waiting end-of-event beat and the cycle after a tail.
+The run fails if any of these 12 cases never occurs, or if the tracks of a
+probe event leave in any other order than the reverse of their seed order, in
+which they finish. With it, ``signoff run signoff/ktf.toml --only
+design,bench,coverage,mutants`` passed all four checks with the figures of
+this change in the table above (1,006 of 1,006 lines, 493 of 495 branches, 28
+of 30 and 19 of 20 mutants). A copy of the track output that lets a waiting
+end-of-event beat go in the third cycle of a fall passed the old
+``backpressure`` run and failed the new one (``trk_valid fell before its beat
+was accepted``). Copies of the bench that expect seed order, or drop the pin
+for at most 2 cycles, failed on the order and on the missing 3-cycle falls. No
+fall after a tail met the next beat already waiting, because a track is read
+only into an empty queue, so that case is counted but not required.
+
 Not checked
 -----------
 
