@@ -254,8 +254,10 @@ other ``seed_*``    up to 8.5 fF
 
 The cluster stream and the seed link are received by skid buffers, so each
 input goes straight into a flop and each ready output comes from one. On the
-links where the block sends, the ready input drives the load enable of the
-output register in the same cycle.
+track link, the beats leave from a queue of two entries, and ``trk_ready``
+moves only its read pointer and two valid flags. On the AXI response channels
+the ready input drives the load enable of the output register in the same
+cycle.
 
 Some ports have no arc in the models, because nothing inside reads them or a
 tie cell drives them: ``axil_araddr[1:0]``, ``axil_awaddr[1:0]``,

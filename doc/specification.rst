@@ -604,9 +604,13 @@ enable of every gate is tied to ``scan_en``. The enables are forced on during
 reset, so every gated flop sees the clock edges that apply its synchronous
 reset.
 
-No gate enable may see ``trk_ready``. It arrives 515 ps after the registers'
-mean clock edge, and the tree builder clocks a gate about 200 ps ahead of its
-registers, so such an enable could not close. The track output therefore sends
+No gate enable may see an input port. The tree builder clocks a gate about
+200 ps ahead of its registers, and a port's budget is measured from the
+registers' mean clock edge, so such an enable could not close. The seed
+intake's input register is empty whenever ``seed_ready`` is high, so its gate
+opens on the registered ready alone and the register takes the port in each
+such cycle. ``trk_ready`` arrives 515 ps after the registers' mean clock edge,
+and the track output therefore sends
 its beats from a queue of two entries that is written from registered state
 alone. ``trk_ready`` moves only the read pointer and the two valid flags, and
 the flops that report a sent tail or end-of-event beat in the next cycle.
