@@ -10,90 +10,98 @@ OpenROAD-flow-scripts and the Tcl hooks in `flow/`, and aimed at 1.06 GHz
 
 ![Routed layout](runs/ktf_route.png)
 
-**The block is not signed off.** The current layout has gone the whole way
-from RTL to GDS, the hand-off views, the own final checks and a whole
-`signoff run`, which ended SIGNOFF FAIL (runs/route_second.rst, figures in
-`runs/signoff.csv`). It was built from the stage inputs of commit `3a93e6c`
-(the frozen RTL of `07deb43`) with the ECO stage of `72215d9`, by `make` up to
-the ECO's global route and then by the same commands as `make signoff`'s
-recipe, run by hand, and sign-off ran at `72215d9`; the picture above is that
-block. Bench,
-coverage and mutant figures are from that sign-off run.
+**The block is not signed off.** The picture above is the last routed layout,
+built from the stage inputs of commit `3a93e6c` (RTL of `07deb43`) with the
+ECO stage of `72215d9`. A whole `signoff run` of it ended SIGNOFF FAIL
+(runs/route_second.rst, figures in `runs/signoff.csv`), and the hand-off views
+in `make views` are written from it. Since then the RTL has changed in two
+places, each after a timing report: the track link sends from a two-entry
+queue (`293d45e`) and the seed intake's input gate no longer sees `seed_valid`
+(`5db9d0b`). That RTL has been synthesized, placed and checked by `make ci`
+(figures marked `5db9d0b` below), and its clock tree and global routes are
+GLOBAL_ROUTE_STATUS. Nothing of it has been routed in detail.
 
-**RTL freeze.** The RTL of commit `07deb43` is frozen. It takes the raw reset
-pins out of the registers' next states (`eb2067a`) and computes every register
-once. The outline is fixed from its synthesis: a core of 249.48 x 166.32 um in
-a die of 253.80 x 170.64 um (43,309 um2). A later RTL change needs a reason
-from a report, a review or a failing test.
+**RTL freeze.** The RTL of `07deb43` was frozen, and the outline is fixed from
+its synthesis: a core of 249.48 x 166.32 um in a die of 253.80 x 170.64 um
+(43,309 um2), now a locked goal. The two changes above keep the freeze's
+outline and interfaces. The freeze is not declared again at a new commit,
+because the helix step of the predictor, which belongs to the same freeze, is
+not merged (below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Row-step throughput | 8 cycles per step | 7.999 | sign-off `bench`, `72215d9` |
-| Row-step latency | 40 cycles | 39 cycles | sign-off `bench`, `72215d9` |
-| Setup at SS, routed | 0 | -234.0 ps, 717 endpoints (update array adders after a detoured clock net) | runs/route_second.rst, `3a93e6c` |
+| Row-step throughput | 8 cycles per step | 7.999 | sign-off `bench`, `5db9d0b` |
+| Row-step latency | write-back by c40 | 39 cycles | sign-off `bench`, `5db9d0b` |
+| Setup at SS, placed | 0 | +1.3 ps after the placement repair (flow's functional mode, derates and uncertainty) | `make ci`, `5db9d0b` |
+GRT_ROWS| Setup at SS, routed | 0 | -234.0 ps, 717 endpoints (update array adders after a detoured clock net) | runs/route_second.rst, `3a93e6c` |
 | Hold at SS and FF, routed | 0 | -90.9 ps at SS, -97.2 ps at FF | runs/route_second.rst, `3a93e6c` |
 | Setup at SS after the ECO | 0 | -624.1 ps, 1,058 endpoints (rerouted operand nets) | runs/route_second.rst, `72215d9` |
 | Hold after the ECO | 0 | +6.0 ps at SS, -27.6 ps at FF | runs/route_second.rst, `72215d9` |
-| Global routing | no overflow | 8 tracks | runs/route_second.rst, `3a93e6c` |
 | Detailed routing | no violation | 0 before the ECO, 91 after it (first context macro's pin edge) | runs/route_second.rst |
 | axi_clk tree against the core tree | within 30 ps of its mean | 395.6 against 425.5 ps, routed | `make final_checks`, `72215d9` |
-| Scan | 8 core chains and 1 AXI chain | 8 of 2,151 or 2,152 flops, 1 of 173, all shifted on the final netlist | `make final_checks`, `72215d9` |
-| Sliced registers off their place | 0 | 0 of 1,269, routed | `make final_checks`, `72215d9` |
+| Scan | 8 core chains and 1 AXI chain | 8 of 2,152 flops, 1 of 173, all shifted on the placed netlist | `make ci`, `5db9d0b` |
+| Sliced registers off their place | 0 | 0 of 1,269, placed; 0 routed at `72215d9` | `make ci`, `5db9d0b` |
 | SLVT share | at most 25% | 3.8%, routed | `make final_checks`, `72215d9` |
 | Flops and clock cells LVT | all | all, routed | `make final_checks`, `72215d9` |
 | Static IR drop | 3% | 1.37% VDD, 1.36% VSS, routed | sign-off `ir`, `72215d9` |
-| Synthesized cells | about 50,000 (ceiling 100,000) | 103,324 (22,450 um2 with the macros) | `07deb43` |
-| Outline | 3:2 at 54% | 249.48 x 166.32 um core, 54.1% after synthesis, 63.4% routed | `07deb43`, `72215d9` |
-| Line and branch coverage | 90% | 100% and 99.6% | sign-off `coverage`, `72215d9` |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | sign-off `mutants`, `72215d9` |
+| Synthesized cells | about 100,000 (sign-off allows 150,000) | 104,279 (22,556 um2 with the macros) | `make ci`, `5db9d0b` |
+| Outline | 253.80 x 170.64 um die | 249.48 x 166.32 um core, 58.5% placed, 63.4% routed at `72215d9` | `make ci`, `5db9d0b` |
+| Line and branch coverage | 90% | 100% and 99.6% | sign-off `coverage`, `5db9d0b` |
+| Mutants caught | 85%, 70% of control | 28 of 30, 19 of 20 control | sign-off `mutants`, `5db9d0b` |
 
 ## What is closed and what is open
 
 Closed: the specification and the bit-exact reference model, the full RTL at
 MULTIPLIERS = 8 with every register computed once, the self-checking bench
 with twelve runs (with the order of the track link against the seed link and
-the buffers), coverage and mutants, the constraints of both modes, scan
-insertion and stitching with the shift simulation, the slice placement, the
-clock trees with the SRAM clock pins on the register tree and the AXI tree
-balanced, global and detailed routing without overflow or violation, the ECO
-stage run to its end, GDS, the hand-off views (LEF, SPEF, Liberty at SS and FF
-each in a session of its own, netlist, SDC), and the own final checks
-(floorplan, keep-out, pins, macros, layers, SLVT share, LVT clock cells,
-utilization, domain balance, slices, the shift through every chain and the
-four-state reset simulation of the final netlist). On the final layout
-sign-off passes, among others, crossings (the resets reach no next state),
-IR drop, power, gatesim, equiv, macros, grid, corners and parasitics. Each
-layout stage is rebuilt when the content of what it reads changes
-(`scripts/stages.py`), so `make signoff` resumes a stopped build at its last
-finished stage.
+the buffers, and `trk_ready` falling in each phase of a two-beat track),
+coverage and mutants, the constraints of both modes, scan insertion and
+stitching with the shift simulation, the chains ordered again by clock-tree
+leaf after the tree, the slice placement, the clock trees with the SRAM clock
+pins on the register tree and the AXI tree balanced, clock nets routed on M5
+to M7, a timing repair on the global routes, the layout flow's reset
+constraint as sign-off's, GDS, the hand-off views with their read-back checks
+(LEF with the keep-out, Liberty at SS, FF and TT each in a session of its own,
+SPEF per corner, netlists with and without fill, SDC per mode, a manifest),
+the integration notes, and the own final checks (floorplan, keep-out, pins,
+macros, layers, SLVT share, LVT clock cells, utilization, domain balance,
+slices, the shift through every chain and the four-state reset simulation of
+the final netlist). On the last routed layout sign-off passes, among others,
+crossings, IR drop, power, gatesim, equiv, macros, grid, corners and
+parasitics. Each layout stage is rebuilt when the content of what it reads
+changes (`scripts/stages.py`).
 
 Open, each listed in `signoff/pending`:
 
-- Timing. The routed block misses setup by 234.0 ps and hold by 97.2 ps. The
-  worst paths launch through `clknet_3_0_0_clk_regs`, which the global router
-  sent 130 um round the crowded mouth of the context channel (177.7 um of wire
-  for a half-perimeter of 48.0 um). `trk_ready` into the track output's beat
-  register misses too (-145.1 ps routed).
-- The ECO. Its repair reached -85.7 ps of setup, but its hold buffers and the
-  incremental global route again sent nets round the channel's mouth, so the
-  rerouted block misses setup by 624.1 ps and leaves 91 routing violations at
-  the first context macro's pin edge, where the write data's hold buffers
-  stand. Slew, capacitance, LVS and the GDS rules follow from it, and the
-  context read registers' clock arrival is up to 96.4 ps from the mean.
-  Sign-off's routing check counts 44,499 violations, most of them minimum
-  areas and corner spacings: the ECO wrote its database after extraction,
-  which drops the router's patches. The script writes it first since this
-  run, which has not yet been repeated.
-- The layout flow's reset constraint also moves the resets' maximum arrival by
-  the clock tree, which the flow's repair then chases.
+- The helix step. The predictor on main steps a parabola in x with slopes per
+  row. The helix step with its exact Jacobian is specified, modelled, built
+  and tested, and it passes the function checks of sign-off, but it
+  synthesizes to 174,309 cells and 74.4% of the fixed core, over the 62% that
+  the floorplan check allows (runs/helix_budget.rst). It is not merged, and
+  one of the latency bound, the Jacobian's precision or the outline has to
+  move first.
+- Timing of a routed layout of the current RTL, which has not been routed in
+  detail. On the last routed layout setup missed by 234.0 ps and hold by
+  97.2 ps, behind a clock net that the router sent round the context
+  channel's mouth. With the closure flow the same placed block reaches
+  -69.8 ps and -0.1 ps on its global routes (runs/grt_closure.rst).
+- The ECO. On the last layout its hold buffers and incremental global route
+  sent nets round the channel's mouth, so the rerouted block missed setup by
+  624.1 ps and left 91 routing violations, and slew, capacitance, LVS, the GDS
+  rules, the port registers' clock arrival and the router's patches follow
+  from it (its database is now written before extraction, not yet run).
+- The context channel's arrangement and the clock tree's levels are being
+  studied at placement and at the clock tree.
 - The bench does not check which of two tracks finishing in one window leaves
   first, since the interface does not fix it at the ports, so one control
   mutant survives.
-- The helix step of the predictor, and the size of the design against the
-  planned 50,000 cells.
+- Release 1.0 is not marked, since the block is not signed off.
 
-The other surviving mutant cannot be seen at the ports: a wrong shift of a
-negative S11, which `s_ok` already rejects. At MULTIPLIERS 6, which is legal
+Two other mutants survive: a clock inverted at the write-back gate, which
+moves its registers by half a cycle that a zero-delay simulation does not
+see, and a wrong shift of a negative S11, which `s_ok` already rejects. The
+shift simulation checks each chain's length and polarity but not that the
+order of its flops matches the chain file. At MULTIPLIERS 6, which is legal
 but not planned, a row step takes 42 cycles, over the bound of 40.
 
 ## Using it
@@ -111,8 +119,10 @@ a `signoff` run that ends in SIGNOFF PASS signs the block off.
 | `make unit` | Unit benches of the datapath at every legal MULTIPLIERS |
 | `make function` | `signoff run` for design, bench, coverage and mutants |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | The flow, stage by stage, in `build/flow/work`; a stage whose inputs' content is unchanged is not run again |
+| `make grt_timing` | Sign-off's functional-mode timing on the global routes, with the failing endpoints grouped |
 | `make eco` | Timing repair on the routed block in sign-off's modes, then fill, final report and GDS of the repaired block (variant `eco`), which the views, the own checks and sign-off read |
 | `make check_floorplan`, `check_slice`, `scan_shift_sim`, `x_reset_sim` | The project's own checks of the placed design and the synthesized netlist |
+| `make views` | The hand-off views of the final layout, each corner and mode in a session of its own, then read back by OpenROAD, OpenSTA and KLayout (`view_files`, `view_check`) |
 | `make final_checks` | The same checks and `scripts/check_final.tcl` on the final layout |
 | `make signoff` | Builds every stage that is not current, the ECO, the views and the own checks, then runs `signoff` whole and records its figures in `runs/signoff.csv` |
 | `make place_image`, `route_image` | Draw the placed and the final layout |
@@ -123,6 +133,7 @@ a `signoff` run that ends in SIGNOFF PASS signs the block off.
   clocking.
 - `doc/interface.rst`: ports, beat formats, registers and resets.
 - `doc/integration.rst`: what the chip needs to know.
+- `doc/release_notes.rst`: the draft of the release notes.
 - `doc/design_review.rst`: review cases and what covers each.
 - `runs/`: the table of runs and a record of each run that decided something.
 
