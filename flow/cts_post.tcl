@@ -39,9 +39,31 @@ proc ktf_clock_port {net} {
     return ""
 }
 
-# Hang each SRAM clock pin on the nearest leaf of the register tree of its own clock: a net
-# driven by a tree buffer that clocks flops and is reached from the port through buffers
-# alone, so not behind a clock gate.
+# Add a clock buffer fed from a net that drives the given pins on a net of its own. The tree is
+# edited in the database directly, since insert_buffer refuses loads moved since the last
+# parasitics estimate. Detailed placement at the end legalizes the buffer.
+proc ktf_add_clock_buffer {name master from_net loads x y} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $from_net
+    [$inst findITerm Y] connect $net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Give each SRAM clock pin a buffer of its own at the pin, driven from the input of the nearest
+# leaf buffer of the register tree of its own clock. A leaf is a net driven by a tree
+# buffer that clocks flops and is reached from the port through buffers alone, so not behind a
+# clock gate. Each macro's clk pin loads 25 fF, and two of them on one leaf net slowed its
+# edge past 100 ps at TT.
 set leaves {}
 foreach net [$block getNets] {
     lassign [ktf_driver $net] kind driver
@@ -60,9 +82,10 @@ foreach net [$block getNets] {
     }
     set port [ktf_clock_port $net]
     if {$port ne ""} {
-        dict lappend leaves $port [list $net [$driver getLocation]]
+        dict lappend leaves $port [list [[$driver findITerm A] getNet] [$driver getLocation]]
     }
 }
+set sram_index 0
 foreach entry $::ktf_sram_clocks {
     lassign $entry name root
     set macro [$block findInst $name]
@@ -83,9 +106,12 @@ foreach entry $::ktf_sram_clocks {
             set best_distance $distance
         }
     }
-    $iterm connect $best
-    puts [format "Clock: %s clk on %s, driver %.1f um from the pin" $name [$best getName] \
+    set micron [expr {double([$block getDbUnitsPerMicron])}]
+    ktf_add_clock_buffer ktf_sram_clock_$sram_index BUFx12_ASAP7_75t_L $best [list $iterm] \
+        [expr {$pin_x / $micron}] [expr {$pin_y / $micron}]
+    puts [format "Clock: %s clk on its own buffer from %s, %.1f um from the pin" $name [$best getName] \
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    incr sram_index
 }
 
 # Flops and clock-tree cells in LVT, before the trees are measured and repaired
