@@ -124,6 +124,152 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $::env(KTF_SDC_FILE)
 
+source $::env(FLOW_DIR)/port_registers.tcl
+
+proc ktf_clock_arrival {iterm} {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    return [get_property $pin arrival_max_rise]
+}
+
+proc ktf_driver_buffer {net} {
+    lassign [ktf_driver $net] kind driver
+    if {$kind eq "inst" && [ktf_is_buffer $driver]} {
+        return $driver
+    }
+    return NULL
+}
+
+# Sharpen the clock at every clock pin over 60 ps of slew at SS. Sign-off holds the pins to
+# 60 ps at TT, which is about 10% faster. The first pass upsizes the nets' drivers. The second
+# moves the slow pins of each net that is still slow to a buffer of their own at their centre,
+# fed from the net above, so that their arrival stays near that of the net they leave.
+set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set split_index 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set slow_nets {}
+    set slow_pins 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set iterm [$inst findITerm clk]
+        } elseif {[ktf_is_register $inst] || [string match ICG* [$master getName]]} {
+            set iterm [$inst findITerm CLK]
+        } else {
+            continue
+        }
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {[get_property $pin slew_max] > 60.0} {
+            incr slow_pins
+            dict lappend slow_nets [[$iterm getNet] getName] $iterm
+        }
+    }
+    puts "Clock: slew pass $pass, $slow_pins clock pins over 60 ps at SS on [dict size $slow_nets] nets"
+    if {$pass == 3 || !$slow_pins} {
+        break
+    }
+    dict for {net_name pins} $slow_nets {
+        set driver [ktf_driver_buffer [$block findNet $net_name]]
+        if {$driver eq "NULL"} {
+            puts "Clock: $net_name is not driven by a buffer, left as it is"
+            continue
+        }
+        if {$pass == 1} {
+            set size [lsearch -exact $sizes [[$driver getMaster] getName]]
+            if {$size >= 0 && $size < [llength $sizes] - 1} {
+                $driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+            }
+            puts "Clock: $net_name, [llength $pins] slow pins, driver [$driver getName] now [[$driver getMaster] getName]"
+            continue
+        }
+        set x 0
+        set y 0
+        foreach iterm $pins {
+            lassign [[$iterm getInst] getLocation] pin_x pin_y
+            incr x $pin_x
+            incr y $pin_y
+        }
+        set micron [expr {double([$block getDbUnitsPerMicron])}]
+        set x [expr {$x / [llength $pins] / $micron}]
+        set y [expr {$y / [llength $pins] / $micron}]
+        ktf_add_clock_buffer ktf_clock_split_$split_index BUFx12_ASAP7_75t_L [[$driver findITerm A] getNet] $pins $x $y
+        puts "Clock: $net_name, [llength $pins] slow pins moved to ktf_clock_split_$split_index"
+        incr split_index
+
+        # Remove the old driver once it drives nothing
+        set net [$block findNet $net_name]
+        if {[llength [$net getITerms]] == 1} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+        }
+    }
+    estimate_parasitics -placement
+}
+
+# Delay the registers on port paths that are clocked early, so that they lie within a band
+# around their clock's mean arrival at SS, from which the port budgets count. Sign-off allows
+# 5% of the period, and the band keeps 10 ps of it for the step to routed clocks. Each group of
+# early registers on one clock net is fed through a buffer of its own at its centre, one more
+# on each pass. Late registers are left alone. Feeding them from the net above their leaf
+# buffer loaded those nets, and more port registers ended up late than before.
+set port_registers [ktf_port_registers]
+
+set balance_index 0
+foreach clock {clk axi_clk} {
+    set band [expr {0.05 * [get_property [get_clocks $clock] period] - 10.0}]
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        # Group the early registers by clock net
+        set mean [mean_clock_arrival $clock slow]
+        set groups {}
+        set worst 0.0
+        dict for {name port} $port_registers {
+            set iterm [[$block findInst $name] findITerm CLK]
+            set pin [sta::find_pin "$name/CLK"]
+            set clocks [get_property $pin clocks]
+            if {[llength $clocks] != 1 || [get_full_name $clocks] ne $clock} {
+                continue
+            }
+            set offset [expr {[ktf_clock_arrival $iterm] - $mean}]
+            set worst [expr {max($worst, abs($offset))}]
+            if {$offset < -$band} {
+                dict lappend groups [[$iterm getNet] getName] [list $iterm $offset]
+            }
+        }
+        puts [format "Clock: %s port registers, pass %d, mean %.1f ps, worst %.1f ps, %d groups earlier than -%.1f ps" \
+            $clock $pass $mean $worst [dict size $groups] $band]
+        if {$pass == 4 || ![dict size $groups]} {
+            break
+        }
+
+        dict for {net_name members} $groups {
+            set net [$block findNet $net_name]
+            set offset [tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]]
+            set offset [expr {$offset / [llength $members]}]
+            set x 0
+            set y 0
+            foreach member $members {
+                lassign [[[lindex $member 0] getInst] getLocation] member_x member_y
+                incr x $member_x
+                incr y $member_y
+            }
+            set micron [expr {double([$block getDbUnitsPerMicron])}]
+            set x [expr {$x / [llength $members] / $micron}]
+            set y [expr {$y / [llength $members] / $micron}]
+            set loads [lmap member $members {lindex $member 0}]
+
+            # Drive the group from a buffer of its own on that net
+            ktf_add_clock_buffer ktf_port_balance_$balance_index BUFx8_ASAP7_75t_L $net $loads $x $y
+            puts [format "Clock: ktf_port_balance_%d at %+.1f ps for %d registers, fed from %s" $balance_index \
+                $offset [llength $members] [$net getName]]
+            incr balance_index
+        }
+        estimate_parasitics -placement
+    }
+}
+read_sdc $::env(KTF_SDC_FILE)
+
 # Balance the control domain's tree to the core tree's mean: each buffer ahead of the
 # axi_clk tree adds its delay to every control register alike
 set core_mean [mean_clock_arrival clk slow]

@@ -215,6 +215,10 @@ foreach clock {clk axi_clk} {
     }
 }
 
+# Slack in the functional mode at this corner
+puts [format "Tree: functional mode at %s, setup %.1f ps (TNS %.1f ps), hold %.1f ps (TNS %.1f ps)" $corner \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+
 # Clock slew on every clock pin of a register, clock gate or macro
 set slews {}
 foreach inst [$block getInsts] {
@@ -241,6 +245,6 @@ foreach row $slews {
 }
 puts [format "Tree: clock slew at %s on %d pins, worst %.1f ps, mean %.1f ps, %d over 60 ps" $corner \
     [llength $slews] [lindex $slews 0 0] [tree_mean [lmap row $slews {lindex $row 0}]] $over]
-foreach row [lrange $slews 0 9] {
+foreach row [lrange $slews 0 [expr {max(9, $over - 1)}]] {
     puts [format "  %6.1f %-44s %-30s (%.1f, %.1f)" {*}$row]
 }
