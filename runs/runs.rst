@@ -41,6 +41,7 @@ route_second        72215d9  sign-off        -624.1    -86,130   -27.6    -     
 grt_closure         3a93e6c  global route    -239.0    -45,005   -92.3    8         -    -
 grt_closure         1354253  clock tree      -18.3     -417      8.7      -         -    -
 grt_closure         0bf8c47  global route    -69.8     -458      -0.1     78        -    -
+clock_tree_levels   f3df1a0  clock tree      -18.4     -1,626    12.0     -         -    -
 ==================  =======  ==============  ========  ========  =======  ========  ===  ==========
 
 Overflow is the share of global-placement tiles whose routing estimate
