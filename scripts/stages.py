@@ -47,7 +47,7 @@ STAGES = [
                  "flow/lvt_clock.tcl", "scripts/check_floorplan.tcl"]),
     dict(name="cts", after="place", variant="base", marker="4_cts.odb", prefixes=["4_"], names=[],
          inputs=["flow/cts_pre.tcl", "flow/cts_post.tcl", "flow/lvt_clock.tcl", "flow/ktf_func.sdc",
-                 "flow/scan_leaves.tcl", "flow/closure_reports.tcl"]),
+                 "flow/scan_leaves.tcl", "flow/closure_reports.tcl", "flow/port_registers.tcl"]),
     dict(name="grt", after="cts", variant="base", marker="5_1_grt.odb", prefixes=["5_1_"], names=["route.guide"],
          inputs=["flow/global_route_pre.tcl", "flow/global_route_post.tcl", "flow/closure_reports.tcl"]),
     dict(name="route", after="grt", variant="base", marker="5_route.odb", prefixes=["5_2_", "5_3_", "5_route"],
@@ -60,7 +60,7 @@ STAGES = [
 NAMES = [stage["name"] for stage in STAGES]
 
 # Files of flow/ that no stage of the main flow reads
-OUTSIDE = {"flow/grt_timing.tcl"}
+OUTSIDE = {"flow/grt_timing.tcl", "flow/tree_report.tcl"}
 
 
 def stage_files(pattern_list):
