@@ -59,8 +59,17 @@ for {set bank 0} {$bank < 4} {incr bank} {
     place_sram [find_macro fakeram_256x64 *buffer_b_bank${bank}*] [expr {$x + $grid_width + $grid_channel}] $y R0
 }
 
-# Context store halves from the south-west corner, pins facing their channel
+# Context store halves from the south-west corner, pins facing their channel. CONTEXT_LIFT
+# raises the pair off the south edge, so that the channel also opens to the south, and
+# CONTEXT_SECOND_ORIENTATION MY turns the second half's pins east, away from the channel.
+set context_lift [expr {round([expr {[info exists ::env(CONTEXT_LIFT)] ? $::env(CONTEXT_LIFT) : 0.0}] * $micron)}]
+set second_orientation [expr {[info exists ::env(CONTEXT_SECOND_ORIENTATION)] ? $::env(CONTEXT_SECOND_ORIENTATION) : "R0"}]
+if {$context_lift > 0 && $context_lift < $narrowest_rows} {
+    error [format "a lift of %.3f um leaves rows too narrow for taps under the context pair" \
+        [expr {$context_lift / double($micron)}]]
+}
 set half0 [find_macro fakeram7_64x256 *half0*]
 set half1_x [expr {[$core xMin] + [[$half0 getMaster] getWidth] + $context_channel}]
-place_sram $half0 [$core xMin] [$core yMin] MY
-place_sram [find_macro fakeram7_64x256 *half1*] $half1_x [$core yMin] R0
+set context_y [expr {[$core yMin] + $context_lift}]
+place_sram $half0 [$core xMin] $context_y MY
+place_sram [find_macro fakeram7_64x256 *half1*] $half1_x $context_y $second_orientation

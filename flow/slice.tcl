@@ -118,31 +118,38 @@ for {set bank 0} {$bank < 4} {incr bank} {
     puts "Slice: lanes [expr {2 * $bank}] and [expr {2 * $bank + 1}] at x [um $middle] in the channel of grid bank $bank"
 }
 
-# Context read register in the context channel, six bits a row upward from the first read
+# Context read register beside the read pins, six bits a row upward from the first read
 # pin, each within 0.8 um of its pin's height, in columns that stand out from the pin edge
 # of its own macro. Both macros' read pins take every M4 track beside them, so the read
-# nets turn up here and reach their flops in the channel, and only the register's outputs
-# leave it.
+# nets turn up here and reach their flops beside the pins, and only the register's outputs
+# leave.
 set half0 [find_macro u_context.u_half0.u_macro]
 set half1 [find_macro u_context.u_half1.u_macro]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set pitch [expr {[[[ord::get_db] findMaster SDFHx4_ASAP7_75t_L] getWidth] + $site_width}]
 set halo [expr {round(2.0 * $micron)}]
+
+# Find the column origin and direction from the side that the read pins lie on
+proc pin_edge {macro halo} {
+    set box [$macro getBBox]
+    set pin [[$macro findITerm {rd_out[0]}] getBBox]
+    if {[$pin xMin] + [$pin xMax] > [$box xMin] + [$box xMax]} {
+        return [list [expr {[$box xMax] + $halo}] 1]
+    }
+    return [list [expr {[$box xMin] - $halo}] -1]
+}
+
 set words [find_registers {u_context\.ctx_word\[(\d+)\]}]
 set word_columns 6
 set word_count 0
 foreach key [lsort -integer [dict keys $words]] {
     set bit [lindex $key 0]
-    if {$bit < 256} {
-        set pin [expr {$bit}]
-        set x [expr {[[$half0 getBBox] xMax] + $halo + round((($pin % $word_columns) + 0.5) * $pitch)}]
-        set y [expr {[pin_y $half0 {rd_out[0]}] + ($pin / $word_columns) * $row_height}]
-    } else {
-        set pin [expr {$bit - 256}]
-        set x [expr {[[$half1 getBBox] xMin] - $halo - round((($pin % $word_columns) + 0.5) * $pitch)}]
-        set y [expr {[pin_y $half1 {rd_out[0]}] + ($pin / $word_columns) * $row_height}]
-    }
+    set macro [expr {$bit < 256 ? $half0 : $half1}]
+    set pin [expr {$bit % 256}]
+    lassign [pin_edge $macro $halo] edge direction
+    set x [expr {$edge + $direction * round((($pin % $word_columns) + 0.5) * $pitch)}]
+    set y [expr {[pin_y $macro {rd_out[0]}] + ($pin / $word_columns) * $row_height}]
     place_register [dict get $words $key] $x $y
     incr word_count
 }
