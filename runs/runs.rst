@@ -5,45 +5,6 @@ One row per run of the flow that decided something. Slack is setup at the slow
 corner with placement parasitics and ideal clocks, so hold is not timed before
 the clock tree. A dash means the stage was not reached.
 
-Run                 Commit   Stage reached   WNS (ps)  TNS (ps)  Hold     Overflow  DRC  Area (um2)
-==================  =======  ==============  ========  ========  =======  ========  ===  ==========
-first_synthesis     f440367  synthesis       -         -         -        -         -    21,911
-place_first_rtl     f440367  global place    -375      -26,276   -        0.85%     -    22,526
-place_timing_fixes  6dd13f4  global place    -21       -93       -        0.83%     -    22,766
-place_timing_fixes  6dd13f4  detailed place  -23.5     -         -        -         -    22,769
-place_scan          4bb8c95  global place    -46.1     -2,423    -        -         -    -
-place_scan          4bb8c95  detailed place  -55.2     -4,078    -        -         -    -
-place_scan          1746159  place repair    -41.9     -227      -        -         -    -
-clock_tree          1746159  clock tree      -163.2    -222      -15.8    -         -    -
-clock_tree          9732150  global route    -         -         -        2,126     -    -
-route_first         9732150  sign-off        -202.5    -27,350   -197.0   -         177  -
-track_ready         392fb56  place repair    -23.8     -4,026    -        -         -    -
-track_ready         392fb56  clock tree      -66.3     -18,262   -32.9    -         -    -
-track_ready         392fb56  global route    -         -         -        2,170     -    -
-port_buffers        b25a37e  place repair    -13.5     -61       -        -         -    -
-port_buffers        b25a37e  clock tree      -40.0     -8,794    -32.9    -         -    -
-port_buffers        b25a37e  global route    -         -         -        2,154     -    -
-context_channel     9ef48bf  synthesis       -         -         -        -         -    22,444
-context_channel     9ef48bf  global place    -66.3     -11,300   -        2.83%     -    -
-context_channel     9ef48bf  place repair    -39.7     -3,636    -        -         -    -
-context_channel     9ef48bf  clock tree      -82.8     -17,035   7.6      -         -    -
-context_channel     9ef48bf  global route    -         -         -        7,750     -    -
-context_channel     871b1be  global place    -80.5     -15,289   -        3.38%     -    -
-context_channel     51d45f1  synthesis       -         -         -        -         -    22,450
-context_channel     51d45f1  global place    -109.2    -7,952    -        1.58%     -    -
-context_channel     3a93e6c  global place    -81.5     -5,468    -        1.29%     -    -
-context_channel     3a93e6c  place repair    -5.9      -39       -        -         -    -
-context_channel     3a93e6c  clock tree      -30.7     -3,534    7.5      -         -    -
-route_second        3a93e6c  global route    -         -         -        8         -    -
-route_second        3a93e6c  detailed route  -234.0    -30,286   -97.2    -         0    -
-route_second        72215d9  sign-off        -624.1    -86,130   -27.6    -         91   -
-grt_closure         3a93e6c  global route    -239.0    -45,005   -92.3    8         -    -
-grt_closure         1354253  clock tree      -18.3     -417      8.7      -         -    -
-grt_closure         0bf8c47  global route    -69.8     -458      -0.1     78        -    -
-clock_tree_levels   f3df1a0  clock tree      -18.4     -1,626    12.0     -         -    -
-helix_budget        1bfe945  synthesis       -         -         -        -         -    30,863
-==================  =======  ==============  ========  ========  =======  ========  ===  ==========
-=======
 ===================  =======  ==============  ========  ========  =======  ========  ===  ==========
 Run                  Commit   Stage reached   WNS (ps)  TNS (ps)  Hold     Overflow  DRC  Area (um2)
 ===================  =======  ==============  ========  ========  =======  ========  ===  ==========
@@ -82,6 +43,8 @@ grt_closure          1354253  clock tree      -18.3     -417      8.7      -    
 grt_closure          0bf8c47  global route    -69.8     -458      -0.1     78        -    -
 context_arrangement  e72c163  global place    -118.9    -6,260    -        0.60%     -    -
 context_arrangement  e72c163  place repair    -30.1     -120      -        -         -    -
+clock_tree_levels    f3df1a0  clock tree      -18.4     -1,626    12.0     -         -    -
+helix_budget         1bfe945  synthesis       -         -         -        -         -    30,863
 ===================  =======  ==============  ========  ========  =======  ========  ===  ==========
 
 Overflow is the share of global-placement tiles whose routing estimate
