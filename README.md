@@ -90,8 +90,16 @@ Open, each listed in `signoff/pending`:
   624.1 ps and left 91 routing violations, and slew, capacitance, LVS, the GDS
   rules, the port registers' clock arrival and the router's patches follow
   from it (its database is now written before extraction, not yet run).
-- The context channel's arrangement and the clock tree's levels are being
-  studied at placement and at the clock tree.
+- The context channel. Its mouth is crowded because 1,563 of the 1,620 loads
+  of the context read register lie east of the pair. Turning the second macro
+  to MY took global-route overflow from 15 tracks to 0 and the context nets
+  from 1.47 to 1.14 times their half-perimeter, but the placement repair ended
+  24 ps worse, so it is not adopted yet (runs/context_arrangement.rst).
+- The clock tree. The SRAM clock pins now have buffers of their own and slow
+  pins are driven again, which took the clock pins over 60 ps at TT from 18
+  to 0, but 10 port registers at SS stay just over 47.15 ps from the mean,
+  and 143 ps of the insertion lies between the `clk` pin and the tree's root
+  (runs/clock_tree_levels.rst). Neither has been through a global route.
 - The bench does not check which of two tracks finishing in one window leaves
   first, since the interface does not fix it at the ports, so one control
   mutant survives.
