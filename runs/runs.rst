@@ -45,6 +45,10 @@ context_arrangement  e72c163  global place    -118.9    -6,260    -        0.60%
 context_arrangement  e72c163  place repair    -30.1     -120      -        -         -    -
 clock_tree_levels    f3df1a0  clock tree      -18.4     -1,626    12.0     -         -    -
 helix_budget         1bfe945  synthesis       -         -         -        -         -    30,863
+closure_flow         5db9d0b  synthesis       -         -         -        -         -    22,556
+closure_flow         5db9d0b  place repair    +1.3      0         -        -         -    -
+closure_flow         599121f  clock tree      +0.1      0         +15.0    -         -    -
+closure_flow         599121f  global route    -15.4     -18.7     -55.2    85        -    -
 ===================  =======  ==============  ========  ========  =======  ========  ===  ==========
 
 Overflow is the share of global-placement tiles whose routing estimate

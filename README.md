@@ -18,8 +18,9 @@ in `make views` are written from it. Since then the RTL has changed in two
 places, each after a timing report: the track link sends from a two-entry
 queue (`293d45e`) and the seed intake's input gate no longer sees `seed_valid`
 (`5db9d0b`). That RTL has been synthesized, placed and checked by `make ci`
-(figures marked `5db9d0b` below), and its clock tree and global routes are
-GLOBAL_ROUTE_STATUS. Nothing of it has been routed in detail.
+(figures marked `5db9d0b` below). Its clock tree is built, and its global
+routes were repaired for setup before the hold repair was stopped
+(runs/closure_flow.rst). Nothing of it has been routed in detail.
 
 **RTL freeze.** The RTL of `07deb43` was frozen, and the outline is fixed from
 its synthesis: a core of 249.48 x 166.32 um in a die of 253.80 x 170.64 um
@@ -33,7 +34,11 @@ not merged (below).
 | Row-step throughput | 8 cycles per step | 7.999 | sign-off `bench`, `5db9d0b` |
 | Row-step latency | write-back by c40 | 39 cycles | sign-off `bench`, `5db9d0b` |
 | Setup at SS, placed | 0 | +1.3 ps after the placement repair (flow's functional mode, derates and uncertainty) | `make ci`, `5db9d0b` |
-GRT_ROWS| Setup at SS, routed | 0 | -234.0 ps, 717 endpoints (update array adders after a detoured clock net) | runs/route_second.rst, `3a93e6c` |
+| Setup at SS, global routes | 0 | -15.4 ps in the flow's mode after the repair, 2 endpoints (-220.8 ps before it) | runs/closure_flow.rst, `5db9d0b` |
+| Hold at FF, global routes | 0 | -55.2 ps on the seed intake's input register where the hold repair was stopped | runs/closure_flow.rst, `5db9d0b` |
+| Global routing | no overflow | 85 tracks after the first route, 75 on M6 | runs/closure_flow.rst, `5db9d0b` |
+| Setup and hold, global routes of the last placed block | 0 | -69.8 ps at SS, -0.1 ps at FF in sign-off's mode | runs/grt_closure.rst, `3a93e6c` with the flow of `0bf8c47` |
+| Setup at SS, routed | 0 | -234.0 ps, 717 endpoints (update array adders after a detoured clock net) | runs/route_second.rst, `3a93e6c` |
 | Hold at SS and FF, routed | 0 | -90.9 ps at SS, -97.2 ps at FF | runs/route_second.rst, `3a93e6c` |
 | Setup at SS after the ECO | 0 | -624.1 ps, 1,058 endpoints (rerouted operand nets) | runs/route_second.rst, `72215d9` |
 | Hold after the ECO | 0 | +6.0 ps at SS, -27.6 ps at FF | runs/route_second.rst, `72215d9` |
@@ -84,7 +89,10 @@ Open, each listed in `signoff/pending`:
   detail. On the last routed layout setup missed by 234.0 ps and hold by
   97.2 ps, behind a clock net that the router sent round the context
   channel's mouth. With the closure flow the same placed block reaches
-  -69.8 ps and -0.1 ps on its global routes (runs/grt_closure.rst).
+  -69.8 ps and -0.1 ps on its global routes (runs/grt_closure.rst). On the
+  current RTL's global routes the repair reached -15.4 ps of setup in the
+  flow's mode, but hold stayed at -55.2 ps on the seed intake's input
+  register, whose gated clock arrives late (runs/closure_flow.rst).
 - The ECO. On the last layout its hold buffers and incremental global route
   sent nets round the channel's mouth, so the rerouted block missed setup by
   624.1 ps and left 91 routing violations, and slew, capacitance, LVS, the GDS
