@@ -66,8 +66,9 @@ took 618 failing endpoints to 2, ending at -15.4 ps on
 ``u_update.gen_cov[4].u_pair.sum_q[32]`` in the flow's mode. The hold repair
 then started on 1,154 endpoints. After 400 iterations it had inserted 553
 buffers and brought the total from -7,108 to -1,927 ps, but its worst
-endpoint, from -90.1 ps at the start, stayed at -55.2 ps from iteration 50, and the run was stopped there, so the stage has
-no result and ``make grt_timing`` did not run. Sign-off's functional mode was
+endpoint, at -90.1 ps at the start, stayed at -55.2 ps from iteration 50. The
+run was stopped there, so the stage has no result and ``make grt_timing`` did
+not run. Sign-off's functional mode was
 not timed on these routes.
 
 What failed or went unchecked

@@ -57,4 +57,6 @@ its first route. Hold is the worst hold slack at FF in ps, timed from the
 clock tree on. The global route rows of grt_closure are timed on the global
 routes, in sign-off's functional mode. Area is the design area that the flow
 reports, macros included. The context_arrangement rows are the arrangement
-with the second context macro turned to MY.
+with the second context macro turned to MY. The global route row of
+closure_flow is timed in the flow's own mode after its setup repair, where its
+hold repair was stopped.
