@@ -149,15 +149,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     set slow_nets {}
     set slow_pins 0
     foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock]} {
-            set iterm [$inst findITerm clk]
-        } elseif {[ktf_is_register $inst] || [string match ICG* [$master getName]]} {
-            set iterm [$inst findITerm CLK]
-        } else {
-            continue
-        }
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        set iterm [ktf_clock_iterm $inst]
+        if {$iterm eq ""} {
             continue
         }
         set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]

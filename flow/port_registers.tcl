@@ -72,3 +72,19 @@ proc ktf_port_registers {} {
     }
     return $registers
 }
+
+# Clock pin of a register, clock gate or macro, or an empty string
+proc ktf_clock_iterm {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set iterm [$inst findITerm clk]
+    } elseif {[ktf_is_register $inst] || [string match ICG* [$master getName]]} {
+        set iterm [$inst findITerm CLK]
+    } else {
+        return ""
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return ""
+    }
+    return $iterm
+}

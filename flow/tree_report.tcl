@@ -222,15 +222,8 @@ puts [format "Tree: functional mode at %s, setup %.1f ps (TNS %.1f ps), hold %.1
 # Clock slew on every clock pin of a register, clock gate or macro
 set slews {}
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-        set iterm [$inst findITerm clk]
-    } elseif {[ktf_is_register $inst] || [string match ICG* [$master getName]]} {
-        set iterm [$inst findITerm CLK]
-    } else {
-        continue
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    set iterm [ktf_clock_iterm $inst]
+    if {$iterm eq ""} {
         continue
     }
     lappend slews [list [get_property [tree_pin $iterm] slew_max] [$inst getName] [[$iterm getNet] getName] \
