@@ -590,9 +590,10 @@ path between the domains is timed over one core cycle. At the ports
 ``axi_clk`` may arrive up to 30 ps before or after ``clk``, and the
 constraints time both bounds.
 
-The core tree runs on M5 and M6. The insertion delay of the AXI tree is
-balanced to the mean of the core tree within 30 ps. The SRAM clock pins are
-joined to the register tree after clock-tree synthesis.
+The core tree is built for M5 and M6, and its nets are routed on M5 to M7.
+The insertion delay of the AXI tree is balanced to the mean of the core tree
+within 30 ps. The SRAM clock pins are joined to the register tree after
+clock-tree synthesis, each through a buffer of its own beside the pin.
 
 In scan shift both clocks are 250 MHz (4 ns) clocks of their own.
 
@@ -800,7 +801,10 @@ Every flop is on a scan chain except those of the reset synchronizers. There
 are eight core chains on ``clk`` and one control chain on ``axi_clk``. No
 chain crosses between the clocks, so no lockup latch is needed. The chains are
 stitched by placement after global placement, and each starts and ends at the
-south edge. Shift runs on the scan clocks given under Clocks, with
+south edge. After the clock tree each chain is ordered again so that its
+links join flops of one clock leaf wherever it can, which keeps them out of
+the skew between leaves and saves hold buffers. A chain keeps its flops and
+its ports. Shift runs on the scan clocks given under Clocks, with
 ``test_mode`` high.
 
 Figures
