@@ -31,8 +31,8 @@ not merged (below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Row-step throughput | 8 cycles per step | 7.999 | sign-off `bench`, `5db9d0b` |
-| Row-step latency | write-back by c40 | 39 cycles | sign-off `bench`, `5db9d0b` |
+| Row-step throughput | 8 cycles per step | 7.999 | sign-off `bench`, `54e1bc8` |
+| Row-step latency | write-back by c40 | 39 cycles | sign-off `bench`, `54e1bc8` |
 | Setup at SS, placed | 0 | +1.3 ps after the placement repair (flow's functional mode, derates and uncertainty) | `make ci`, `5db9d0b` |
 | Setup at SS, global routes | 0 | -15.4 ps in the flow's mode after the repair, 2 endpoints (-220.8 ps before it) | runs/closure_flow.rst, `5db9d0b` |
 | Hold at FF, global routes | 0 | -55.2 ps on the seed intake's input register where the hold repair was stopped | runs/closure_flow.rst, `5db9d0b` |
@@ -51,8 +51,8 @@ not merged (below).
 | Static IR drop | 3% | 1.37% VDD, 1.36% VSS, routed | sign-off `ir`, `72215d9` |
 | Synthesized cells | about 100,000 (sign-off allows 150,000) | 104,279 (22,556 um2 with the macros) | `make ci`, `5db9d0b` |
 | Outline | 253.80 x 170.64 um die | 249.48 x 166.32 um core, 58.5% placed, 63.4% routed at `72215d9` | `make ci`, `5db9d0b` |
-| Line and branch coverage | 90% | 100% and 99.6% | sign-off `coverage`, `5db9d0b` |
-| Mutants caught | 85%, 70% of control | 28 of 30, 19 of 20 control | sign-off `mutants`, `5db9d0b` |
+| Line and branch coverage | 90% | 100% and 99.6% | sign-off `coverage`, `54e1bc8` |
+| Mutants caught | 85%, 70% of control | 28 of 30, 19 of 20 control | sign-off `mutants`, `54e1bc8` |
 
 ## What is closed and what is open
 
