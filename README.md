@@ -3,7 +3,7 @@
 Scapolite-KTF is one Kalman track-following engine of a TPC tracking
 processor: it takes track seeds and a grid of clusters for one event, follows
 up to 64 tracks outward one pad row at a time, and sends each finished track
-out with its five helix parameters and fifteen covariance terms. The block
+out with its five track parameters and fifteen covariance terms. The block
 `ktf` is a flat hard macro on ASAP7 with ten SRAM macros, built with
 OpenROAD-flow-scripts and the Tcl hooks in `flow/`, and aimed at 1.06 GHz
 (943 ps) at the SS corner.
