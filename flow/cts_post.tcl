@@ -126,10 +126,6 @@ read_sdc $::env(KTF_SDC_FILE)
 
 source $::env(FLOW_DIR)/port_registers.tcl
 
-proc ktf_clock_arrival {iterm} {
-    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    return [get_property $pin arrival_max_rise]
-}
 
 proc ktf_driver_buffer {net} {
     lassign [ktf_driver $net] kind driver
@@ -205,9 +201,38 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 # around their clock's mean arrival at SS, from which the port budgets count. Sign-off allows
 # 5% of the period, and the band keeps 10 ps of it for the step to routed clocks. Each group of
 # early registers on one clock net is fed through a buffer of its own at its centre, one more
-# on each pass. Late registers are left alone. Feeding them from the net above their leaf
-# buffer loaded those nets, and more port registers ended up late than before.
+# on each pass. Feeding early registers from the net above their leaf buffer loaded those
+# nets, and more port registers ended up late than before.
+#
+# Late registers are lifted one level of the tree. Behind a clock gate, the gate's clock pin
+# goes up onto the input net of the buffer that drives it, since a gated branch ends a level
+# or two below its gate. Elsewhere the register's leaf buffer goes up the same way, with the
+# other registers of its leaf. A lift that would leave the group early by more than the band
+# is not made.
 set port_registers [ktf_port_registers]
+
+# The clock gate ahead of a register's clock pin, reached through buffers and inverters
+# alone, or NULL
+proc ktf_gate_above {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        lassign [ktf_driver $net] kind driver
+        if {$kind ne "inst"} {
+            return NULL
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        if {![ktf_is_buffer $driver]} {
+            return NULL
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return NULL
+        }
+    }
+    return NULL
+}
 
 set balance_index 0
 foreach clock {clk axi_clk} {
@@ -216,6 +241,7 @@ foreach clock {clk axi_clk} {
         # Group the early registers by clock net
         set mean [mean_clock_arrival $clock slow]
         set groups {}
+        set late_cells {}
         set worst 0.0
         dict for {name port} $port_registers {
             set iterm [[$block findInst $name] findITerm CLK]
@@ -224,16 +250,56 @@ foreach clock {clk axi_clk} {
             if {[llength $clocks] != 1 || [get_full_name $clocks] ne $clock} {
                 continue
             }
-            set offset [expr {[ktf_clock_arrival $iterm] - $mean}]
+            set offset [expr {[ktf_clock_latency $pin $clock slow] - $mean}]
             set worst [expr {max($worst, abs($offset))}]
             if {$offset < -$band} {
                 dict lappend groups [[$iterm getNet] getName] [list $iterm $offset]
+            } elseif {$offset > $band} {
+                set lifted [ktf_gate_above $iterm]
+                if {$lifted eq "NULL"} {
+                    set lifted [ktf_driver_buffer [$iterm getNet]]
+                }
+                if {$lifted eq "NULL"} {
+                    puts "Clock: $name is late but has no buffer or gate to lift, left as it is"
+                } else {
+                    dict lappend late_cells [$lifted getName] $offset
+                }
             }
         }
-        puts [format "Clock: %s port registers, pass %d, mean %.1f ps, worst %.1f ps, %d groups earlier than -%.1f ps" \
-            $clock $pass $mean $worst [dict size $groups] $band]
-        if {$pass == 4 || ![dict size $groups]} {
+        puts [format "Clock: %s port registers, pass %d, mean %.1f ps, worst %.1f ps, %d groups earlier than -%.1f ps, %d cells to lift for registers later than +%.1f ps" \
+            $clock $pass $mean $worst [dict size $groups] $band [dict size $late_cells] $band]
+        if {$pass == 4 || (![dict size $groups] && ![dict size $late_cells])} {
             break
+        }
+
+        # Lift each late gate or leaf buffer onto the net above its driver
+        dict for {cell_name offsets} $late_cells {
+            set cell [$block findInst $cell_name]
+            set clock_pin [$cell findITerm CLK]
+            if {$clock_pin eq "NULL"} {
+                set clock_pin [$cell findITerm A]
+            }
+            set driver [ktf_driver_buffer [$clock_pin getNet]]
+            if {$driver eq "NULL"} {
+                puts "Clock: $cell_name is late but is not driven by a buffer, left as it is"
+                continue
+            }
+            set above [[$driver findITerm A] getNet]
+            if {$above eq "NULL" || [ktf_clock_port $above] eq ""} {
+                puts "Clock: $cell_name is late but has no tree net above its driver, left as it is"
+                continue
+            }
+            set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+            set stage [expr {[ktf_iterm_latency $clock_pin $clock] - [ktf_iterm_latency [$driver findITerm A] $clock]}]
+            if {$offset - $stage < -$band} {
+                puts [format "Clock: %s at %+.1f ps, a lift of %.1f ps would leave it early, left as it is" \
+                    $cell_name $offset $stage]
+                continue
+            }
+            $clock_pin disconnect
+            $clock_pin connect $above
+            puts [format "Clock: %s at %+.1f ps for %d registers, lifted by %.1f ps from %s to %s" \
+                $cell_name $offset [llength $offsets] $stage [[[$driver findITerm Y] getNet] getName] [$above getName]]
         }
 
         dict for {net_name members} $groups {

@@ -88,3 +88,15 @@ proc ktf_clock_iterm {inst} {
     }
     return $iterm
 }
+
+# Latency of a pin on a clock at one corner, midway between early and late, as the port
+# budgets measure the mean. A late arrival alone lies about 20 ps after it at SS.
+proc ktf_clock_latency {pin clock corner} {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    return [sta::time_sta_ui [dict get $times $clock $corner]]
+}
+
+proc ktf_iterm_latency {iterm clock} {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    return [ktf_clock_latency $pin $clock slow]
+}

@@ -193,7 +193,7 @@ foreach clock {clk axi_clk} {
         if {[llength $clocks] != 1 || [get_full_name $clocks] ne $clock} {
             continue
         }
-        set arrival [get_property $pin arrival_max_rise]
+        set arrival [ktf_clock_latency $pin $clock $corner]
         lappend arrivals $arrival
         set leaf [[$inst findITerm CLK] getNet]
         lappend rows [list [expr {$arrival - $mean}] $name $port [$leaf getName] \
