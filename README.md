@@ -115,10 +115,15 @@ Open, each listed in `signoff/pending`:
 
 Two other mutants survive: a clock inverted at the write-back gate, which
 moves its registers by half a cycle that a zero-delay simulation does not
-see, and a wrong shift of a negative S11, which `s_ok` already rejects. The
-shift simulation checks each chain's length and polarity but not that the
-order of its flops matches the chain file. At MULTIPLIERS 6, which is legal
-but not planned, a row step takes 42 cycles, over the bound of 40.
+see, and a wrong shift of a negative S11, which `s_ok` already rejects. At
+MULTIPLIERS 6, which is legal but not planned, a row step takes 42 cycles,
+over the bound of 40.
+
+The shift simulation checks the length and polarity of each chain at its
+scan_out, and also that every flop holds the bits of its place in the chain
+file on every shift cycle. `scripts/scan_order_faults.py` runs it on a chain
+file with two flops swapped and on one with a flop dropped, and passes only
+if both runs fail with the flops named.
 
 ## Using it
 
