@@ -3,10 +3,14 @@ include = "signoff/ktf.limits.toml"
 design = "design.json"
 patience = 4.0
 
+# The layout after the ECO by default; -D variant=base takes the routed layout before it
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/work/results/asap7/ktf/base/1_2_yosys.v"
-odb = "build/flow/work/results/asap7/ktf/eco/6_final.odb"
-gds = "build/flow/work/results/asap7/ktf/eco/6_final.gds"
+odb = "build/flow/work/results/asap7/ktf/$variant/6_final.odb"
+gds = "build/flow/work/results/asap7/ktf/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
