@@ -42,13 +42,14 @@ if {[info commands ::ktf_global_route] eq ""} {
 # more congestion iterations, so the other clock nets keep the default rule.
 set_routing_layers -clock M5-M7
 
-# Repair setup first, then hold with a bound on its passes. On the global routes of the
-# current RTL the hold repair brought 1,292 endpoints to a total of -3.3 ns in 250 passes and
-# -0.2 ns in 490, then added a buffer each pass for as long as it was let run, stuck at
-# -23.0 ps on u_scheduler.writeback_word[127]/SI. Its -max_iterations does not bound the
-# passes. The ECO on the routed block takes what is left.
+# Repair setup first, then hold for two passes over the failing endpoints. On the global
+# routes of the current RTL the hold repair's first pass, about 355 of its printed
+# iterations, took 1,292 endpoints to a total of -1.3 ns, and its second to -0.22 ns at
+# iteration 490. From there each pass added about 200 buffers with no gain, stuck at
+# -23.0 ps on u_scheduler.writeback_word[127]/SI, and neither -max_iterations 500 nor
+# -max_passes 300 ended it within an hour. The ECO on the routed block takes what is left.
 proc repair_timing_helper {args} {
     set margins [list -setup_margin [ktf_setting SETUP_SLACK_MARGIN] -hold_margin [ktf_setting HOLD_SLACK_MARGIN]]
     log_cmd repair_timing -setup {*}$margins -repair_tns 100 {*}$args -verbose
-    log_cmd repair_timing -hold {*}$margins -max_passes 300 {*}$args -verbose
+    log_cmd repair_timing -hold {*}$margins -max_passes 2 {*}$args -verbose
 }
