@@ -49,6 +49,8 @@ closure_flow         5db9d0b  synthesis       -         -         -        -    
 closure_flow         5db9d0b  place repair    +1.3      0         -        -         -    -
 closure_flow         599121f  clock tree      +0.1      0         +15.0    -         -    -
 closure_flow         599121f  global route    -15.4     -18.7     -55.2    85        -    -
+route_third          cd8837a  clock tree      +0.1      0         +15.0    -         -    -
+route_third          cd8837a  global route    -8.8      -8.8      -23.0    117       -    -
 ===================  =======  ==============  ========  ========  =======  ========  ===  ==========
 
 Overflow is the share of global-placement tiles whose routing estimate
@@ -59,4 +61,5 @@ routes, in sign-off's functional mode. Area is the design area that the flow
 reports, macros included. The context_arrangement rows are the arrangement
 with the second context macro turned to MY. The global route row of
 closure_flow is timed in the flow's own mode after its setup repair, where its
-hold repair was stopped.
+hold repair was stopped, and so is that of route_third, whose hold figure is
+the repair's own, with its 15 ps margin.

@@ -1,0 +1,99 @@
+The current RTL through the clock tree and global routing
+=========================================================
+
+This run takes the placed block of ``5db9d0b`` (runs/closure_flow.rst) on
+through the clock tree and the global route with its repair. The clock tree
+ran on 6 threads and global routing on 8, at most one of each at a time.
+
+Port registers measured as sign-off measures them
+-------------------------------------------------
+
+The first tree of this run showed 82 port registers more than 37.2 ps late at
+SS and the seed intake's gated branch at +58.7 ps. Moving that gate's clock
+pin up the tree twice brought the intake registers to a report of -41 to
+-57 ps, all early. Sign-off takes each register's latency midway between its
+early and late arrival, and the port budgets count from the mean of those
+midpoints, while the flow's pass and ``flow/tree_report.tcl`` read the late
+arrival alone. At SS that reads every register about 20 ps late. Measured at
+the midpoint on the same tree, the port registers of ``clk`` lay between
+-56.9 and +25.4 ps, and the 204 beyond 47.15 ps were all intake registers
+that the two moves had made early.
+
+Both now take the midpoint latency at SS (``cd8837a``). A register still
+later than the band has its clock gate, or else its leaf buffer, lifted onto
+the net above its driver, unless that would leave it early by more than the
+band.
+
+.. code-block:: text
+
+   Clock: clk port registers, pass 1, mean 410.3 ps, worst 39.6 ps, 0 groups earlier than -37.2 ps, 1 cells to lift ...
+   Clock: u_intake.u_beat_gate.u_cell at +39.2 ps for 2 registers, lifted by 28.4 ps from delaynet_13_clk to delaynet_12_clk
+   Clock: clk port registers, pass 2, mean 410.1 ps, worst 52.6 ps, 3 groups earlier than -37.2 ps, ...
+   Clock: clk port registers, pass 3, mean 410.1 ps, worst 36.4 ps, 0 groups earlier than -37.2 ps, ...
+
+A first try that lifted late leaf buffers by the late arrival moved 29 leaves
+onto two level-5 nets of the north edge, whose load then slowed them as much
+as the lift gained (worst still 54.8 ps). With the midpoint none of those
+leaves is late.
+
+=============================  ==================  ==================
+Clock tree                     Late arrival        Midpoint (this run)
+=============================  ==================  ==================
+Port registers beyond 37.2 ps  82 late (pass 1)    0 after pass 3
+Worst port register            69.2 ps reported    36.4 ps
+Hold buffers                   9,212               9,223
+Scan / SRAM / functional       1,678 / 1,182 /     1,683 / 1,144 /
+                               6,352               6,396
+=============================  ==================  ==================
+
+The tree took 12 min 53 s at 2.8 GB. Its mean insertion at SS is 410.1 ps
+for ``clk`` and 402.3 ps for ``axi_clk`` (13 balance buffers). Setup after its
+repair is +0.06 ps in the flow's mode.
+
+Global routing
+--------------
+
+The first global route took 10 min and left 117 overflowed tracks, 106 of
+them on M6, in a few gcells around x = 60 um, y = 48 um and x = 35 um,
+y = 48.5 um. M7 carries 2.6% of its capacity and M5 14.5%.
+
+.. code-block:: text
+
+   Flow mode on the global routes before repair: setup at SS -118.8 ps, TNS -5818.9 ps; hold at FF -41.2 ps; hold at SS -40.0 ps
+
+The slew and load repair inserted 499 buffers on 308 nets in 11 min. The
+setup repair took 376 failing endpoints to 1 in 7 min, at -8.8 ps on
+``u_update.gen_cov[4].u_pair.sum_q[32]``.
+
+The hold repair did not end. In one call with the setup repair it took the
+1,292 failing endpoints to a total of -224.8 ps by its printed iteration 490,
+and then added about a buffer an iteration with no gain, stuck at -23.0 ps on
+``u_scheduler.writeback_word[127]/SI``, until the run was stopped at
+iteration 740. Split into a setup call and a hold call with
+``-max_iterations 500`` (``f992f30``), and then with ``-max_passes 300``
+(``2da018b``), it ran the same course past those numbers, so both runs were
+stopped too. The printed iterations count repairs: the per-pass buffer count
+starts again at iterations 356 and 556, so a pass is about 200 repairs here,
+the second pass reaches the best total, and every later pass adds about 200
+buffers at the stuck endpoint. The hold repair now stops after two passes
+(``93964d8``), and the ECO on the routed block takes what is left.
+
+=====================================  =========  ===========  ==========
+Hold repair on the global routes       Iteration  Worst (ps)   Total (ps)
+=====================================  =========  ===========  ==========
+Start                                  0          -47.8        -11,217
+End of the first pass                  355        -23.0        -1,290.8
+Best, in the second pass               490        -23.0        -224.8
+Stopped (first run)                    740        -23.0        -224.8
+=====================================  =========  ===========  ==========
+
+Slack in this table is the flow's mode with a 15 ps hold margin, so a total of
+-224.8 ps leaves a handful of endpoints short by up to 8 ps without it.
+
+What failed or went unchecked
+-----------------------------
+
+Three global-route runs were stopped in the hold repair, so about four hours
+of this session went into the same stage, and none reached the detailed
+route. The stuck endpoint was not analysed. ``make grt_timing`` (sign-off's
+functional mode on the global routes) has not run on this tree yet.

@@ -18,9 +18,9 @@ in `make views` are written from it. Since then the RTL has changed in two
 places, each after a timing report: the track link sends from a two-entry
 queue (`293d45e`) and the seed intake's input gate no longer sees `seed_valid`
 (`5db9d0b`). That RTL has been synthesized, placed and checked by `make ci`
-(figures marked `5db9d0b` below). Its clock tree is built, and its global
-routes were repaired for setup before the hold repair was stopped
-(runs/closure_flow.rst). Nothing of it has been routed in detail.
+(figures marked `5db9d0b` below), and taken through the clock tree and the
+global route with its repair (runs/route_third.rst). Its detailed route is
+the next step.
 
 **RTL freeze.** The RTL of `07deb43` was frozen, and the outline is fixed from
 its synthesis: a core of 249.48 x 166.32 um in a die of 253.80 x 170.64 um
@@ -34,9 +34,9 @@ not merged (below).
 | Row-step throughput | 8 cycles per step | 7.999 | sign-off `bench`, `54e1bc8` |
 | Row-step latency | write-back by c40 | 39 cycles | sign-off `bench`, `54e1bc8` |
 | Setup at SS, placed | 0 | +1.3 ps after the placement repair (flow's functional mode, derates and uncertainty) | `make ci`, `5db9d0b` |
-| Setup at SS, global routes | 0 | -15.4 ps in the flow's mode after the repair, 2 endpoints (-220.8 ps before it) | runs/closure_flow.rst, `5db9d0b` |
-| Hold at FF, global routes | 0 | -55.2 ps on the seed intake's input register where the hold repair was stopped | runs/closure_flow.rst, `5db9d0b` |
-| Global routing | no overflow | 85 tracks after the first route, 75 on M6 | runs/closure_flow.rst, `5db9d0b` |
+| Setup at SS, global routes | 0 | -8.8 ps in the flow's mode after the repair, 1 endpoint (-118.8 ps before it) | runs/route_third.rst, `5db9d0b` with the flow of `cd8837a` |
+| Hold at FF, global routes | 0 | -23.0 ps with the repair's 15 ps margin, total -224.8 ps, where the hold repair stalled | runs/route_third.rst, `5db9d0b` with the flow of `cd8837a` |
+| Global routing | no overflow | 117 tracks after the first route, 106 on M6, in a few gcells | runs/route_third.rst, `5db9d0b` |
 | Setup and hold, global routes of the last placed block | 0 | -69.8 ps at SS, -0.1 ps at FF in sign-off's mode | runs/grt_closure.rst, `3a93e6c` with the flow of `0bf8c47` |
 | Setup at SS, routed | 0 | -234.0 ps, 717 endpoints (update array adders after a detoured clock net) | runs/route_second.rst, `3a93e6c` |
 | Hold at SS and FF, routed | 0 | -90.9 ps at SS, -97.2 ps at FF | runs/route_second.rst, `3a93e6c` |
@@ -90,9 +90,12 @@ Open, each listed in `signoff/pending`:
   97.2 ps, behind a clock net that the router sent round the context
   channel's mouth. With the closure flow the same placed block reaches
   -69.8 ps and -0.1 ps on its global routes (runs/grt_closure.rst). On the
-  current RTL's global routes the repair reached -15.4 ps of setup in the
-  flow's mode, but hold stayed at -55.2 ps on the seed intake's input
-  register, whose gated clock arrives late (runs/closure_flow.rst).
+  current RTL's global routes the repair reaches -8.8 ps of setup in the
+  flow's mode, and its port registers now lie within 36.4 ps of the mean
+  clock arrival at the tree, but the hold repair stalls at -23.0 ps on a scan
+  input of `u_scheduler.writeback_word` and never ended on its own
+  (runs/route_third.rst). It now stops after two passes, and that run is the
+  next step.
 - The ECO. On the last layout its hold buffers and incremental global route
   sent nets round the channel's mouth, so the rerouted block missed setup by
   624.1 ps and left 91 routing violations, and slew, capacitance, LVS, the GDS
