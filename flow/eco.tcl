@@ -39,6 +39,46 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Insert one buffer at a time ahead of each endpoint still short of the hold margin at
+# either corner, where setup at SS has room for it
+proc ktf_mend_hold {margin rounds} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set added 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set endpoints {}
+        foreach corner {fast slow} {
+            foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
+                              -group_path_count 1000 -endpoint_path_count 1] {
+                dict set endpoints [get_full_name [get_property $path endpoint]] [get_property $path endpoint]
+            }
+        }
+        puts "ECO: hold mend round $round, [dict size $endpoints] endpoints under $margin ps"
+        if {![dict size $endpoints]} {
+            break
+        }
+        set inserted 0
+        dict for {name pin} $endpoints {
+            set setup [find_timing_paths -path_delay max -corner slow -to $pin]
+            if {[llength $setup] && [get_property [lindex $setup 0] slack] < 40.0} {
+                puts "ECO: $name left short of hold, setup slack [get_property [lindex $setup 0] slack] ps"
+                continue
+            }
+            set inst [[sta::sta_to_db_pin $pin] getInst]
+            lassign [$inst getLocation] x y
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
+                -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+                -buffer_name ktf_hold_mend_$added -net_name ktf_hold_mend_net_$added
+            incr added
+            incr inserted
+        }
+        if {!$inserted} {
+            break
+        }
+    }
+    puts "ECO: $added hold mend buffers"
+}
+
 # Repair with the same cell choices as the flow: no SLVT flops or clock cells
 remove_fillers
 global_route -start_incremental
@@ -59,6 +99,11 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 ktf_report_slack "with scan_en and test_mode free"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 150 -verbose
+
+# Mend what the hold repair leaves with delay buffers at the endpoints. repair_timing can stall
+# on a few endpoints, adding buffers elsewhere each pass without gain.
+ktf_mend_hold $::env(HOLD_SLACK_MARGIN) 4
+ktf_report_slack "after the hold mend, with scan_en and test_mode free"
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 ktf_lvt_clock_cells {clk axi_clk}
