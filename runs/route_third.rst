@@ -90,10 +90,28 @@ Stopped (first run)                    740        -23.0        -224.8
 Slack in this table is the flow's mode with a 15 ps hold margin, so a total of
 -224.8 ps leaves a handful of endpoints short by up to 8 ps without it.
 
+The stuck endpoint
+------------------
+
+A global route of the same tree database in an analysis session (the
+platform's layer adjustment of 0.25, clock nets on M5 to M7, no pin access
+step and no repair) shows why no hold buffer helps there. The scan input of
+``u_scheduler.writeback_word[127]`` is fed from
+``u_update.gen_multiplier[2].operand_a_q[1]`` on the free-running tree, while
+its own clock comes through the write-back gate, whose level-2 buffer at
+(90.6, 51.0) um drives 14 leaf buffers spread over x = 40 to 55 um and
+y = 22 to 46 um, next to the crowded mouth of the context channel. In that
+route the net to ``clkbuf_leaf_13`` took 200.5 ps at FF with a 603 ps slew,
+so the register's clock arrived at 459.6 ps against 229.3 ps at the
+launching flop, and hold missed by 173.2 ps at FF. The flow's own global
+route found -23.0 ps on the same endpoint, so the figure depends on the
+route that this clock net gets, and the cause to remove is the net's length
+across the channel's mouth, not the data path.
+
 What failed or went unchecked
 -----------------------------
 
 Three global-route runs were stopped in the hold repair, so about four hours
 of this session went into the same stage, and none reached the detailed
-route. The stuck endpoint was not analysed. ``make grt_timing`` (sign-off's
+route. The stuck endpoint was analysed on a global route of its own, not on the flow's, and nothing was changed for it yet. ``make grt_timing`` (sign-off's
 functional mode on the global routes) has not run on this tree yet.
