@@ -149,6 +149,7 @@ a `signoff` run that ends in SIGNOFF PASS signs the block off.
 | `make views` | The hand-off views of the final layout, each corner and mode in a session of its own, then read back by OpenROAD, OpenSTA and KLayout (`view_files`, `view_check`) |
 | `make final_checks` | The same checks and `scripts/check_final.tcl` on the final layout |
 | `make signoff` | Builds every stage that is not current, the ECO, the views and the own checks, then runs `signoff` whole and records its figures in `runs/signoff.csv` |
+| `signoff run signoff/ktf.toml -D variant=base` | Sign-off of the routed layout before the ECO (`make finish` builds it) |
 | `make place_image`, `route_image` | Draw the placed and the final layout |
 
 ## Documents
