@@ -7,11 +7,13 @@ do not list, would rebuild none. Here each stage has a key: the SHA-256 of the k
 stage before it, of the files that the stage reads, and, for synthesis, of the settings
 that the Makefile passes to the flow and the tools' versions.
 
-'prepare STAGE' runs before make builds STAGE. It walks the stages in order. While a
-stage's recorded key equals its key now, its results and logs get one common
-time, later than any source, so that make takes them as current. At the first stage
-whose key differs or was never recorded, it deletes that stage's results and logs and
-those of every later stage, so that make builds them again.
+'prepare STAGE' runs before make builds STAGE. It walks the stages that lead to STAGE,
+in order. While a stage's recorded key equals its key now, its results and logs get
+one common time, later than any source, so that make takes them as current. At the
+first stage whose key differs or was never recorded, it deletes that stage's results
+and logs and those of every later stage, so that make builds them again. Stages after
+STAGE are left alone, since a run of one of them may be under way; preparing that stage
+removes its files once its key no longer holds.
 
 'record STAGE' runs after make has built STAGE, and writes the keys of the stages that
 lead to it. 'current STAGE' exits with 1 unless every one of those keys holds, for a stage
@@ -186,9 +188,10 @@ def main():
     # Stamp the stages whose key holds; remove the first stale one and all that follow it
     stamp = time.time()
     removed = set()
+    leading = chain(args.stage)
     for stage in STAGES:
         name = stage["name"]
-        if name in removed:
+        if name in removed or name not in leading:
             continue
         if recorded(name) == current[name] and done(stage, args.work):
             for path in grouped[name]:
@@ -198,6 +201,8 @@ def main():
         reason = "was never recorded" if recorded(name) is None else "has changed inputs or no result"
         print(f"stages: {name} {reason}; its files and those of the stages after it are removed")
         for later in later_stages(name):
+            if later not in leading:
+                continue
             removed.add(later)
             for path in grouped[later]:
                 path.unlink()
