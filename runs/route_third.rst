@@ -108,6 +108,27 @@ route found -23.0 ps on the same endpoint, so the figure depends on the
 route that this clock net gets, and the cause to remove is the net's length
 across the channel's mouth, not the data path.
 
+The gated branches start far from their registers. On the placed database the
+placer leaves each clock gate beside its enable logic, so the tree of a gate
+begins up to 194 um from the middle of its registers:
+
+==========================================  =========  ================  =================
+Clock gate (placed)                         Registers  Gate to centroid  Registers span x
+==========================================  =========  ================  =================
+``u_intake.u_beat_gate``                    236        193.5 um          3 to 201 um
+``u_scheduler.u_writeback_gate``            436        148.3 um          31 to 198 um
+``u_grid.u_lane_gate``                      256        93.0 um           25 to 185 um
+``u_grid.u_macro_gate``                     512        92.8 um           22 to 190 um
+``u_loader.u_write_gate``                   139        72.5 um           74 to 187 um
+``u_track_out.u_entry_1_gate``              204        44.9 um           136 to 214 um
+``u_track_out.u_entry_0_gate``              247        40.8 um           127 to 213 um
+``u_context.u_word_gate``                   437        24.3 um           38 to 57 um
+==========================================  =========  ================  =================
+
+The three gates within 22 um of their registers are left out. Placing each
+gate at its registers before the tree, or splitting a gate whose registers
+span the die, is the next change to judge at the tree and the global route.
+
 What failed or went unchecked
 -----------------------------
 
