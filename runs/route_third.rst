@@ -125,9 +125,16 @@ Clock gate (placed)                         Registers  Gate to centroid  Registe
 ``u_context.u_word_gate``                   437        24.3 um           38 to 57 um
 ==========================================  =========  ================  =================
 
-The three gates within 22 um of their registers are left out. Placing each
-gate at its registers before the tree, or splitting a gate whose registers
-span the die, is the next change to judge at the tree and the global route.
+The three gates within 22 um of their registers are left out. Moving each
+gate to the middle of its registers before the tree was tried on this
+placement (a hook in the tree stage, 6 threads): the tree came out with the
+same port-register figures (worst 36.4 ps after three passes) and the same
+hold figures at the start of its repair (-216.5 ps, total -45,027 ps), so the
+tree builder does not start a gated branch from where the placer left its
+gate. The write-back gate, for one, stands at (194.9, 19.4) um after
+placement and at (114.5, 44.5) um after the tree. The move was dropped. Splitting a gate whose registers span the
+die, or clustering its leaves by region, is the next change to judge at the
+tree and the global route.
 
 What failed or went unchecked
 -----------------------------
