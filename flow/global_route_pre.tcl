@@ -42,14 +42,16 @@ if {[info commands ::ktf_global_route] eq ""} {
 # more congestion iterations, so the other clock nets keep the default rule.
 set_routing_layers -clock M5-M7
 
-# Repair setup first, then hold for two passes over the failing endpoints. On the global
-# routes of the current RTL the hold repair's first pass, about 355 of its printed
-# iterations, took 1,292 endpoints to a total of -1.3 ns, and its second to -0.22 ns at
-# iteration 490. From there each pass added about 200 buffers with no gain, stuck at
-# -23.0 ps on u_scheduler.writeback_word[127]/SI, and neither -max_iterations 500 nor
-# -max_passes 300 ended it within an hour. The ECO on the routed block takes what is left.
+# Repair setup first, then hold with a bound on the buffers it may add (RSZ-0060). On the
+# global routes of the current RTL the hold repair took 1,292 endpoints to a total of
+# -224.8 ps by its printed iteration 490 and then added buffers without gain, stuck at
+# -23.0 ps on u_scheduler.writeback_word[127]/SI. Bounds of -max_iterations 500 and of
+# -max_passes 300 or 2 did not end it, the last not by iteration 900. Its printed buffer
+# counts, which start again during the run, suggest about 1,500 buffers before the stall,
+# so 1.5% of the block's 121,000 instances should leave the repair its gain. This bound has
+# not run on the block yet. The ECO on the routed block takes what is left.
 proc repair_timing_helper {args} {
     set margins [list -setup_margin [ktf_setting SETUP_SLACK_MARGIN] -hold_margin [ktf_setting HOLD_SLACK_MARGIN]]
     log_cmd repair_timing -setup {*}$margins -repair_tns 100 {*}$args -verbose
-    log_cmd repair_timing -hold {*}$margins -max_passes 2 {*}$args -verbose
+    log_cmd repair_timing -hold {*}$margins -max_buffer_percent 1.5 {*}$args -verbose
 }
