@@ -48,10 +48,16 @@ set_routing_layers -clock M5-M7
 # -23.0 ps on u_scheduler.writeback_word[127]/SI. Bounds of -max_iterations 500 and of
 # -max_passes 300 or 2 did not end it, the last not by iteration 900. Its printed buffer
 # counts, which start again during the run, suggest about 1,500 buffers before the stall,
-# so 1.5% of the block's 121,000 instances should leave the repair its gain. This bound has
-# not run on the block yet. The ECO on the routed block takes what is left.
+# so 1.5% of the block's 121,000 instances should leave the repair its gain. The bound ends
+# the repair with an error, which is taken here, and keeps the buffers it added; it has not
+# run on the global routes yet. The ECO on the routed block takes what is left.
 proc repair_timing_helper {args} {
     set margins [list -setup_margin [ktf_setting SETUP_SLACK_MARGIN] -hold_margin [ktf_setting HOLD_SLACK_MARGIN]]
     log_cmd repair_timing -setup {*}$margins -repair_tns 100 {*}$args -verbose
-    log_cmd repair_timing -hold {*}$margins -max_buffer_percent 1.5 {*}$args -verbose
+    if {[catch {log_cmd repair_timing -hold {*}$margins -max_buffer_percent 1.5 {*}$args -verbose} message]} {
+        if {![string match *RSZ-0060* $message]} {
+            error $message
+        }
+        puts "Hold repair: stopped at its buffer bound ($message)"
+    }
 }
