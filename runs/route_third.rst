@@ -67,24 +67,28 @@ setup repair took 376 failing endpoints to 1 in 7 min, at -8.8 ps on
 
 The hold repair did not end. In one call with the setup repair it took the
 1,292 failing endpoints to a total of -224.8 ps by its printed iteration 490,
-and then added about a buffer an iteration with no gain, stuck at -23.0 ps on
+and then added buffers with no gain, stuck at -23.0 ps on
 ``u_scheduler.writeback_word[127]/SI``, until the run was stopped at
-iteration 740. Split into a setup call and a hold call with
-``-max_iterations 500`` (``f992f30``), and then with ``-max_passes 300``
-(``2da018b``), it ran the same course past those numbers, so both runs were
-stopped too. The printed iterations count repairs: the per-pass buffer count
-starts again at iterations 356 and 556, so a pass is about 200 repairs here,
-the second pass reaches the best total, and every later pass adds about 200
-buffers at the stuck endpoint. The hold repair now stops after two passes
-(``93964d8``), and the ECO on the routed block takes what is left.
+iteration 740. Split into a setup call and a hold call, it ran the same
+course with ``-max_iterations 500`` (``f992f30``) to iteration 580, where it
+was stopped. A run with ``-max_passes 300`` (``2da018b``) was stopped at
+iteration 390, and one with ``-max_passes 2`` (``93964d8``) was still adding
+buffers at the stuck endpoint at iteration 900 when it was stopped.
+Its buffer column starts again at irregular points (iterations 356, about
+400, 556), so neither option counts what the log prints. The repair is now
+bounded by the buffers it adds, at 1.5% of the instances (``0778540``), and
+the flow takes the RSZ-0060 error that ends it as the repair's end
+(``d86d7ab``). That bound was seen to stop the repair on the tree database
+with placement parasitics (0.1%, 122 buffers), but it has not run on the
+global routes.
 
 =====================================  =========  ===========  ==========
 Hold repair on the global routes       Iteration  Worst (ps)   Total (ps)
 =====================================  =========  ===========  ==========
 Start                                  0          -47.8        -11,217
-End of the first pass                  355        -23.0        -1,290.8
-Best, in the second pass               490        -23.0        -224.8
-Stopped (first run)                    740        -23.0        -224.8
+                                       350        -23.0        -1,290.8
+Best                                   490        -23.0        -224.8
+Stopped (last run)                     900        -23.0        -224.8
 =====================================  =========  ===========  ==========
 
 Slack in this table is the flow's mode with a 15 ps hold margin, so a total of
@@ -139,7 +143,6 @@ tree and the global route.
 What failed or went unchecked
 -----------------------------
 
-Three global-route runs were stopped in the hold repair, so about four hours
-of this session went into the same stage, and none reached the detailed
-route. The stuck endpoint was analysed on a global route of its own, not on the flow's, and nothing was changed for it yet. ``make grt_timing`` (sign-off's
+Four global-route runs were stopped in the hold repair, so most of this
+session went into the same stage, and none reached the detailed route. The stuck endpoint was analysed on a global route of its own, not on the flow's, and nothing was changed for it yet. ``make grt_timing`` (sign-off's
 functional mode on the global routes) has not run on this tree yet.

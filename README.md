@@ -94,8 +94,10 @@ Open, each listed in `signoff/pending`:
   flow's mode, and its port registers now lie within 36.4 ps of the mean
   clock arrival at the tree, but the hold repair stalls at -23.0 ps on a scan
   input of `u_scheduler.writeback_word` and never ended on its own
-  (runs/route_third.rst). It now stops after two passes, and that run is the
-  next step.
+  (runs/route_third.rst), so no global route of it has ended. The repair is
+  now bounded by the buffers it adds, at 1.5% of the instances, a bound seen
+  to stop it on the tree database but not yet run on the global routes. That
+  run, and the detailed route after it, are the next step.
 - The ECO. On the last layout its hold buffers and incremental global route
   sent nets round the channel's mouth, so the rerouted block missed setup by
   624.1 ps and left 91 routing violations, and slew, capacitance, LVS, the GDS
