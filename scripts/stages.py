@@ -199,7 +199,7 @@ def main():
             print(f"stages: {name} is current ({len(grouped[name])} files)")
             continue
         reason = "was never recorded" if recorded(name) is None else "has changed inputs or no result"
-        print(f"stages: {name} {reason}; its files and those of the stages after it are removed")
+        print(f"stages: {name} {reason}; its files and those of the stages after it up to {args.stage} are removed")
         for later in later_stages(name):
             if later not in leading:
                 continue
