@@ -137,13 +137,29 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# The cell's name without its threshold-voltage suffix (_L, _R, _SL). The flavours of one
+# cell share their outline and pin shapes, so a swap between them needs no new wires.
+proc ktf_cell_footprint {master} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+    return $base
+}
+
 # Drop the wires of each net whose pins changed or moved, for the router to redo
 set touched {}
+set flavour_swaps 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $cells_before $name] && [lrange [dict get $cells_before $name] 0 2] eq $now} {
-        continue
+    if {[dict exists $cells_before $name]} {
+        lassign [dict get $cells_before $name] master location orient
+        if {[list $master $location $orient] eq $now} {
+            continue
+        }
+        if {$location eq [lindex $now 1] && $orient eq [lindex $now 2]
+            && [ktf_cell_footprint $master] eq [ktf_cell_footprint [lindex $now 0]]} {
+            incr flavour_swaps
+            continue
+        }
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -169,6 +185,7 @@ dict for {name net} $touched {
         incr destroyed
     }
 }
+puts "ECO: $flavour_swaps cells swapped flavour in place and keep their wires"
 puts "ECO: [dict size $touched] nets changed, $destroyed of them lose their wires"
 
 # Route the changed nets globally and hand the guides to a session of its own
