@@ -51,6 +51,8 @@ closure_flow         599121f  clock tree      +0.1      0         +15.0    -    
 closure_flow         599121f  global route    -15.4     -18.7     -55.2    85        -    -
 route_third          cd8837a  clock tree      +0.1      0         +15.0    -         -    -
 route_third          cd8837a  global route    -8.8      -8.8      -23.0    117       -    -
+route_fourth         2b36691  global route    -1.7      -3.7      -0.7     117       -    -
+route_fourth         560a299  sign-off        -29.0     -1,404    -8.6     -         0    -
 ===================  =======  ==============  ========  ========  =======  ========  ===  ==========
 
 Overflow is the share of global-placement tiles whose routing estimate
@@ -62,4 +64,6 @@ reports, macros included. The context_arrangement rows are the arrangement
 with the second context macro turned to MY. The global route row of
 closure_flow is timed in the flow's own mode after its setup repair, where its
 hold repair was stopped, and so is that of route_third, whose hold figure is
-the repair's own, with its 15 ps margin.
+the repair's own, with its 15 ps margin. The global route row of route_fourth is timed in
+sign-off's functional mode (``make grt_timing``), and its sign-off row is the
+routed layout before the ECO (``-D variant=base``).
