@@ -8,12 +8,15 @@ divided by 2). The design, its floorplan and its clocks are described in
 Scapolite-KTF specification. The ports, beat formats, registers and resets are
 given in Scapolite-KTF interface.
 
-The block is not signed off. On its final layout, the ECO stage of commit
-``72215d9``, sign-off measured setup at -624.1 ps (SS) and hold at -27.6 ps
-(FF), and it counts routing, LVS and DRC misses. The views described here are
-written from that layout and carry its timing. Unless a figure names another
-source, it was measured on that final database (``6_final.odb`` of the
-``eco`` variant) by the view sessions of ``make views``.
+The block is not signed off. The views described here are written from the
+routed layout of commit ``560a299`` before the ECO (``6_final.odb`` of the
+``base`` variant), since the ECO's own detailed route has not finished. On that
+layout sign-off measured setup at -29.0 ps (SS) and hold at -11.5 ps (SS) and
+-8.6 ps (FF), with 2 port registers off the mean clock arrival and 320 pins
+over the slew limit, and found no routing, GDS-rule or LVS miss. The views
+carry that layout's timing. Unless a figure names another source, it was
+measured on that layout by the view sessions of ``make view_files
+view_check``, with ``FINAL`` set to that layout's folder.
 
 The views
 ---------
@@ -58,7 +61,7 @@ Read beside the platform's files, the views give no error, and no warning
 other than STA-1062, which is explained under Clocks. OpenSTA alone, which has
 no list of suppressed messages, also repeats the platform's warning on timing
 groups of output pins in its SIMPLE libraries (STA-1212). In the shift mode it
-also reports 3,915 unconstrained endpoints, the scan inputs of flops behind
+also reports 3,964 unconstrained endpoints, the scan inputs of flops behind
 clock gates and the chain outputs that they feed, because OpenSTA passes no
 clock edge through a gate whose test enable is held high. The functional mode
 leaves no endpoint unconstrained. Linked from the LEF views alone, as an LVS
@@ -131,11 +134,11 @@ your grid and bumps up to the pins comes on top of it.
 ==========================  ===================  ===================================
 Figure                      Value                Source
 ==========================  ===================  ===================================
-Static drop, VDD            1.37% (9.6 mV)       sign-off ``ir``, ``72215d9``
-Static drop, VSS            1.36% (9.5 mV)       sign-off ``ir``, ``72215d9``
-Power of the block          107.8 mW, estimate   sign-off ``power``, TT, workload
-                                                 run, ``72215d9``
-Leakage at TT               1.47 mW              ``ktf_tt.lib``
+Static drop, VDD            1.38% (9.6 mV)       sign-off ``ir``, ``560a299``
+Static drop, VSS            1.29% (9.0 mV)       sign-off ``ir``, ``560a299``
+Power of the block          106.4 mW, estimate   sign-off ``power``, TT, workload
+                                                 run, ``560a299``
+Leakage at TT               1.46 mW              ``ktf_tt.lib``
 SRAM ``fakeram_256x64``     2.0 mW each (8),     used by the IR and power analysis
                             estimate
 SRAM ``fakeram7_64x256``    2.5 mW each (2),     used by the IR and power analysis
@@ -180,12 +183,12 @@ typical-only SRAM view and are estimates.
 ===========  ======  ============  ==========  =========  ==========
 Clock        Corner  Sinks         Early (ps)  Mean (ps)  Late (ps)
 ===========  ======  ============  ==========  =========  ==========
-``clk``      SS      17,215 flops  314.0       395.2      554.0
-``clk``      SS      10 SRAMs      372.2       428.8      532.9
-``axi_clk``  SS      175 flops     365.0       391.3      417.3
-``clk``      FF      17,215 flops  210.9       263.8      392.9
-``clk``      FF      10 SRAMs      248.1       290.1      364.5
-``axi_clk``  FF      175 flops     213.1       228.4      243.9
+``clk``      SS      17,218 flops  341.6       408.2      518.0
+``clk``      SS      10 SRAMs      387.9       424.6      463.8
+``axi_clk``  SS      175 flops     364.9       392.1      419.3
+``clk``      FF      17,218 flops  224.9       266.6      366.6
+``clk``      FF      10 SRAMs      254.4       277.6      301.5
+``axi_clk``  FF      175 flops     212.6       229.0      245.4
 ===========  ======  ============  ==========  =========  ==========
 
 The timing models carry the insertion delay of each clock pin as its
@@ -195,14 +198,14 @@ the derates):
 ===========  =============  =============  =============  =============
 Clock        SS min (ps)    SS max (ps)    FF min (ps)    FF max (ps)
 ===========  =============  =============  =============  =============
-``clk``      330.5          527.6          221.9          374.1
-``axi_clk``  384.3          397.4          224.4          232.2
+``clk``      359.6          493.4          236.7          349.2
+``axi_clk``  384.1          399.3          223.7          233.8
 ===========  =============  =============  =============  =============
 
 Because the clock reaches the registers this much later than the pins, the
 models ask each input to stay stable after the clock edge at the block's pin,
-for up to 336 ps at SS and 211 ps at FF (``scan_in[7]``), and up to 319 ps at
-SS on the seed link. Balance your tree to the arcs, and give the block's
+for up to 357.6 ps at SS and 233.1 ps at FF (``seed_data[233]``), and
+357.5 ps at SS on ``scan_in[7]``. Balance your tree to the arcs, and give the block's
 ``clk`` and ``axi_clk`` pins the same source latency within the 30 ps above.
 Note that with ideal clocks OpenSTA takes these arcs off the capturing edge at
 the block, as if your tree were already balanced to them. Time the block's
@@ -334,7 +337,7 @@ Chain               Clock        Flops   ``scan_out`` against
 
 The scan flops have only an inverted output, so a chain with an odd number of
 flops inverts. Every chain was shifted on the final netlist by the project's
-final checks at ``72215d9``.
+final checks at ``560a299``, each flop in its listed place on every shift.
 
 Hold ``test_mode`` high for the whole scan session and drive ``scan_en`` high
 to shift, with both clocks at the shift rate of 4 ns. ``scan_en`` also opens

@@ -7,12 +7,14 @@ completed at release, when the block is signed off.
 Status
 ------
 
-The hand-off is written from the final layout of the ECO stage at commit
-``72215d9``. That layout is not signed off. Sign-off at ``72215d9`` ended
-SIGNOFF FAIL with setup at -624.1 ps (SS), hold at -27.6 ps (FF), slew,
-routing, LVS, DRC and clock misses. The views are complete and read back, so
-that you can start integration with them, but their timing is that of the
-failing layout.
+The hand-off is written from the routed layout of commit ``560a299``, before
+the ECO, whose detailed route has not finished. That layout is not signed
+off. Sign-off at ``560a299`` (``-D variant=base``) ended SIGNOFF FAIL: routing,
+the GDS rules and LVS pass, and setup misses by 29.0 ps (SS), hold by 11.5 ps
+(SS), two port registers lie 54.9 ps from the mean clock arrival, and 320
+pins exceed the slew limit. The views are complete and read back, so that
+you can start integration with them, but their timing is that of a layout
+that still misses.
 
 Contents
 --------

@@ -147,3 +147,27 @@ The seed intake's clock branch, the row-sum paths, the 320 slew misses and
 the missing port buffer on ``scan_in[8]`` are open. The hold repair's stall
 was not removed at its cause: the repair passed it after about 1,050
 iterations.
+
+Views and own checks
+--------------------
+
+With no ECO layout, the hand-off views and the project's final checks were
+made from this layout: a folder held links to ``6_final.odb``, ``.v``,
+``.gds``, ``.def``, ``.spef`` and ``.sdc`` of the ``base`` variant and a copy
+of ``4_scan_chains.txt`` as ``scan_chains.txt``; ``make view_files
+view_check FINAL=`` that folder, then the five commands of ``make
+final_checks`` on it. Every view was written and read back with no error or
+unexplained warning. The floorplan check, the slice check (0 of 1,269
+displaced), the shift simulation (every flop of the nine chains in its place
+on every shift) and the four-state reset simulation passed.
+``scripts/check_final.tcl`` failed on two targets:
+
+.. code-block:: text
+
+   FAIL LVT flops and clock cells: 133 SLVT flops, 0 SLVT buffers or gates and 0 SLVT dummy loads in the clock trees, target none
+   FAIL clock balance: axi_clk mean 396.4 ps, clk mean 434.6 ps, difference -38.2 ps, within 30
+
+The SLVT flops come from the global route's repair, whose session did not
+carry the bar on SLVT flops set at the tree; the hook sets it from
+``ae7b75c``. The ``clk`` tree's mean rose from 410.1 ps at the tree to
+434.6 ps routed, while ``axi_clk`` went from 402.3 to 396.4 ps.

@@ -10,49 +10,50 @@ OpenROAD-flow-scripts and the Tcl hooks in `flow/`, and aimed at 1.06 GHz
 
 ![Routed layout](runs/ktf_route.png)
 
-**The block is not signed off.** The picture above is the last routed layout,
-built from the stage inputs of commit `3a93e6c` (RTL of `07deb43`) with the
-ECO stage of `72215d9`. A whole `signoff run` of it ended SIGNOFF FAIL
-(runs/route_second.rst, figures in `runs/signoff.csv`), and the hand-off views
-in `make views` are written from it. Since then the RTL has changed in two
-places, each after a timing report: the track link sends from a two-entry
-queue (`293d45e`) and the seed intake's input gate no longer sees `seed_valid`
-(`5db9d0b`). That RTL has been synthesized, placed and checked by `make ci`
-(figures marked `5db9d0b` below), and taken through the clock tree and the
-global route with its repair (runs/route_third.rst). Its detailed route is
-the next step.
+**The block is not signed off.** The picture above is the routed layout of
+the current RTL (`5db9d0b`), built from the stage inputs of commit `560a299`
+and judged before the ECO (`signoff run signoff/ktf.toml -D variant=base`).
+Its whole sign-off run ended SIGNOFF FAIL, with routing, the GDS rules, LVS,
+IR drop, power, equivalence, gate-level simulation and 16 other checks
+passing, and three open: setup misses by 29.0 ps and hold by 11.5 ps, two
+port registers lie 54.9 ps from the mean clock arrival, and 320 pins exceed
+the slew limit (runs/route_fourth.rst, figures in `runs/signoff.csv`). The
+ECO that should mend these repaired them in its own extraction, but its
+detailed route did not finish, so no repaired layout exists yet.
 
 **RTL freeze.** The RTL of `07deb43` was frozen, and the outline is fixed from
 its synthesis: a core of 249.48 x 166.32 um in a die of 253.80 x 170.64 um
-(43,309 um2), now a locked goal. The two changes above keep the freeze's
-outline and interfaces. The freeze is not declared again at a new commit,
+(43,309 um2), now a locked goal. The RTL has changed in two places since,
+each after a timing report: the track link sends from a two-entry queue
+(`293d45e`), and the seed intake's input gate no longer sees `seed_valid`
+(`5db9d0b`). Both keep the freeze's outline and interfaces. The freeze is not declared again at a new commit,
 because the helix step of the predictor, which belongs to the same freeze, is
 not merged (below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Row-step throughput | 8 cycles per step | 7.999 | sign-off `bench`, `54e1bc8` |
-| Row-step latency | write-back by c40 | 39 cycles | sign-off `bench`, `54e1bc8` |
+| Row-step throughput | 8 cycles per step | 7.999 | sign-off `bench`, `560a299` |
+| Row-step latency | write-back by c40 | 39 cycles | sign-off `bench`, `560a299` |
 | Setup at SS, placed | 0 | +1.3 ps after the placement repair (flow's functional mode, derates and uncertainty) | `make ci`, `5db9d0b` |
-| Setup at SS, global routes | 0 | -8.8 ps in the flow's mode after the repair, 1 endpoint (-118.8 ps before it) | runs/route_third.rst, `5db9d0b` with the flow of `cd8837a` |
-| Hold at FF, global routes | 0 | -23.0 ps with the repair's 15 ps margin, total -224.8 ps, where the hold repair stalled | runs/route_third.rst, `5db9d0b` with the flow of `cd8837a` |
-| Global routing | no overflow | 117 tracks after the first route, 106 on M6, in a few gcells | runs/route_third.rst, `5db9d0b` |
-| Setup and hold, global routes of the last placed block | 0 | -69.8 ps at SS, -0.1 ps at FF in sign-off's mode | runs/grt_closure.rst, `3a93e6c` with the flow of `0bf8c47` |
-| Setup at SS, routed | 0 | -234.0 ps, 717 endpoints (update array adders after a detoured clock net) | runs/route_second.rst, `3a93e6c` |
-| Hold at SS and FF, routed | 0 | -90.9 ps at SS, -97.2 ps at FF | runs/route_second.rst, `3a93e6c` |
-| Setup at SS after the ECO | 0 | -624.1 ps, 1,058 endpoints (rerouted operand nets) | runs/route_second.rst, `72215d9` |
-| Hold after the ECO | 0 | +6.0 ps at SS, -27.6 ps at FF | runs/route_second.rst, `72215d9` |
-| Detailed routing | no violation | 0 before the ECO, 91 after it (first context macro's pin edge) | runs/route_second.rst |
-| axi_clk tree against the core tree | within 30 ps of its mean | 395.6 against 425.5 ps, routed | `make final_checks`, `72215d9` |
-| Scan | 8 core chains and 1 AXI chain | 8 of 2,152 flops, 1 of 173, all shifted on the placed netlist | `make ci`, `5db9d0b` |
-| Sliced registers off their place | 0 | 0 of 1,269, placed; 0 routed at `72215d9` | `make ci`, `5db9d0b` |
-| SLVT share | at most 25% | 3.8%, routed | `make final_checks`, `72215d9` |
-| Flops and clock cells LVT | all | all, routed | `make final_checks`, `72215d9` |
-| Static IR drop | 3% | 1.37% VDD, 1.36% VSS, routed | sign-off `ir`, `72215d9` |
+| Setup at SS, global routes | 0 | -1.7 ps in sign-off's functional mode after the repair, 3 endpoints (-118.8 ps in the flow's mode before it) | runs/route_fourth.rst, `2b36691` |
+| Hold at FF, global routes | 0 | -0.7 ps in sign-off's functional mode, 1 endpoint, after 991 hold buffers | runs/route_fourth.rst, `2b36691` |
+| Global routing | no overflow | 117 tracks after the first route, 106 on M6, in a few gcells; the detailed route cleared them | runs/route_fourth.rst, `2b36691` |
+| Setup at SS, routed | 0 | -29.0 ps, 116 endpoints (101 from the seed intake's late gated clock) | sign-off `slack`, `560a299` |
+| Hold at SS and FF, routed | 0 | -11.5 ps at SS (1 endpoint), -8.6 ps at FF (4 endpoints) | sign-off `slack`, `560a299` |
+| Setup at SS after the ECO | 0 | +0.9 ps in the ECO's own extraction; its detailed route did not finish | runs/route_fourth.rst, `560a299` |
+| Hold after the ECO | 0 | the repair's 15 ps margin met in its own extraction; not routed | runs/route_fourth.rst, `560a299` |
+| Detailed routing | no violation | 0 violations, 0 shorts, 0 opens; GDS rules 0 on 94 windows; LVS 0 shorts, 0 opens | sign-off `routing`, `drc`, `lvs`, `560a299` |
+| Port registers against the mean clock arrival | within 47.15 ps | 2 of 849 over, worst 54.9 ps (seed intake); clock slew 116.4 ps at TT on 1 pin | sign-off `clocks`, `560a299` |
+| axi_clk tree against the core tree | within 30 ps of its mean | missed: 396.4 against 434.6 ps, routed (402.3 against 410.1 ps at the tree) | final checks, `560a299` |
+| Scan | 8 core chains and 1 AXI chain | 8 of 2,152 flops, 1 of 173, each flop in its place on every shift of the routed netlist | final checks, `560a299` |
+| Sliced registers off their place | 0 | 0 of 1,269, routed | final checks, `560a299` |
+| SLVT share | at most 25% | 3.9% (4,601 of 119,469 cells), routed | final checks, `560a299` |
+| Flops and clock cells LVT | all | missed: 133 SLVT flops, swapped by the global route's repair (barred from `ae7b75c`); clock cells all LVT | final checks, `560a299` |
+| Static IR drop | 3% | 1.375% VDD, 1.289% VSS, routed | sign-off `ir`, `560a299` |
 | Synthesized cells | about 100,000 (sign-off allows 150,000) | 104,279 (22,556 um2 with the macros) | `make ci`, `5db9d0b` |
-| Outline | 253.80 x 170.64 um die | 249.48 x 166.32 um core, 58.5% placed, 63.4% routed at `72215d9` | `make ci`, `5db9d0b` |
-| Line and branch coverage | 90% | 100% and 99.6% | sign-off `coverage`, `54e1bc8` |
-| Mutants caught | 85%, 70% of control | 28 of 30, 19 of 20 control | sign-off `mutants`, `54e1bc8` |
+| Outline | 253.80 x 170.64 um die | 249.48 x 166.32 um core, 58.5% placed, 61.9% routed | `make ci`, `5db9d0b`; final checks, `560a299` |
+| Line and branch coverage | 90% | 100% and 99.6% | sign-off `coverage`, `560a299` |
+| Mutants caught | 85%, 70% of control | 28 of 30, 19 of 20 control | sign-off `mutants`, `560a299` |
 
 ## What is closed and what is open
 
@@ -71,9 +72,11 @@ SPEF per corner, netlists with and without fill, SDC per mode, a manifest),
 the integration notes, and the own final checks (floorplan, keep-out, pins,
 macros, layers, SLVT share, LVT clock cells, utilization, domain balance,
 slices, the shift through every chain and the four-state reset simulation of
-the final netlist). On the last routed layout sign-off passes, among others,
-crossings, IR drop, power, gatesim, equiv, macros, grid, corners and
-parasitics. Each layout stage is rebuilt when the content of what it reads
+the final netlist). On the routed layout of `560a299` sign-off passes
+routing (no violation, short or open), the GDS rules and LVS, and among
+others crossings, IR drop, power, gatesim, equiv, rtl, macros, grid, corners,
+parasitics, sdc and exceptions; the track link's `trk_ready` meets its input
+budget there with 116.6 ps of setup slack at SS. Each layout stage is rebuilt when the content of what it reads
 changes (`scripts/stages.py`).
 
 Open, each listed in `signoff/pending`:
@@ -85,34 +88,41 @@ Open, each listed in `signoff/pending`:
   the floorplan check allows (runs/helix_budget.rst). It is not merged, and
   one of the latency bound, the Jacobian's precision or the outline has to
   move first.
-- Timing of a routed layout of the current RTL, which has not been routed in
-  detail. On the last routed layout setup missed by 234.0 ps and hold by
-  97.2 ps, behind a clock net that the router sent round the context
-  channel's mouth. With the closure flow the same placed block reaches
-  -69.8 ps and -0.1 ps on its global routes (runs/grt_closure.rst). On the
-  current RTL's global routes the repair reaches -8.8 ps of setup in the
-  flow's mode, and its port registers now lie within 36.4 ps of the mean
-  clock arrival at the tree, but the hold repair stalls at -23.0 ps on a scan
-  input of `u_scheduler.writeback_word` and never ended on its own
-  (runs/route_third.rst), so no global route of it has ended. The repair is
-  now bounded by the buffers it adds, at 1.5% of the instances, a bound seen
-  to stop it on the tree database but not yet run on the global routes. That
-  run, and the detailed route after it, are the next step.
-- The ECO. On the last layout its hold buffers and incremental global route
-  sent nets round the channel's mouth, so the rerouted block missed setup by
-  624.1 ps and left 91 routing violations, and slew, capacitance, LVS, the GDS
-  rules, the port registers' clock arrival and the router's patches follow
-  from it (its database is now written before extraction, not yet run).
+- Timing of the routed layout (`560a299`, before the ECO): setup misses by
+  29.0 ps on 116 endpoints, 101 of them from the seed intake's registers,
+  whose gated clock branch came out of the detailed route with a 143 ps slew
+  on its level-1 net (80.7 fF), so the intake registers are clocked about
+  95 ps after the capturing registers; hold misses by 11.5 ps at SS and
+  8.6 ps at FF on `seed_data[233]` (runs/route_fourth.rst). The hold repair at
+  global route now ends by itself, after about 1,050 iterations stuck on one
+  scan input of the write-back registers.
+- Slew and port buffers: 320 pins over the slew limit at SS (worst 606 ps),
+  and `scan_in[8]` reaches its chain's first flop with no port buffer, since
+  the scan chains are stitched after the flow buffers the ports.
+- Clock arrival at the port registers: 2 of 849 lie more than 47.15 ps from
+  the mean at SS (the seed intake's branch, 54.9 ps), and one clock pin of the
+  update array has a 116.4 ps slew at TT.
+- Own final checks of the routed layout (`560a299`): 133 flops were swapped
+  to SLVT by the global route's repair, against the rule that flops and clock
+  cells stay LVT (barred in that repair from `ae7b75c`, not yet rerun), and
+  the `axi_clk` tree's mean arrival lies 38.2 ps before that of `clk`,
+  against 30 ps allowed (7.8 ps at the tree). Floorplan, keep-out, pins,
+  slices, SLVT share, utilization, the shift through every chain and the
+  four-state reset simulation pass.
+- The ECO. Its repair met setup and hold in its own extraction of the routed
+  layout (`560a299`), but its detailed route of the 1,993 changed nets began
+  with 1.7 million violations and filled the machine's memory, and was
+  stopped. No repaired layout exists, so `make eco`, `make views` and
+  `make signoff` do not finish yet. The views and own checks of this run
+  were made from the layout before the ECO, by `make view_files view_check`
+  and the commands of `make final_checks`, with `FINAL` set to a folder that
+  holds that layout and the chains ordered after the tree
+  (runs/route_fourth.rst).
 - The context channel. Its mouth is crowded because 1,563 of the 1,620 loads
   of the context read register lie east of the pair. Turning the second macro
   to MY took global-route overflow from 15 tracks to 0 and the context nets
   from 1.47 to 1.14 times their half-perimeter, but the placement repair ended
   24 ps worse, so it is not adopted yet (runs/context_arrangement.rst).
-- The clock tree. The SRAM clock pins now have buffers of their own and slow
-  pins are driven again, which took the clock pins over 60 ps at TT from 18
-  to 0, but 10 port registers at SS stay just over 47.15 ps from the mean,
-  and 143 ps of the insertion lies between the `clk` pin and the tree's root
-  (runs/clock_tree_levels.rst). Neither has been through a global route.
 - The bench does not check which of two tracks finishing in one window leaves
   first, since the interface does not fix it at the ports, so one control
   mutant survives.
