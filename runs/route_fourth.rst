@@ -171,3 +171,17 @@ The SLVT flops come from the global route's repair, whose session did not
 carry the bar on SLVT flops set at the tree; the hook sets it from
 ``ae7b75c``. The ``clk`` tree's mean rose from 410.1 ps at the tree to
 434.6 ps routed, while ``axi_clk`` went from 402.3 to 396.4 ps.
+
+Release run
+-----------
+
+``signoff run signoff/ktf.toml -D variant=base -j 8 --release`` after the
+pending rows were updated (46 min):
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL ktf (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Under the release bars the three open items fail; routing, drc and lvs pass,
+and the figures equal those recorded.

@@ -17,7 +17,9 @@ Its whole sign-off run ended SIGNOFF FAIL, with routing, the GDS rules, LVS,
 IR drop, power, equivalence, gate-level simulation and 16 other checks
 passing, and three open: setup misses by 29.0 ps and hold by 11.5 ps, two
 port registers lie 54.9 ps from the mean clock arrival, and 320 pins exceed
-the slew limit (runs/route_fourth.rst, figures in `runs/signoff.csv`). The
+the slew limit (runs/route_fourth.rst, figures in `runs/signoff.csv`). Run
+with `--release`, it ended SIGNOFF FAIL with 26 checks passed and slack,
+clocks and electrical failed. The
 ECO that should mend these repaired them in its own extraction, but its
 detailed route did not finish, so no repaired layout exists yet.
 
