@@ -2,6 +2,8 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/lvt_clock.tcl
+source $::env(FLOW_DIR)/port_registers.tcl
+source $::env(FLOW_DIR)/clock_eco.tcl
 
 # Read the routed block without the flow's written constraints, which keep scan_en and
 # test_mode free and cannot be taken back in one session
@@ -81,9 +83,20 @@ proc ktf_mend_hold {margin rounds} {
 
 # Repair with the same cell choices as the flow: no SLVT flops or clock cells
 remove_fillers
+set_routing_layers -clock M5-M7
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 ktf_bar_slvt_sequential
+
+# Mend the routed clocks and the bare input ports first, so that the repair below times them
+ktf_reattach_clock_sinks 60.0
+ktf_balance_control_tree 24.0
+ktf_buffer_bare_inputs
+
+# Give SLVT flops and clock cells back their LVT twins before the repair times them: the
+# global route's repair session lacked the bar on SLVT flops and swapped 133 flops to SLVT
+ktf_lvt_clock_cells {clk axi_clk}
+ktf_report_slack "after the clock and port edits"
 
 # Repair slew and load first. On the first routed block, routes around the context channel
 # left 2,366 pins over the slew limit, most on the update array's scan enables.

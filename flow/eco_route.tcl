@@ -18,18 +18,6 @@ proc ktf_unrouted_nets {block} {
     return $names
 }
 
-proc ktf_drop_wires {block names} {
-    set dropped 0
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr dropped
-        }
-    }
-    return $dropped
-}
-
 # Count the violations of a detailed-route report
 proc ktf_route_violations {report} {
     if {![file exists $report]} {
@@ -41,68 +29,27 @@ proc ktf_route_violations {report} {
     return $count
 }
 
-proc ktf_detailed_route {report} {
-    detailed_route -output_drc $report -or_seed $::env(OR_SEED) \
-        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-}
-
-# Route the nets that the repair changed, keeping every other net's wires. A net whose pin
-# access fails under the kept wires (DRT-1231) has its neighbours' wires dropped on a second
-# try, and the whole block is routed again on its guides only when that fails too.
+# Route the whole block again on the guides of the ECO's global route. Routing only the
+# changed nets among the kept wires of the others failed twice on the routed layout of
+# 560a299, each time in the router's first pass, which counted about 1.7 million violations
+# once 30% of its work was done, against 7,522 in the full route at that point, and ran the
+# machine out of memory: with the guides of every net (1,993 changed nets, 43.5 GB at 6
+# threads), and with the guides of the 2,095 changed nets alone, where track assignment took
+# 19,000 wires instead of 908,000 (47 GB at 12 threads). The cause was not found. With every
+# signal wire dropped the router starts as after the global route, which routed this block
+# clean in 1 h 24 min at 12 threads and 41.7 GB.
 set changed [ktf_unrouted_nets $block]
-puts "ECO: [llength $changed] changed nets to route, the others keep their wires"
+set dropped 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr dropped
+    }
+}
+puts "ECO: [llength $changed] nets changed by the repair; the wires of the other $dropped signal nets dropped, guides kept"
 set report $::env(REPORTS_DIR)/5_5_eco_drc.rpt
-set routed 0
-if {[llength $changed] && [catch {ktf_detailed_route $report} message]} {
-    puts "ECO: the incremental route stopped: $message"
-} else {
-    set routed 1
-}
-
-# Drop the wires of the nets that share an instance with a changed net or with a pin that the
-# router found no access to, and route again
-if {!$routed} {
-    set instances {}
-    foreach name $changed {
-        foreach iterm [[$block findNet $name] getITerms] {
-            dict set instances [[$iterm getInst] getName] 1
-        }
-    }
-    foreach {match name pin} [regexp -all -inline {No access point for (\S+)/(\S+)} $message] {
-        dict set instances $name 1
-    }
-    set neighbours {}
-    foreach name [dict keys $instances] {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set neighbours [$net getName] 1
-            }
-        }
-    }
-    puts "ECO: wires of [ktf_drop_wires $block [dict keys $neighbours]] neighbouring nets dropped"
-    if {[catch {ktf_detailed_route $report} message]} {
-        puts "ECO: the second incremental route stopped: $message"
-    } else {
-        set routed 1
-    }
-}
-
-# Drop every signal wire and route the block again on the kept guides
-if {!$routed} {
-    set all {}
-    foreach net [$block getNets] {
-        if {![$net isSpecial]} {
-            lappend all [$net getName]
-        }
-    }
-    puts "ECO: wires of [ktf_drop_wires $block $all] nets dropped, guides kept"
-    ktf_detailed_route $report
-}
+detailed_route -output_drc $report -or_seed $::env(OR_SEED) \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 puts "ECO: [ktf_route_violations $report] routing violations after the ECO's detailed route"
 
 # Fill the rows again and join the new cells to the supplies

@@ -57,7 +57,8 @@ STAGES = [
     dict(name="finish", after="route", variant="base", marker="6_final.gds", prefixes=["6_"], names=[],
          inputs=["flow/final_pre.tcl"]),
     dict(name="eco", after="route", variant="eco", marker="6_final.gds", prefixes=None, names=[],
-         inputs=["flow/eco.tcl", "flow/eco_route.tcl", "flow/eco_parasitics.tcl", "flow/lvt_clock.tcl", "flow/ktf_func.sdc", "flow/final_pre.tcl"]),
+         inputs=["flow/eco.tcl", "flow/eco_route.tcl", "flow/eco_parasitics.tcl", "flow/clock_eco.tcl",
+                 "flow/port_registers.tcl", "flow/lvt_clock.tcl", "flow/ktf_func.sdc", "flow/final_pre.tcl"]),
 ]
 NAMES = [stage["name"] for stage in STAGES]
 
