@@ -9,14 +9,13 @@ Scapolite-KTF specification. The ports, beat formats, registers and resets are
 given in Scapolite-KTF interface.
 
 The block is not signed off. The views described here are written from the
-routed layout of commit ``560a299`` before the ECO (``6_final.odb`` of the
-``base`` variant), since the ECO's own detailed route has not finished. On that
-layout sign-off measured setup at -29.0 ps (SS) and hold at -11.5 ps (SS) and
--8.6 ps (FF), with 2 port registers off the mean clock arrival and 320 pins
-over the slew limit, and found no routing, GDS-rule or LVS miss. The views
-carry that layout's timing. Unless a figure names another source, it was
-measured on that layout by the view sessions of ``make view_files
-view_check``, with ``FINAL`` set to that layout's folder.
+routed layout after the ECO of commit ``ab86aa5`` (``6_final.odb`` of the
+``eco`` variant), on the layout that the stage inputs of ``560a299`` built. On
+that layout sign-off measured setup at -23.6 ps (SS) and hold at -10.5 ps
+(FF) and -4.0 ps (TT), with 227 pins over the slew limit at SS, and found no
+GDS-rule or LVS miss. The views carry that layout's timing. Unless a figure
+names another source, it was measured on that layout by the view sessions of
+``make views``.
 
 The views
 ---------
@@ -134,8 +133,8 @@ your grid and bumps up to the pins comes on top of it.
 ==========================  ===================  ===================================
 Figure                      Value                Source
 ==========================  ===================  ===================================
-Static drop, VDD            1.38% (9.6 mV)       sign-off ``ir``, ``560a299``
-Static drop, VSS            1.29% (9.0 mV)       sign-off ``ir``, ``560a299``
+Static drop, VDD            1.38% (9.6 mV)       sign-off ``ir``, ``ab86aa5``
+Static drop, VSS            1.29% (9.0 mV)       sign-off ``ir``, ``ab86aa5``
 Power of the block          106.4 mW, estimate   sign-off ``power``, TT, workload
                                                  run, ``560a299``
 Leakage at TT               1.46 mW              ``ktf_tt.lib``
@@ -183,12 +182,12 @@ typical-only SRAM view and are estimates.
 ===========  ======  ============  ==========  =========  ==========
 Clock        Corner  Sinks         Early (ps)  Mean (ps)  Late (ps)
 ===========  ======  ============  ==========  =========  ==========
-``clk``      SS      17,218 flops  341.6       408.2      518.0
-``clk``      SS      10 SRAMs      387.9       424.6      463.8
-``axi_clk``  SS      175 flops     364.9       392.1      419.3
-``clk``      FF      17,218 flops  224.9       266.6      366.6
-``clk``      FF      10 SRAMs      254.4       277.6      301.5
-``axi_clk``  FF      175 flops     212.6       229.0      245.4
+``clk``      SS      17,218 flops  341.3       407.5      522.4
+``clk``      SS      10 SRAMs      387.2       423.4      461.7
+``axi_clk``  SS      175 flops     411.2       441.3      471.1
+``clk``      FF      17,218 flops  224.6       266.0      370.7
+``clk``      FF      10 SRAMs      253.7       276.5      300.0
+``axi_clk``  FF      175 flops     239.5       257.7      275.5
 ===========  ======  ============  ==========  =========  ==========
 
 The timing models carry the insertion delay of each clock pin as its
@@ -198,14 +197,14 @@ the derates):
 ===========  =============  =============  =============  =============
 Clock        SS min (ps)    SS max (ps)    FF min (ps)    FF max (ps)
 ===========  =============  =============  =============  =============
-``clk``      359.6          493.4          236.7          349.2
-``axi_clk``  384.1          399.3          223.7          233.8
+``clk``      359.3          497.5          236.4          353.1
+``axi_clk``  432.8          448.7          252.1          262.4
 ===========  =============  =============  =============  =============
 
 Because the clock reaches the registers this much later than the pins, the
 models ask each input to stay stable after the clock edge at the block's pin,
-for up to 357.6 ps at SS and 233.1 ps at FF (``seed_data[233]``), and
-357.5 ps at SS on ``scan_in[7]``. Balance your tree to the arcs, and give the block's
+for up to 337.8 ps at SS (``axil_wvalid``) and 231.8 ps at FF
+(``seed_data[195]``), and 314.9 ps at SS on ``scan_in[3]``. Balance your tree to the arcs, and give the block's
 ``clk`` and ``axi_clk`` pins the same source latency within the 30 ps above.
 Note that with ideal clocks OpenSTA takes these arcs off the capturing edge at
 the block, as if your tree were already balanced to them. Time the block's
@@ -337,7 +336,7 @@ Chain               Clock        Flops   ``scan_out`` against
 
 The scan flops have only an inverted output, so a chain with an odd number of
 flops inverts. Every chain was shifted on the final netlist by the project's
-final checks at ``560a299``, each flop in its listed place on every shift.
+final checks at ``ab86aa5``, each flop in its listed place on every shift.
 
 Hold ``test_mode`` high for the whole scan session and drive ``scan_en`` high
 to shift, with both clocks at the shift rate of 4 ns. ``scan_en`` also opens

@@ -7,14 +7,15 @@ completed at release, when the block is signed off.
 Status
 ------
 
-The hand-off is written from the routed layout of commit ``560a299``, before
-the ECO, whose detailed route has not finished. That layout is not signed
-off. Sign-off at ``560a299`` (``-D variant=base``) ended SIGNOFF FAIL: routing,
-the GDS rules and LVS pass, and setup misses by 29.0 ps (SS), hold by 11.5 ps
-(SS), two port registers lie 54.9 ps from the mean clock arrival, and 320
-pins exceed the slew limit. The views are complete and read back, so that
-you can start integration with them, but their timing is that of a layout
-that still misses.
+The hand-off is written from the routed layout after the ECO of commit
+``ab86aa5``, on the layout that the stage inputs of ``560a299`` built. That
+layout is not signed off. ``make signoff`` ended SIGNOFF FAIL: LVS, the GDS
+rules and IR drop pass; routing fails on one M2 spacing at the context macro;
+setup misses by 23.6 ps (SS), hold by 10.5 ps (FF), 227 pins exceed the slew
+limit at SS, and 59 port registers lie up to 65.0 ps from the mean clock
+arrival. The views are complete and read back,
+so that you can start integration with them, but their timing is that of a
+layout that still misses.
 
 Contents
 --------

@@ -53,6 +53,7 @@ route_third          cd8837a  clock tree      +0.1      0         +15.0    -    
 route_third          cd8837a  global route    -8.8      -8.8      -23.0    117       -    -
 route_fourth         2b36691  global route    -1.7      -3.7      -0.7     117       -    -
 route_fourth         560a299  sign-off        -29.0     -1,404    -8.6     -         0    -
+eco_reroute          ab86aa5  sign-off        -23.6     -644      -10.5    -         1    -
 ===================  =======  ==============  ========  ========  =======  ========  ===  ==========
 
 Overflow is the share of global-placement tiles whose routing estimate
@@ -66,4 +67,6 @@ closure_flow is timed in the flow's own mode after its setup repair, where its
 hold repair was stopped, and so is that of route_third, whose hold figure is
 the repair's own, with its 15 ps margin. The global route row of route_fourth is timed in
 sign-off's functional mode (``make grt_timing``), and its sign-off row is the
-routed layout before the ECO (``-D variant=base``).
+routed layout before the ECO (``-D variant=base``). The sign-off row of
+eco_reroute is the layout after the ECO, whose detailed route drops every
+signal wire and routes the block again.

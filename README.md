@@ -10,18 +10,25 @@ OpenROAD-flow-scripts and the Tcl hooks in `flow/`, and aimed at 1.06 GHz
 
 ![Routed layout](runs/ktf_route.png)
 
-**The block is not signed off.** The picture above is the routed layout of
-the current RTL (`5db9d0b`), built from the stage inputs of commit `560a299`
-and judged before the ECO (`signoff run signoff/ktf.toml -D variant=base`).
-Its whole sign-off run ended SIGNOFF FAIL, with routing, the GDS rules, LVS,
-IR drop, power, equivalence, gate-level simulation and 16 other checks
-passing, and three open: setup misses by 29.0 ps and hold by 11.5 ps, two
-port registers lie 54.9 ps from the mean clock arrival, and 320 pins exceed
-the slew limit (runs/route_fourth.rst, figures in `runs/signoff.csv`). Run
-with `--release`, it ended SIGNOFF FAIL with 26 checks passed and slack,
-clocks and electrical failed. The
-ECO that should mend these repaired them in its own extraction, but its
-detailed route did not finish, so no repaired layout exists yet.
+**The block is not signed off.** The picture above is the routed layout
+after the ECO of commit `ab86aa5` (flow files unchanged since, figures at
+`ab86aa5`), on the layout of the current RTL (`5db9d0b`) that the stage
+inputs of `560a299` built. `make signoff`'s run of `signoff` on it ended
+SIGNOFF FAIL with 24 checks passing, LVS, the GDS rules, IR drop, power,
+equivalence and gate-level simulation among them. Failed is routing, on
+one M2 spacing between a net and the context macro that the router left;
+open are setup, missed by 23.6 ps at SS on 91 endpoints, hold, missed by
+10.5 ps at FF on 41 input paths of the seed intake, 227 pins over the slew
+limit at SS, and 59 of 849 port registers up to 65.0 ps from the mean clock
+arrival (runs/eco_reroute.rst, figures in `runs/signoff.csv`). The ECO met setup
+and hold in its own extraction, but its detailed route still cannot keep the
+wires of the nets that it did not change, so it routes the whole block again,
+which moved slack by up to 25 ps; its slew repair times the routed nets
+with estimated wires and left the slow ones. Every own final check of this
+layout passes, the LVT rule and the two trees' balance among them. The
+release run of this layout was not made; the last one, on the layout before
+the ECO (`560a299`, runs/route_fourth.rst), ended SIGNOFF FAIL with 26
+checks passed.
 
 **RTL freeze.** The RTL of `07deb43` was frozen, and the outline is fixed from
 its synthesis: a core of 249.48 x 166.32 um in a die of 253.80 x 170.64 um
@@ -42,18 +49,19 @@ not merged (below).
 | Global routing | no overflow | 117 tracks after the first route, 106 on M6, in a few gcells; the detailed route cleared them | runs/route_fourth.rst, `2b36691` |
 | Setup at SS, routed | 0 | -29.0 ps, 116 endpoints (101 from the seed intake's late gated clock) | sign-off `slack`, `560a299` |
 | Hold at SS and FF, routed | 0 | -11.5 ps at SS (1 endpoint), -8.6 ps at FF (4 endpoints) | sign-off `slack`, `560a299` |
-| Setup at SS after the ECO | 0 | +0.9 ps in the ECO's own extraction; its detailed route did not finish | runs/route_fourth.rst, `560a299` |
-| Hold after the ECO | 0 | the repair's 15 ps margin met in its own extraction; not routed | runs/route_fourth.rst, `560a299` |
-| Detailed routing | no violation | 0 violations, 0 shorts, 0 opens; GDS rules 0 on 94 windows; LVS 0 shorts, 0 opens | sign-off `routing`, `drc`, `lvs`, `560a299` |
-| Port registers against the mean clock arrival | within 47.15 ps | 2 of 849 over, worst 54.9 ps (seed intake); clock slew 116.4 ps at TT on 1 pin | sign-off `clocks`, `560a299` |
-| axi_clk tree against the core tree | within 30 ps of its mean | missed: 396.4 against 434.6 ps, routed (402.3 against 410.1 ps at the tree) | final checks, `560a299` |
-| Scan | 8 core chains and 1 AXI chain | 8 of 2,152 flops, 1 of 173, each flop in its place on every shift of the routed netlist | final checks, `560a299` |
-| Sliced registers off their place | 0 | 0 of 1,269, routed | final checks, `560a299` |
-| SLVT share | at most 25% | 3.9% (4,601 of 119,469 cells), routed | final checks, `560a299` |
-| Flops and clock cells LVT | all | missed: 133 SLVT flops, swapped by the global route's repair (barred from `ae7b75c`); clock cells all LVT | final checks, `560a299` |
-| Static IR drop | 3% | 1.375% VDD, 1.289% VSS, routed | sign-off `ir`, `560a299` |
+| Setup at SS after the ECO | 0 | -23.6 ps, 91 endpoints, TNS -0.644 ns (update array row sums); +0.09 ps in the ECO's extraction before its full reroute | sign-off `slack`, `ab86aa5` |
+| Hold after the ECO | 0 | -10.5 ps at FF on 41 endpoints (`seed_data` into the seed intake), -4.0 ps at TT on 1 scan input; met at SS | sign-off `slack`, `ab86aa5` |
+| Detailed routing | no violation | after the ECO: 1 violation, an M2 spacing between `net24708` and the context macro; GDS rules 0 on 94 windows; LVS passed | sign-off `routing`, `drc`, `lvs`, `ab86aa5` |
+| Port registers against the mean clock arrival | within 47.15 ps | 59 of 849 over after the ECO, worst 65.0 ps (seed intake); no clock pin over 60 ps of slew at TT | sign-off `clocks`, `ab86aa5` |
+| Slew after the ECO | 320 ps | 227 pins over at SS, 76 at TT, 68 at FF, worst 598.6 ps (320, 74 and 61 before the ECO) | sign-off `electrical`, `ab86aa5` |
+| axi_clk tree against the core tree | within 30 ps of its mean | 446.1 against 433.7 ps at SS, +12.4 ps, routed after the ECO (396.4 against 434.6 ps before it) | final checks, `ab86aa5` |
+| Scan | 8 core chains and 1 AXI chain | 8 of 2,152 flops, 1 of 173, each flop in its place on every shift of the routed netlist | final checks, `ab86aa5` |
+| Sliced registers off their place | 0 | 0 of 1,269, routed | final checks, `ab86aa5` |
+| SLVT share | at most 25% | 3.8% (4,527 of 120,284 cells), routed | final checks, `ab86aa5` |
+| Flops and clock cells LVT | all | 0 SLVT flops, buffers, gates or dummy loads in the clock trees (the ECO gave 133 flops their LVT twins) | final checks, `ab86aa5` |
+| Static IR drop | 3% | 1.38% VDD (9.6 mV), 1.29% VSS (9.0 mV), routed after the ECO | sign-off `ir`, `ab86aa5` |
 | Synthesized cells | about 100,000 (sign-off allows 150,000) | 104,279 (22,556 um2 with the macros) | `make ci`, `5db9d0b` |
-| Outline | 253.80 x 170.64 um die | 249.48 x 166.32 um core, 58.5% placed, 61.9% routed | `make ci`, `5db9d0b`; final checks, `560a299` |
+| Outline | 253.80 x 170.64 um die | 249.48 x 166.32 um core, 58.5% placed, 62.0% routed | `make ci`, `5db9d0b`; final checks, `ab86aa5` |
 | Line and branch coverage | 90% | 100% and 99.6% | sign-off `coverage`, `560a299` |
 | Mutants caught | 85%, 70% of control | 28 of 30, 19 of 20 control | sign-off `mutants`, `560a299` |
 
@@ -74,7 +82,9 @@ SPEF per corner, netlists with and without fill, SDC per mode, a manifest),
 the integration notes, and the own final checks (floorplan, keep-out, pins,
 macros, layers, SLVT share, LVT clock cells, utilization, domain balance,
 slices, the shift through every chain and the four-state reset simulation of
-the final netlist). On the routed layout of `560a299` sign-off passes
+the final netlist), all of which pass on the layout after the ECO
+(`ab86aa5`), which `make eco` now builds and `make views` and
+`make final_checks` read. On the routed layout of `560a299` sign-off passes
 routing (no violation, short or open), the GDS rules and LVS, and among
 others crossings, IR drop, power, gatesim, equiv, rtl, macros, grid, corners,
 parasitics, sdc and exceptions; the track link's `trk_ready` meets its input
@@ -90,36 +100,35 @@ Open, each listed in `signoff/pending`:
   the floorplan check allows (runs/helix_budget.rst). It is not merged, and
   one of the latency bound, the Jacobian's precision or the outline has to
   move first.
-- Timing of the routed layout (`560a299`, before the ECO): setup misses by
-  29.0 ps on 116 endpoints, 101 of them from the seed intake's registers,
-  whose gated clock branch came out of the detailed route with a 143 ps slew
-  on its level-1 net (80.7 fF), so the intake registers are clocked about
-  95 ps after the capturing registers; hold misses by 11.5 ps at SS and
-  8.6 ps at FF on `seed_data[233]` (runs/route_fourth.rst). The hold repair at
-  global route now ends by itself, after about 1,050 iterations stuck on one
-  scan input of the write-back registers.
-- Slew and port buffers: 320 pins over the slew limit at SS (worst 606 ps),
-  and `scan_in[8]` reaches its chain's first flop with no port buffer, since
-  the scan chains are stitched after the flow buffers the ports.
-- Clock arrival at the port registers: 2 of 849 lie more than 47.15 ps from
-  the mean at SS (the seed intake's branch, 54.9 ps), and one clock pin of the
-  update array has a 116.4 ps slew at TT.
-- Own final checks of the routed layout (`560a299`): 133 flops were swapped
-  to SLVT by the global route's repair, against the rule that flops and clock
-  cells stay LVT (barred in that repair from `ae7b75c`, not yet rerun), and
-  the `axi_clk` tree's mean arrival lies 38.2 ps before that of `clk`,
-  against 30 ps allowed (7.8 ps at the tree). Floorplan, keep-out, pins,
-  slices, SLVT share, utilization, the shift through every chain and the
-  four-state reset simulation pass.
-- The ECO. Its repair met setup and hold in its own extraction of the routed
-  layout (`560a299`), but its detailed route of the 1,993 changed nets began
-  with 1.7 million violations and filled the machine's memory, and was
-  stopped. No repaired layout exists, so `make eco`, `make views` and
-  `make signoff` do not finish yet. The views and own checks of this run
-  were made from the layout before the ECO, by `make view_files view_check`
-  and the commands of `make final_checks`, with `FINAL` set to a folder that
-  holds that layout and the chains ordered after the tree
+- Timing after the ECO (`ab86aa5`): setup misses by 23.6 ps at SS on 91
+  endpoints (TNS -0.644 ns), in the update array's row sums; hold misses by
+  10.5 ps at FF on 41 endpoints, the `seed_data` inputs into the seed
+  intake's registers, and by 4.0 ps at TT on one scan input. The ECO's repair
+  met both in its extraction of the old wires (setup +0.09 ps, hold its 15 ps
+  margin), and the full reroute that follows it moved them. Before the ECO
+  the layout missed setup by 29.0 ps on 116 endpoints and hold by 11.5 ps
   (runs/route_fourth.rst).
+- The ECO's detailed route. Routing only the nets that the repair changed,
+  among the kept wires of the others, failed twice on this layout: with the
+  guides of every net and with those of the 2,095 changed nets alone, the
+  router's first pass counted about 1.7 million violations at 30% of its work
+  and filled the machine's memory. The cause is not found. The ECO now drops
+  every signal wire and routes the block again on its guides (about 1 h 40 min
+  at 12 threads, 40.7 GB), which undoes part of what the repair gained
+  (runs/eco_reroute.rst).
+- Slew: 227 pins over the limit at SS after the ECO (worst `_122941_/B`,
+  598.6 ps, a BUFx24 driving one gate 80 um away). The ECO's slew repair
+  buffered 172 nets, but it times the nets it works on with estimated wires,
+  not the routed ones.
+- Clock arrival at the port registers: 59 of 849 lie more than 47.15 ps
+  from the mean at SS after the ECO (worst `u_intake.beat[231]`, 65.0 ps, on
+  the seed intake's gated branch), against 2 before it. The ECO moved the two
+  late registers of the old route to nearer leaves, and its full reroute,
+  clock nets included, then made the branch later.
+- Routing after the ECO: the router left one M2 spacing violation between
+  `net24708` and the context macro `u_context.u_half1.u_macro` at
+  (60.40, 41.73) um after its 12 iterations, and sign-off's routing check
+  fails on it.
 - The context channel. Its mouth is crowded because 1,563 of the 1,620 loads
   of the context read register lie east of the pair. Turning the second macro
   to MY took global-route overflow from 15 tracks to 0 and the context nets
