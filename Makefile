@@ -23,7 +23,7 @@ LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_LEFS = $(addprefix $(LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_64x256.lef)
 
-.PHONY: synth floorplan place cts grt grt_timing route finish eco views view_files view_check final_checks signoff check_floorplan check_slice scan_shift_sim x_reset_sim place_image route_image cases model-check unit function early ci
+.PHONY: synth floorplan place cts grt grt_timing route finish eco eco2 views view_files view_check final_checks signoff check_floorplan check_slice scan_shift_sim x_reset_sim place_image route_image cases model-check unit function early ci
 
 # Each stage is built again when the content of what it reads changes, not its date
 # (scripts/stages.py): results whose key still holds are stamped current first.
@@ -65,7 +65,7 @@ place_image: place
 	klayout -zz -r scripts/place_image.py -rd design=$(RESULTS)/3_place.odb.def \
 		-rd image=$(CURDIR)/build/flow/ktf_place.png -rd lefs="$(IMAGE_LEFS)"
 
-route_image: eco
+route_image: eco2
 	klayout -zz -r scripts/place_image.py -rd design=$(FINAL)/6_final.def \
 		-rd image=$(CURDIR)/build/flow/ktf_route.png -rd lefs="$(IMAGE_LEFS)"
 
@@ -73,17 +73,30 @@ route_image: eco
 # repair and the detailed route run in sessions of their own, since both together outgrew the
 # memory. The flow's own rules would build this variant again from synthesis, so its steps run
 # directly.
-FINAL ?= $(FLOW_WORK)/results/asap7/ktf/eco
+ECO = $(FLOW_WORK)/results/asap7/ktf/eco
+
+# The steps of an ECO stage: edits (flow/NAME.tcl), detailed route (flow/NAME_route.tcl), then
+# fill, final report and GDS, in variant NAME with results in the folder given
+define eco_stage
+$(STAGE_KEYS) prepare $(1)
+$(STAGE_KEYS) current $(1) || { \
+	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=5_4_$(1) && \
+	test -f $(2)/5_4_$(1)_grt.odb && \
+	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/$(1)_route.tcl RUN_LOG_NAME_STEM=5_5_$(1)_route && \
+	test -f $(2)/5_route.odb && \
+	$(ORFS) FLOW_VARIANT=$(1) do-finish do-gds && \
+	$(STAGE_KEYS) record $(1); }
+endef
 
 eco: route
-	$(STAGE_KEYS) prepare eco
-	$(STAGE_KEYS) current eco || { \
-		$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-		test -f $(FINAL)/5_4_eco_grt.odb && \
-		$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route && \
-		test -f $(FINAL)/5_route.odb && \
-		$(ORFS) FLOW_VARIANT=eco do-finish do-gds && \
-		$(STAGE_KEYS) record eco; }
+	$(call eco_stage,eco,$(ECO))
+
+# Second timing ECO on the routed layout of the first, which routes only the nets that it
+# changes: the final layout
+FINAL ?= $(FLOW_WORK)/results/asap7/ktf/eco2
+
+eco2: eco
+	$(call eco_stage,eco2,$(FINAL))
 
 # Hand-off views of the final layout. Every session loads one corner or one mode, and each view
 # is read back by the tool that the chip uses for it.
@@ -93,7 +106,7 @@ VIEW_LOGS = $(VIEWS)/logs
 VIEW_CORNERS = ss ff tt
 VIEW_MODES = func shift
 
-views: eco
+views: eco2
 	$(MAKE) --no-print-directory view_files view_check
 
 view_files:
@@ -140,7 +153,7 @@ view_check:
 # targets that sign-off does not measure, a shift through every chain and a four-state
 # simulation from reset
 final_checks: views
-	# The chains are those ordered by leaf after the clock tree; the ECO adds no flop
+	# The chains are those ordered by leaf after the clock tree; neither ECO adds a flop
 	cp $(RESULTS)/4_scan_chains.txt $(FINAL)/scan_chains.txt
 	CHECK_ODB=$(FINAL)/6_final.odb openroad -no_splash -exit scripts/check_floorplan.tcl
 	CHECK_ODB=$(FINAL)/6_final.odb SLICE_PLACES=$(RESULTS)/slice_places.txt openroad -no_splash -exit scripts/check_slice.tcl
@@ -149,7 +162,7 @@ final_checks: views
 	bash scripts/x_reset_sim.sh $(FINAL)/6_final.v $(FLOW_WORK)/x_reset_sim/final
 
 # Whole sign-off run with the own checks, from the sources
-signoff: eco views final_checks
+signoff: eco2 views final_checks
 	signoff run signoff/ktf.toml -j $(SIGNOFF_JOBS) --record
 
 # Model, vectors and unit benches

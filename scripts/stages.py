@@ -59,6 +59,10 @@ STAGES = [
     dict(name="eco", after="route", variant="eco", marker="6_final.gds", prefixes=None, names=[],
          inputs=["flow/eco.tcl", "flow/eco_route.tcl", "flow/eco_parasitics.tcl", "flow/clock_eco.tcl",
                  "flow/port_registers.tcl", "flow/lvt_clock.tcl", "flow/ktf_func.sdc", "flow/final_pre.tcl"]),
+    dict(name="eco2", after="eco", variant="eco2", marker="6_final.gds", prefixes=None, names=[],
+         inputs=["flow/eco2.tcl", "flow/eco2_route.tcl", "flow/eco_edits.tcl", "flow/vt_swap.tcl",
+                 "flow/eco_parasitics.tcl", "flow/clock_eco.tcl", "flow/port_registers.tcl", "flow/lvt_clock.tcl",
+                 "flow/ktf_func.sdc", "flow/final_pre.tcl"]),
 ]
 NAMES = [stage["name"] for stage in STAGES]
 

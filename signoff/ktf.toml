@@ -3,9 +3,9 @@ include = "signoff/ktf.limits.toml"
 design = "design.json"
 patience = 4.0
 
-# The layout after the ECO by default; -D variant=base takes the routed layout before it
+# The layout after the second ECO by default; -D variant=eco or variant=base takes an earlier one
 [vars]
-variant = "eco"
+variant = "eco2"
 
 [files]
 synth = "build/flow/work/results/asap7/ktf/base/1_2_yosys.v"
