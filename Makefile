@@ -65,7 +65,7 @@ place_image: place
 	klayout -zz -r scripts/place_image.py -rd design=$(RESULTS)/3_place.odb.def \
 		-rd image=$(CURDIR)/build/flow/ktf_place.png -rd lefs="$(IMAGE_LEFS)"
 
-route_image: eco2
+route_image: eco
 	klayout -zz -r scripts/place_image.py -rd design=$(FINAL)/6_final.def \
 		-rd image=$(CURDIR)/build/flow/ktf_route.png -rd lefs="$(IMAGE_LEFS)"
 
@@ -73,7 +73,7 @@ route_image: eco2
 # repair and the detailed route run in sessions of their own, since both together outgrew the
 # memory. The flow's own rules would build this variant again from synthesis, so its steps run
 # directly.
-ECO = $(FLOW_WORK)/results/asap7/ktf/eco
+FINAL ?= $(FLOW_WORK)/results/asap7/ktf/eco
 
 # The steps of an ECO stage: edits (flow/NAME.tcl), detailed route (flow/NAME_route.tcl), then
 # fill, final report and GDS, in variant NAME with results in the folder given
@@ -89,14 +89,14 @@ $(STAGE_KEYS) current $(1) || { \
 endef
 
 eco: route
-	$(call eco_stage,eco,$(ECO))
+	$(call eco_stage,eco,$(FINAL))
 
 # Second timing ECO on the routed layout of the first, which routes only the nets that it
-# changes: the final layout
-FINAL ?= $(FLOW_WORK)/results/asap7/ktf/eco2
+# changes. It is not the final layout: its route left 167 violations (runs/eco2.rst).
+ECO2 = $(FLOW_WORK)/results/asap7/ktf/eco2
 
 eco2: eco
-	$(call eco_stage,eco2,$(FINAL))
+	$(call eco_stage,eco2,$(ECO2))
 
 # Hand-off views of the final layout. Every session loads one corner or one mode, and each view
 # is read back by the tool that the chip uses for it.
@@ -106,7 +106,7 @@ VIEW_LOGS = $(VIEWS)/logs
 VIEW_CORNERS = ss ff tt
 VIEW_MODES = func shift
 
-views: eco2
+views: eco
 	$(MAKE) --no-print-directory view_files view_check
 
 view_files:
@@ -153,7 +153,7 @@ view_check:
 # targets that sign-off does not measure, a shift through every chain and a four-state
 # simulation from reset
 final_checks: views
-	# The chains are those ordered by leaf after the clock tree; neither ECO adds a flop
+	# The chains are those ordered by leaf after the clock tree; the ECO adds no flop
 	cp $(RESULTS)/4_scan_chains.txt $(FINAL)/scan_chains.txt
 	CHECK_ODB=$(FINAL)/6_final.odb openroad -no_splash -exit scripts/check_floorplan.tcl
 	CHECK_ODB=$(FINAL)/6_final.odb SLICE_PLACES=$(RESULTS)/slice_places.txt openroad -no_splash -exit scripts/check_slice.tcl
@@ -162,7 +162,7 @@ final_checks: views
 	bash scripts/x_reset_sim.sh $(FINAL)/6_final.v $(FLOW_WORK)/x_reset_sim/final
 
 # Whole sign-off run with the own checks, from the sources
-signoff: eco2 views final_checks
+signoff: eco views final_checks
 	signoff run signoff/ktf.toml -j $(SIGNOFF_JOBS) --record
 
 # Model, vectors and unit benches

@@ -3,9 +3,9 @@ include = "signoff/ktf.limits.toml"
 design = "design.json"
 patience = 4.0
 
-# The layout after the second ECO by default; -D variant=eco or variant=base takes an earlier one
+# The layout after the ECO by default; -D variant=eco2 takes the second ECO's layout, variant=base the routed layout before both
 [vars]
-variant = "eco2"
+variant = "eco"
 
 [files]
 synth = "build/flow/work/results/asap7/ktf/base/1_2_yosys.v"
