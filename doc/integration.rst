@@ -136,7 +136,7 @@ Figure                      Value                Source
 Static drop, VDD            1.38% (9.6 mV)       sign-off ``ir``, ``ab86aa5``
 Static drop, VSS            1.29% (9.0 mV)       sign-off ``ir``, ``ab86aa5``
 Power of the block          106.4 mW, estimate   sign-off ``power``, TT, workload
-                                                 run, ``560a299``
+                                                 run, ``ab86aa5``
 Leakage at TT               1.46 mW              ``ktf_tt.lib``
 SRAM ``fakeram_256x64``     2.0 mW each (8),     used by the IR and power analysis
                             estimate

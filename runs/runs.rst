@@ -54,6 +54,7 @@ route_third          cd8837a  global route    -8.8      -8.8      -23.0    117  
 route_fourth         2b36691  global route    -1.7      -3.7      -0.7     117       -    -
 route_fourth         560a299  sign-off        -29.0     -1,404    -8.6     -         0    -
 eco_reroute          ab86aa5  sign-off        -23.6     -644      -10.5    -         1    -
+eco2                 7f06abe  detailed route  -12.1     -12       -15.4    -         167  -
 ===================  =======  ==============  ========  ========  =======  ========  ===  ==========
 
 Overflow is the share of global-placement tiles whose routing estimate
@@ -69,4 +70,7 @@ the repair's own, with its 15 ps margin. The global route row of route_fourth is
 sign-off's functional mode (``make grt_timing``), and its sign-off row is the
 routed layout before the ECO (``-D variant=base``). The sign-off row of
 eco_reroute is the layout after the ECO, whose detailed route drops every
-signal wire and routes the block again.
+signal wire and routes the block again. The detailed route row of eco2 is the second
+ECO's layout, whose route keeps the wires of every net it did not change, in
+the flow's extraction in sign-off's functional mode; DRC there is the
+router's own count.

@@ -30,6 +30,18 @@ release run of this layout was not made; the last one, on the layout before
 the ECO (`560a299`, runs/route_fourth.rst), ended SIGNOFF FAIL with 26
 checks passed.
 
+A second ECO on this layout (`make eco2`, `b01e63e` and `7f06abe`,
+runs/eco2.rst) routes only the nets that it changes and keeps the wires of
+the other 118,953: SLVT on the data cells of the paths short of setup, the
+seed intake's long clock net split, hold buffers. Sign-off's timing of its
+layout (`--only slack,clocks,electrical`) reads setup -12.1 ps at SS on one
+endpoint, hold -15.4 ps at FF on 4 scan links out of the seed intake (its 41
+input misses gone) and 221 pins over the slew limit at SS; 9 of 849 port registers lie more
+than 47.15 ps from the mean clock arrival at SS (59 before), the worst
+`u_intake.beat[216]`, 60.1 ps early. Its
+route left 167 violations (157 spacings on M1 and M2, 10 shorts), so it is
+not the final layout.
+
 **RTL freeze.** The RTL of `07deb43` was frozen, and the outline is fixed from
 its synthesis: a core of 249.48 x 166.32 um in a die of 253.80 x 170.64 um
 (43,309 um2), now a locked goal. The RTL has changed in two places since,
@@ -54,6 +66,7 @@ not merged (below).
 | Detailed routing | no violation | after the ECO: 1 violation, an M2 spacing between `net24708` and the context macro; GDS rules 0 on 94 windows; LVS passed | sign-off `routing`, `drc`, `lvs`, `ab86aa5` |
 | Port registers against the mean clock arrival | within 47.15 ps | 59 of 849 over after the ECO, worst 65.0 ps (seed intake); no clock pin over 60 ps of slew at TT | sign-off `clocks`, `ab86aa5` |
 | Slew after the ECO | 320 ps | 227 pins over at SS, 76 at TT, 68 at FF, worst 598.6 ps (320, 74 and 61 before the ECO) | sign-off `electrical`, `ab86aa5` |
+| The second ECO's layout (not final) | as above | setup -12.1 ps at SS (1 endpoint), hold -15.4 ps at FF (4 scan links), 9 of 849 port registers over 47.15 ps, 221 pins over the slew limit at SS; 167 routing violations left by its route | sign-off `slack`, `clocks`, `electrical` (`--only`), `7f06abe`; router's report |
 | axi_clk tree against the core tree | within 30 ps of its mean | 446.1 against 433.7 ps at SS, +12.4 ps, routed after the ECO (396.4 against 434.6 ps before it) | final checks, `ab86aa5` |
 | Scan | 8 core chains and 1 AXI chain | 8 of 2,152 flops, 1 of 173, each flop in its place on every shift of the routed netlist | final checks, `ab86aa5` |
 | Sliced registers off their place | 0 | 0 of 1,269, routed | final checks, `ab86aa5` |
@@ -108,14 +121,17 @@ Open, each listed in `signoff/pending`:
   margin), and the full reroute that follows it moved them. Before the ECO
   the layout missed setup by 29.0 ps on 116 endpoints and hold by 11.5 ps
   (runs/route_fourth.rst).
-- The ECO's detailed route. Routing only the nets that the repair changed,
-  among the kept wires of the others, failed twice on this layout: with the
-  guides of every net and with those of the 2,095 changed nets alone, the
-  router's first pass counted about 1.7 million violations at 30% of its work
-  and filled the machine's memory. The cause is not found. The ECO now drops
-  every signal wire and routes the block again on its guides (about 1 h 40 min
-  at 12 threads, 40.7 GB), which undoes part of what the repair gained
-  (runs/eco_reroute.rst).
+- The ECO's detailed route. The first ECO drops every signal wire and
+  routes the block again on its guides (about 1 h 40 min at 12 threads,
+  40.7 GB), which undid part of what its repair gained: routing only its
+  changed nets had failed twice on the layout of `560a299`, with about 1.7
+  million violations at 30% of the router's first pass (runs/eco_reroute.rst).
+  The second ECO routes only its changed nets on the first ECO's layout, once
+  the nets that keep their wires lose their guides; its slack moved by 0.2 ps
+  in the route, but the route took 1 h 17 min and 43.7 GB, as every pass
+  visits every tile, and ended with 167 violations that its last eight passes
+  did not clear, 83 of them in the south-east corner by the `axi_clk` port's
+  balancing buffers (runs/eco2.rst).
 - Slew: 227 pins over the limit at SS after the ECO (worst `_122941_/B`,
   598.6 ps, a BUFx24 driving one gate 80 um away). The ECO's slew repair
   buffered 172 nets, but it times the nets it works on with estimated wires,
@@ -167,12 +183,13 @@ a `signoff` run that ends in SIGNOFF PASS signs the block off.
 | `make function` | `signoff run` for design, bench, coverage and mutants |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | The flow, stage by stage, in `build/flow/work`; a stage whose inputs' content is unchanged is not run again |
 | `make grt_timing` | Sign-off's functional-mode timing on the global routes, with the failing endpoints grouped |
-| `make eco` | Timing repair on the routed block in sign-off's modes, then fill, final report and GDS of the repaired block (variant `eco`), which the views, the own checks and sign-off read |
+| `make eco` | Timing repair on the routed block in sign-off's modes, then a route of the whole block again on the repair's guides, fill, final report and GDS of the repaired block (variant `eco`), which the views, the own checks and sign-off read |
+| `make eco2` | A second ECO on the routed layout of the first that routes only the nets it changes (SLVT swaps on paths short of setup, a split of a long clock net, hold buffers), then fill, final report and GDS (variant `eco2`); not the final layout, since its route left 167 violations |
 | `make check_floorplan`, `check_slice`, `scan_shift_sim`, `x_reset_sim` | The project's own checks of the placed design and the synthesized netlist |
 | `make views` | The hand-off views of the final layout, each corner and mode in a session of its own, then read back by OpenROAD, OpenSTA and KLayout (`view_files`, `view_check`) |
 | `make final_checks` | The same checks and `scripts/check_final.tcl` on the final layout |
 | `make signoff` | Builds every stage that is not current, the ECO, the views and the own checks, then runs `signoff` whole and records its figures in `runs/signoff.csv` |
-| `signoff run signoff/ktf.toml -D variant=base` | Sign-off of the routed layout before the ECO (`make finish` builds it) |
+| `signoff run signoff/ktf.toml -D variant=eco2` (or `variant=base`) | Sign-off of the second ECO's layout (or of the routed layout before both ECOs, which `make finish` builds) |
 | `make place_image`, `route_image` | Draw the placed and the final layout |
 
 ## Documents
