@@ -127,11 +127,14 @@ report and GDS by ``make``'s commands for the variant):
 
 The shift mode's lines equal the functional ones and are left out, as are the
 pending rows' text. Against the first ECO's layout: setup from -23.6 ps on 91
-endpoints to -12.1 ps on one; hold at TT met (was -4.0 ps), the 41 input
-misses at FF into the seed intake gone, and 4 scan links out of the intake's
-registers missing by up to 15.4 ps at FF instead, as the split clock net now
-clocks those registers earlier, while the edit session had timed that net
-with its old parasitics; slew 221 pins at SS instead of
+endpoints to -12.1 ps on one; hold at TT met (was -4.0 ps); at FF, of the 41
+``seed_data`` inputs that missed, one still misses by 0.1 ps
+(``seed_data[171]``), and new misses are two scan links out of the intake's
+registers (``beat[208]`` and ``beat[62]`` to the scheduler's write-back word,
+-15.4 and -14.7 ps), whose clock the split made earlier while the edit
+session timed that net with its old parasitics, and one update-array result
+into the write-back word (``gen_cov[8].result_q[13]`` to
+``writeback_word[277]/D``, -10.0 ps); slew 221 pins at SS instead of
 227; 9 port registers of ``clk`` outside the 47.15 ps band at SS instead of
 59, and 1 at TT, all in the seed intake, the worst now early:
 ``u_intake.beat[216]``, which the first ECO had given a buffer of its own and

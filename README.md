@@ -35,8 +35,10 @@ runs/eco2.rst) routes only the nets that it changes and keeps the wires of
 the other 118,953: SLVT on the data cells of the paths short of setup, the
 seed intake's long clock net split, hold buffers. Sign-off's timing of its
 layout (`--only slack,clocks,electrical`) reads setup -12.1 ps at SS on one
-endpoint, hold -15.4 ps at FF on 4 scan links out of the seed intake (its 41
-input misses gone) and 221 pins over the slew limit at SS; 9 of 849 port registers lie more
+endpoint, hold -15.4 ps at FF on 4 endpoints (two scan links out of the seed
+intake's registers, one update-array result into the scheduler, and one
+`seed_data` input at -0.1 ps, where 41 such inputs missed before) and 221
+pins over the slew limit at SS; 9 of 849 port registers lie more
 than 47.15 ps from the mean clock arrival at SS (59 before), the worst
 `u_intake.beat[216]`, 60.1 ps early. Its
 route left 167 violations (157 spacings on M1 and M2, 10 shorts), so it is
@@ -66,7 +68,7 @@ not merged (below).
 | Detailed routing | no violation | after the ECO: 1 violation, an M2 spacing between `net24708` and the context macro; GDS rules 0 on 94 windows; LVS passed | sign-off `routing`, `drc`, `lvs`, `ab86aa5` |
 | Port registers against the mean clock arrival | within 47.15 ps | 59 of 849 over after the ECO, worst 65.0 ps (seed intake); no clock pin over 60 ps of slew at TT | sign-off `clocks`, `ab86aa5` |
 | Slew after the ECO | 320 ps | 227 pins over at SS, 76 at TT, 68 at FF, worst 598.6 ps (320, 74 and 61 before the ECO) | sign-off `electrical`, `ab86aa5` |
-| The second ECO's layout (not final) | as above | setup -12.1 ps at SS (1 endpoint), hold -15.4 ps at FF (4 scan links), 9 of 849 port registers over 47.15 ps, 221 pins over the slew limit at SS; 167 routing violations left by its route | sign-off `slack`, `clocks`, `electrical` (`--only`), `7f06abe`; router's report |
+| The second ECO's layout (not final) | as above | setup -12.1 ps at SS (1 endpoint), hold -15.4 ps at FF (4 endpoints), 9 of 849 port registers over 47.15 ps, 221 pins over the slew limit at SS; 167 routing violations left by its route | sign-off `slack`, `clocks`, `electrical` (`--only`), `7f06abe`; router's report |
 | axi_clk tree against the core tree | within 30 ps of its mean | 446.1 against 433.7 ps at SS, +12.4 ps, routed after the ECO (396.4 against 434.6 ps before it) | final checks, `ab86aa5` |
 | Scan | 8 core chains and 1 AXI chain | 8 of 2,152 flops, 1 of 173, each flop in its place on every shift of the routed netlist | final checks, `ab86aa5` |
 | Sliced registers off their place | 0 | 0 of 1,269, routed | final checks, `ab86aa5` |
