@@ -150,5 +150,7 @@ drc, lvs and the other checks were not run on this layout, nor the views or
 the own final checks, since it is not the final layout. ``repair_design`` in the edit session worked without parasitics for
 the nets it judged (EST-0027) and mended no slew. The incremental
 global route dropped the wires of the flavour-swapped cells' nets too, so
-those nets were routed again; swapping flavours before it starts may keep
-them, which was not tried.
+those nets were routed again. A probe on the first ECO's layout swapped 100
+LVT gates to SLVT before ``global_route -start_incremental`` and 100 after
+it: after ``-end_incremental`` 226 nets had no wires, every one of them on a
+gate swapped after the start, so the next round swaps first.
