@@ -23,7 +23,7 @@ LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_LEFS = $(addprefix $(LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_64x256.lef)
 
-.PHONY: synth floorplan place cts grt grt_timing route finish eco eco2 views view_files view_check final_checks signoff check_floorplan check_slice scan_shift_sim x_reset_sim place_image route_image cases model-check unit function early ci
+.PHONY: synth floorplan place cts grt grt_timing route finish eco eco2 eco3 views view_files view_check final_checks signoff check_floorplan check_slice scan_shift_sim x_reset_sim place_image route_image cases model-check unit function early ci
 
 # Each stage is built again when the content of what it reads changes, not its date
 # (scripts/stages.py): results whose key still holds are stamped current first.
@@ -97,6 +97,13 @@ ECO2 = $(FLOW_WORK)/results/asap7/ktf/eco2
 
 eco2: eco
 	$(call eco_stage,eco2,$(ECO2))
+
+# Third timing ECO on the second's routed layout: it frees the nets whose wires lie over the
+# cells that it adds, and mends setup, hold, early port registers and slow routed nets
+ECO3 = $(FLOW_WORK)/results/asap7/ktf/eco3
+
+eco3: eco2
+	$(call eco_stage,eco3,$(ECO3))
 
 # Hand-off views of the final layout. Every session loads one corner or one mode, and each view
 # is read back by the tool that the chip uses for it.

@@ -63,6 +63,10 @@ STAGES = [
          inputs=["flow/eco2.tcl", "flow/eco2_route.tcl", "flow/eco_edits.tcl", "flow/vt_swap.tcl",
                  "flow/eco_parasitics.tcl", "flow/clock_eco.tcl", "flow/port_registers.tcl", "flow/lvt_clock.tcl",
                  "flow/ktf_func.sdc", "flow/final_pre.tcl"]),
+    dict(name="eco3", after="eco2", variant="eco3", marker="6_final.gds", prefixes=None, names=[],
+         inputs=["flow/eco3.tcl", "flow/eco3_route.tcl", "flow/eco3_edits.tcl", "flow/eco_edits.tcl",
+                 "flow/vt_swap.tcl", "flow/eco_parasitics.tcl", "flow/clock_eco.tcl", "flow/port_registers.tcl",
+                 "flow/lvt_clock.tcl", "flow/ktf_func.sdc", "flow/final_pre.tcl"]),
 ]
 NAMES = [stage["name"] for stage in STAGES]
 
