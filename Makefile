@@ -18,6 +18,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(DONT_USE)"
 
 RESULTS = $(FLOW_WORK)/results/asap7/ktf/base
+# The ECO stage whose layout is the final one: views, own final checks and sign-off read it
+FINAL_STAGE ?= eco
 VIEWS ?= $(CURDIR)/build/flow/views
 LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_LEFS = $(addprefix $(LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
@@ -65,7 +67,7 @@ place_image: place
 	klayout -zz -r scripts/place_image.py -rd design=$(RESULTS)/3_place.odb.def \
 		-rd image=$(CURDIR)/build/flow/ktf_place.png -rd lefs="$(IMAGE_LEFS)"
 
-route_image: eco
+route_image: $(FINAL_STAGE)
 	klayout -zz -r scripts/place_image.py -rd design=$(FINAL)/6_final.def \
 		-rd image=$(CURDIR)/build/flow/ktf_route.png -rd lefs="$(IMAGE_LEFS)"
 
@@ -73,7 +75,7 @@ route_image: eco
 # repair and the detailed route run in sessions of their own, since both together outgrew the
 # memory. The flow's own rules would build this variant again from synthesis, so its steps run
 # directly.
-FINAL ?= $(FLOW_WORK)/results/asap7/ktf/eco
+FINAL ?= $(FLOW_WORK)/results/asap7/ktf/$(FINAL_STAGE)
 
 # The steps of an ECO stage: edits (flow/NAME.tcl), detailed route (flow/NAME_route.tcl), then
 # fill, final report and GDS, in variant NAME with results in the folder given
@@ -113,7 +115,7 @@ VIEW_LOGS = $(VIEWS)/logs
 VIEW_CORNERS = ss ff tt
 VIEW_MODES = func shift
 
-views: eco
+views: $(FINAL_STAGE)
 	$(MAKE) --no-print-directory view_files view_check
 
 view_files:
@@ -169,7 +171,7 @@ final_checks: views
 	bash scripts/x_reset_sim.sh $(FINAL)/6_final.v $(FLOW_WORK)/x_reset_sim/final
 
 # Whole sign-off run with the own checks, from the sources
-signoff: eco views final_checks
+signoff: $(FINAL_STAGE) views final_checks
 	signoff run signoff/ktf.toml -j $(SIGNOFF_JOBS) --record
 
 # Model, vectors and unit benches

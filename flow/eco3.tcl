@@ -1,11 +1,12 @@
 # Third timing ECO on the routed block of ktf, routing only what it changes
 #
-# Works on the second ECO's routed layout with its extraction (runs/eco2.rst). That route left
-# 167 markers of its own; the router's checker, run afresh on their windows, finds only the
-# shorts where new hold buffers lay under wires of nets that kept them, which the router could
-# not move. This round frees such nets with the cells that it adds, and mends what sign-off
-# still found on the second ECO's layout: one setup path, four hold paths at FF, nine port
-# registers clocked early by the split of the intake's clock net, and slow routed nets.
+# Works on the second ECO's routed layout with its extraction (runs/eco2.rst). Sign-off's
+# routing check confirms 10 of that route's 167 markers, all shorts where new hold buffers
+# lay under wires of nets that kept them and that the router could not move. This round
+# gives every kept wire its guides back, so that the incremental global route counts their
+# tracks; frees the nets with M1 or M2 wires over the cells that it adds, on their old guides;
+# and mends what sign-off still found on the second ECO's layout: one setup path, four hold
+# paths at FF, nine port registers clocked early, and slow routed nets (runs/eco3.rst).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/lvt_clock.tcl
@@ -31,23 +32,22 @@ read_spef -corner fast $second/5_5_eco2_after.spef
 ktf_read_functional_mode
 ktf_report_slack "before the third ECO"
 
-# The guides that are left belong to the second ECO's routed nets and are stale; the global
-# route at the end of this stage gives guides to every net without wires, and to no other
-set stale 0
-foreach net [$block getNets] {
-    foreach guide [$net getGuides] {
-        odb::dbGuide_destroy $guide
-        incr stale
-    }
-}
-puts "ECO: $stale stale guides removed"
-
-# The second ECO's route: its markers checked afresh
+# The second ECO's markers, checked afresh with the guides held aside as sign-off holds them
 set report [file join [file dirname $::env(REPORTS_DIR)] eco2 5_5_eco2_drc.rpt]
 if {![file exists $report]} {
     error "ECO: no routing report of the second ECO at $report"
 }
+set held [ktf_hold_guides_aside]
 lassign [ktf_checked_violations $report $::env(REPORTS_DIR)/eco3_checked 1.0] checked checked_nets
+ktf_give_guides_back $held all
+
+# The second ECO's route kept guides only for the nets that it routed. The nets that kept
+# their wires through it have the wires of the first ECO's route, whose guides they get
+# back, so that the global router's incremental mode counts the tracks of every wire. A
+# global route that knows no kept wire sent freed nets round the block: in the first run of
+# this stage 70 nets came out over 5 fF longer, and a tree net of the write-back gate's clock
+# and the net into a context macro's wd_in[33] cost 49.6 ps of hold at FF and 94.6 ps of setup.
+ktf_guides_from $::env(RESULTS_DIR)/../eco/5_route.odb
 
 # Margins of this round. Nets that keep their wires keep their parasitics, so the margins
 # cover only the new and rerouted nets, which the edits time with no wire of their own.
@@ -63,13 +63,18 @@ set_dont_use $::env(DONT_USE_CELLS)
 ktf_bar_slvt_sequential
 
 # Setup: SLVT on the data cells of every path under the margin, then LVT back on any of them
-# that a hold path under its margin crosses
+# that a hold path under its margin crosses. The swaps come before the incremental global
+# route starts, since it drops the wires of cells swapped after (runs/eco2.rst).
 set swapped [ktf_swap_setup_vt $setup_margin 6]
 set restored [ktf_unswap_hold_vt $swapped 0.0]
 lassign [ktf_slvt_share] slvt logic
 puts [format "ECO: %d cells swapped to SLVT, %d given back for hold; SLVT %d of %d cells (%.1f%%)" \
           [dict size $swapped] $restored $slvt $logic [expr {100.0 * $slvt / $logic}]]
 ktf_report_slack "after the threshold-voltage swaps"
+
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
 
 # Setup left after the swaps: the capture register's clock comes later through a buffer,
 # where what it launches and the hold paths into it have 30 ps to spare
@@ -111,7 +116,8 @@ set touched [ktf_eco_touched_nets $cells_before $pins_before]
 ktf_free_nets [dict keys $touched] "pins changed or moved"
 
 # Nets that keep wires on M1 or M2 over the new, moved or resized cells are routed again too,
-# as are the nets of the second ECO's markers that the checker confirms
+# as are the nets of the second ECO's markers that the checker confirms; they keep their
+# guides
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -128,10 +134,8 @@ foreach inst [$block getInsts] {
 ktf_free_nets [ktf_nets_over_cells $changed 0.05] "wires over [llength $changed] changed cells"
 ktf_free_nets $checked_nets "in the second ECO's $checked confirmed markers"
 
-# Global route of the nets without wires: the router leaves nets that have wires alone
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-$::env(MAX_ROUTING_LAYER)
-global_route -allow_congestion
+# The incremental global route gives the changed nets guides among the kept ones
+global_route -end_incremental -allow_congestion
 set unrouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] ne "NULL"

@@ -390,3 +390,82 @@ proc ktf_nets_over_cells {insts pad} {
     puts "ECO: [dict size $found] nets keep wires on M1 or M2 over or beside [llength $insts] changed cells"
     return [dict keys $found]
 }
+
+# Give each net that has wires but no guides the guides of the same net in another database
+# of this block (the route that drew those wires), so that the global router's incremental
+# mode counts the tracks that the kept wires use. Returns the number of nets given guides.
+proc ktf_guides_from {path} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set other [odb::dbDatabase_create]
+    odb::read_db $other $path
+    set source [[$other getChip] getBlock]
+    set given 0
+    set missing 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || [llength [$net getGuides]]} {
+            continue
+        }
+        set twin [$source findNet [$net getName]]
+        if {$twin eq "NULL" || ![llength [$twin getGuides]]} {
+            incr missing
+            continue
+        }
+        foreach guide [$twin getGuides] {
+            set via [$guide getViaLayer]
+            set via [expr {$via eq "NULL" ? "NULL" : [$tech findLayer [$via getName]]}]
+            set box [$guide getBox]
+            set rect [odb::Rect]
+            $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] $via $rect [$guide isCongested]
+        }
+        incr given
+    }
+    odb::dbDatabase_destroy $other
+    puts "ECO: $given nets with wires given the guides of $path; $missing nets with wires have none there"
+    return $given
+}
+
+# Take the guides of every net that keeps its wires and hand them back as a dict: the router
+# routes every net that has guides again, over the wires that it has
+proc ktf_hold_guides_aside {} {
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [[$guide getLayer] getName] [$guide getViaLayer] [$box xMin] [$box yMin] \
+                                [$box xMax] [$box yMax] [$guide isCongested]]
+            odb::dbGuide_destroy $guide
+        }
+        dict set held [$net getName] $guides
+    }
+    return $held
+}
+
+# Give held guides back to the named nets, or to every net held when names is "all"
+proc ktf_give_guides_back {held names} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    if {$names eq "all"} {
+        set names [dict keys $held]
+    }
+    set given 0
+    foreach name $names {
+        if {![dict exists $held $name]} {
+            error "ECO: no guides held for $name"
+        }
+        set net [$block findNet $name]
+        foreach guide [dict get $held $name] {
+            lassign $guide layer via x1 y1 x2 y2 congested
+            set rect [odb::Rect]
+            $rect init $x1 $y1 $x2 $y2
+            odb::dbGuide_create $net [$tech findLayer $layer] $via $rect $congested
+        }
+        incr given
+    }
+    return $given
+}

@@ -1,8 +1,9 @@
 # Detailed route of the third timing ECO on ktf: only the nets without wires
 #
-# Nets that keep their wires have no guides, so the router leaves them as they are; the nets
-# that flow/eco3.tcl freed have guides from its global route. Every router pass still visits
-# every tile: about an hour at 12 threads and 40 GB, however few the nets.
+# The router routes every net that has guides again, over the wires it already has, so the
+# nets that keep their wires hand their guides over for the route and get them back after it,
+# for the next round's global route. Every router pass still visits every tile: about an hour
+# at 12 threads and 40 GB, however few the nets.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_TCL)
@@ -14,28 +15,22 @@ source $::env(FLOW_DIR)/eco_edits.tcl
 source $::env(FLOW_DIR)/eco3_edits.tcl
 set block [ord::get_db_block]
 
+set held [ktf_hold_guides_aside]
 set unrouted 0
-set kept 0
 foreach net [$block getNets] {
-    if {[$net isSpecial]} {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
         continue
     }
-    if {[$net getWire] ne "NULL"} {
-        if {[llength [$net getGuides]]} {
-            error "ECO: net [$net getName] has wires and guides"
-        }
-        incr kept
-    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        if {![llength [$net getGuides]]} {
-            error "ECO: net [$net getName] has neither wires nor guides"
-        }
-        incr unrouted
+    if {![llength [$net getGuides]]} {
+        error "ECO: net [$net getName] has neither wires nor guides"
     }
+    incr unrouted
 }
-puts "ECO: $unrouted nets to route, $kept nets keep their wires"
+puts "ECO: $unrouted nets to route, [dict size $held] nets keep their wires and hand over their guides"
 
 # The router can stop with DRT-1231 on a pin without an access point, on a net that kept its
-# wires. The nets of that pin's cell then lose their wires, are routed globally, and the
+# wires. The nets of that pin's cell then lose their wires, get their guides back, and the
 # route starts again.
 set report $::env(REPORTS_DIR)/5_5_eco3_drc.rpt
 set route_log $::env(LOG_DIR)/5_5_eco3_detailed_route.log
@@ -60,11 +55,11 @@ for {set attempt 1} {1} {incr attempt} {
         set names [lmap iterm [$inst getITerms] {
             expr {[$iterm getNet] eq "NULL" ? [continue] : [[$iterm getNet] getName]}
         }]
-        ktf_free_nets $names "attempt $attempt stopped on a pin of $name without an access point"
+        set freed [lmap net [ktf_free_nets $names "attempt $attempt stopped on a pin of $name without an access point"] {
+            $net getName
+        }]
+        ktf_give_guides_back $held $freed
     }
-    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-$::env(MAX_ROUTING_LAYER)
-    global_route -allow_congestion
 }
 set violations [ktf_route_violations $report]
 puts "ECO: $violations routing violations after the ECO's detailed route ($attempt attempts)"
@@ -75,6 +70,16 @@ if {$violations > 0} {
     lassign [ktf_checked_violations $report $::env(REPORTS_DIR)/eco3_route_checked 1.0] checked nets
     puts "ECO: the checker confirms $checked of the route's $violations markers, on nets [join $nets {, }]"
 }
+
+# The kept nets get their guides back
+set back {}
+dict for {name guides} $held {
+    set net [$block findNet $name]
+    if {![llength [$net getGuides]]} {
+        lappend back $name
+    }
+}
+puts "ECO: [ktf_give_guides_back $held $back] nets that kept their wires get their guides back"
 
 # Fill the rows again and join the new cells to the supplies
 filler_placement $::env(FILL_CELLS)

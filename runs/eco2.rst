@@ -142,10 +142,35 @@ which now hangs on the split's new buffer, at 373.2 against a mean of
 433.3 ps. The flow's own extraction put the seed intake's clock pins between
 396.9 and 497.3 ps at SS (they were 448.9 to 532.9 ps before the round).
 
+Sign-off's routing check
+------------------------
+
+Run later, at ``08d33d7`` (the layout and the stage's inputs unchanged):
+``signoff run signoff/ktf.toml -D variant=eco2 --only routing -j 6 --out
+/var/cache/ktf-signoff-eco2-routing``, 24 min.
+
+.. code-block:: text
+
+   OPEN  routing      4 of 6 items passed, 1426 s
+     fail rules/Short/M2: 10 in .../routing/violations.txt: _007613_ and ktf_eco2_hold_net_2327365 at 52.785 36.945 um, _007614_ and ktf_eco2_hold_net_7027412 at 52.101 37.215 um, _008477_ and ktf_eco2_hold_net_4427386 at 52.173 36.765 um and 7 more
+     fail shorts: 10 shorts: _015587_ to ktf_eco2_hold_net_3027372 on M2 at 4.185 51.075 um, ... and 5 more
+     note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+Of the router's 167 markers, sign-off confirms the 10 shorts and none of the
+157 spacings. The router's checker, run afresh by ``drt::check_drc`` on the
+47 windows around the markers (1 um around each, merged), finds the same 10
+and nothing else. The spacings lie between nets that kept their wires, most
+of them clock nets with the tree's non-default rules, and the supply rails;
+the router counts them on nets that it has no guides for and cannot mend,
+which is why its last passes stood still. The 10 shorts are new hold
+buffers' nets (and one rerouted net) against M2 wires of nets that kept
+theirs: the buffers were legalized under those wires, and the router could
+not move a net without guides.
+
 What failed or went unchecked
 -----------------------------
 
-The route's 167 violations, whose cause was not found; sign-off's routing,
+The route's 10 shorts (above); sign-off's
 drc, lvs and the other checks were not run on this layout, nor the views or
 the own final checks, since it is not the final layout. ``repair_design`` in the edit session worked without parasitics for
 the nets it judged (EST-0027) and mended no slew. The incremental
