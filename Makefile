@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RESULTS = $(FLOW_WORK)/results/asap7/ktf/base
 # The ECO stage whose layout is the final one: views, own final checks and sign-off read it
-FINAL_STAGE ?= eco
+FINAL_STAGE ?= eco3
 VIEWS ?= $(CURDIR)/build/flow/views
 LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_LEFS = $(addprefix $(LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
@@ -94,14 +94,15 @@ eco: route
 	$(call eco_stage,eco,$(FINAL))
 
 # Second timing ECO on the routed layout of the first, which routes only the nets that it
-# changes. It is not the final layout: its route left 167 violations (runs/eco2.rst).
+# changes. Its route left 10 shorts at new hold buffers (runs/eco2.rst).
 ECO2 = $(FLOW_WORK)/results/asap7/ktf/eco2
 
 eco2: eco
 	$(call eco_stage,eco2,$(ECO2))
 
 # Third timing ECO on the second's routed layout: it frees the nets whose wires lie over the
-# cells that it adds, and mends setup, hold, early port registers and slow routed nets
+# cells that it adds, and mends setup, hold, early port registers and slow routed nets. Its
+# layout is the final one (runs/eco3.rst).
 ECO3 = $(FLOW_WORK)/results/asap7/ktf/eco3
 
 eco3: eco2

@@ -9,13 +9,15 @@ Scapolite-KTF specification. The ports, beat formats, registers and resets are
 given in Scapolite-KTF interface.
 
 The block is not signed off. The views described here are written from the
-routed layout after the ECO of commit ``ab86aa5`` (``6_final.odb`` of the
-``eco`` variant), on the layout that the stage inputs of ``560a299`` built. On
-that layout sign-off measured setup at -23.6 ps (SS) and hold at -10.5 ps
-(FF) and -4.0 ps (TT), with 227 pins over the slew limit at SS, and found no
-GDS-rule or LVS miss. The views carry that layout's timing. Unless a figure
-names another source, it was measured on that layout by the view sessions of
-``make views``.
+final layout, that of the third ECO of commit ``fe8cd46`` (``6_final.odb`` of
+the ``eco3`` variant), built on the first and second ECOs' layouts
+(``ab86aa5``, ``7f06abe``) from the layout that the stage inputs of
+``560a299`` built. On that layout sign-off measured setup at -36.8 ps (SS) on
+3 endpoints and hold at -15.3 ps (FF) on 2, with 40 pins over the slew limit
+at SS, and found no routing, GDS-rule, LVS or clock miss
+(``--only slack,clocks,electrical,routing,drc,lvs``). The views carry that
+layout's timing. Unless a figure names another source, it was measured on
+that layout by the view sessions of ``make views``.
 
 The views
 ---------
@@ -133,10 +135,10 @@ your grid and bumps up to the pins comes on top of it.
 ==========================  ===================  ===================================
 Figure                      Value                Source
 ==========================  ===================  ===================================
-Static drop, VDD            1.38% (9.6 mV)       sign-off ``ir``, ``ab86aa5``
-Static drop, VSS            1.29% (9.0 mV)       sign-off ``ir``, ``ab86aa5``
-Power of the block          106.4 mW, estimate   sign-off ``power``, TT, workload
-                                                 run, ``ab86aa5``
+Static drop, VDD            1.38% (9.6 mV)       sign-off ``ir``, ``fe8cd46``
+Static drop, VSS            1.29% (9.0 mV)       sign-off ``ir``, ``fe8cd46``
+Power of the block          106.5 mW, estimate   sign-off ``power``, TT, workload
+                                                 run, ``fe8cd46``
 Leakage at TT               1.46 mW              ``ktf_tt.lib``
 SRAM ``fakeram_256x64``     2.0 mW each (8),     used by the IR and power analysis
                             estimate
@@ -182,11 +184,11 @@ typical-only SRAM view and are estimates.
 ===========  ======  ============  ==========  =========  ==========
 Clock        Corner  Sinks         Early (ps)  Mean (ps)  Late (ps)
 ===========  ======  ============  ==========  =========  ==========
-``clk``      SS      17,218 flops  341.3       407.5      522.4
-``clk``      SS      10 SRAMs      387.2       423.4      461.7
-``axi_clk``  SS      175 flops     411.2       441.3      471.1
-``clk``      FF      17,218 flops  224.6       266.0      370.7
-``clk``      FF      10 SRAMs      253.7       276.5      300.0
+``clk``      SS      17,218 flops  342.4       408.1      525.3
+``clk``      SS      10 SRAMs      388.3       424.1      461.6
+``axi_clk``  SS      175 flops     411.2       441.3      471.2
+``clk``      FF      17,218 flops  222.9       266.5      373.2
+``clk``      FF      10 SRAMs      254.3       277.0      300.6
 ``axi_clk``  FF      175 flops     239.5       257.7      275.5
 ===========  ======  ============  ==========  =========  ==========
 
@@ -197,14 +199,14 @@ the derates):
 ===========  =============  =============  =============  =============
 Clock        SS min (ps)    SS max (ps)    FF min (ps)    FF max (ps)
 ===========  =============  =============  =============  =============
-``clk``      359.3          497.5          236.4          353.1
+``clk``      360.4          500.2          234.7          355.4
 ``axi_clk``  432.8          448.7          252.1          262.4
 ===========  =============  =============  =============  =============
 
 Because the clock reaches the registers this much later than the pins, the
 models ask each input to stay stable after the clock edge at the block's pin,
-for up to 337.8 ps at SS (``axil_wvalid``) and 231.8 ps at FF
-(``seed_data[195]``), and 314.9 ps at SS on ``scan_in[3]``. Balance your tree to the arcs, and give the block's
+for up to 337.8 ps at SS (``axil_wvalid``) and 221.4 ps at FF
+(``seed_data[19]``), and 312.7 ps at SS on ``scan_in[3]``. Balance your tree to the arcs, and give the block's
 ``clk`` and ``axi_clk`` pins the same source latency within the 30 ps above.
 Note that with ideal clocks OpenSTA takes these arcs off the capturing edge at
 the block, as if your tree were already balanced to them. Time the block's
@@ -336,7 +338,7 @@ Chain               Clock        Flops   ``scan_out`` against
 
 The scan flops have only an inverted output, so a chain with an odd number of
 flops inverts. Every chain was shifted on the final netlist by the project's
-final checks at ``ab86aa5``, each flop in its listed place on every shift.
+final checks on the layout of ``fe8cd46``, each flop in its listed place on every shift.
 
 Hold ``test_mode`` high for the whole scan session and drive ``scan_en`` high
 to shift, with both clocks at the shift rate of 4 ns. ``scan_en`` also opens

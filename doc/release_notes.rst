@@ -7,13 +7,14 @@ completed at release, when the block is signed off.
 Status
 ------
 
-The hand-off is written from the routed layout after the ECO of commit
-``ab86aa5``, on the layout that the stage inputs of ``560a299`` built. That
-layout is not signed off. ``make signoff`` ended SIGNOFF FAIL: LVS, the GDS
-rules and IR drop pass; routing fails on one M2 spacing at the context macro;
-setup misses by 23.6 ps (SS), hold by 10.5 ps (FF), 227 pins exceed the slew
-limit at SS, and 59 port registers lie up to 65.0 ps from the mean clock
-arrival. The views are complete and read back,
+The hand-off is written from the final layout, that of the third ECO of
+commit ``fe8cd46``, built on the first and second ECOs' layouts (``ab86aa5``,
+``7f06abe``) from the layout that the stage inputs of ``560a299`` built. That
+layout is not signed off. Sign-off on it (``--only
+slack,clocks,electrical,routing,drc,lvs``) passes routing, clocks, the GDS
+rules and LVS; setup misses by 36.8 ps (SS) on 3 endpoints, hold by 15.3 ps
+(FF) on 2, and 40 pins exceed the slew limit at SS. The whole run, with the
+release bars, has not been made on it. The views are complete and read back,
 so that you can start integration with them, but their timing is that of a
 layout that still misses.
 

@@ -55,6 +55,10 @@ route_fourth         2b36691  global route    -1.7      -3.7      -0.7     117  
 route_fourth         560a299  sign-off        -29.0     -1,404    -8.6     -         0    -
 eco_reroute          ab86aa5  sign-off        -23.6     -644      -10.5    -         1    -
 eco2                 7f06abe  detailed route  -12.1     -12       -15.4    -         167  -
+eco2                 7f06abe  sign-off        -12.1     -12       -15.4    -         10   -
+eco3                 08d33d7  detailed route  -94.6     -111      -49.6    -         0    -
+eco3                 fe8cd46  detailed route  -36.8     -88       -15.3    -         0    -
+eco3                 fe8cd46  sign-off        -36.8     -88       -15.3    -         0    -
 ===================  =======  ==============  ========  ========  =======  ========  ===  ==========
 
 Overflow is the share of global-placement tiles whose routing estimate
@@ -73,4 +77,11 @@ eco_reroute is the layout after the ECO, whose detailed route drops every
 signal wire and routes the block again. The detailed route row of eco2 is the second
 ECO's layout, whose route keeps the wires of every net it did not change, in
 the flow's extraction in sign-off's functional mode; DRC there is the
-router's own count.
+router's own count. Its sign-off row is ``--only slack,clocks,electrical`` and,
+at ``08d33d7``, ``--only routing`` on that layout: 10 of the router's 167
+markers are real. The detailed route rows of eco3 are the third ECO's two
+runs, in the flow's extraction in sign-off's functional mode; DRC there is
+what the router's checker, run afresh on the windows of the router's 158
+markers, confirmed. The sign-off row of eco3 is ``--only
+slack,clocks,electrical,routing,drc,lvs`` on the second run's layout, the
+final one.

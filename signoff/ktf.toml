@@ -3,9 +3,9 @@ include = "signoff/ktf.limits.toml"
 design = "design.json"
 patience = 4.0
 
-# The layout after the ECO by default; -D variant=eco2 takes the second ECO's layout, variant=base the routed layout before both
+# The third ECO's layout by default, the final one; -D variant=eco or eco2 takes the first or second ECO's layout, variant=base the routed layout before the ECOs
 [vars]
-variant = "eco"
+variant = "eco3"
 
 [files]
 synth = "build/flow/work/results/asap7/ktf/base/1_2_yosys.v"

@@ -10,39 +10,36 @@ OpenROAD-flow-scripts and the Tcl hooks in `flow/`, and aimed at 1.06 GHz
 
 ![Routed layout](runs/ktf_route.png)
 
-**The block is not signed off.** The picture above is the routed layout
-after the ECO of commit `ab86aa5` (flow files unchanged since, figures at
-`ab86aa5`), on the layout of the current RTL (`5db9d0b`) that the stage
-inputs of `560a299` built. `make signoff`'s run of `signoff` on it ended
-SIGNOFF FAIL with 24 checks passing, LVS, the GDS rules, IR drop, power,
-equivalence and gate-level simulation among them. Failed is routing, on
-one M2 spacing between a net and the context macro that the router left;
-open are setup, missed by 23.6 ps at SS on 91 endpoints, hold, missed by
-10.5 ps at FF on 41 input paths of the seed intake, 227 pins over the slew
-limit at SS, and 59 of 849 port registers up to 65.0 ps from the mean clock
-arrival (runs/eco_reroute.rst, figures in `runs/signoff.csv`). The ECO met setup
-and hold in its own extraction, but its detailed route still cannot keep the
-wires of the nets that it did not change, so it routes the whole block again,
-which moved slack by up to 25 ps; its slew repair times the routed nets
-with estimated wires and left the slow ones. Every own final check of this
-layout passes, the LVT rule and the two trees' balance among them. The
-release run of this layout was not made; the last one, on the layout before
-the ECO (`560a299`, runs/route_fourth.rst), ended SIGNOFF FAIL with 26
-checks passed.
+**The block is not signed off.** The picture above is the final layout,
+that of the third ECO (`make eco3`, `fe8cd46`, runs/eco3.rst), built on the
+second and first ECOs' layouts (`7f06abe`, `ab86aa5`) from the layout of the
+current RTL (`5db9d0b`) that the stage inputs of `560a299` built. Sign-off's
+run on it (`--only slack,clocks,electrical,routing,drc,lvs`, at `fe8cd46`)
+passes routing (no violation, short or open), clocks (every port register
+within its band, clock slew at most 49.5 ps at TT), the GDS rules and LVS.
+Open are setup, missed by 36.8 ps at SS on 3 endpoints (TNS -0.088 ns), hold,
+missed by 15.3 ps at FF on 2 endpoints (met at TT and SS), and slew, 40 pins
+over the limit at SS (worst 913.9 ps). Two of the setup misses and the worst
+slews come from this round's own buffers: a slew buffer that drives spread
+loads more slowly than the old driver did, and a hold buffer that its mend
+placed at a macro's corner rather than beside the pin. Power (106.5 mW at TT, an estimate) and
+IR drop (1.38% VDD, 1.29% VSS) pass on it too (`--only power,ir`). A whole
+`signoff` run of this layout (antenna, gate-level simulation, equivalence,
+crossings and the rest) was not made in this session; the last whole run,
+of the first ECO's layout (`ab86aa5`), ended SIGNOFF FAIL with 24 checks
+passed, LVS, the GDS rules, IR drop, power, equivalence and gate-level
+simulation among them (figures in `runs/signoff.csv`). The views are written from
+the final layout and read back, and every own final check passes on it.
 
-A second ECO on this layout (`make eco2`, `b01e63e` and `7f06abe`,
-runs/eco2.rst) routes only the nets that it changes and keeps the wires of
-the other 118,953: SLVT on the data cells of the paths short of setup, the
-seed intake's long clock net split, hold buffers. Sign-off's timing of its
-layout (`--only slack,clocks,electrical`) reads setup -12.1 ps at SS on one
-endpoint, hold -15.4 ps at FF on 4 endpoints (two scan links out of the seed
-intake's registers, one update-array result into the scheduler, and one
-`seed_data` input at -0.1 ps, where 41 such inputs missed before) and 221
-pins over the slew limit at SS; 9 of 849 port registers lie more
-than 47.15 ps from the mean clock arrival at SS (59 before), the worst
-`u_intake.beat[216]`, 60.1 ps early. Its
-route left 167 violations (157 spacings on M1 and M2, 10 shorts), so it is
-not the final layout.
+The ECOs work on the routed database. The first (`make eco`, runs/eco_reroute.rst)
+repairs timing and then routes the whole block again, which moved slack by
+up to 25 ps. The second (`make eco2`, runs/eco2.rst) routes only the nets
+that it changes, keeping the wires of the other 118,953; its router counted
+167 markers, of which sign-off confirms 10 shorts where new hold buffers lie
+under kept wires. The third frees the kept nets with M1 or M2 wires over its
+new cells and routes them again on the guides of the route that drew them;
+its first run, whose global route knew no kept wire, sent freed nets round
+the block and is not used (runs/eco3.rst).
 
 **RTL freeze.** The RTL of `07deb43` was frozen, and the outline is fixed from
 its synthesis: a core of 249.48 x 166.32 um in a die of 253.80 x 170.64 um
@@ -63,20 +60,19 @@ not merged (below).
 | Global routing | no overflow | 117 tracks after the first route, 106 on M6, in a few gcells; the detailed route cleared them | runs/route_fourth.rst, `2b36691` |
 | Setup at SS, routed | 0 | -29.0 ps, 116 endpoints (101 from the seed intake's late gated clock) | sign-off `slack`, `560a299` |
 | Hold at SS and FF, routed | 0 | -11.5 ps at SS (1 endpoint), -8.6 ps at FF (4 endpoints) | sign-off `slack`, `560a299` |
-| Setup at SS after the ECO | 0 | -23.6 ps, 91 endpoints, TNS -0.644 ns (update array row sums); +0.09 ps in the ECO's extraction before its full reroute | sign-off `slack`, `ab86aa5` |
-| Hold after the ECO | 0 | -10.5 ps at FF on 41 endpoints (`seed_data` into the seed intake), -4.0 ps at TT on 1 scan input; met at SS | sign-off `slack`, `ab86aa5` |
-| Detailed routing | no violation | after the ECO: 1 violation, an M2 spacing between `net24708` and the context macro; GDS rules 0 on 94 windows; LVS passed | sign-off `routing`, `drc`, `lvs`, `ab86aa5` |
-| Port registers against the mean clock arrival | within 47.15 ps | 59 of 849 over after the ECO, worst 65.0 ps (seed intake); no clock pin over 60 ps of slew at TT | sign-off `clocks`, `ab86aa5` |
-| Slew after the ECO | 320 ps | 227 pins over at SS, 76 at TT, 68 at FF, worst 598.6 ps (320, 74 and 61 before the ECO) | sign-off `electrical`, `ab86aa5` |
-| The second ECO's layout (not final) | as above | setup -12.1 ps at SS (1 endpoint), hold -15.4 ps at FF (4 endpoints), 9 of 849 port registers over 47.15 ps, 221 pins over the slew limit at SS; 167 routing violations left by its route | sign-off `slack`, `clocks`, `electrical` (`--only`), `7f06abe`; router's report |
-| axi_clk tree against the core tree | within 30 ps of its mean | 446.1 against 433.7 ps at SS, +12.4 ps, routed after the ECO (396.4 against 434.6 ps before it) | final checks, `ab86aa5` |
-| Scan | 8 core chains and 1 AXI chain | 8 of 2,152 flops, 1 of 173, each flop in its place on every shift of the routed netlist | final checks, `ab86aa5` |
-| Sliced registers off their place | 0 | 0 of 1,269, routed | final checks, `ab86aa5` |
-| SLVT share | at most 25% | 3.8% (4,527 of 120,284 cells), routed | final checks, `ab86aa5` |
-| Flops and clock cells LVT | all | 0 SLVT flops, buffers, gates or dummy loads in the clock trees (the ECO gave 133 flops their LVT twins) | final checks, `ab86aa5` |
-| Static IR drop | 3% | 1.38% VDD (9.6 mV), 1.29% VSS (9.0 mV), routed after the ECO | sign-off `ir`, `ab86aa5` |
+| Setup at SS, final layout | 0 | -36.8 ps, 3 endpoints, TNS -0.088 ns (-23.6 ps on 91 after the first ECO, -12.1 ps on 1 after the second) | sign-off `slack` (`--only`), `fe8cd46` |
+| Hold, final layout | 0 | -15.3 ps at FF on 2 endpoints; met at TT (+15.3 ps) and SS (+25.4 ps) | sign-off `slack` (`--only`), `fe8cd46` |
+| Detailed routing | no violation | no violation, short or open, no signal net above M7, 891,656 um of signal wire; GDS rules 0 on 94 windows; LVS passed | sign-off `routing`, `drc`, `lvs` (`--only`), `fe8cd46` |
+| Port registers against the mean clock arrival | within 47.15 ps | 0 of 849 over at SS, TT and FF (worst `u_intake.beat[216]`, 36.3 ps early at SS); clock slew at most 49.5 ps at TT | sign-off `clocks` (`--only`), `fe8cd46` |
+| Slew, final layout | 320 ps | 40 pins over at SS, 32 at TT, 28 at FF, worst 913.9 ps (227 at SS after the first ECO, 221 after the second) | sign-off `electrical` (`--only`), `fe8cd46` |
+| axi_clk tree against the core tree | within 30 ps of its mean | 446.1 against 434.5 ps at SS, +11.7 ps, routed final layout | final checks, `fe8cd46` layout |
+| Scan | 8 core chains and 1 AXI chain | 8 of 2,152 flops, 1 of 173, each flop in its place on every shift of the routed netlist | final checks, `fe8cd46` layout |
+| Sliced registers off their place | 0 | 0 of 1,269, routed | final checks, `fe8cd46` layout |
+| SLVT share | at most 25% | 4.2% (5,017 of 120,693 cells), routed | final checks, `fe8cd46` layout |
+| Flops and clock cells LVT | all | 0 SLVT flops, buffers, gates or dummy loads in the clock trees | final checks, `fe8cd46` layout |
+| Static IR drop | 3% | 1.38% VDD (9.6 mV), 1.29% VSS (9.0 mV); power 106.5 mW at TT on the workload (estimate) | sign-off `ir`, `power` (`--only`), `fe8cd46` |
 | Synthesized cells | about 100,000 (sign-off allows 150,000) | 104,279 (22,556 um2 with the macros) | `make ci`, `5db9d0b` |
-| Outline | 253.80 x 170.64 um die | 249.48 x 166.32 um core, 58.5% placed, 62.0% routed | `make ci`, `5db9d0b`; final checks, `ab86aa5` |
+| Outline | 253.80 x 170.64 um die | 249.48 x 166.32 um core, 58.5% placed, 62.1% routed | `make ci`, `5db9d0b`; final checks, `fe8cd46` layout |
 | Line and branch coverage | 90% | 100% and 99.6% | sign-off `coverage`, `560a299` |
 | Mutants caught | 85%, 70% of control | 28 of 30, 19 of 20 control | sign-off `mutants`, `560a299` |
 
@@ -97,9 +93,11 @@ SPEF per corner, netlists with and without fill, SDC per mode, a manifest),
 the integration notes, and the own final checks (floorplan, keep-out, pins,
 macros, layers, SLVT share, LVT clock cells, utilization, domain balance,
 slices, the shift through every chain and the four-state reset simulation of
-the final netlist), all of which pass on the layout after the ECO
-(`ab86aa5`), which `make eco` now builds and `make views` and
-`make final_checks` read. On the routed layout of `560a299` sign-off passes
+the final netlist), all of which pass on the final layout, the third
+ECO's (`fe8cd46`), which `make eco3` builds and `make views` and
+`make final_checks` read. On it sign-off passes routing,
+clocks (port registers and clock slew), the GDS rules, LVS, power and IR
+drop (runs/eco3.rst). On the routed layout of `560a299` sign-off passes
 routing (no violation, short or open), the GDS rules and LVS, and among
 others crossings, IR drop, power, gatesim, equiv, rtl, macros, grid, corners,
 parasitics, sdc and exceptions; the track link's `trk_ready` meets its input
@@ -115,38 +113,32 @@ Open, each listed in `signoff/pending`:
   the floorplan check allows (runs/helix_budget.rst). It is not merged, and
   one of the latency bound, the Jacobian's precision or the outline has to
   move first.
-- Timing after the ECO (`ab86aa5`): setup misses by 23.6 ps at SS on 91
-  endpoints (TNS -0.644 ns), in the update array's row sums; hold misses by
-  10.5 ps at FF on 41 endpoints, the `seed_data` inputs into the seed
-  intake's registers, and by 4.0 ps at TT on one scan input. The ECO's repair
-  met both in its extraction of the old wires (setup +0.09 ps, hold its 15 ps
-  margin), and the full reroute that follows it moved them. Before the ECO
-  the layout missed setup by 29.0 ps on 116 endpoints and hold by 11.5 ps
-  (runs/route_fourth.rst).
-- The ECO's detailed route. The first ECO drops every signal wire and
-  routes the block again on its guides (about 1 h 40 min at 12 threads,
-  40.7 GB), which undid part of what its repair gained: routing only its
-  changed nets had failed twice on the layout of `560a299`, with about 1.7
-  million violations at 30% of the router's first pass (runs/eco_reroute.rst).
-  The second ECO routes only its changed nets on the first ECO's layout, once
-  the nets that keep their wires lose their guides; its slack moved by 0.2 ps
-  in the route, but the route took 1 h 17 min and 43.7 GB, as every pass
-  visits every tile, and ended with 167 violations that its last eight passes
-  did not clear, 83 of them in the south-east corner by the `axi_clk` port's
-  balancing buffers (runs/eco2.rst).
-- Slew: 227 pins over the limit at SS after the ECO (worst `_122941_/B`,
-  598.6 ps, a BUFx24 driving one gate 80 um away). The ECO's slew repair
-  buffered 172 nets, but it times the nets it works on with estimated wires,
-  not the routed ones.
-- Clock arrival at the port registers: 59 of 849 lie more than 47.15 ps
-  from the mean at SS after the ECO (worst `u_intake.beat[231]`, 65.0 ps, on
-  the seed intake's gated branch), against 2 before it. The ECO moved the two
-  late registers of the old route to nearer leaves, and its full reroute,
-  clock nets included, then made the branch later.
-- Routing after the ECO: the router left one M2 spacing violation between
-  `net24708` and the context macro `u_context.u_half1.u_macro` at
-  (60.40, 41.73) um after its 12 iterations, and sign-off's routing check
-  fails on it.
+- Timing of the final layout (`fe8cd46`): setup misses by 36.8 ps at SS on
+  3 endpoints (into a context macro's `wd_in[172]` through a slew buffer and
+  a hold buffer of the third ECO, the hold buffer placed at the macro's
+  corner; a multiplier operand whose new slew buffer made its net slower;
+  and `gen_cov[0].result_q[8]` at -14.7 ps), and hold by 15.3 ps at FF on 2
+  endpoints (a write-back word register behind a slow tree net of the
+  write-back gate's clock, and `wd_in[123]` at -0.1 ps). The first ECO's
+  layout missed setup by 23.6 ps on 91 endpoints and hold by 10.5 ps on 41,
+  the second's by 12.1 ps on 1 and 15.4 ps on 4.
+- Slew of the final layout: 40 pins over the limit at SS (227 after the
+  first ECO). The third ECO put a buffer midway on each net over 300 ps in
+  the routed extraction, but one buffer for seven scan-enable buffers spread
+  over 75 um drives them at 913.9 ps, and buffers behind an INVx1 leave its
+  wire slow; the next round clusters the slow loads and sizes weak drivers
+  up.
+- The ECOs' detailed route. The first ECO drops every signal wire and
+  routes the block again (about 1 h 40 min at 12 threads, 40.7 GB), which
+  moved slack by up to 25 ps (runs/eco_reroute.rst). The second and third
+  route only their changed nets and, in the third, the kept nets with wires
+  over the new cells, but every router pass still visits every tile (48 to
+  77 min, 42 to 44 GB), and the router counts about 158 markers on kept
+  nets that neither its checker nor sign-off confirms, so it runs all its
+  passes (runs/eco2.rst, runs/eco3.rst).
+- A whole `signoff` run of the final layout, with the release bars, has not
+  been made: antenna, gate-level simulation, equivalence, crossings and the
+  other checks not named above have not run on it.
 - The context channel. Its mouth is crowded because 1,563 of the 1,620 loads
   of the context read register lie east of the pair. Turning the second macro
   to MY took global-route overflow from 15 tracks to 0 and the context nets
@@ -185,13 +177,14 @@ a `signoff` run that ends in SIGNOFF PASS signs the block off.
 | `make function` | `signoff run` for design, bench, coverage and mutants |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | The flow, stage by stage, in `build/flow/work`; a stage whose inputs' content is unchanged is not run again |
 | `make grt_timing` | Sign-off's functional-mode timing on the global routes, with the failing endpoints grouped |
-| `make eco` | Timing repair on the routed block in sign-off's modes, then a route of the whole block again on the repair's guides, fill, final report and GDS of the repaired block (variant `eco`), which the views, the own checks and sign-off read |
-| `make eco2` | A second ECO on the routed layout of the first that routes only the nets it changes (SLVT swaps on paths short of setup, a split of a long clock net, hold buffers), then fill, final report and GDS (variant `eco2`); not the final layout, since its route left 167 violations |
+| `make eco` | Timing repair on the routed block in sign-off's modes, then a route of the whole block again on the repair's guides, fill, final report and GDS of the repaired block (variant `eco`) |
+| `make eco2` | A second ECO on the routed layout of the first that routes only the nets it changes (SLVT swaps on paths short of setup, a split of a long clock net, hold buffers), then fill, final report and GDS (variant `eco2`); not the final layout, since its route left 10 shorts |
+| `make eco3` | A third ECO on the second's routed layout that also frees the nets with wires over its new cells (a clock buffer for a capture register, clock buffers for early port registers, slew buffers midway on slow nets, hold buffers), then fill, final report and GDS (variant `eco3`): the final layout, which the views, the own checks and sign-off read (runs/eco3.rst) |
 | `make check_floorplan`, `check_slice`, `scan_shift_sim`, `x_reset_sim` | The project's own checks of the placed design and the synthesized netlist |
 | `make views` | The hand-off views of the final layout, each corner and mode in a session of its own, then read back by OpenROAD, OpenSTA and KLayout (`view_files`, `view_check`) |
 | `make final_checks` | The same checks and `scripts/check_final.tcl` on the final layout |
-| `make signoff` | Builds every stage that is not current, the ECO, the views and the own checks, then runs `signoff` whole and records its figures in `runs/signoff.csv` |
-| `signoff run signoff/ktf.toml -D variant=eco2` (or `variant=base`) | Sign-off of the second ECO's layout (or of the routed layout before both ECOs, which `make finish` builds) |
+| `make signoff` | Builds every stage that is not current, the ECOs, the views and the own checks, then runs `signoff` whole and records its figures in `runs/signoff.csv` |
+| `signoff run signoff/ktf.toml -D variant=eco3` (`eco2`, or `base`) | Sign-off of the third ECO's layout (the second's, or the routed layout before the ECOs, which `make finish` builds) |
 | `make place_image`, `route_image` | Draw the placed and the final layout |
 
 ## Documents
