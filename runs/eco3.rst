@@ -215,3 +215,34 @@ of 2,248 shift cycles of the routed netlist, and the four-state reset
 simulation with no control output ever unknown. The Liberty models put the
 ``clk`` pin's clock-tree arcs at 360.4 to 500.2 ps at SS and 234.7 to 355.4
 ps at FF; leakage at TT 1.460 mW.
+
+Further sign-off checks
+-----------------------
+
+On the final layout, with the configuration of ``1d49384`` (default variant
+``eco3``) or ``-D variant=eco3`` before it, in separate ``--only`` runs side
+by side (``-j 8``, ``-j 6`` and ``-j 4``):
+
+.. code-block:: text
+
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 49 s
+   PASS  placement    4 of 4 items passed, 50 s
+   PASS  equiv        6 of 6 items passed, 66 s
+   PASS  grid         7 of 7 items passed, 87 s
+   PASS  crossings    4 of 4 items passed, 126 s
+   PASS  macros       11 of 11 items passed, 126 s
+   PASS  gatesim      24 of 24 items passed, 315 s
+   PASS  size         2 of 2 items passed, 39 s
+   PASS  rtl          7 of 7 items passed, 420 s
+   PASS  parasitics   3 of 3 items passed, 657 s
+   PASS  corners      11 of 11 items passed, 658 s
+   N/A   frozen, rebuilt, levels, faults
+   ERROR goals        0 of 3 items passed, 0 s
+     error bench_step_cycles: this run measured no figure bench_step_cycles; it has all_levels_cells, logic_cells, registers, synth_cells
+
+The goals check reads the bench's and the layout's figures of the same run,
+so a run of it alone cannot judge it; it passed in the last whole run (of
+the first ECO's layout). The function checks (lock, design, bench, coverage,
+mutants) passed in ``make ci`` at ``fe8cd46``; they read the RTL, which no
+ECO changes.

@@ -22,10 +22,12 @@ missed by 15.3 ps at FF on 2 endpoints (met at TT and SS), and slew, 40 pins
 over the limit at SS (worst 913.9 ps). Two of the setup misses and the worst
 slews come from this round's own buffers: a slew buffer that drives spread
 loads more slowly than the old driver did, and a hold buffer that its mend
-placed at a macro's corner rather than beside the pin. Power (106.5 mW at TT, an estimate) and
-IR drop (1.38% VDD, 1.29% VSS) pass on it too (`--only power,ir`). A whole
-`signoff` run of this layout (antenna, gate-level simulation, equivalence,
-crossings and the rest) was not made in this session; the last whole run,
+placed at a macro's corner rather than beside the pin. Further runs of
+single checks on it (`--only`, runs/eco3.rst) pass power (106.5 mW at TT, an
+estimate), IR drop (1.38% VDD, 1.29% VSS), gate-level simulation,
+equivalence, crossings, structure, placement, macros, grid, size, rtl,
+corners and parasitics. A whole `signoff` run of this layout, with the release bars,
+was not made in this session; the last whole run,
 of the first ECO's layout (`ab86aa5`), ended SIGNOFF FAIL with 24 checks
 passed, LVS, the GDS rules, IR drop, power, equivalence and gate-level
 simulation among them (figures in `runs/signoff.csv`). The views are written from
