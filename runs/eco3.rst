@@ -237,6 +237,9 @@ by side (``-j 8``, ``-j 6`` and ``-j 4``):
    PASS  rtl          7 of 7 items passed, 420 s
    PASS  parasitics   3 of 3 items passed, 657 s
    PASS  corners      11 of 11 items passed, 658 s
+   PASS  exceptions   3 of 3 items passed, 1473 s
+   PASS  constrained  19 of 19 items passed, 1473 s
+   PASS  sdc          21 of 21 items passed, 1474 s
    N/A   frozen, rebuilt, levels, faults
    ERROR goals        0 of 3 items passed, 0 s
      error bench_step_cycles: this run measured no figure bench_step_cycles; it has all_levels_cells, logic_cells, registers, synth_cells
@@ -245,4 +248,6 @@ The goals check reads the bench's and the layout's figures of the same run,
 so a run of it alone cannot judge it; it passed in the last whole run (of
 the first ECO's layout). The function checks (lock, design, bench, coverage,
 mutants) passed in ``make ci`` at ``fe8cd46``; they read the RTL, which no
-ECO changes.
+ECO changes. So every sign-off check but slack and electrical passes on the
+final layout, goals apart; what a whole run with the release bars would say
+has not been seen.

@@ -26,7 +26,9 @@ placed at a macro's corner rather than beside the pin. Further runs of
 single checks on it (`--only`, runs/eco3.rst) pass power (106.5 mW at TT, an
 estimate), IR drop (1.38% VDD, 1.29% VSS), gate-level simulation,
 equivalence, crossings, structure, placement, macros, grid, size, rtl,
-corners and parasitics. A whole `signoff` run of this layout, with the release bars,
+corners, parasitics, sdc, constrained and exceptions: every check but
+slack and electrical passes on it, goals apart, which a run of single
+checks cannot judge. A whole `signoff` run of this layout, with the release bars,
 was not made in this session; the last whole run,
 of the first ECO's layout (`ab86aa5`), ended SIGNOFF FAIL with 24 checks
 passed, LVS, the GDS rules, IR drop, power, equivalence and gate-level
