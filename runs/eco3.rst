@@ -49,7 +49,7 @@ guides left from the second ECO's route are removed first.
   left, the net of ``scan_out[1]``, drives the port alone.
 * Hold, with ``scan_en`` and ``test_mode`` free: 129 BUFx2 at the endpoints
   under 8 ps in four rounds (107, 13, 7 and 2 endpoints), renamed
-  ``ktf_eco3_hold_*``. The new nets have no parasitics in this session,
+  ``ktf_eco3_hold_*``. The new nets have no parasitics in the edit session,
   which makes the slew buffers' paths fast here and accounts for most of
   these.
 * After the edits, in this timing: setup +3.2 ps at SS, hold +8.1 ps at FF
@@ -197,7 +197,7 @@ power,ir -j 6`` on it at that commit: power passes (106.5 mW at TT on the
 workload run, an estimate since the SRAM models are typical only) and so
 does IR drop (1.3753% on VDD, 9.63 mV, and 1.2889% on VSS, 9.02 mV, both at
 the SRAM ``u_grid.u_buffer_a_bank1.u_macro``). A whole sign-off run of it
-was not made in this session, so the checks not named above (among them
+has not been made, so the checks not named above (among them
 antenna, gate-level simulation, equivalence and crossings) have not run on
 it.
 

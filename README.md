@@ -29,7 +29,7 @@ equivalence, crossings, structure, placement, macros, grid, size, rtl,
 corners, parasitics, sdc, constrained and exceptions: every check but
 slack and electrical passes on it, goals apart, which a run of single
 checks cannot judge. A whole `signoff` run of this layout, with the release bars,
-was not made in this session; the last whole run,
+has not been made; the last whole run,
 of the first ECO's layout (`ab86aa5`), ended SIGNOFF FAIL with 24 checks
 passed, LVS, the GDS rules, IR drop, power, equivalence and gate-level
 simulation among them (figures in `runs/signoff.csv`). The views are written from
