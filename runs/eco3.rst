@@ -197,9 +197,8 @@ power,ir -j 6`` on it at that commit: power passes (106.5 mW at TT on the
 workload run, an estimate since the SRAM models are typical only) and so
 does IR drop (1.3753% on VDD, 9.63 mV, and 1.2889% on VSS, 9.02 mV, both at
 the SRAM ``u_grid.u_buffer_a_bank1.u_macro``). A whole sign-off run of it
-has not been made, so the checks not named above (among them
-antenna, gate-level simulation, equivalence and crossings) have not run on
-it.
+has not been made; the single checks that ran on it after are in the next
+section.
 
 Views and own final checks
 --------------------------
