@@ -82,8 +82,9 @@ First review
    * - R9
      - A ceiling of 100,000 cells lets 150,000 pass the size check.
      - Minor
-     - Kept as a ceiling. The size is held by the MULTIPLIERS rule and the
-       placed-cell count.
+     - The ceiling is the required 50,000 cells, which sign-off allows 1.5
+       times. The block synthesizes to 104,279 cells and misses it, so the
+       size check stays open.
      - First synthesis record in runs/
    * - R10
      - A goal of 8 cycles per step rules out 6 and 7 multipliers.

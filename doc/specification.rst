@@ -9,7 +9,9 @@ are in Scapolite-KTF interface, and this document does not repeat them.
 
 The block is a flat hard macro on ASAP7. It closes at 1.06 GHz (943 ps) at the
 SS corner, 0.63 V and 100 C, and meets hold at SS and FF. It holds ten SRAM
-macros and about 50,000 placed cells.
+macros. The required size is about 50,000 placed cells, and the block misses
+it: at MULTIPLIERS 8 it synthesizes to 104,279 cells (section Measured cell
+counts).
 
 The arithmetic is defined bit for bit by ``model/ktf_model.py``. The RTL must
 give exactly the same integers. Every format and rule of the model is stated
@@ -536,7 +538,21 @@ Fewer than 8 misses the throughput goal, though 6 and 7 stay legal.
 Measured cell counts
 ~~~~~~~~~~~~~~~~~~~~
 
-This table is filled from the RTL and the first synthesis.
+At MULTIPLIERS 8 the block synthesizes to 104,279 cells, twice the required
+size, and fewer multipliers would miss one row step every 8 cycles. Each
+shared 18x18 multiplier maps to about 2,030 cells, and the step pipelines carry
+the predicted state and covariance (390 bits) in flip-flops for up to 31
+cycles. The units measured at the first synthesis, each synthesized alone:
+
+=====================================  =======  =========
+Unit                                   Planned  Measured
+=====================================  =======  =========
+``ktf_update_array`` (8 multipliers)   14,000   39,750
+``ktf_candidate_search``               10,000   27,444
+``ktf_predictor``                      4,500    11,871
+``ktf_reciprocal``                     7,000    8,117
+Control units and top                  10,000   12,250
+=====================================  =======  =========
 
 Memories
 --------

@@ -3,9 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# Synthesized cells: the planned size as corrected from the first synthesis at MULTIPLIERS 8,
-# about 100,000; sign-off allows 1.5 times this setting
-cells = 100000
+# Synthesized cells: the required size of about 50,000 placed cells; sign-off allows 1.5 times
+# this setting
+cells = 50000
 
 [limits]
 ir_drop_pct = 3.0

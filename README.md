@@ -75,7 +75,7 @@ not merged (below).
 | SLVT share | at most 25% | 4.2% (5,017 of 120,693 cells), routed | final checks, `fe8cd46` layout |
 | Flops and clock cells LVT | all | 0 SLVT flops, buffers, gates or dummy loads in the clock trees | final checks, `fe8cd46` layout |
 | Static IR drop | 3% | 1.38% VDD (9.6 mV), 1.29% VSS (9.0 mV); power 106.5 mW at TT on the workload (estimate) | sign-off `ir`, `power` (`--only`), `fe8cd46` |
-| Synthesized cells | about 100,000 (sign-off allows 150,000) | 104,279 (22,556 um2 with the macros) | `make ci`, `5db9d0b` |
+| Size | about 50,000 placed cells (sign-off allows 75,000 synthesized) | missed: 104,279 synthesized (22,556 um2 with the macros), 120,693 placed on the final layout | `make ci`, `5db9d0b`; final checks, `fe8cd46` layout |
 | Outline | 253.80 x 170.64 um die | 249.48 x 166.32 um core, 58.5% placed, 62.1% routed | `make ci`, `5db9d0b`; final checks, `fe8cd46` layout |
 | Line and branch coverage | 90% | 100% and 99.6% | sign-off `coverage`, `560a299` |
 | Mutants caught | 85%, 70% of control | 28 of 30, 19 of 20 control | sign-off `mutants`, `560a299` |
@@ -148,9 +148,14 @@ Open, each listed in `signoff/pending`:
   to MY took global-route overflow from 15 tracks to 0 and the context nets
   from 1.47 to 1.14 times their half-perimeter, but the placement repair ended
   24 ps worse, so it is not adopted yet (runs/context_arrangement.rst).
-- The bench does not check which of two tracks finishing in one window leaves
-  first, since the interface does not fix it at the ports, so one control
-  mutant survives.
+- Size. The requirement is about 50,000 placed cells, which sign-off's size
+  check allows up to 75,000 synthesized. The block synthesizes to 104,279 cells
+  at MULTIPLIERS 8, the fewest that give one row step every 8 cycles, and
+  places at 120,693 on the final layout: each shared multiplier maps to about
+  2,030 cells, and the step pipelines carry 390 bits of state and covariance
+  for up to 31 cycles (runs/first_synthesis.rst).
+- One control mutant survives the bench: it swaps two tracks that finish in
+  one window, whose order the interface leaves free.
 - Release 1.0 is not marked, since the block is not signed off.
 
 Two other mutants survive: a clock inverted at the write-back gate, which
