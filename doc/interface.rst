@@ -178,7 +178,8 @@ Bits        Field
 ==========  ===========================================
 
 End-of-event beat, type 2: [9:0] the number of tracks sent for the event,
-[253:246] the event number, every other bit zero.
+modulo 1024 (an event of 1024 seeds sends 0), [253:246] the event number, every
+other bit zero.
 
 Covariance term ``i`` is the upper triangle of the 5 by 5 matrix in row order
 over ``(y, z, phi, t, kappa)``: 0 yy, 1 yz, 2 y-phi, 3 yt, 4 y-kappa, 5 zz,
@@ -210,7 +211,7 @@ Offset    Name                Type  Reset      Function
 0x01C     ``STATUS``          RO    0          see below
 0x020     ``STEP_COUNT``      RO    0          row steps since the counters were
                                                cleared
-0x024     ``HIT_COUNT``       RO    0          rows with a cluster
+0x024     ``HIT_COUNT``       RO    0          row steps with a hit
 0x028     ``TRACK_COUNT``     RO    0          tracks sent
 0x02C     ``LATENCY_MAX``     RO    0          [5:0] longest row step, in core
                                                cycles from context read to
@@ -220,14 +221,24 @@ Offset    Name                Type  Reset      Function
 ========  ==================  ====  =========  =====================================
 
 ``STATUS``: [1:0] buffer A state, [3:2] buffer B state (0 free, 1 loading,
-2 full, 3 draining), [10:4] tracks in flight, [11] framing error (set
+2 full, 3 draining), [10:4] track slots in use, [11] framing error (set
 by the first framing fault and cleared only by ``rst_n``), [12] core logic in
-reset.
+reset. A finished track leaves the count of [10:4] when the track output moves
+it from its slot into the two-entry output queue, before its beats are sent.
+
+``STEP_COUNT`` counts the row steps issued, a step that ends a track by leaving
+the sector included. ``HIT_COUNT`` counts the row steps that counted a hit, that
+is, with a cluster in the window and ``det_ok`` high (rule 2 of End of a track
+in the specification), as in the tail beat.
+
+Bits above a register's field read 0. ``MEAS_COV_YZ`` reads as its 18 bits,
+without sign extension.
 
 The settings (``WINDOW`` to ``MAX_MISSES``) are copied into a set for the
 buffer of an event when the first seed-link beat of that event meets rule 1 at
 the head of the input register. Software that changes the settings for an event
-must therefore write them before it sends the event's first seed-link beat.
+must therefore have each such write's B before it sends the event's first
+seed-link beat.
 Every row step of a track uses the set of its own buffer, so a register write
 or a control reset during an event never changes the event.
 
@@ -268,9 +279,14 @@ Requests that meet
 Case                                          Outcome
 ============================================  ==========================================
 AXI write and read of one register in one     The read returns the value from before the
-``axi_clk`` cycle                             write
-AXI AW and W in different cycles              The write takes place when both have
-                                              arrived, and B follows one cycle later
+``axi_clk`` cycle, with no R waiting          write
+AXI AW and W, together or apart, with no B    The write takes place at the first
+waiting                                       ``axi_clk`` edge after the edge that takes
+                                              the later of the two, and ``axil_bvalid``
+                                              rises at that edge
+A read or write taken while the R or B of an  It is carried out at the edge that takes
+earlier one waits                             that response, and until then its order
+                                              against a request of the other kind is free
 Register write during an event                The event keeps the set copied at its
                                               first seed-link beat
 Loader write and row-step read of one buffer  Cannot happen: a seed is accepted only when
@@ -280,5 +296,5 @@ Context store slots                           Fixed slots of each issue window s
                                               step read, the write-back, the seed write
                                               and the finished-track read, so no two
                                               meet
-Two tracks finish in one window               They leave in slot order
+Two tracks finish in one window               Either may leave first
 ============================================  ==========================================
