@@ -18,14 +18,15 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(DONT_USE)"
 
 RESULTS = $(FLOW_WORK)/results/asap7/ktf/base
-# The ECO stage whose layout is the final one: views, own final checks and sign-off read it
-FINAL_STAGE ?= eco3
+# The stage whose layout is the final one: views, own final checks and sign-off read it
+FINAL_STAGE ?= finish
+FINAL_VARIANT ?= base
 VIEWS ?= $(CURDIR)/build/flow/views
 LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_LEFS = $(addprefix $(LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_64x256.lef)
 
-.PHONY: synth floorplan place cts grt grt_timing route finish eco eco2 eco3 views view_files view_check final_checks signoff check_floorplan check_slice scan_shift_sim x_reset_sim place_image route_image cases model-check unit function early ci
+.PHONY: synth floorplan place cts grt grt_timing route finish views view_files view_check final_checks signoff check_floorplan check_slice scan_shift_sim x_reset_sim place_image route_image cases model-check unit function early ci
 
 # Each stage is built again when the content of what it reads changes, not its date
 # (scripts/stages.py): results whose key still holds are stamped current first.
@@ -71,42 +72,7 @@ route_image: $(FINAL_STAGE)
 	klayout -zz -r scripts/place_image.py -rd design=$(FINAL)/6_final.def \
 		-rd image=$(CURDIR)/build/flow/ktf_route.png -rd lefs="$(IMAGE_LEFS)"
 
-# Timing ECO on the routed block, then fill, final report and GDS of the repaired block. The
-# repair and the detailed route run in sessions of their own, since both together outgrew the
-# memory. The flow's own rules would build this variant again from synthesis, so its steps run
-# directly.
-FINAL ?= $(FLOW_WORK)/results/asap7/ktf/$(FINAL_STAGE)
-
-# The steps of an ECO stage: edits (flow/NAME.tcl), detailed route (flow/NAME_route.tcl), then
-# fill, final report and GDS, in variant NAME with results in the folder given
-define eco_stage
-$(STAGE_KEYS) prepare $(1)
-$(STAGE_KEYS) current $(1) || { \
-	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=5_4_$(1) && \
-	test -f $(2)/5_4_$(1)_grt.odb && \
-	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/$(1)_route.tcl RUN_LOG_NAME_STEM=5_5_$(1)_route && \
-	test -f $(2)/5_route.odb && \
-	$(ORFS) FLOW_VARIANT=$(1) do-finish do-gds && \
-	$(STAGE_KEYS) record $(1); }
-endef
-
-eco: route
-	$(call eco_stage,eco,$(FINAL))
-
-# Second timing ECO on the routed layout of the first, which routes only the nets that it
-# changes. Its route left 10 shorts at new hold buffers (runs/eco2.rst).
-ECO2 = $(FLOW_WORK)/results/asap7/ktf/eco2
-
-eco2: eco
-	$(call eco_stage,eco2,$(ECO2))
-
-# Third timing ECO on the second's routed layout: it frees the nets whose wires lie over the
-# cells that it adds, and mends setup, hold, early port registers and slow routed nets. Its
-# layout is the final one (runs/eco3.rst).
-ECO3 = $(FLOW_WORK)/results/asap7/ktf/eco3
-
-eco3: eco2
-	$(call eco_stage,eco3,$(ECO3))
+FINAL ?= $(FLOW_WORK)/results/asap7/ktf/$(FINAL_VARIANT)
 
 # Hand-off views of the final layout. Every session loads one corner or one mode, and each view
 # is read back by the tool that the chip uses for it.
@@ -163,9 +129,8 @@ view_check:
 # targets that sign-off does not measure, a shift through every chain and a four-state
 # simulation from reset
 final_checks: views
-	# The chains are those ordered by leaf after the clock tree; the ECO adds no flop
-	cp $(RESULTS)/4_scan_chains.txt $(FINAL)/scan_chains.txt
-	CHECK_ODB=$(FINAL)/6_final.odb openroad -no_splash -exit scripts/check_floorplan.tcl
+	# Check the chains as ordered by leaf after the clock tree
+	CHECK_ODB=$(FINAL)/6_final.odb CHECK_CHAINS=$(RESULTS)/4_scan_chains.txt openroad -no_splash -exit scripts/check_floorplan.tcl
 	CHECK_ODB=$(FINAL)/6_final.odb SLICE_PLACES=$(RESULTS)/slice_places.txt openroad -no_splash -exit scripts/check_slice.tcl
 	CHECK_ODB=$(FINAL)/6_final.odb CHECK_SPEF=$(VIEWS)/ktf.spef openroad -no_splash -exit scripts/check_final.tcl
 	python3 scripts/scan_shift_sim.py --odb $(FINAL)/6_final.odb --chains $(RESULTS)/4_scan_chains.txt --work $(FLOW_WORK)/scan_shift_sim

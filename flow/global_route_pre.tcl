@@ -61,3 +61,8 @@ proc repair_timing_helper {args} {
         puts "Hold repair: stopped at its buffer bound ($message)"
     }
 }
+
+# Repair slew on the global routes to 20% under the limit, since the extraction of the routed
+# block is slower. With no margin the routed block of 560a299 had 320 pins over the 320 ps
+# limit at SS in sign-off's extraction (runs/route_fourth.rst).
+set ::env(SLEW_MARGIN) 20

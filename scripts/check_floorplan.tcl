@@ -452,7 +452,11 @@ judge [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]
     "core chains of $lengths flops"
 
 # Compare with the chain order that the stitcher wrote beside the database
-set chain_file [file join [expr {[info exists ::env(CHECK_ODB)] ? [file dirname $::env(CHECK_ODB)] : $::env(RESULTS_DIR)}] scan_chains.txt]
+if {[info exists ::env(CHECK_CHAINS)]} {
+    set chain_file $::env(CHECK_CHAINS)
+} else {
+    set chain_file [file join [expr {[info exists ::env(CHECK_ODB)] ? [file dirname $::env(CHECK_ODB)] : $::env(RESULTS_DIR)}] scan_chains.txt]
+}
 if {[file exists $chain_file]} {
     set written {}
     set file [open $chain_file]

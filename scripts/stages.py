@@ -56,22 +56,11 @@ STAGES = [
          names=[], inputs=[]),
     dict(name="finish", after="route", variant="base", marker="6_final.gds", prefixes=["6_"], names=[],
          inputs=["flow/final_pre.tcl"]),
-    dict(name="eco", after="route", variant="eco", marker="6_final.gds", prefixes=None, names=[],
-         inputs=["flow/eco.tcl", "flow/eco_route.tcl", "flow/eco_parasitics.tcl", "flow/clock_eco.tcl",
-                 "flow/port_registers.tcl", "flow/lvt_clock.tcl", "flow/ktf_func.sdc", "flow/final_pre.tcl"]),
-    dict(name="eco2", after="eco", variant="eco2", marker="6_final.gds", prefixes=None, names=[],
-         inputs=["flow/eco2.tcl", "flow/eco2_route.tcl", "flow/eco_edits.tcl", "flow/vt_swap.tcl",
-                 "flow/eco_parasitics.tcl", "flow/clock_eco.tcl", "flow/port_registers.tcl", "flow/lvt_clock.tcl",
-                 "flow/ktf_func.sdc", "flow/final_pre.tcl"]),
-    dict(name="eco3", after="eco2", variant="eco3", marker="6_final.gds", prefixes=None, names=[],
-         inputs=["flow/eco3.tcl", "flow/eco3_route.tcl", "flow/eco3_edits.tcl", "flow/eco_edits.tcl",
-                 "flow/vt_swap.tcl", "flow/eco_parasitics.tcl", "flow/clock_eco.tcl", "flow/port_registers.tcl",
-                 "flow/lvt_clock.tcl", "flow/ktf_func.sdc", "flow/final_pre.tcl"]),
 ]
 NAMES = [stage["name"] for stage in STAGES]
 
 # Files of flow/ that no stage of the main flow reads
-OUTSIDE = {"flow/grt_timing.tcl", "flow/tree_report.tcl"}
+OUTSIDE = {"flow/grt_timing.tcl", "flow/tree_report.tcl", "flow/eco"}
 
 
 def stage_files(pattern_list):

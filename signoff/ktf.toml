@@ -3,9 +3,9 @@ include = "signoff/ktf.limits.toml"
 design = "design.json"
 patience = 4.0
 
-# The third ECO's layout by default, the final one; -D variant=eco or eco2 takes the first or second ECO's layout, variant=base the routed layout before the ECOs
+# The flow's routed layout (variant base), the final one
 [vars]
-variant = "eco3"
+variant = "base"
 
 [files]
 synth = "build/flow/work/results/asap7/ktf/base/1_2_yosys.v"
