@@ -206,3 +206,49 @@ Second review
      - The receiving end ignores differences while either reset is asserted
        and for four core cycles after both are released.
      - ``reset_control``, ``reset_both``
+
+Third review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T3
+     - ``WINDOW`` is 0xFFF and ``MAX_MISSES`` 63, and an event's first
+       seed-link beat waits for its buffer. ``axi_rst_n`` falls shortly
+       before an ``axi_clk`` edge. The synchronizer cleared both stages at
+       once, so the reset reached the 90 settings flops, which take it
+       synchronously, at a time unrelated to the clock, bounded only by
+       1886 ps from the pin and with no hold check. Some bits took the reset
+       value at that edge, the others one cycle later, and a bit near the
+       edge could go metastable. The core copied the settings in between,
+       and the event ran with ``WINDOW`` 0xF24 and ``MAX_MISSES`` 56, values
+       that neither software nor the reset had set. The same asynchronous
+       edge reached the core's ``COMMAND`` mask and ``STATUS[12]`` through
+       single flops, and the control domain sampled ``STATUS`` and the
+       counters, which the core reset cleared at a time unrelated to
+       ``clk``.
+     - Minor
+     - Each reset reaches the logic of its domain on clock edges only: the
+       pin clears the first two stages of its synchronizer, and two plain
+       stages follow. The core sees ``axi_rst_n`` through a two-flop
+       synchronizer of its own, within 3 core cycles, and the settings can
+       change no earlier than 4 core cycles after the pin falls. While the
+       core sees the reset, a starting event takes the reset values and
+       ``COMMAND`` toggles are masked, and the minimum length of
+       ``axi_rst_n`` keeps the core seeing it until the registers hold their
+       reset values. ``STATUS[12]`` passes two flops. The ready and valid
+       outputs still fall with the pin, and the minimum lengths, derived
+       again in the integration notes (4 and 7 core cycles needed, 8 kept),
+       keep them low until the logic is in reset. The constraints bound each
+       pin to one ``clk`` cycle at the registers that it reaches, the
+       synchronizers' stages alone.
+     - A zero-delay simulation cannot show the race: the closest test is for
+       the bench. The structure is for sign-off ``crossings`` and the
+       bounds for ``constrained`` and ``slack``, on a layout of this RTL.

@@ -288,16 +288,38 @@ Resets
 
 Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``axi_rst_n`` low for at
 least 4 ``axi_clk`` cycles, with both clocks running. Both minima are 8 core
-cycles (7.5 ns), the sum of three parts.
+cycles (7.5 ns). The pin of a domain must stay low until that domain's logic is
+in reset, since its ready and valid outputs are gated by the pin and would
+otherwise rise while the logic still runs. Each pin clears the first two stages
+of its domain's synchronizer at once, and two plain stages pass the reset on to
+the logic, which takes it at the next edge of its clock.
 
-===============================================================  ===========
-Part                                                             Core cycles
-===============================================================  ===========
-The two-stage synchronizer of the domain                         2
-One AXI cycle, so that the AXI flops see an edge with the reset  2
-The mask on ``COMMAND`` toggles                                  4
-Total                                                            8
-===============================================================  ===========
+===================================================================  ==========  =============
+Part, in core cycles                                                 ``rst_n``   ``axi_rst_n``
+===================================================================  ==========  =============
+The pin's path to the synchronizer, as the constraints bound it      1           1
+Until the first plain stage takes it, at most one cycle of its       1           2
+clock
+The second plain stage                                               1           2
+The edge at which the logic takes the reset and clears its ready     1           2
+and valid flags
+Needed, with a flop's clock-to-output delay on top                   4           7
+Minimum                                                              8           8
+===================================================================  ==========  =============
+
+For ``axi_rst_n`` the core also has a two-flop synchronizer of its own, through
+which it sees the pin within 3 core cycles of its fall, before the control
+registers can change (at least 4 core cycles after the fall), and for at least
+one core cycle after its rise. While the core sees the reset, it copies the
+reset values into the settings set of a starting event and masks ``COMMAND``
+toggles, for four core cycles more after it. With the pin low for the 7 core
+cycles above, the control registers hold their reset values before the core
+stops seeing the reset, so an event takes either the whole set from before the
+reset or the whole reset set, and the control reset of the toggle creates no
+command. A shorter pulse still resets the whole domain, since the cleared
+stages hold the reset until the clock has taken it, but the ready and valid
+outputs may then rise for a few cycles while the logic still runs, and what
+they transfer is lost.
 
 You may assert either reset alone.
 
@@ -305,21 +327,27 @@ You may assert either reset alone.
 Reset          Effect on its own
 =============  ============================================================
 ``rst_n``      Clears the track table, track slots, buffer states, settings
-               sets, loader, counters, ``LATENCY_MAX`` and every valid flag
-               of the core. ``cl_tready``, ``seed_ready`` and ``trk_valid``
-               fall at once. After release, both links resume at the next
-               event. The control registers and port keep working.
+               sets, loader, seed input register, counters, ``LATENCY_MAX``
+               and every valid flag of the core. ``cl_tready``,
+               ``seed_ready`` and ``trk_valid`` fall at once. After release,
+               both links resume at the next event. An event whose
+               end-of-event beat the reset lost is closed by the first beat
+               of a later event for its buffer (Scapolite-KTF interface,
+               sections Seed link and Resets). The control registers and
+               port keep working.
 ``axi_rst_n``  Returns the control registers to their reset values and ends
                any AXI transaction. The AXI ready and valid outputs fall at
                once. The core runs on with its copied settings, and later
-               events take the reset values.
+               events take the reset values. An event takes either the whole
+               set from before the reset or the whole reset set.
 =============  ============================================================
 
-Each reset asserts at once and is released through its domain's two-stage
-synchronizer. The constraints bound each reset from its pin to one cycle of
-its clock (943 ps for ``rst_n``, 1886 ps for ``axi_rst_n``) and check no hold
-on it. The timing models give each reset pin only its arcs to the outputs that
-it clears at once.
+The constraints bound each reset pin to one ``clk`` cycle (943 ps) at the
+registers that it reaches, the synchronizers' stages, and to one cycle of its
+own clock at the outputs that it gates (943 ps for ``rst_n``, 1886 ps for
+``axi_rst_n``), and check no hold on them. No other register takes a reset pin.
+The timing models give each reset pin only its arcs to the outputs that it
+clears at once.
 
 Test
 ----

@@ -140,6 +140,14 @@ that applies:
 
 Reserved beat types are dropped once rule 1 or 2 applies.
 
+A beat of event ``e`` at the head also closes the event in buffer ``e mod 2``
+when that buffer is full with an event older than ``e``, compared as in rule 2,
+as if that event's end-of-event beat had been taken. The beat itself stays at
+the head and is handled by the rules above. On a link that sends its events in
+order this happens only after a core reset has lost the older event's
+end-of-event beat (see Resets). The closed event ends on the track link as any
+other: its tracks, then its end-of-event beat with their number.
+
 Track link
 ----------
 
@@ -237,29 +245,54 @@ most every second core cycle.
 Resets
 ------
 
-Each reset is asserted asynchronously and released by a two-stage synchronizer
-in its own domain. ``rst_n`` must stay low for at least 8 ``clk`` cycles and
-``axi_rst_n`` for at least 4 ``axi_clk`` cycles, with both clocks running.
+Each reset pin reaches the logic of its own domain through a synchronizer, so
+that the logic takes both edges of the reset on its own clock: it is in reset
+from about the third edge of its clock after the pin falls, and runs again from
+about the fifth edge after the pin rises. The ready and valid outputs of the
+domain are gated by the pin itself and fall as soon as it falls. The core also
+sees ``axi_rst_n`` through a two-flop synchronizer of its own, from about the
+second ``clk`` edge after the pin moves. Scapolite-KTF integration notes,
+section Resets, gives the bounds.
+
+``rst_n`` must stay low for at least 8 ``clk`` cycles and ``axi_rst_n`` for at
+least 4 ``axi_clk`` cycles, with both clocks running. The pin must stay low
+until the logic of its domain is in reset, so that no ready or valid output
+rises before then; Scapolite-KTF integration notes, section Resets, derives the
+minima. A transfer whose hand-shake meets the falling pin may or may not take
+place. Whatever the logic takes after the pin has fallen is cleared by its
+reset.
 
 ``rst_n`` alone clears the track table, the track slots, both buffers' states,
-the settings sets, the loader and every valid flag of the core domain. The
-counters and ``LATENCY_MAX`` are cleared too. ``cl_tready``, ``seed_ready`` and
-``trk_valid`` fall as soon as ``rst_n`` falls, without waiting for an edge.
-After release the loader drops cluster beats until a beat with ``cl_tuser[8]``
-high, and seed intake follows the rules of the seed link, so both links resume
-on a common event. The control registers keep their values, and the control port
-keeps working.
+the settings sets, the loader, the seed input register and every valid flag of
+the core domain. The counters and ``LATENCY_MAX`` are cleared too.
+``cl_tready``, ``seed_ready`` and ``trk_valid`` fall as soon as ``rst_n``
+falls, without waiting for an edge. After release the loader drops cluster beats
+until a beat with ``cl_tuser[8]`` high, and seed intake follows the rules of the
+seed link, so both links resume on a common event. A seed-link beat that the
+input register held when the reset came, or whose hand-shake met the falling
+pin, is lost. If it was an end-of-event beat and its event is loaded after the
+reset, the event keeps its buffer until the first beat of a later event for that
+buffer reaches the head of the input register and closes it (Seed link). The
+track link then sends the tracks of the event's seeds that came after the reset,
+and its end-of-event beat with their number, zero if there are none. The control
+registers keep their values, and the control port keeps working.
 
 ``axi_rst_n`` alone returns the control registers to their reset values and
 ends any AXI transaction. ``axil_awready``, ``axil_wready``, ``axil_arready``,
 ``axil_bvalid`` and ``axil_rvalid`` fall as soon as ``axi_rst_n`` falls. The
-core keeps running on its copied settings, and events that start afterwards
-take the reset values.
+core keeps running on its copied settings. While the core sees the reset, an
+event whose settings are copied takes the reset values, and so does every event
+that starts afterwards until software writes the registers again. The core sees
+the reset before the control registers change and until after they hold their
+reset values, so an event takes either the whole set from before the reset or
+the whole reset set. A write that is under way when ``axi_rst_n`` falls may or
+may not take place before the registers return to their reset values, and an
+event that starts meanwhile may take the set with or without it.
 
 A ``COMMAND`` write is carried to the core as a toggle. The receiving end
-ignores a difference between the two ends while either reset is asserted and
-for four core cycles after both are released, so a reset of one side never
-creates or replays a command.
+ignores a difference between the two ends while the core logic is in reset or
+sees ``axi_rst_n`` low, and for four core cycles after, so a reset of one side
+never creates or replays a command.
 
 Requests that meet
 ------------------

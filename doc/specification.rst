@@ -79,6 +79,8 @@ An event is handled in this order.
 3. The tracks step row by row, each reading its own buffer, until each meets an
    end rule.
 4. The end-of-event seed beat closes the event, and the buffer goes to draining.
+   Where a core reset lost that beat, the first seed-link beat of a later event
+   for the same buffer closes the event instead.
 5. After the last track of the event and the end-of-event track beat have left,
    the buffer is free and can take event ``n + 2``.
 
@@ -644,16 +646,36 @@ head and its tail leave in two consecutive cycles.
 Resets
 ~~~~~~
 
-Each reset pin has a ``ktf_reset_sync`` in its own domain, a two-stage
-synchronizer that asserts at once and releases on the second edge of the
-domain's clock. Valid bits take a
-synchronous reset. Datapath flops have no reset. No flop outside the
-synchronizers has an asynchronous reset, since no ASAP7 scan flop has one.
+Each reset pin has a ``ktf_reset_sync`` in its own domain. The pin clears its
+first two stages at once, and they release on the second edge of the domain's
+clock after it rises. Two plain stages follow, so the domain's reset reaches its
+logic on clock edges only, when it is asserted as well as when it is released.
+Valid bits take this reset synchronously. Datapath flops have no reset. No flop
+outside the synchronizers' first two stages has an asynchronous reset, since no
+ASAP7 scan flop has one. ``test_mode`` passes each pin straight through, so
+that scan controls the resets.
+
+Each domain's ready and valid outputs are gated by its reset pin, so they fall
+with it. Between the pin's fall and the reset's arrival the logic may still take
+hand-shakes; its reset clears them, and the pin's minimum length keeps the
+outputs low until then.
+
+The core sees ``axi_rst_n`` through a plain two-flop synchronizer of its own,
+ahead of the control domain's reset. While it sees it, the core copies the
+settings' reset values into the set of a starting event, and it ignores a
+difference between the two ends of the ``COMMAND`` toggle. ``STATUS[12]`` is
+the core's synchronized reset, taken into the control domain through two
+flops. The minimum reset lengths follow from this and are derived in
+Scapolite-KTF integration notes, section Resets.
 
 A ``COMMAND`` write crosses to the core as a toggle. The core ignores a
-difference between the two ends while either reset is asserted and for four
-core cycles after both are released. The minimum reset lengths follow from
-this and are derived in Scapolite-KTF integration notes, section Resets.
+difference between the two ends while its logic is in reset or it sees
+``axi_rst_n`` low, and for four core cycles after.
+
+Seed intake's input register is cleared by the core reset. A beat at its head
+whose buffer is full with an older event closes that event, as its end-of-event
+beat would, so an event whose end-of-event beat a core reset lost still ends
+(Scapolite-KTF interface, section Seed link).
 
 Floorplan
 ---------

@@ -93,12 +93,21 @@ if {[info exists ::env(KTF_SCAN_FREE)]} {
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock axi_clk 0 [get_ports axi_rst_n]
 
-# Bound the core reset to one clk cycle from its pin. Assertion is asynchronous and release
-# passes a two-stage synchronizer, so only the length of the path matters.
+# Bound the core reset to one clk cycle from its pin. The pin clears the first two stages of
+# its synchronizer and gates the core's ready and valid outputs, and with test_mode at 0 no
+# other register takes it: two plain stages pass both of its edges on to the logic. So only
+# the length of the path matters, and the minimum length of rst_n counts it.
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
 
-# Bound the control reset to one axi_clk cycle from its pin, for the same reason
+# Bound the control reset to one axi_clk cycle from its pin at the AXI outputs that it gates
 set_max_delay 1886 -ignore_clock_latency -from [get_ports axi_rst_n]
+
+# Bound it to one clk cycle at the registers that it reaches, the clears and the third stage of
+# its own synchronizer and the first stage of the core's synchronizer of it. The minimum length
+# of axi_rst_n counts these paths at one clk cycle, and the core must see the pin before the
+# control registers change.
+set_max_delay 943 -ignore_clock_latency -from [get_ports axi_rst_n] -to [all_registers -data_pins]
+set_max_delay 943 -ignore_clock_latency -from [get_ports axi_rst_n] -to [all_registers -async_pins]
 
 # Drop the resets' hold checks, since their edges have no fixed relation to either clock. The
 # layout flow keeps them instead, from the mean clock arrival, as the tester drives both pins

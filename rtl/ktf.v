@@ -69,8 +69,22 @@ module ktf #(
         .sync_reset_n (control_rst_n)
     );
 
+    // The core's own view of the control reset, through a plain two-flop synchronizer. The
+    // core takes the settings' reset values and masks COMMAND toggles while it sees the reset.
+    wire control_seen_n;
+
+    ktf_reset_sync #(
+        .ASYNC (0)
+    ) u_control_seen (
+        .clk          (clk),
+        .reset_n      (axi_rst_n),
+        .test_mode    (test_mode),
+        .sync_reset_n (control_seen_n)
+    );
+
     wire rst = ~core_rst_n;
     wire axi_rst = ~control_rst_n;
+    wire control_seen = ~control_seen_n;
 
     // Control registers
     wire [11:0] reg_window;
@@ -101,6 +115,7 @@ module ktf #(
         .axi_rst_n        (axi_rst_n),
         .clk              (clk),
         .rst              (rst),
+        .control_seen     (control_seen),
         .scan_en          (scan_en),
         .axil_awaddr      (axil_awaddr),
         .axil_awvalid     (axil_awvalid),

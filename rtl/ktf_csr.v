@@ -7,6 +7,7 @@ module ktf_csr #(
     input  wire        axi_rst_n,
     input  wire        clk,
     input  wire        rst,
+    input  wire        control_seen,
     input  wire        scan_en,
 
     input  wire [11:0] axil_awaddr,
@@ -27,12 +28,12 @@ module ktf_csr #(
     output wire        axil_rvalid,
     input  wire        axil_rready,
 
-    output reg  [11:0] window,
-    output reg  [17:0] var_y,
-    output reg  [17:0] var_z,
-    output reg  [17:0] cov_yz,
-    output reg  [17:0] ms_coef,
-    output reg  [5:0]  max_misses,
+    output wire [11:0] window,
+    output wire [17:0] var_y,
+    output wire [17:0] var_z,
+    output wire [17:0] cov_yz,
+    output wire [17:0] ms_coef,
+    output wire [5:0]  max_misses,
 
     input  wire [31:0] step_count,
     input  wire [31:0] hit_count,
@@ -61,6 +62,13 @@ module ktf_csr #(
 
     localparam [7:0] MULTIPLIER_COUNT = MULTIPLIERS;
 
+    localparam [11:0] WINDOW_RESET = 12'd36;
+    localparam [17:0] VAR_Y_RESET = 18'd164;
+    localparam [17:0] VAR_Z_RESET = 18'd164;
+    localparam [17:0] COV_YZ_RESET = 18'd0;
+    localparam [17:0] MS_COEF_RESET = 18'd96;
+    localparam [5:0]  MAX_MISSES_RESET = 6'd8;
+
     // Request registers
     reg        aw_full;
     reg        aw_ready;
@@ -85,8 +93,9 @@ module ktf_csr #(
     assign axil_rresp = 2'b00;
 
     // The raw reset pin gates only the handshake outputs, so that they fall with it. The
-    // registers take the handshakes from their own state: while the pin is low the
-    // synchronized reset is asserted too, and every register below is held in reset.
+    // registers take the handshakes from their own state, and the synchronized reset reaches
+    // them on the clock some cycles after the pin falls. Whatever they take in between is
+    // cleared by it, and the minimum length of the pin keeps the outputs low until then.
     wire aw_take = axil_awvalid & aw_ready;
     wire w_take = axil_wvalid & w_ready;
     wire ar_take = axil_arvalid & ar_ready;
@@ -132,36 +141,55 @@ module ktf_csr #(
         end
     end
 
+    // Settings
+    reg [11:0] window_value;
+    reg [17:0] var_y_value;
+    reg [17:0] var_z_value;
+    reg [17:0] cov_yz_value;
+    reg [17:0] ms_coef_value;
+    reg [5:0]  max_misses_value;
+
     // Merge the write data under the byte strobes
     wire [31:0] byte_mask = {{8{w_strobe[3]}}, {8{w_strobe[2]}}, {8{w_strobe[1]}}, {8{w_strobe[0]}}};
-    wire [31:0] window_merged = ({20'd0, window} & ~byte_mask) | (w_data & byte_mask);
-    wire [31:0] var_y_merged = ({14'd0, var_y} & ~byte_mask) | (w_data & byte_mask);
-    wire [31:0] var_z_merged = ({14'd0, var_z} & ~byte_mask) | (w_data & byte_mask);
-    wire [31:0] cov_yz_merged = ({14'd0, cov_yz} & ~byte_mask) | (w_data & byte_mask);
-    wire [31:0] ms_coef_merged = ({14'd0, ms_coef} & ~byte_mask) | (w_data & byte_mask);
-    wire [31:0] max_misses_merged = ({26'd0, max_misses} & ~byte_mask) | (w_data & byte_mask);
+    wire [31:0] window_merged = ({20'd0, window_value} & ~byte_mask) | (w_data & byte_mask);
+    wire [31:0] var_y_merged = ({14'd0, var_y_value} & ~byte_mask) | (w_data & byte_mask);
+    wire [31:0] var_z_merged = ({14'd0, var_z_value} & ~byte_mask) | (w_data & byte_mask);
+    wire [31:0] cov_yz_merged = ({14'd0, cov_yz_value} & ~byte_mask) | (w_data & byte_mask);
+    wire [31:0] ms_coef_merged = ({14'd0, ms_coef_value} & ~byte_mask) | (w_data & byte_mask);
+    wire [31:0] max_misses_merged = ({26'd0, max_misses_value} & ~byte_mask) | (w_data & byte_mask);
 
     // Write the settings
     always @(posedge axi_clk) begin
         if (axi_rst) begin
-            window <= 12'd36;
-            var_y <= 18'd164;
-            var_z <= 18'd164;
-            cov_yz <= 18'd0;
-            ms_coef <= 18'd96;
-            max_misses <= 6'd8;
+            window_value <= WINDOW_RESET;
+            var_y_value <= VAR_Y_RESET;
+            var_z_value <= VAR_Z_RESET;
+            cov_yz_value <= COV_YZ_RESET;
+            ms_coef_value <= MS_COEF_RESET;
+            max_misses_value <= MAX_MISSES_RESET;
         end else if (write_now) begin
             case (aw_word)
-                WINDOW_WORD: window <= window_merged[11:0];
-                VAR_Y_WORD: var_y <= var_y_merged[17:0];
-                VAR_Z_WORD: var_z <= var_z_merged[17:0];
-                COV_YZ_WORD: cov_yz <= cov_yz_merged[17:0];
-                MS_COEF_WORD: ms_coef <= ms_coef_merged[17:0];
-                MAX_MISSES_WORD: max_misses <= max_misses_merged[5:0];
+                WINDOW_WORD: window_value <= window_merged[11:0];
+                VAR_Y_WORD: var_y_value <= var_y_merged[17:0];
+                VAR_Z_WORD: var_z_value <= var_z_merged[17:0];
+                COV_YZ_WORD: cov_yz_value <= cov_yz_merged[17:0];
+                MS_COEF_WORD: ms_coef_value <= ms_coef_merged[17:0];
+                MAX_MISSES_WORD: max_misses_value <= max_misses_merged[5:0];
                 default: ;
             endcase
         end
     end
+
+    // Give the core the reset values while it sees the control reset. The control domain's
+    // synchronizer changes the settings only after the core's own synchronizer has seen the
+    // reset, and the pin's minimum length keeps the core on the reset values until the
+    // settings hold them, so a copy takes the whole old set or the whole reset set.
+    assign window = control_seen ? WINDOW_RESET : window_value;
+    assign var_y = control_seen ? VAR_Y_RESET : var_y_value;
+    assign var_z = control_seen ? VAR_Z_RESET : var_z_value;
+    assign cov_yz = control_seen ? COV_YZ_RESET : cov_yz_value;
+    assign ms_coef = control_seen ? MS_COEF_RESET : ms_coef_value;
+    assign max_misses = control_seen ? MAX_MISSES_RESET : max_misses_value;
 
     // Flip the command toggle on a clear request
     always @(posedge axi_clk) begin
@@ -223,11 +251,13 @@ module ktf_csr #(
         end
     end
 
-    // Sample the core reset for STATUS
+    // Sample the core reset for STATUS through two flops
+    reg core_reset_sample;
     reg core_in_reset;
 
     always @(posedge axi_clk) begin
-        core_in_reset <= rst;
+        core_reset_sample <= rst;
+        core_in_reset <= core_reset_sample;
     end
 
     // Select the read word
@@ -236,12 +266,12 @@ module ktf_csr #(
     always @* begin
         case (ar_word)
             ID_WORD: read_word = {24'h4B5446, MULTIPLIER_COUNT};
-            WINDOW_WORD: read_word = {20'd0, window};
-            VAR_Y_WORD: read_word = {14'd0, var_y};
-            VAR_Z_WORD: read_word = {14'd0, var_z};
-            COV_YZ_WORD: read_word = {14'd0, cov_yz};
-            MS_COEF_WORD: read_word = {14'd0, ms_coef};
-            MAX_MISSES_WORD: read_word = {26'd0, max_misses};
+            WINDOW_WORD: read_word = {20'd0, window_value};
+            VAR_Y_WORD: read_word = {14'd0, var_y_value};
+            VAR_Z_WORD: read_word = {14'd0, var_z_value};
+            COV_YZ_WORD: read_word = {14'd0, cov_yz_value};
+            MS_COEF_WORD: read_word = {14'd0, ms_coef_value};
+            MAX_MISSES_WORD: read_word = {26'd0, max_misses_value};
             STATUS_WORD: read_word = {19'd0, core_in_reset, status_copy};
             STEP_COUNT_WORD: read_word = step_count_copy;
             HIT_COUNT_WORD: read_word = hit_count_copy;
@@ -268,21 +298,20 @@ module ktf_csr #(
         end
     end
 
-    // Receive the command toggle
+    // Receive the command toggle. The core sees the control reset through its own
+    // synchronizer, before the control domain's synchronized reset clears the toggle.
     reg toggle_sample;
     reg toggle_seen;
-    reg axi_reset_seen;
     reg [2:0] mask_count;
-    wire command_masked = rst | axi_reset_seen | (mask_count != 3'd0);
+    wire command_masked = rst | control_seen | (mask_count != 3'd0);
 
     always @(posedge clk) begin
         toggle_sample <= command_toggle;
-        axi_reset_seen <= axi_rst;
     end
 
     // Ignore toggle differences during either reset and four cycles after it
     always @(posedge clk) begin
-        if (rst | axi_reset_seen) begin
+        if (rst | control_seen) begin
             mask_count <= 3'd4;
         end else if (mask_count != 3'd0) begin
             mask_count <= mask_count - 3'd1;

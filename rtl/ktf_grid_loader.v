@@ -38,7 +38,8 @@ module ktf_grid_loader (
     reg [137:0] port_beat;
 
     // The raw reset pin gates only the port, so that cl_tready falls with it. The port
-    // registers take ready itself: while the pin is low the synchronized reset holds them.
+    // registers take ready itself. The synchronized reset follows the pin within a few
+    // cycles and clears whatever they took in between.
     assign cl_tready = ready & rst_n;
 
     // Take every port input straight into a flop. A beat is taken only while

@@ -42,7 +42,8 @@ module ktf_seed_intake (
     reg [255:0] beat;
     wire        beat_clk;
     // The raw reset pin gates only the port, so that seed_ready falls with it. A beat is
-    // taken on ready itself: while the pin is low the synchronized reset holds the intake.
+    // taken on ready itself. The synchronized reset follows the pin within a few cycles and
+    // clears whatever the register took in between.
     wire        accept = seed_valid & ready;
     wire        take;
 
@@ -82,7 +83,9 @@ module ktf_seed_intake (
     wire [1:0] buffer_state = buffer ? buffer_b_state : buffer_a_state;
     wire [7:0] buffer_event = buffer ? buffer_b_event : buffer_a_event;
     wire [7:0] event_lead = latest_event - beat_event;
+    wire [7:0] held_lead = beat_event - buffer_event;
     wire       own_event = (buffer_state == FULL) && (buffer_event == beat_event);
+    wire       older_held = (buffer_state == FULL) && (held_lead != 8'd0) && !held_lead[7];
     wire       newer_started = latest_valid && (event_lead != 8'd0) && !event_lead[7];
 
     wire is_seed = (beat_type == SEED);
@@ -91,6 +94,11 @@ module ktf_seed_intake (
     wire close_event = beat_valid & own_event & is_end;
     wire drop_reserved = beat_valid & own_event & ~is_seed & ~is_end;
     wire drop_stale = beat_valid & ~own_event & newer_started;
+
+    // A beat whose buffer is full with an older event shows that the link has passed that
+    // event's end-of-event beat, which a core reset has lost. Close the older event, and
+    // keep the beat at the head for the rules that follow.
+    wire close_older = beat_valid & older_held;
 
     assign take = place_seed | close_event | drop_reserved | drop_stale;
 
@@ -122,7 +130,7 @@ module ktf_seed_intake (
     assign seed_slot = free_slot;
     assign seed_buffer = buffer;
     assign seed_finished = (beat_row == 6'd63);
-    assign eoe_accept = close_event;
+    assign eoe_accept = close_event | close_older;
     assign eoe_buffer = buffer;
 
     assign seed_word = {

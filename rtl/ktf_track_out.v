@@ -248,8 +248,8 @@ module ktf_track_out (
     end
 
     // The raw reset pin gates only the port, so that trk_valid falls with it. The registers
-    // take the link's handshake from the valid flags: while the pin is low the synchronized
-    // reset holds them.
+    // take the link's handshake from the valid flags. The synchronized reset follows the pin
+    // within a few cycles and clears whatever they did in between.
     wire head_valid = read_entry ? entry_valid[1] : entry_valid[0];
     wire link_takes = head_valid & trk_ready;
 

@@ -38,13 +38,13 @@ reason = "scan chains are stitched after global placement"
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
-reason = "each reset asserts at once and is released through its domain's two-stage synchronizer"
+reason = "each reset pin clears the first two stages of its domain's synchronizer, whose two plain stages pass both edges on to the logic, and axi_rst_n also feeds the core's plain two-flop synchronizer of it; no other register takes a pin"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "axi_rst_n"]
 modes = ["shift"]
-reason = "test_mode bypasses both synchronizers, so the tester drives each reset pin directly between shift cycles"
+reason = "test_mode bypasses every reset synchronizer, so the tester drives each reset pin directly between shift cycles"
 
 # Scan ports in functional mode, where scan_en holds every flop on its functional input. They
 # carry no functional data, and take the tightest budget of their clock's interfaces.
