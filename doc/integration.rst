@@ -333,13 +333,17 @@ Reset          Effect on its own
                both links resume at the next event. An event whose
                end-of-event beat the reset lost is closed by the first beat
                of a later event for its buffer (Scapolite-KTF interface,
-               sections Seed link and Resets). The control registers and
-               port keep working.
-``axi_rst_n``  Returns the control registers to their reset values and ends
-               any AXI transaction. The AXI ready and valid outputs fall at
-               once. The core runs on with its copied settings, and later
+               sections Seed link and Resets). ``WINDOW`` to
+               ``MAX_MISSES`` keep their values, and the control port keeps
+               working.
+``axi_rst_n``  Returns ``WINDOW`` to ``MAX_MISSES`` to their reset values;
+               the counters, ``LATENCY_MAX`` and ``STATUS`` are not changed.
+               Ends any AXI transaction. The AXI ready and valid outputs fall
+               at once. The core runs on with its copied settings, and later
                events take the reset values. An event takes either the whole
-               set from before the reset or the whole reset set.
+               set from before the reset or the whole reset set. A
+               ``COMMAND`` write whose B an AXI reset ends may or may not
+               clear the counters.
 =============  ============================================================
 
 The constraints bound each reset pin to one ``clk`` cycle (943 ps) at the

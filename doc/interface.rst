@@ -274,11 +274,13 @@ pin, is lost. If it was an end-of-event beat and its event is loaded after the
 reset, the event keeps its buffer until the first beat of a later event for that
 buffer reaches the head of the input register and closes it (Seed link). The
 track link then sends the tracks of the event's seeds that came after the reset,
-and its end-of-event beat with their number, zero if there are none. The control
-registers keep their values, and the control port keeps working.
+and its end-of-event beat with their number, zero if there are none.
+``WINDOW`` to ``MAX_MISSES`` keep their values, and the control port keeps
+working.
 
-``axi_rst_n`` alone returns the control registers to their reset values and
-ends any AXI transaction. ``axil_awready``, ``axil_wready``, ``axil_arready``,
+``axi_rst_n`` alone returns ``WINDOW`` to ``MAX_MISSES`` to their reset values;
+the counters, ``LATENCY_MAX`` and ``STATUS`` are not changed. It also ends any
+AXI transaction. ``axil_awready``, ``axil_wready``, ``axil_arready``,
 ``axil_bvalid`` and ``axil_rvalid`` fall as soon as ``axi_rst_n`` falls. The
 core keeps running on its copied settings. While the core sees the reset, an
 event whose settings are copied takes the reset values, and so does every event
@@ -292,7 +294,8 @@ event that starts meanwhile may take the set with or without it.
 A ``COMMAND`` write is carried to the core as a toggle. The receiving end
 ignores a difference between the two ends while the core logic is in reset or
 sees ``axi_rst_n`` low, and for four core cycles after, so a reset of one side
-never creates or replays a command.
+never creates or replays a command. A ``COMMAND`` write whose B an AXI reset
+ends may or may not clear the counters.
 
 Requests that meet
 ------------------
