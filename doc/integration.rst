@@ -294,18 +294,16 @@ otherwise rise while the logic still runs. Each pin clears the first two stages
 of its domain's synchronizer at once, and two plain stages pass the reset on to
 the logic, which takes it at the next edge of its clock.
 
-===================================================================  ==========  =============
-Part, in core cycles                                                 ``rst_n``   ``axi_rst_n``
-===================================================================  ==========  =============
-The pin's path to the synchronizer, as the constraints bound it      1           1
-Until the first plain stage takes it, at most one cycle of its       1           2
-clock
-The second plain stage                                               1           2
-The edge at which the logic takes the reset and clears its ready     1           2
-and valid flags
-Needed, with a flop's clock-to-output delay on top                   4           7
-Minimum                                                              8           8
-===================================================================  ==========  =============
+================================================================================  =========  =============
+Part, in core cycles                                                              ``rst_n``  ``axi_rst_n``
+================================================================================  =========  =============
+The pin's path to the synchronizer, as the constraints bound it                   1          1
+Until the first plain stage takes it, at most one cycle of its clock              1          2
+The second plain stage                                                            1          2
+The edge at which the logic takes the reset and clears its ready and valid flags  1          2
+Needed, with a flop's clock-to-output delay on top                                4          7
+Minimum                                                                           8          8
+================================================================================  =========  =============
 
 For ``axi_rst_n`` the core also has a two-flop synchronizer of its own, through
 which it sees the pin within 3 core cycles of its fall, before the control
