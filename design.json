@@ -51,7 +51,8 @@
       "+test=empty",
       "+test=saturate",
       "+test=settings",
-      "+test=corners"
+      "+test=corners",
+      "+test=reset_lost_end"
     ]
   },
   "spec": "doc/specification.rst",

@@ -10,6 +10,7 @@ module ktf_tb;
   localparam int PENDING = 1;
   localparam int COMPLETE = 2;
   localparam int CLEARED = 3;
+  localparam int LOST = 4;
   localparam int PROBE = -1;
   localparam int READY_EVENTS = 4;
   localparam longint IDLE_LIMIT = 30000;
@@ -17,6 +18,9 @@ module ktf_tb;
   localparam int LAST_EARLY = 2;
   localparam int OVERLAP_TAIL_ROUNDS = 4;
   localparam int OVERLAP_READ_ROUNDS = 11;
+  localparam int LOST_END_ROUNDS = 3;
+  localparam int LOST_END_FIRST = 131;
+  localparam longint LOST_END_LIMIT = 8000;
 
   // Register offsets
   localparam logic [11:0] REG_ID = 12'h000;
@@ -164,6 +168,9 @@ module ktf_tb;
     bit after_reset;
     bit clusters_after_previous;
     bit hold_end;
+    bit hold_clusters;
+    int round;
+    bit after_round;
   } job_t;
 
   job_t jobs [$];
@@ -252,6 +259,8 @@ module ktf_tb;
   bit expect_framing;
   int core_release_edges;
   int control_release_edges;
+  int cluster_round;
+  int lost_end_jobs [LOST_END_ROUNDS];
 
   // Reset values and field widths of WINDOW to MAX_MISSES
   localparam logic [31:0] DEFAULTS [6] = '{32'd36, 32'd164, 32'd164, 32'd0, 32'd96, 32'd8};
@@ -447,6 +456,7 @@ module ktf_tb;
     if (label_state[label] == PENDING) return 1'b1;
     if (label_state[label] == 0) fail($sformatf("%s of event %0d, which was never sent", what, label));
     else if (label_state[label] == COMPLETE) fail($sformatf("%s of event %0d after its end-of-event beat", what, label));
+    else if (label_state[label] == LOST) fail($sformatf("%s of event %0d, which has no seeds", what, label));
     else fail($sformatf("%s of event %0d, which a core reset cleared", what, label));
     return 1'b0;
   endfunction
@@ -558,7 +568,9 @@ module ktf_tb;
       2'd2: begin
         if (head_pending) fail($sformatf("end of event %0d between a head and its tail", label));
         head_pending = 1'b0;
-        if (label_open(label, "end-of-event beat")) begin
+        if (label_state[label] == LOST) begin
+          lost_end_beat(label, beat);
+        end else if (label_open(label, "end-of-event beat")) begin
           check_link_buffer(label, 1'b1);
           job = label_job[label];
           if (!label_closed[label]) fail($sformatf("end of event %0d before its end-of-event seed beat was accepted", label));
@@ -575,6 +587,17 @@ module ktf_tb;
       end
       default: fail($sformatf("track beat of reserved type 3 for event %0d", label));
     endcase
+  endfunction
+
+  // An event whose only seed-link beat a core reset lost may send one end-of-event beat, with no tracks
+  function automatic void lost_end_beat(input int label, input logic [255:0] beat);
+    if (beat != {2'd2, 8'(label), 246'd0}) begin
+      fail($sformatf("end-of-event beat of event %0d, which has no seeds: expected count 0 got %0d", label, beat[9:0]));
+      $display("  got      %h", beat);
+    end
+    $display("event %0d, whose end-of-event seed beat the core reset lost, ended with count %0d at cycle %0d", label, beat[9:0], cycle);
+    label_state[label] = COMPLETE;
+    label_end_cycle[label] = cycle;
   endfunction
 
   // Case loading
@@ -764,6 +787,25 @@ module ktf_tb;
     expect_tail_mask[key] = {94'h3FFFFFFFFFFFFFFFFFFFFFFF, 162'd0};
     job.steps = longint'(rows);
     expect_end[label] = {2'd2, label, 246'd1};
+    jobs.push_back(job);
+    return jobs.size() - 1;
+  endfunction
+
+  // Event with no seeds whose end-of-event beat is sent ahead of its clusters, which wait for the round's core reset
+  function automatic int add_lost_end_event(input logic [7:0] label, input int round);
+    job_t job;
+    job = '{default: 0};
+    job.source = PROBE;
+    job.label = label;
+    job.seed_first = send_seeds.size();
+    job.seed_count = 1;
+    for (int i = 0; i < 6; i++) job.settings[i] = DEFAULTS[i];
+    job.hold_clusters = 1'b1;
+    job.round = round;
+    job.after_round = round > 0;
+    claim_label(label, jobs.size());
+    send_seeds.push_back({2'd1, 26'd0, label, 220'd0});
+    expect_end[label] = {2'd2, label, 246'd0};
     jobs.push_back(job);
     return jobs.size() - 1;
   endfunction
@@ -968,6 +1010,10 @@ module ktf_tb;
         @(posedge clk);
         #(drive_delay);
       end
+      while (jobs[job].hold_clusters && cluster_round < jobs[job].round) begin
+        @(posedge clk);
+        #(drive_delay);
+      end
       while (jobs[job].clusters_after_previous && label_state[jobs[job - 1].label] == PENDING) begin
         @(posedge clk);
         #(drive_delay);
@@ -1061,6 +1107,11 @@ module ktf_tb;
       end
       while (jobs[job].after_reset && !late_release) begin
         @(posedge clk);
+        #(drive_delay);
+      end
+      if (jobs[job].after_round) begin
+        wait_jobs(job);
+        repeat (16) @(posedge clk);
         #(drive_delay);
       end
       if (jobs[job].hold_track_link) begin
@@ -1866,6 +1917,7 @@ module ktf_tb;
     track_link_held = 1'b0;
     late_release = 1'b0;
     end_release = 1'b0;
+    cluster_round = -1;
     expect_framing = 1'b0;
     core_release_edges = 0;
     control_release_edges = 0;
@@ -1986,6 +2038,15 @@ module ktf_tb;
         axi_random_ready = 1'b1;
         min_checked = 4;
       end
+      "reset_lost_end": begin
+        load_case("small");
+        for (int r = 0; r < LOST_END_ROUNDS; r++) begin
+          lost_end_jobs[r] = add_lost_end_event(8'(LOST_END_FIRST + 4 * r), r);
+          for (int k = 1; k < 4; k++) job = add_job((3 * r + k - 1) % source_count, 8'(LOST_END_FIRST + 4 * r + k));
+        end
+        // The end-of-event beat of the last round's first event is taken only after the reset
+        min_checked = 3 * LOST_END_ROUNDS + 1;
+      end
       "corners": begin
         // Skip event number 42, so that event 43 waits for the buffer of event 41
         load_case("corners");
@@ -2029,6 +2090,7 @@ module ktf_tb;
         overlap_scenario(overlap_job);
       end
       "corners": corner_scenario();
+      "reset_lost_end": for (int r = 0; r < LOST_END_ROUNDS; r++) lost_end_round(r);
       "backpressure": ready_phase_scenario();
       "empty": begin
         wait_jobs(5);
@@ -2063,6 +2125,97 @@ module ktf_tb;
     end
     $display("%0d falls after a tail met the next beat already waiting", ready_busy_falls);
   endfunction
+
+  // Core reset pulse of the shortest legal length, after the given delay
+  task automatic core_reset_after(input int delay);
+    #(delay);
+    rst_n = 1'b0;
+    note_core_reset();
+    #1;
+    if (cl_tready || seed_ready || trk_valid) fail("core handshake output high just after rst_n fell");
+    #(8 * period_ps - 1);
+    rst_n = 1'b1;
+  endtask
+
+  // Core reset while the end-of-event beat of an event with no seeds waits for its clusters, 10 to 100 cycles after
+  // the beat was taken in round 0, and 2 ps after and before the edge that takes it in rounds 1 and 2
+  task automatic lost_end_round(input int round);
+    logic [31:0] status;
+    logic [7:0] label;
+    logic [255:0] beat;
+    longint release_cycle;
+    string side;
+    string fate;
+    int job;
+    int gap;
+    int waited;
+    bit stalled;
+    job = lost_end_jobs[round];
+    label = jobs[job].label;
+    beat = send_seeds[jobs[job].seed_first];
+
+    // Catch the end-of-event beat on the seed link
+    waited = 0;
+    if (round == 0) begin
+      while (!label_closed[label] && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+    end else begin
+      do begin
+        @(posedge clk);
+        #(drive_delay + 1);
+        waited++;
+      end while (!(seed_valid && seed_ready && rst_n && seed_data == beat) && waited < 2000);
+    end
+    if (waited >= 2000) begin
+      $display("BENCH FAIL: the end-of-event beat of event %0d was not taken within 2000 cycles", label);
+      $fatal(1, "seed link stalled");
+    end
+
+    // Pulse rst_n
+    if (round == 0) begin
+      gap = $urandom_range(100, 10);
+      $display("round 0: end-of-event beat of event %0d taken at cycle %0d, rst_n falls about %0d cycles later", label, cycle, gap);
+      repeat (gap - 2) @(posedge clk);
+      pulse_reset(1'b1, 1'b0, $urandom_range(1, 0), 0, 0);
+    end else begin
+      side = round == 1 ? "after" : "before";
+      @(negedge clk);
+      core_reset_after(period_ps / 2 + (round == 1 ? 2 : -2));
+      fate = label_state[label] == CLEARED ? "taken" : "not taken";
+      $display("round %0d: rst_n fell 2 ps %s the edge that offered to take the end-of-event beat of event %0d, which was %s",
+               round, side, label, fate);
+    end
+    release_cycle = cycle;
+    if (label_state[label] == CLEARED) label_state[label] = LOST;
+
+    // Send the four events back to back and wait for the three with seeds, and the first when it kept its beat
+    repeat (8) @(posedge clk);
+    #(drive_delay);
+    cluster_round = round;
+    stalled = 1'b0;
+    do begin
+      @(posedge clk);
+      stalled = cycle - release_cycle > LOST_END_LIMIT;
+    end while (!stalled && (label_state[label] == PENDING || label_state[label + 8'd1] == PENDING ||
+                            label_state[label + 8'd2] == PENDING || label_state[label + 8'd3] == PENDING));
+    if (stalled) begin
+      axi_acquire();
+      read_register(REG_STATUS, status);
+      axi_release();
+      for (int k = 0; k < 4; k++) begin
+        if (label_state[label + 8'(k)] == PENDING) begin
+          fail($sformatf("event %0d sent %0d of its %0d tracks and no end-of-event beat within %0d cycles of the core reset, STATUS reads %h",
+                         label + 8'(k), label_received[label + 8'(k)], jobs[job + k].tracks, LOST_END_LIMIT, status));
+        end
+      end
+      $display("BENCH FAIL: %0d errors, the links stalled after the core reset of round %0d", errors, round);
+      $fatal(1, "links stalled");
+    end
+    $display("round %0d: events %0d to %0d ended at cycle %0d, %0d cycles after the core reset", round, label + 8'd1, label + 8'd3,
+             cycle, cycle - release_cycle);
+  endtask
 
   // Framing error bit of STATUS
   task automatic check_framing(input bit expected, input string when);
