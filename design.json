@@ -52,7 +52,8 @@
       "+test=saturate",
       "+test=settings",
       "+test=corners",
-      "+test=reset_lost_end"
+      "+test=reset_lost_end",
+      "+test=low_variance"
     ]
   },
   "spec": "doc/specification.rst",

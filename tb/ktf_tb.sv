@@ -171,6 +171,7 @@ module ktf_tb;
     bit hold_clusters;
     int round;
     bit after_round;
+    bit keep_all;
   } job_t;
 
   job_t jobs [$];
@@ -557,6 +558,7 @@ module ktf_tb;
             $display("  expected %h", expect_tail[key]);
             $display("  got      %h", beat);
           end
+          if (jobs[label_job[label]].keep_all) check_all_kept(label, index, beat);
           track_seen[key] = 1'b1;
           label_received[label]++;
           label_last_tail_cycle[label] = cycle;
@@ -587,6 +589,21 @@ module ktf_tb;
       end
       default: fail($sformatf("track beat of reserved type 3 for event %0d", label));
     endcase
+  endfunction
+
+  // Track of a line with a cluster in every row after its seed
+  function automatic void check_all_kept(input int label, input int index, input logic [255:0] tail);
+    int rows;
+    logic [5:0][31:0] settings;
+    rows = 63 - int'(seed_of(jobs[label_job[label]].source, index)[233:228]);
+    settings = jobs[label_job[label]].settings;
+    $display("event %0d seed %0d, MEAS_VAR_Y %0d, MEAS_VAR_Z %0d, MEAS_COV_YZ %0d: %0d hits, %0d misses, end reason %0d at row %0d",
+             label, index, settings[1], settings[2], $signed(settings[3][17:0]), tail[174:168], tail[181:175], tail[183:182],
+             tail[167:162]);
+    if (int'(tail[174:168]) != rows || tail[181:175] != 0 || tail[183:182] != 0 || tail[167:162] != 6'd63) begin
+      fail($sformatf("event %0d seed %0d kept %0d of the %0d clusters on its line, with %0d misses and end reason %0d at row %0d; expected %0d hits, no miss and end reason 0 at row 63",
+                     label, index, tail[174:168], rows, tail[181:175], tail[183:182], tail[167:162], rows));
+    end
   endfunction
 
   // An event whose only seed-link beat a core reset lost may send one end-of-event beat, with no tracks
@@ -2046,6 +2063,14 @@ module ktf_tb;
         end
         // The end-of-event beat of the last round's first event is taken only after the reset
         min_checked = 3 * LOST_END_ROUNDS + 1;
+      end
+      "low_variance": begin
+        load_case("low_variance");
+        for (int s = 0; s < source_count; s++) begin
+          job = add_job(s, source_event[s]);
+          jobs[job].keep_all = 1'b1;
+        end
+        min_checked = source_count;
       end
       "corners": begin
         // Skip event number 42, so that event 43 waits for the buffer of event 41
