@@ -53,7 +53,8 @@
       "+test=settings",
       "+test=corners",
       "+test=reset_lost_end",
-      "+test=low_variance"
+      "+test=low_variance",
+      "+test=reset_control_sweep"
     ]
   },
   "spec": "doc/specification.rst",

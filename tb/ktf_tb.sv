@@ -21,6 +21,12 @@ module ktf_tb;
   localparam int LOST_END_ROUNDS = 3;
   localparam int LOST_END_FIRST = 131;
   localparam longint LOST_END_LIMIT = 8000;
+  localparam int SWEEP_POINTS = 24;
+  localparam int SWEEP_LEAD = 20;
+  localparam int SWEEP_ANCHOR = 16;
+  localparam int SWEEP_FIRST = 160;
+  localparam int WRITTEN_SET = 1;
+  localparam int RESET_SET = 2;
 
   // Register offsets
   localparam logic [11:0] REG_ID = 12'h000;
@@ -172,6 +178,11 @@ module ktf_tb;
     int round;
     bit after_round;
     bit keep_all;
+    bit sweep;
+    int phase;
+    int fall_ps;
+    longint alt_steps;
+    longint alt_hits;
   } job_t;
 
   job_t jobs [$];
@@ -188,6 +199,9 @@ module ktf_tb;
   longint label_first_beat_cycle [256];
   longint label_last_tail_cycle [256];
   longint label_end_cycle [256];
+  int label_set [256];
+  longint label_fall_time [256];
+  longint label_taken_time [256];
   logic [255:0] expect_end [256];
 
   // Expected tracks, keyed by event * 1024 + seed index
@@ -196,6 +210,8 @@ module ktf_tb;
   logic [255:0] expect_head_mask [int];
   logic [255:0] expect_tail_mask [int];
   bit track_seen [int];
+  logic [255:0] alt_head [int];
+  logic [255:0] alt_tail [int];
   longint seed_cycle [int];
   longint head_cycle [int];
 
@@ -261,6 +277,8 @@ module ktf_tb;
   int core_release_edges;
   int control_release_edges;
   int cluster_round;
+  logic [255:0] swept_head;
+  bit sweep_reset_done;
   int lost_end_jobs [LOST_END_ROUNDS];
 
   // Reset values and field widths of WINDOW to MAX_MISSES
@@ -468,8 +486,9 @@ module ktf_tb;
     label_state[label] = COMPLETE;
     label_end_cycle[label] = cycle;
     checked_events++;
-    acc_steps += jobs[job].steps;
-    acc_hits += jobs[job].hits;
+    if (jobs[job].sweep) note_swept_event(label);
+    acc_steps += jobs[job].sweep && label_set[label] == RESET_SET ? jobs[job].alt_steps : jobs[job].steps;
+    acc_hits += jobs[job].sweep && label_set[label] == RESET_SET ? jobs[job].alt_hits : jobs[job].hits;
     acc_tracks += longint'(jobs[job].tracks);
     $display("event %0d complete, %0d tracks, cycle %0d", label, jobs[job].tracks, cycle);
   endfunction
@@ -541,7 +560,9 @@ module ktf_tb;
           else begin
             check_finish_order(label, key);
             check_sequence(label, index);
-            if (((beat ^ expect_head[key]) & expect_head_mask[key]) != 0) begin
+            if (jobs[label_job[label]].sweep) begin
+              swept_head = beat;
+            end else if (((beat ^ expect_head[key]) & expect_head_mask[key]) != 0) begin
               fail($sformatf("head of event %0d seed %0d differs:%s", label, index, field_diff(1'b0, expect_head[key], beat, expect_head_mask[key])));
               $display("  expected %h", expect_head[key]);
               $display("  got      %h", beat);
@@ -553,7 +574,9 @@ module ktf_tb;
         if (!head_pending || pending_key != key) begin
           fail($sformatf("tail of event %0d seed %0d without its head just before", label, index));
         end else if (label_open(label, "tail") && expect_tail.exists(key) && !track_seen.exists(key)) begin
-          if (((beat ^ expect_tail[key]) & expect_tail_mask[key]) != 0) begin
+          if (jobs[label_job[label]].sweep) begin
+            check_swept_track(label, index, swept_head, beat);
+          end else if (((beat ^ expect_tail[key]) & expect_tail_mask[key]) != 0) begin
             fail($sformatf("tail of event %0d seed %0d differs:%s", label, index, field_diff(1'b1, expect_tail[key], beat, expect_tail_mask[key])));
             $display("  expected %h", expect_tail[key]);
             $display("  got      %h", beat);
@@ -615,6 +638,49 @@ module ktf_tb;
     $display("event %0d, whose end-of-event seed beat the core reset lost, ended with count %0d at cycle %0d", label, beat[9:0], cycle);
     label_state[label] = COMPLETE;
     label_end_cycle[label] = cycle;
+  endfunction
+
+  // A track of a swept event must match one of the two settings sets, the same one for every track of the event
+  function automatic void check_swept_track(input int label, input int index, input logic [255:0] head, input logic [255:0] tail);
+    string names [3] = '{"", "the settings written before the control reset", "the reset values"};
+    int key;
+    int set;
+    key = label * 1024 + index;
+    if (head == expect_head[key] && tail == expect_tail[key]) begin
+      set = WRITTEN_SET;
+    end else if (head == alt_head[key] && tail == alt_tail[key]) begin
+      set = RESET_SET;
+    end else begin
+      fail($sformatf("track of event %0d seed %0d, with %0d hits, %0d misses and end reason %0d at row %0d, matches neither %s nor %s",
+                     label, index, tail[174:168], tail[181:175], tail[183:182], tail[167:162], names[WRITTEN_SET], names[RESET_SET]));
+      $display("  against %s:%s%s", names[WRITTEN_SET], field_diff(1'b0, expect_head[key], head, '1), field_diff(1'b1, expect_tail[key], tail, '1));
+      $display("  against %s:%s%s", names[RESET_SET], field_diff(1'b0, alt_head[key], head, '1), field_diff(1'b1, alt_tail[key], tail, '1));
+      return;
+    end
+    if (label_set[label] != 0 && label_set[label] != set) begin
+      fail($sformatf("event %0d mixes two settings sets: seed %0d took %s, an earlier track %s", label, index, names[set],
+                     names[label_set[label]]));
+    end
+    label_set[label] = set;
+  endfunction
+
+  // Report the set that a swept event took, which must be the reset values for a control reset long before its first
+  // seed-link beat and the written settings for one long after
+  function automatic void note_swept_event(input int label);
+    string name;
+    string edge_name;
+    longint offset;
+    offset = label_fall_time[label] - label_taken_time[label];
+    name = label_set[label] == RESET_SET ? "reset values" : label_set[label] == WRITTEN_SET ? "written settings" : "no track";
+    edge_name = jobs[label_job[label]].phase == 0 ? "rises" : "falls";
+    $display("axi_rst_n fell %0d ps from the edge that took the first seed-link beat of event %0d, where axi_clk %s: %s", offset,
+             label, edge_name, name);
+    if (offset <= -longint'(SWEEP_ANCHOR * period_ps) && label_set[label] != RESET_SET) begin
+      fail($sformatf("event %0d took the %s, though axi_rst_n fell %0d ps before its first seed-link beat", label, name, -offset));
+    end
+    if (offset >= longint'(SWEEP_ANCHOR * period_ps) && label_set[label] != WRITTEN_SET) begin
+      fail($sformatf("event %0d took the %s, though axi_rst_n fell %0d ps after its first seed-link beat", label, name, offset));
+    end
   endfunction
 
   // Case loading
@@ -825,6 +891,31 @@ module ktf_tb;
     expect_end[label] = {2'd2, label, 246'd0};
     jobs.push_back(job);
     return jobs.size() - 1;
+  endfunction
+
+  // Event sent under written settings whose tracks may also match the reset values, with a control reset that falls
+  // fall_ps after the clk edge of the given axi_clk phase from which its first seed-link beat is timed
+  function automatic int add_sweep_event(input int written, input int reset, input logic [7:0] label, input int phase,
+                                         input int fall_ps);
+    logic [255:0] beat;
+    int job;
+    int key;
+    job = add_job(written, label);
+    jobs[job].sweep = 1'b1;
+    jobs[job].phase = phase;
+    jobs[job].fall_ps = fall_ps;
+    for (int t = 0; t + 1 < source_track_count[reset]; t += 2) begin
+      beat = track_store[source_track_first[reset] + t];
+      key = int'(label) * 1024 + int'(beat[245:236]);
+      beat[253:246] = label;
+      alt_head[key] = beat;
+      beat = track_store[source_track_first[reset] + t + 1];
+      jobs[job].alt_steps += track_steps(seed_of(reset, int'(beat[245:236])), beat);
+      jobs[job].alt_hits += longint'(beat[174:168]);
+      beat[253:246] = label;
+      alt_tail[key] = beat;
+    end
+    return job;
   endfunction
 
   // Seed-link beats of the reserved types 2 and 3, one ahead of the seeds and one among them
@@ -1106,6 +1197,38 @@ module ktf_tb;
     seed_valid = 1'b0;
   endtask
 
+  // Control reset pulse of the shortest legal length, after the given delay
+  task automatic control_reset_after(input int delay, input logic [7:0] label);
+    #(delay);
+    axi_rst_n = 1'b0;
+    note_control_reset();
+    label_fall_time[label] = $time;
+    #1;
+    if (axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid) fail("AXI handshake output high just after axi_rst_n fell");
+    #(8 * period_ps - 1);
+    axi_rst_n = 1'b1;
+    sweep_reset_done = 1'b1;
+  endtask
+
+  // First seed-link beat of a swept event, offered to meet rule 1 at once, SWEEP_LEAD cycles after the reference edge
+  task automatic send_swept_beat(input int job, input logic [255:0] beat);
+    logic [7:0] label;
+    int fall;
+    label = jobs[job].label;
+    fall = jobs[job].fall_ps;
+    while (!label_loaded[label]) @(posedge clk);
+    repeat (8) @(posedge clk);
+    do @(posedge clk); while (axi_clk != (jobs[job].phase == 0));
+    sweep_reset_done = 1'b0;
+    fork
+      control_reset_after(fall, label);
+    join_none
+    repeat (SWEEP_LEAD - 1) @(posedge clk);
+    #(drive_delay);
+    send_seed(beat);
+    label_taken_time[label] = $time - drive_delay;
+  endtask
+
   task automatic write_settings(input logic [5:0][31:0] values);
     bit ok;
     axi_acquire();
@@ -1151,7 +1274,15 @@ module ktf_tb;
           end
           end_release = 1'b0;
         end
-        send_seed(send_seeds[jobs[job].seed_first + b]);
+        if (jobs[job].sweep && b == 0) send_swept_beat(job, send_seeds[jobs[job].seed_first]);
+        else send_seed(send_seeds[jobs[job].seed_first + b]);
+      end
+      if (jobs[job].sweep) begin
+        while (!sweep_reset_done) @(posedge clk);
+        repeat (4) @(posedge axi_clk);
+        check_registers($sformatf("after the control reset of event %0d", jobs[job].label));
+        @(posedge clk);
+        #(drive_delay);
       end
       if (jobs[job].hold_track_link) begin
         repeat (400) @(posedge clk);
@@ -1935,6 +2066,8 @@ module ktf_tb;
     late_release = 1'b0;
     end_release = 1'b0;
     cluster_round = -1;
+    swept_head = '0;
+    sweep_reset_done = 1'b1;
     expect_framing = 1'b0;
     core_release_edges = 0;
     control_release_edges = 0;
@@ -1956,6 +2089,9 @@ module ktf_tb;
       label_first_beat_cycle[l] = 0;
       label_last_tail_cycle[l] = 0;
       label_end_cycle[l] = 0;
+      label_set[l] = 0;
+      label_fall_time[l] = 0;
+      label_taken_time[l] = 0;
       expect_end[l] = '0;
       label_seed_total[l] = 0;
       label_first_final_row[l] = -1;
@@ -2071,6 +2207,16 @@ module ktf_tb;
           jobs[job].keep_all = 1'b1;
         end
         min_checked = source_count;
+      end
+      "reset_control_sweep": begin
+        load_case("control_reset");
+        job = add_sweep_event(0, 1, 8'(SWEEP_FIRST), 0, (SWEEP_LEAD - SWEEP_ANCHOR) * period_ps + 5);
+        for (int k = 0; k < 2 * SWEEP_POINTS; k++) begin
+          job = add_sweep_event(0, 1, 8'(SWEEP_FIRST + 1 + k), k % 2,
+                                SWEEP_LEAD * period_ps + ((k / 2 - SWEEP_POINTS / 2) * period_ps) / 4 + 5);
+        end
+        job = add_sweep_event(0, 1, 8'(SWEEP_FIRST + 1 + 2 * SWEEP_POINTS), 1, (SWEEP_LEAD + SWEEP_ANCHOR) * period_ps + 5);
+        min_checked = 2 * SWEEP_POINTS + 2;
       end
       "corners": begin
         // Skip event number 42, so that event 43 waits for the buffer of event 41
