@@ -10,7 +10,6 @@ module ktf_tb;
   localparam int PENDING = 1;
   localparam int COMPLETE = 2;
   localparam int CLEARED = 3;
-  localparam int LOST = 4;
   localparam int PROBE = -1;
   localparam int READY_EVENTS = 4;
   localparam longint IDLE_LIMIT = 30000;
@@ -21,9 +20,11 @@ module ktf_tb;
   localparam int LOST_END_ROUNDS = 3;
   localparam int LOST_END_FIRST = 131;
   localparam longint LOST_END_LIMIT = 8000;
-  localparam int SWEEP_POINTS = 24;
+  localparam int SWEEP_POINTS = 28;
+  localparam int SWEEP_BEFORE = 16;
   localparam int SWEEP_LEAD = 20;
   localparam int SWEEP_ANCHOR = 16;
+  localparam int SWEEP_SEEN = 3;
   localparam int SWEEP_FIRST = 160;
   localparam int WRITTEN_SET = 1;
   localparam int RESET_SET = 2;
@@ -199,6 +200,7 @@ module ktf_tb;
   longint label_first_beat_cycle [256];
   longint label_last_tail_cycle [256];
   longint label_end_cycle [256];
+  bit label_lost [256];
   int label_set [256];
   longint label_fall_time [256];
   longint label_taken_time [256];
@@ -475,7 +477,6 @@ module ktf_tb;
     if (label_state[label] == PENDING) return 1'b1;
     if (label_state[label] == 0) fail($sformatf("%s of event %0d, which was never sent", what, label));
     else if (label_state[label] == COMPLETE) fail($sformatf("%s of event %0d after its end-of-event beat", what, label));
-    else if (label_state[label] == LOST) fail($sformatf("%s of event %0d, which has no seeds", what, label));
     else fail($sformatf("%s of event %0d, which a core reset cleared", what, label));
     return 1'b0;
   endfunction
@@ -546,6 +547,10 @@ module ktf_tb;
     index = int'(beat[245:236]);
     key = label * 1024 + index;
     if (last_beat_label >= 0 && last_beat_label != label && label_state[last_beat_label] == PENDING) interleaves++;
+    if (label_lost[(label + 254) % 256] && label_state[(label + 254) % 256] == PENDING) begin
+      fail($sformatf("beat of event %0d ahead of the end-of-event beat of event %0d, which holds the same buffer", label,
+                     (label + 254) % 256));
+    end
     last_beat_label = label;
     case (beat[255:254])
       2'd0: begin
@@ -593,9 +598,7 @@ module ktf_tb;
       2'd2: begin
         if (head_pending) fail($sformatf("end of event %0d between a head and its tail", label));
         head_pending = 1'b0;
-        if (label_state[label] == LOST) begin
-          lost_end_beat(label, beat);
-        end else if (label_open(label, "end-of-event beat")) begin
+        if (label_open(label, "end-of-event beat")) begin
           check_link_buffer(label, 1'b1);
           job = label_job[label];
           if (!label_closed[label]) fail($sformatf("end of event %0d before its end-of-event seed beat was accepted", label));
@@ -629,17 +632,6 @@ module ktf_tb;
     end
   endfunction
 
-  // An event whose only seed-link beat a core reset lost may send one end-of-event beat, with no tracks
-  function automatic void lost_end_beat(input int label, input logic [255:0] beat);
-    if (beat != {2'd2, 8'(label), 246'd0}) begin
-      fail($sformatf("end-of-event beat of event %0d, which has no seeds: expected count 0 got %0d", label, beat[9:0]));
-      $display("  got      %h", beat);
-    end
-    $display("event %0d, whose end-of-event seed beat the core reset lost, ended with count %0d at cycle %0d", label, beat[9:0], cycle);
-    label_state[label] = COMPLETE;
-    label_end_cycle[label] = cycle;
-  endfunction
-
   // A track of a swept event must match one of the two settings sets, the same one for every track of the event
   function automatic void check_swept_track(input int label, input int index, input logic [255:0] head, input logic [255:0] tail);
     string names [3] = '{"", "the settings written before the control reset", "the reset values"};
@@ -664,8 +656,9 @@ module ktf_tb;
     label_set[label] = set;
   endfunction
 
-  // Report the set that a swept event took, which must be the reset values for a control reset long before its first
-  // seed-link beat and the written settings for one long after
+  // Report the set that a swept event took. The core sees axi_rst_n within SWEEP_SEEN cycles of its fall, and copies
+  // the settings no earlier than the edge that takes the first seed-link beat, so a fall that many cycles ahead of that
+  // edge gives the reset values. A fall long after it leaves the written settings.
   function automatic void note_swept_event(input int label);
     string name;
     string edge_name;
@@ -675,7 +668,7 @@ module ktf_tb;
     edge_name = jobs[label_job[label]].phase == 0 ? "rises" : "falls";
     $display("axi_rst_n fell %0d ps from the edge that took the first seed-link beat of event %0d, where axi_clk %s: %s", offset,
              label, edge_name, name);
-    if (offset <= -longint'(SWEEP_ANCHOR * period_ps) && label_set[label] != RESET_SET) begin
+    if (offset <= -longint'(SWEEP_SEEN * period_ps) && label_set[label] != RESET_SET) begin
       fail($sformatf("event %0d took the %s, though axi_rst_n fell %0d ps before its first seed-link beat", label, name, -offset));
     end
     if (offset >= longint'(SWEEP_ANCHOR * period_ps) && label_set[label] != WRITTEN_SET) begin
@@ -2089,6 +2082,7 @@ module ktf_tb;
       label_first_beat_cycle[l] = 0;
       label_last_tail_cycle[l] = 0;
       label_end_cycle[l] = 0;
+      label_lost[l] = 1'b0;
       label_set[l] = 0;
       label_fall_time[l] = 0;
       label_taken_time[l] = 0;
@@ -2197,8 +2191,7 @@ module ktf_tb;
           lost_end_jobs[r] = add_lost_end_event(8'(LOST_END_FIRST + 4 * r), r);
           for (int k = 1; k < 4; k++) job = add_job((3 * r + k - 1) % source_count, 8'(LOST_END_FIRST + 4 * r + k));
         end
-        // The end-of-event beat of the last round's first event is taken only after the reset
-        min_checked = 3 * LOST_END_ROUNDS + 1;
+        min_checked = 4 * LOST_END_ROUNDS;
       end
       "low_variance": begin
         load_case("low_variance");
@@ -2213,7 +2206,7 @@ module ktf_tb;
         job = add_sweep_event(0, 1, 8'(SWEEP_FIRST), 0, (SWEEP_LEAD - SWEEP_ANCHOR) * period_ps + 5);
         for (int k = 0; k < 2 * SWEEP_POINTS; k++) begin
           job = add_sweep_event(0, 1, 8'(SWEEP_FIRST + 1 + k), k % 2,
-                                SWEEP_LEAD * period_ps + ((k / 2 - SWEEP_POINTS / 2) * period_ps) / 4 + 5);
+                                SWEEP_LEAD * period_ps + ((k / 2 - SWEEP_BEFORE) * period_ps) / 4 + 5);
         end
         job = add_sweep_event(0, 1, 8'(SWEEP_FIRST + 1 + 2 * SWEEP_POINTS), 1, (SWEEP_LEAD + SWEEP_ANCHOR) * period_ps + 5);
         min_checked = 2 * SWEEP_POINTS + 2;
@@ -2359,9 +2352,16 @@ module ktf_tb;
                round, side, label, fate);
     end
     release_cycle = cycle;
-    if (label_state[label] == CLEARED) label_state[label] = LOST;
 
-    // Send the four events back to back and wait for the three with seeds, and the first when it kept its beat
+    // Expect an event whose end-of-event beat was lost to be closed by the first seed-link beat of the event after the
+    // next, and to send its end-of-event beat with count 0 ahead of that event's beats
+    if (label_state[label] == CLEARED) begin
+      label_state[label] = PENDING;
+      label_lost[label] = 1'b1;
+      cleared_events--;
+    end
+
+    // Send the four events back to back and wait for all of them
     repeat (8) @(posedge clk);
     #(drive_delay);
     cluster_round = round;
@@ -2375,8 +2375,12 @@ module ktf_tb;
       axi_acquire();
       read_register(REG_STATUS, status);
       axi_release();
+      if (label_state[label] == PENDING && label_lost[label]) begin
+        fail($sformatf("event %0d, whose end-of-event beat the core reset lost, sent no end-of-event beat within %0d cycles of the core reset, STATUS reads %h",
+                       label, LOST_END_LIMIT, status));
+      end
       for (int k = 0; k < 4; k++) begin
-        if (label_state[label + 8'(k)] == PENDING) begin
+        if (label_state[label + 8'(k)] == PENDING && !label_lost[label + 8'(k)]) begin
           fail($sformatf("event %0d sent %0d of its %0d tracks and no end-of-event beat within %0d cycles of the core reset, STATUS reads %h",
                          label + 8'(k), label_received[label + 8'(k)], jobs[job + k].tracks, LOST_END_LIMIT, status));
         end
@@ -2384,7 +2388,7 @@ module ktf_tb;
       $display("BENCH FAIL: %0d errors, the links stalled after the core reset of round %0d", errors, round);
       $fatal(1, "links stalled");
     end
-    $display("round %0d: events %0d to %0d ended at cycle %0d, %0d cycles after the core reset", round, label + 8'd1, label + 8'd3,
+    $display("round %0d: events %0d to %0d ended at cycle %0d, %0d cycles after the core reset", round, label, label + 8'd3,
              cycle, cycle - release_cycle);
   endtask
 
