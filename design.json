@@ -51,10 +51,7 @@
       "+test=empty",
       "+test=saturate",
       "+test=settings",
-      "+test=corners",
-      "+test=reset_lost_end",
-      "+test=low_variance",
-      "+test=reset_control_sweep"
+      "+test=corners"
     ]
   },
   "spec": "doc/specification.rst",

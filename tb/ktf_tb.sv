@@ -282,6 +282,8 @@ module ktf_tb;
   logic [255:0] swept_head;
   bit sweep_reset_done;
   int lost_end_jobs [LOST_END_ROUNDS];
+  int sweep_source;
+  int line_source;
 
   // Reset values and field widths of WINDOW to MAX_MISSES
   localparam logic [31:0] DEFAULTS [6] = '{32'd36, 32'd164, 32'd164, 32'd0, 32'd96, 32'd8};
@@ -2047,6 +2049,8 @@ module ktf_tb;
     multipliers = 0;
     issue_interval = 1;
     source_count = 0;
+    sweep_source = 0;
+    line_source = 0;
     last_trk_waiting = 1'b0;
     last_trk_data = '0;
     last_trk_epoch = 0;
@@ -2130,6 +2134,31 @@ module ktf_tb;
         seed_gaps = 1'b1;
         axi_noise = 1'b1;
         min_checked = 6;
+
+        // Queue the lost end-of-event rounds behind the reset rounds
+        if (test_name == "reset_core") begin
+          for (int r = 0; r < LOST_END_ROUNDS; r++) begin
+            lost_end_jobs[r] = add_lost_end_event(8'(LOST_END_FIRST + 4 * r), r);
+            for (int k = 1; k < 4; k++) job = add_job((3 * r + k - 1) % source_count, 8'(LOST_END_FIRST + 4 * r + k));
+          end
+          jobs[lost_end_jobs[0]].after_reset = 1'b1;
+          min_checked += 4 * LOST_END_ROUNDS;
+        end
+
+        // Queue the settings-copy sweep behind the reset rounds
+        if (test_name == "reset_control") begin
+          sweep_source = source_count;
+          load_case("control_reset");
+          job = add_sweep_event(sweep_source, sweep_source + 1, 8'(SWEEP_FIRST), 0, (SWEEP_LEAD - SWEEP_ANCHOR) * period_ps + 5);
+          jobs[job].after_reset = 1'b1;
+          for (int k = 0; k < 2 * SWEEP_POINTS; k++) begin
+            job = add_sweep_event(sweep_source, sweep_source + 1, 8'(SWEEP_FIRST + 1 + k), k % 2,
+                                  SWEEP_LEAD * period_ps + ((k / 2 - SWEEP_BEFORE) * period_ps) / 4 + 5);
+          end
+          job = add_sweep_event(sweep_source, sweep_source + 1, 8'(SWEEP_FIRST + 1 + 2 * SWEEP_POINTS), 1,
+                                (SWEEP_LEAD + SWEEP_ANCHOR) * period_ps + 5);
+          min_checked += 2 * SWEEP_POINTS + 2;
+        end
       end
       "backpressure": begin
         load_case("workload");
@@ -2171,8 +2200,13 @@ module ktf_tb;
         load_case("saturate");
         load_case("lane_edge");
         load_case("gains");
-        for (int s = 0; s < source_count; s++) job = add_job(s, source_event[s]);
-        min_checked = 6;
+        line_source = source_count;
+        load_case("low_variance");
+        for (int s = 0; s < source_count; s++) begin
+          job = add_job(s, source_event[s]);
+          jobs[job].keep_all = s >= line_source;
+        end
+        min_checked = source_count;
       end
       "settings": begin
         load_case("settings");
@@ -2184,32 +2218,6 @@ module ktf_tb;
         axi_jitter = 1'b1;
         axi_random_ready = 1'b1;
         min_checked = 4;
-      end
-      "reset_lost_end": begin
-        load_case("small");
-        for (int r = 0; r < LOST_END_ROUNDS; r++) begin
-          lost_end_jobs[r] = add_lost_end_event(8'(LOST_END_FIRST + 4 * r), r);
-          for (int k = 1; k < 4; k++) job = add_job((3 * r + k - 1) % source_count, 8'(LOST_END_FIRST + 4 * r + k));
-        end
-        min_checked = 4 * LOST_END_ROUNDS;
-      end
-      "low_variance": begin
-        load_case("low_variance");
-        for (int s = 0; s < source_count; s++) begin
-          job = add_job(s, source_event[s]);
-          jobs[job].keep_all = 1'b1;
-        end
-        min_checked = source_count;
-      end
-      "reset_control_sweep": begin
-        load_case("control_reset");
-        job = add_sweep_event(0, 1, 8'(SWEEP_FIRST), 0, (SWEEP_LEAD - SWEEP_ANCHOR) * period_ps + 5);
-        for (int k = 0; k < 2 * SWEEP_POINTS; k++) begin
-          job = add_sweep_event(0, 1, 8'(SWEEP_FIRST + 1 + k), k % 2,
-                                SWEEP_LEAD * period_ps + ((k / 2 - SWEEP_BEFORE) * period_ps) / 4 + 5);
-        end
-        job = add_sweep_event(0, 1, 8'(SWEEP_FIRST + 1 + 2 * SWEEP_POINTS), 1, (SWEEP_LEAD + SWEEP_ANCHOR) * period_ps + 5);
-        min_checked = 2 * SWEEP_POINTS + 2;
       end
       "corners": begin
         // Skip event number 42, so that event 43 waits for the buffer of event 41
@@ -2240,8 +2248,15 @@ module ktf_tb;
     int overlap_job;
     case (test_name)
       "workload": measure_throughput();
-      "reset_core": for (int r = 0; r < 4; r++) reset_scenario(r, 1'b1, 1'b0);
-      "reset_control": for (int r = 0; r < 4; r++) reset_scenario(r, 1'b0, 1'b1);
+      "reset_core": begin
+        for (int r = 0; r < 4; r++) reset_scenario(r, 1'b1, 1'b0);
+        quiet_phase(16, "lost end-of-event rounds");
+        for (int r = 0; r < LOST_END_ROUNDS; r++) lost_end_round(r);
+      end
+      "reset_control": begin
+        for (int r = 0; r < 4; r++) reset_scenario(r, 1'b0, 1'b1);
+        quiet_phase(16, "settings-copy sweep");
+      end
       "reset_both": for (int r = 0; r < 4; r++) reset_scenario(r, 1'b1, 1'b1);
       "order": begin
         overlap_job = jobs.size() - 2 * (OVERLAP_TAIL_ROUNDS + OVERLAP_READ_ROUNDS);
@@ -2254,7 +2269,6 @@ module ktf_tb;
         overlap_scenario(overlap_job);
       end
       "corners": corner_scenario();
-      "reset_lost_end": for (int r = 0; r < LOST_END_ROUNDS; r++) lost_end_round(r);
       "backpressure": ready_phase_scenario();
       "empty": begin
         wait_jobs(5);
@@ -2265,6 +2279,23 @@ module ktf_tb;
     endcase
     wait_jobs(jobs.size());
     if (test_name == "latency") measure_latency(1, 2);
+  endtask
+
+  // Quiet the links and the control port once the first jobs have ended, then release the jobs held for the second
+  // phase. Its resets are timed against single handshakes, so it runs without gaps, random ready or control noise.
+  task automatic quiet_phase(input int count, input string name);
+    wait_jobs(count);
+    trk_mode = 0;
+    cluster_gaps = 1'b0;
+    seed_gaps = 1'b0;
+    axi_noise = 1'b0;
+    axi_random_ready = 1'b0;
+    axi_jitter = 1'b0;
+    axi_acquire();
+    axi_release();
+    repeat (16) @(posedge clk);
+    $display("starting the %s, cycle %0d", name, cycle);
+    late_release = 1'b1;
   endtask
 
   // Sweep trk_ready over the probe events once the workload has left. Seeds and clusters then flow without gaps,
