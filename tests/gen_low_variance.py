@@ -40,7 +40,7 @@ def main():
     exact = [round(20.5 * 65536), round(40.25 * 65536), 52 << 10, 41 << 10, 0]
     events = [
         (line_event(90, 30.3, 0.05, 25.7, -0.03, sloped), dict(DEFAULTS, var_y=16, var_z=16)),
-        (line_event(91, 20.5, 52 / 1024, 40.25, 41 / 1024, exact), dict(DEFAULTS, var_y=128, var_z=128, cov_yz=127)),
+        (line_event(91, 20.5, 52 / 1024, 40.25, 41 / 1024, exact), dict(DEFAULTS, var_y=160, var_z=160, cov_yz=156)),
         (line_event(92, 30.3, 0.05, 25.7, -0.03, sloped), dict(DEFAULTS, var_y=41, var_z=41)),
     ]
 
