@@ -17,6 +17,17 @@ module ktf_tb;
   localparam int LAST_EARLY = 2;
   localparam int OVERLAP_TAIL_ROUNDS = 4;
   localparam int OVERLAP_READ_ROUNDS = 11;
+  localparam int LOST_END_ROUNDS = 3;
+  localparam int LOST_END_FIRST = 131;
+  localparam longint LOST_END_LIMIT = 8000;
+  localparam int SWEEP_POINTS = 28;
+  localparam int SWEEP_BEFORE = 16;
+  localparam int SWEEP_LEAD = 20;
+  localparam int SWEEP_ANCHOR = 16;
+  localparam int SWEEP_SEEN = 3;
+  localparam int SWEEP_FIRST = 160;
+  localparam int WRITTEN_SET = 1;
+  localparam int RESET_SET = 2;
 
   // Register offsets
   localparam logic [11:0] REG_ID = 12'h000;
@@ -164,6 +175,15 @@ module ktf_tb;
     bit after_reset;
     bit clusters_after_previous;
     bit hold_end;
+    bit hold_clusters;
+    int round;
+    bit after_round;
+    bit keep_all;
+    bit sweep;
+    int phase;
+    int fall_ps;
+    longint alt_steps;
+    longint alt_hits;
   } job_t;
 
   job_t jobs [$];
@@ -180,6 +200,10 @@ module ktf_tb;
   longint label_first_beat_cycle [256];
   longint label_last_tail_cycle [256];
   longint label_end_cycle [256];
+  bit label_lost [256];
+  int label_set [256];
+  longint label_fall_time [256];
+  longint label_taken_time [256];
   logic [255:0] expect_end [256];
 
   // Expected tracks, keyed by event * 1024 + seed index
@@ -188,6 +212,8 @@ module ktf_tb;
   logic [255:0] expect_head_mask [int];
   logic [255:0] expect_tail_mask [int];
   bit track_seen [int];
+  logic [255:0] alt_head [int];
+  logic [255:0] alt_tail [int];
   longint seed_cycle [int];
   longint head_cycle [int];
 
@@ -252,6 +278,12 @@ module ktf_tb;
   bit expect_framing;
   int core_release_edges;
   int control_release_edges;
+  int cluster_round;
+  logic [255:0] swept_head;
+  bit sweep_reset_done;
+  int lost_end_jobs [LOST_END_ROUNDS];
+  int sweep_source;
+  int line_source;
 
   // Reset values and field widths of WINDOW to MAX_MISSES
   localparam logic [31:0] DEFAULTS [6] = '{32'd36, 32'd164, 32'd164, 32'd0, 32'd96, 32'd8};
@@ -457,8 +489,9 @@ module ktf_tb;
     label_state[label] = COMPLETE;
     label_end_cycle[label] = cycle;
     checked_events++;
-    acc_steps += jobs[job].steps;
-    acc_hits += jobs[job].hits;
+    if (jobs[job].sweep) note_swept_event(label);
+    acc_steps += jobs[job].sweep && label_set[label] == RESET_SET ? jobs[job].alt_steps : jobs[job].steps;
+    acc_hits += jobs[job].sweep && label_set[label] == RESET_SET ? jobs[job].alt_hits : jobs[job].hits;
     acc_tracks += longint'(jobs[job].tracks);
     $display("event %0d complete, %0d tracks, cycle %0d", label, jobs[job].tracks, cycle);
   endfunction
@@ -516,6 +549,10 @@ module ktf_tb;
     index = int'(beat[245:236]);
     key = label * 1024 + index;
     if (last_beat_label >= 0 && last_beat_label != label && label_state[last_beat_label] == PENDING) interleaves++;
+    if (label_lost[(label + 254) % 256] && label_state[(label + 254) % 256] == PENDING) begin
+      fail($sformatf("beat of event %0d ahead of the end-of-event beat of event %0d, which holds the same buffer", label,
+                     (label + 254) % 256));
+    end
     last_beat_label = label;
     case (beat[255:254])
       2'd0: begin
@@ -530,7 +567,9 @@ module ktf_tb;
           else begin
             check_finish_order(label, key);
             check_sequence(label, index);
-            if (((beat ^ expect_head[key]) & expect_head_mask[key]) != 0) begin
+            if (jobs[label_job[label]].sweep) begin
+              swept_head = beat;
+            end else if (((beat ^ expect_head[key]) & expect_head_mask[key]) != 0) begin
               fail($sformatf("head of event %0d seed %0d differs:%s", label, index, field_diff(1'b0, expect_head[key], beat, expect_head_mask[key])));
               $display("  expected %h", expect_head[key]);
               $display("  got      %h", beat);
@@ -542,11 +581,14 @@ module ktf_tb;
         if (!head_pending || pending_key != key) begin
           fail($sformatf("tail of event %0d seed %0d without its head just before", label, index));
         end else if (label_open(label, "tail") && expect_tail.exists(key) && !track_seen.exists(key)) begin
-          if (((beat ^ expect_tail[key]) & expect_tail_mask[key]) != 0) begin
+          if (jobs[label_job[label]].sweep) begin
+            check_swept_track(label, index, swept_head, beat);
+          end else if (((beat ^ expect_tail[key]) & expect_tail_mask[key]) != 0) begin
             fail($sformatf("tail of event %0d seed %0d differs:%s", label, index, field_diff(1'b1, expect_tail[key], beat, expect_tail_mask[key])));
             $display("  expected %h", expect_tail[key]);
             $display("  got      %h", beat);
           end
+          if (jobs[label_job[label]].keep_all) check_all_kept(label, index, beat);
           track_seen[key] = 1'b1;
           label_received[label]++;
           label_last_tail_cycle[label] = cycle;
@@ -575,6 +617,65 @@ module ktf_tb;
       end
       default: fail($sformatf("track beat of reserved type 3 for event %0d", label));
     endcase
+  endfunction
+
+  // Track of a line with a cluster in every row after its seed
+  function automatic void check_all_kept(input int label, input int index, input logic [255:0] tail);
+    int rows;
+    logic [5:0][31:0] settings;
+    rows = 63 - int'(seed_of(jobs[label_job[label]].source, index)[233:228]);
+    settings = jobs[label_job[label]].settings;
+    $display("event %0d seed %0d, MEAS_VAR_Y %0d, MEAS_VAR_Z %0d, MEAS_COV_YZ %0d: %0d hits, %0d misses, end reason %0d at row %0d",
+             label, index, settings[1], settings[2], $signed(settings[3][17:0]), tail[174:168], tail[181:175], tail[183:182],
+             tail[167:162]);
+    if (int'(tail[174:168]) != rows || tail[181:175] != 0 || tail[183:182] != 0 || tail[167:162] != 6'd63) begin
+      fail($sformatf("event %0d seed %0d kept %0d of the %0d clusters on its line, with %0d misses and end reason %0d at row %0d; expected %0d hits, no miss and end reason 0 at row 63",
+                     label, index, tail[174:168], rows, tail[181:175], tail[183:182], tail[167:162], rows));
+    end
+  endfunction
+
+  // A track of a swept event must match one of the two settings sets, the same one for every track of the event
+  function automatic void check_swept_track(input int label, input int index, input logic [255:0] head, input logic [255:0] tail);
+    string names [3] = '{"", "the settings written before the control reset", "the reset values"};
+    int key;
+    int set;
+    key = label * 1024 + index;
+    if (head == expect_head[key] && tail == expect_tail[key]) begin
+      set = WRITTEN_SET;
+    end else if (head == alt_head[key] && tail == alt_tail[key]) begin
+      set = RESET_SET;
+    end else begin
+      fail($sformatf("track of event %0d seed %0d, with %0d hits, %0d misses and end reason %0d at row %0d, matches neither %s nor %s",
+                     label, index, tail[174:168], tail[181:175], tail[183:182], tail[167:162], names[WRITTEN_SET], names[RESET_SET]));
+      $display("  against %s:%s%s", names[WRITTEN_SET], field_diff(1'b0, expect_head[key], head, '1), field_diff(1'b1, expect_tail[key], tail, '1));
+      $display("  against %s:%s%s", names[RESET_SET], field_diff(1'b0, alt_head[key], head, '1), field_diff(1'b1, alt_tail[key], tail, '1));
+      return;
+    end
+    if (label_set[label] != 0 && label_set[label] != set) begin
+      fail($sformatf("event %0d mixes two settings sets: seed %0d took %s, an earlier track %s", label, index, names[set],
+                     names[label_set[label]]));
+    end
+    label_set[label] = set;
+  endfunction
+
+  // Report the set that a swept event took. The core sees axi_rst_n within SWEEP_SEEN cycles of its fall, and copies
+  // the settings no earlier than the edge that takes the first seed-link beat, so a fall that many cycles ahead of that
+  // edge gives the reset values. A fall long after it leaves the written settings.
+  function automatic void note_swept_event(input int label);
+    string name;
+    string edge_name;
+    longint offset;
+    offset = label_fall_time[label] - label_taken_time[label];
+    name = label_set[label] == RESET_SET ? "reset values" : label_set[label] == WRITTEN_SET ? "written settings" : "no track";
+    edge_name = jobs[label_job[label]].phase == 0 ? "rises" : "falls";
+    $display("axi_rst_n fell %0d ps from the edge that took the first seed-link beat of event %0d, where axi_clk %s: %s", offset,
+             label, edge_name, name);
+    if (offset <= -longint'(SWEEP_SEEN * period_ps) && label_set[label] != RESET_SET) begin
+      fail($sformatf("event %0d took the %s, though axi_rst_n fell %0d ps before its first seed-link beat", label, name, -offset));
+    end
+    if (offset >= longint'(SWEEP_ANCHOR * period_ps) && label_set[label] != WRITTEN_SET) begin
+      fail($sformatf("event %0d took the %s, though axi_rst_n fell %0d ps after its first seed-link beat", label, name, offset));
+    end
   endfunction
 
   // Case loading
@@ -766,6 +867,50 @@ module ktf_tb;
     expect_end[label] = {2'd2, label, 246'd1};
     jobs.push_back(job);
     return jobs.size() - 1;
+  endfunction
+
+  // Event with no seeds whose end-of-event beat is sent ahead of its clusters, which wait for the round's core reset
+  function automatic int add_lost_end_event(input logic [7:0] label, input int round);
+    job_t job;
+    job = '{default: 0};
+    job.source = PROBE;
+    job.label = label;
+    job.seed_first = send_seeds.size();
+    job.seed_count = 1;
+    for (int i = 0; i < 6; i++) job.settings[i] = DEFAULTS[i];
+    job.hold_clusters = 1'b1;
+    job.round = round;
+    job.after_round = round > 0;
+    claim_label(label, jobs.size());
+    send_seeds.push_back({2'd1, 26'd0, label, 220'd0});
+    expect_end[label] = {2'd2, label, 246'd0};
+    jobs.push_back(job);
+    return jobs.size() - 1;
+  endfunction
+
+  // Event sent under written settings whose tracks may also match the reset values, with a control reset that falls
+  // fall_ps after the clk edge of the given axi_clk phase from which its first seed-link beat is timed
+  function automatic int add_sweep_event(input int written, input int reset, input logic [7:0] label, input int phase,
+                                         input int fall_ps);
+    logic [255:0] beat;
+    int job;
+    int key;
+    job = add_job(written, label);
+    jobs[job].sweep = 1'b1;
+    jobs[job].phase = phase;
+    jobs[job].fall_ps = fall_ps;
+    for (int t = 0; t + 1 < source_track_count[reset]; t += 2) begin
+      beat = track_store[source_track_first[reset] + t];
+      key = int'(label) * 1024 + int'(beat[245:236]);
+      beat[253:246] = label;
+      alt_head[key] = beat;
+      beat = track_store[source_track_first[reset] + t + 1];
+      jobs[job].alt_steps += track_steps(seed_of(reset, int'(beat[245:236])), beat);
+      jobs[job].alt_hits += longint'(beat[174:168]);
+      beat[253:246] = label;
+      alt_tail[key] = beat;
+    end
+    return job;
   endfunction
 
   // Seed-link beats of the reserved types 2 and 3, one ahead of the seeds and one among them
@@ -968,6 +1113,10 @@ module ktf_tb;
         @(posedge clk);
         #(drive_delay);
       end
+      while (jobs[job].hold_clusters && cluster_round < jobs[job].round) begin
+        @(posedge clk);
+        #(drive_delay);
+      end
       while (jobs[job].clusters_after_previous && label_state[jobs[job - 1].label] == PENDING) begin
         @(posedge clk);
         #(drive_delay);
@@ -1043,6 +1192,38 @@ module ktf_tb;
     seed_valid = 1'b0;
   endtask
 
+  // Control reset pulse of the shortest legal length, after the given delay
+  task automatic control_reset_after(input int delay, input logic [7:0] label);
+    #(delay);
+    axi_rst_n = 1'b0;
+    note_control_reset();
+    label_fall_time[label] = $time;
+    #1;
+    if (axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid) fail("AXI handshake output high just after axi_rst_n fell");
+    #(8 * period_ps - 1);
+    axi_rst_n = 1'b1;
+    sweep_reset_done = 1'b1;
+  endtask
+
+  // First seed-link beat of a swept event, offered to meet rule 1 at once, SWEEP_LEAD cycles after the reference edge
+  task automatic send_swept_beat(input int job, input logic [255:0] beat);
+    logic [7:0] label;
+    int fall;
+    label = jobs[job].label;
+    fall = jobs[job].fall_ps;
+    while (!label_loaded[label]) @(posedge clk);
+    repeat (8) @(posedge clk);
+    do @(posedge clk); while (axi_clk != (jobs[job].phase == 0));
+    sweep_reset_done = 1'b0;
+    fork
+      control_reset_after(fall, label);
+    join_none
+    repeat (SWEEP_LEAD - 1) @(posedge clk);
+    #(drive_delay);
+    send_seed(beat);
+    label_taken_time[label] = $time - drive_delay;
+  endtask
+
   task automatic write_settings(input logic [5:0][31:0] values);
     bit ok;
     axi_acquire();
@@ -1061,6 +1242,11 @@ module ktf_tb;
       end
       while (jobs[job].after_reset && !late_release) begin
         @(posedge clk);
+        #(drive_delay);
+      end
+      if (jobs[job].after_round) begin
+        wait_jobs(job);
+        repeat (16) @(posedge clk);
         #(drive_delay);
       end
       if (jobs[job].hold_track_link) begin
@@ -1083,7 +1269,15 @@ module ktf_tb;
           end
           end_release = 1'b0;
         end
-        send_seed(send_seeds[jobs[job].seed_first + b]);
+        if (jobs[job].sweep && b == 0) send_swept_beat(job, send_seeds[jobs[job].seed_first]);
+        else send_seed(send_seeds[jobs[job].seed_first + b]);
+      end
+      if (jobs[job].sweep) begin
+        while (!sweep_reset_done) @(posedge clk);
+        repeat (4) @(posedge axi_clk);
+        check_registers($sformatf("after the control reset of event %0d", jobs[job].label));
+        @(posedge clk);
+        #(drive_delay);
       end
       if (jobs[job].hold_track_link) begin
         repeat (400) @(posedge clk);
@@ -1855,6 +2049,8 @@ module ktf_tb;
     multipliers = 0;
     issue_interval = 1;
     source_count = 0;
+    sweep_source = 0;
+    line_source = 0;
     last_trk_waiting = 1'b0;
     last_trk_data = '0;
     last_trk_epoch = 0;
@@ -1866,6 +2062,9 @@ module ktf_tb;
     track_link_held = 1'b0;
     late_release = 1'b0;
     end_release = 1'b0;
+    cluster_round = -1;
+    swept_head = '0;
+    sweep_reset_done = 1'b1;
     expect_framing = 1'b0;
     core_release_edges = 0;
     control_release_edges = 0;
@@ -1887,6 +2086,10 @@ module ktf_tb;
       label_first_beat_cycle[l] = 0;
       label_last_tail_cycle[l] = 0;
       label_end_cycle[l] = 0;
+      label_lost[l] = 1'b0;
+      label_set[l] = 0;
+      label_fall_time[l] = 0;
+      label_taken_time[l] = 0;
       expect_end[l] = '0;
       label_seed_total[l] = 0;
       label_first_final_row[l] = -1;
@@ -1931,6 +2134,31 @@ module ktf_tb;
         seed_gaps = 1'b1;
         axi_noise = 1'b1;
         min_checked = 6;
+
+        // Queue the lost end-of-event rounds behind the reset rounds
+        if (test_name == "reset_core") begin
+          for (int r = 0; r < LOST_END_ROUNDS; r++) begin
+            lost_end_jobs[r] = add_lost_end_event(8'(LOST_END_FIRST + 4 * r), r);
+            for (int k = 1; k < 4; k++) job = add_job((3 * r + k - 1) % source_count, 8'(LOST_END_FIRST + 4 * r + k));
+          end
+          jobs[lost_end_jobs[0]].after_reset = 1'b1;
+          min_checked += 4 * LOST_END_ROUNDS;
+        end
+
+        // Queue the settings-copy sweep behind the reset rounds
+        if (test_name == "reset_control") begin
+          sweep_source = source_count;
+          load_case("control_reset");
+          job = add_sweep_event(sweep_source, sweep_source + 1, 8'(SWEEP_FIRST), 0, (SWEEP_LEAD - SWEEP_ANCHOR) * period_ps + 5);
+          jobs[job].after_reset = 1'b1;
+          for (int k = 0; k < 2 * SWEEP_POINTS; k++) begin
+            job = add_sweep_event(sweep_source, sweep_source + 1, 8'(SWEEP_FIRST + 1 + k), k % 2,
+                                  SWEEP_LEAD * period_ps + ((k / 2 - SWEEP_BEFORE) * period_ps) / 4 + 5);
+          end
+          job = add_sweep_event(sweep_source, sweep_source + 1, 8'(SWEEP_FIRST + 1 + 2 * SWEEP_POINTS), 1,
+                                (SWEEP_LEAD + SWEEP_ANCHOR) * period_ps + 5);
+          min_checked += 2 * SWEEP_POINTS + 2;
+        end
       end
       "backpressure": begin
         load_case("workload");
@@ -1972,8 +2200,13 @@ module ktf_tb;
         load_case("saturate");
         load_case("lane_edge");
         load_case("gains");
-        for (int s = 0; s < source_count; s++) job = add_job(s, source_event[s]);
-        min_checked = 6;
+        line_source = source_count;
+        load_case("low_variance");
+        for (int s = 0; s < source_count; s++) begin
+          job = add_job(s, source_event[s]);
+          jobs[job].keep_all = s >= line_source;
+        end
+        min_checked = source_count;
       end
       "settings": begin
         load_case("settings");
@@ -2015,8 +2248,15 @@ module ktf_tb;
     int overlap_job;
     case (test_name)
       "workload": measure_throughput();
-      "reset_core": for (int r = 0; r < 4; r++) reset_scenario(r, 1'b1, 1'b0);
-      "reset_control": for (int r = 0; r < 4; r++) reset_scenario(r, 1'b0, 1'b1);
+      "reset_core": begin
+        for (int r = 0; r < 4; r++) reset_scenario(r, 1'b1, 1'b0);
+        quiet_phase(16, "lost end-of-event rounds");
+        for (int r = 0; r < LOST_END_ROUNDS; r++) lost_end_round(r);
+      end
+      "reset_control": begin
+        for (int r = 0; r < 4; r++) reset_scenario(r, 1'b0, 1'b1);
+        quiet_phase(16, "settings-copy sweep");
+      end
       "reset_both": for (int r = 0; r < 4; r++) reset_scenario(r, 1'b1, 1'b1);
       "order": begin
         overlap_job = jobs.size() - 2 * (OVERLAP_TAIL_ROUNDS + OVERLAP_READ_ROUNDS);
@@ -2041,6 +2281,23 @@ module ktf_tb;
     if (test_name == "latency") measure_latency(1, 2);
   endtask
 
+  // Quiet the links and the control port once the first jobs have ended, then release the jobs held for the second
+  // phase. Its resets are timed against single handshakes, so it runs without gaps, random ready or control noise.
+  task automatic quiet_phase(input int count, input string name);
+    wait_jobs(count);
+    trk_mode = 0;
+    cluster_gaps = 1'b0;
+    seed_gaps = 1'b0;
+    axi_noise = 1'b0;
+    axi_random_ready = 1'b0;
+    axi_jitter = 1'b0;
+    axi_acquire();
+    axi_release();
+    repeat (16) @(posedge clk);
+    $display("starting the %s, cycle %0d", name, cycle);
+    late_release = 1'b1;
+  endtask
+
   // Sweep trk_ready over the probe events once the workload has left. Seeds and clusters then flow without gaps,
   // so that the tracks of each event finish in the reverse of their seed order.
   task automatic ready_phase_scenario();
@@ -2063,6 +2320,108 @@ module ktf_tb;
     end
     $display("%0d falls after a tail met the next beat already waiting", ready_busy_falls);
   endfunction
+
+  // Core reset pulse of the shortest legal length, after the given delay
+  task automatic core_reset_after(input int delay);
+    #(delay);
+    rst_n = 1'b0;
+    note_core_reset();
+    #1;
+    if (cl_tready || seed_ready || trk_valid) fail("core handshake output high just after rst_n fell");
+    #(8 * period_ps - 1);
+    rst_n = 1'b1;
+  endtask
+
+  // Core reset while the end-of-event beat of an event with no seeds waits for its clusters, 10 to 100 cycles after
+  // the beat was taken in round 0, and 2 ps after and before the edge that takes it in rounds 1 and 2
+  task automatic lost_end_round(input int round);
+    logic [31:0] status;
+    logic [7:0] label;
+    logic [255:0] beat;
+    longint release_cycle;
+    string side;
+    string fate;
+    int job;
+    int gap;
+    int waited;
+    bit stalled;
+    job = lost_end_jobs[round];
+    label = jobs[job].label;
+    beat = send_seeds[jobs[job].seed_first];
+
+    // Catch the end-of-event beat on the seed link
+    waited = 0;
+    if (round == 0) begin
+      while (!label_closed[label] && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+    end else begin
+      do begin
+        @(posedge clk);
+        #(drive_delay + 1);
+        waited++;
+      end while (!(seed_valid && seed_ready && rst_n && seed_data == beat) && waited < 2000);
+    end
+    if (waited >= 2000) begin
+      $display("BENCH FAIL: the end-of-event beat of event %0d was not taken within 2000 cycles", label);
+      $fatal(1, "seed link stalled");
+    end
+
+    // Pulse rst_n
+    if (round == 0) begin
+      gap = $urandom_range(100, 10);
+      $display("round 0: end-of-event beat of event %0d taken at cycle %0d, rst_n falls about %0d cycles later", label, cycle, gap);
+      repeat (gap - 2) @(posedge clk);
+      pulse_reset(1'b1, 1'b0, $urandom_range(1, 0), 0, 0);
+    end else begin
+      side = round == 1 ? "after" : "before";
+      @(negedge clk);
+      core_reset_after(period_ps / 2 + (round == 1 ? 2 : -2));
+      fate = label_state[label] == CLEARED ? "taken" : "not taken";
+      $display("round %0d: rst_n fell 2 ps %s the edge that offered to take the end-of-event beat of event %0d, which was %s",
+               round, side, label, fate);
+    end
+    release_cycle = cycle;
+
+    // Expect an event whose end-of-event beat was lost to be closed by the first seed-link beat of the event after the
+    // next, and to send its end-of-event beat with count 0 ahead of that event's beats
+    if (label_state[label] == CLEARED) begin
+      label_state[label] = PENDING;
+      label_lost[label] = 1'b1;
+      cleared_events--;
+    end
+
+    // Send the four events back to back and wait for all of them
+    repeat (8) @(posedge clk);
+    #(drive_delay);
+    cluster_round = round;
+    stalled = 1'b0;
+    do begin
+      @(posedge clk);
+      stalled = cycle - release_cycle > LOST_END_LIMIT;
+    end while (!stalled && (label_state[label] == PENDING || label_state[label + 8'd1] == PENDING ||
+                            label_state[label + 8'd2] == PENDING || label_state[label + 8'd3] == PENDING));
+    if (stalled) begin
+      axi_acquire();
+      read_register(REG_STATUS, status);
+      axi_release();
+      if (label_state[label] == PENDING && label_lost[label]) begin
+        fail($sformatf("event %0d, whose end-of-event beat the core reset lost, sent no end-of-event beat within %0d cycles of the core reset, STATUS reads %h",
+                       label, LOST_END_LIMIT, status));
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (label_state[label + 8'(k)] == PENDING && !label_lost[label + 8'(k)]) begin
+          fail($sformatf("event %0d sent %0d of its %0d tracks and no end-of-event beat within %0d cycles of the core reset, STATUS reads %h",
+                         label + 8'(k), label_received[label + 8'(k)], jobs[job + k].tracks, LOST_END_LIMIT, status));
+        end
+      end
+      $display("BENCH FAIL: %0d errors, the links stalled after the core reset of round %0d", errors, round);
+      $fatal(1, "links stalled");
+    end
+    $display("round %0d: events %0d to %0d ended at cycle %0d, %0d cycles after the core reset", round, label, label + 8'd3,
+             cycle, cycle - release_cycle);
+  endtask
 
   // Framing error bit of STATUS
   task automatic check_framing(input bit expected, input string when);
