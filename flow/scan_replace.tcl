@@ -12,6 +12,12 @@ set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+
+    # Keep the core's synchronizer of axi_rst_n off the chains, as the reset synchronizers
+    if {[regexp {^u_control_seen\.stage_(first|second)\M} [$inst getName]]} {
+        lappend kept $inst
+        continue
+    }
     if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(S?L)$} $master -> drive threshold]} {
         if {[string match DFF* $master] || [string match SDF* $master]} {
             lappend kept $inst
@@ -54,14 +60,14 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
-# Allow only the four synchronizer flops to stay unscanned
+# Allow only the six synchronizer flops to stay unscanned
 set unscanned [lmap inst $kept {$inst getName}]
 foreach name $unscanned {
-    if {![regexp {^u_(core|control)_reset\.stage_(first|second)} $name]} {
+    if {![regexp {^u_((core|control)_reset|control_seen)\.stage_(first|second)\M} $name]} {
         error "flop $name has no scan twin"
     }
 }
-if {[llength $unscanned] != 4} {
-    error "expected 4 synchronizer flops, found [llength $unscanned]: $unscanned"
+if {[llength $unscanned] != 6} {
+    error "expected 6 synchronizer flops, found [llength $unscanned]: $unscanned"
 }
 puts "Scan: $swapped flops swapped to SDFH, [llength $unscanned] synchronizer flops kept"

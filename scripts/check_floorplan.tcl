@@ -368,7 +368,7 @@ foreach inst [$block getInsts] {
     if {![regexp {^(DFF|SDF)} $master]} {
         continue
     }
-    if {[regexp {^u_(core|control)_reset\.stage_} [$inst getName]]} {
+    if {[regexp {^u_((core|control)_reset|control_seen)\.stage_(first|second)\M} [$inst getName]]} {
         continue
     }
     dict set scannable $inst 0
