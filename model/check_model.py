@@ -47,7 +47,7 @@ def check_common_shift(model, failures):
     exact = s00 * s11 - s01 * s01
     result = model.normalize_s(s00, s01, s11)
     n00, n01, n11 = result["s"]
-    scaled = Fraction(result["det"] * (1 << (2 * result["s_shift"])))
+    scaled = Fraction(result["det"]) * Fraction(2) ** (2 * result["s_shift"])
     print("  det %d, normalized det %d at shift %d" % (exact, result["det"], result["s_shift"]))
     if not result["det_ok"] or result["det"] <= 0:
         failures.append("det of the directed case is not positive after normalization")
@@ -57,6 +57,44 @@ def check_common_shift(model, failures):
         failures.append("a normalized S term exceeds 2^16")
     saturated = min(s00, (1 << 17) - 1) * min(s11, (1 << 17) - 1) - min(s01, (1 << 17) - 1) ** 2
     print("  saturating each term alone would give det %d" % saturated)
+
+
+def check_small_s(model, failures):
+    print("checking that small and strongly correlated S are kept, normalized and exact")
+    rng = random.Random(13)
+    cases = [(v, 0, v) for v in range(1, 65)] + [(1, 0, 1), (2, 1, 1), (1, 0, 65535), (65535, 65534, 65535)]
+    for _ in range(4000):
+        s00 = rng.randint(1, (1 << 16) - 1)
+        s11 = rng.randint(1, (1 << 16) - 1)
+        rho = rng.choice([0.999, 0.9999, 0.99999, -0.999, -0.9999, rng.uniform(-1, 1)])
+        cases.append((s00, int(rho * (s00 * s11) ** 0.5), s11))
+    kept = 0
+    for s00, s01, s11 in cases:
+        result = model.normalize_s(s00, s01, s11)
+        n00, n01, n11 = result["s"]
+        exact = s00 * s11 - s01 * s01
+        if result["det_ok"] != (exact > 0):
+            failures.append("S %s is %s though its det is %d" % ((s00, s01, s11),
+                            "kept" if result["det_ok"] else "refused", exact))
+            continue
+        if not result["det_ok"]:
+            continue
+        kept += 1
+        if not (1 << 15) <= max(n00, n11) < (1 << 16):
+            failures.append("S %s normalizes to %s" % ((s00, s01, s11), (n00, n01, n11)))
+        if Fraction(result["det"]) * Fraction(2) ** (2 * result["s_shift"]) != exact:
+            failures.append("normalized det of S %s is not exact" % ((s00, s01, s11),))
+        inverse, exponent = model.reciprocal(result["det"])
+        gain_shift = exponent + result["s_shift"] - 11
+        if not -11 <= gain_shift <= 24:
+            failures.append("gain shift %d of S %s is out of range" % (gain_shift, (s00, s01, s11)))
+    print("  %d of %d S below 2^16 kept, each exactly when its det is positive" % (kept, len(cases)))
+    for s00, s01, s11 in [(262143 + 2000, 131071, 262143 + 2000), (1 << 19, 0, 1 << 19), (65536, 0, 2)]:
+        result = model.normalize_s(s00, s01, s11)
+        inverse, exponent = model.reciprocal(result["det"])
+        gain_shift = exponent + result["s_shift"] - 11
+        if not result["det_ok"] or not -11 <= gain_shift <= 24 or max(map(abs, result["s"])) > (1 << 16):
+            failures.append("large S %s gives %s" % ((s00, s01, s11), result))
 
 
 def check_gain(model, failures):
@@ -94,6 +132,7 @@ def main():
     check_rounding(model, failures)
     check_reciprocal(model, failures)
     check_common_shift(model, failures)
+    check_small_s(model, failures)
     check_gain(model, failures)
     for failure in failures:
         print("FAIL " + failure)

@@ -6,7 +6,7 @@ COV_BITS = 18
 PARAM_FRAC = (16, 16, 20, 20, 20)
 ERROR_FRAC = (7, 7, 11, 11, 15)
 UPDATE_SHIFT = (8, 8, 8, 8, 12)
-DET_FLOOR = 4096
+UP_LIMIT = 15
 SECTOR = 64 << 16
 EMPTY_CLUSTER = 0xFFFFFFFF
 
@@ -122,16 +122,29 @@ def predict(params, cov, settings):
 
 
 def normalize_s(s00, s01, s11):
-    """Scale S by one common shift so that every term is below 2^16."""
+    """Scale S by one common shift: down until every term is below 2^16,
+    or up until the larger diagonal term is at least 2^15."""
     largest = max(abs(s00), abs(s01), abs(s11))
-    shift = 0
-    while largest >= (1 << (16 + shift)):
-        shift += 1
-    n00, n01, n11 = rnd(s00, shift), rnd(s01, shift), rnd(s11, shift)
-    s_ok = n00 > 0 and n11 > 0
+    down = 0
+    while largest >= (1 << (16 + down)):
+        down += 1
+    return scale_s(rnd(s00, down), rnd(s01, down), rnd(s11, down), down)
+
+
+def scale_s(c00, c01, c11, down):
+    """From the predictor's bus: S shifted down by down, to the normalized S.
+
+    The shift up applies only when S was not shifted down, and takes the
+    larger diagonal term to 2^15 <= n < 2^16. It is exact."""
+    s_ok = c00 > 0 and c11 > 0
+    up = 0
+    if s_ok and down == 0:
+        up = max(0, UP_LIMIT - (bit_length(max(c00, c11)) - 1))
+    n00, n01, n11 = c00 << up, c01 << up, c11 << up
     det = n00 * n11 - n01 * n01
-    det_ok = s_ok and det >= DET_FLOOR
-    return {"s": (n00, n01, n11), "s_shift": shift, "s_ok": s_ok, "det": det, "det_ok": det_ok}
+    det_ok = s_ok and det > 0
+    return {"s": (n00, n01, n11), "s_shift": down - up, "s_ok": s_ok, "det": det, "det_ok": det_ok,
+            "s_bus": (c00, c01, c11), "s_down": down, "s_up": up}
 
 
 # Candidate search
