@@ -18,6 +18,10 @@ module ktf_reciprocal (
     output wire [11:0] y_weight,
     output wire [11:0] z_weight,
 
+    output wire [17:0] norm_s00,
+    output wire [17:0] norm_s01,
+    output wire [17:0] norm_s11,
+
     output wire        det_valid,
     output wire [16:0] det_inverse,
     output wire [5:0]  gain_shift,
@@ -37,9 +41,15 @@ module ktf_reciprocal (
     wire [15:0]  seed_y_c6;
     wire [15:0]  seed_z_c6;
     reg  [2:0]   s_shift_c5;
-    reg  [2:0]   s_shift_c6;
-    reg  [2:0]   s_shift_c7;
-    reg  [2:0]   s_shift_c8;
+    reg  [17:0]  s00_c5;
+    reg  [17:0]  s01_c5;
+    reg  [17:0]  s11_c5;
+    reg  [17:0]  norm_s00_c6;
+    reg  [17:0]  norm_s01_c6;
+    reg  [17:0]  norm_s11_c6;
+    reg  [3:0]   scale_c6;
+    reg  [3:0]   scale_c7;
+    reg  [3:0]   scale_c8;
     reg  [4:0]   y_residual_shift_c6;
     reg          y_weight_odd_c6;
     reg  [4:0]   z_residual_shift_c6;
@@ -131,6 +141,26 @@ module ktf_reciprocal (
         z_weight_odd_c6 <= ~scale_z_c5[0];
     end
 
+    // Scale a small S up
+    // The seed units registered the leading ones of S00 and S11 at c5. When
+    // the predictor did not shift S down, the larger diagonal term is brought
+    // to 2^15 <= n < 2^16 by a shift up of 15 minus its leading one, and all
+    // three terms take that shift. The shift is exact, so the determinant of
+    // the unshifted terms and its exponent serve for the gain; only the S
+    // inverse products of the update array take the shifted terms. A
+    // negative diagonal gives a wrong shift here, but s_ok is low then.
+    wire [5:0]  top_c5 = (exponent_y_c5 > exponent_z_c5) ? exponent_y_c5 : exponent_z_c5;
+    wire [3:0]  up_c5 = (s_shift_c5 == 3'd0 && top_c5[5:4] == 2'b00) ? ~top_c5[3:0] : 4'd0;
+
+    always @(posedge clk) begin
+        s00_c5 <= pred_s00;
+        s01_c5 <= pred_s01;
+        s11_c5 <= pred_s11;
+        norm_s00_c6 <= s00_c5 << up_c5;
+        norm_s01_c6 <= s01_c5 << up_c5;
+        norm_s11_c6 <= s11_c5 << up_c5;
+    end
+
     // Form the determinant from the carry-save rows of units 0 and 1, so that
     // its carry chain starts on local flops instead of the unit results.
     wire [35:0] partial_sum = unit_sum[35:0] ^ unit_carry[35:0] ^ unit_sum[71:36];
@@ -154,7 +184,7 @@ module ktf_reciprocal (
         s_ok_c5 <= pred_s_ok;
         s_ok_c6 <= s_ok_c5;
         s_ok_c7 <= s_ok_c6;
-        det_ok_c8 <= s_ok_c7 & ~det_c7[35] & (|det_c7[34:12]);
+        det_ok_c8 <= s_ok_c7 & ~det_c7[35] & (|det_c7[34:0]);
     end
 
     // Normalize the determinant and look up its seed
@@ -167,11 +197,15 @@ module ktf_reciprocal (
     );
 
     // Combine the exponent and the S shift into the gain shift
+    // The determinant of S scaled up by u has the exponent e + 2u, and the
+    // common shift is d - u, so the gain shift is e + d + u - 11 from the
+    // exponent e of the unshifted determinant. d and u are never both
+    // nonzero, so their sum is an OR. The gain shift is signed, -11 to 24.
     always @(posedge clk) begin
-        s_shift_c6 <= s_shift_c5;
-        s_shift_c7 <= s_shift_c6;
-        s_shift_c8 <= s_shift_c7;
-        gain_shift_c9 <= exponent_det_c8 + {3'd0, s_shift_c8} - 6'd11;
+        scale_c6 <= {1'b0, s_shift_c5} | up_c5;
+        scale_c7 <= scale_c6;
+        scale_c8 <= scale_c7;
+        gain_shift_c9 <= exponent_det_c8 + {2'd0, scale_c8} - 6'd11;
     end
 
     // Delay the Newton operands to the cycles that use them again
@@ -331,6 +365,9 @@ module ktf_reciprocal (
     assign z_weight_shift = {1'b1, ~z_weight_odd_c6, z_weight_odd_c6, z_weight_odd_c6};
     assign y_weight = y_weight_c15;
     assign z_weight = z_weight_c15;
+    assign norm_s00 = norm_s00_c6;
+    assign norm_s01 = norm_s01_c6;
+    assign norm_s11 = norm_s11_c6;
     assign det_valid = valid[17];
     assign det_inverse = unit_result[140:124];
     assign gain_shift = gain_shift_c17;

@@ -16,5 +16,5 @@ if ! verilator --binary --timing -Wno-fatal -j 4 --top-module tb_ktf_reciprocal 
     exit 1
 fi
 
-$out/obj/Vtb_ktf_reciprocal +vectors=$out/vectors.hex | tee $out/run.log | grep -v "^- "
+$out/obj/Vtb_ktf_reciprocal +vectors=$out/vectors.hex +normalized=$out/normalized.hex | tee $out/run.log | grep -v "^- "
 grep -q "^UNIT PASS" $out/run.log

@@ -20,6 +20,9 @@ module tb_ktf_reciprocal;
     wire [3:0]  z_weight_shift;
     wire [11:0] y_weight;
     wire [11:0] z_weight;
+    wire [17:0] norm_s00;
+    wire [17:0] norm_s01;
+    wire [17:0] norm_s11;
     wire        det_valid;
     wire [16:0] det_inverse;
     wire [5:0]  gain_shift;
@@ -27,6 +30,7 @@ module tb_ktf_reciprocal;
     wire        s_ok;
 
     reg  [127:0] vectors [0:MAX_VECTORS];
+    reg  [63:0]  normalized [0:MAX_VECTORS];
     integer      issued [0:31];
     integer      count;
     integer      next;
@@ -39,6 +43,7 @@ module tb_ktf_reciprocal;
     integer      seed;
     reg  [67:0]  expected;
     reg  [1023:0] path;
+    reg  [1023:0] norm_path;
 
     ktf_reciprocal dut (
         .clk(clk),
@@ -55,6 +60,9 @@ module tb_ktf_reciprocal;
         .z_weight_shift(z_weight_shift),
         .y_weight(y_weight),
         .z_weight(z_weight),
+        .norm_s00(norm_s00),
+        .norm_s01(norm_s01),
+        .norm_s11(norm_s11),
         .det_valid(det_valid),
         .det_inverse(det_inverse),
         .gain_shift(gain_shift),
@@ -103,6 +111,10 @@ module tb_ktf_reciprocal;
             end
             if (lane_step >= 0) begin
                 expected = vectors[lane_step][125:58];
+                // The normalized S is defined where det_ok is high
+                if (normalized[lane_step][54] && {norm_s11, norm_s01, norm_s00} !== normalized[lane_step][53:0]) begin
+                    fail("normalized S", lane_step);
+                end
                 if (expected[1]) begin
                     checks = checks + 1;
                     if ({z_weight_shift, z_residual_shift, y_weight_shift, y_residual_shift} !== expected[20:3]) begin
@@ -161,8 +173,12 @@ module tb_ktf_reciprocal;
         if (!$value$plusargs("vectors=%s", path)) begin
             path = "build/unit/reciprocal/vectors.hex";
         end
+        if (!$value$plusargs("normalized=%s", norm_path)) begin
+            norm_path = "build/unit/reciprocal/normalized.hex";
+        end
         vectors[0] = 128'd0;
         $readmemh(path, vectors);
+        $readmemh(norm_path, normalized);
         count = vectors[0][31:0] + 1;
         if (count < 2) begin
             $display("no vectors in %0s", path);
