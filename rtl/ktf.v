@@ -270,6 +270,9 @@ module ktf #(
     wire [3:0]   z_weight_shift;
     wire [11:0]  y_weight;
     wire [11:0]  z_weight;
+    wire [17:0]  norm_s00;
+    wire [17:0]  norm_s01;
+    wire [17:0]  norm_s11;
     wire         det_valid;
     wire [16:0]  det_inverse;
     wire [5:0]   gain_shift;
@@ -430,6 +433,9 @@ module ktf #(
         .z_weight_shift   (z_weight_shift),
         .y_weight         (y_weight),
         .z_weight         (z_weight),
+        .norm_s00         (norm_s00),
+        .norm_s01         (norm_s01),
+        .norm_s11         (norm_s11),
         .det_valid        (det_valid),
         .det_inverse      (det_inverse),
         .gain_shift       (gain_shift),
@@ -465,12 +471,10 @@ module ktf #(
         .pred_valid   (pred_valid),
         .step_valid   (step_valid[22:5]),
         .pred_params  (pred_params),
-        .pred_s00     (pred_s00),
-        .pred_s01     (pred_s01),
-        .pred_s11     (pred_s11),
-        .pred_s_shift (pred_s_shift),
-        .pred_s_ok    (pred_s_ok),
         .pred_cov     (pred_cov),
+        .norm_s00     (norm_s00),
+        .norm_s01     (norm_s01),
+        .norm_s11     (norm_s11),
         .det_valid    (det_valid),
         .det_inverse  (det_inverse),
         .gain_shift   (gain_shift),

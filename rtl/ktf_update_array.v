@@ -8,12 +8,11 @@ module ktf_update_array #(
     input  wire         pred_valid,
     input  wire [22:5]  step_valid,
     input  wire [119:0] pred_params,
-    input  wire [17:0]  pred_s00,
-    input  wire [17:0]  pred_s01,
-    input  wire [17:0]  pred_s11,
-    input  wire [2:0]   pred_s_shift,
-    input  wire         pred_s_ok,
     input  wire [269:0] pred_cov,
+
+    input  wire [17:0]  norm_s00,
+    input  wire [17:0]  norm_s01,
+    input  wire [17:0]  norm_s11,
 
     input  wire         det_valid,
     input  wire [16:0]  det_inverse,
@@ -32,7 +31,7 @@ module ktf_update_array #(
 );
 
     // Contract cycles of the inputs
-    localparam S_START = 4;
+    localparam S_START = 6;
     localparam PARAMS_START = 4;
     localparam COV_START = 14;
     localparam DET_START = 17;
@@ -110,10 +109,10 @@ module ktf_update_array #(
     ktf_hold_chain #(.WIDTH(54), .STAGES(S_STAGES)) u_s_chain (
         .clk(clk),
         .load(s_load),
-        .value({pred_s00, 18'd0 - pred_s01, pred_s11}),
+        .value({norm_s00, 18'd0 - norm_s01, norm_s11}),
         .stages(s_word[54*S_STAGES+53:54])
     );
-    assign s_word[53:0] = {pred_s00, 18'd0 - pred_s01, pred_s11};
+    assign s_word[53:0] = {norm_s00, 18'd0 - norm_s01, norm_s11};
 
     ktf_hold_chain #(.WIDTH(120), .STAGES(PARAMS_STAGES)) u_params_chain (
         .clk(clk),
@@ -132,6 +131,8 @@ module ktf_update_array #(
     assign cov_word[269:0] = pred_cov;
 
     // Decode the gain's rounding bit at cycle 17
+    // The gain shift is signed, -11 to 24. A shift of 0 or less rounds
+    // nothing, and gain_shift - 1 then wraps to 52 or more, which leaves no bit.
     wire [37:0] gain_round = 38'd1 << (gain_shift - 6'd1);
 
     ktf_hold_chain #(.WIDTH(62), .STAGES(DET_STAGES)) u_det_chain (
@@ -267,7 +268,7 @@ module ktf_update_array #(
     // Sum, round and saturate the gains
     wire [38*10-1:0] gain_sums;
     wire [6*10-1:0]  gain_shifts;
-    wire [20*10-1:0] gain_highs;
+    wire [31*10-1:0] gain_highs;
 
     genvar g;
     generate
@@ -277,12 +278,14 @@ module ktf_update_array #(
             localparam PAIR_SOURCE = pair_source(g);
             localparam SHIFT_SOURCE = shift_source(g);
             wire [37:0]  sum = gain_sums[38*g +: 38];
+            // The sum is taken 11 places up, so that a gain shift of -11 to 24
+            // is a right shift of 0 to 35.
             wire [5:0]   shift = gain_shifts[6*g +: 6];
-            wire [36:17] high = gain_highs[20*g +: 20];
-            wire [37:0]  shifted = $signed(sum) >>> shift;
-            wire         overflow = |((sum[36:17] ^ {20{sum[37]}}) & high);
+            wire [36:6]  high = gain_highs[31*g +: 31];
+            wire [48:0]  shifted = $signed({sum, 11'd0}) >>> shift;
+            wire         overflow = |((sum[36:6] ^ {31{sum[37]}}) & high);
             wire [17:0]  gain = overflow ? (sum[37] ? 18'h20000 : 18'h1FFFF) : shifted[17:0];
-            wire         unused_shifted = ^shifted[37:18];
+            wire         unused_shifted = ^shifted[48:18];
             wire [17:0]  held;
 
             // Take the sum of an earlier gain whose pair sees the same products
@@ -314,23 +317,24 @@ module ktf_update_array #(
             end
 
             // Decode the shift next to the gain a cycle ahead, once for each
-            // hold stage. The sum saturates where its bits from 17 + shift
-            // upwards differ from its sign.
+            // hold stage, as the right shift of the sum taken 11 places up.
+            // The sum saturates where its bits from 17 + gain shift upwards
+            // differ from its sign.
             if (SHIFT_SOURCE == g) begin : gen_shift
-                wire [5:0]   shift_pass = det_word[62*hold_index(TIME + 1, DET_START) + 17 +: 6];
+                wire [5:0]   shift_pass = det_word[62*hold_index(TIME + 1, DET_START) + 17 +: 6] + 6'd11;
                 reg  [5:0]   shift_q;
-                reg  [36:17] high_q;
+                reg  [36:6]  high_q;
 
                 always @(posedge clk) begin
                     shift_q <= shift_pass;
-                    high_q <= {20{1'b1}} << shift_pass;
+                    high_q <= {31{1'b1}} << shift_pass;
                 end
 
                 assign gain_shifts[6*g +: 6] = shift_q;
-                assign gain_highs[20*g +: 20] = high_q;
+                assign gain_highs[31*g +: 31] = high_q;
             end else begin : gen_shift_shared
                 assign gain_shifts[6*g +: 6] = gain_shifts[6*SHIFT_SOURCE +: 6];
-                assign gain_highs[20*g +: 20] = gain_highs[20*SHIFT_SOURCE +: 20];
+                assign gain_highs[31*g +: 31] = gain_highs[31*SHIFT_SOURCE +: 31];
             end
 
             ktf_hold_chain #(.WIDTH(18), .STAGES(1)) u_hold (
@@ -461,7 +465,7 @@ module ktf_update_array #(
     assign upd_hit = search_word[37*hold_index(LAST, SEARCH_START) + 36];
 
     // Mark the inputs and valid bits that a given MULTIPLIERS leaves unread
-    wire unused_inputs = ^{pred_s_shift, pred_s_ok, valid, step_valid[17], s_word, params_word, cov_word, det_word, search_word, inverse_word, gain_word,
+    wire unused_inputs = ^{valid, step_valid[17], s_word, params_word, cov_word, det_word, search_word, inverse_word, gain_word,
                            param_sum_rows, param_carry_rows, cov_sum_rows, cov_carry_rows};
 
     // List schedule in product order. Each product takes the earliest slot at or

@@ -13,12 +13,10 @@ module tb_ktf_update_array;
     reg          pred_valid = 1'b0;
     reg  [22:5]  step_valid = 18'd0;
     reg  [119:0] pred_params = 120'd0;
-    reg  [17:0]  pred_s00 = 18'd0;
-    reg  [17:0]  pred_s01 = 18'd0;
-    reg  [17:0]  pred_s11 = 18'd0;
-    reg  [2:0]   pred_s_shift = 3'd0;
-    reg          pred_s_ok = 1'b0;
     reg  [269:0] pred_cov = 270'd0;
+    reg  [17:0]  norm_s00 = 18'd0;
+    reg  [17:0]  norm_s01 = 18'd0;
+    reg  [17:0]  norm_s11 = 18'd0;
     reg          det_valid = 1'b0;
     reg  [16:0]  det_inverse = 17'd0;
     reg  [5:0]   gain_shift = 6'd0;
@@ -65,12 +63,10 @@ module tb_ktf_update_array;
         .pred_valid(pred_valid),
         .step_valid(step_valid),
         .pred_params(pred_params),
-        .pred_s00(pred_s00),
-        .pred_s01(pred_s01),
-        .pred_s11(pred_s11),
-        .pred_s_shift(pred_s_shift),
-        .pred_s_ok(pred_s_ok),
         .pred_cov(pred_cov),
+        .norm_s00(norm_s00),
+        .norm_s01(norm_s01),
+        .norm_s11(norm_s11),
         .det_valid(det_valid),
         .det_inverse(det_inverse),
         .gain_shift(gain_shift),
@@ -137,9 +133,11 @@ module tb_ktf_update_array;
             word = (step >= 0) ? vectors[step] : {32{$random(seed)}};
             pred_valid = (step >= 0);
             pred_params = word[119:0];
-            {pred_s11, pred_s01, pred_s00} = word[173:120];
-            pred_s_ok = word[505];
-            pred_s_shift = word[508:506];
+
+            // The reciprocal unit gives the normalized S at c6
+            step = issued[(cycle - 6) & 63];
+            word = (step >= 0) ? vectors[step] : {32{$random(seed)}};
+            {norm_s11, norm_s01, norm_s00} = word[173:120];
 
             step = issued[(cycle - 14) & 63];
             word = (step >= 0) ? vectors[step] : {32{$random(seed)}};
