@@ -64,6 +64,21 @@ def small_s_state(rng):
     return params, cov, settings
 
 
+def tiny_s_state(rng):
+    """Measurement variances of 1 to 64 with small predicted terms, and
+    correlations of 0.999 and above, which the old floor refused."""
+    params, cov, settings = random_state(rng, False)
+    cov = [rng.randint(-8, 8) for _ in range(15)]
+    for index in (0, 5):
+        cov[index] = rng.choice([0, 1, 2, rng.randint(0, 64), rng.randint(0, 4096)])
+    cov[1] = rng.randint(-2, 2)
+    variance_y = rng.randint(1, 64)
+    variance_z = rng.choice([variance_y, rng.randint(1, 64), rng.randint(1, 1 << 16)])
+    rho = rng.choice([0.0, 0.0, 0.999, -0.999, 0.9999, 0.99999, 1.0])
+    settings.update(var_y=variance_y, var_z=variance_z, cov_yz=int(rho * (variance_y * variance_z) ** 0.5))
+    return params, cov, settings
+
+
 def scatter_state(rng):
     """Large slopes and a large scattering setting, with bit 17 of ms_coef set."""
     params, cov, settings = random_state(rng, False)
@@ -85,6 +100,8 @@ def main():
         states.append(small_s_state(rng))
     for _ in range(600):
         states.append(scatter_state(rng))
+    for _ in range(600):
+        states.append(tiny_s_state(rng))
     rng.shuffle(states)
     os.makedirs(OUT, exist_ok=True)
     counts = {"s_ok": 0, "leave": 0, "scatter_full": 0, "ms_high": 0}
@@ -96,17 +113,19 @@ def main():
             fields = [(value, 24) for value in params] + [(value, 18) for value in cov]
             fields += [(settings[key], 18) for key in ("var_y", "var_z", "cov_yz", "ms_coef")]
             inputs.write("%0116x\n" % pack(fields))
-            n00, n01, n11 = pred["s"]
+            # The predictor's bus carries S shifted down only; the shift up
+            # is the reciprocal unit's.
+            n00, n01, n11 = pred["s_bus"]
             fields = [(value, 24) for value in pred["params"]]
             fields += [(int(pred["leave"]), 1), (pred["bin_y"], 2), (pred["bin_z"], 2)]
-            fields += [(n00, 18), (n01, 18), (n11, 18), (pred["s_shift"], 3), (int(pred["s_ok"]), 1)]
+            fields += [(n00, 18), (n01, 18), (n11, 18), (pred["s_down"], 3), (int(pred["s_ok"]), 1)]
             fields += [(value, 18) for value in pred["cov"]]
             outputs.write("%0114x\n" % pack(fields))
             counts["s_ok"] += pred["s_ok"]
             counts["leave"] += pred["leave"]
             counts["scatter_full"] += pred["scatter"] == 131071
             counts["ms_high"] += settings["ms_coef"] >= 1 << 17
-            shifts[pred["s_shift"]] += 1
+            shifts[pred["s_down"]] += 1
     with open(os.path.join(OUT, "predictor_count.hex"), "w") as handle:
         handle.write("%08x\n" % len(states))
     print("vectors %d, s_ok %d, leave %d, saturated scatter %d, ms_coef bit 17 %d, shifts %s"
