@@ -232,17 +232,58 @@ Residual covariance S and its common shift
     s01 = yz + MEAS_COV_YZ
     s11 = zz + MEAS_VAR_Z
 
-    s_shift = least k >= 0 with max(|s00|, |s01|, |s11|) < 2^(16+k)
-    n00, n01, n11 = rnd(s00, s_shift), rnd(s01, s_shift), rnd(s11, s_shift)
+    down    = least k >= 0 with max(|s00|, |s01|, |s11|) < 2^(16+k)
+    c00, c01, c11 = rnd(s00, down), rnd(s01, down), rnd(s11, down)
+    s_ok    = c00 > 0 and c11 > 0
 
-    s_ok   = n00 > 0 and n11 > 0
-    det    = n00 * n11 - n01 * n01
-    det_ok = s_ok and det >= 4096
+    up      = 15 - (bit length of max(c00, c11), minus 1)   if s_ok and down = 0
+              0                                              otherwise
+    n00, n01, n11 = c00 << up, c01 << up, c11 << up
+    s_shift = down - up
+
+    det     = n00 * n11 - n01 * n01
+    det_ok  = s_ok and det > 0
 
 One shift scales all three terms, so ``n`` has ``14 - s_shift`` fraction bits
-and each term is at most ``2^16`` after rounding. ``s_shift`` fits in 3 bits.
-``det`` has ``28 - 2*s_shift`` fraction bits and is at most ``2^32``. The
-floor of 4096 applies to the normalized determinant.
+and ``det`` has ``28 - 2*s_shift``. A large ``S`` is shifted down until every
+term is below ``2^16``. The sums are below ``2^19``, so ``down`` is 0 to 3.
+A small ``S``, one whose terms are all below ``2^16`` (4 length squared), is
+shifted up until its larger diagonal term lies in ``2^15 <= n < 2^16``. A
+diagonal term of 1 takes ``up = 15``, so ``up`` is 0 to 15 and ``s_shift``
+is -15 to 3, 5 bits with sign. The two shifts are never both above 0.
+
+The terms stay within the operands. Each diagonal term is at most ``2^16``
+(a rounding down can reach it). When ``det_ok`` is high, ``n01^2 < n00 *
+n11``, so ``|n01|`` is below the larger diagonal term, and ``det`` is 1 to
+``2^32``. When ``det_ok`` is low, ``n`` is not used.
+
+Which ``S`` are refused
+    ``det_ok`` low makes a found cluster count as a miss (End of a track).
+
+    When ``down = 0``, every term of ``S`` is below ``2^16`` and the shift up
+    is exact, so ``det = 2^(2 up) * (s00 s11 - s01^2)``. ``det_ok`` is then
+    high exactly when ``S`` is positive definite: ``s00 > 0``, ``s11 > 0``
+    and ``s00 s11 > s01^2``. Every ``MEAS_VAR_Y`` and ``MEAS_VAR_Z`` down to 1,
+    and every ``MEAS_COV_YZ`` with any correlation short of 1, is kept on a
+    positive definite predicted covariance. Refused are only an ``S`` with a
+    diagonal term of 0 or less or a determinant of 0 or less, which is not a
+    covariance and has no inverse.
+
+    When ``down`` is 1 to 3, some term of ``S`` is at least ``2^16``, and the
+    rounding by ``down`` places can make a positive definite ``S`` singular.
+    With the rounding errors ``|a|, |b|, |c| <= 2^(down-1)`` of the three
+    terms::
+
+        2^(2 down) det >= s00 s11 - s01^2 - 2^(down-1) (s00 + s11 + 2|s01|) - 2^(2 down - 1)
+
+    Each term is below ``2^(16+down)``, and the larger diagonal term of a
+    positive definite ``S`` is at least ``2^(15+down)``, so ``det`` falls to
+    0 only when ``s00 s11 - s01^2`` is below ``2^-13`` of the square of the
+    larger diagonal term (``2^-13 (1 + 2^-18)`` exactly). That is a
+    correlation above 0.99994 at equal variances, or a ratio of the two
+    variances above 8192 (a diagonal term below ``2^(down-1)``, which
+    rounds to 0 and makes ``s_ok`` low, is one such case). At the 17 bits
+    that the terms keep, such an ``S`` cannot be told from a singular one.
 
 Reciprocal
 ~~~~~~~~~~
@@ -266,6 +307,10 @@ The result ``x`` is about ``2^32 / m``. It is unsigned, at most 65536, and so
 ``2^32 / m``.
 
 The unit is used three times in each step, for ``n00``, ``n11`` and ``det``.
+A value shifted up by ``k`` places has the same mantissa and ``k`` more in
+its exponent. The hardware therefore takes the reciprocals of ``c00``,
+``c11`` and ``c00 * c11 - c01 * c01``, which are exact and below ``2^33``,
+and adds ``up`` or ``2 * up`` to their exponents where it uses them.
 
 Bin address
 ~~~~~~~~~~~
@@ -304,6 +349,11 @@ Each axis has a scale from its diagonal term of ``S``, ``n00`` for ``y`` and
 
 The model writes the weight shift as ``E - 2*((E - 10) >> 1) + 1``, which is
 11 for even ``E`` and 12 for odd ``E``.
+
+``E`` does not depend on ``up``: the exponent of ``n00`` is that of ``c00``
+plus ``up``, and ``s_shift`` has ``up`` less. So ``E`` is the exponent of
+``c00`` (or ``c11``) plus ``down``, 0 to 19, and the weight is that of
+``c00``. The lanes use ``c`` and ``down`` from the predictor directly.
 
 Lane score
 ~~~~~~~~~~
@@ -363,8 +413,28 @@ with ``e + s_shift - 13`` fraction bits. A gain product ``C(i,y) * inv`` then
 has ``e_i + e + s_shift - 6`` fraction bits, and ``gain_shift`` leaves
 ``e_i + 5``. A parameter change ``K * res`` has ``e_i + 17`` fraction bits, and
 ``u_i`` brings it to the parameter's own format. A covariance change has
-``e_i + e_j + 12`` fraction bits, hence the shift of 12. Since ``det`` is at
-least 4096, ``e`` is at least 12 and ``gain_shift`` is at least 1.
+``e_i + e_j + 12`` fraction bits, hence the shift of 12.
+
+Since ``2^e <= det < 2^(e+1)`` and ``x`` is about ``2^(16+e) / det``,
+``inv00`` lies between ``n11`` and ``2 * n11``, and ``|inv01|`` between
+``|n01|`` and ``2 * |n01|``, whatever the size of ``det``. As the larger
+diagonal term of ``n`` is at least ``2^15``, the inverse keeps 16 bits for
+every ``S``, small ones included, and the terms fit 18 bits (``inv00``
+saturates only at ``n11 = 2^16`` with ``x = 2^16``).
+
+The range of ``gain_shift``. ``det`` is 1 to ``2^32``, so ``e`` is 0 to 32.
+When ``down = 0``, ``det`` is ``2^(2 up)`` times an integer of at least 1, so
+``e >= 2 up`` and ``gain_shift = e - up - 11 >= up - 11 >= -11``. When
+``down >= 1``, ``up = 0`` and ``gain_shift >= down - 11 >= -10``. At most it is
+``32 + 3 - 11 = 24``. ``gain_shift`` is therefore -11 to 24, 6 bits with
+sign. A shift of 0 or less rounds nothing and shifts the sum up, ``rnd(x, -k)
+= x * 2^k``, and ``sat`` takes the result. A shift of 0 or less needs
+``det < 2^(11 + up)`` on the normalized scale, an ``S`` within ``2^-19`` of
+singular, whose gains mostly saturate.
+
+The gain sum ``C(i,y) * inv00 + C(i,z) * inv01`` has at most 37 bits with its
+sign, and shifted up by 11 at most 48. The hardware takes the sum 11 places
+up and shifts it right by ``gain_shift + 11``, 0 to 35.
 
 When the update does not run, the predicted parameters and covariance are the
 new state.
@@ -441,17 +511,20 @@ Cycle   Available                                     Bus
 ======  ============================================  =======================
 c2      State before the step and its settings set    ``ctx_*``
 c4      Predicted parameters, leave flag, bin         ``pred_params``,
-        address, normalized ``S``, ``s_shift`` and    ``pred_bin_*``,
-        ``s_ok``. The grid address is decoded in c4   ``pred_s*``
-        and the macros sample it at the end of c4.
-c6      Residual and weight shifts of both axes       ``*_residual_shift``,
-                                                      ``*_weight_shift``
+        address, ``S`` shifted down (``c``),          ``pred_bin_*``,
+        ``down`` and ``s_ok``. The grid address is    ``pred_s*``
+        decoded in c4 and the macros sample it at
+        the end of c4.
+c6      Residual and weight shifts of both axes,      ``*_residual_shift``,
+        and ``n``, ``S`` shifted up from the          ``*_weight_shift``,
+        leading ones that the seed units found in     ``norm_s*``
+        c4
 c7      The eight clusters of the neighbourhood       ``grid_clusters``
 c14     Predicted covariance with scattering          ``pred_cov``
 c15     Lane weights of both axes                     ``y_weight``,
                                                       ``z_weight``
-c17     Reciprocal of ``det``, ``gain_shift``,        ``det_*``,
-        ``det_ok``                                    ``gain_shift``
+c17     Reciprocal of ``det``, ``gain_shift``         ``det_*``,
+        (signed), ``det_ok``                          ``gain_shift``
 c23     Hit and the chosen residuals                  ``search_*``,
                                                       ``residual_*``
 c36 to  New state and the hit flag, at the update     ``upd_*``
