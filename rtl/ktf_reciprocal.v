@@ -142,17 +142,35 @@ module ktf_reciprocal (
     end
 
     // Scale a small S up
-    // The seed units registered the leading ones of S00 and S11 at c5. When
-    // the predictor did not shift S down, the larger diagonal term is brought
-    // to 2^15 <= n < 2^16 by a shift up of 15 minus its leading one, and all
-    // three terms take that shift. The shift is exact, so the determinant of
-    // the unshifted terms and its exponent serve for the gain; only the S
-    // inverse products of the update array take the shifted terms. A
-    // negative diagonal gives a wrong shift here, but s_ok is low then.
-    wire [5:0]  top_c5 = (exponent_y_c5 > exponent_z_c5) ? exponent_y_c5 : exponent_z_c5;
-    wire [3:0]  up_c5 = (s_shift_c5 == 3'd0 && top_c5[5:4] == 2'b00) ? ~top_c5[3:0] : 4'd0;
+    // When the predictor did not shift S down, the larger diagonal term is
+    // brought to 2^15 <= n < 2^16 by a shift up of 15 minus its leading one,
+    // and all three terms take that shift. Both diagonal terms are then
+    // positive and below 2^16 when s_ok is high, so the leading one of their
+    // OR is that of the larger. It is found in c4 and registered, and c5 only
+    // shifts. The shift is exact, so the determinant of the unshifted terms
+    // and its exponent serve for the gain; only the S inverse products of the
+    // update array take the shifted terms. When s_ok is low the shift is of
+    // no use.
+    // A term of 2^16 takes no shift up, as the model has it.
+    wire [16:0] diagonal_or = pred_s00[16:0] | pred_s11[16:0];
+    reg  [3:0]  leading_zeros;
+    reg  [3:0]  up_c5;
+    integer     z;
+
+    always @* begin
+        leading_zeros = 4'd15;
+        for (z = 1; z < 16; z = z + 1) begin
+            if (diagonal_or[z]) begin
+                leading_zeros = 4'd15 - z[3:0];
+            end
+        end
+        if (diagonal_or[16]) begin
+            leading_zeros = 4'd0;
+        end
+    end
 
     always @(posedge clk) begin
+        up_c5 <= (pred_s_shift == 3'd0) ? leading_zeros : 4'd0;
         s00_c5 <= pred_s00;
         s01_c5 <= pred_s01;
         s11_c5 <= pred_s11;
