@@ -309,8 +309,11 @@ The result ``x`` is about ``2^32 / m``. It is unsigned, at most 65536, and so
 The unit is used three times in each step, for ``n00``, ``n11`` and ``det``.
 A value shifted up by ``k`` places has the same mantissa and ``k`` more in
 its exponent. The hardware therefore takes the reciprocals of ``c00``,
-``c11`` and ``c00 * c11 - c01 * c01``, which are exact and below ``2^33``,
-and adds ``up`` or ``2 * up`` to their exponents where it uses them.
+``c11`` and ``c00 * c11 - c01 * c01`` (``det`` shifted down by ``2 * up``,
+1 to ``2^32`` when ``det_ok`` is high), and counts ``up`` and ``2 * up`` into
+their exponents where it uses them: the lane scale needs none (below), and
+the gain shift is ``e + down + up - 11`` with ``e`` the exponent of the
+unshifted ``det``. Only the S inverse products of the update take ``n``.
 
 Bin address
 ~~~~~~~~~~~
@@ -516,9 +519,9 @@ c4      Predicted parameters, leave flag, bin         ``pred_params``,
         decoded in c4 and the macros sample it at
         the end of c4.
 c6      Residual and weight shifts of both axes,      ``*_residual_shift``,
-        and ``n``, ``S`` shifted up from the          ``*_weight_shift``,
-        leading ones that the seed units found in     ``norm_s*``
-        c4
+        and ``n``. The reciprocal unit finds          ``*_weight_shift``,
+        ``up`` from the leading one of                ``norm_s*``
+        ``c00 | c11`` in c4 and shifts in c5.
 c7      The eight clusters of the neighbourhood       ``grid_clusters``
 c14     Predicted covariance with scattering          ``pred_cov``
 c15     Lane weights of both axes                     ``y_weight``,
