@@ -267,7 +267,13 @@ Which ``S`` are refused
     and every ``MEAS_COV_YZ`` with any correlation short of 1, is kept on a
     positive definite predicted covariance. Refused are only an ``S`` with a
     diagonal term of 0 or less or a determinant of 0 or less, which is not a
-    covariance and has no inverse.
+    covariance and has no inverse. Such an ``S`` comes from a predicted
+    covariance that is not positive definite. The rounding of the update
+    can leave one so when the smaller eigenvalue of the measurement
+    covariance, ``MEAS_VAR * (1 - |rho|)`` at equal variances, is a few
+    units of F14 (below about 4 in the model's runs, where the posterior
+    variance along it falls to the last bit of the covariance format); the
+    track's later steps are then refused.
 
     When ``down`` is 1 to 3, some term of ``S`` is at least ``2^16``, and the
     rounding by ``down`` places can make a positive definite ``S`` singular.
@@ -421,9 +427,10 @@ has ``e_i + e + s_shift - 6`` fraction bits, and ``gain_shift`` leaves
 Since ``2^e <= det < 2^(e+1)`` and ``x`` is about ``2^(16+e) / det``,
 ``inv00`` lies between ``n11`` and ``2 * n11``, and ``|inv01|`` between
 ``|n01|`` and ``2 * |n01|``, whatever the size of ``det``. As the larger
-diagonal term of ``n`` is at least ``2^15``, the inverse keeps 16 bits for
-every ``S``, small ones included, and the terms fit 18 bits (``inv00``
-saturates only at ``n11 = 2^16`` with ``x = 2^16``).
+diagonal term of ``n`` is at least ``2^15``, the largest term of the inverse
+has 16 bits for every ``S``, small ones included, where a small ``S`` kept
+only a few before. The terms fit 18 bits (``inv00`` saturates only at ``n11
+= 2^16`` with ``x = 2^16``).
 
 The range of ``gain_shift``. ``det`` is 1 to ``2^32``, so ``e`` is 0 to 32.
 When ``down = 0``, ``det`` is ``2^(2 up)`` times an integer of at least 1, so
@@ -432,8 +439,10 @@ When ``down = 0``, ``det`` is ``2^(2 up)`` times an integer of at least 1, so
 ``32 + 3 - 11 = 24``. ``gain_shift`` is therefore -11 to 24, 6 bits with
 sign. A shift of 0 or less rounds nothing and shifts the sum up, ``rnd(x, -k)
 = x * 2^k``, and ``sat`` takes the result. A shift of 0 or less needs
-``det < 2^(11 + up)`` on the normalized scale, an ``S`` within ``2^-19`` of
-singular, whose gains mostly saturate.
+``s00 s11 - s01^2`` below ``2^(12 - up)`` when ``down = 0`` (so ``up`` is at
+most 11), or ``det`` below ``2^(12 - down)`` otherwise: an ``S`` whose
+determinant is below ``2^(up - 18)`` of the square of its larger diagonal
+term, nearly singular, whose gains mostly saturate.
 
 The gain sum ``C(i,y) * inv00 + C(i,z) * inv01`` has at most 37 bits with its
 sign, and shifted up by 11 at most 48. The hardware takes the sum 11 places
