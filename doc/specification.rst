@@ -597,7 +597,8 @@ Unit                         Function                                         Pl
                              check, buffer states
 ``ktf_cluster_grid``         Eight 256x64 macros and the neighbourhood read    1,200
 ``ktf_candidate_search``     Eight ``ktf_score_lane`` and ``ktf_min_tree``     10,000
-``ktf_reciprocal``           ``det``, three reciprocals, lane scales           7,000
+``ktf_reciprocal``           ``det``, three reciprocals, lane scales,          7,000
+                             the shift of a small ``S`` up
 ``ktf_update_array``         Inverse of ``S``, gain and update on              14,000
                              ``MULTIPLIERS`` multipliers
 ``ktf_track_out``            Head, tail and end-of-event beats                 1,000

@@ -175,7 +175,7 @@ def vector(rng, pred, hit):
     word = params_word | field(n00, 18, 120) | field(n01, 18, 138) | field(n11, 18, 156) | cov_word << 174
     word |= field(inverse, 17, 444) | field(gain_shift, 6, 461) | int(pred["det_ok"]) << 467
     word |= int(hit is not None) << 468 | field(residual_y, 18, 469) | field(residual_z, 18, 487)
-    word |= int(pred["s_ok"]) << 505 | field(pred["s_shift"], 4, 506)
+    word |= int(pred["s_ok"]) << 505 | field(pred["s_down"], 3, 506)
     updated = hit is not None and pred["det_ok"]
     if updated:
         params, cov, _ = model.update(pred, hit[0], hit[1])
