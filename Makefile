@@ -143,6 +143,8 @@ signoff: $(FINAL_STAGE) views final_checks
 # Model, vectors and unit benches
 cases:
 	python3 model/gen_cases.py
+	python3 tests/gen_low_variance.py
+	python3 tests/gen_control_reset.py
 	git diff --exit-code --stat -- tests/cases
 
 model-check:
