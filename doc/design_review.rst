@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the fix that the
 plan or the design now carries, and the bench run or run record that covers it.
 Bench runs are named by their ``+test`` argument. R1 to R21 come from the first
-review of the plan, S1 to S5 from a second one.
+review of the plan, S1 to S5 from a second one, T1 to T3 from cases run on
+the RTL.
 
 First review
 ------------
@@ -70,7 +71,7 @@ First review
        saturating S00 alone gives -5.39e8.
      - Serious
      - S is scaled by one common shift before det is formed, 1/det is a
-       mantissa and a shift, and a det below the floor skips the update.
+       mantissa and a shift, and a det of zero or below skips the update.
      - ``model/check_model.py`` (directed case), ``saturate``
    * - R8
      - Full-width lanes make the block 60,000 to 70,000 cells, and the
@@ -220,6 +221,26 @@ Third review
      - Severity
      - Fix
      - Covered by
+   * - T1
+     - Event 131 has no seeds, and its end-of-event beat waits in the seed
+       input register for the event's clusters. A core reset of 8 cycles
+       clears the register, event 131 then loads into buffer B and is never
+       closed, and after event 132 both links stall with ``STATUS`` at 0x8.
+     - Serious
+     - A beat whose buffer is full with an older event closes that event as
+       its end-of-event beat would, and stays at the head. The track link
+       sends the closed event's tracks and its end-of-event beat.
+     - ``reset_core`` (lost end-of-event rounds)
+   * - T2
+     - ``MEAS_VAR_Y`` = ``MEAS_VAR_Z`` = 16. After the first update ``S`` is
+       (39, 0, 39) with det 1,521, under the floor of 4,096, so clusters in the
+       window count as misses and the track ends with reason 2 at row 40.
+     - Serious
+     - A small ``S`` is shifted up exactly until its larger diagonal term
+       reaches 2^15, the gain shift takes the shift with its sign, and
+       ``det_ok`` needs only det > 0.
+     - ``saturate`` (line tracks at small and correlated variances), unit
+       vectors of the reciprocal and the update array
    * - T3
      - ``WINDOW`` is 0xFFF and ``MAX_MISSES`` 63, and an event's first
        seed-link beat waits for its buffer. ``axi_rst_n`` falls shortly

@@ -273,11 +273,14 @@ Which ``S`` are refused
     diagonal term of 0 or less or a determinant of 0 or less, which is not a
     covariance and has no inverse. Such an ``S`` comes from a predicted
     covariance that is not positive definite. The rounding of the update
-    can leave one so when the smaller eigenvalue of the measurement
-    covariance, ``MEAS_VAR * (1 - |rho|)`` at equal variances, is a few
-    units of F14 (below about 4 in the model's runs, where the posterior
-    variance along it falls to the last bit of the covariance format); the
-    track's later steps are then refused.
+    leaves one so when the posterior variance along the smaller eigenvalue
+    of the measurement covariance falls to the last bits of the covariance
+    format, and the track's later steps are then refused. In the model this
+    is seen for a smaller eigenvalue (``MEAS_VAR * (1 - |rho|)`` at equal
+    variances) of 1 to 5 units of F14, and for ``MEAS_VAR_Y`` =
+    ``MEAS_VAR_Z`` of 1 and 4 with no correlation. It is an open limit of
+    the design, which a positive-semidefinite update or wider covariance
+    formats would remove.
 
     When ``down`` is 1 to 3, some term of ``S`` is at least ``2^16``, and the
     rounding by ``down`` places can make a positive definite ``S`` singular.
