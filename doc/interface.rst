@@ -244,7 +244,8 @@ without sign extension.
 
 The settings (``WINDOW`` to ``MAX_MISSES``) are copied into a set for the
 buffer of an event when the first seed-link beat of that event meets rule 1 at
-the head of the input register. Software that changes the settings for an event
+the head of the input register, that is, at the ``clk`` edge after the one that
+takes the beat if its buffer is already full. Software that changes the settings for an event
 must therefore have each such write's B before it sends the event's first
 seed-link beat.
 Every row step of a track uses the set of its own buffer, so a register write
@@ -293,9 +294,12 @@ working.
 the counters, ``LATENCY_MAX`` and ``STATUS`` are not changed. It also ends any
 AXI transaction. ``axil_awready``, ``axil_wready``, ``axil_arready``,
 ``axil_bvalid`` and ``axil_rvalid`` fall as soon as ``axi_rst_n`` falls. The
-core keeps running on its copied settings. While the core sees the reset, an
-event whose settings are copied takes the reset values, and so does every event
-that starts afterwards until software writes the registers again. The core sees
+core keeps running on its copied settings. An event whose settings are copied
+at the first or second ``clk`` edge after ``axi_rst_n`` falls takes the set from
+before the reset, one copied at the fourth edge or later takes the reset values,
+and one copied at the third edge takes either, since the core's synchronizer may
+see the pin one edge late. Every event that starts afterwards takes the reset
+values until software writes the registers again. The core sees
 the reset before the control registers change and until after they hold their
 reset values, so an event takes either the whole set from before the reset or
 the whole reset set. A write that is under way when ``axi_rst_n`` falls may or
