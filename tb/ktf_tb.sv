@@ -24,7 +24,6 @@ module ktf_tb;
   localparam int SWEEP_BEFORE = 16;
   localparam int SWEEP_LEAD = 20;
   localparam int SWEEP_ANCHOR = 16;
-  localparam int SWEEP_SEEN = 3;
   localparam int SWEEP_FIRST = 160;
   localparam int WRITTEN_SET = 1;
   localparam int RESET_SET = 2;
@@ -281,6 +280,7 @@ module ktf_tb;
   int cluster_round;
   logic [255:0] swept_head;
   bit sweep_reset_done;
+  int sweep_points [2][5];
   int lost_end_jobs [LOST_END_ROUNDS];
   int sweep_source;
   int line_source;
@@ -658,23 +658,76 @@ module ktf_tb;
     label_set[label] = set;
   endfunction
 
-  // Report the set that a swept event took. The core sees axi_rst_n within SWEEP_SEEN cycles of its fall, and copies
-  // the settings no earlier than the edge that takes the first seed-link beat, so a fall that many cycles ahead of that
-  // edge gives the reset values. A fall long after it leaves the written settings.
+  // Count the clk edges from the fall of axi_rst_n to the settings copy, which takes place at the edge after the one that
+  // took the event's first seed-link beat. Edge 1 is the first rising edge strictly after the fall, and a copy at or
+  // before the fall gives zero or less.
+  function automatic int copy_edge_index(input longint fall_time, input longint taken_time);
+    longint copy_time;
+    longint lead;
+    copy_time = taken_time + longint'(period_ps);
+    lead = copy_time - fall_time;
+    if (lead > 0) return int'((lead - 1) / longint'(period_ps)) + 1;
+    return -int'(-lead / longint'(period_ps));
+  endfunction
+
+  // Check the set that a swept event took against the copy edge's index after the fall: the set from before the reset
+  // up to the second edge, either set at the third, the reset values from the fourth. A copy ahead of the fall keeps
+  // the written set, since a control reset never changes an event under way.
   function automatic void note_swept_event(input int label);
     string name;
     string edge_name;
+    string rule;
+    string copy_name;
     longint offset;
+    int index;
+    int phase;
+    int expected;
     offset = label_fall_time[label] - label_taken_time[label];
+    index = copy_edge_index(label_fall_time[label], label_taken_time[label]);
+    phase = jobs[label_job[label]].phase;
     name = label_set[label] == RESET_SET ? "reset values" : label_set[label] == WRITTEN_SET ? "written settings" : "no track";
-    edge_name = jobs[label_job[label]].phase == 0 ? "rises" : "falls";
-    $display("axi_rst_n fell %0d ps from the edge that took the first seed-link beat of event %0d, where axi_clk %s: %s", offset,
-             label, edge_name, name);
-    if (offset <= -longint'(SWEEP_SEEN * period_ps) && label_set[label] != RESET_SET) begin
-      fail($sformatf("event %0d took the %s, though axi_rst_n fell %0d ps before its first seed-link beat", label, name, -offset));
+    edge_name = phase == 0 ? "rises" : "falls";
+
+    // Pick the expected set
+    if (index <= 2) begin
+      expected = WRITTEN_SET;
+      rule = "written settings";
+    end else if (index == 3) begin
+      expected = 0;
+      rule = "either set";
+    end else begin
+      expected = RESET_SET;
+      rule = "reset values";
     end
-    if (offset >= longint'(SWEEP_ANCHOR * period_ps) && label_set[label] != WRITTEN_SET) begin
-      fail($sformatf("event %0d took the %s, though axi_rst_n fell %0d ps after its first seed-link beat", label, name, offset));
+    copy_name = index > 0 ? $sformatf("copy at edge %0d after the fall", index) : "copy ahead of the fall";
+    $display("axi_rst_n fell %0d ps from the edge that took the first seed-link beat of event %0d, where axi_clk %s: %s, expected %s, took %s",
+             offset, label, edge_name, copy_name, rule, name);
+
+    // Compare
+    if (label_set[label] == 0) begin
+      fail($sformatf("event %0d shows no settings set in its tracks, with axi_rst_n %0d ps from its first seed-link beat", label, offset));
+    end else if (expected != 0 && label_set[label] != expected) begin
+      fail($sformatf("event %0d took the %s, though axi_rst_n fell %0d ps from its first seed-link beat, a %s, which gives the %s",
+                     label, name, offset, copy_name, rule));
+    end
+
+    // Tally the point by phase and index
+    sweep_points[phase][index <= 0 ? 0 : index >= 4 ? 4 : index]++;
+  endfunction
+
+  // Each phase of axi_clk must have swept copies at the first, second, third and a later edge after the fall
+  function automatic void check_sweep_points();
+    string edge_names [2] = '{"rises", "falls"};
+    for (int phase = 0; phase < 2; phase++) begin
+      $display("settings-copy sweep where axi_clk %s: %0d copies before the fall, %0d at edge 1, %0d at edge 2, %0d at edge 3, %0d at edge 4 or later",
+               edge_names[phase], sweep_points[phase][0], sweep_points[phase][1], sweep_points[phase][2], sweep_points[phase][3],
+               sweep_points[phase][4]);
+      for (int index = 1; index <= 4; index++) begin
+        if (sweep_points[phase][index] == 0) begin
+          fail($sformatf("settings-copy sweep has no copy at edge %0d%s after the fall where axi_clk %s", index,
+                         index == 4 ? " or later" : "", edge_names[phase]));
+        end
+      end
     end
   endfunction
 
@@ -2065,6 +2118,7 @@ module ktf_tb;
     cluster_round = -1;
     swept_head = '0;
     sweep_reset_done = 1'b1;
+    for (int phase = 0; phase < 2; phase++) for (int index = 0; index < 5; index++) sweep_points[phase][index] = 0;
     expect_framing = 1'b0;
     core_release_edges = 0;
     control_release_edges = 0;
@@ -2256,6 +2310,8 @@ module ktf_tb;
       "reset_control": begin
         for (int r = 0; r < 4; r++) reset_scenario(r, 1'b0, 1'b1);
         quiet_phase(16, "settings-copy sweep");
+        wait_jobs(jobs.size());
+        check_sweep_points();
       end
       "reset_both": for (int r = 0; r < 4; r++) reset_scenario(r, 1'b1, 1'b1);
       "order": begin
