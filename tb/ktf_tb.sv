@@ -1258,6 +1258,23 @@ module ktf_tb;
     sweep_reset_done = 1'b1;
   endtask
 
+  // Read STATUS until the buffer of a swept event reads full. The settings copy is timed from the seed-link beat only
+  // when the beat finds its buffer full, so the sweep's rule rests on this.
+  task automatic wait_buffer_full(input logic [7:0] label);
+    logic [31:0] value;
+    logic [1:0] state;
+    int reads;
+    reads = 0;
+    axi_acquire();
+    do begin
+      read_register(REG_STATUS, value);
+      state = value[2 * (label % 2) +: 2];
+      reads++;
+    end while (state != 2'd2 && reads < 16);
+    axi_release();
+    if (state != 2'd2) fail($sformatf("buffer of event %0d reads state %0d after %0d STATUS reads, expected full", label, state, reads));
+  endtask
+
   // First seed-link beat of a swept event, offered to meet rule 1 at once, SWEEP_LEAD cycles after the reference edge
   task automatic send_swept_beat(input int job, input logic [255:0] beat);
     logic [7:0] label;
@@ -1265,6 +1282,7 @@ module ktf_tb;
     label = jobs[job].label;
     fall = jobs[job].fall_ps;
     while (!label_loaded[label]) @(posedge clk);
+    wait_buffer_full(label);
     repeat (8) @(posedge clk);
     do @(posedge clk); while (axi_clk != (jobs[job].phase == 0));
     sweep_reset_done = 1'b0;
