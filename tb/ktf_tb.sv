@@ -705,9 +705,10 @@ module ktf_tb;
 
     // Compare
     if (label_set[label] == 0) begin
-      fail($sformatf("event %0d shows no settings set in its tracks, with axi_rst_n %0d ps from its first seed-link beat", label, offset));
+      fail($sformatf("event %0d shows no settings set in its tracks, with axi_rst_n falling %0d ps from the edge that took its first seed-link beat",
+                     label, offset));
     end else if (expected != 0 && label_set[label] != expected) begin
-      fail($sformatf("event %0d took the %s, though axi_rst_n fell %0d ps from its first seed-link beat, a %s, which gives the %s",
+      fail($sformatf("event %0d took the %s, though axi_rst_n fell %0d ps from the edge that took its first seed-link beat, a %s, which gives the %s",
                      label, name, offset, copy_name, rule));
     end
 
