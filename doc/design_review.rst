@@ -271,6 +271,11 @@ Third review
        keep them low until the logic is in reset. The constraints bound each
        pin to one ``clk`` cycle at the registers that it reaches, the
        synchronizers' stages alone.
-     - A zero-delay simulation cannot show the race: the closest test is for
-       the bench. The structure is for sign-off ``crossings`` and the
+     - ``reset_control`` (settings-copy sweep). A zero-delay simulation
+       cannot show the race, so the sweep moves the fall of ``axi_rst_n``
+       across the copy edge in quarter cycles at both ``axi_clk`` phases and
+       holds each event to the set that the copy edge's place after the fall
+       gives (Interface, Resets). On the RTL before the fix four falls 230 to
+       938 ps ahead of the beat's edge took the reset values where the old
+       set is required. The structure is for sign-off ``crossings`` and the
        bounds for ``constrained`` and ``slack``, on a layout of this RTL.
