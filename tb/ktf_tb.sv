@@ -246,6 +246,9 @@ module ktf_tb;
   bit flight_ok;
   int b_outstanding;
   int r_outstanding;
+  int ar_offered_behind_r;
+  int ar_taken_behind_r;
+  int write_taken_behind_b;
   int cluster_job;
   int cluster_beat;
   int seed_job;
@@ -397,6 +400,13 @@ module ktf_tb;
       if (r_outstanding == 0) fail("R beat with no read outstanding");
       else r_outstanding--;
     end
+
+    // Count requests that meet a waiting response
+    if (axil_rvalid && !axil_rready && axil_arvalid) begin
+      ar_offered_behind_r++;
+      if (axil_arready) ar_taken_behind_r++;
+    end
+    if (axil_bvalid && !axil_bready && ((axil_awvalid && axil_awready) || (axil_wvalid && axil_wready))) write_taken_behind_b++;
   end
 
   // Beat fields
@@ -2020,6 +2030,9 @@ module ktf_tb;
     flight_ok = 1'b0;
     b_outstanding = 0;
     r_outstanding = 0;
+    ar_offered_behind_r = 0;
+    ar_taken_behind_r = 0;
+    write_taken_behind_b = 0;
     cluster_job = 0;
     cluster_beat = 0;
     seed_job = 0;
@@ -2503,6 +2516,8 @@ module ktf_tb;
     end
     if (need_ready_phases) check_ready_phases();
     if (b_outstanding != 0 || r_outstanding != 0) fail($sformatf("%0d B and %0d R beats missing", b_outstanding, r_outstanding));
+    $display("AXI requests behind a waiting response: %0d AR cycles offered and %0d ARs taken while an R waited, %0d AW or W taken while a B waited",
+             ar_offered_behind_r, ar_taken_behind_r, write_taken_behind_b);
   endtask
 
   initial begin
