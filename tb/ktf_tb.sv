@@ -242,6 +242,7 @@ module ktf_tb;
   int core_epoch;
   int axi_epoch;
   bit axi_lock;
+  bit axi_ready_held;
   bit flight_done;
   bit flight_ok;
   int b_outstanding;
@@ -1353,6 +1354,7 @@ module ktf_tb;
     forever begin
       @(posedge axi_clk);
       #(drive_delay);
+      if (axi_ready_held) continue;
       axil_bready = axi_random_ready ? $urandom_range(2, 0) != 0 : 1'b1;
       axil_rready = axi_random_ready ? $urandom_range(2, 0) != 0 : 1'b1;
     end
@@ -1560,6 +1562,189 @@ module ktf_tb;
     end
   endtask
 
+  // Requests behind a waiting response. These tasks drive axil_bready and axil_rready in place of the ready driver,
+  // so they run with the port held and axi_ready_held set.
+
+  // Offer one request and wait for the edge that takes it, W following AW by the given number of cycles
+  task automatic offer_request(input bit write, input logic [11:0] address, input logic [31:0] data, input int apart,
+                               input bit behind, output bit ok);
+    bit address_done;
+    bit data_done;
+    int edges;
+    address_done = 1'b0;
+    data_done = !write;
+    edges = 0;
+    if (write) begin
+      axil_awaddr = address;
+      axil_wdata = data;
+      axil_wstrb = 4'hF;
+    end else begin
+      axil_araddr = address;
+    end
+    while (!(address_done && data_done) && edges < 12) begin
+      axil_awvalid = write && !address_done;
+      axil_wvalid = write && !data_done && edges >= apart;
+      axil_arvalid = !write && !address_done;
+      @(posedge axi_clk);
+      edges++;
+
+      // Require the earlier response to wait at every edge that may take this request
+      if (behind && !(write ? axil_bvalid && !axil_bready : axil_rvalid && !axil_rready)) begin
+        fail($sformatf("the earlier %s response stopped waiting before the %s of %h was taken", write ? "B" : "R",
+                       write ? "write" : "read", address));
+      end
+
+      if (write ? axil_awvalid && axil_awready : axil_arvalid && axil_arready) address_done = 1'b1;
+      if (write && axil_wvalid && axil_wready) data_done = 1'b1;
+      #(drive_delay);
+    end
+    axil_awvalid = 1'b0;
+    axil_wvalid = 1'b0;
+    axil_arvalid = 1'b0;
+    ok = address_done && data_done;
+    if (ok && write) b_outstanding++;
+    if (ok && !write) r_outstanding++;
+  endtask
+
+  // Wait up to the given number of edges for a response to be offered
+  task automatic wait_response(input bit write, input int limit);
+    int edges;
+    edges = 0;
+    while (!(write ? axil_bvalid : axil_rvalid) && edges < limit) begin
+      @(posedge axi_clk);
+      #(drive_delay);
+      edges++;
+    end
+  endtask
+
+  // Take the waiting response at the next edge
+  task automatic take_response(input bit write, output logic [31:0] data);
+    if (write) axil_bready = 1'b1;
+    else axil_rready = 1'b1;
+    @(posedge axi_clk);
+    data = axil_rdata;
+    if (write && axil_bresp != 2'd0) fail($sformatf("held write answered with response %0d", axil_bresp));
+    if (!write && axil_rresp != 2'd0) fail($sformatf("held read answered with response %0d", axil_rresp));
+    #(drive_delay);
+    axil_bready = 1'b0;
+    axil_rready = 1'b0;
+  endtask
+
+  // Two requests of one kind, the second taken while the response of the first waits. That response is held for
+  // the given number of cycles after the second is taken. The second must be carried out at the edge that takes
+  // the first response, so its own response is offered from that edge on.
+  task automatic held_pair(input bit write, input logic [11:0] first_address, input logic [31:0] first_data,
+                           input logic [11:0] second_address, input logic [31:0] second_data, input int hold,
+                           output logic [31:0] first_read, output logic [31:0] second_read, output bit ok);
+    string kind;
+    string response;
+    bit taken;
+    kind = write ? "write" : "read";
+    response = write ? "B" : "R";
+    ok = 1'b0;
+    first_read = '0;
+    second_read = '0;
+
+    // Send the first request and let its response wait
+    offer_request(write, first_address, first_data, 0, 1'b0, taken);
+    if (!taken) begin
+      fail($sformatf("first %s of %h was not taken within 12 cycles", kind, first_address));
+      return;
+    end
+    wait_response(write, 4);
+    if (!(write ? axil_bvalid : axil_rvalid)) begin
+      fail($sformatf("no %s for the %s of %h within 4 cycles", response, kind, first_address));
+      return;
+    end
+
+    // Send the second request behind the waiting response
+    offer_request(write, second_address, second_data, write ? 2 : 0, 1'b1, taken);
+    if (!taken) begin
+      fail($sformatf("%s of %h was not taken within 12 cycles while the %s of the %s of %h waited", kind, second_address,
+                     response, kind, first_address));
+      return;
+    end
+
+    // Hold the first response
+    repeat (hold) @(posedge axi_clk);
+    #(drive_delay);
+
+    // Take the first response and expect the second one from that edge on
+    take_response(write, first_read);
+    if (!(write ? axil_bvalid : axil_rvalid)) begin
+      fail($sformatf("no %s for the %s of %h taken behind a waiting %s, at the edge that took that %s", response, kind,
+                     second_address, response, response));
+      wait_response(write, 8);
+      if (!(write ? axil_bvalid : axil_rvalid)) begin
+        fail($sformatf("the %s of %h taken behind a waiting %s was never answered", kind, second_address, response));
+        return;
+      end
+    end
+
+    // Hold the second response for two cycles, then take it
+    repeat (2) @(posedge axi_clk);
+    #(drive_delay);
+    take_response(write, second_read);
+
+    // Expect no further response
+    if (write) axil_bready = 1'b1;
+    else axil_rready = 1'b1;
+    repeat (6) begin
+      @(posedge axi_clk);
+      if (write ? axil_bvalid : axil_rvalid) fail($sformatf("a third %s after two %ss", response, kind));
+    end
+    #(drive_delay);
+    axil_bready = 1'b0;
+    axil_rready = 1'b0;
+    ok = 1'b1;
+  endtask
+
+  // Write WINDOW twice, the second while the first B waits, then read ID and WINDOW, the second while the R of ID
+  // waits. Each pair must be answered once per request and in order.
+  task automatic held_response_check(input int hold);
+    logic [31:0] first_value;
+    logic [31:0] second_value;
+    logic [31:0] first_read;
+    logic [31:0] second_read;
+    bit ok;
+    first_value = $urandom & FIELD_MASKS[0];
+    second_value = first_value ^ 32'h5A5;
+    $display("holding B and R for %0d cycles while a second request of each kind is taken, cycle %0d", hold, cycle);
+    axi_ready_held = 1'b1;
+    @(posedge axi_clk);
+    #(drive_delay);
+    axil_bready = 1'b0;
+    axil_rready = 1'b0;
+
+    // Write behind a waiting B
+    held_pair(1'b1, REG_WINDOW, first_value, REG_WINDOW, second_value, hold, first_read, second_read, ok);
+    if (ok) begin
+      shadow_write(REG_WINDOW, first_value, 4'hF);
+      shadow_write(REG_WINDOW, second_value, 4'hF);
+      $display("two writes of WINDOW answered in turn, the second taken behind a B held for %0d cycles", hold);
+    end
+
+    // Read behind a waiting R
+    if (ok) held_pair(1'b0, REG_ID, 32'd0, REG_WINDOW, 32'd0, hold, first_read, second_read, ok);
+    if (ok) begin
+      if (first_read[31:8] != 24'h4B5446 || int'(first_read[7:0]) != multipliers) begin
+        fail($sformatf("first of two held reads, of ID, returned %h", first_read));
+      end
+      if (((second_read ^ second_value) & FIELD_MASKS[0]) != 0) begin
+        fail($sformatf("read of WINDOW behind a waiting R returned %h, expected %h from the later of two writes", second_read,
+                       second_value));
+      end
+      $display("reads of ID and WINDOW behind a held R returned %h and %h", first_read, second_read);
+    end
+
+    // Drain whatever a failed pair left
+    axil_bready = 1'b1;
+    axil_rready = 1'b1;
+    repeat (4) @(posedge axi_clk);
+    #(drive_delay);
+    axi_ready_held = 1'b0;
+  endtask
+
   // Register writes while an event runs
   task automatic disturb_settings(input logic [7:0] label);
     logic [31:0] value;
@@ -1580,6 +1765,7 @@ module ktf_tb;
       if (((value ^ shadow[i]) & FIELD_MASKS[i]) != 0) fail($sformatf("register %h reads %h after a write of %h", address, value, shadow[i]));
     end
     write_read_together(REG_WINDOW, $urandom, "during an event");
+    held_response_check($urandom_range(6, 3));
     axi_release();
   endtask
 
@@ -2026,6 +2212,7 @@ module ktf_tb;
     core_epoch = 0;
     axi_epoch = 0;
     axi_lock = 1'b0;
+    axi_ready_held = 1'b0;
     flight_done = 1'b0;
     flight_ok = 1'b0;
     b_outstanding = 0;
