@@ -133,6 +133,7 @@ module ktf_tb;
   bit resend_remainder;
   int min_checked;
   bit need_interleave;
+  bit need_read_behind;
   longint cycle_limit;
 
   // Vectors of the loaded cases
@@ -1477,6 +1478,53 @@ module ktf_tb;
     axi_access(1'b0, 12'd0, 32'd0, 4'd0, 1'b1, address, 1'b0, data, write_edge, read_edge, ok);
   endtask
 
+  // Read several registers, each AR offered as soon as the one before is taken, without waiting for its R
+  task automatic axi_read_queue(input logic [11:0] addresses [$], output logic [31:0] values [$], output bit ok);
+    int epoch;
+    int edges;
+    int taken;
+    int answered;
+    epoch = axi_epoch;
+    values.delete();
+    taken = 0;
+    answered = 0;
+    edges = 0;
+    ok = 1'b0;
+    @(posedge axi_clk);
+    #(drive_delay);
+    if (axi_epoch != epoch || !axi_rst_n) return;
+    while (answered < addresses.size() && axi_epoch == epoch) begin
+      axil_arvalid = taken < addresses.size();
+      if (axil_arvalid) axil_araddr = addresses[taken];
+      @(posedge axi_clk);
+      edges++;
+      if (axi_epoch != epoch) break;
+
+      // Collect the R beats in the order of the reads
+      if (axil_rvalid && axil_rready) begin
+        if (answered >= taken) begin
+          fail("R beat with none of the queued reads waiting");
+        end else begin
+          if (axil_rresp != 2'd0) fail($sformatf("read of %h answered with response %0d", addresses[answered], axil_rresp));
+          values.push_back(axil_rdata);
+          answered++;
+        end
+      end
+      if (axil_arvalid && axil_arready) begin
+        taken++;
+        r_outstanding++;
+      end
+
+      #(drive_delay);
+      if (edges > 400) begin
+        fail($sformatf("%0d queued reads timed out with %0d answered", addresses.size(), answered));
+        break;
+      end
+    end
+    axil_arvalid = 1'b0;
+    ok = answered == addresses.size() && axi_epoch == epoch;
+  endtask
+
   // Read one register, failing on an aborted access
   task automatic read_register(input logic [11:0] address, output logic [31:0] data);
     bit ok;
@@ -1533,7 +1581,9 @@ module ktf_tb;
   // Background control traffic
   task automatic axi_noise_driver();
     logic [31:0] value;
+    logic [31:0] values [$];
     logic [11:0] address;
+    logic [11:0] addresses [$];
     int kind;
     bit ok;
     forever begin
@@ -1542,11 +1592,16 @@ module ktf_tb;
       axi_acquire();
       kind = $urandom_range(5, 0);
       if (kind < 3) begin
-        address = 12'(4 * $urandom_range(11, 0));
-        axi_read(address, value, ok);
-        if (ok && address == REG_ID && value[31:8] != 24'h4B5446) fail($sformatf("ID reads %h", value));
-        if (ok && address >= 12'h004 && address <= 12'h018 && ((value ^ shadow[address[11:2] - 1]) & FIELD_MASKS[address[11:2] - 1]) != 0) begin
-          fail($sformatf("register %h reads %h, expected %h", address, value, shadow[address[11:2] - 1] & FIELD_MASKS[address[11:2] - 1]));
+        addresses.delete();
+        repeat ($urandom_range(3, 1)) addresses.push_back(12'(4 * $urandom_range(11, 0)));
+        axi_read_queue(addresses, values, ok);
+        for (int n = 0; ok && n < values.size(); n++) begin
+          address = addresses[n];
+          value = values[n];
+          if (address == REG_ID && value[31:8] != 24'h4B5446) fail($sformatf("ID reads %h", value));
+          if (address >= 12'h004 && address <= 12'h018 && ((value ^ shadow[address[11:2] - 1]) & FIELD_MASKS[address[11:2] - 1]) != 0) begin
+            fail($sformatf("register %h reads %h, expected %h", address, value, shadow[address[11:2] - 1] & FIELD_MASKS[address[11:2] - 1]));
+          end
         end
       end else if (kind < 5) begin
         address = 12'(4 * $urandom_range(1023, 13));
@@ -2440,6 +2495,10 @@ module ktf_tb;
         $fatal(1, "unknown test");
       end
     endcase
+
+    // Require the background reads to meet a waiting R
+    need_read_behind = axi_noise;
+
     cycle_limit = 60000;
     foreach (jobs[j]) cycle_limit += 3000 + 48 * jobs[j].steps;
   endtask
@@ -2705,6 +2764,7 @@ module ktf_tb;
     if (b_outstanding != 0 || r_outstanding != 0) fail($sformatf("%0d B and %0d R beats missing", b_outstanding, r_outstanding));
     $display("AXI requests behind a waiting response: %0d AR cycles offered and %0d ARs taken while an R waited, %0d AW or W taken while a B waited",
              ar_offered_behind_r, ar_taken_behind_r, write_taken_behind_b);
+    if (need_read_behind && ar_taken_behind_r == 0) fail("the background reads never had an AR taken while an R waited");
   endtask
 
   initial begin
