@@ -9,15 +9,18 @@ Scapolite-KTF specification. The ports, beat formats, registers and resets are
 given in Scapolite-KTF interface.
 
 The block is not signed off. The views described here are written from the
-final layout, that of the third ECO of commit ``fe8cd46`` (``6_final.odb`` of
-the ``eco3`` variant), built on the first and second ECOs' layouts
-(``ab86aa5``, ``7f06abe``) from the layout that the stage inputs of
-``560a299`` built. On that layout sign-off measured setup at -36.8 ps (SS) on
+last routed layout, that of the third ECO of commit ``fe8cd46``, whose RTL
+(``5db9d0b``) predates the mends of seed intake, the resets and the scaling of
+``S`` at ``2029c73``. They do not match the current RTL: its reset
+synchronizers have two more stages each, the core has a synchronizer of
+``axi_rst_n`` of its own, and the reciprocal and update array changed. The
+layout of the current RTL is being built, and the views will be written again
+from it. On the ``fe8cd46`` layout sign-off measured setup at -36.8 ps (SS) on
 3 endpoints and hold at -15.3 ps (FF) on 2, with 40 pins over the slew limit
-at SS, and found no routing, GDS-rule, LVS or clock miss
-(``--only slack,clocks,electrical,routing,drc,lvs``). The views carry that
-layout's timing. Unless a figure names another source, it was measured on
-that layout by the view sessions of ``make views``.
+at SS, and found no routing, GDS-rule, LVS or clock miss. Unless a figure
+names another source, it was measured on that layout by the view sessions of
+``make views``. The rules of this document (resets, clocks, test and the
+ports) follow the current RTL.
 
 The views
 ---------
@@ -354,31 +357,32 @@ clears at once.
 Test
 ----
 
-Every flop except those of the two reset synchronizers is on one of nine scan
+Every flop except the first two stages of each reset synchronizer and the two
+stages of the core's synchronizer of ``axi_rst_n`` is on one of nine scan
 chains, stitched by placement. The chains start and end on the south edge.
 
 ==================  ===========  ======  =====================
 Chain               Clock        Flops   ``scan_out`` against
                                          ``scan_in``
 ==================  ===========  ======  =====================
-0, 2, 5             ``clk``      2,151   inverted
-1, 3, 4, 6, 7       ``clk``      2,152   true
-8                   ``axi_clk``  173     inverted
+0, 1, 3, 4, 6       ``clk``      2,165   inverted
+2, 5, 7             ``clk``      2,166   true
+8                   ``axi_clk``  176     true
 ==================  ===========  ======  =====================
 
 The scan flops have only an inverted output, so a chain with an odd number of
-flops inverts. Every chain was shifted on the final netlist by the project's
-final checks on the layout of ``fe8cd46``, each flop in its listed place on every shift.
+flops inverts. Every chain was shifted on the placed netlist of the current
+RTL by the project's own checks, each flop in its listed place on every shift.
 
 Hold ``test_mode`` high for the whole scan session and drive ``scan_en`` high
 to shift, with both clocks at the shift rate of 4 ns. ``scan_en`` also opens
 every clock gate, so shift needs no other clock control. ``test_mode``
-bypasses both reset synchronizers, so the tester drives each reset pin
+bypasses every reset synchronizer, so the tester drives each reset pin
 directly between shift cycles. In functional operation hold both low.
 
 Change ``scan_en`` and ``test_mode`` only while the clocks run at the shift
 rate, and give each one shift period to settle before the next clock edge.
-The enable reaches 17,386 scan flops and every clock gate through a
+The enable reaches 17,499 scan flops and every clock gate through a
 buffer tree that is built for that period, not for a functional cycle.
 
 Reading the block

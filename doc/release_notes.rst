@@ -7,16 +7,11 @@ completed at release, when the block is signed off.
 Status
 ------
 
-The hand-off is written from the final layout, that of the third ECO of
-commit ``fe8cd46``, built on the first and second ECOs' layouts (``ab86aa5``,
-``7f06abe``) from the layout that the stage inputs of ``560a299`` built. That
-layout is not signed off. Sign-off on it (``--only
-slack,clocks,electrical,routing,drc,lvs``) passes routing, clocks, the GDS
-rules and LVS; setup misses by 36.8 ps (SS) on 3 endpoints, hold by 15.3 ps
-(FF) on 2, and 40 pins exceed the slew limit at SS. The whole run, with the
-release bars, has not been made on it. The views are complete and read back,
-so that you can start integration with them, but their timing is that of a
-layout that still misses.
+The hand-off folder was last written from the third ECO's layout of commit
+``fe8cd46``, whose RTL (``5db9d0b``) predates the mends of seed intake, the
+resets and the scaling of ``S`` at ``2029c73``, so it does not match the
+current RTL. The layout of the current RTL is being built, and the hand-off
+will be written again from it. The block is not signed off.
 
 Contents
 --------

@@ -924,7 +924,8 @@ used on critical paths only, for at most 25% of the cells.
 Test
 ----
 
-Every flop is on a scan chain except those of the reset synchronizers. There
+Every flop is on a scan chain except the first two stages of each reset
+synchronizer and the core's synchronizer of ``axi_rst_n``. There
 are eight core chains on ``clk`` and one control chain on ``axi_clk``. No
 chain crosses between the clocks, so no lockup latch is needed. The chains are
 stitched by placement after global placement, and each starts and ends at the
