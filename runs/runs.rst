@@ -59,6 +59,13 @@ eco2                 7f06abe  sign-off        -12.1     -12       -15.4    -    
 eco3                 08d33d7  detailed route  -94.6     -111      -49.6    -         0    -
 eco3                 fe8cd46  detailed route  -36.8     -88       -15.3    -         0    -
 eco3                 fe8cd46  sign-off        -36.8     -88       -15.3    -         0    -
+mended_rtl           2029c73  synthesis       -         -         -        -         -    22,652
+mended_rtl           2029c73  global place    -34.6     -245      -        -         -    -
+mended_rtl           2029c73  place repair    -19.1     -24       -        -         -    -
+mended_rtl           2029c73  clock tree      +0.2      0         +15.0    -         -    -
+mended_rtl           2029c73  global route    -40.6     -49       -34.7    76        -    -
+mended_rtl           2029c73  detailed route  -         -         -        -         0    -
+mended_rtl           2029c73  sign-off        -14.4     -81       -36.9    -         0    -
 ===================  =======  ==============  ========  ========  =======  ========  ===  ==========
 
 Overflow is the share of global-placement tiles whose routing estimate
@@ -70,7 +77,11 @@ reports, macros included. The context_arrangement rows are the arrangement
 with the second context macro turned to MY. The global route row of
 closure_flow is timed in the flow's own mode after its setup repair, where its
 hold repair was stopped, and so is that of route_third, whose hold figure is
-the repair's own, with its 15 ps margin. The global route row of route_fourth is timed in
+the repair's own, with its 15 ps margin. The mended_rtl rows are the layout of the current RTL, built by
+the flow's own stages with no ECO: its place repair, clock tree and global
+route rows are the flow's own mode (the clock tree's hold is the repair's
+result against its 15 ps margin), and its sign-off row gives setup at the
+register endpoints, without the outputs, whose worst is -65.6 ps. The global route row of route_fourth is timed in
 sign-off's functional mode (``make grt_timing``), and its sign-off row is the
 routed layout before the ECO (``-D variant=base``). The sign-off row of
 eco_reroute is the layout after the ECO, whose detailed route drops every

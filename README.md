@@ -10,106 +10,118 @@ OpenROAD-flow-scripts and the Tcl hooks in `flow/`, and aimed at 1.06 GHz
 
 ![Routed layout](runs/ktf_route.png)
 
-**The block is not signed off.** The picture above is the final layout,
-that of the third ECO (`make eco3`, `fe8cd46`, runs/eco3.rst), built on the
-second and first ECOs' layouts (`7f06abe`, `ab86aa5`) from the layout of the
-current RTL (`5db9d0b`) that the stage inputs of `560a299` built. Sign-off's
-run on it (`--only slack,clocks,electrical,routing,drc,lvs`, at `fe8cd46`)
-passes routing (no violation, short or open), clocks (every port register
-within its band, clock slew at most 49.5 ps at TT), the GDS rules and LVS.
-Open are setup, missed by 36.8 ps at SS on 3 endpoints (TNS -0.088 ns), hold,
-missed by 15.3 ps at FF on 2 endpoints (met at TT and SS), and slew, 40 pins
-over the limit at SS (worst 913.9 ps). Two of the setup misses and the worst
-slews come from this round's own buffers: a slew buffer that drives spread
-loads more slowly than the old driver did, and a hold buffer that its mend
-placed at a macro's corner rather than beside the pin. Further runs of
-single checks on it (`--only`, runs/eco3.rst) pass power (106.5 mW at TT, an
-estimate), IR drop (1.38% VDD, 1.29% VSS), gate-level simulation,
-equivalence, crossings, structure, placement, macros, grid, size, rtl,
-corners, parasitics, sdc, constrained and exceptions: every check but
-slack and electrical passes on it, goals apart, which a run of single
-checks cannot judge. A whole `signoff` run of this layout, with the release bars,
-has not been made; the last whole run,
-of the first ECO's layout (`ab86aa5`), ended SIGNOFF FAIL with 24 checks
-passed, LVS, the GDS rules, IR drop, power, equivalence and gate-level
-simulation among them (figures in `runs/signoff.csv`). The views are written from
-the final layout and read back, and every own final check passes on it.
+**The block is not signed off.** The RTL changed at `2029c73`, which mends
+three defects: seed intake now closes an event whose end-of-event beat a core
+reset lost, so that both links resume; a small residual covariance `S` is
+scaled up exactly rather than refused under a determinant floor; and each
+reset reaches the logic of its domain on clock edges, with the core seeing
+`axi_rst_n` through a synchronizer of its own, so that an event takes either
+the whole old settings set or the reset values (runs/mended_rtl.rst). The
+layout was built again from that RTL on the fixed outline by the flow's own
+stages (`make finish`) and routed once, with no ECO. On it sign-off
+misses setup by 14.4 ps at SS on 14 register endpoints and by 65.6 ps on the
+output `trk_data[74]` (6 outputs), hold by 36.9 ps at FF on 22 endpoints
+behind the write-back gate's clock, and slew on 120 pins at SS, worst 720.9 ps
+on scan-enable pins and most of the rest at the inputs of the repair's wire
+buffers (`--only` runs, runs/mended_rtl.rst). Clocks fail too: 4 of 849 port
+registers lie beyond the 47.15 ps band at SS (worst 74.2 ps late), and 3
+clock pins see 160.9 ps of slew at TT. Sign-off passes routing (no violation,
+short or open), the GDS rules and LVS on it. The picture above is that
+layout.
 
-The ECOs work on the routed database. The first (`make eco`, runs/eco_reroute.rst)
-repairs timing and then routes the whole block again, which moved slack by
-up to 25 ps. The second (`make eco2`, runs/eco2.rst) routes only the nets
-that it changes, keeping the wires of the other 118,953; its router counted
-167 markers, of which sign-off confirms 10 shorts where new hold buffers lie
-under kept wires. The third frees the kept nets with M1 or M2 wires over its
-new cells and routes them again on the guides of the route that drew them;
-its first run, whose global route knew no kept wire, sent freed nets round
-the block and is not used (runs/eco3.rst).
+The routed layouts of the earlier RTL (`5db9d0b`), the last of them the third
+ECO's (`fe8cd46`, runs/eco3.rst), do not describe the current block. The ECO
+scripts that repaired them net by net are kept in `flow/eco`, outside the
+build and CI, and run at `e7494e8`.
 
 **RTL freeze.** The RTL of `07deb43` was frozen, and the outline is fixed from
 its synthesis: a core of 249.48 x 166.32 um in a die of 253.80 x 170.64 um
-(43,309 um2), now a locked goal. The RTL has changed in two places since,
-each after a timing report: the track link sends from a two-entry queue
-(`293d45e`), and the seed intake's input gate no longer sees `seed_valid`
-(`5db9d0b`). Both keep the freeze's outline and interfaces. The freeze is not declared again at a new commit,
-because the helix step of the predictor, which belongs to the same freeze, is
-not merged (below).
+(43,309 um2), now a locked goal. The RTL has changed since, each time keeping
+the outline and the ports: the track link sends from a two-entry queue
+(`293d45e`), the seed intake's input gate no longer sees `seed_valid`
+(`5db9d0b`), and the three mends above (`2029c73`). The freeze is not declared
+again at a new commit, because the helix step of the predictor, which belongs
+to the same freeze, is not merged (below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Row-step throughput | 8 cycles per step | 7.999 | sign-off `bench`, `560a299` |
-| Row-step latency | write-back by c40 | 39 cycles | sign-off `bench`, `560a299` |
-| Setup at SS, placed | 0 | +1.3 ps after the placement repair (flow's functional mode, derates and uncertainty) | `make ci`, `5db9d0b` |
-| Setup at SS, global routes | 0 | -1.7 ps in sign-off's functional mode after the repair, 3 endpoints (-118.8 ps in the flow's mode before it) | runs/route_fourth.rst, `2b36691` |
-| Hold at FF, global routes | 0 | -0.7 ps in sign-off's functional mode, 1 endpoint, after 991 hold buffers | runs/route_fourth.rst, `2b36691` |
-| Global routing | no overflow | 117 tracks after the first route, 106 on M6, in a few gcells; the detailed route cleared them | runs/route_fourth.rst, `2b36691` |
-| Setup at SS, routed | 0 | -29.0 ps, 116 endpoints (101 from the seed intake's late gated clock) | sign-off `slack`, `560a299` |
-| Hold at SS and FF, routed | 0 | -11.5 ps at SS (1 endpoint), -8.6 ps at FF (4 endpoints) | sign-off `slack`, `560a299` |
-| Setup at SS, final layout | 0 | -36.8 ps, 3 endpoints, TNS -0.088 ns (-23.6 ps on 91 after the first ECO, -12.1 ps on 1 after the second) | sign-off `slack` (`--only`), `fe8cd46` |
-| Hold, final layout | 0 | -15.3 ps at FF on 2 endpoints; met at TT (+15.3 ps) and SS (+25.4 ps) | sign-off `slack` (`--only`), `fe8cd46` |
-| Detailed routing | no violation | no violation, short or open, no signal net above M7, 891,656 um of signal wire; GDS rules 0 on 94 windows; LVS passed | sign-off `routing`, `drc`, `lvs` (`--only`), `fe8cd46` |
-| Port registers against the mean clock arrival | within 47.15 ps | 0 of 849 over at SS, TT and FF (worst `u_intake.beat[216]`, 36.3 ps early at SS); clock slew at most 49.5 ps at TT | sign-off `clocks` (`--only`), `fe8cd46` |
-| Slew, final layout | 320 ps | 40 pins over at SS, 32 at TT, 28 at FF, worst 913.9 ps (227 at SS after the first ECO, 221 after the second) | sign-off `electrical` (`--only`), `fe8cd46` |
-| axi_clk tree against the core tree | within 30 ps of its mean | 446.1 against 434.5 ps at SS, +11.7 ps, routed final layout | final checks, `fe8cd46` layout |
-| Scan | 8 core chains and 1 AXI chain | 8 of 2,152 flops, 1 of 173, each flop in its place on every shift of the routed netlist | final checks, `fe8cd46` layout |
-| Sliced registers off their place | 0 | 0 of 1,269, routed | final checks, `fe8cd46` layout |
-| SLVT share | at most 25% | 4.2% (5,017 of 120,693 cells), routed | final checks, `fe8cd46` layout |
-| Flops and clock cells LVT | all | 0 SLVT flops, buffers, gates or dummy loads in the clock trees | final checks, `fe8cd46` layout |
-| Static IR drop | 3% | 1.38% VDD (9.6 mV), 1.29% VSS (9.0 mV); power 106.5 mW at TT on the workload (estimate) | sign-off `ir`, `power` (`--only`), `fe8cd46` |
-| Size | about 50,000 placed cells (sign-off allows 75,000 synthesized) | missed: 104,279 synthesized (22,556 um2 with the macros), 120,693 placed on the final layout | `make ci`, `5db9d0b`; final checks, `fe8cd46` layout |
-| Outline | 253.80 x 170.64 um die | 249.48 x 166.32 um core, 58.5% placed, 62.1% routed | `make ci`, `5db9d0b`; final checks, `fe8cd46` layout |
-| Line and branch coverage | 90% | 100% and 99.6% | sign-off `coverage`, `560a299` |
-| Mutants caught | 85%, 70% of control | 28 of 30, 19 of 20 control | sign-off `mutants`, `560a299` |
+| Row-step throughput | 8 cycles per step | 8.0 | sign-off `bench`, `3563b31` |
+| Row-step latency | write-back by c40 | 39 cycles | sign-off `bench`, `3563b31` |
+| Setup at SS, placed | 0 | -19.1 ps after the placement repair (flow's functional mode, derates and uncertainty) | `make place`, `2029c73` |
+| Setup and hold, clock tree | 0 | setup +0.2 ps after the repair, hold met with its 15 ps margin (9,795 hold buffers) | `make cts`, `2029c73` |
+| Setup at SS, global routes | 0 | -40.6 ps, TNS -49.1 ps after the repair, flow's functional mode (-155.5 ps before it); the one output `trk_data[74]` was left at -80.0 ps by the setup repair | `make grt`, `2029c73` |
+| Hold, global routes | 0 | -34.7 ps at FF, -2.5 ps at SS after 11,647 hold buffers, behind the write-back gate's clock | `make grt`, `2029c73` |
+| Global routing | no overflow | 76 tracks after the first route, at most 7 in a gcell, left to the detailed route | `make grt`, `2029c73` |
+| Setup at SS, routed | 0 | -14.4 ps on 14 register endpoints (TNS -0.081 ns); outputs -65.6 ps on `trk_data[74]`, 6 outputs (-0.102 ns); TT -6.5 ps on 1 output | sign-off `slack` (`--only`), `2029c73` layout |
+| Hold, routed | 0 | -36.9 ps at FF on 22 endpoints (TNS -0.302 ns), -17.1 ps at TT on 3, met at SS | sign-off `slack` (`--only`), `2029c73` layout |
+| Detailed routing | no violation | no violation, short or open, about 890,700 um of signal wire; GDS rules and LVS passed | sign-off `routing`, `drc`, `lvs` (`--only`), `2029c73` layout |
+| Port registers against the mean clock arrival | within 47.15 ps | 4 of 849 over at SS (worst `u_context.ctx_word[265]`, 74.2 ps late), 4 at TT, 3 at FF; clock slew 160.9 ps at TT on 3 pins, over the 60 ps limit | sign-off `clocks` (`--only`), `2029c73` layout |
+| Slew | 320 ps | 120 pins over at SS, 102 at TT, 99 at FF, worst 720.9 ps on `u_intake.beat[231]`'s scan enable | sign-off `electrical` (`--only`), `2029c73` layout |
+| axi_clk tree against the core tree | within 30 ps of its mean | 427.0 against 416.7 ps at SS (+10.3 ps) in the tree's estimate, but 444.1 against 495.6 ps (-51.5 ps) on the global routes, where the clk root net `delaynet_3_clk` detoured over 5.97 times its half-perimeter | `make cts`, `make grt`, `2029c73` |
+| Scan | 8 core chains and 1 AXI chain | 8 of 2,165 or 2,166 flops and 1 of 176, each flop in its place on every shift of the placed netlist | `make ci`, `3563b31` |
+| Sliced registers off their place | 0 | 0 of 1,269, placed | `make ci`, `3563b31` |
+| SLVT share, LVT clock cells, static IR drop, power | at most 25%, all LVT, 3% | not measured on the layout of this RTL | - |
+| Size | about 50,000 placed cells (sign-off allows 75,000 synthesized) | missed: 105,045 synthesized (22,652 um2 with the macros) | `make ci`, `3563b31` |
+| Outline | 253.80 x 170.64 um die | 249.48 x 166.32 um core, 58.7% placed | `make ci`, `3563b31` |
+| Line and branch coverage | 90% | 100% and 99.6% | sign-off `coverage`, `3563b31` |
+| Mutants caught | 85%, 70% of control | 28 of 30, 19 of 20 control | sign-off `mutants`, `3563b31` |
 
 ## What is closed and what is open
 
 Closed: the specification and the bit-exact reference model, the full RTL at
 MULTIPLIERS = 8 with every register computed once, the self-checking bench
 with twelve runs (with the order of the track link against the seed link and
-the buffers, and `trk_ready` falling in each phase of a two-beat track),
-coverage and mutants, the constraints of both modes, scan insertion and
-stitching with the shift simulation, the chains ordered again by clock-tree
-leaf after the tree, the slice placement, the clock trees with the SRAM clock
-pins on the register tree and the AXI tree balanced, clock nets routed on M5
-to M7, a timing repair on the global routes, the layout flow's reset
-constraint as sign-off's, GDS, the hand-off views with their read-back checks
-(LEF with the keep-out, Liberty at SS, FF and TT each in a session of its own,
-SPEF per corner, netlists with and without fill, SDC per mode, a manifest),
-the integration notes, and the own final checks (floorplan, keep-out, pins,
+the buffers, `trk_ready` falling in each phase of a two-beat track, a core
+reset that catches an end-of-event beat, line tracks at small and correlated
+measurement variances, a sweep of `axi_rst_n` across the settings copy, and
+AXI requests taken while a response waits), coverage and mutants, the
+constraints of both modes, scan insertion and stitching with the shift
+simulation, the chains ordered again by clock-tree leaf after the tree, the
+slice placement, the clock trees with the SRAM clock pins on the register tree
+and the AXI tree balanced, clock nets routed on M5 to M7, a timing repair on
+the global routes, GDS, the hand-off views with their read-back checks (LEF
+with the keep-out, Liberty at SS, FF and TT each in a session of its own, SPEF
+per corner, netlists with and without fill, SDC per mode, a manifest), the
+integration notes, and the own final checks (floorplan, keep-out, pins,
 macros, layers, SLVT share, LVT clock cells, utilization, domain balance,
 slices, the shift through every chain and the four-state reset simulation of
-the final netlist), all of which pass on the final layout, the third
-ECO's (`fe8cd46`), which `make eco3` builds and `make views` and
-`make final_checks` read. On it sign-off passes routing,
-clocks (port registers and clock slew), the GDS rules, LVS, power and IR
-drop (runs/eco3.rst). On the routed layout of `560a299` sign-off passes
-routing (no violation, short or open), the GDS rules and LVS, and among
-others crossings, IR drop, power, gatesim, equiv, rtl, macros, grid, corners,
-parasitics, sdc and exceptions; the track link's `trk_ready` meets its input
-budget there with 116.6 ps of setup slack at SS. Each layout stage is rebuilt when the content of what it reads
-changes (`scripts/stages.py`).
+the final netlist). Each layout stage is rebuilt when the content of what it
+reads changes (`scripts/stages.py`). On the current RTL the function checks
+of sign-off pass (`make function`), and so do the own checks of the placed
+design and the early sign-off run (`make ci`).
 
 Open, each listed in `signoff/pending`:
 
+- Timing and slew of the layout of the current RTL, routed once by the flow
+  with no ECO (runs/mended_rtl.rst). Setup misses by 14.4 ps at SS on 14
+  register endpoints in the update array's covariance pairs, and by 65.6 ps
+  on the output `trk_data[74]`, whose path runs from the track queue's select
+  through 27 buffered loads to a long wire to the east edge. Hold misses by
+  36.9 ps at FF on 22 write-back word registers behind the write-back gate's
+  clock, which the hold repair on the global routes left at -36.2 ps. Slew
+  is over the limit on 120 pins at SS, 6 of them scan-enable pins (worst
+  720.9 ps) and most of the rest the inputs of wire buffers on long nets. The
+  clk root net `delaynet_3_clk` detoured over 5.97 times its half-perimeter
+  on the global routes, which put the core tree 51.5 ps after `axi_clk`
+  there. The ECO scripts of the earlier RTL's layout (`flow/eco`, run at
+  `e7494e8`) are where an ECO on this layout starts.
+- Clocks of the layout of the current RTL: 4 of 849 port registers beyond
+  the 47.15 ps band at SS (`u_context.ctx_word[265]` 74.2 ps after the mean),
+  and 160.9 ps of clock slew at TT on 3 pins (`u_predictor.params_c3[22]`),
+  against 60 ps.
+- Not yet run on the layout of the current RTL: sign-off's checks other than
+  slack, clocks, electrical, routing, drc and lvs, a whole sign-off run, the
+  views and the own final checks, so the figures of the integration notes are
+  still those of the earlier RTL's layout (`fe8cd46`).
+- Nearly singular measurement covariances. With `S` scaled up, no `S` is
+  refused for being small, but the rounding of the covariance update can leave
+  the predicted covariance indefinite when the posterior variance along the
+  measurement covariance's smaller eigenvalue reaches the last bits of the
+  format, and `S` is then refused. `python3 tests/correlated_tracks.py`, an
+  own check that fails and is not in CI, keeps every cluster on 2 of 7 line
+  tracks (`MEAS_VAR`/`MEAS_COV_YZ` 128/127 keeps 16 of 63, 164/160 50,
+  500/495 59, while 400/396 and 160/156 keep all), and uncorrelated variances
+  of 1 and 4 keep 17 and 44 of 63 in the model.
 - The helix step. The predictor on main steps a parabola in x with slopes per
   row. The helix step with its exact Jacobian is specified, modelled, built
   and tested, and it passes the function checks of sign-off, but it
@@ -117,52 +129,30 @@ Open, each listed in `signoff/pending`:
   the floorplan check allows (runs/helix_budget.rst). It is not merged, and
   one of the latency bound, the Jacobian's precision or the outline has to
   move first.
-- Timing of the final layout (`fe8cd46`): setup misses by 36.8 ps at SS on
-  3 endpoints (into a context macro's `wd_in[172]` through a slew buffer and
-  a hold buffer of the third ECO, the hold buffer placed at the macro's
-  corner; a multiplier operand whose new slew buffer made its net slower;
-  and `gen_cov[0].result_q[8]` at -14.7 ps), and hold by 15.3 ps at FF on 2
-  endpoints (a write-back word register behind a slow tree net of the
-  write-back gate's clock, and `wd_in[123]` at -0.1 ps). The first ECO's
-  layout missed setup by 23.6 ps on 91 endpoints and hold by 10.5 ps on 41,
-  the second's by 12.1 ps on 1 and 15.4 ps on 4.
-- Slew of the final layout: 40 pins over the limit at SS (227 after the
-  first ECO). The third ECO put a buffer midway on each net over 300 ps in
-  the routed extraction, but one buffer for seven scan-enable buffers spread
-  over 75 um drives them at 913.9 ps, and buffers behind an INVx1 leave its
-  wire slow; the next round clusters the slow loads and sizes weak drivers
-  up.
-- The ECOs' detailed route. The first ECO drops every signal wire and
-  routes the block again (about 1 h 40 min at 12 threads, 40.7 GB), which
-  moved slack by up to 25 ps (runs/eco_reroute.rst). The second and third
-  route only their changed nets and, in the third, the kept nets with wires
-  over the new cells, but every router pass still visits every tile (48 to
-  77 min, 42 to 44 GB), and the router counts about 158 markers on kept
-  nets that neither its checker nor sign-off confirms, so it runs all its
-  passes (runs/eco2.rst, runs/eco3.rst).
-- A whole `signoff` run of the final layout, with the release bars, has not
-  been made: antenna, gate-level simulation, equivalence, crossings and the
-  other checks not named above have not run on it.
+- Size. The requirement is about 50,000 placed cells, which sign-off's size
+  check allows up to 75,000 synthesized. The block synthesizes to 105,045 cells
+  at MULTIPLIERS 8, the fewest that give one row step every 8 cycles: each
+  shared multiplier maps to about 2,030 cells, and the step pipelines carry
+  390 bits of state and covariance for up to 31 cycles
+  (runs/first_synthesis.rst).
+- The ECOs' detailed route, on the earlier RTL's layout: the first ECO routed
+  the whole block again, and the second and third routed only their nets but
+  still visited every tile on each router pass (48 to 77 min, 42 to 44 GB),
+  with about 158 markers that neither the router's checker nor sign-off
+  confirmed (runs/eco2.rst, runs/eco3.rst).
 - The context channel. Its mouth is crowded because 1,563 of the 1,620 loads
   of the context read register lie east of the pair. Turning the second macro
   to MY took global-route overflow from 15 tracks to 0 and the context nets
   from 1.47 to 1.14 times their half-perimeter, but the placement repair ended
   24 ps worse, so it is not adopted yet (runs/context_arrangement.rst).
-- Size. The requirement is about 50,000 placed cells, which sign-off's size
-  check allows up to 75,000 synthesized. The block synthesizes to 104,279 cells
-  at MULTIPLIERS 8, the fewest that give one row step every 8 cycles, and
-  places at 120,693 on the final layout: each shared multiplier maps to about
-  2,030 cells, and the step pipelines carry 390 bits of state and covariance
-  for up to 31 cycles (runs/first_synthesis.rst).
-- One control mutant survives the bench: it swaps two tracks that finish in
-  one window, whose order the interface leaves free.
 - Release 1.0 is not marked, since the block is not signed off.
 
-Two other mutants survive: a clock inverted at the write-back gate, which
-moves its registers by half a cycle that a zero-delay simulation does not
-see, and a wrong shift of a negative S11, which `s_ok` already rejects. At
-MULTIPLIERS 6, which is legal but not planned, a row step takes 42 cycles,
-over the bound of 40.
+Three mutants survive the bench: `seed_phase` stuck at 1, which only swaps two
+tracks that finish in one window, whose order the interface leaves free; a
+clock inverted at the write-back gate, which moves its registers by half a
+cycle that a zero-delay simulation does not see; and a wrong shift of a
+negative S11, which `s_ok` already rejects. At MULTIPLIERS 6, which is legal
+but not planned, a row step takes 42 cycles, over the bound of 40.
 
 The shift simulation checks the length and polarity of each chain at its
 scan_out, and also that every flop holds the bits of its place in the chain
@@ -186,14 +176,11 @@ a `signoff` run that ends in SIGNOFF PASS signs the block off.
 | `make function` | `signoff run` for design, bench, coverage and mutants |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | The flow, stage by stage, in `build/flow/work`; a stage whose inputs' content is unchanged is not run again |
 | `make grt_timing` | Sign-off's functional-mode timing on the global routes, with the failing endpoints grouped |
-| `make eco` | Timing repair on the routed block in sign-off's modes, then a route of the whole block again on the repair's guides, fill, final report and GDS of the repaired block (variant `eco`) |
-| `make eco2` | A second ECO on the routed layout of the first that routes only the nets it changes (SLVT swaps on paths short of setup, a split of a long clock net, hold buffers), then fill, final report and GDS (variant `eco2`); not the final layout, since its route left 10 shorts |
-| `make eco3` | A third ECO on the second's routed layout that also frees the nets with wires over its new cells (a clock buffer for a capture register, clock buffers for early port registers, slew buffers midway on slow nets, hold buffers), then fill, final report and GDS (variant `eco3`): the final layout, which the views, the own checks and sign-off read (runs/eco3.rst) |
 | `make check_floorplan`, `check_slice`, `scan_shift_sim`, `x_reset_sim` | The project's own checks of the placed design and the synthesized netlist |
 | `make views` | The hand-off views of the final layout, each corner and mode in a session of its own, then read back by OpenROAD, OpenSTA and KLayout (`view_files`, `view_check`) |
 | `make final_checks` | The same checks and `scripts/check_final.tcl` on the final layout |
-| `make signoff` | Builds every stage that is not current, the ECOs, the views and the own checks, then runs `signoff` whole and records its figures in `runs/signoff.csv` |
-| `signoff run signoff/ktf.toml -D variant=eco3` (`eco2`, or `base`) | Sign-off of the third ECO's layout (the second's, or the routed layout before the ECOs, which `make finish` builds) |
+| `make signoff` | Builds every stage that is not current, the views and the own checks, then runs `signoff` whole and records its figures in `runs/signoff.csv` |
+| `signoff run signoff/ktf.toml` | Sign-off of the final layout, the flow's (variant `base`, which `make finish` builds) |
 | `make place_image`, `route_image` | Draw the placed and the final layout |
 
 ## Documents
