@@ -9,18 +9,15 @@ Scapolite-KTF specification. The ports, beat formats, registers and resets are
 given in Scapolite-KTF interface.
 
 The block is not signed off. The views described here are written from the
-last routed layout, that of the third ECO of commit ``fe8cd46``, whose RTL
-(``5db9d0b``) predates the mends of seed intake, the resets and the scaling of
-``S`` at ``2029c73``. They do not match the current RTL: its reset
-synchronizers have two more stages each, the core has a synchronizer of
-``axi_rst_n`` of its own, and the reciprocal and update array changed. The
-layout of the current RTL is being built, and the views will be written again
-from it. On the ``fe8cd46`` layout sign-off measured setup at -36.8 ps (SS) on
-3 endpoints and hold at -15.3 ps (FF) on 2, with 40 pins over the slew limit
-at SS, and found no routing, GDS-rule, LVS or clock miss. Unless a figure
-names another source, it was measured on that layout by the view sessions of
-``make views``. The rules of this document (resets, clocks, test and the
-ports) follow the current RTL.
+routed layout of the current RTL, built by the flow's own stages from the
+stage inputs of commit ``2029c73`` (``6_final.odb`` of the ``base`` variant)
+and routed once, with no ECO. On that layout sign-off measured setup at
+-14.4 ps (SS) on 14 register endpoints and -65.6 ps on the output
+``trk_data[74]``, hold at -36.9 ps (FF) on 22 endpoints, 120 pins over the
+slew limit at SS and 4 of 849 port registers outside their band, and found no
+routing, GDS-rule or LVS miss (``--only`` runs). The views carry that layout's
+timing. Unless a figure names another source, it was measured on that layout
+by the view sessions of ``make views``.
 
 The views
 ---------
@@ -138,11 +135,11 @@ your grid and bumps up to the pins comes on top of it.
 ==========================  ===================  ===================================
 Figure                      Value                Source
 ==========================  ===================  ===================================
-Static drop, VDD            1.38% (9.6 mV)       sign-off ``ir``, ``fe8cd46``
-Static drop, VSS            1.29% (9.0 mV)       sign-off ``ir``, ``fe8cd46``
-Power of the block          106.5 mW, estimate   sign-off ``power``, TT, workload
-                                                 run, ``fe8cd46``
-Leakage at TT               1.46 mW              ``ktf_tt.lib``
+Static drop, VDD            1.38% (9.6 mV)       sign-off ``ir``, ``2029c73`` layout
+Static drop, VSS            1.29% (9.0 mV)       sign-off ``ir``, ``2029c73`` layout
+Power of the block          107.7 mW, estimate   sign-off ``power``, TT, workload
+                                                 run, ``2029c73`` layout
+Leakage at TT               1.47 mW              ``ktf_tt.lib``
 SRAM ``fakeram_256x64``     2.0 mW each (8),     used by the IR and power analysis
                             estimate
 SRAM ``fakeram7_64x256``    2.5 mW each (2),     used by the IR and power analysis
@@ -187,12 +184,12 @@ typical-only SRAM view and are estimates.
 ===========  ======  ============  ==========  =========  ==========
 Clock        Corner  Sinks         Early (ps)  Mean (ps)  Late (ps)
 ===========  ======  ============  ==========  =========  ==========
-``clk``      SS      17,218 flops  342.4       408.1      525.3
-``clk``      SS      10 SRAMs      388.3       424.1      461.6
-``axi_clk``  SS      175 flops     411.2       441.3      471.2
-``clk``      FF      17,218 flops  222.9       266.5      373.2
-``clk``      FF      10 SRAMs      254.3       277.0      300.6
-``axi_clk``  FF      175 flops     239.5       257.7      275.5
+``clk``      SS      17,327 flops  322.3       414.5      532.0
+``clk``      SS      10 SRAMs      396.9       433.2      472.3
+``axi_clk``  SS      178 flops     391.6       419.9      449.2
+``clk``      FF      17,327 flops  215.0       273.4      372.3
+``clk``      FF      10 SRAMs      261.2       286.2      314.1
+``axi_clk``  FF      178 flops     228.1       244.7      261.9
 ===========  ======  ============  ==========  =========  ==========
 
 The timing models carry the insertion delay of each clock pin as its
@@ -202,14 +199,14 @@ the derates):
 ===========  =============  =============  =============  =============
 Clock        SS min (ps)    SS max (ps)    FF min (ps)    FF max (ps)
 ===========  =============  =============  =============  =============
-``clk``      360.4          500.2          234.7          355.4
-``axi_clk``  432.8          448.7          252.1          262.4
+``clk``      339.3          506.6          226.3          354.6
+``axi_clk``  412.2          427.8          240.1          249.5
 ===========  =============  =============  =============  =============
 
 Because the clock reaches the registers this much later than the pins, the
 models ask each input to stay stable after the clock edge at the block's pin,
-for up to 337.8 ps at SS (``axil_wvalid``) and 221.4 ps at FF
-(``seed_data[19]``), and 312.7 ps at SS on ``scan_in[3]``. Balance your tree to the arcs, and give the block's
+for up to 316.8 ps at SS (``axil_bready``) and 217.5 ps at FF
+(``seed_data[201]``), and 347.1 ps at SS on ``scan_in[8]``. Balance your tree to the arcs, and give the block's
 ``clk`` and ``axi_clk`` pins the same source latency within the 30 ps above.
 Note that with ideal clocks OpenSTA takes these arcs off the capturing edge at
 the block, as if your tree were already balanced to them. Time the block's
@@ -371,7 +368,7 @@ Chain               Clock        Flops   ``scan_out`` against
 ==================  ===========  ======  =====================
 
 The scan flops have only an inverted output, so a chain with an odd number of
-flops inverts. Every chain was shifted on the placed netlist of the current
+flops inverts. Every chain was shifted on the final netlist of the current
 RTL by the project's own checks, each flop in its listed place on every shift.
 
 Hold ``test_mode`` high for the whole scan session and drive ``scan_en`` high

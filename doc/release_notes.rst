@@ -7,11 +7,17 @@ completed at release, when the block is signed off.
 Status
 ------
 
-The hand-off folder was last written from the third ECO's layout of commit
-``fe8cd46``, whose RTL (``5db9d0b``) predates the mends of seed intake, the
-resets and the scaling of ``S`` at ``2029c73``, so it does not match the
-current RTL. The layout of the current RTL is being built, and the hand-off
-will be written again from it. The block is not signed off.
+The hand-off is written from the routed layout of the current RTL, which the
+flow's own stages built from the stage inputs of commit ``2029c73`` and
+routed once, with no ECO. That layout is not signed off. Sign-off on it
+(``--only`` runs) passes routing, the GDS rules, LVS, crossings, equivalence,
+gate-level simulation, power and IR drop; setup misses by 14.4 ps (SS) on 14
+register endpoints and by 65.6 ps on ``trk_data[74]``, hold by 36.9 ps (FF) on
+22 endpoints, 120 pins exceed the slew limit at SS, and 4 of 849 port
+registers lie outside their band. The whole run, with the release bars, has
+not been made on it. The views are complete and read back, so that you can
+start integration with them, but their timing is that of a layout that still
+misses.
 
 Contents
 --------

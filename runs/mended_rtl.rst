@@ -159,6 +159,42 @@ registers behind the write-back gate's clock, as the hold repair on the global
 routes left them. The output miss is the track queue's path to
 ``trk_data[74]`` described under Global routing.
 
-Not run on this layout: the views and the own final checks, a whole sign-off
-run with the release bars, and an ECO. The clock slew at TT was not traced.
+A further run of single checks (``--only crossings,structure,equiv,gatesim,
+rtl,placement,macros,grid,corners,parasitics,size,power,ir,antenna``) passed
+crossings (5 reset crossings of ``rst_n``, each into a synchronizer's first
+stage, and none unlisted), structure, equivalence, gate-level simulation (24
+of 24, every bench run on the synthesized and the final netlist), rtl,
+placement, macros, grid, corners, parasitics, power (107.7 mW at TT on the
+workload) and IR drop (1.3753% of VDD, 9.63 mV, and 1.2896% of VSS, 9.03 mV,
+both at ``u_grid.u_buffer_a_bank1.u_macro``). Size is open, as listed, and
+antenna is not applicable on this kit.
+
+Views and own final checks
+--------------------------
+
+``make final_checks`` wrote the views from this layout, each corner and mode
+in a session of its own, and read them back (manifest of 17 items, checksums
+verified). The own final checks then passed the floorplan targets, the
+keep-out, pins, macros, layers, scan chains (17,499 flops in 9 chains), 0 of
+1,269 sliced registers displaced, SLVT share (5,170 of 120,440 cells, 4.3%),
+utilization (62.3%), the clock trees and the clock balance (``axi_clk`` mean
+424.3 ps against ``clk`` 443.8 ps, -19.4 ps within 30). One failed:
+
+.. code-block:: text
+
+   FAIL LVT flops and clock cells: 224 SLVT flops, 0 SLVT buffers or gates and 0 SLVT dummy loads in the clock trees, target none
+
+The timing repair on the global routes swaps flops to SLVT, and no step of
+the flow after it restores them to LVT; the ECOs of the earlier RTL's layout
+did. The failure stopped the target there, so the shift through every chain
+and the four-state reset simulation of the final netlist were run by hand
+with the target's own commands. Both passed:
+
+.. code-block:: text
+
+   scan_shift_sim: scan_out: 9 chains passed, 0 failed; order: 9 chains passed, 0 failed; chain file problems: 0; in 202 s
+   X-RESET PASS
+
+Not run on this layout: a whole sign-off run with the release bars, and an
+ECO. The clock slew at TT was not traced.
 

@@ -26,7 +26,9 @@ on scan-enable pins and most of the rest at the inputs of the repair's wire
 buffers (`--only` runs, runs/mended_rtl.rst). Clocks fail too: 4 of 849 port
 registers lie beyond the 47.15 ps band at SS (worst 74.2 ps late), and 3
 clock pins see 160.9 ps of slew at TT. Sign-off passes routing (no violation,
-short or open), the GDS rules and LVS on it. The picture above is that
+short or open), the GDS rules, LVS, crossings, structure, equivalence,
+gate-level simulation, power, IR drop, macros, grid, placement, corners,
+parasitics and rtl on it. The picture above is that
 layout.
 
 The routed layouts of the earlier RTL (`5db9d0b`), the last of them the third
@@ -57,10 +59,12 @@ to the same freeze, is not merged (below).
 | Detailed routing | no violation | no violation, short or open, about 890,700 um of signal wire; GDS rules and LVS passed | sign-off `routing`, `drc`, `lvs` (`--only`), `2029c73` layout |
 | Port registers against the mean clock arrival | within 47.15 ps | 4 of 849 over at SS (worst `u_context.ctx_word[265]`, 74.2 ps late), 4 at TT, 3 at FF; clock slew 160.9 ps at TT on 3 pins, over the 60 ps limit | sign-off `clocks` (`--only`), `2029c73` layout |
 | Slew | 320 ps | 120 pins over at SS, 102 at TT, 99 at FF, worst 720.9 ps on `u_intake.beat[231]`'s scan enable | sign-off `electrical` (`--only`), `2029c73` layout |
-| axi_clk tree against the core tree | within 30 ps of its mean | 427.0 against 416.7 ps at SS (+10.3 ps) in the tree's estimate, but 444.1 against 495.6 ps (-51.5 ps) on the global routes, where the clk root net `delaynet_3_clk` detoured over 5.97 times its half-perimeter | `make cts`, `make grt`, `2029c73` |
-| Scan | 8 core chains and 1 AXI chain | 8 of 2,165 or 2,166 flops and 1 of 176, each flop in its place on every shift of the placed netlist | `make ci`, `3563b31` |
-| Sliced registers off their place | 0 | 0 of 1,269, placed | `make ci`, `3563b31` |
-| SLVT share, LVT clock cells, static IR drop, power | at most 25%, all LVT, 3% | not measured on the layout of this RTL | - |
+| axi_clk tree against the core tree | within 30 ps of its mean | 424.3 against 443.8 ps at SS, -19.4 ps, routed (-51.5 ps on the global routes, where the clk root net `delaynet_3_clk` detoured over 5.97 times its half-perimeter) | final checks, `2029c73` layout; `make grt` |
+| Scan | 8 core chains and 1 AXI chain | 8 of 2,165 or 2,166 flops and 1 of 176, each flop in its place on every shift of the routed netlist | final checks, `2029c73` layout |
+| Static IR drop | 3% | 1.38% VDD (9.6 mV), 1.29% VSS (9.0 mV); power 107.7 mW at TT on the workload (estimate) | sign-off `ir`, `power` (`--only`), `2029c73` layout |
+| SLVT share | at most 25% | 4.3% (5,170 of 120,440 cells), routed | final checks, `2029c73` layout |
+| Flops and clock cells LVT | all | missed: 224 SLVT flops, which the timing repair on the global routes swapped; 0 SLVT buffers, gates or dummy loads in the clock trees | final checks, `2029c73` layout |
+| Sliced registers off their place | 0 | 0 of 1,269, routed | final checks, `2029c73` layout |
 | Size | about 50,000 placed cells (sign-off allows 75,000 synthesized) | missed: 105,045 synthesized (22,652 um2 with the macros) | `make ci`, `3563b31` |
 | Outline | 253.80 x 170.64 um die | 249.48 x 166.32 um core, 58.7% placed | `make ci`, `3563b31` |
 | Line and branch coverage | 90% | 100% and 99.6% | sign-off `coverage`, `3563b31` |
@@ -109,10 +113,14 @@ Open, each listed in `signoff/pending`:
   the 47.15 ps band at SS (`u_context.ctx_word[265]` 74.2 ps after the mean),
   and 160.9 ps of clock slew at TT on 3 pins (`u_predictor.params_c3[22]`),
   against 60 ps.
-- Not yet run on the layout of the current RTL: sign-off's checks other than
-  slack, clocks, electrical, routing, drc and lvs, a whole sign-off run, the
-  views and the own final checks, so the figures of the integration notes are
-  still those of the earlier RTL's layout (`fe8cd46`).
+- Flops in LVT. The own final check finds 224 SLVT flops on the layout of the
+  current RTL: the timing repair on the global routes swaps flops to SLVT, and
+  no step of the flow after it swaps them back (the earlier RTL's ECOs did).
+  Every other own final check passes on it, the views are written from it and
+  read back, and the shift through every chain and the four-state reset
+  simulation run on its final netlist (runs/mended_rtl.rst).
+- No whole sign-off run has been made of the layout of the current RTL, only
+  runs of single checks (`--only`), and no release run.
 - Nearly singular measurement covariances. With `S` scaled up, no `S` is
   refused for being small, but the rounding of the covariance update can leave
   the predicted covariance indefinite when the posterior variance along the
