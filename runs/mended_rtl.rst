@@ -195,6 +195,16 @@ with the target's own commands. Both passed:
    scan_shift_sim: scan_out: 9 chains passed, 0 failed; order: 9 chains passed, 0 failed; chain file problems: 0; in 202 s
    X-RESET PASS
 
-Not run on this layout: a whole sign-off run with the release bars, and an
-ECO. The clock slew at TT was not traced.
+Whole sign-off run
+------------------
+
+``signoff run signoff/ktf.toml -j 10 --record`` at ``bf27ec9`` took 25 min
+and wrote its figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN ktf (not signed off): 24 passed; open: size, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its open checks read as in the runs of single checks above. Not run on this
+layout: a release run and an ECO. The clock slew at TT was not traced.
 

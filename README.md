@@ -119,8 +119,11 @@ Open, each listed in `signoff/pending`:
   Every other own final check passes on it, the views are written from it and
   read back, and the shift through every chain and the four-state reset
   simulation run on its final netlist (runs/mended_rtl.rst).
-- No whole sign-off run has been made of the layout of the current RTL, only
-  runs of single checks (`--only`), and no release run.
+- The whole sign-off run of the layout of the current RTL (`signoff run
+  signoff/ktf.toml -j 10 --record`, at `bf27ec9`, figures in
+  `runs/signoff.csv`) ends SIGNOFF OPEN: 24 checks pass, and size, slack,
+  clocks and electrical are open, each listed. No release run has been
+  made.
 - Nearly singular measurement covariances. With `S` scaled up, no `S` is
   refused for being small, but the rounding of the covariance update can leave
   the predicted covariance indefinite when the posterior variance along the
