@@ -238,6 +238,33 @@ def update(pred, residual_y, residual_z):
                               "det_inverse": (inverse, exponent)}
 
 
+def bound_cov(cov):
+    """Floor each variance at 0 and limit each covariance by its two variances.
+
+    Any k gives |C(i,j)| <= sqrt(C(i,i) C(j,j)) <= (2^k C(i,i) + 2^-k C(j,j)) / 2
+    for a positive semidefinite matrix, so only an indefinite one changes. k is
+    e_j - e_i, and for y-z half the gap between the bit lengths of the two
+    position variances."""
+    variance = [max(0, cov[COV_INDEX[(i, i)]]) for i in range(5)]
+    bounded = []
+    for (i, j) in COV_PAIRS:
+        if i == j:
+            bounded.append(variance[i])
+            continue
+        low, high = variance[i], variance[j]
+        if (i, j) == (Y, Z):
+            shift = (bit_length(high) - bit_length(low)) >> 1
+        else:
+            shift = ERROR_FRAC[j] - ERROR_FRAC[i]
+        if shift >= 0:
+            total = (low << shift) + (high >> shift)
+        else:
+            total = (low >> -shift) + (high << -shift)
+        limit = min((1 << 17) - 1, total >> 1)
+        bounded.append(max(-limit, min(limit, cov[COV_INDEX[(i, j)]])))
+    return bounded
+
+
 # Row step and track
 class Track:
     def __init__(self, seed):
@@ -265,11 +292,12 @@ def row_step(track, grid, settings, trace=None):
     clusters = lane_clusters(grid, row, pred["bin_y"], pred["bin_z"])
     best, scores = candidate_search(pred, clusters, settings["window"])
     if best is not None and pred["det_ok"]:
-        track.params, track.cov, _ = update(pred, best[2], best[3])
+        track.params, cov, _ = update(pred, best[2], best[3])
+        track.cov = bound_cov(cov)
         track.hits += 1
         track.run = 0
     else:
-        track.params, track.cov = pred["params"], pred["cov"]
+        track.params, track.cov = pred["params"], bound_cov(pred["cov"])
         track.misses += 1
         track.run += 1
     track.row = row

@@ -459,9 +459,62 @@ module ktf_update_array #(
         end
     endgenerate
 
+    // Bound the new covariance
+    // A variance below 0 reads 0, and each covariance is limited to the mean of
+    // its two variances scaled by 2^k and 2^-k, which a positive semidefinite
+    // matrix always meets. The rounding of the update can otherwise leave the
+    // covariance indefinite, and the next S is then refused.
+    wire [84:0] variances;
+
+    genvar d;
+    generate
+        for (d = 0; d < 5; d = d + 1) begin : gen_variance
+            wire [17:0] term = cov_result[18*cov_index(d, d) +: 18];
+
+            assign variances[17*d +: 17] = term[17] ? 17'd0 : term[16:0];
+            assign upd_cov[18*cov_index(d, d) +: 18] = {1'b0, variances[17*d +: 17]};
+        end
+    endgenerate
+
+    // Balance y-z by half the gap between the bit lengths of the two variances
+    wire [4:0]        length_y = bit_length17(variances[16:0]);
+    wire [4:0]        length_z = bit_length17(variances[33:17]);
+    wire signed [5:0] length_gap = $signed({1'b0, length_z}) - $signed({1'b0, length_y});
+    wire signed [5:0] position_shift = length_gap >>> 1;
+
+    generate
+        for (c = 0; c < 15; c = c + 1) begin : gen_bound
+            localparam ROW = cov_row(c);
+            localparam COLUMN = c - cov_index(ROW, ROW) + ROW;
+
+            if (COLUMN != ROW) begin : gen_pair
+                wire [26:0]        low = {10'd0, variances[17*ROW +: 17]};
+                wire [26:0]        high = {10'd0, variances[17*COLUMN +: 17]};
+                wire [26:0]        total;
+                wire [25:0]        bound = total[26:1];
+                wire [16:0]        limit = (|bound[25:17]) ? 17'h1FFFF : bound[16:0];
+                wire signed [17:0] upper = $signed({1'b0, limit});
+                wire signed [17:0] lower = -upper;
+                wire signed [17:0] term = $signed(cov_result[18*c +: 18]);
+
+                if (ROW == 0 && COLUMN == 1) begin : gen_balanced
+                    wire [3:0] up = position_shift[5] ? 4'd0 : position_shift[3:0];
+                    wire [3:0] down = position_shift[5] ? 4'd0 - position_shift[3:0] : 4'd0;
+
+                    assign total = ((low << up) >> down) + ((high >> up) << down);
+                end else begin : gen_fixed
+                    localparam SHIFT = error_frac(COLUMN) - error_frac(ROW);
+
+                    assign total = (low << SHIFT) + (high >> SHIFT);
+                end
+
+                assign upd_cov[18*c +: 18] = (term > upper) ? upper : (term < lower) ? lower : term;
+            end
+        end
+    endgenerate
+
     assign upd_valid = valid[LAST];
     assign upd_params = params_result;
-    assign upd_cov = cov_result;
     assign upd_hit = search_word[37*hold_index(LAST, SEARCH_START) + 36];
 
     // Mark the inputs and valid bits that a given MULTIPLIERS leaves unread
@@ -767,6 +820,27 @@ module ktf_update_array #(
         input integer start;
         begin
             hold_index = (time_value == start) ? 0 : (time_value - start - 1) / INTERVAL + 1;
+        end
+    endfunction
+
+    // Error-scale fraction bits of a parameter
+    function integer error_frac;
+        input integer index;
+        begin
+            error_frac = (index < 2) ? 7 : (index < 4) ? 11 : 15;
+        end
+    endfunction
+
+    function [4:0] bit_length17;
+        input [16:0] value;
+        integer      b;
+        begin
+            bit_length17 = 5'd0;
+            for (b = 0; b < 17; b = b + 1) begin
+                if (value[b]) begin
+                    bit_length17 = b + 1;
+                end
+            end
         end
     endfunction
 

@@ -181,6 +181,7 @@ def vector(rng, pred, hit):
         params, cov, _ = model.update(pred, hit[0], hit[1])
     else:
         params, cov = pred["params"], pred["cov"]
+    cov = model.bound_cov(cov)
     expected = int(updated) << 390
     for i, value in enumerate(params):
         expected |= field(value, 24, 24 * i)
