@@ -6,7 +6,7 @@
 
 module ktf_tb;
 
-  localparam int SOURCES = 12;
+  localparam int SOURCES = 14;
   localparam int PENDING = 1;
   localparam int COMPLETE = 2;
   localparam int CLEARED = 3;

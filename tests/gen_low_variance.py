@@ -30,18 +30,32 @@ def line_event(event, y0, slope_y, z0, slope_z, params):
     return {"event": event, "grid": grid, "seeds": [seed]}
 
 
+def sloped_line(event):
+    """The line of y = 30.3 + 0.05 r and z = 25.7 - 0.03 r."""
+    return line_event(event, 30.3, 0.05, 25.7, -0.03, [1985740, 1684275, 52428, -31457, 0])
+
+
+def exact_line(event):
+    """A line whose position and slopes are exact in the seed's formats."""
+    return line_event(event, 20.5, 52 / 1024, 40.25, 41 / 1024,
+                      [round(20.5 * 65536), round(40.25 * 65536), 52 << 10, 41 << 10, 0])
+
+
 def hexline(value, bits):
     return format(value & ((1 << bits) - 1), "0%dx" % (bits // 4))
 
 
 def main():
-    # Build the three events
-    sloped = [1985740, 1684275, 52428, -31457, 0]
-    exact = [round(20.5 * 65536), round(40.25 * 65536), 52 << 10, 41 << 10, 0]
+    # Build the events: each measurement covariance on one of two lines
     events = [
-        (line_event(90, 30.3, 0.05, 25.7, -0.03, sloped), dict(DEFAULTS, var_y=16, var_z=16)),
-        (line_event(91, 20.5, 52 / 1024, 40.25, 41 / 1024, exact), dict(DEFAULTS, var_y=160, var_z=160, cov_yz=156)),
-        (line_event(92, 30.3, 0.05, 25.7, -0.03, sloped), dict(DEFAULTS, var_y=41, var_z=41)),
+        (sloped_line(90), dict(DEFAULTS, var_y=16, var_z=16)),
+        (exact_line(91), dict(DEFAULTS, var_y=160, var_z=160, cov_yz=156)),
+        (sloped_line(92), dict(DEFAULTS, var_y=41, var_z=41)),
+        (sloped_line(93), dict(DEFAULTS, var_y=6, var_z=6)),
+        (sloped_line(94), dict(DEFAULTS, var_y=16, var_z=16, cov_yz=10)),
+        (sloped_line(95), dict(DEFAULTS, var_y=1, var_z=1)),
+        (exact_line(96), dict(DEFAULTS, var_y=164, var_z=164, cov_yz=163)),
+        (exact_line(97), dict(DEFAULTS, var_y=128, var_z=128, cov_yz=127)),
     ]
 
     # Run the model
