@@ -1,12 +1,24 @@
-"""Checks of the reference model's arithmetic against exact rational values."""
+"""Checks of the reference model's arithmetic and line tracks"""
 import argparse
 import importlib.util
+import math
 import os
 import random
 import sys
 from fractions import Fraction
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(os.path.dirname(HERE), "tests"))
+from gen_low_variance import DEFAULTS, line_event
+
+ROWS = 63
+SMALLEST_KEPT = 4
+UNCORRELATED_VARIANCES = [1, 2, 3, 4, 5, 6, 7, 8, 12, 16, 50, 164, 1000, 3000]
+DIRECTED_SETTINGS = [(6, 6, 0), (16, 16, 10), (128, 128, 127), (164, 164, 163), (164, 164, 160),
+                     (160, 160, 156), (200, 200, 198), (400, 400, 396), (500, 500, 495)]
+RANDOM_SETTINGS = 4000
+LINES = [("sloped", 30.3, 0.05, 25.7, -0.03), ("exact", 20.5, 52 / 1024, 40.25, 41 / 1024),
+         ("steep", 10.2, 0.6, 54.9, -0.7), ("reversed", 58.6, -0.35, 3.3, 0.85)]
 
 
 def load(path):
@@ -123,6 +135,83 @@ def check_gain(model, failures):
         failures.append("gain error %.3g exceeds 2^-10" % worst)
 
 
+def line_tracks():
+    """One seed at row 0 on each line, in the seed's formats, with a cluster in every later row."""
+    events = []
+    for number, (name, y0, slope_y, z0, slope_z) in enumerate(LINES):
+        params = [round(y0 * (1 << 16)), round(z0 * (1 << 16)), round(slope_y * (1 << 20)), round(slope_z * (1 << 20)), 0]
+        events.append((name, line_event(number, y0, slope_y, z0, slope_z, params)))
+    return events
+
+
+def smaller_eigenvalue(var_y, var_z, cov_yz):
+    return (var_y + var_z) / 2 - math.hypot((var_y - var_z) / 2, cov_yz)
+
+
+def eigenvalues_at_least(var_y, var_z, cov_yz, bound):
+    """Both eigenvalues of the measurement covariance are at least bound, tested in integers."""
+    return var_y >= bound and var_z >= bound and (var_y - bound) * (var_z - bound) >= cov_yz * cov_yz
+
+
+def random_setting(rng):
+    """Variances log-uniform from 1 to 3000, equal in a third of the draws, and correlations up to 0.9997."""
+    var_y = max(1, round(math.exp(rng.uniform(0, math.log(3000)))))
+    var_z = var_y if rng.random() < 1 / 3 else max(1, round(math.exp(rng.uniform(0, math.log(3000)))))
+    if rng.random() < 0.5:
+        rho = rng.uniform(-1, 1)
+    else:
+        rho = rng.choice([-1, 1]) * (1 - 10 ** -rng.uniform(0.5, 3.5))
+    limit = math.isqrt(var_y * var_z - 1)
+    cov_yz = max(-limit, min(limit, round(rho * math.sqrt(var_y * var_z))))
+    return var_y, var_z, cov_yz
+
+
+def check_line_tracks(model, failures):
+    print("checking which measurement covariances keep every cluster on a line track")
+    lines = line_tracks()
+
+    # Build the settings: directed and uncorrelated ones on every line, random ones on one line each
+    rng = random.Random(29)
+    runs = [(setting, lines) for setting in DIRECTED_SETTINGS]
+    runs += [((var_y, var_z, 0), lines) for var_y in UNCORRELATED_VARIANCES for var_z in UNCORRELATED_VARIANCES]
+    runs += [(random_setting(rng), [lines[number % len(lines)]]) for number in range(RANDOM_SETTINGS)]
+
+    # Follow each line under each setting
+    large_count = small_count = small_lost = tracks = 0
+    lost = []
+    for number, ((var_y, var_z, cov_yz), chosen) in enumerate(runs):
+        settings = dict(DEFAULTS, var_y=var_y, var_z=var_z, cov_yz=cov_yz)
+        outcomes = []
+        for name, event in chosen:
+            track = model.follow(model.Track(event["seeds"][0]), event["grid"], settings)
+            tracks += 1
+            if not (track.hits == ROWS and track.misses == 0 and track.end == 0 and track.row == ROWS):
+                outcomes.append("%s line %d hits, %d misses, end reason %d at row %d" % (
+                    name, track.hits, track.misses, track.end, track.row))
+        if eigenvalues_at_least(var_y, var_z, cov_yz, SMALLEST_KEPT):
+            large_count += 1
+            if outcomes:
+                lost.append("MEAS_VAR_Y %d, MEAS_VAR_Z %d, MEAS_COV_YZ %d (smaller eigenvalue %.2f): %s" % (
+                    var_y, var_z, cov_yz, smaller_eigenvalue(var_y, var_z, cov_yz), "; ".join(outcomes)))
+        else:
+            small_count += 1
+            small_lost += bool(outcomes)
+        if (number + 1) % 1000 == 0:
+            print("  %d of %d settings followed, %d tracks" % (number + 1, len(runs), tracks))
+
+    # Report the settings at or above the bound that lost a cluster
+    print("  %d tracks on %d lines under %d settings" % (tracks, len(lines), len(runs)))
+    print("  smaller eigenvalue at least %d: %d of %d settings keep every cluster" % (
+        SMALLEST_KEPT, large_count - len(lost), large_count))
+    print("  smaller eigenvalue below %d: %d of %d settings lose clusters on some line" % (
+        SMALLEST_KEPT, small_lost, small_count))
+    for text in lost[:40]:
+        failures.append("line track lost clusters at " + text)
+    if len(lost) > 40:
+        failures.append("%d more settings with a smaller eigenvalue of at least %d lost clusters" % (
+            len(lost) - 40, SMALLEST_KEPT))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--model", default=os.path.join(HERE, "ktf_model.py"))
@@ -134,6 +223,7 @@ def main():
     check_common_shift(model, failures)
     check_small_s(model, failures)
     check_gain(model, failures)
+    check_line_tracks(model, failures)
     for failure in failures:
         print("FAIL " + failure)
     print("MODEL PASS" if not failures else "MODEL FAIL")
