@@ -238,30 +238,39 @@ def update(pred, residual_y, residual_z):
                               "det_inverse": (inverse, exponent)}
 
 
+def shifted_total(low, high, shift):
+    """2^shift low + 2^-shift high, each shifted term rounded down."""
+    if shift >= 0:
+        return (low << shift) + (high >> shift)
+    return (low >> -shift) + (high << -shift)
+
+
 def bound_cov(cov):
     """Floor each variance at 0 and limit each covariance by its two variances.
 
     Any k gives |C(i,j)| <= sqrt(C(i,i) C(j,j)) <= (2^k C(i,i) + 2^-k C(j,j)) / 2
-    for a positive semidefinite matrix, so only an indefinite one changes. k is
-    e_j - e_i, and for y-z half the gap between the bit lengths of the two
-    position variances."""
+    in a positive semidefinite matrix, so the limit changes only an indefinite
+    pair, with k = e_j - e_i. y-z is tested exactly, and a pair outside is
+    taken to 15/16 of its least mean over three k, which lies below
+    sqrt(C(y,y) C(z,z))."""
     variance = [max(0, cov[COV_INDEX[(i, i)]]) for i in range(5)]
     bounded = []
     for (i, j) in COV_PAIRS:
-        if i == j:
-            bounded.append(variance[i])
-            continue
         low, high = variance[i], variance[j]
+        term = cov[COV_INDEX[(i, j)]]
+        if i == j:
+            bounded.append(low)
+            continue
         if (i, j) == (Y, Z):
+            if term * term <= low * high:
+                bounded.append(term)
+                continue
             shift = (bit_length(high) - bit_length(low)) >> 1
+            least = min(shifted_total(low, high, k) for k in (shift - 1, shift, shift + 1))
+            limit = min((1 << 17) - 1, (least * 15) >> 5)
         else:
-            shift = ERROR_FRAC[j] - ERROR_FRAC[i]
-        if shift >= 0:
-            total = (low << shift) + (high >> shift)
-        else:
-            total = (low >> -shift) + (high << -shift)
-        limit = min((1 << 17) - 1, total >> 1)
-        bounded.append(max(-limit, min(limit, cov[COV_INDEX[(i, j)]])))
+            limit = min((1 << 17) - 1, shifted_total(low, high, ERROR_FRAC[j] - ERROR_FRAC[i]) >> 1)
+        bounded.append(max(-limit, min(limit, term)))
     return bounded
 
 

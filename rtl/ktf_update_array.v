@@ -462,8 +462,10 @@ module ktf_update_array #(
     // Bound the new covariance
     // A variance below 0 reads 0, and each covariance is limited to the mean of
     // its two variances scaled by 2^k and 2^-k, which a positive semidefinite
-    // matrix always meets. The rounding of the update can otherwise leave the
-    // covariance indefinite, and the next S is then refused.
+    // pair always meets. y-z, which forms S, is tested exactly instead, and a
+    // pair outside is taken to 15/16 of its least mean over three k, below the
+    // square root of the variances' product. The rounding of the update can
+    // otherwise leave the covariance indefinite, and the next S is refused.
     wire [84:0] variances;
 
     genvar d;
@@ -476,11 +478,28 @@ module ktf_update_array #(
         end
     endgenerate
 
-    // Balance y-z by half the gap between the bit lengths of the two variances
-    wire [4:0]        length_y = bit_length17(variances[16:0]);
-    wire [4:0]        length_z = bit_length17(variances[33:17]);
-    wire signed [5:0] length_gap = $signed({1'b0, length_z}) - $signed({1'b0, length_y});
-    wire signed [5:0] position_shift = length_gap >>> 1;
+    // Test y-z exactly
+    wire [16:0]        variance_y = variances[16:0];
+    wire [16:0]        variance_z = variances[33:17];
+    wire signed [17:0] position_term = $signed(cov_result[18*cov_index(0, 1) +: 18]);
+    wire [17:0]        position_magnitude = position_term[17] ? 18'd0 - position_term : position_term;
+    wire [35:0]        position_square = position_magnitude * position_magnitude;
+    wire [33:0]        variance_product = variance_y * variance_z;
+    wire               position_outside = position_square > {2'd0, variance_product};
+
+    // Take the least mean over three shifts around half the bit-length gap
+    wire [4:0]         length_y = bit_length17(variance_y);
+    wire [4:0]         length_z = bit_length17(variance_z);
+    wire signed [5:0]  length_gap = $signed({1'b0, length_z}) - $signed({1'b0, length_y});
+    wire signed [5:0]  position_shift = length_gap >>> 1;
+    wire [27:0]        total_below = shifted_total(variance_y, variance_z, position_shift - 6'sd1);
+    wire [27:0]        total_middle = shifted_total(variance_y, variance_z, position_shift);
+    wire [27:0]        total_above = shifted_total(variance_y, variance_z, position_shift + 6'sd1);
+    wire [27:0]        total_lower = (total_below < total_middle) ? total_below : total_middle;
+    wire [27:0]        total_least = (total_above < total_lower) ? total_above : total_lower;
+    wire [31:0]        total_scaled = {total_least, 4'd0} - {4'd0, total_least};
+    wire [26:0]        position_bound = total_scaled[31:5];
+    wire [16:0]        position_limit = (|position_bound[26:17]) ? 17'h1FFFF : position_bound[16:0];
 
     generate
         for (c = 0; c < 15; c = c + 1) begin : gen_bound
@@ -488,24 +507,19 @@ module ktf_update_array #(
             localparam COLUMN = c - cov_index(ROW, ROW) + ROW;
 
             if (COLUMN != ROW) begin : gen_pair
-                wire [26:0]        low = {10'd0, variances[17*ROW +: 17]};
-                wire [26:0]        high = {10'd0, variances[17*COLUMN +: 17]};
-                wire [26:0]        total;
-                wire [25:0]        bound = total[26:1];
-                wire [16:0]        limit = (|bound[25:17]) ? 17'h1FFFF : bound[16:0];
+                wire [16:0]        limit;
                 wire signed [17:0] upper = $signed({1'b0, limit});
                 wire signed [17:0] lower = -upper;
                 wire signed [17:0] term = $signed(cov_result[18*c +: 18]);
 
-                if (ROW == 0 && COLUMN == 1) begin : gen_balanced
-                    wire [3:0] up = position_shift[5] ? 4'd0 : position_shift[3:0];
-                    wire [3:0] down = position_shift[5] ? 4'd0 - position_shift[3:0] : 4'd0;
-
-                    assign total = ((low << up) >> down) + ((high >> up) << down);
+                if (ROW == 0 && COLUMN == 1) begin : gen_position
+                    assign limit = position_outside ? position_limit : 17'h1FFFF;
                 end else begin : gen_fixed
                     localparam SHIFT = error_frac(COLUMN) - error_frac(ROW);
+                    wire [26:0] total = ({10'd0, variances[17*ROW +: 17]} << SHIFT) + ({10'd0, variances[17*COLUMN +: 17]} >> SHIFT);
+                    wire [25:0] bound = total[26:1];
 
-                    assign total = (low << SHIFT) + (high >> SHIFT);
+                    assign limit = (|bound[25:17]) ? 17'h1FFFF : bound[16:0];
                 end
 
                 assign upd_cov[18*c +: 18] = (term > upper) ? upper : (term < lower) ? lower : term;
@@ -828,6 +842,22 @@ module ktf_update_array #(
         input integer index;
         begin
             error_frac = (index < 2) ? 7 : (index < 4) ? 11 : 15;
+        end
+    endfunction
+
+    // 2^shift low + 2^-shift high, each shifted term rounded down
+    function [27:0] shifted_total;
+        input [16:0]        low;
+        input [16:0]        high;
+        input signed [5:0]  shift;
+        reg   [5:0]         size;
+        begin
+            size = shift[5] ? 6'd0 - shift : shift;
+            if (shift[5]) begin
+                shifted_total = ({11'd0, low} >> size) + ({11'd0, high} << size);
+            end else begin
+                shifted_total = ({11'd0, low} << size) + ({11'd0, high} >> size);
+            end
         end
     endfunction
 
