@@ -279,3 +279,20 @@ Third review
        938 ps ahead of the beat's edge took the reset values where the old
        set is required. The structure is for sign-off ``crossings`` and the
        bounds for ``constrained`` and ``slack``, on a layout of this RTL.
+   * - T4
+     - ``MEAS_VAR_Y`` = ``MEAS_VAR_Z`` = 6, ``MEAS_COV_YZ`` = 0, one line
+       track from row 0. After the step into row 41, C(phi,phi) is -1 and
+       C(t,t) is -20, and before the step from row 48 C(z,z) is -3. The next
+       ``S`` has a diagonal term of 0 or less, every later cluster counts as
+       a miss, and the track ends with reason 2 at row 56 after 48 hits.
+       ``MEAS_VAR`` 16 with ``MEAS_COV_YZ`` 10, and 164 with 163, fail the
+       same way.
+     - Serious
+     - The new covariance is bounded before write-back: each variance is
+       floored at 0, each covariance is limited by its two variances, and
+       the y-z pair is tested exactly and taken inside when it lies outside
+       (Specification, Update). The bound changes only an indefinite
+       covariance.
+     - ``saturate`` (line tracks at MEAS_VAR 6, 1, 16 with 10, 164 with 163
+       and 128 with 127), unit vectors of the update array, and the model
+       check's sweep of measurement covariances

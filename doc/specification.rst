@@ -267,20 +267,29 @@ Which ``S`` are refused
     When ``down = 0``, every term of ``S`` is below ``2^16`` and the shift up
     is exact, so ``det = 2^(2 up) * (s00 s11 - s01^2)``. ``det_ok`` is then
     high exactly when ``S`` is positive definite: ``s00 > 0``, ``s11 > 0``
-    and ``s00 s11 > s01^2``. Every ``MEAS_VAR_Y`` and ``MEAS_VAR_Z`` down to 1,
-    and every ``MEAS_COV_YZ`` with any correlation short of 1, is kept on a
-    positive definite predicted covariance. Refused are only an ``S`` with a
-    diagonal term of 0 or less or a determinant of 0 or less, which is not a
-    covariance and has no inverse. Such an ``S`` comes from a predicted
-    covariance that is not positive definite. The rounding of the update
-    leaves one so when the posterior variance along the smaller eigenvalue
-    of the measurement covariance falls to the last bits of the covariance
-    format, and the track's later steps are then refused. In the model this
-    is seen for a smaller eigenvalue (``MEAS_VAR * (1 - |rho|)`` at equal
-    variances) of 1 to 5 units of F14, and for ``MEAS_VAR_Y`` =
-    ``MEAS_VAR_Z`` of 1 and 4 with no correlation. It is an open limit of
-    the design, which a positive-semidefinite update or wider covariance
-    formats would remove.
+    and ``s00 s11 > s01^2``. Refused are only an ``S`` with a diagonal term
+    of 0 or less or a determinant of 0 or less, which is not a covariance
+    and has no inverse. Such an ``S`` comes from a predicted covariance that
+    is not positive definite along the direction of the measurement
+    covariance's smaller eigenvalue. The bound on the new covariance
+    (Update) keeps each variance at 0 or more and the y-z pair positive
+    semidefinite, while the other pairs meet a necessary condition only. The
+    model check (``make model-check``) follows four line tracks under 4,205
+    settings (4,820 tracks): the reported settings, every pair of the
+    variances 1 to 8, 12, 16, 50, 164, 1000 and 3000 without correlation, and
+    4,000 random settings with variances of 1 to 3000 and correlations up to
+    0.9997. On them:
+
+    * every uncorrelated setting keeps every cluster;
+    * every one of the 1,726 settings whose smaller eigenvalue of the
+      measurement covariance (``MEAS_VAR * (1 - |rho|)`` at equal variances)
+      is 4 units of F14 or more keeps every cluster, and the check fails if
+      one does not;
+    * below 4 units, where the smaller eigenvalue lies in the last bits of
+      the format, 577 of the 2,479 settings lose clusters on some line.
+
+    These are measured figures on these tracks, not a proof for every
+    setting.
 
     When ``down`` is 1 to 3, some term of ``S`` is at least ``2^16``, and the
     rounding by ``down`` places can make a positive definite ``S`` singular.
@@ -457,6 +466,30 @@ up and shifts it right by ``gain_shift + 11``, 0 to 35.
 
 When the update does not run, the predicted parameters and covariance are the
 new state.
+
+The new covariance of every step is bounded before it is written back::
+
+    v_i        = max(C(i,i), 0)                                   each variance
+    C(i,j)     = min(max(C(i,j), -L), L)                          each covariance, i < j
+    L          = min(T(v_i, v_j, e_j - e_i) >> 1, 2^17 - 1)       y-z excepted
+    T(a, b, k) = (a << k) + (b >> k)   or   (a >> -k) + (b << -k) for k < 0
+
+    y-z        kept when C(y,z)^2 <= v_y v_z, else limited by
+    L(y,z)     = min((15 * min(T(v_y, v_z, k - 1), T(v_y, v_z, k), T(v_y, v_z, k + 1))) >> 5, 2^17 - 1)
+    k          = (bit length of v_z - bit length of v_y) >> 1     arithmetic shift
+
+For any ``k``, ``|C(i,j)| <= sqrt(v_i v_j) <= T(v_i, v_j, k) / 2`` holds in a
+positive semidefinite matrix, so the limits change only an indefinite pair.
+Once the posterior variance along some direction reaches the last bits of its
+format, the rounding of the update can leave the covariance indefinite (a
+variance below 0, or a covariance beyond its two variances), and the next
+``S`` would be refused. ``k = e_j - e_i`` weighs the two variances as the
+propagation does, so a pair within its limit propagates to a variance of 0
+or more. The y-z pair forms ``S`` together with the measurement covariance,
+whose two variances can differ by any ratio, so it is tested exactly. The
+least of the three sums is at most 1.061 times ``2 sqrt(v_y v_z)``, and 15/16
+of it lies below ``sqrt(v_y v_z)``, so a limited pair is positive
+semidefinite.
 
 End of a track
 ~~~~~~~~~~~~~~
