@@ -238,21 +238,13 @@ def update(pred, residual_y, residual_z):
                               "det_inverse": (inverse, exponent)}
 
 
-def shifted_total(low, high, shift):
-    """2^shift low + 2^-shift high, each shifted term rounded down."""
-    if shift >= 0:
-        return (low << shift) + (high >> shift)
-    return (low >> -shift) + (high << -shift)
-
-
 def bound_cov(cov):
     """Floor each variance at 0 and limit each covariance by its two variances.
 
     Any k gives |C(i,j)| <= sqrt(C(i,i) C(j,j)) <= (2^k C(i,i) + 2^-k C(j,j)) / 2
     in a positive semidefinite matrix, so the limit changes only an indefinite
-    pair, with k = e_j - e_i. y-z is tested exactly, and a pair outside is
-    taken to 15/16 of its least mean over three k, which lies below
-    sqrt(C(y,y) C(z,z))."""
+    pair, with k = e_j - e_i. y-z is tested exactly, and a pair outside takes
+    the smaller variance, which lies below sqrt(C(y,y) C(z,z))."""
     variance = [max(0, cov[COV_INDEX[(i, i)]]) for i in range(5)]
     bounded = []
     for (i, j) in COV_PAIRS:
@@ -265,11 +257,10 @@ def bound_cov(cov):
             if term * term <= low * high:
                 bounded.append(term)
                 continue
-            shift = (bit_length(high) - bit_length(low)) >> 1
-            least = min(shifted_total(low, high, k) for k in (shift - 1, shift, shift + 1))
-            limit = min((1 << 17) - 1, (least * 15) >> 5)
+            limit = min(low, high)
         else:
-            limit = min((1 << 17) - 1, shifted_total(low, high, ERROR_FRAC[j] - ERROR_FRAC[i]) >> 1)
+            shift = ERROR_FRAC[j] - ERROR_FRAC[i]
+            limit = min((1 << 17) - 1, ((low << shift) + (high >> shift)) >> 1)
         bounded.append(max(-limit, min(limit, term)))
     return bounded
 

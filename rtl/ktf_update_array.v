@@ -463,8 +463,7 @@ module ktf_update_array #(
     // A variance below 0 reads 0, and each covariance is limited to the mean of
     // its two variances scaled by 2^k and 2^-k, which a positive semidefinite
     // pair always meets. y-z, which forms S, is tested exactly instead, and a
-    // pair outside is taken to 15/16 of its least mean over three k, below the
-    // square root of the variances' product. The rounding of the update can
+    // pair outside takes the smaller variance. The rounding of the update can
     // otherwise leave the covariance indefinite, and the next S is refused.
     wire [84:0] variances;
 
@@ -478,28 +477,38 @@ module ktf_update_array #(
         end
     endgenerate
 
-    // Test y-z exactly
-    wire [16:0]        variance_y = variances[16:0];
-    wire [16:0]        variance_z = variances[33:17];
-    wire signed [17:0] position_term = $signed(cov_result[18*cov_index(0, 1) +: 18]);
-    wire [17:0]        position_magnitude = position_term[17] ? 18'd0 - position_term : position_term;
-    wire [35:0]        position_square = position_magnitude * position_magnitude;
-    wire [33:0]        variance_product = variance_y * variance_z;
-    wire               position_outside = position_square > {2'd0, variance_product};
+    // Form C(y,y) C(z,z) - C(y,z)^2 from two carry-save trees and one adder
+    wire [16:0] variance_y = variances[16:0];
+    wire [16:0] variance_z = variances[33:17];
+    wire [17:0] position_term = cov_result[18*cov_index(0, 1) +: 18];
+    wire [35:0] square_sum;
+    wire [35:0] square_carry;
+    wire [35:0] product_sum;
+    wire [35:0] product_carry;
 
-    // Take the least mean over three shifts around half the bit-length gap
-    wire [4:0]         length_y = bit_length17(variance_y);
-    wire [4:0]         length_z = bit_length17(variance_z);
-    wire signed [5:0]  length_gap = $signed({1'b0, length_z}) - $signed({1'b0, length_y});
-    wire signed [5:0]  position_shift = length_gap >>> 1;
-    wire [27:0]        total_below = shifted_total(variance_y, variance_z, position_shift - 6'sd1);
-    wire [27:0]        total_middle = shifted_total(variance_y, variance_z, position_shift);
-    wire [27:0]        total_above = shifted_total(variance_y, variance_z, position_shift + 6'sd1);
-    wire [27:0]        total_lower = (total_below < total_middle) ? total_below : total_middle;
-    wire [27:0]        total_least = (total_above < total_lower) ? total_above : total_lower;
-    wire [31:0]        total_scaled = {total_least, 4'd0} - {4'd0, total_least};
-    wire [26:0]        position_bound = total_scaled[31:5];
-    wire [16:0]        position_limit = (|position_bound[26:17]) ? 17'h1FFFF : position_bound[16:0];
+    ktf_booth_rows u_square_rows (
+        .operand_a(position_term),
+        .operand_b(position_term),
+        .negate(1'b1),
+        .addend(36'd0),
+        .sum_row(square_sum),
+        .carry_row(square_carry)
+    );
+
+    ktf_booth_rows u_product_rows (
+        .operand_a({1'b0, variance_y}),
+        .operand_b({1'b0, variance_z}),
+        .negate(1'b0),
+        .addend(square_sum),
+        .sum_row(product_sum),
+        .carry_row(product_carry)
+    );
+
+    wire [35:0] margin_sum = product_sum ^ product_carry ^ square_carry;
+    wire [35:0] margin_carry = ((product_sum & product_carry) | (product_sum & square_carry) | (product_carry & square_carry)) << 1;
+    wire [35:0] margin = margin_sum + margin_carry;
+    wire        position_outside = margin[35];
+    wire [16:0] position_limit = (variance_y < variance_z) ? variance_y : variance_z;
 
     generate
         for (c = 0; c < 15; c = c + 1) begin : gen_bound
@@ -507,22 +516,25 @@ module ktf_update_array #(
             localparam COLUMN = c - cov_index(ROW, ROW) + ROW;
 
             if (COLUMN != ROW) begin : gen_pair
-                wire [16:0]        limit;
-                wire signed [17:0] upper = $signed({1'b0, limit});
-                wire signed [17:0] lower = -upper;
-                wire signed [17:0] term = $signed(cov_result[18*c +: 18]);
+                wire [17:0] term = cov_result[18*c +: 18];
+                wire [17:0] upper;
+                wire [17:0] lower = 18'd0 - upper;
+                wire        outside;
 
                 if (ROW == 0 && COLUMN == 1) begin : gen_position
-                    assign limit = position_outside ? position_limit : 17'h1FFFF;
-                end else begin : gen_fixed
+                    assign upper = {1'b0, position_limit};
+                    assign outside = position_outside;
+                end else begin : gen_mean
                     localparam SHIFT = error_frac(COLUMN) - error_frac(ROW);
                     wire [26:0] total = ({10'd0, variances[17*ROW +: 17]} << SHIFT) + ({10'd0, variances[17*COLUMN +: 17]} >> SHIFT);
                     wire [25:0] bound = total[26:1];
+                    wire [17:0] magnitude = term[17] ? 18'd0 - term : term;
 
-                    assign limit = (|bound[25:17]) ? 17'h1FFFF : bound[16:0];
+                    assign upper = (|bound[25:17]) ? 18'h1FFFF : {1'b0, bound[16:0]};
+                    assign outside = magnitude > upper;
                 end
 
-                assign upd_cov[18*c +: 18] = (term > upper) ? upper : (term < lower) ? lower : term;
+                assign upd_cov[18*c +: 18] = outside ? (term[17] ? lower : upper) : term;
             end
         end
     endgenerate
@@ -842,35 +854,6 @@ module ktf_update_array #(
         input integer index;
         begin
             error_frac = (index < 2) ? 7 : (index < 4) ? 11 : 15;
-        end
-    endfunction
-
-    // 2^shift low + 2^-shift high, each shifted term rounded down
-    function [27:0] shifted_total;
-        input [16:0]        low;
-        input [16:0]        high;
-        input signed [5:0]  shift;
-        reg   [5:0]         size;
-        begin
-            size = shift[5] ? 6'd0 - shift : shift;
-            if (shift[5]) begin
-                shifted_total = ({11'd0, low} >> size) + ({11'd0, high} << size);
-            end else begin
-                shifted_total = ({11'd0, low} << size) + ({11'd0, high} >> size);
-            end
-        end
-    endfunction
-
-    function [4:0] bit_length17;
-        input [16:0] value;
-        integer      b;
-        begin
-            bit_length17 = 5'd0;
-            for (b = 0; b < 17; b = b + 1) begin
-                if (value[b]) begin
-                    bit_length17 = b + 1;
-                end
-            end
         end
     endfunction
 
