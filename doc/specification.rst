@@ -286,7 +286,7 @@ Which ``S`` are refused
       is 4 units of F14 or more keeps every cluster, and the check fails if
       one does not;
     * below 4 units, where the smaller eigenvalue lies in the last bits of
-      the format, 577 of the 2,479 settings lose clusters on some line.
+      the format, 537 of the 2,479 settings lose clusters on some line.
 
     These are measured figures on these tracks, not a proof for every
     setting.
@@ -471,25 +471,22 @@ The new covariance of every step is bounded before it is written back::
 
     v_i        = max(C(i,i), 0)                                   each variance
     C(i,j)     = min(max(C(i,j), -L), L)                          each covariance, i < j
-    L          = min(T(v_i, v_j, e_j - e_i) >> 1, 2^17 - 1)       y-z excepted
-    T(a, b, k) = (a << k) + (b >> k)   or   (a >> -k) + (b << -k) for k < 0
+    L          = min(((v_i << k) + (v_j >> k)) >> 1, 2^17 - 1)    k = e_j - e_i, y-z excepted
 
-    y-z        kept when C(y,z)^2 <= v_y v_z, else limited by
-    L(y,z)     = min((15 * min(T(v_y, v_z, k - 1), T(v_y, v_z, k), T(v_y, v_z, k + 1))) >> 5, 2^17 - 1)
-    k          = (bit length of v_z - bit length of v_y) >> 1     arithmetic shift
+    y-z        kept when C(y,z)^2 <= v_y v_z, else L = min(v_y, v_z)
 
-For any ``k``, ``|C(i,j)| <= sqrt(v_i v_j) <= T(v_i, v_j, k) / 2`` holds in a
-positive semidefinite matrix, so the limits change only an indefinite pair.
-Once the posterior variance along some direction reaches the last bits of its
-format, the rounding of the update can leave the covariance indefinite (a
-variance below 0, or a covariance beyond its two variances), and the next
-``S`` would be refused. ``k = e_j - e_i`` weighs the two variances as the
-propagation does, so a pair within its limit propagates to a variance of 0
-or more. The y-z pair forms ``S`` together with the measurement covariance,
-whose two variances can differ by any ratio, so it is tested exactly. The
-least of the three sums is at most 1.061 times ``2 sqrt(v_y v_z)``, and 15/16
-of it lies below ``sqrt(v_y v_z)``, so a limited pair is positive
-semidefinite.
+For any ``k``, ``|C(i,j)| <= sqrt(v_i v_j) <= (2^k v_i + 2^-k v_j) / 2``
+holds in a positive semidefinite matrix, so the limits change only an
+indefinite pair. Once the posterior variance along some direction reaches the
+last bits of its format, the rounding of the update can leave the covariance
+indefinite (a variance below 0, or a covariance beyond its two variances),
+and the next ``S`` would be refused. ``k = e_j - e_i`` weighs the two
+variances as the propagation does, so a pair within its limit propagates to
+a variance of 0 or more. The y-z pair forms ``S`` together with the
+measurement covariance, whose two variances can differ by any ratio, so it
+is tested exactly, and a pair outside takes the smaller variance, which lies
+below ``sqrt(v_y v_z)``. The test and the limits are combinational between
+the update's result registers and the write-back word, so they add no cycle.
 
 End of a track
 ~~~~~~~~~~~~~~
