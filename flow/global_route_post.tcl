@@ -20,3 +20,5 @@ ktf_report_hold_buffers "after global routing"
 puts [format "Flow mode after global routing: setup at SS %.1f ps, TNS %.1f ps; hold at FF %.1f ps; hold at SS %.1f ps" \
     [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] \
     [worst_slack -corner fast -min] [worst_slack -corner slow -min]]
+
+source $::env(FLOW_DIR)/grt_repairs.tcl
