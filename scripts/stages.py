@@ -51,7 +51,9 @@ STAGES = [
          inputs=["flow/cts_pre.tcl", "flow/cts_post.tcl", "flow/lvt_clock.tcl", "flow/ktf_func.sdc",
                  "flow/scan_leaves.tcl", "flow/closure_reports.tcl", "flow/port_registers.tcl"]),
     dict(name="grt", after="cts", variant="base", marker="5_1_grt.odb", prefixes=["5_1_"], names=["route.guide"],
-         inputs=["flow/global_route_pre.tcl", "flow/global_route_post.tcl", "flow/closure_reports.tcl"]),
+         inputs=["flow/global_route_pre.tcl", "flow/global_route_post.tcl", "flow/closure_reports.tcl",
+                 "flow/grt_repairs.tcl", "flow/port_registers.tcl", "flow/lvt_clock.tcl",
+                 "flow/eco/vt_swap.tcl", "flow/eco/clock_eco.tcl", "flow/eco/eco3_edits.tcl"]),
     dict(name="route", after="grt", variant="base", marker="5_route.odb", prefixes=["5_2_", "5_3_", "5_route"],
          names=[], inputs=[]),
     dict(name="finish", after="route", variant="base", marker="6_final.gds", prefixes=["6_"], names=[],
@@ -59,7 +61,8 @@ STAGES = [
 ]
 NAMES = [stage["name"] for stage in STAGES]
 
-# Files of flow/ that no stage of the main flow reads
+# Files of flow/ that no stage of the main flow reads. Of flow/eco, the global-route repairs
+# source the procedures of vt_swap.tcl, clock_eco.tcl and eco3_edits.tcl.
 OUTSIDE = {"flow/grt_timing.tcl", "flow/tree_report.tcl", "flow/eco"}
 
 
