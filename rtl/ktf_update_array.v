@@ -477,7 +477,10 @@ module ktf_update_array #(
         end
     endgenerate
 
-    // Form C(y,y) C(z,z) - C(y,z)^2 from two carry-save trees and one adder
+    // Form C(y,y) C(z,z) - C(y,z)^2 over two cycles ahead of LAST
+    // The three terms are written by cycle 33 at every MULTIPLIERS, and LAST is
+    // 36 or later, so the test reads them at LAST - 2 and its sign is
+    // registered at LAST - 1. In one cycle the test missed setup by about 100 ps.
     wire [16:0] variance_y = variances[16:0];
     wire [16:0] variance_z = variances[33:17];
     wire [17:0] position_term = cov_result[18*cov_index(0, 1) +: 18];
@@ -485,6 +488,9 @@ module ktf_update_array #(
     wire [35:0] square_carry;
     wire [35:0] product_sum;
     wire [35:0] product_carry;
+    reg  [35:0] margin_sum_q;
+    reg  [35:0] margin_carry_q;
+    reg         position_outside;
 
     ktf_booth_rows u_square_rows (
         .operand_a(position_term),
@@ -504,10 +510,21 @@ module ktf_update_array #(
         .carry_row(product_carry)
     );
 
-    wire [35:0] margin_sum = product_sum ^ product_carry ^ square_carry;
-    wire [35:0] margin_carry = ((product_sum & product_carry) | (product_sum & square_carry) | (product_carry & square_carry)) << 1;
-    wire [35:0] margin = margin_sum + margin_carry;
-    wire        position_outside = margin[35];
+    always @(posedge clk) begin
+        if (valid[LAST - 2]) begin
+            margin_sum_q <= product_sum ^ product_carry ^ square_carry;
+            margin_carry_q <= ((product_sum & product_carry) | (product_sum & square_carry) | (product_carry & square_carry)) << 1;
+        end
+    end
+
+    wire [35:0] margin = margin_sum_q + margin_carry_q;
+
+    always @(posedge clk) begin
+        if (valid[LAST - 1]) begin
+            position_outside <= margin[35];
+        end
+    end
+
     wire [16:0] position_limit = (variance_y < variance_z) ? variance_y : variance_z;
 
     generate
