@@ -10,15 +10,16 @@ OpenROAD-flow-scripts and the Tcl hooks in `flow/`, and aimed at 1.06 GHz
 
 ![Routed layout](runs/ktf_route.png)
 
-**The block is not signed off.** The RTL changed at `2029c73`, which mends
-three defects: seed intake now closes an event whose end-of-event beat a core
-reset lost, so that both links resume; a small residual covariance `S` is
-scaled up exactly rather than refused under a determinant floor; and each
-reset reaches the logic of its domain on clock edges, with the core seeing
-`axi_rst_n` through a synchronizer of its own, so that an event takes either
-the whole old settings set or the reset values (runs/mended_rtl.rst). The
-layout was built again from that RTL on the fixed outline by the flow's own
-stages (`make finish`) and routed once, with no ECO. On it sign-off
+**The block is not signed off.** The RTL changed at `02a2107`: the update
+array bounds the new covariance of every step (each variance floored at 0,
+each covariance limited by its two variances, and the y-z pair tested exactly
+over the two cycles before write-back), so that the rounding of the update
+can no longer leave the covariance indefinite and end a track at small or
+strongly correlated measurement variances. The step interval (8 cycles) and
+the write-back cycle (39) are unchanged, and the block synthesizes to 111,479
+cells. The layout figures below are those of the RTL of `2029c73`, routed once
+by the flow with no ECO, and no layout of `02a2107` is recorded in this
+README yet. On that layout sign-off
 misses setup by 14.4 ps at SS on 14 register endpoints and by 65.6 ps on the
 output `trk_data[74]` (6 outputs), hold by 36.9 ps at FF on 22 endpoints
 behind the write-back gate's clock, and slew on 120 pins at SS, worst 720.9 ps
@@ -33,8 +34,11 @@ layout.
 
 The routed layouts of the earlier RTL (`5db9d0b`), the last of them the third
 ECO's (`fe8cd46`, runs/eco3.rst), do not describe the current block. The ECO
-scripts that repaired them net by net are kept in `flow/eco`, outside the
-build and CI, and run at `e7494e8`.
+scripts that repaired them net by net are kept in `flow/eco` and run at
+`e7494e8`. The repair step at the end of global routing
+(`flow/grt_repairs.tcl`) sources the procedures of three of them
+(`vt_swap.tcl`, `clock_eco.tcl`, `eco3_edits.tcl`); the ECO stages themselves
+are outside the build and CI.
 
 **RTL freeze.** The RTL of `07deb43` was frozen, and the outline is fixed from
 its synthesis: a core of 249.48 x 166.32 um in a die of 253.80 x 170.64 um
@@ -47,8 +51,8 @@ to the same freeze, is not merged (below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Row-step throughput | 8 cycles per step | 8.0 | sign-off `bench`, `3563b31` |
-| Row-step latency | write-back by c40 | 39 cycles | sign-off `bench`, `3563b31` |
+| Row-step throughput | 8 cycles per step | 8.0 | sign-off `bench`, `02a2107` |
+| Row-step latency | write-back by c40 | 39 cycles | sign-off `bench`, `02a2107` |
 | Setup at SS, placed | 0 | -19.1 ps after the placement repair (flow's functional mode, derates and uncertainty) | `make place`, `2029c73` |
 | Setup and hold, clock tree | 0 | setup +0.2 ps after the repair, hold met with its 15 ps margin (9,795 hold buffers) | `make cts`, `2029c73` |
 | Setup at SS, global routes | 0 | -40.6 ps, TNS -49.1 ps after the repair, flow's functional mode (-155.5 ps before it); the one output `trk_data[74]` was left at -80.0 ps by the setup repair | `make grt`, `2029c73` |
@@ -65,10 +69,10 @@ to the same freeze, is not merged (below).
 | SLVT share | at most 25% | 4.3% (5,170 of 120,440 cells), routed | final checks, `2029c73` layout |
 | Flops and clock cells LVT | all | missed: 224 SLVT flops, which the timing repair on the global routes swapped; 0 SLVT buffers, gates or dummy loads in the clock trees | final checks, `2029c73` layout |
 | Sliced registers off their place | 0 | 0 of 1,269, routed | final checks, `2029c73` layout |
-| Size | about 50,000 placed cells (sign-off allows 75,000 synthesized) | missed: 105,045 synthesized (22,652 um2 with the macros) | `make ci`, `3563b31` |
+| Size | about 50,000 placed cells (sign-off allows 75,000 synthesized) | missed: 111,479 synthesized (23,356 um2 with the macros) | `make synth`, `02a2107` |
 | Outline | 253.80 x 170.64 um die | 249.48 x 166.32 um core, 58.7% placed | `make ci`, `3563b31` |
-| Line and branch coverage | 90% | 100% and 99.6% | sign-off `coverage`, `3563b31` |
-| Mutants caught | 85%, 70% of control | 28 of 30, 19 of 20 control | sign-off `mutants`, `3563b31` |
+| Line and branch coverage | 90% | 100% and 99.6% | sign-off `coverage`, `02a2107` |
+| Mutants caught | 85%, 70% of control | 28 of 30, 19 of 20 control | sign-off `mutants`, `02a2107` |
 
 ## What is closed and what is open
 
@@ -77,7 +81,7 @@ MULTIPLIERS = 8 with every register computed once, the self-checking bench
 with twelve runs (with the order of the track link against the seed link and
 the buffers, `trk_ready` falling in each phase of a two-beat track, a core
 reset that catches an end-of-event beat, line tracks at small and correlated
-measurement variances, a sweep of `axi_rst_n` across the settings copy, and
+measurement variances down to `MEAS_VAR` 1 and to 164 with `MEAS_COV_YZ` 163, a sweep of `axi_rst_n` across the settings copy, and
 AXI requests taken while a response waits), coverage and mutants, the
 constraints of both modes, scan insertion and stitching with the shift
 simulation, the chains ordered again by clock-tree leaf after the tree, the
@@ -124,15 +128,14 @@ Open, each listed in `signoff/pending`:
   `runs/signoff.csv`) ends SIGNOFF OPEN: 24 checks pass, and size, slack,
   clocks and electrical are open, each listed. No release run has been
   made.
-- Nearly singular measurement covariances. With `S` scaled up, no `S` is
-  refused for being small, but the rounding of the covariance update can leave
-  the predicted covariance indefinite when the posterior variance along the
-  measurement covariance's smaller eigenvalue reaches the last bits of the
-  format, and `S` is then refused. `python3 tests/correlated_tracks.py`, an
-  own check that fails and is not in CI, keeps every cluster on 2 of 7 line
-  tracks (`MEAS_VAR`/`MEAS_COV_YZ` 128/127 keeps 16 of 63, 164/160 50,
-  500/495 59, while 400/396 and 160/156 keep all), and uncorrelated variances
-  of 1 and 4 keep 17 and 44 of 63 in the model.
+- Nearly singular measurement covariances. With the covariance bound, the
+  model check (`make model-check`) follows four line tracks under 4,205
+  settings: every uncorrelated setting and all 1,726 settings whose smaller
+  eigenvalue of the measurement covariance is 4 units of F14 or more keep
+  every cluster, while 537 of the 2,479 settings below 4 units lose clusters
+  on some line, where that eigenvalue lies in the last bits of the format
+  (specification, Which S are refused). These are measured figures on these
+  tracks, not a proof for every setting.
 - The helix step. The predictor on main steps a parabola in x with slopes per
   row. The helix step with its exact Jacobian is specified, modelled, built
   and tested, and it passes the function checks of sign-off, but it
@@ -141,7 +144,7 @@ Open, each listed in `signoff/pending`:
   one of the latency bound, the Jacobian's precision or the outline has to
   move first.
 - Size. The requirement is about 50,000 placed cells, which sign-off's size
-  check allows up to 75,000 synthesized. The block synthesizes to 105,045 cells
+  check allows up to 75,000 synthesized. The block synthesizes to 111,479 cells
   at MULTIPLIERS 8, the fewest that give one row step every 8 cycles: each
   shared multiplier maps to about 2,030 cells, and the step pipelines carry
   390 bits of state and covariance for up to 31 cycles
