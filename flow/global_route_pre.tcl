@@ -42,19 +42,18 @@ if {[info commands ::ktf_global_route] eq ""} {
 # more congestion iterations, so the other clock nets keep the default rule.
 set_routing_layers -clock M5-M7
 
-# Repair setup first, then hold with a bound on the buffers it may add (RSZ-0060). On the
-# global routes of the current RTL the hold repair took 1,292 endpoints to a total of
-# -224.8 ps by its printed iteration 490 and then added buffers without gain, stuck at
-# -23.0 ps on u_scheduler.writeback_word[127]/SI. Bounds of -max_iterations 500 and of
-# -max_passes 300 or 2 did not end it, the last not by iteration 900. Its printed buffer
-# counts, which start again during the run, suggest about 1,500 buffers before the stall,
-# so 1.5% of the block's 121,000 instances should leave the repair its gain. The bound ends
-# the repair with an error, which is taken here, and keeps the buffers it added; it has not
-# run on the global routes yet. The ECO on the routed block takes what is left.
+# Repair setup first, then hold with a bound on the buffers it may add (RSZ-0060). The hold
+# repair stalls on one write-back word's scan input and then adds a buffer an iteration
+# without gain until its bound: on the global routes of 2029c73 at -36.2 ps after about
+# 1,850 buffers (1.5%, 45 min), on those of 02a2107 at -6.7 ps on
+# u_scheduler.writeback_word[324]/SI after 274 buffers, still adding them 300 iterations
+# later. The bound of 0.3% (about 370 buffers) ends it soon after such a stall. The bound
+# ends the repair with an error, which is taken here, and keeps the buffers it added; the
+# repair step after global routing (grt_repairs.tcl) mends the hold that is left.
 proc repair_timing_helper {args} {
     set margins [list -setup_margin [ktf_setting SETUP_SLACK_MARGIN] -hold_margin [ktf_setting HOLD_SLACK_MARGIN]]
     log_cmd repair_timing -setup {*}$margins -repair_tns 100 {*}$args -verbose
-    if {[catch {log_cmd repair_timing -hold {*}$margins -max_buffer_percent 1.5 {*}$args -verbose} message]} {
+    if {[catch {log_cmd repair_timing -hold {*}$margins -max_buffer_percent 0.3 {*}$args -verbose} message]} {
         if {![string match *RSZ-0060* $message]} {
             error $message
         }
