@@ -66,6 +66,12 @@ mended_rtl           2029c73  clock tree      +0.2      0         +15.0    -    
 mended_rtl           2029c73  global route    -40.6     -49       -34.7    76        -    -
 mended_rtl           2029c73  detailed route  -         -         -        -         0    -
 mended_rtl           2029c73  sign-off        -14.4     -81       -36.9    -         0    -
+covariance_bound     02a2107  synthesis       -         -         -        -         -    23,356
+covariance_bound     02a2107  global place    -97.1     -6,533    -        -         -    -
+covariance_bound     02a2107  place repair    -64.2     -536      -        -         -    -
+covariance_bound     02a2107  clock tree      -82.6     -3,420    +15.0    -         -    -
+covariance_bound     dbe6744  global route    -155.2    -2,727    -8.4     83        -    -
+covariance_bound     dbe6744  repair step     -282.1    -5,768    +14.7    -         -    -
 ===================  =======  ==============  ========  ========  =======  ========  ===  ==========
 
 Overflow is the share of global-placement tiles whose routing estimate
@@ -81,7 +87,12 @@ the repair's own, with its 15 ps margin. The mended_rtl rows are the layout of t
 the flow's own stages with no ECO: its place repair, clock tree and global
 route rows are the flow's own mode (the clock tree's hold is the repair's
 result against its 15 ps margin), and its sign-off row gives setup at the
-register endpoints, without the outputs, whose worst is -65.6 ps. The global route row of route_fourth is timed in
+register endpoints, without the outputs, whose worst is -65.6 ps. The covariance_bound rows are the layout of the RTL
+with the covariance bound: its clock tree TNS is the repair's sum over
+endpoints, its global route row is the flow's own mode after its repairs, and
+its repair step row is the step at the end of global routing
+(``flow/grt_repairs.tcl``), in sign-off's functional mode with global-route
+parasitics and hold with the scan controls free. The global route row of route_fourth is timed in
 sign-off's functional mode (``make grt_timing``), and its sign-off row is the
 routed layout before the ECO (``-D variant=base``). The sign-off row of
 eco_reroute is the layout after the ECO, whose detailed route drops every
