@@ -9,15 +9,16 @@ Scapolite-KTF specification. The ports, beat formats, registers and resets are
 given in Scapolite-KTF interface.
 
 The block is not signed off. The views described here are written from the
-routed layout of the current RTL, built by the flow's own stages from the
-stage inputs of commit ``2029c73`` (``6_final.odb`` of the ``base`` variant)
-and routed once, with no ECO. On that layout sign-off measured setup at
--14.4 ps (SS) on 14 register endpoints and -65.6 ps on the output
-``trk_data[74]``, hold at -36.9 ps (FF) on 22 endpoints, 120 pins over the
-slew limit at SS and 4 of 849 port registers outside their band, and found no
-routing, GDS-rule or LVS miss (``--only`` runs). The views carry that layout's
-timing. Unless a figure names another source, it was measured on that layout
-by the view sessions of ``make views``.
+routed layout of the current RTL (``02a2107``), built by the flow's stages,
+with the repair step after global routing, from the stage inputs of commit
+``7dc056d`` (``6_final.odb`` of the ``base`` variant), with no ECO. On that
+layout sign-off measured setup at -281.0 ps (SS) on the output
+``trk_data[94]`` (60 outputs) and -67.2 ps on 39 register endpoints, hold at
+-7.4 ps (FF) on 5 endpoints, 22 pins over the slew limit at SS and 32 of 849
+port registers outside their band, and found no routing, GDS-rule or LVS
+miss. The views carry that layout's timing. Unless a figure names another
+source, it was measured on that layout by the view sessions of ``make
+views``.
 
 The views
 ---------
@@ -135,11 +136,11 @@ your grid and bumps up to the pins comes on top of it.
 ==========================  ===================  ===================================
 Figure                      Value                Source
 ==========================  ===================  ===================================
-Static drop, VDD            1.38% (9.6 mV)       sign-off ``ir``, ``2029c73`` layout
-Static drop, VSS            1.29% (9.0 mV)       sign-off ``ir``, ``2029c73`` layout
-Power of the block          107.7 mW, estimate   sign-off ``power``, TT, workload
-                                                 run, ``2029c73`` layout
-Leakage at TT               1.47 mW              ``ktf_tt.lib``
+Static drop, VDD            1.38% (9.7 mV)       sign-off ``ir``, ``7dc056d`` layout
+Static drop, VSS            1.29% (9.0 mV)       sign-off ``ir``, ``7dc056d`` layout
+Power of the block          107.6 mW, estimate   sign-off ``power``, TT, workload
+                                                 run, ``7dc056d`` layout
+Leakage at TT               1.50 mW              ``ktf_tt.lib``
 SRAM ``fakeram_256x64``     2.0 mW each (8),     used by the IR and power analysis
                             estimate
 SRAM ``fakeram7_64x256``    2.5 mW each (2),     used by the IR and power analysis
@@ -184,12 +185,12 @@ typical-only SRAM view and are estimates.
 ===========  ======  ============  ==========  =========  ==========
 Clock        Corner  Sinks         Early (ps)  Mean (ps)  Late (ps)
 ===========  ======  ============  ==========  =========  ==========
-``clk``      SS      17,327 flops  322.3       414.5      532.0
-``clk``      SS      10 SRAMs      396.9       433.2      472.3
-``axi_clk``  SS      178 flops     391.6       419.9      449.2
-``clk``      FF      17,327 flops  215.0       273.4      372.3
-``clk``      FF      10 SRAMs      261.2       286.2      314.1
-``axi_clk``  FF      178 flops     228.1       244.7      261.9
+``clk``      SS      17,389 flops  292.6       358.8      484.6
+``clk``      SS      10 SRAMs      335.1       371.9      423.8
+``axi_clk``  SS      178 flops     385.2       412.4      439.4
+``clk``      FF      17,389 flops  181.0       225.1      318.3
+``clk``      FF      10 SRAMs      211.7       234.5      264.2
+``axi_clk``  FF      178 flops     225.0       241.0      256.8
 ===========  ======  ============  ==========  =========  ==========
 
 The timing models carry the insertion delay of each clock pin as its
@@ -199,14 +200,14 @@ the derates):
 ===========  =============  =============  =============  =============
 Clock        SS min (ps)    SS max (ps)    FF min (ps)    FF max (ps)
 ===========  =============  =============  =============  =============
-``clk``      339.3          506.6          226.3          354.6
-``axi_clk``  412.2          427.8          240.1          249.5
+``clk``      308.0          461.5          190.5          303.1
+``axi_clk``  405.4          418.5          236.8          244.6
 ===========  =============  =============  =============  =============
 
 Because the clock reaches the registers this much later than the pins, the
 models ask each input to stay stable after the clock edge at the block's pin,
-for up to 316.8 ps at SS (``axil_bready``) and 217.5 ps at FF
-(``seed_data[201]``), and 347.1 ps at SS on ``scan_in[8]``. Balance your tree to the arcs, and give the block's
+for up to 316.5 ps at SS (``axil_wdata[1]``) and 195.3 ps at FF
+(``seed_data[191]``), and 359.1 ps at SS on ``scan_in[8]``. Balance your tree to the arcs, and give the block's
 ``clk`` and ``axi_clk`` pins the same source latency within the 30 ps above.
 Note that with ideal clocks OpenSTA takes these arcs off the capturing edge at
 the block, as if your tree were already balanced to them. Time the block's
@@ -362,8 +363,8 @@ chains, stitched by placement. The chains start and end on the south edge.
 Chain               Clock        Flops   ``scan_out`` against
                                          ``scan_in``
 ==================  ===========  ======  =====================
-0, 1, 3, 4, 6       ``clk``      2,165   inverted
-2, 5, 7             ``clk``      2,166   true
+0 to 6              ``clk``      2,173   inverted
+7                   ``clk``      2,174   true
 8                   ``axi_clk``  176     true
 ==================  ===========  ======  =====================
 
@@ -379,7 +380,7 @@ directly between shift cycles. In functional operation hold both low.
 
 Change ``scan_en`` and ``test_mode`` only while the clocks run at the shift
 rate, and give each one shift period to settle before the next clock edge.
-The enable reaches 17,499 scan flops and every clock gate through a
+The enable reaches 17,561 scan flops and every clock gate through a
 buffer tree that is built for that period, not for a functional cycle.
 
 Reading the block

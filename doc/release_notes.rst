@@ -7,17 +7,18 @@ completed at release, when the block is signed off.
 Status
 ------
 
-The hand-off is written from the routed layout of the current RTL, which the
-flow's own stages built from the stage inputs of commit ``2029c73`` and
-routed once, with no ECO. That layout is not signed off. Sign-off on it
-(``--only`` runs) passes routing, the GDS rules, LVS, crossings, equivalence,
-gate-level simulation, power and IR drop; setup misses by 14.4 ps (SS) on 14
-register endpoints and by 65.6 ps on ``trk_data[74]``, hold by 36.9 ps (FF) on
-22 endpoints, 120 pins exceed the slew limit at SS, and 4 of 849 port
-registers lie outside their band. The whole run, with the release bars, has
-not been made on it. The views are complete and read back, so that you can
-start integration with them, but their timing is that of a layout that still
-misses.
+The hand-off is written from the routed layout of the current RTL
+(``02a2107``), which the flow's stages built, with the repair step after
+global routing, from the stage inputs of commit ``7dc056d``, with no ECO.
+That layout is not signed off. The whole sign-off run on it passes routing,
+the GDS rules, LVS, crossings, equivalence, gate-level simulation, power, IR
+drop and the function checks, and leaves size, slack, clocks and electrical
+open: setup misses by 281.0 ps (SS) on ``trk_data[94]`` (60 outputs) and by
+67.2 ps on 39 register endpoints, hold by 7.4 ps (FF) on 5 endpoints, 22 pins
+exceed the slew limit at SS, and 32 of 849 port registers lie outside their
+band. The release run has not been made. The views are complete and read
+back, so that you can start integration with them, but their timing is that
+of a layout that still misses.
 
 Contents
 --------

@@ -72,6 +72,8 @@ covariance_bound     02a2107  place repair    -64.2     -536      -        -    
 covariance_bound     02a2107  clock tree      -82.6     -3,420    +15.0    -         -    -
 covariance_bound     dbe6744  global route    -155.2    -2,727    -8.4     83        -    -
 covariance_bound     dbe6744  repair step     -282.1    -5,768    +14.7    -         -    -
+covariance_bound     7dc056d  detailed route  -         -         -        -         0    -
+covariance_bound     7dc056d  sign-off        -67.2     -508      -7.4     -         0    -
 ===================  =======  ==============  ========  ========  =======  ========  ===  ==========
 
 Overflow is the share of global-placement tiles whose routing estimate
@@ -92,7 +94,9 @@ with the covariance bound: its clock tree TNS is the repair's sum over
 endpoints, its global route row is the flow's own mode after its repairs, and
 its repair step row is the step at the end of global routing
 (``flow/grt_repairs.tcl``), in sign-off's functional mode with global-route
-parasitics and hold with the scan controls free. The global route row of route_fourth is timed in
+parasitics and hold with the scan controls free, and its sign-off row gives
+setup at the register endpoints, without the outputs, whose worst is
+-281.0 ps. The global route row of route_fourth is timed in
 sign-off's functional mode (``make grt_timing``), and its sign-off row is the
 routed layout before the ECO (``-D variant=base``). The sign-off row of
 eco_reroute is the layout after the ECO, whose detailed route drops every

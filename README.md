@@ -17,20 +17,20 @@ over the two cycles before write-back), so that the rounding of the update
 can no longer leave the covariance indefinite and end a track at small or
 strongly correlated measurement variances. The step interval (8 cycles) and
 the write-back cycle (39) are unchanged, and the block synthesizes to 111,479
-cells. The layout figures below are those of the RTL of `2029c73`, routed once
-by the flow with no ECO, and no layout of `02a2107` is recorded in this
-README yet. On that layout sign-off
-misses setup by 14.4 ps at SS on 14 register endpoints and by 65.6 ps on the
-output `trk_data[74]` (6 outputs), hold by 36.9 ps at FF on 22 endpoints
-behind the write-back gate's clock, and slew on 120 pins at SS, worst 720.9 ps
-on scan-enable pins and most of the rest at the inputs of the repair's wire
-buffers (`--only` runs, runs/mended_rtl.rst). Clocks fail too: 4 of 849 port
-registers lie beyond the 47.15 ps band at SS (worst 74.2 ps late), and 3
-clock pins see 160.9 ps of slew at TT. Sign-off passes routing (no violation,
-short or open), the GDS rules, LVS, crossings, structure, equivalence,
-gate-level simulation, power, IR drop, macros, grid, placement, corners,
-parasitics and rtl on it. The picture above is that
-layout.
+cells. Its layout was built from synthesis on the fixed outline by the flow's
+stages with a new repair step at the end of global routing
+(`flow/grt_repairs.tcl`), from the stage inputs of `7dc056d`, and routed
+clean (runs/covariance_bound.rst, the picture above). The whole sign-off run
+on it ends SIGNOFF OPEN, with 24 checks passed and size, slack, clocks and
+electrical open (`runs/signoff.csv`). The repair step mended hold (-7.4 ps
+at FF on 5 endpoints, against -36.9 ps on the layout of `2029c73`), slew
+(22 pins over at SS, against 120) and the LVT flops (none in SLVT, against
+224), but its wire splits made the track queue's outputs slower: setup misses
+by 281.0 ps at SS on `trk_data[94]` (60 outputs) and by 67.2 ps on 39
+register endpoints, and 32 port registers lie outside their band, two of
+them on clock buffers that the step added. The wire splits were taken out of
+the step after this run (`bb91062`), and no layout of the step without them
+has been built yet.
 
 The routed layouts of the earlier RTL (`5db9d0b`), the last of them the third
 ECO's (`fe8cd46`, runs/eco3.rst), do not describe the current block. The ECO
@@ -45,7 +45,8 @@ its synthesis: a core of 249.48 x 166.32 um in a die of 253.80 x 170.64 um
 (43,309 um2), now a locked goal. The RTL has changed since, each time keeping
 the outline and the ports: the track link sends from a two-entry queue
 (`293d45e`), the seed intake's input gate no longer sees `seed_valid`
-(`5db9d0b`), and the three mends above (`2029c73`). The freeze is not declared
+(`5db9d0b`), three mends (`2029c73`) and the covariance bound (`02a2107`).
+The freeze is not declared
 again at a new commit, because the helix step of the predictor, which belongs
 to the same freeze, is not merged (below).
 
@@ -53,24 +54,24 @@ to the same freeze, is not merged (below).
 |---|---|---|---|
 | Row-step throughput | 8 cycles per step | 8.0 | sign-off `bench`, `02a2107` |
 | Row-step latency | write-back by c40 | 39 cycles | sign-off `bench`, `02a2107` |
-| Setup at SS, placed | 0 | -19.1 ps after the placement repair (flow's functional mode, derates and uncertainty) | `make place`, `2029c73` |
-| Setup and hold, clock tree | 0 | setup +0.2 ps after the repair, hold met with its 15 ps margin (9,795 hold buffers) | `make cts`, `2029c73` |
-| Setup at SS, global routes | 0 | -40.6 ps, TNS -49.1 ps after the repair, flow's functional mode (-155.5 ps before it); the one output `trk_data[74]` was left at -80.0 ps by the setup repair | `make grt`, `2029c73` |
-| Hold, global routes | 0 | -34.7 ps at FF, -2.5 ps at SS after 11,647 hold buffers, behind the write-back gate's clock | `make grt`, `2029c73` |
-| Global routing | no overflow | 76 tracks after the first route, at most 7 in a gcell, left to the detailed route | `make grt`, `2029c73` |
-| Setup at SS, routed | 0 | -14.4 ps on 14 register endpoints (TNS -0.081 ns); outputs -65.6 ps on `trk_data[74]`, 6 outputs (-0.102 ns); TT -6.5 ps on 1 output | sign-off `slack` (`--only`), `2029c73` layout |
-| Hold, routed | 0 | -36.9 ps at FF on 22 endpoints (TNS -0.302 ns), -17.1 ps at TT on 3, met at SS | sign-off `slack` (`--only`), `2029c73` layout |
-| Detailed routing | no violation | no violation, short or open, about 890,700 um of signal wire; GDS rules and LVS passed | sign-off `routing`, `drc`, `lvs` (`--only`), `2029c73` layout |
-| Port registers against the mean clock arrival | within 47.15 ps | 4 of 849 over at SS (worst `u_context.ctx_word[265]`, 74.2 ps late), 4 at TT, 3 at FF; clock slew 160.9 ps at TT on 3 pins, over the 60 ps limit | sign-off `clocks` (`--only`), `2029c73` layout |
-| Slew | 320 ps | 120 pins over at SS, 102 at TT, 99 at FF, worst 720.9 ps on `u_intake.beat[231]`'s scan enable | sign-off `electrical` (`--only`), `2029c73` layout |
-| axi_clk tree against the core tree | within 30 ps of its mean | 424.3 against 443.8 ps at SS, -19.4 ps, routed (-51.5 ps on the global routes, where the clk root net `delaynet_3_clk` detoured over 5.97 times its half-perimeter) | final checks, `2029c73` layout; `make grt` |
+| Setup at SS, placed | 0 | -64.2 ps, TNS -535.7 ps after the placement repair, worst on the outputs `trk_data[*]` (flow's functional mode, derates and uncertainty) | `make place`, `02a2107` |
+| Setup and hold, clock tree | 0 | setup -82.6 ps on `trk_data[96]` after the repair (62 endpoints), hold met with its 15 ps margin (8,211 hold buffers) | `make cts`, `02a2107` |
+| Setup at SS, global routes | 0 | -155.2 ps, TNS -2,727.3 ps after the flow's repair (-306.5 ps before it), on the outputs `trk_data[*]`; -282.1 ps after the repair step, whose wire splits lengthened the same paths | `make grt`, `7dc056d` |
+| Hold, global routes | 0 | -8.4 ps at FF after the flow's repair (8,970 hold buffers); +14.7 ps after the repair step, scan controls free | `make grt`, `7dc056d` |
+| Global routing | no overflow | 83 tracks after the first route (78 on M6), left to the detailed route | `make grt`, `7dc056d` |
+| Setup at SS, routed | 0 | -67.2 ps on 39 register endpoints (TNS -0.508 ns); outputs -281.0 ps on `trk_data[94]`, 60 outputs (-4.764 ns); the outputs also miss at TT (-173.9 ps) and FF (-114.3 ps) | sign-off `slack`, `7dc056d` layout |
+| Hold, routed | 0 | -7.4 ps at FF on 5 endpoints (TNS -0.014 ns), met at TT and SS | sign-off `slack`, `7dc056d` layout |
+| Detailed routing | no violation | no violation, short or open, 921,781 um of signal wire; GDS rules and LVS passed | sign-off `routing`, `drc`, `lvs`, `7dc056d` layout |
+| Port registers against the mean clock arrival | within 47.15 ps | 32 of 849 over at SS (worst `u_track_out.entry_0[72]`, 94.7 ps late), 30 at TT and FF; clock slew 126.2 ps at TT on 3 pins, over the 60 ps limit | sign-off `clocks`, `7dc056d` layout |
+| Slew | 320 ps | 22 pins over at SS, 3 at TT, 2 at FF, worst 641 ps on `_184746_/B` | sign-off `electrical`, `7dc056d` layout |
+| axi_clk tree against the core tree | within 30 ps of its mean | missed: 416.8 against 386.2 ps, +30.6 ps, routed | final checks, `7dc056d` layout |
 | Scan | 8 core chains and 1 AXI chain | 8 of 2,165 or 2,166 flops and 1 of 176, each flop in its place on every shift of the routed netlist | final checks, `2029c73` layout |
-| Static IR drop | 3% | 1.38% VDD (9.6 mV), 1.29% VSS (9.0 mV); power 107.7 mW at TT on the workload (estimate) | sign-off `ir`, `power` (`--only`), `2029c73` layout |
-| SLVT share | at most 25% | 4.3% (5,170 of 120,440 cells), routed | final checks, `2029c73` layout |
-| Flops and clock cells LVT | all | missed: 224 SLVT flops, which the timing repair on the global routes swapped; 0 SLVT buffers, gates or dummy loads in the clock trees | final checks, `2029c73` layout |
-| Sliced registers off their place | 0 | 0 of 1,269, routed | final checks, `2029c73` layout |
+| Static IR drop | 3% | 1.38% VDD (9.66 mV), 1.29% VSS (9.04 mV); power 107.6 mW at TT on the workload (estimate) | sign-off `ir`, `power`, `7dc056d` layout |
+| SLVT share | at most 25% | 6.5% (8,089 of 125,384 cells), routed | final checks, `7dc056d` layout |
+| Flops and clock cells LVT | all | 0 SLVT flops, 0 SLVT buffers, gates or dummy loads in the clock trees | final checks, `7dc056d` layout |
+| Sliced registers off their place | 0 | 0 of 1,269, routed | final checks, `7dc056d` layout |
 | Size | about 50,000 placed cells (sign-off allows 75,000 synthesized) | missed: 111,479 synthesized (23,356 um2 with the macros) | `make synth`, `02a2107` |
-| Outline | 253.80 x 170.64 um die | 249.48 x 166.32 um core, 58.7% placed | `make ci`, `3563b31` |
+| Outline | 253.80 x 170.64 um die | 249.48 x 166.32 um core, 60.5% placed, 63.8% routed | `make place`, `02a2107`; final checks, `7dc056d` layout |
 | Line and branch coverage | 90% | 100% and 99.6% | sign-off `coverage`, `02a2107` |
 | Mutants caught | 85%, 70% of control | 28 of 30, 19 of 20 control | sign-off `mutants`, `02a2107` |
 
@@ -100,31 +101,28 @@ design and the early sign-off run (`make ci`).
 
 Open, each listed in `signoff/pending`:
 
-- Timing and slew of the layout of the current RTL, routed once by the flow
-  with no ECO (runs/mended_rtl.rst). Setup misses by 14.4 ps at SS on 14
-  register endpoints in the update array's covariance pairs, and by 65.6 ps
-  on the output `trk_data[74]`, whose path runs from the track queue's select
-  through 27 buffered loads to a long wire to the east edge. Hold misses by
-  36.9 ps at FF on 22 write-back word registers behind the write-back gate's
-  clock, which the hold repair on the global routes left at -36.2 ps. Slew
-  is over the limit on 120 pins at SS, 6 of them scan-enable pins (worst
-  720.9 ps) and most of the rest the inputs of wire buffers on long nets. The
-  clk root net `delaynet_3_clk` detoured over 5.97 times its half-perimeter
-  on the global routes, which put the core tree 51.5 ps after `axi_clk`
-  there. The ECO scripts of the earlier RTL's layout (`flow/eco`, run at
-  `e7494e8`) are where an ECO on this layout starts.
-- Clocks of the layout of the current RTL: 4 of 849 port registers beyond
-  the 47.15 ps band at SS (`u_context.ctx_word[265]` 74.2 ps after the mean),
-  and 160.9 ps of clock slew at TT on 3 pins (`u_predictor.params_c3[22]`),
-  against 60 ps.
-- Flops in LVT. The own final check finds 224 SLVT flops on the layout of the
-  current RTL: the timing repair on the global routes swaps flops to SLVT, and
-  no step of the flow after it swaps them back (the earlier RTL's ECOs did).
-  Every other own final check passes on it, the views are written from it and
-  read back, and the shift through every chain and the four-state reset
-  simulation run on its final netlist (runs/mended_rtl.rst).
+- Timing of the layout of the current RTL (runs/covariance_bound.rst). Setup
+  misses by 281.0 ps at SS on the output `trk_data[94]` (60 outputs), and the
+  outputs also miss at TT and FF. Their paths run from the track queue's
+  select `u_track_out.read_entry`, which drives 256 output selects along the
+  east edge, and the repair step's wire splits put up to four more buffers on
+  them (-155.2 ps before the step on the global routes). Registers miss by
+  67.2 ps at SS on 39 endpoints (`u_predictor.params_c3[0]` to `pred_leave`,
+  not traced), and hold by 7.4 ps at FF on 5 (`seed_data[191]` to
+  `u_intake.beat[191]`). Slew is over the limit on 22 pins at SS, worst
+  641 ps.
+- Clocks of the layout of the current RTL: 32 of 849 port registers beyond
+  the 47.15 ps band at SS (`u_track_out.entry_0[72]` 94.7 ps after the mean;
+  it and `entry_0[73]` hang on clock buffers that the repair step gave them
+  for clock slew), and 126.2 ps of clock slew at TT on 3 pins
+  (`u_update.gen_cov[8].result_q[4]`), against 60 ps. The own final check
+  finds the axi_clk tree 30.6 ps after the clk tree, against 30 ps. Every
+  other own final check passes, and the views are written from this layout
+  and read back.
+- The repair step after global routing without its wire splits (`bb91062`)
+  has not been built or measured.
 - The whole sign-off run of the layout of the current RTL (`signoff run
-  signoff/ktf.toml -j 10 --record`, at `bf27ec9`, figures in
+  signoff/ktf.toml -j 10 --record`, at `7dc056d`, figures in
   `runs/signoff.csv`) ends SIGNOFF OPEN: 24 checks pass, and size, slack,
   clocks and electrical are open, each listed. No release run has been
   made.
