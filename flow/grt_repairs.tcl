@@ -301,47 +301,6 @@ proc ktf_grt_speed_clock_pins {slew_limit prefix} {
     return $added
 }
 
-# Split each wire on a setup path under zero at SS whose delay from driver to load exceeds
-# the given delay, by a buffer midway that drives that load alone
-proc ktf_grt_split_slow_wires {wire_delay prefix} {
-    set block [ord::get_db_block]
-    set micron [expr {double([$block getDbUnitsPerMicron])}]
-    set loads {}
-    foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0.0 \
-                      -group_path_count 200 -endpoint_path_count 1] {
-        set last {}
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            set arrival [get_property $point arrival]
-            if {[llength $last] && ![get_property $pin is_port]
-                && [get_property $pin direction] eq "input"} {
-                lassign $last driver driver_arrival
-                set delay [expr {$arrival - $driver_arrival}]
-                if {$delay > $wire_delay && [get_property $driver direction] eq "output"
-                    && ![get_property $driver is_port]} {
-                    dict set loads [get_full_name $pin] [list $pin $driver $delay]
-                }
-            }
-            set last [list $pin $arrival]
-        }
-    }
-    set added 0
-    dict for {name entry} $loads {
-        lassign $entry pin driver delay
-        lassign [ktf_iterm_xy [sta::sta_to_db_pin $pin]] x y
-        lassign [ktf_iterm_xy [sta::sta_to_db_pin $driver]] driver_x driver_y
-        set x [expr {($x + $driver_x) / 2.0 / $micron}]
-        set y [expr {($y + $driver_y) / 2.0 / $micron}]
-        ktf_grt_insert_buffer BUFx12f_ASAP7_75t_L [list [sta::sta_to_db_pin $pin]] $x $y ${prefix}_$added
-        puts [format "Global route repairs: %s, %.1f ps of wire from %s, split at (%.1f, %.1f) um" \
-                  $name $delay [get_full_name $driver] $x $y]
-        incr added
-    }
-    puts [format "Global route repairs: %d slow wires split, functional setup at SS now %.1f ps" \
-              $added [worst_slack -corner slow -max]]
-    return $added
-}
-
 # Nets that connect two pins or more and have no guides after the route
 proc ktf_grt_unrouted_nets {} {
     set missing {}
@@ -428,12 +387,6 @@ ktf_grt_step "slew" {
     ktf_grt_slew_buffers $violators ktf_grt_slew
 }
 
-# Split slow wires on the functional setup paths
-ktf_grt_step "slow wires" {
-    ktf_grt_scan_held 1
-    ktf_grt_split_slow_wires 30.0 ktf_grt_wire
-}
-
 # Mend hold with the scan controls free, so that the shift paths keep their margin
 ktf_grt_step "hold" {
     ktf_grt_scan_held 0
@@ -448,8 +401,11 @@ ktf_grt_step "placement and route" {
     estimate_parasitics -global_routing
 }
 
-# Repair the setup left on the new routes by flavour swaps and shorter slow wires, and mend
-# the hold that they cost. repair_timing stopped here with EST-0104 as insert_buffer did.
+# Repair the setup left on the new routes by flavour swaps, and mend the hold that they cost.
+# Wire splits are not made: timed before their new nets had parasitics, they split the same
+# output paths twice, and on the routes of 02a2107 the track queue's outputs went from
+# -155.2 to -282.1 ps behind chains of split buffers. repair_timing stopped here with
+# EST-0104 as insert_buffer did.
 ktf_grt_step "setup by flavour swaps on the new routes" {
     ktf_grt_scan_held 1
     set swapped [ktf_swap_setup_vt 5.0 2]
@@ -462,13 +418,7 @@ ktf_grt_step "incremental route start on the new routes" {
     global_route -start_incremental
 }
 
-# Split slow wires again, down to 25 ps
-ktf_grt_step "slow wires on the new routes" {
-    ktf_grt_scan_held 1
-    ktf_grt_split_slow_wires 25.0 ktf_grt_wire_again
-}
-
-# Mend the hold that the faster wires cost
+# Mend the hold that the flavour swaps cost
 ktf_grt_step "hold on the new routes" {
     ktf_grt_scan_held 0
     ktf_grt_mend_hold $hold_margin 8 10.0 ktf_grt_hold_again
