@@ -135,38 +135,17 @@ proc ktf_grt_insert_buffer {master iterms x y name} {
     return $inst
 }
 
-# A buffer midway between a net's driver and the centre of its slow loads, driving those
-# loads; a net whose driver alone is over the limit gives all its loads to the buffer
+# A slew buffer on each violating net, at the site that the ECO's procedure chooses
 proc ktf_grt_slew_buffers {violators prefix} {
     set block [ord::get_db_block]
-    set micron [expr {double([$block getDbUnitsPerMicron])}]
     set added 0
     dict for {name entries} $violators {
-        set net [$block findNet $name]
-        set driver [ktf_eco_driver_iterm $net]
-        if {$driver eq "NULL"} {
-            puts "Global route repairs: $name has no cell driving it, left as it is"
+        set site [ktf_slew_buffer_site [$block findNet $name] $entries]
+        if {[lindex $site 0] eq "skip"} {
+            puts "Global route repairs: $name [lindex $site 1], left as it is"
             continue
         }
-        set loads [lsort -unique [lsearch -all -inline -not $entries {}]]
-        if {![llength $loads]} {
-            set loads [lsearch -all -inline -not [$net getITerms] $driver]
-        }
-        if {![llength $loads]} {
-            puts "Global route repairs: $name drives ports alone, left as it is"
-            continue
-        }
-        lassign [ktf_iterm_xy $driver] driver_x driver_y
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach iterm $loads {
-            lassign [ktf_iterm_xy $iterm] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-        }
-        set x [expr {($driver_x + $sum_x / [llength $loads]) / 2.0 / $micron}]
-        set y [expr {($driver_y + $sum_y / [llength $loads]) / 2.0 / $micron}]
-        set master [expr {[llength $loads] > 4 ? "BUFx6f_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L"}]
+        lassign $site kind loads x y master
         ktf_grt_insert_buffer $master $loads $x $y ${prefix}_$added
         puts [format "Global route repairs: %s, %d slow loads, a %s at (%.1f, %.1f) um" $name [llength $loads] $master $x $y]
         incr added

@@ -141,38 +141,48 @@ proc ktf_slew_violators {limit margin} {
     return $nets
 }
 
-# A buffer midway between a net's driver and the centre of its slow loads, driving those
-# loads; a net whose driver alone is over the limit gives all its loads to the buffer
-proc ktf_slew_buffers {violators prefix} {
+# Where a slew buffer goes: midway between a net's driver and the centre of its slow loads,
+# driving those loads; a net whose driver alone is over the limit gives all its loads to the
+# buffer. Returns the loads, the location in microns and the master, or a reason to skip.
+proc ktf_slew_buffer_site {net entries} {
     set block [ord::get_db_block]
     set micron [expr {double([$block getDbUnitsPerMicron])}]
+    set driver [ktf_eco_driver_iterm $net]
+    if {$driver eq "NULL"} {
+        return [list skip "has no cell driving it"]
+    }
+    set loads [lsort -unique [lsearch -all -inline -not $entries {}]]
+    if {![llength $loads]} {
+        set loads [lsearch -all -inline -not [$net getITerms] $driver]
+    }
+    if {![llength $loads]} {
+        return [list skip "drives ports alone"]
+    }
+    lassign [ktf_iterm_xy $driver] driver_x driver_y
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+        lassign [ktf_iterm_xy $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {($driver_x + $sum_x / [llength $loads]) / 2.0 / $micron}]
+    set y [expr {($driver_y + $sum_y / [llength $loads]) / 2.0 / $micron}]
+    set master [expr {[llength $loads] > 4 ? "BUFx6f_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L"}]
+    return [list site $loads $x $y $master]
+}
+
+# A slew buffer on each violating net
+proc ktf_slew_buffers {violators prefix} {
+    set block [ord::get_db_block]
     set added 0
     dict for {name entries} $violators {
-        set net [$block findNet $name]
-        set driver [ktf_eco_driver_iterm $net]
-        if {$driver eq "NULL"} {
-            puts "ECO: $name has no cell driving it, left as it is"
+        set site [ktf_slew_buffer_site [$block findNet $name] $entries]
+        if {[lindex $site 0] eq "skip"} {
+            puts "ECO: $name [lindex $site 1], left as it is"
             continue
         }
-        set loads [lsort -unique [lsearch -all -inline -not $entries {}]]
-        if {![llength $loads]} {
-            set loads [lsearch -all -inline -not [$net getITerms] $driver]
-        }
-        if {![llength $loads]} {
-            puts "ECO: $name drives ports alone, left as it is"
-            continue
-        }
-        lassign [ktf_iterm_xy $driver] driver_x driver_y
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach iterm $loads {
-            lassign [ktf_iterm_xy $iterm] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-        }
-        set x [expr {($driver_x + $sum_x / [llength $loads]) / 2.0 / $micron}]
-        set y [expr {($driver_y + $sum_y / [llength $loads]) / 2.0 / $micron}]
-        set master [expr {[llength $loads] > 4 ? "BUFx6f_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L"}]
+        lassign $site kind loads x y master
         set pins [lmap iterm $loads {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
         insert_buffer -buffer_cell $master -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
             -location [list $x $y] -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
