@@ -241,4 +241,7 @@ insertion is 416.8 ps against 386.2 ps for clk, +30.6 ps against the 30 ps
 allowed. The checks that pass include no SLVT flop and no SLVT clock cell,
 6.5% SLVT cells (8,089 of 125,384), 63.8% utilization of the core, the nine
 chains with 2,173 or 2,174 flops and 176, and the keep-out, pins, layers and
-supply pins.
+supply pins. The check stopped the make target at the balance miss, so the
+shift simulation and the four-state reset simulation of the final netlist
+were run by hand with the target's own commands: every chain shifts with each
+flop in its listed place over 2,270 cycles (126 s), and X-RESET passes.

@@ -65,7 +65,7 @@ to the same freeze, is not merged (below).
 | Port registers against the mean clock arrival | within 47.15 ps | 32 of 849 over at SS (worst `u_track_out.entry_0[72]`, 94.7 ps late), 30 at TT and FF; clock slew 126.2 ps at TT on 3 pins, over the 60 ps limit | sign-off `clocks`, `7dc056d` layout |
 | Slew | 320 ps | 22 pins over at SS, 3 at TT, 2 at FF, worst 641 ps on `_184746_/B` | sign-off `electrical`, `7dc056d` layout |
 | axi_clk tree against the core tree | within 30 ps of its mean | missed: 416.8 against 386.2 ps, +30.6 ps, routed | final checks, `7dc056d` layout |
-| Scan | 8 core chains and 1 AXI chain | 8 of 2,165 or 2,166 flops and 1 of 176, each flop in its place on every shift of the routed netlist | final checks, `2029c73` layout |
+| Scan | 8 core chains and 1 AXI chain | 8 of 2,173 or 2,174 flops and 1 of 176, each flop in its place on every shift of the routed netlist; four-state reset simulation of that netlist passes | final checks, `7dc056d` layout |
 | Static IR drop | 3% | 1.38% VDD (9.66 mV), 1.29% VSS (9.04 mV); power 107.6 mW at TT on the workload (estimate) | sign-off `ir`, `power`, `7dc056d` layout |
 | SLVT share | at most 25% | 6.5% (8,089 of 125,384 cells), routed | final checks, `7dc056d` layout |
 | Flops and clock cells LVT | all | 0 SLVT flops, 0 SLVT buffers, gates or dummy loads in the clock trees | final checks, `7dc056d` layout |
@@ -92,8 +92,8 @@ the global routes, GDS, the hand-off views with their read-back checks (LEF
 with the keep-out, Liberty at SS, FF and TT each in a session of its own, SPEF
 per corner, netlists with and without fill, SDC per mode, a manifest), the
 integration notes, and the own final checks (floorplan, keep-out, pins,
-macros, layers, SLVT share, LVT clock cells, utilization, domain balance,
-slices, the shift through every chain and the four-state reset simulation of
+macros, layers, SLVT share, LVT flops and clock cells, utilization, slices,
+the shift through every chain and the four-state reset simulation of
 the final netlist). Each layout stage is rebuilt when the content of what it
 reads changes (`scripts/stages.py`). On the current RTL the function checks
 of sign-off pass (`make function`), and so do the own checks of the placed
