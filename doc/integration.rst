@@ -279,9 +279,10 @@ two links cannot deadlock each other. If your sender held one link back until
 the other moved, it could deadlock the block.
 
 Send the seed-link beats event by event, in the order of the events on the
-cluster stream, and close each event with its end-of-event beat. A seed of a
-later event sent ahead of that beat would wait for a buffer that cannot be
-released. The output merger must accept the tracks of two events interleaved,
+cluster stream, and close each event with its end-of-event beat. A beat of a later event for the
+same buffer sent ahead of that beat closes the event at once (Scapolite-KTF
+interface, section Seed link), and the event's beats that follow it are lost.
+The output merger must accept the tracks of two events interleaved,
 as Scapolite-KTF interface, section Track link, describes.
 
 Resets
