@@ -291,8 +291,21 @@ Third review
      - The new covariance is bounded before write-back: each variance is
        floored at 0, each covariance is limited by its two variances, and
        the y-z pair is tested exactly and taken inside when it lies outside
-       (Specification, Update). The bound changes only an indefinite
-       covariance.
+       (Specification, Update).
      - ``saturate`` (line tracks at MEAS_VAR 6, 1, 16 with 10, 164 with 163
        and 128 with 127), unit vectors of the update array, and the model
        check's sweep of measurement covariances
+   * - T5
+     - ``MEAS_VAR_Y`` = ``MEAS_VAR_Z`` = 25, ``MEAS_COV_YZ`` = -21 (smaller
+       eigenvalue 4 units), one line track from row 0. After the step into
+       row 30 C(phi,phi) and C(kappa,kappa) are 0 while C(z,kappa) is -5 and
+       C(t,kappa) is -10, within the earlier limit of each pair. The updates
+       then move phi and kappa off the line, and the track ends with reason
+       2 at row 57 after 49 hits. 32, 43 with 30 and 30, 48 with -32 lose
+       clusters on random lines.
+     - Serious
+     - Every pair other than y-z is held within a lower estimate of
+       ``sqrt(v_i v_j)``, so each pair is positive semidefinite
+       (Specification, Update).
+     - ``saturate`` (line tracks at these three settings), unit vectors of
+       the update array, and the model check's random lines

@@ -272,21 +272,23 @@ Which ``S`` are refused
     and has no inverse. Such an ``S`` comes from a predicted covariance that
     is not positive definite along the direction of the measurement
     covariance's smaller eigenvalue. The bound on the new covariance
-    (Update) keeps each variance at 0 or more and the y-z pair positive
-    semidefinite, while the other pairs meet a necessary condition only. The
-    model check (``make model-check``) follows four line tracks under 4,205
-    settings (4,820 tracks): the reported settings, every pair of the
-    variances 1 to 8, 12, 16, 50, 164, 1000 and 3000 without correlation, and
-    4,000 random settings with variances of 1 to 3000 and correlations up to
-    0.9997. On them:
+    (Update) keeps each variance at 0 or more and every pair of terms
+    positive semidefinite, though not the matrix as a whole. The model check
+    (``make model-check``) follows 6,976 line tracks under 6,208 settings:
+    the reported settings on four fixed lines and 12 random ones, every pair
+    of the variances 1 to 8, 12, 16, 50, 164, 1000 and 3000 without
+    correlation on the four fixed lines, and 6,000 random settings
+    (variances of 1 to 3000, correlations up to 0.9997), each on its own
+    random line (positions of 16 to 48, slopes up to 0.1) with seed variances
+    of a quarter to four times the usual. On them:
 
     * every uncorrelated setting keeps every cluster;
-    * every one of the 1,726 settings whose smaller eigenvalue of the
+    * every one of the 2,572 settings whose smaller eigenvalue of the
       measurement covariance (``MEAS_VAR * (1 - |rho|)`` at equal variances)
       is 4 units of F14 or more keeps every cluster, and the check fails if
       one does not;
     * below 4 units, where the smaller eigenvalue lies in the last bits of
-      the format, 537 of the 2,479 settings lose clusters on some line.
+      the format, 671 of the 3,636 settings lose clusters on some line.
 
     These are measured figures on these tracks, not a proof for every
     setting.
@@ -469,24 +471,39 @@ new state.
 
 The new covariance of every step is bounded before it is written back::
 
-    v_i        = max(C(i,i), 0)                                   each variance
-    C(i,j)     = min(max(C(i,j), -L), L)                          each covariance, i < j
-    L          = min(((v_i << k) + (v_j >> k)) >> 1, 2^17 - 1)    k = e_j - e_i, y-z excepted
+    v_i        = max(C(i,i), 0)                                  each variance
+    y-z        kept when C(y,z)^2 <= v_y v_z, else limited to min(v_y, v_z)
+    C(i,j)     = min(max(C(i,j), -G), G)                         every other pair, i < j
+    G          = G(v_i, v_j), with G = 0 when v_i or v_j is 0
 
-    y-z        kept when C(y,z)^2 <= v_y v_z, else L = min(v_y, v_z)
+``G`` is a lower estimate of ``sqrt(v_i v_j)``. With ``a`` the variance
+whose highest set bit is lower and ``b`` the other, and ``s`` half the
+distance between the two highest set bits, rounded down::
 
-For any ``k``, ``|C(i,j)| <= sqrt(v_i v_j) <= (2^k v_i + 2^-k v_j) / 2``
-holds in a positive semidefinite matrix, so the limits change only an
-indefinite pair. Once the posterior variance along some direction reaches the
-last bits of its format, the rounding of the update can leave the covariance
-indefinite (a variance below 0, or a covariance beyond its two variances),
-and the next ``S`` would be refused. ``k = e_j - e_i`` weighs the two
-variances as the propagation does, so a pair within its limit propagates to
-a variance of 0 or more. The y-z pair forms ``S`` together with the
-measurement covariance, whose two variances can differ by any ratio, so it
-is tested exactly, and a pair outside takes the smaller variance, which lies
-below ``sqrt(v_y v_z)``. The test and the limits are combinational between
-the update's result registers and the write-back word, so they add no cycle.
+    x, y       = a << s, b >> s
+    lo, hi     = min(x, y), max(x, y)                  hi < 4 lo
+    G          = (75 lo + 53 hi) >> 7                  when hi < 2 lo
+    G          = (107 lo + 37 hi) >> 7                 otherwise
+
+The shifts keep ``x y <= v_i v_j``, and the two lines lie below the chords of
+``sqrt(r)`` over ``r`` from 1 to 2 and from 2 to 4, so ``G^2 <= v_i v_j``
+for every pair of variances. Above a product of ``2^20`` ``G`` is at least
+98% of ``sqrt(v_i v_j)``. Every pair within its limit is positive
+semidefinite, and above that product a positive semidefinite pair changes
+only where its correlation exceeds 0.98. Once the posterior variance along some direction
+reaches the last bits of its format, the rounding of the update can leave the
+covariance indefinite: a variance below 0, which would refuse the next
+``S``, or a covariance beside a variance of 0, which gives a parameter a gain
+that its variance does not allow and pulls the estimate off its track. The
+y-z pair forms ``S`` together with the measurement covariance, so it is
+tested exactly, and a pair outside takes the smaller variance, which lies
+below ``sqrt(v_y v_z)``.
+
+The bound adds no cycle. The y-z test is registered over the two cycles
+ahead of the update's last result. The operands ``lo``, ``hi`` and the choice
+of line are formed between the result registers and the write-back word, and
+the limit of every other pair is applied to the write-back word on its way
+to the context store.
 
 End of a track
 ~~~~~~~~~~~~~~

@@ -9,14 +9,16 @@ from fractions import Fraction
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(os.path.dirname(HERE), "tests"))
-from gen_low_variance import DEFAULTS, line_event
+from gen_low_variance import DEFAULTS, SEED_VARIANCE, line_event
 
 ROWS = 63
 SMALLEST_KEPT = 4
 UNCORRELATED_VARIANCES = [1, 2, 3, 4, 5, 6, 7, 8, 12, 16, 50, 164, 1000, 3000]
 DIRECTED_SETTINGS = [(6, 6, 0), (16, 16, 10), (128, 128, 127), (164, 164, 163), (164, 164, 160),
-                     (160, 160, 156), (200, 200, 198), (400, 400, 396), (500, 500, 495)]
-RANDOM_SETTINGS = 4000
+                     (160, 160, 156), (200, 200, 198), (400, 400, 396), (500, 500, 495), (25, 25, -21),
+                     (32, 43, 30), (30, 48, -32)]
+DIRECTED_RANDOM_LINES = 12
+RANDOM_TRACKS = 6000
 LINES = [("sloped", 30.3, 0.05, 25.7, -0.03), ("exact", 20.5, 52 / 1024, 40.25, 41 / 1024),
          ("steep", 10.2, 0.6, 54.9, -0.7), ("reversed", 58.6, -0.35, 3.3, 0.85)]
 
@@ -135,13 +137,26 @@ def check_gain(model, failures):
         failures.append("gain error %.3g exceeds 2^-10" % worst)
 
 
+def seed_params(y0, slope_y, z0, slope_z):
+    return [round(y0 * (1 << 16)), round(z0 * (1 << 16)), round(slope_y * (1 << 20)), round(slope_z * (1 << 20)), 0]
+
+
 def line_tracks():
     """One seed at row 0 on each line, in the seed's formats, with a cluster in every later row."""
     events = []
     for number, (name, y0, slope_y, z0, slope_z) in enumerate(LINES):
-        params = [round(y0 * (1 << 16)), round(z0 * (1 << 16)), round(slope_y * (1 << 20)), round(slope_z * (1 << 20)), 0]
-        events.append((name, line_event(number, y0, slope_y, z0, slope_z, params)))
+        events.append((name, line_event(number, y0, slope_y, z0, slope_z, seed_params(y0, slope_y, z0, slope_z))))
     return events
+
+
+def random_line(rng, name):
+    """A line inside the middle of the sector, slopes up to 0.1, and seed variances of 1/4 to 4 times the usual."""
+    y0, z0 = rng.uniform(16, 48), rng.uniform(16, 48)
+    slope_y, slope_z = rng.uniform(-0.1, 0.1), rng.uniform(-0.1, 0.1)
+    event = line_event(0, y0, slope_y, z0, slope_z, seed_params(y0, slope_y, z0, slope_z))
+    event["seeds"][0]["var"] = [min((1 << 17) - 1, max(1, round(variance * math.exp(rng.uniform(-1.386, 1.386)))))
+                                for variance in SEED_VARIANCE]
+    return (name, event)
 
 
 def smaller_eigenvalue(var_y, var_z, cov_yz):
@@ -170,11 +185,13 @@ def check_line_tracks(model, failures):
     print("checking which measurement covariances keep every cluster on a line track")
     lines = line_tracks()
 
-    # Build the settings: directed and uncorrelated ones on every line, random ones on one line each
-    rng = random.Random(29)
-    runs = [(setting, lines) for setting in DIRECTED_SETTINGS]
+    # Build the runs: directed settings on the fixed and on random lines, uncorrelated ones on the
+    # fixed lines, and random settings each on a random line with random seed variances
+    rng = random.Random(33)
+    directed_lines = lines + [random_line(rng, "random %d" % number) for number in range(DIRECTED_RANDOM_LINES)]
+    runs = [(setting, directed_lines) for setting in DIRECTED_SETTINGS]
     runs += [((var_y, var_z, 0), lines) for var_y in UNCORRELATED_VARIANCES for var_z in UNCORRELATED_VARIANCES]
-    runs += [(random_setting(rng), [lines[number % len(lines)]]) for number in range(RANDOM_SETTINGS)]
+    runs += [(random_setting(rng), [random_line(rng, "random")]) for _ in range(RANDOM_TRACKS)]
 
     # Follow each line under each setting
     large_count = small_count = small_lost = tracks = 0
@@ -200,7 +217,7 @@ def check_line_tracks(model, failures):
             print("  %d of %d settings followed, %d tracks" % (number + 1, len(runs), tracks))
 
     # Report the settings at or above the bound that lost a cluster
-    print("  %d tracks on %d lines under %d settings" % (tracks, len(lines), len(runs)))
+    print("  %d tracks under %d settings" % (tracks, len(runs)))
     print("  smaller eigenvalue at least %d: %d of %d settings keep every cluster" % (
         SMALLEST_KEPT, large_count - len(lost), large_count))
     print("  smaller eigenvalue below %d: %d of %d settings lose clusters on some line" % (

@@ -4,7 +4,6 @@
 PARAM_BITS = 24
 COV_BITS = 18
 PARAM_FRAC = (16, 16, 20, 20, 20)
-ERROR_FRAC = (7, 7, 11, 11, 15)
 UPDATE_SHIFT = (8, 8, 8, 8, 12)
 UP_LIMIT = 15
 SECTOR = 64 << 16
@@ -238,13 +237,29 @@ def update(pred, residual_y, residual_z):
                               "det_inverse": (inverse, exponent)}
 
 
-def bound_cov(cov):
-    """Floor each variance at 0 and limit each covariance by its two variances.
+def geometric_limit(first, second):
+    """Lower estimate of sqrt(first * second), at least 98% of it above a product of 2^20.
 
-    Any k gives |C(i,j)| <= sqrt(C(i,i) C(j,j)) <= (2^k C(i,i) + 2^-k C(j,j)) / 2
-    in a positive semidefinite matrix, so the limit changes only an indefinite
-    pair, with k = e_j - e_i. y-z is tested exactly, and a pair outside takes
-    the smaller variance, which lies below sqrt(C(y,y) C(z,z))."""
+    Powers of two bring the two variances within a factor of 4 of each other
+    without changing their product, and a chord of sqrt(r) over r in [1, 2] or
+    [2, 4] lies below the curve."""
+    if first == 0 or second == 0:
+        return 0
+    if first.bit_length() > second.bit_length():
+        first, second = second, first
+    shift = (second.bit_length() - first.bit_length()) >> 1
+    low, high = sorted((first << shift, second >> shift))
+    if high < 2 * low:
+        return (75 * low + 53 * high) >> 7
+    return (107 * low + 37 * high) >> 7
+
+
+def bound_cov(cov):
+    """Floor each variance at 0 and keep each pair positive semidefinite.
+
+    y-z is tested exactly, and a pair outside takes the smaller variance. Every
+    other pair is limited by geometric_limit, which lies at or below
+    sqrt(C(i,i) C(j,j)), so a pair within it is positive semidefinite."""
     variance = [max(0, cov[COV_INDEX[(i, i)]]) for i in range(5)]
     bounded = []
     for (i, j) in COV_PAIRS:
@@ -259,8 +274,7 @@ def bound_cov(cov):
                 continue
             limit = min(low, high)
         else:
-            shift = ERROR_FRAC[j] - ERROR_FRAC[i]
-            limit = min((1 << 17) - 1, ((low << shift) + (high >> shift)) >> 1)
+            limit = geometric_limit(low, high)
         bounded.append(max(-limit, min(limit, term)))
     return bounded
 

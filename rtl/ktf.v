@@ -300,6 +300,7 @@ module ktf #(
     wire         upd_valid;
     wire [119:0] upd_params;
     wire [269:0] upd_cov;
+    wire [524:0] upd_limit_terms;
     wire         upd_hit;
 
     // Scheduler
@@ -344,6 +345,7 @@ module ktf #(
         .upd_valid         (upd_valid),
         .upd_params        (upd_params),
         .upd_cov           (upd_cov),
+        .upd_limit_terms   (upd_limit_terms),
         .upd_hit           (upd_hit),
         .reg_window        (reg_window),
         .reg_var_y         (reg_var_y),
@@ -500,8 +502,9 @@ module ktf #(
         .residual_z   (residual_z),
         .upd_valid    (upd_valid),
         .upd_params   (upd_params),
-        .upd_cov      (upd_cov),
-        .upd_hit      (upd_hit)
+        .upd_cov         (upd_cov),
+        .upd_limit_terms (upd_limit_terms),
+        .upd_hit         (upd_hit)
     );
 
     // Track output

@@ -14,7 +14,7 @@ module ktf_scheduler #(
     output wire [5:0]   step_slot,
     output wire         writeback,
     output reg  [5:0]   writeback_slot,
-    output reg  [511:0] writeback_word,
+    output wire [511:0] writeback_word,
     input  wire [511:0] ctx_word,
 
     output wire         ctx_valid,
@@ -30,6 +30,7 @@ module ktf_scheduler #(
     input  wire         upd_valid,
     input  wire [119:0] upd_params,
     input  wire [269:0] upd_cov,
+    input  wire [524:0] upd_limit_terms,
     input  wire         upd_hit,
 
     input  wire [11:0]  reg_window,
@@ -400,9 +401,23 @@ module ktf_scheduler #(
         .gated_clk   (writeback_clk)
     );
 
+    reg [511:0] retired_word;
+
     always @(posedge writeback_clk) begin
-        writeback_word <= retire_word;
+        retired_word <= retire_word;
     end
+
+    // Limit the covariance on its way to the context store
+    wire [269:0] limited_cov;
+
+    ktf_cov_limit u_cov_limit (
+        .clk         (writeback_clk),
+        .limit_terms (upd_limit_terms),
+        .cov_in      (retired_word[389:120]),
+        .cov_out     (limited_cov)
+    );
+
+    assign writeback_word = {retired_word[511:390], limited_cov, retired_word[119:0]};
 
     always @(posedge clk) begin
         if (upd_valid) begin

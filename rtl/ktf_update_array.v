@@ -27,6 +27,7 @@ module ktf_update_array #(
     output wire         upd_valid,
     output wire [119:0] upd_params,
     output wire [269:0] upd_cov,
+    output wire [524:0] upd_limit_terms,
     output wire         upd_hit
 );
 
@@ -460,12 +461,14 @@ module ktf_update_array #(
     endgenerate
 
     // Bound the new covariance
-    // A variance below 0 reads 0, and each covariance is limited to the mean of
-    // its two variances scaled by 2^k and 2^-k, which a positive semidefinite
-    // pair always meets. y-z, which forms S, is tested exactly instead, and a
-    // pair outside takes the smaller variance. The rounding of the update can
-    // otherwise leave the covariance indefinite, and the next S is refused.
+    // A variance below 0 reads 0. y-z, which forms S, is tested exactly, and a
+    // pair outside takes the smaller variance. Every other pair is limited to a
+    // lower estimate of sqrt(v_i v_j), formed from the terms prepared here and
+    // applied by ktf_cov_limit in the write-back cycle, since the estimate and
+    // the test do not fit into the cycle ahead of LAST. The rounding of the
+    // update can otherwise leave the covariance indefinite.
     wire [84:0] variances;
+    wire [24:0] variance_tops;
 
     genvar d;
     generate
@@ -473,6 +476,7 @@ module ktf_update_array #(
             wire [17:0] term = cov_result[18*cov_index(d, d) +: 18];
 
             assign variances[17*d +: 17] = term[17] ? 17'd0 : term[16:0];
+            assign variance_tops[5*d +: 5] = top_bit(term[16:0]);
             assign upd_cov[18*cov_index(d, d) +: 18] = {1'b0, variances[17*d +: 17]};
         end
     endgenerate
@@ -531,27 +535,41 @@ module ktf_update_array #(
         for (c = 0; c < 15; c = c + 1) begin : gen_bound
             localparam ROW = cov_row(c);
             localparam COLUMN = c - cov_index(ROW, ROW) + ROW;
+            wire [17:0] term = cov_result[18*c +: 18];
 
-            if (COLUMN != ROW) begin : gen_pair
-                wire [17:0] term = cov_result[18*c +: 18];
-                wire [17:0] upper;
+            if (COLUMN == ROW) begin : gen_diagonal
+                assign upd_limit_terms[35*c +: 35] = 35'd0;
+            end else if (ROW == 0 && COLUMN == 1) begin : gen_position
+                wire [17:0] upper = {1'b0, position_limit};
                 wire [17:0] lower = 18'd0 - upper;
-                wire        outside;
 
-                if (ROW == 0 && COLUMN == 1) begin : gen_position
-                    assign upper = {1'b0, position_limit};
-                    assign outside = position_outside;
-                end else begin : gen_mean
-                    localparam SHIFT = error_frac(COLUMN) - error_frac(ROW);
-                    wire [26:0] total = ({10'd0, variances[17*ROW +: 17]} << SHIFT) + ({10'd0, variances[17*COLUMN +: 17]} >> SHIFT);
-                    wire [25:0] bound = total[26:1];
-                    wire [17:0] magnitude = term[17] ? 18'd0 - term : term;
+                assign upd_cov[18*c +: 18] = position_outside ? (term[17] ? lower : upper) : term;
+                assign upd_limit_terms[35*c +: 35] = 35'd0;
+            end else begin : gen_pair
+                wire [16:0] first = variances[17*ROW +: 17];
+                wire [16:0] second = variances[17*COLUMN +: 17];
+                wire [4:0]  first_top = variance_tops[5*ROW +: 5];
+                wire [4:0]  second_top = variance_tops[5*COLUMN +: 5];
+                wire        empty = ~|first | ~|second;
 
-                    assign upper = (|bound[25:17]) ? 18'h1FFFF : {1'b0, bound[16:0]};
-                    assign outside = magnitude > upper;
-                end
+                // Bring the two within a factor of 4 without changing their product
+                wire        swap = first_top > second_top;
+                wire [4:0]  spread = swap ? first_top - second_top : second_top - first_top;
+                wire [16:0] lesser = swap ? second : first;
+                wire [16:0] greater = swap ? first : second;
+                wire [16:0] raised = lesser << spread[4:1];
+                wire [16:0] lowered = greater >> spread[4:1];
 
-                assign upd_cov[18*c +: 18] = outside ? (term[17] ? lower : upper) : term;
+                // Order them and pick the chord
+                wire        raised_low = raised <= lowered;
+                wire        raised_far = {1'b0, raised} >= {lowered, 1'b0};
+                wire        lowered_far = {1'b0, lowered} >= {raised, 1'b0};
+                wire [16:0] low = empty ? 17'd0 : raised_low ? raised : lowered;
+                wire [16:0] high = empty ? 17'd0 : raised_low ? lowered : raised;
+                wire        chord = ~empty & (raised_low ? lowered_far : raised_far);
+
+                assign upd_cov[18*c +: 18] = term;
+                assign upd_limit_terms[35*c +: 35] = {chord, high, low};
             end
         end
     endgenerate
@@ -866,11 +884,24 @@ module ktf_update_array #(
         end
     endfunction
 
-    // Error-scale fraction bits of a parameter
-    function integer error_frac;
-        input integer index;
+    // Index of the highest set bit, 0 for a value of 0
+    function [4:0] top_bit;
+        input [16:0] value;
+        reg   [7:0]  byte_value;
+        reg   [3:0]  nibble;
+        reg   [1:0]  pair;
         begin
-            error_frac = (index < 2) ? 7 : (index < 4) ? 11 : 15;
+            top_bit[4] = value[16];
+            top_bit[3] = |value[15:8];
+            byte_value = top_bit[3] ? value[15:8] : value[7:0];
+            top_bit[2] = |byte_value[7:4];
+            nibble = top_bit[2] ? byte_value[7:4] : byte_value[3:0];
+            top_bit[1] = |nibble[3:2];
+            pair = top_bit[1] ? nibble[3:2] : nibble[1:0];
+            top_bit[0] = pair[1];
+            if (value[16]) begin
+                top_bit[3:0] = 4'd0;
+            end
         end
     endfunction
 

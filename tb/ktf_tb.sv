@@ -6,7 +6,7 @@
 
 module ktf_tb;
 
-  localparam int SOURCES = 14;
+  localparam int SOURCES = 17;
   localparam int PENDING = 1;
   localparam int COMPLETE = 2;
   localparam int CLEARED = 3;
@@ -2530,6 +2530,7 @@ module ktf_tb;
         load_case("gains");
         line_source = source_count;
         load_case("low_variance");
+        load_case("correlated_lines");
         for (int s = 0; s < source_count; s++) begin
           job = add_job(s, source_event[s]);
           jobs[job].keep_all = s >= line_source;

@@ -29,7 +29,10 @@ module tb_ktf_update_array;
     wire         upd_valid;
     wire [119:0] upd_params;
     wire [269:0] upd_cov;
+    wire [524:0] upd_limit_terms;
     wire         upd_hit;
+    wire [269:0] limited_cov;
+    reg  [269:0] retired_cov;
 
     reg  [1023:0] vectors [0:MAX_VECTORS];
     reg  [11:0]   expected_schedule [0:63];
@@ -41,6 +44,8 @@ module tb_ktf_update_array;
     integer       errors;
     integer       checked;
     integer       updates;
+    integer       retired;
+    integer       limited;
     integer       slot;
     integer       seed;
     integer       index;
@@ -78,7 +83,20 @@ module tb_ktf_update_array;
         .upd_valid(upd_valid),
         .upd_params(upd_params),
         .upd_cov(upd_cov),
+        .upd_limit_terms(upd_limit_terms),
         .upd_hit(upd_hit)
+    );
+
+    // Limit the covariance in the next cycle, as the write-back does in the block
+    always @(posedge clk) begin
+        retired_cov <= upd_cov;
+    end
+
+    ktf_cov_limit limit (
+        .clk(clk),
+        .limit_terms(upd_limit_terms),
+        .cov_in(retired_cov),
+        .cov_out(limited_cov)
     );
 
     always #1 clk = ~clk;
@@ -98,7 +116,14 @@ module tb_ktf_update_array;
     task check_outputs;
         integer due;
         begin
+            if (retired >= 0) begin
+                limited = limited + 1;
+                if (limited_cov !== vectors[retired][899:630]) begin
+                    fail("limited covariance", retired);
+                end
+            end
             due = issued[(cycle - DET_CYCLE - latency) & 63];
+            retired = due;
             if (upd_valid !== (due >= 0)) begin
                 fail("upd_valid", due);
             end
@@ -111,9 +136,6 @@ module tb_ktf_update_array;
                 end
                 if (upd_params !== word[629:510]) begin
                     fail("upd_params", due);
-                end
-                if (upd_cov !== word[899:630]) begin
-                    fail("upd_cov", due);
                 end
             end
         end
@@ -205,6 +227,8 @@ module tb_ktf_update_array;
         errors = 0;
         checked = 0;
         updates = 0;
+        retired = -1;
+        limited = 0;
         seed = MULTIPLIERS;
         if (count < 2 || latency == 0) begin
             $display("missing vectors or schedule");
@@ -237,8 +261,9 @@ module tb_ktf_update_array;
             @(negedge clk);
             run_cycle;
         end
-        $display("%0d steps checked, %0d updates, %0d errors", checked, updates, errors);
-        if (errors == 0 && checked == count - 1) begin
+        $display("%0d steps checked, %0d limited covariances checked, %0d updates, %0d errors", checked, limited, updates,
+                 errors);
+        if (errors == 0 && checked == count - 1 && limited == checked) begin
             $display("UNIT PASS");
         end else begin
             $display("UNIT FAIL");
