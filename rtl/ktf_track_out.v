@@ -266,7 +266,26 @@ module ktf_track_out (
         end
     end
 
-    assign trk_data = read_entry ? entry_1 : entry_0;
+    // Copy the read pointer for each 16 bits of trk_data
+    // The keep attribute stops synthesis from merging the copies, since one
+    // register driving all 256 output selects misses the output budget.
+    reg [15:0] read_copy;
+
+    genvar part;
+    generate
+        for (part = 0; part < 16; part = part + 1) begin : gen_read_copy
+            (* keep *)
+            always @(posedge clk) begin
+                if (rst) begin
+                    read_copy[part] <= 1'b0;
+                end else begin
+                    read_copy[part] <= ~capture & (read_entry ^ link_takes);
+                end
+            end
+
+            assign trk_data[16*part +: 16] = read_copy[part] ? entry_1[16*part +: 16] : entry_0[16*part +: 16];
+        end
+    endgenerate
     assign trk_valid = head_valid & rst_n;
 
     // Report beats that leave one cycle later, so that no count sees trk_ready
