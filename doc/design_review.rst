@@ -304,8 +304,9 @@ Third review
        2 at row 57 after 49 hits. 32, 43 with 30 and 30, 48 with -32 lose
        clusters on random lines.
      - Serious
-     - Every pair other than y-z is held within a lower estimate of
-       ``sqrt(v_i v_j)``, so each pair is positive semidefinite
-       (Specification, Update).
+     - Every covariance is held within the smaller of ``2^s v_i`` and
+       ``2^-s v_j``, which lies at or below ``sqrt(v_i v_j)``, so each pair
+       is positive semidefinite (Specification, Update). The exact y-z test
+       is replaced by the same limit.
      - ``saturate`` (line tracks at these three settings), unit vectors of
        the update array, and the model check's random lines

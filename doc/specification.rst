@@ -288,7 +288,7 @@ Which ``S`` are refused
       is 4 units of F14 or more keeps every cluster, and the check fails if
       one does not;
     * below 4 units, where the smaller eigenvalue lies in the last bits of
-      the format, 671 of the 3,636 settings lose clusters on some line.
+      the format, 463 of the 3,636 settings lose clusters on some line.
 
     These are measured figures on these tracks, not a proof for every
     setting.
@@ -471,39 +471,27 @@ new state.
 
 The new covariance of every step is bounded before it is written back::
 
-    v_i        = max(C(i,i), 0)                                  each variance
-    y-z        kept when C(y,z)^2 <= v_y v_z, else limited to min(v_y, v_z)
-    C(i,j)     = min(max(C(i,j), -G), G)                         every other pair, i < j
-    G          = G(v_i, v_j), with G = 0 when v_i or v_j is 0
+    v_i        = max(C(i,i), 0)                        each variance
+    C(i,j)     = min(max(C(i,j), -L), L)               each covariance, i < j
+    L          = min(a << s, b >> s)                   0 when v_i or v_j is 0
 
-``G`` is a lower estimate of ``sqrt(v_i v_j)``. With ``a`` the variance
-whose highest set bit is lower and ``b`` the other, and ``s`` half the
-distance between the two highest set bits, rounded down::
+Here ``a`` is the one of ``v_i`` and ``v_j`` whose highest set bit is lower,
+``b`` the other, and ``s`` half the distance between the two highest set
+bits, rounded down. The shifts keep ``(a << s) (b >> s) <= v_i v_j``, so
+``L <= sqrt(v_i v_j)`` and every pair within its limit is positive
+semidefinite. The two shifted values lie within a factor of 4 of each other,
+so ``L`` is at least half of ``sqrt(v_i v_j)``. A positive semidefinite pair
+whose correlation exceeds ``L / sqrt(v_i v_j)``, which lies between 0.5 and
+1 by the ratio of the two shifted values, is limited as well. Once the posterior variance
+along some direction reaches the last bits of its format, the rounding of
+the update can leave the covariance indefinite: a variance below 0, which
+would refuse the next ``S``, or a covariance beside a variance of 0, which
+gives a parameter a gain that its variance does not allow and pulls the
+estimate off its track.
 
-    x, y       = a << s, b >> s
-    lo, hi     = min(x, y), max(x, y)                  hi < 4 lo
-    G          = (75 lo + 53 hi) >> 7                  when hi < 2 lo
-    G          = (107 lo + 37 hi) >> 7                 otherwise
-
-The shifts keep ``x y <= v_i v_j``, and the two lines lie below the chords of
-``sqrt(r)`` over ``r`` from 1 to 2 and from 2 to 4, so ``G^2 <= v_i v_j``
-for every pair of variances. Above a product of ``2^20`` ``G`` is at least
-98% of ``sqrt(v_i v_j)``. Every pair within its limit is positive
-semidefinite, and above that product a positive semidefinite pair changes
-only where its correlation exceeds 0.98. Once the posterior variance along some direction
-reaches the last bits of its format, the rounding of the update can leave the
-covariance indefinite: a variance below 0, which would refuse the next
-``S``, or a covariance beside a variance of 0, which gives a parameter a gain
-that its variance does not allow and pulls the estimate off its track. The
-y-z pair forms ``S`` together with the measurement covariance, so it is
-tested exactly, and a pair outside takes the smaller variance, which lies
-below ``sqrt(v_y v_z)``.
-
-The bound adds no cycle. The y-z test is registered over the two cycles
-ahead of the update's last result. The operands ``lo``, ``hi`` and the choice
-of line are formed between the result registers and the write-back word, and
-the limit of every other pair is applied to the write-back word on its way
-to the context store.
+The bound adds no cycle. The limits are formed between the update's result
+registers and the write-back word, and are applied to the write-back word on
+its way to the context store.
 
 End of a track
 ~~~~~~~~~~~~~~

@@ -237,45 +237,32 @@ def update(pred, residual_y, residual_z):
                               "det_inverse": (inverse, exponent)}
 
 
-def geometric_limit(first, second):
-    """Lower estimate of sqrt(first * second), at least 98% of it above a product of 2^20.
+def pair_limit(first, second):
+    """Smaller of 2^s first and 2^-s second, with s chosen from their highest set bits.
 
-    Powers of two bring the two variances within a factor of 4 of each other
-    without changing their product, and a chord of sqrt(r) over r in [1, 2] or
-    [2, 4] lies below the curve."""
+    The product of the two stays at or below first * second, so the smaller one
+    lies at or below sqrt(first * second). s is half the distance between the
+    highest set bits, so the two end within a factor of 4 of each other."""
     if first == 0 or second == 0:
         return 0
     if first.bit_length() > second.bit_length():
         first, second = second, first
     shift = (second.bit_length() - first.bit_length()) >> 1
-    low, high = sorted((first << shift, second >> shift))
-    if high < 2 * low:
-        return (75 * low + 53 * high) >> 7
-    return (107 * low + 37 * high) >> 7
+    return min(first << shift, second >> shift)
 
 
 def bound_cov(cov):
-    """Floor each variance at 0 and keep each pair positive semidefinite.
+    """Floor each variance at 0 and hold each covariance within pair_limit of its variances.
 
-    y-z is tested exactly, and a pair outside takes the smaller variance. Every
-    other pair is limited by geometric_limit, which lies at or below
-    sqrt(C(i,i) C(j,j)), so a pair within it is positive semidefinite."""
+    Every pair within its limit is positive semidefinite."""
     variance = [max(0, cov[COV_INDEX[(i, i)]]) for i in range(5)]
     bounded = []
     for (i, j) in COV_PAIRS:
-        low, high = variance[i], variance[j]
-        term = cov[COV_INDEX[(i, j)]]
         if i == j:
-            bounded.append(low)
+            bounded.append(variance[i])
             continue
-        if (i, j) == (Y, Z):
-            if term * term <= low * high:
-                bounded.append(term)
-                continue
-            limit = min(low, high)
-        else:
-            limit = geometric_limit(low, high)
-        bounded.append(max(-limit, min(limit, term)))
+        limit = pair_limit(variance[i], variance[j])
+        bounded.append(max(-limit, min(limit, cov[COV_INDEX[(i, j)]])))
     return bounded
 
 

@@ -300,7 +300,7 @@ module ktf #(
     wire         upd_valid;
     wire [119:0] upd_params;
     wire [269:0] upd_cov;
-    wire [524:0] upd_limit_terms;
+    wire [254:0] upd_limits;
     wire         upd_hit;
 
     // Scheduler
@@ -345,7 +345,7 @@ module ktf #(
         .upd_valid         (upd_valid),
         .upd_params        (upd_params),
         .upd_cov           (upd_cov),
-        .upd_limit_terms   (upd_limit_terms),
+        .upd_limits        (upd_limits),
         .upd_hit           (upd_hit),
         .reg_window        (reg_window),
         .reg_var_y         (reg_var_y),
@@ -502,9 +502,9 @@ module ktf #(
         .residual_z   (residual_z),
         .upd_valid    (upd_valid),
         .upd_params   (upd_params),
-        .upd_cov         (upd_cov),
-        .upd_limit_terms (upd_limit_terms),
-        .upd_hit         (upd_hit)
+        .upd_cov      (upd_cov),
+        .upd_limits   (upd_limits),
+        .upd_hit      (upd_hit)
     );
 
     // Track output

@@ -30,7 +30,7 @@ module ktf_scheduler #(
     input  wire         upd_valid,
     input  wire [119:0] upd_params,
     input  wire [269:0] upd_cov,
-    input  wire [524:0] upd_limit_terms,
+    input  wire [254:0] upd_limits,
     input  wire         upd_hit,
 
     input  wire [11:0]  reg_window,
@@ -411,10 +411,10 @@ module ktf_scheduler #(
     wire [269:0] limited_cov;
 
     ktf_cov_limit u_cov_limit (
-        .clk         (writeback_clk),
-        .limit_terms (upd_limit_terms),
-        .cov_in      (retired_word[389:120]),
-        .cov_out     (limited_cov)
+        .clk     (writeback_clk),
+        .limits  (upd_limits),
+        .cov_in  (retired_word[389:120]),
+        .cov_out (limited_cov)
     );
 
     assign writeback_word = {retired_word[511:390], limited_cov, retired_word[119:0]};

@@ -27,7 +27,7 @@ module ktf_update_array #(
     output wire         upd_valid,
     output wire [119:0] upd_params,
     output wire [269:0] upd_cov,
-    output wire [524:0] upd_limit_terms,
+    output wire [254:0] upd_limits,
     output wire         upd_hit
 );
 
@@ -461,12 +461,11 @@ module ktf_update_array #(
     endgenerate
 
     // Bound the new covariance
-    // A variance below 0 reads 0. y-z, which forms S, is tested exactly, and a
-    // pair outside takes the smaller variance. Every other pair is limited to a
-    // lower estimate of sqrt(v_i v_j), formed from the terms prepared here and
-    // applied by ktf_cov_limit in the write-back cycle, since the estimate and
-    // the test do not fit into the cycle ahead of LAST. The rounding of the
-    // update can otherwise leave the covariance indefinite.
+    // A variance below 0 reads 0, and each covariance is limited to the smaller
+    // of 2^s v_i and 2^-s v_j, which lies at or below sqrt(v_i v_j). The limits
+    // are formed here and applied by ktf_cov_limit in the write-back cycle,
+    // since the limit and the test do not fit into the cycle ahead of LAST.
+    // The rounding of the update can otherwise leave the covariance indefinite.
     wire [84:0] variances;
     wire [24:0] variance_tops;
 
@@ -481,70 +480,13 @@ module ktf_update_array #(
         end
     endgenerate
 
-    // Form C(y,y) C(z,z) - C(y,z)^2 over two cycles ahead of LAST
-    // The three terms are written by cycle 33 at every MULTIPLIERS, and LAST is
-    // 36 or later, so the test reads them at LAST - 2 and its sign is
-    // registered at LAST - 1. In one cycle the test missed setup by about 100 ps.
-    wire [16:0] variance_y = variances[16:0];
-    wire [16:0] variance_z = variances[33:17];
-    wire [17:0] position_term = cov_result[18*cov_index(0, 1) +: 18];
-    wire [35:0] square_sum;
-    wire [35:0] square_carry;
-    wire [35:0] product_sum;
-    wire [35:0] product_carry;
-    reg  [35:0] margin_sum_q;
-    reg  [35:0] margin_carry_q;
-    reg         position_outside;
-
-    ktf_booth_rows u_square_rows (
-        .operand_a(position_term),
-        .operand_b(position_term),
-        .negate(1'b1),
-        .addend(36'd0),
-        .sum_row(square_sum),
-        .carry_row(square_carry)
-    );
-
-    ktf_booth_rows u_product_rows (
-        .operand_a({1'b0, variance_y}),
-        .operand_b({1'b0, variance_z}),
-        .negate(1'b0),
-        .addend(square_sum),
-        .sum_row(product_sum),
-        .carry_row(product_carry)
-    );
-
-    always @(posedge clk) begin
-        if (valid[LAST - 2]) begin
-            margin_sum_q <= product_sum ^ product_carry ^ square_carry;
-            margin_carry_q <= ((product_sum & product_carry) | (product_sum & square_carry) | (product_carry & square_carry)) << 1;
-        end
-    end
-
-    wire [35:0] margin = margin_sum_q + margin_carry_q;
-
-    always @(posedge clk) begin
-        if (valid[LAST - 1]) begin
-            position_outside <= margin[35];
-        end
-    end
-
-    wire [16:0] position_limit = (variance_y < variance_z) ? variance_y : variance_z;
-
     generate
         for (c = 0; c < 15; c = c + 1) begin : gen_bound
             localparam ROW = cov_row(c);
             localparam COLUMN = c - cov_index(ROW, ROW) + ROW;
-            wire [17:0] term = cov_result[18*c +: 18];
 
             if (COLUMN == ROW) begin : gen_diagonal
-                assign upd_limit_terms[35*c +: 35] = 35'd0;
-            end else if (ROW == 0 && COLUMN == 1) begin : gen_position
-                wire [17:0] upper = {1'b0, position_limit};
-                wire [17:0] lower = 18'd0 - upper;
-
-                assign upd_cov[18*c +: 18] = position_outside ? (term[17] ? lower : upper) : term;
-                assign upd_limit_terms[35*c +: 35] = 35'd0;
+                assign upd_limits[17*c +: 17] = 17'd0;
             end else begin : gen_pair
                 wire [16:0] first = variances[17*ROW +: 17];
                 wire [16:0] second = variances[17*COLUMN +: 17];
@@ -552,7 +494,7 @@ module ktf_update_array #(
                 wire [4:0]  second_top = variance_tops[5*COLUMN +: 5];
                 wire        empty = ~|first | ~|second;
 
-                // Bring the two within a factor of 4 without changing their product
+                // Bring the two within a factor of 4 without raising their product
                 wire        swap = first_top > second_top;
                 wire [4:0]  spread = swap ? first_top - second_top : second_top - first_top;
                 wire [16:0] lesser = swap ? second : first;
@@ -560,16 +502,8 @@ module ktf_update_array #(
                 wire [16:0] raised = lesser << spread[4:1];
                 wire [16:0] lowered = greater >> spread[4:1];
 
-                // Order them and pick the chord
-                wire        raised_low = raised <= lowered;
-                wire        raised_far = {1'b0, raised} >= {lowered, 1'b0};
-                wire        lowered_far = {1'b0, lowered} >= {raised, 1'b0};
-                wire [16:0] low = empty ? 17'd0 : raised_low ? raised : lowered;
-                wire [16:0] high = empty ? 17'd0 : raised_low ? lowered : raised;
-                wire        chord = ~empty & (raised_low ? lowered_far : raised_far);
-
-                assign upd_cov[18*c +: 18] = term;
-                assign upd_limit_terms[35*c +: 35] = {chord, high, low};
+                assign upd_cov[18*c +: 18] = cov_result[18*c +: 18];
+                assign upd_limits[17*c +: 17] = empty ? 17'd0 : (raised < lowered) ? raised : lowered;
             end
         end
     endgenerate

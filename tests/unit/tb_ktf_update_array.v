@@ -29,7 +29,7 @@ module tb_ktf_update_array;
     wire         upd_valid;
     wire [119:0] upd_params;
     wire [269:0] upd_cov;
-    wire [524:0] upd_limit_terms;
+    wire [254:0] upd_limits;
     wire         upd_hit;
     wire [269:0] limited_cov;
     reg  [269:0] retired_cov;
@@ -83,7 +83,7 @@ module tb_ktf_update_array;
         .upd_valid(upd_valid),
         .upd_params(upd_params),
         .upd_cov(upd_cov),
-        .upd_limit_terms(upd_limit_terms),
+        .upd_limits(upd_limits),
         .upd_hit(upd_hit)
     );
 
@@ -94,7 +94,7 @@ module tb_ktf_update_array;
 
     ktf_cov_limit limit (
         .clk(clk),
-        .limit_terms(upd_limit_terms),
+        .limits(upd_limits),
         .cov_in(retired_cov),
         .cov_out(limited_cov)
     );
