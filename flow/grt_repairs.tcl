@@ -262,15 +262,23 @@ proc ktf_grt_own_clock_buffer {iterm name reason} {
     return 1
 }
 
-# Clock pins of registers over the clock slew limit at SS each get a clock buffer of their own
+# Clock pins of registers over the clock slew limit at SS each get a clock buffer of their own.
+# Port registers are left out, since an own buffer moves them out of their band.
 proc ktf_grt_speed_clock_pins {slew_limit prefix} {
     set chosen {}
+    set skipped 0
     foreach pin [all_registers -clock_pins] {
         set slew [get_property $pin slew_max]
         if {$slew > $slew_limit} {
-            lappend chosen [list [sta::sta_to_db_pin $pin] [format "clock slew %.1f ps at SS" $slew]]
+            set iterm [sta::sta_to_db_pin $pin]
+            if {[dict exists $::ktf_grt_port_registers [[$iterm getInst] getName]]} {
+                incr skipped
+                continue
+            }
+            lappend chosen [list $iterm [format "clock slew %.1f ps at SS" $slew]]
         }
     }
+    puts "Global route repairs: $skipped port registers over the clock slew limit left on their leaf buffers"
     set added 0
     foreach entry $chosen {
         lassign $entry iterm reason
