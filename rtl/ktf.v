@@ -300,7 +300,7 @@ module ktf #(
     wire         upd_valid;
     wire [119:0] upd_params;
     wire [269:0] upd_cov;
-    wire [254:0] upd_limits;
+    wire [509:0] upd_limits;
     wire         upd_hit;
 
     // Scheduler

@@ -1,7 +1,7 @@
 // Covariance limit at write-back
 module ktf_cov_limit (
     input  wire         clk,
-    input  wire [254:0] limits,
+    input  wire [509:0] limits,
     input  wire [269:0] cov_in,
     output wire [269:0] cov_out
 );
@@ -17,17 +17,23 @@ module ktf_cov_limit (
                 if (column == row) begin : gen_pass
                     assign cov_out[18*INDEX +: 18] = term;
                 end else begin : gen_limit
-                    reg  [16:0] limit_q;
+                    reg  [16:0] raised_q;
+                    reg  [16:0] lowered_q;
 
                     always @(posedge clk) begin
-                        limit_q <= limits[17*INDEX +: 17];
+                        {lowered_q, raised_q} <= limits[34*INDEX +: 34];
                     end
 
-                    // Compare against both signs, -C > L being ~C >= L for C below 0
-                    wire [17:0] upper = {1'b0, limit_q};
-                    wire [17:0] lower = 18'd0 - upper;
-                    wire        above = ~term[17] & (term[16:0] > limit_q);
-                    wire        below = term[17] & (~term[16:0] >= limit_q);
+                    // Test against both candidates, so that the choice of the smaller runs beside the test
+                    // A negative term lies below -L where ~C >= L.
+                    wire [16:0] flipped = ~term[16:0];
+                    wire        raised_less = raised_q < lowered_q;
+                    wire        above = ~term[17] & ((term[16:0] > raised_q) | (term[16:0] > lowered_q));
+                    wire        below = term[17] & ((flipped >= raised_q) | (flipped >= lowered_q));
+                    wire [17:0] raised_negative = 18'd0 - {1'b0, raised_q};
+                    wire [17:0] lowered_negative = 18'd0 - {1'b0, lowered_q};
+                    wire [17:0] upper = {1'b0, raised_less ? raised_q : lowered_q};
+                    wire [17:0] lower = raised_less ? raised_negative : lowered_negative;
 
                     assign cov_out[18*INDEX +: 18] = above ? upper : below ? lower : term;
                 end

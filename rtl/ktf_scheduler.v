@@ -30,7 +30,7 @@ module ktf_scheduler #(
     input  wire         upd_valid,
     input  wire [119:0] upd_params,
     input  wire [269:0] upd_cov,
-    input  wire [254:0] upd_limits,
+    input  wire [509:0] upd_limits,
     input  wire         upd_hit,
 
     input  wire [11:0]  reg_window,

@@ -27,7 +27,7 @@ module ktf_update_array #(
     output wire         upd_valid,
     output wire [119:0] upd_params,
     output wire [269:0] upd_cov,
-    output wire [254:0] upd_limits,
+    output wire [509:0] upd_limits,
     output wire         upd_hit
 );
 
@@ -462,9 +462,10 @@ module ktf_update_array #(
 
     // Bound the new covariance
     // A variance below 0 reads 0, and each covariance is limited to the smaller
-    // of 2^s v_i and 2^-s v_j, which lies at or below sqrt(v_i v_j). The limits
-    // are formed here and applied by ktf_cov_limit in the write-back cycle,
-    // since the limit and the test do not fit into the cycle ahead of LAST.
+    // of 2^s v_i and 2^-s v_j, which lies at or below sqrt(v_i v_j). The two
+    // shifted variances are formed here, and ktf_cov_limit takes the smaller
+    // and applies it in the write-back cycle, since the shifts, the choice and
+    // the test do not fit into the cycle ahead of LAST.
     // The rounding of the update can otherwise leave the covariance indefinite.
     wire [84:0] variances;
     wire [24:0] variance_tops;
@@ -486,7 +487,7 @@ module ktf_update_array #(
             localparam COLUMN = c - cov_index(ROW, ROW) + ROW;
 
             if (COLUMN == ROW) begin : gen_diagonal
-                assign upd_limits[17*c +: 17] = 17'd0;
+                assign upd_limits[34*c +: 34] = 34'd0;
             end else begin : gen_pair
                 wire [16:0] first = variances[17*ROW +: 17];
                 wire [16:0] second = variances[17*COLUMN +: 17];
@@ -503,7 +504,7 @@ module ktf_update_array #(
                 wire [16:0] lowered = greater >> spread[4:1];
 
                 assign upd_cov[18*c +: 18] = cov_result[18*c +: 18];
-                assign upd_limits[17*c +: 17] = empty ? 17'd0 : (raised < lowered) ? raised : lowered;
+                assign upd_limits[34*c +: 34] = empty ? 34'd0 : {lowered, raised};
             end
         end
     endgenerate

@@ -29,7 +29,7 @@ module tb_ktf_update_array;
     wire         upd_valid;
     wire [119:0] upd_params;
     wire [269:0] upd_cov;
-    wire [254:0] upd_limits;
+    wire [509:0] upd_limits;
     wire         upd_hit;
     wire [269:0] limited_cov;
     reg  [269:0] retired_cov;
