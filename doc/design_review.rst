@@ -84,7 +84,7 @@ First review
      - A ceiling of 100,000 cells lets 150,000 pass the size check.
      - Minor
      - The ceiling is the required 50,000 cells, which sign-off allows 1.5
-       times. The block synthesizes to 111,479 cells and misses it, so the
+       times. The block synthesizes to 112,684 cells and misses it, so the
        size check stays open.
      - First synthesis record in runs/
    * - R10

@@ -9,14 +9,17 @@ Scapolite-KTF specification. The ports, beat formats, registers and resets are
 given in Scapolite-KTF interface.
 
 The block is not signed off. The views described here are written from the
-routed layout of the current RTL (``02a2107``), built by the flow's stages,
+routed layout of the RTL of ``02a2107``, built by the flow's stages,
 with the repair step after global routing, from the stage inputs of commit
 ``7dc056d`` (``6_final.odb`` of the ``base`` variant), with no ECO. On that
 layout sign-off measured setup at -281.0 ps (SS) on the output
 ``trk_data[94]`` (60 outputs) and -67.2 ps on 39 register endpoints, hold at
 -7.4 ps (FF) on 5 endpoints, 22 pins over the slew limit at SS and 32 of 849
 port registers outside their band, and found no routing, GDS-rule or LVS
-miss. The views carry that layout's timing. Unless a figure names another
+miss. The views carry that layout's timing. The current RTL (``ccc97c7``)
+changes the covariance limit inside the update array and keeps the track
+queue's read pointer in 16 copies, with the same ports and outline, and its
+layout has not been routed, so no views are written from it yet. Unless a figure names another
 source, it was measured on that layout by the view sessions of ``make
 views``.
 

@@ -74,6 +74,14 @@ covariance_bound     dbe6744  global route    -155.2    -2,727    -8.4     83   
 covariance_bound     dbe6744  repair step     -282.1    -5,768    +14.7    -         -    -
 covariance_bound     7dc056d  detailed route  -         -         -        -         0    -
 covariance_bound     7dc056d  sign-off        -67.2     -508      -7.4     -         0    -
+pair_limit           51707ed  synthesis       -         -         -        -         -    24,603
+pair_limit           51707ed  place repair    -66.6     -         -        -         -    -
+pair_limit           b109b62  synthesis       -         -         -        -         -    23,417
+pair_limit           b109b62  place repair    -45.1     -808      -        -         -    -
+pair_limit           ccc97c7  synthesis       -         -         -        -         -    23,457
+pair_limit           ccc97c7  global place    -96.3     -4,169    -        -         -    -
+pair_limit           ccc97c7  place repair    -37.5     -210      -        -         -    -
+pair_limit           ccc97c7  clock tree      -52.3     -513      +15.0    -         -    -
 ===================  =======  ==============  ========  ========  =======  ========  ===  ==========
 
 Overflow is the share of global-placement tiles whose routing estimate

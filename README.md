@@ -10,27 +10,19 @@ OpenROAD-flow-scripts and the Tcl hooks in `flow/`, and aimed at 1.06 GHz
 
 ![Routed layout](runs/ktf_route.png)
 
-**The block is not signed off.** The RTL changed at `02a2107`: the update
-array bounds the new covariance of every step (each variance floored at 0,
-each covariance limited by its two variances, and the y-z pair tested exactly
-over the two cycles before write-back), so that the rounding of the update
-can no longer leave the covariance indefinite and end a track at small or
-strongly correlated measurement variances. The step interval (8 cycles) and
-the write-back cycle (39) are unchanged, and the block synthesizes to 111,479
-cells. Its layout was built from synthesis on the fixed outline by the flow's
-stages with a new repair step at the end of global routing
-(`flow/grt_repairs.tcl`), from the stage inputs of `7dc056d`, and routed
-clean (runs/covariance_bound.rst, the picture above). The whole sign-off run
-on it ends SIGNOFF OPEN, with 24 checks passed and size, slack, clocks and
-electrical open (`runs/signoff.csv`). The repair step mended hold (-7.4 ps
-at FF on 5 endpoints, against -36.9 ps on the layout of `2029c73`), slew
-(22 pins over at SS, against 120) and the LVT flops (none in SLVT, against
-224), but its wire splits made the track queue's outputs slower: setup misses
-by 281.0 ps at SS on `trk_data[94]` (60 outputs) and by 67.2 ps on 39
-register endpoints, and 32 port registers lie outside their band, two of
-them on clock buffers that the step added. The wire splits were taken out of
-the step after this run (`bb91062`), and no layout of the step without them
-has been built yet.
+**The block is not signed off.** The RTL changed at `ccc97c7`: the update
+array holds every covariance within the smaller of `2^s v_i` and `2^-s v_j`
+of its two variances, which lies at or below `sqrt(v_i v_j)`, so every pair
+of the new covariance is positive semidefinite and a variance of 0 no longer
+carries covariances that pull the estimate off its track. The limit replaces
+the mean limit and the exact y-z test of `02a2107`. The step interval (8
+cycles) and the write-back cycle (39) are unchanged. The track queue's read
+pointer is kept in 16 copies, one per 16 bits of `trk_data` (`7e60844`). The
+layout of this RTL has been built by the flow's stages from synthesis
+through the clock tree (runs/pair_limit.rst), and it has not been routed or
+signed off. The picture above and the routed figures below the line of the
+targets table belong to the layout of `02a2107` (stage inputs of `7dc056d`,
+runs/covariance_bound.rst), which does not describe the current block.
 
 The routed layouts of the earlier RTL (`5db9d0b`), the last of them the third
 ECO's (`fe8cd46`, runs/eco3.rst), do not describe the current block. The ECO
@@ -45,35 +37,36 @@ its synthesis: a core of 249.48 x 166.32 um in a die of 253.80 x 170.64 um
 (43,309 um2), now a locked goal. The RTL has changed since, each time keeping
 the outline and the ports: the track link sends from a two-entry queue
 (`293d45e`), the seed intake's input gate no longer sees `seed_valid`
-(`5db9d0b`), three mends (`2029c73`) and the covariance bound (`02a2107`).
+(`5db9d0b`), three mends (`2029c73`), the covariance bound (`02a2107`) and
+its pair limit (`ccc97c7`).
 The freeze is not declared
 again at a new commit, because the helix step of the predictor, which belongs
 to the same freeze, is not merged (below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Row-step throughput | 8 cycles per step | 8.0 | sign-off `bench`, `02a2107` |
-| Row-step latency | write-back by c40 | 39 cycles | sign-off `bench`, `02a2107` |
-| Setup at SS, placed | 0 | -64.2 ps, TNS -535.7 ps after the placement repair, worst on the outputs `trk_data[*]` (flow's functional mode, derates and uncertainty) | `make place`, `02a2107` |
-| Setup and hold, clock tree | 0 | setup -82.6 ps on `trk_data[96]` after the repair (62 endpoints), hold met with its 15 ps margin (8,211 hold buffers) | `make cts`, `02a2107` |
+| Row-step throughput | 8 cycles per step | 8.0 | sign-off `bench`, `ccc97c7` |
+| Row-step latency | write-back by c40 | 39 cycles | sign-off `bench`, `ccc97c7` |
+| Setup at SS, placed | 0 | -37.5 ps, TNS -209.7 ps after the placement repair, worst on `u_update.gen_cov[5].u_pair.sum_q[36]` (flow's functional mode, derates and uncertainty) | `make place`, `ccc97c7` |
+| Setup and hold, clock tree | 0 | setup -52.3 ps on `u_update.gen_cov[5].u_pair.sum_q[37]` after the repair (22 endpoints, TNS -513.4 ps), hold met with its 15 ps margin (8,995 hold buffers) | `make cts`, `ccc97c7` |
 | Setup at SS, global routes | 0 | -155.2 ps, TNS -2,727.3 ps after the flow's repair (-306.5 ps before it), on the outputs `trk_data[*]`; -282.1 ps after the repair step, whose wire splits lengthened the same paths | `make grt`, `7dc056d` |
 | Hold, global routes | 0 | -8.4 ps at FF after the flow's repair (8,970 hold buffers); +14.7 ps after the repair step, scan controls free | `make grt`, `7dc056d` |
 | Global routing | no overflow | 83 tracks after the first route (78 on M6), left to the detailed route | `make grt`, `7dc056d` |
-| Setup at SS, routed | 0 | -67.2 ps on 39 register endpoints (TNS -0.508 ns); outputs -281.0 ps on `trk_data[94]`, 60 outputs (-4.764 ns); the outputs also miss at TT (-173.9 ps) and FF (-114.3 ps) | sign-off `slack`, `7dc056d` layout |
-| Hold, routed | 0 | -7.4 ps at FF on 5 endpoints (TNS -0.014 ns), met at TT and SS | sign-off `slack`, `7dc056d` layout |
-| Detailed routing | no violation | no violation, short or open, 921,781 um of signal wire; GDS rules and LVS passed | sign-off `routing`, `drc`, `lvs`, `7dc056d` layout |
-| Port registers against the mean clock arrival | within 47.15 ps | 32 of 849 over at SS (worst `u_track_out.entry_0[72]`, 94.7 ps late), 30 at TT and FF; clock slew 126.2 ps at TT on 3 pins, over the 60 ps limit | sign-off `clocks`, `7dc056d` layout |
-| Slew | 320 ps | 22 pins over at SS, 3 at TT, 2 at FF, worst 641 ps on `_184746_/B` | sign-off `electrical`, `7dc056d` layout |
-| axi_clk tree against the core tree | within 30 ps of its mean | missed: 416.8 against 386.2 ps, +30.6 ps, routed | final checks, `7dc056d` layout |
-| Scan | 8 core chains and 1 AXI chain | 8 of 2,173 or 2,174 flops and 1 of 176, each flop in its place on every shift of the routed netlist; four-state reset simulation of that netlist passes | final checks, `7dc056d` layout |
-| Static IR drop | 3% | 1.38% VDD (9.66 mV), 1.29% VSS (9.04 mV); power 107.6 mW at TT on the workload (estimate) | sign-off `ir`, `power`, `7dc056d` layout |
-| SLVT share | at most 25% | 6.5% (8,089 of 125,384 cells), routed | final checks, `7dc056d` layout |
-| Flops and clock cells LVT | all | 0 SLVT flops, 0 SLVT buffers, gates or dummy loads in the clock trees | final checks, `7dc056d` layout |
-| Sliced registers off their place | 0 | 0 of 1,269, routed | final checks, `7dc056d` layout |
-| Size | about 50,000 placed cells (sign-off allows 75,000 synthesized) | missed: 111,479 synthesized (23,356 um2 with the macros) | `make synth`, `02a2107` |
-| Outline | 253.80 x 170.64 um die | 249.48 x 166.32 um core, 60.5% placed, 63.8% routed | `make place`, `02a2107`; final checks, `7dc056d` layout |
-| Line and branch coverage | 90% | 100% and 99.6% | sign-off `coverage`, `02a2107` |
-| Mutants caught | 85%, 70% of control | 28 of 30, 19 of 20 control | sign-off `mutants`, `02a2107` |
+| Setup at SS, routed | 0 | -67.2 ps on 39 register endpoints (TNS -0.508 ns); outputs -281.0 ps on `trk_data[94]`, 60 outputs (-4.764 ns); the outputs also miss at TT (-173.9 ps) and FF (-114.3 ps) | sign-off `slack`, layout of `02a2107` (`7dc056d`) |
+| Hold, routed | 0 | -7.4 ps at FF on 5 endpoints (TNS -0.014 ns), met at TT and SS | sign-off `slack`, layout of `02a2107` (`7dc056d`) |
+| Detailed routing | no violation | no violation, short or open, 921,781 um of signal wire; GDS rules and LVS passed | sign-off `routing`, `drc`, `lvs`, layout of `02a2107` (`7dc056d`) |
+| Port registers against the mean clock arrival | within 47.15 ps | 32 of 849 over at SS (worst `u_track_out.entry_0[72]`, 94.7 ps late), 30 at TT and FF; clock slew 126.2 ps at TT on 3 pins, over the 60 ps limit | sign-off `clocks`, layout of `02a2107` (`7dc056d`) |
+| Slew | 320 ps | 22 pins over at SS, 3 at TT, 2 at FF, worst 641 ps on `_184746_/B` | sign-off `electrical`, layout of `02a2107` (`7dc056d`) |
+| axi_clk tree against the core tree | within 30 ps of its mean | missed: 416.8 against 386.2 ps, +30.6 ps, routed | final checks, layout of `02a2107` (`7dc056d`) |
+| Scan | 8 core chains and 1 AXI chain | 8 of 2,173 or 2,174 flops and 1 of 176, each flop in its place on every shift of the routed netlist; four-state reset simulation of that netlist passes | final checks, layout of `02a2107` (`7dc056d`) |
+| Static IR drop | 3% | 1.38% VDD (9.66 mV), 1.29% VSS (9.04 mV); power 107.6 mW at TT on the workload (estimate) | sign-off `ir`, `power`, layout of `02a2107` (`7dc056d`) |
+| SLVT share | at most 25% | 6.5% (8,089 of 125,384 cells), routed | final checks, layout of `02a2107` (`7dc056d`) |
+| Flops and clock cells LVT | all | 0 SLVT flops, 0 SLVT buffers, gates or dummy loads in the clock trees | final checks, layout of `02a2107` (`7dc056d`) |
+| Sliced registers off their place | 0 | 0 of 1,269, routed | final checks, layout of `02a2107` (`7dc056d`) |
+| Size | about 50,000 placed cells (sign-off allows 75,000 synthesized) | missed: 112,684 synthesized (23,457 um2 with the macros) | `make synth`, `ccc97c7` |
+| Outline | 253.80 x 170.64 um die | 249.48 x 166.32 um core, 60.9% placed | `make place`, `ccc97c7` |
+| Line and branch coverage | 90% | 100% and 99.6% | sign-off `coverage`, `ccc97c7` |
+| Mutants caught | 85%, 70% of control | 29 of 30, 19 of 20 control | sign-off `mutants`, `ccc97c7` |
 
 ## What is closed and what is open
 
@@ -126,14 +119,16 @@ Open, each listed in `signoff/pending`:
   `runs/signoff.csv`) ends SIGNOFF OPEN: 24 checks pass, and size, slack,
   clocks and electrical are open, each listed. No release run has been
   made.
-- Nearly singular measurement covariances. With the covariance bound, the
-  model check (`make model-check`) follows four line tracks under 4,205
-  settings: every uncorrelated setting and all 1,726 settings whose smaller
-  eigenvalue of the measurement covariance is 4 units of F14 or more keep
-  every cluster, while 537 of the 2,479 settings below 4 units lose clusters
-  on some line, where that eigenvalue lies in the last bits of the format
-  (specification, Which S are refused). These are measured figures on these
-  tracks, not a proof for every setting.
+- Nearly singular measurement covariances. With the pair limit, the model
+  check (`make model-check`) follows 6,976 line tracks under 6,208 settings,
+  most of them on random lines with random seed variances: every
+  uncorrelated setting and all 2,572 settings whose smaller eigenvalue of the
+  measurement covariance is 4 units of F14 or more keep every cluster, while
+  463 of the 3,636 settings below 4 units lose clusters on some line, where
+  that eigenvalue lies in the last bits of the format (specification, Which S
+  are refused). These are measured figures on these tracks, not a proof for
+  every setting, and the limit keeps each pair positive semidefinite, not the
+  matrix as a whole.
 - The helix step. The predictor on main steps a parabola in x with slopes per
   row. The helix step with its exact Jacobian is specified, modelled, built
   and tested, and it passes the function checks of sign-off, but it
@@ -142,7 +137,7 @@ Open, each listed in `signoff/pending`:
   one of the latency bound, the Jacobian's precision or the outline has to
   move first.
 - Size. The requirement is about 50,000 placed cells, which sign-off's size
-  check allows up to 75,000 synthesized. The block synthesizes to 111,479 cells
+  check allows up to 75,000 synthesized. The block synthesizes to 112,684 cells
   at MULTIPLIERS 8, the fewest that give one row step every 8 cycles: each
   shared multiplier maps to about 2,030 cells, and the step pipelines carry
   390 bits of state and covariance for up to 31 cycles
@@ -159,11 +154,9 @@ Open, each listed in `signoff/pending`:
   24 ps worse, so it is not adopted yet (runs/context_arrangement.rst).
 - Release 1.0 is not marked, since the block is not signed off.
 
-Three mutants survive the bench: `seed_phase` stuck at 1, which only swaps two
-tracks that finish in one window, whose order the interface leaves free; a
-clock inverted at the write-back gate, which moves its registers by half a
-cycle that a zero-delay simulation does not see; and a wrong shift of a
-negative S11, which `s_ok` already rejects. At MULTIPLIERS 6, which is legal
+Two mutants survive the bench: `seed_phase` stuck at 1, which only swaps two
+tracks that finish in one window, whose order the interface leaves free, and
+a wrong shift of a negative S11, which `s_ok` already rejects. At MULTIPLIERS 6, which is legal
 but not planned, a row step takes 42 cycles, over the bound of 40.
 
 The shift simulation checks the length and polarity of each chain at its
