@@ -290,8 +290,15 @@ Which ``S`` are refused
     * below 4 units, where the smaller eigenvalue lies in the last bits of
       the format, 463 of the 3,636 settings lose clusters on some line.
 
-    These are measured figures on these tracks, not a proof for every
-    setting.
+    ``model/sweep_lines.py`` follows 100,000 such random tracks, one setting
+    each: none of the 40,714 at 4 units or more loses a cluster, and 7,365
+    of the 59,286 below 4 units do. One track at exactly 4 units is known to
+    lose clusters: ``MEAS_VAR_Y`` = ``MEAS_VAR_Z`` = 5 with ``MEAS_COV_YZ`` =
+    1, on y = 28.0033 + 0.06351 r, z = 28.24 - 0.06468 r with seed variances
+    615, 4027, 862, 2659 and 1929, keeps 53 clusters and ends with reason 2
+    at row 61 (the model check reports it). These are measured figures on
+    these tracks, not a proof for every setting, and the bound at 4 units
+    has this exception.
 
     When ``down`` is 1 to 3, some term of ``S`` is at least ``2^16``, and the
     rounding by ``down`` places can make a positive definite ``S`` singular.

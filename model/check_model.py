@@ -18,6 +18,8 @@ DIRECTED_SETTINGS = [(6, 6, 0), (16, 16, 10), (128, 128, 127), (164, 164, 163), 
                      (160, 160, 156), (200, 200, 198), (400, 400, 396), (500, 500, 495), (25, 25, -21),
                      (32, 43, 30), (30, 48, -32)]
 DIRECTED_RANDOM_LINES = 12
+# A track at 4 units that loses clusters, from a sweep of random tracks: setting, line, seed variances
+KNOWN_LOSS = ((5, 5, 1), (28.0033, 0.06351, 28.24, -0.06468), [615, 4027, 862, 2659, 1929])
 RANDOM_TRACKS = 6000
 LINES = [("sloped", 30.3, 0.05, 25.7, -0.03), ("exact", 20.5, 52 / 1024, 40.25, 41 / 1024),
          ("steep", 10.2, 0.6, 54.9, -0.7), ("reversed", 58.6, -0.35, 3.3, 0.85)]
@@ -222,6 +224,15 @@ def check_line_tracks(model, failures):
         SMALLEST_KEPT, large_count - len(lost), large_count))
     print("  smaller eigenvalue below %d: %d of %d settings lose clusters on some line" % (
         SMALLEST_KEPT, small_lost, small_count))
+    # Report the known loss at 4 units, which the sampled tracks above do not meet
+    (var_y, var_z, cov_yz), (y0, slope_y, z0, slope_z), variances = KNOWN_LOSS
+    event = line_event(0, y0, slope_y, z0, slope_z, seed_params(y0, slope_y, z0, slope_z))
+    event["seeds"][0]["var"] = list(variances)
+    track = model.follow(model.Track(event["seeds"][0]), event["grid"],
+                         dict(DEFAULTS, var_y=var_y, var_z=var_z, cov_yz=cov_yz))
+    print("  known loss at MEAS_VAR_Y %d, MEAS_VAR_Z %d, MEAS_COV_YZ %d (smaller eigenvalue %.2f): %d hits, %d misses, "
+          "end reason %d at row %d" % (var_y, var_z, cov_yz, smaller_eigenvalue(var_y, var_z, cov_yz), track.hits,
+                                       track.misses, track.end, track.row))
     for text in lost[:40]:
         failures.append("line track lost clusters at " + text)
     if len(lost) > 40:

@@ -94,31 +94,21 @@ design and the early sign-off run (`make ci`).
 
 Open, each listed in `signoff/pending`:
 
-- Timing of the layout of the current RTL (runs/covariance_bound.rst). Setup
-  misses by 281.0 ps at SS on the output `trk_data[94]` (60 outputs), and the
-  outputs also miss at TT and FF. Their paths run from the track queue's
-  select `u_track_out.read_entry`, which drives 256 output selects along the
-  east edge, and the repair step's wire splits put up to four more buffers on
-  them (-155.2 ps before the step on the global routes). Registers miss by
-  67.2 ps at SS on 39 endpoints (`u_predictor.params_c3[0]` to `pred_leave`,
-  not traced), and hold by 7.4 ps at FF on 5 (`seed_data[191]` to
-  `u_intake.beat[191]`). Slew is over the limit on 22 pins at SS, worst
-  641 ps.
-- Clocks of the layout of the current RTL: 32 of 849 port registers beyond
-  the 47.15 ps band at SS (`u_track_out.entry_0[72]` 94.7 ps after the mean;
-  it and `entry_0[73]` hang on clock buffers that the repair step gave them
-  for clock slew), and 126.2 ps of clock slew at TT on 3 pins
-  (`u_update.gen_cov[8].result_q[4]`), against 60 ps. The own final check
-  finds the axi_clk tree 30.6 ps after the clk tree, against 30 ps. Every
-  other own final check passes, and the views are written from this layout
-  and read back.
-- The repair step after global routing without its wire splits (`bb91062`)
-  has not been built or measured.
-- The whole sign-off run of the layout of the current RTL (`signoff run
-  signoff/ktf.toml -j 10 --record`, at `7dc056d`, figures in
-  `runs/signoff.csv`) ends SIGNOFF OPEN: 24 checks pass, and size, slack,
-  clocks and electrical are open, each listed. No release run has been
-  made.
+- The layout of the current RTL (`ccc97c7`, runs/pair_limit.rst) is built
+  through STAGE_REACHED, and has not been routed or signed off. CURRENT_FIGURES
+- The last routed layout, of the RTL of `02a2107` (stage inputs of
+  `7dc056d`, runs/covariance_bound.rst), missed setup by 281.0 ps at SS on the
+  output `trk_data[94]` (60 outputs) through the track queue's single read
+  pointer and the repair step's wire splits, and by 67.2 ps on 39 register
+  endpoints; hold by 7.4 ps at FF on 5; slew on 22 pins at SS; 32 of 849 port
+  registers beyond their band (two on clock buffers that the repair step gave
+  them), 126.2 ps of clock slew at TT against 60 ps, and the axi_clk tree
+  30.6 ps after the clk tree against 30 ps. Its whole sign-off run (`signoff
+  run signoff/ktf.toml -j 10 --record`, figures in `runs/signoff.csv`) ended
+  SIGNOFF OPEN with 24 checks passed and size, slack, clocks and electrical
+  open. The read pointer is now kept in 16 copies, the wire splits are out of
+  the repair step, and port registers keep their leaf clock buffers in it.
+  No release run has been made.
 - Nearly singular measurement covariances. With the pair limit, the model
   check (`make model-check`) follows 6,976 line tracks under 6,208 settings,
   most of them on random lines with random seed variances: every
@@ -126,9 +116,11 @@ Open, each listed in `signoff/pending`:
   measurement covariance is 4 units of F14 or more keep every cluster, while
   463 of the 3,636 settings below 4 units lose clusters on some line, where
   that eigenvalue lies in the last bits of the format (specification, Which S
-  are refused). These are measured figures on these tracks, not a proof for
-  every setting, and the limit keeps each pair positive semidefinite, not the
-  matrix as a whole.
+  are refused). `model/sweep_lines.py` finds no loss on 40,714 random tracks
+  at 4 units or more, but one track at exactly 4 units (`MEAS_VAR` 5 with
+  `MEAS_COV_YZ` 1) is known to keep only 53 clusters. These are measured
+  figures, not a proof for every setting, and the limit keeps each pair
+  positive semidefinite, not the matrix as a whole.
 - The helix step. The predictor on main steps a parabola in x with slopes per
   row. The helix step with its exact Jacobian is specified, modelled, built
   and tested, and it passes the function checks of sign-off, but it
