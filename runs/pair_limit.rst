@@ -109,6 +109,15 @@ Clock tree (11 min 4 s)                setup -102.2 ps before its repair, -52.3 
                                        port registers of ``clk`` within 26.9 ps of
                                        their mean (410.9 ps at SS), ``axi_clk``
                                        mean 401.5 ps with 13 balance buffers
+Global routes                          63 overflowed tracks (83 at ``02a2107``),
+                                       1,173,661 um; setup -215.8 ps at SS before
+                                       the flow's repair (-306.5 ps at
+                                       ``02a2107``), -94.1 ps (95 endpoints, TNS
+                                       -1,731 ps) when the repair was stopped
+                                       after 4,506 iterations, worst on
+                                       ``u_context.u_half0.u_macro/wd_in[208]``;
+                                       the hold repair and the repair step did
+                                       not run
 =====================================  ===========================================
 
 The worst endpoints of the placement repair and of the clock tree's repair
@@ -116,7 +125,18 @@ lie in the update array's covariance product pairs, no longer on the
 outputs ``trk_data[*]``, whose 16 copies of the read pointer each drive 16
 output selects.
 
-Not done on this RTL: the detailed route, the whole sign-off run, the own
-final checks of the routed layout and the views. The routed figures of the
+The repair on the global routes was stopped at -94.1 ps to leave the session
+in time, so the hold repair, the repair step after global routing, the
+detailed route, the whole sign-off run, the own final checks of the routed
+layout and the views have not run on this RTL. The worst paths on the global
+routes are those of the covariance limit: the write-back word through
+``ktf_cov_limit`` into the context store's write data (``wd_in``), and the
+shifted variances into the limit registers (-115.7 ps on
+``u_scheduler.u_cov_limit.gen_row[0].gen_column[1]`` during the repair). The
+limit logic sits between registers placed near the update array and the
+scheduler and the context macros in the south-west corner, so its wires are
+long on both sides. Applying the limit to pairs whose variances are written
+before the last cycle one cycle earlier, or placing the write-back word and
+the limit beside the context macros, are the next steps. The routed figures of the
 README's targets table stay those of the layout of ``02a2107``
 (runs/covariance_bound.rst).

@@ -82,6 +82,7 @@ pair_limit           ccc97c7  synthesis       -         -         -        -    
 pair_limit           ccc97c7  global place    -96.3     -4,169    -        -         -    -
 pair_limit           ccc97c7  place repair    -37.5     -210      -        -         -    -
 pair_limit           ccc97c7  clock tree      -52.3     -513      +15.0    -         -    -
+pair_limit           ccc97c7  global route    -94.1     -1,731    -        63        -    -
 ===================  =======  ==============  ========  ========  =======  ========  ===  ==========
 
 Overflow is the share of global-placement tiles whose routing estimate

@@ -19,7 +19,7 @@ the mean limit and the exact y-z test of `02a2107`. The step interval (8
 cycles) and the write-back cycle (39) are unchanged. The track queue's read
 pointer is kept in 16 copies, one per 16 bits of `trk_data` (`7e60844`). The
 layout of this RTL has been built by the flow's stages from synthesis
-through the clock tree (runs/pair_limit.rst), and it has not been routed or
+through global routing (runs/pair_limit.rst), and it has not been routed or
 signed off. The picture above and the routed figures below the line of the
 targets table belong to the layout of `02a2107` (stage inputs of `7dc056d`,
 runs/covariance_bound.rst), which does not describe the current block.
@@ -49,9 +49,9 @@ to the same freeze, is not merged (below).
 | Row-step latency | write-back by c40 | 39 cycles | sign-off `bench`, `ccc97c7` |
 | Setup at SS, placed | 0 | -37.5 ps, TNS -209.7 ps after the placement repair, worst on `u_update.gen_cov[5].u_pair.sum_q[36]` (flow's functional mode, derates and uncertainty) | `make place`, `ccc97c7` |
 | Setup and hold, clock tree | 0 | setup -52.3 ps on `u_update.gen_cov[5].u_pair.sum_q[37]` after the repair (22 endpoints, TNS -513.4 ps), hold met with its 15 ps margin (8,995 hold buffers) | `make cts`, `ccc97c7` |
-| Setup at SS, global routes | 0 | -155.2 ps, TNS -2,727.3 ps after the flow's repair (-306.5 ps before it), on the outputs `trk_data[*]`; -282.1 ps after the repair step, whose wire splits lengthened the same paths | `make grt`, `7dc056d` |
-| Hold, global routes | 0 | -8.4 ps at FF after the flow's repair (8,970 hold buffers); +14.7 ps after the repair step, scan controls free | `make grt`, `7dc056d` |
-| Global routing | no overflow | 83 tracks after the first route (78 on M6), left to the detailed route | `make grt`, `7dc056d` |
+| Setup at SS, global routes | 0 | -215.8 ps before the flow's repair, -94.1 ps (95 endpoints, TNS -1,731 ps) when the repair was stopped, worst on the context store's write data `u_context.u_half0.u_macro/wd_in[208]`; the repair step after global routing did not run | `make grt` (stopped), `ccc97c7` |
+| Hold, global routes | 0 | not measured: the hold repair did not run before the stop | `make grt` (stopped), `ccc97c7` |
+| Global routing | no overflow | 63 tracks after the first route, left to the detailed route | `make grt`, `ccc97c7` |
 | Setup at SS, routed | 0 | -67.2 ps on 39 register endpoints (TNS -0.508 ns); outputs -281.0 ps on `trk_data[94]`, 60 outputs (-4.764 ns); the outputs also miss at TT (-173.9 ps) and FF (-114.3 ps) | sign-off `slack`, layout of `02a2107` (`7dc056d`) |
 | Hold, routed | 0 | -7.4 ps at FF on 5 endpoints (TNS -0.014 ns), met at TT and SS | sign-off `slack`, layout of `02a2107` (`7dc056d`) |
 | Detailed routing | no violation | no violation, short or open, 921,781 um of signal wire; GDS rules and LVS passed | sign-off `routing`, `drc`, `lvs`, layout of `02a2107` (`7dc056d`) |
@@ -95,7 +95,14 @@ design and the early sign-off run (`make ci`).
 Open, each listed in `signoff/pending`:
 
 - The layout of the current RTL (`ccc97c7`, runs/pair_limit.rst) is built
-  through STAGE_REACHED, and has not been routed or signed off. CURRENT_FIGURES
+  through global routing, and has not been routed or signed off. The flow's
+  setup repair on the global routes was stopped at -94.1 ps at SS (95
+  endpoints), worst on the context store's write data, through the
+  covariance limit that the write-back word now passes; the limit registers
+  also miss. The hold repair and the repair step after global routing have
+  not run on it. Placement (-37.5 ps) and the clock tree (-52.3 ps on 22
+  endpoints, hold met) are better than on the layout of `02a2107`, and the
+  outputs `trk_data[*]` no longer lead the worst paths.
 - The last routed layout, of the RTL of `02a2107` (stage inputs of
   `7dc056d`, runs/covariance_bound.rst), missed setup by 281.0 ps at SS on the
   output `trk_data[94]` (60 outputs) through the track queue's single read
