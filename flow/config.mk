@@ -33,6 +33,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Synthesis
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+# The covariance limit spans the cycle ahead of the write-back (ktf_pair_bound) and the
+# write-back cycle (ktf_cov_limit). In the flat block ABC trades the delay of both for area up to
+# the block's slowest mapped path, which leaves them no room for the gated clock's insertion and
+# the context store's setup; kept whole, each is mapped against its own slowest path.
+export SYNTH_KEEP_MODULES = ktf_pair_bound ktf_cov_limit
 export POST_SYNTH_TCL = $(FLOW_DIR)/synth_check.tcl
 
 # Floorplan: a 249.48 x 166.32 um core (41,493 um2), 3:2, which the 22,444 um2 of cells and

@@ -1,4 +1,6 @@
 // Covariance limit at write-back
+// Synthesis keeps this module whole, so that its mapping is timed on its own
+// tests and not against the slowest path of the block.
 module ktf_cov_limit (
     input  wire         clk,
     input  wire [509:0] limits,

@@ -463,12 +463,11 @@ module ktf_update_array #(
     // Bound the new covariance
     // A variance below 0 reads 0, and each covariance is limited to the smaller
     // of 2^s v_i and 2^-s v_j, which lies at or below sqrt(v_i v_j). The two
-    // shifted variances are formed here, and ktf_cov_limit takes the smaller
+    // shifted variances are formed by ktf_pair_bound, and ktf_cov_limit takes the smaller
     // and applies it in the write-back cycle, since the shifts, the choice and
     // the test do not fit into the cycle ahead of LAST.
     // The rounding of the update can otherwise leave the covariance indefinite.
     wire [84:0] variances;
-    wire [24:0] variance_tops;
 
     genvar d;
     generate
@@ -476,7 +475,6 @@ module ktf_update_array #(
             wire [17:0] term = cov_result[18*cov_index(d, d) +: 18];
 
             assign variances[17*d +: 17] = term[17] ? 17'd0 : term[16:0];
-            assign variance_tops[5*d +: 5] = top_bit(term[16:0]);
             assign upd_cov[18*cov_index(d, d) +: 18] = {1'b0, variances[17*d +: 17]};
         end
     endgenerate
@@ -489,22 +487,13 @@ module ktf_update_array #(
             if (COLUMN == ROW) begin : gen_diagonal
                 assign upd_limits[34*c +: 34] = 34'd0;
             end else begin : gen_pair
-                wire [16:0] first = variances[17*ROW +: 17];
-                wire [16:0] second = variances[17*COLUMN +: 17];
-                wire [4:0]  first_top = variance_tops[5*ROW +: 5];
-                wire [4:0]  second_top = variance_tops[5*COLUMN +: 5];
-                wire        empty = ~|first | ~|second;
-
-                // Bring the two within a factor of 4 without raising their product
-                wire        swap = first_top > second_top;
-                wire [4:0]  spread = swap ? first_top - second_top : second_top - first_top;
-                wire [16:0] lesser = swap ? second : first;
-                wire [16:0] greater = swap ? first : second;
-                wire [16:0] raised = lesser << spread[4:1];
-                wire [16:0] lowered = greater >> spread[4:1];
+                ktf_pair_bound u_bound (
+                    .first  (variances[17*ROW +: 17]),
+                    .second (variances[17*COLUMN +: 17]),
+                    .limits (upd_limits[34*c +: 34])
+                );
 
                 assign upd_cov[18*c +: 18] = cov_result[18*c +: 18];
-                assign upd_limits[34*c +: 34] = empty ? 34'd0 : {lowered, raised};
             end
         end
     endgenerate
@@ -820,26 +809,6 @@ module ktf_update_array #(
     endfunction
 
     // Index of the highest set bit, 0 for a value of 0
-    function [4:0] top_bit;
-        input [16:0] value;
-        reg   [7:0]  byte_value;
-        reg   [3:0]  nibble;
-        reg   [1:0]  pair;
-        begin
-            top_bit[4] = value[16];
-            top_bit[3] = |value[15:8];
-            byte_value = top_bit[3] ? value[15:8] : value[7:0];
-            top_bit[2] = |byte_value[7:4];
-            nibble = top_bit[2] ? byte_value[7:4] : byte_value[3:0];
-            top_bit[1] = |nibble[3:2];
-            pair = top_bit[1] ? nibble[3:2] : nibble[1:0];
-            top_bit[0] = pair[1];
-            if (value[16]) begin
-                top_bit[3:0] = 4'd0;
-            end
-        end
-    endfunction
-
     function [17:0] saturate18;
         input [37:0] value;
         begin

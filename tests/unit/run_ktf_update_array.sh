@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 out=build/unit/update_array
-sources="tests/unit/tb_ktf_update_array.v rtl/ktf_update_array.v rtl/ktf_cov_limit.v rtl/ktf_rounding_multiplier.v rtl/ktf_booth_rows.v
+sources="tests/unit/tb_ktf_update_array.v rtl/ktf_update_array.v rtl/ktf_pair_bound.v rtl/ktf_cov_limit.v rtl/ktf_rounding_multiplier.v rtl/ktf_booth_rows.v
          rtl/ktf_hold_chain.v rtl/ktf_product_pair.v"
 status=0
 
