@@ -9,17 +9,13 @@ Scapolite-KTF specification. The ports, beat formats, registers and resets are
 given in Scapolite-KTF interface.
 
 The block is not signed off. The views described here are written from the
-routed layout of the RTL of ``02a2107``, built by the flow's stages,
-with the repair step after global routing, from the stage inputs of commit
-``7dc056d`` (``6_final.odb`` of the ``base`` variant), with no ECO. On that
-layout sign-off measured setup at -281.0 ps (SS) on the output
-``trk_data[94]`` (60 outputs) and -67.2 ps on 39 register endpoints, hold at
--7.4 ps (FF) on 5 endpoints, 22 pins over the slew limit at SS and 32 of 849
-port registers outside their band, and found no routing, GDS-rule or LVS
-miss. The views carry that layout's timing. The current RTL (``ccc97c7``)
-changes the covariance limit inside the update array and keeps the track
-queue's read pointer in 16 copies, with the same ports and outline, and its
-layout has not been routed, so no views are written from it yet. Unless a figure names another
+routed layout of the RTL of ``971c91a``, built by the flow's stages with the
+repair step after global routing (``6_final.odb`` of the ``base`` variant),
+with no ECO. On that layout sign-off measured setup at -27.4 ps (SS) on 71
+register endpoints, with the outputs met, hold met at every corner, 7 pins
+over the slew limit at SS, one pin over its capacitance limit and 12 of 861
+clk port registers outside their band, and found no routing, GDS-rule or LVS
+miss. The views carry that layout's timing. Unless a figure names another
 source, it was measured on that layout by the view sessions of ``make
 views``.
 
@@ -66,7 +62,7 @@ Read beside the platform's files, the views give no error, and no warning
 other than STA-1062, which is explained under Clocks. OpenSTA alone, which has
 no list of suppressed messages, also repeats the platform's warning on timing
 groups of output pins in its SIMPLE libraries (STA-1212). In the shift mode it
-also reports 3,964 unconstrained endpoints, the scan inputs of flops behind
+also reports 4,299 unconstrained endpoints, the scan inputs of flops behind
 clock gates and the chain outputs that they feed, because OpenSTA passes no
 clock edge through a gate whose test enable is held high. The functional mode
 leaves no endpoint unconstrained. Linked from the LEF views alone, as an LVS
@@ -139,11 +135,11 @@ your grid and bumps up to the pins comes on top of it.
 ==========================  ===================  ===================================
 Figure                      Value                Source
 ==========================  ===================  ===================================
-Static drop, VDD            1.38% (9.7 mV)       sign-off ``ir``, ``7dc056d`` layout
-Static drop, VSS            1.29% (9.0 mV)       sign-off ``ir``, ``7dc056d`` layout
-Power of the block          107.6 mW, estimate   sign-off ``power``, TT, workload
-                                                 run, ``7dc056d`` layout
-Leakage at TT               1.50 mW              ``ktf_tt.lib``
+Static drop, VDD            1.40% (9.8 mV)       sign-off ``ir``, ``971c91a`` layout
+Static drop, VSS            1.31% (9.2 mV)       sign-off ``ir``, ``971c91a`` layout
+Power of the block          107.7 mW, estimate   sign-off ``power``, TT, workload
+                                                 run, ``971c91a`` layout
+Leakage at TT               1.51 mW              ``ktf_tt.lib``
 SRAM ``fakeram_256x64``     2.0 mW each (8),     used by the IR and power analysis
                             estimate
 SRAM ``fakeram7_64x256``    2.5 mW each (2),     used by the IR and power analysis
@@ -188,12 +184,12 @@ typical-only SRAM view and are estimates.
 ===========  ======  ============  ==========  =========  ==========
 Clock        Corner  Sinks         Early (ps)  Mean (ps)  Late (ps)
 ===========  ======  ============  ==========  =========  ==========
-``clk``      SS      17,389 flops  292.6       358.8      484.6
-``clk``      SS      10 SRAMs      335.1       371.9      423.8
-``axi_clk``  SS      178 flops     385.2       412.4      439.4
-``clk``      FF      17,389 flops  181.0       225.1      318.3
-``clk``      FF      10 SRAMs      211.7       234.5      264.2
-``axi_clk``  FF      178 flops     225.0       241.0      256.8
+``clk``      SS      17,677 flops  307.9       361.0      474.2
+``clk``      SS      10 SRAMs      341.2       377.1      413.9
+``axi_clk``  SS      178 flops     382.9       410.7      440.0
+``clk``      FF      17,677 flops  193.9       227.1      307.8
+``clk``      FF      10 SRAMs      214.7       239.2      265.1
+``axi_clk``  FF      178 flops     223.8       240.0      257.8
 ===========  ======  ============  ==========  =========  ==========
 
 The timing models carry the insertion delay of each clock pin as its
@@ -203,14 +199,14 @@ the derates):
 ===========  =============  =============  =============  =============
 Clock        SS min (ps)    SS max (ps)    FF min (ps)    FF max (ps)
 ===========  =============  =============  =============  =============
-``clk``      308.0          461.5          190.5          303.1
-``axi_clk``  405.4          418.5          236.8          244.6
+``clk``      324.1          451.7          204.1          293.1
+``axi_clk``  403.0          419.0          235.5          245.5
 ===========  =============  =============  =============  =============
 
 Because the clock reaches the registers this much later than the pins, the
 models ask each input to stay stable after the clock edge at the block's pin,
-for up to 316.5 ps at SS (``axil_wdata[1]``) and 195.3 ps at FF
-(``seed_data[191]``), and 359.1 ps at SS on ``scan_in[8]``. Balance your tree to the arcs, and give the block's
+for up to 313.5 ps at SS (``axil_bready``) and 190.5 ps at FF
+(``axil_arvalid``), and 337.2 ps at SS on ``scan_in[8]``. Balance your tree to the arcs, and give the block's
 ``clk`` and ``axi_clk`` pins the same source latency within the 30 ps above.
 Note that with ideal clocks OpenSTA takes these arcs off the capturing edge at
 the block, as if your tree were already balanced to them. Time the block's
@@ -367,8 +363,8 @@ chains, stitched by placement. The chains start and end on the south edge.
 Chain               Clock        Flops   ``scan_out`` against
                                          ``scan_in``
 ==================  ===========  ======  =====================
-0 to 6              ``clk``      2,173   inverted
-7                   ``clk``      2,174   true
+0 to 6              ``clk``      2,209   inverted
+7                   ``clk``      2,210   true
 8                   ``axi_clk``  176     true
 ==================  ===========  ======  =====================
 
@@ -384,7 +380,7 @@ directly between shift cycles. In functional operation hold both low.
 
 Change ``scan_en`` and ``test_mode`` only while the clocks run at the shift
 rate, and give each one shift period to settle before the next clock edge.
-The enable reaches 17,561 scan flops and every clock gate through a
+The enable reaches 17,849 scan flops and every clock gate through a
 buffer tree that is built for that period, not for a functional cycle.
 
 Reading the block

@@ -7,20 +7,17 @@ completed at release, when the block is signed off.
 Status
 ------
 
-The hand-off is written from the routed layout of the RTL of ``02a2107``,
-which the flow's stages built, with the repair step after
-global routing, from the stage inputs of commit ``7dc056d``, with no ECO.
-That layout is not signed off. The whole sign-off run on it passes routing,
-the GDS rules, LVS, crossings, equivalence, gate-level simulation, power, IR
-drop and the function checks, and leaves size, slack, clocks and electrical
-open: setup misses by 281.0 ps (SS) on ``trk_data[94]`` (60 outputs) and by
-67.2 ps on 39 register endpoints, hold by 7.4 ps (FF) on 5 endpoints, 22 pins
-exceed the slew limit at SS, and 32 of 849 port registers lie outside their
-band. The release run has not been made. The views are complete and read
-back, so that you can start integration with them, but their timing is that
-of a layout that still misses. The current RTL (``ccc97c7``), with the
-covariance pair limit and the track queue's read pointer in 16 copies, has
-not been routed, and the views will be written again from its layout.
+The hand-off is written from the routed layout of the RTL of ``971c91a``,
+which the flow's stages built, with the repair step after global routing,
+with no ECO. That layout is not signed off. The whole sign-off run on it
+passes routing, the GDS rules, LVS, crossings, equivalence, gate-level
+simulation, power, IR drop and the function checks, and leaves size, slack,
+clocks and electrical open: setup misses by 27.4 ps (SS) on 71 register
+endpoints (the outputs meet, and hold meets at every corner), 7 pins exceed
+the slew limit at SS and one pin its capacitance limit, and 12 of 861 clk
+port registers lie outside their band. The release run has not been made.
+The views are complete and read back, so that you can start integration with
+them, but their timing is that of a layout that still misses.
 
 Contents
 --------

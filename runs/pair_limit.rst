@@ -140,3 +140,6 @@ before the last cycle one cycle earlier, or placing the write-back word and
 the limit beside the context macros, are the next steps. The routed figures of the
 README's targets table stay those of the layout of ``02a2107``
 (runs/covariance_bound.rst).
+
+The limit's two modules were then kept whole in synthesis, and that layout
+was routed and signed off (runs/limit_modules.rst).

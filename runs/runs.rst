@@ -83,6 +83,14 @@ pair_limit           ccc97c7  global place    -96.3     -4,169    -        -    
 pair_limit           ccc97c7  place repair    -37.5     -210      -        -         -    -
 pair_limit           ccc97c7  clock tree      -52.3     -513      +15.0    -         -    -
 pair_limit           ccc97c7  global route    -94.1     -1,731    -        63        -    -
+limit_modules        971c91a  synthesis       -         -         -        -         -    23,714
+limit_modules        971c91a  global place    -67.5     -1,166    -        -         -    -
+limit_modules        971c91a  place repair    -0.6      -2        -        -         -    -
+limit_modules        971c91a  clock tree      +0.1      0         +15.0    -         -    -
+limit_modules        971c91a  global route    -11.5     -22       -        128       -    -
+limit_modules        971c91a  repair step     -24.4     -314      +15.0    -         -    -
+limit_modules        971c91a  detailed route  -         -         -        -         0    -
+limit_modules        971c91a  sign-off        -27.4     -627      +2.5     -         0    -
 ===================  =======  ==============  ========  ========  =======  ========  ===  ==========
 
 Overflow is the share of global-placement tiles whose routing estimate
@@ -119,4 +127,11 @@ runs, in the flow's extraction in sign-off's functional mode; DRC there is
 what the router's checker, run afresh on the windows of the router's 158
 markers, confirmed. The sign-off row of eco3 is ``--only
 slack,clocks,electrical,routing,drc,lvs`` on the second run's layout, the
-final one.
+final one. The limit_modules rows are the layout of the RTL with the
+covariance limit's two modules kept whole in synthesis, built by the flow's
+stages with no ECO: its place repair, clock tree and global route rows are
+the flow's own mode (the clock tree's hold is the repair's result against its
+15 ps margin, and its global route row is the flow's setup repair before its
+hold repair), its repair step row is the step at the end of global routing in
+sign-off's functional mode with global-route parasitics, and its sign-off
+row gives setup over every endpoint (outputs met).

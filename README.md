@@ -17,12 +17,13 @@ of the new covariance is positive semidefinite and a variance of 0 no longer
 carries covariances that pull the estimate off its track. The limit replaces
 the mean limit and the exact y-z test of `02a2107`. The step interval (8
 cycles) and the write-back cycle (39) are unchanged. The track queue's read
-pointer is kept in 16 copies, one per 16 bits of `trk_data` (`7e60844`). The
-layout of this RTL has been built by the flow's stages from synthesis
-through global routing (runs/pair_limit.rst), and it has not been routed or
-signed off. The picture above and the routed figures below the line of the
-targets table belong to the layout of `02a2107` (stage inputs of `7dc056d`,
-runs/covariance_bound.rst), which does not describe the current block.
+pointer is kept in 16 copies, one per 16 bits of `trk_data` (`7e60844`).
+Synthesis keeps the limit's two modules whole (`971c91a`, no change of
+function), so that ABC does not trade their delay for area. The layout of
+`971c91a` was built by the flow's stages from synthesis to the final layout
+with no ECO, and its whole sign-off run ends SIGNOFF OPEN with 24 checks
+passed and size, slack, clocks and electrical open (runs/limit_modules.rst).
+The picture above and every routed figure below are of that layout.
 
 The routed layouts of the earlier RTL (`5db9d0b`), the last of them the third
 ECO's (`fe8cd46`, runs/eco3.rst), do not describe the current block. The ECO
@@ -37,36 +38,36 @@ its synthesis: a core of 249.48 x 166.32 um in a die of 253.80 x 170.64 um
 (43,309 um2), now a locked goal. The RTL has changed since, each time keeping
 the outline and the ports: the track link sends from a two-entry queue
 (`293d45e`), the seed intake's input gate no longer sees `seed_valid`
-(`5db9d0b`), three mends (`2029c73`), the covariance bound (`02a2107`) and
-its pair limit (`ccc97c7`).
+(`5db9d0b`), three mends (`2029c73`), the covariance bound (`02a2107`),
+its pair limit (`ccc97c7`) and the limit's two modules (`971c91a`).
 The freeze is not declared
 again at a new commit, because the helix step of the predictor, which belongs
 to the same freeze, is not merged (below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Row-step throughput | 8 cycles per step | 8.0 | sign-off `bench`, `ccc97c7` |
-| Row-step latency | write-back by c40 | 39 cycles | sign-off `bench`, `ccc97c7` |
-| Setup at SS, placed | 0 | -37.5 ps, TNS -209.7 ps after the placement repair, worst on `u_update.gen_cov[5].u_pair.sum_q[36]` (flow's functional mode, derates and uncertainty) | `make place`, `ccc97c7` |
-| Setup and hold, clock tree | 0 | setup -52.3 ps on `u_update.gen_cov[5].u_pair.sum_q[37]` after the repair (22 endpoints, TNS -513.4 ps), hold met with its 15 ps margin (8,995 hold buffers) | `make cts`, `ccc97c7` |
-| Setup at SS, global routes | 0 | -215.8 ps before the flow's repair, -94.1 ps (95 endpoints, TNS -1,731 ps) when the repair was stopped, worst on the context store's write data `u_context.u_half0.u_macro/wd_in[208]`; the repair step after global routing did not run | `make grt` (stopped), `ccc97c7` |
-| Hold, global routes | 0 | not measured: the hold repair did not run before the stop | `make grt` (stopped), `ccc97c7` |
-| Global routing | no overflow | 63 tracks after the first route, left to the detailed route | `make grt`, `ccc97c7` |
-| Setup at SS, routed | 0 | -67.2 ps on 39 register endpoints (TNS -0.508 ns); outputs -281.0 ps on `trk_data[94]`, 60 outputs (-4.764 ns); the outputs also miss at TT (-173.9 ps) and FF (-114.3 ps) | sign-off `slack`, layout of `02a2107` (`7dc056d`) |
-| Hold, routed | 0 | -7.4 ps at FF on 5 endpoints (TNS -0.014 ns), met at TT and SS | sign-off `slack`, layout of `02a2107` (`7dc056d`) |
-| Detailed routing | no violation | no violation, short or open, 921,781 um of signal wire; GDS rules and LVS passed | sign-off `routing`, `drc`, `lvs`, layout of `02a2107` (`7dc056d`) |
-| Port registers against the mean clock arrival | within 47.15 ps | 32 of 849 over at SS (worst `u_track_out.entry_0[72]`, 94.7 ps late), 30 at TT and FF; clock slew 126.2 ps at TT on 3 pins, over the 60 ps limit | sign-off `clocks`, layout of `02a2107` (`7dc056d`) |
-| Slew | 320 ps | 22 pins over at SS, 3 at TT, 2 at FF, worst 641 ps on `_184746_/B` | sign-off `electrical`, layout of `02a2107` (`7dc056d`) |
-| axi_clk tree against the core tree | within 30 ps of its mean | missed: 416.8 against 386.2 ps, +30.6 ps, routed | final checks, layout of `02a2107` (`7dc056d`) |
-| Scan | 8 core chains and 1 AXI chain | 8 of 2,173 or 2,174 flops and 1 of 176, each flop in its place on every shift of the routed netlist; four-state reset simulation of that netlist passes | final checks, layout of `02a2107` (`7dc056d`) |
-| Static IR drop | 3% | 1.38% VDD (9.66 mV), 1.29% VSS (9.04 mV); power 107.6 mW at TT on the workload (estimate) | sign-off `ir`, `power`, layout of `02a2107` (`7dc056d`) |
-| SLVT share | at most 25% | 6.5% (8,089 of 125,384 cells), routed | final checks, layout of `02a2107` (`7dc056d`) |
-| Flops and clock cells LVT | all | 0 SLVT flops, 0 SLVT buffers, gates or dummy loads in the clock trees | final checks, layout of `02a2107` (`7dc056d`) |
-| Sliced registers off their place | 0 | 0 of 1,269, routed | final checks, layout of `02a2107` (`7dc056d`) |
-| Size | about 50,000 placed cells (sign-off allows 75,000 synthesized) | missed: 112,684 synthesized (23,457 um2 with the macros) | `make synth`, `ccc97c7` |
-| Outline | 253.80 x 170.64 um die | 249.48 x 166.32 um core, 60.9% placed | `make place`, `ccc97c7` |
-| Line and branch coverage | 90% | 100% and 99.6% | sign-off `coverage`, `ccc97c7` |
-| Mutants caught | 85%, 70% of control | 29 of 30, 19 of 20 control | sign-off `mutants`, `ccc97c7` |
+| Row-step throughput | 8 cycles per step | 8.0 | sign-off `bench`, `971c91a` |
+| Row-step latency | write-back by c40 | 39 cycles | sign-off `bench`, `971c91a` |
+| Setup at SS, placed | 0 | -0.6 ps, TNS -1.6 ps after the placement repair (flow's functional mode, derates and uncertainty) | `make place`, `971c91a` |
+| Setup and hold, clock tree | 0 | setup met after the repair (-33.8 ps before it), hold met with its 15 ps margin (8,269 hold buffers) | `make cts`, `971c91a` |
+| Global routing | no overflow | 128 tracks after the first route (116 on M6), left to the detailed route | `make grt`, `971c91a` |
+| Setup at SS, routed | 0 | missed: -27.4 ps on 71 register endpoints (TNS -0.627 ns), worst into the covariance limit's registers `u_scheduler.u_cov_limit/*`; outputs met (+23.3 ps); met at TT (+130.9 ps) and FF (+177.8 ps) | sign-off `slack`, `971c91a` |
+| Hold, routed | 0 | met: +20.0 ps at SS, +10.3 ps at TT, +2.5 ps at FF | sign-off `slack`, `971c91a` |
+| Detailed routing | no violation | no violation, short or open, 941,621 um of signal wire; GDS rules and LVS passed | sign-off `routing`, `drc`, `lvs`, `971c91a` |
+| Port registers against the mean clock arrival | within 47.15 ps | missed: 12 of 861 clk port registers over at SS (worst `u_context.ctx_word[0]`, 83.3 ps late), 12 at TT, 2 at FF; axi_clk 0 of 172 | sign-off `clocks`, `971c91a` |
+| Clock slew | 60 ps | 36.7 ps at TT | sign-off `clocks`, `971c91a` |
+| Slew | 320 ps | missed: 7 pins over at SS (worst 337.6 ps on `_125753_/B`), none at TT and FF | sign-off `electrical`, `971c91a` |
+| Capacitance | Liberty limits | missed: 1 pin over at every corner, `u_scheduler.u_cov_limit/_6757_/Y` (29.7 fF against 23.04 fF) | sign-off `electrical`, `971c91a` |
+| axi_clk tree against the core tree | within 30 ps of its mean | 415.1 against 387.0 ps, +28.1 ps, routed | final checks, `971c91a` |
+| Scan | 8 core chains and 1 AXI chain | 8 of 2,209 or 2,210 flops and 1 of 176, each flop in its place on every shift of the routed netlist; four-state reset simulation of that netlist passes | final checks, `971c91a` |
+| Static IR drop | 3% | 1.40% VDD (9.78 mV), 1.31% VSS (9.15 mV); power 107.7 mW at TT on the workload (estimate) | sign-off `ir`, `power`, `971c91a` |
+| SLVT share | at most 25% | 7.7% (9,840 of 127,704 cells), routed | final checks, `971c91a` |
+| Flops and clock cells LVT | all | 0 SLVT flops, 0 SLVT buffers, gates or dummy loads in the clock trees | final checks, `971c91a` |
+| Sliced registers off their place | 0 | 0 of 1,269, routed | final checks, `971c91a` |
+| Size | about 50,000 placed cells (sign-off allows 75,000 synthesized) | missed: 115,114 synthesized, 107,170 without buffers and ties (23,714 um2 with the macros) | `make synth`, sign-off `size`, `971c91a` |
+| Outline | 253.80 x 170.64 um die | 249.48 x 166.32 um core, 61.2% placed, 64.4% routed | `make place`, final checks, `971c91a` |
+| Line and branch coverage | 90% | 100% and 99.6% | sign-off `coverage`, `971c91a` |
+| Mutants caught | 85%, 70% of control | 29 of 30, 19 of 20 control | sign-off `mutants`, `971c91a` |
 
 ## What is closed and what is open
 
@@ -94,28 +95,24 @@ design and the early sign-off run (`make ci`).
 
 Open, each listed in `signoff/pending`:
 
-- The layout of the current RTL (`ccc97c7`, runs/pair_limit.rst) is built
-  through global routing, and has not been routed or signed off. The flow's
-  setup repair on the global routes was stopped at -94.1 ps at SS (95
-  endpoints), worst on the context store's write data, through the
-  covariance limit that the write-back word now passes; the limit registers
-  also miss. The hold repair and the repair step after global routing have
-  not run on it. Placement (-37.5 ps) and the clock tree (-52.3 ps on 22
-  endpoints, hold met) are better than on the layout of `02a2107`, and the
-  outputs `trk_data[*]` no longer lead the worst paths.
-- The last routed layout, of the RTL of `02a2107` (stage inputs of
-  `7dc056d`, runs/covariance_bound.rst), missed setup by 281.0 ps at SS on the
-  output `trk_data[94]` (60 outputs) through the track queue's single read
-  pointer and the repair step's wire splits, and by 67.2 ps on 39 register
-  endpoints; hold by 7.4 ps at FF on 5; slew on 22 pins at SS; 32 of 849 port
-  registers beyond their band (two on clock buffers that the repair step gave
-  them), 126.2 ps of clock slew at TT against 60 ps, and the axi_clk tree
-  30.6 ps after the clk tree against 30 ps. Its whole sign-off run (`signoff
-  run signoff/ktf.toml -j 10 --record`, figures in `runs/signoff.csv`) ended
-  SIGNOFF OPEN with 24 checks passed and size, slack, clocks and electrical
-  open. The read pointer is now kept in 16 copies, the wire splits are out of
-  the repair step, and port registers keep their leaf clock buffers in it.
-  No release run has been made.
+- The layout of the current RTL (`971c91a`, runs/limit_modules.rst), built
+  by the flow's stages with no ECO, misses setup by 27.4 ps at SS on 71
+  register endpoints, the shifted variances into the covariance limit's
+  registers (outputs, TT and FF met; hold met at every corner); 12 of 861
+  clk port registers lie beyond their band at SS, 10 of them seed intake
+  registers on one leaf of the intake's gated tree; 7 pins exceed the slew
+  limit at SS and one the capacitance limit. Its whole sign-off run
+  (`signoff run signoff/ktf.toml -j 10 --record`, figures in
+  `runs/signoff.csv`) ended SIGNOFF OPEN with 24 checks passed and size,
+  slack, clocks and electrical open. Against the last routed layout of the
+  previous RTL (`02a2107`, stage inputs of `7dc056d`,
+  runs/covariance_bound.rst: setup -281.0 ps on outputs and -67.2 ps on
+  registers, hold -7.4 ps, 22 slew pins, 32 port registers, 126.2 ps of clock
+  slew, axi_clk +30.6 ps) every figure is better, and the capacitance pin is
+  new; against the third ECO of the earlier RTL (`fe8cd46`: setup -36.8 ps,
+  hold -15.3 ps, 40 slew pins, every port register in its band) the port
+  registers are worse, and the axi_clk tree's +28.1 ps is within its 30 ps
+  but above the -19.4 ps of `2029c73`. No release run has been made.
 - Nearly singular measurement covariances. With the pair limit, the model
   check (`make model-check`) follows 6,976 line tracks under 6,208 settings,
   most of them on random lines with random seed variances: every
