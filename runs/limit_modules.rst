@@ -132,10 +132,16 @@ What limits the remaining misses
   intake's gated tree (``clkbuf_leaf_13_u_intake.beat_clk``), 76 ps after the
   mean on the global routes; the repair step reported that the global router
   detoured the tree's net ``clknet_1_0_0_u_intake.beat_clk`` (347.1 um
-  routed against a half-perimeter of 226.3 um). Whether that detour is the
-  whole cause was not measured. The other two are ``u_context.ctx_word[0]``
-  and ``[256]`` under the context word's gate. After the clock tree all clk
-  port registers lay within 29.9 ps of their mean.
+  routed against a half-perimeter of 226.3 um). On the final database with
+  its extracted parasitics at SS, that net's driver
+  ``clkbuf_1_0_0_u_intake.beat_clk`` (BUFx8) drives 13 leaf buffers and
+  58.3 fF with a slew of 106.7 ps, and the far leaf
+  ``clkbuf_leaf_13_u_intake.beat_clk`` takes 107.5 ps, against 81.2 ps for
+  ``clkbuf_leaf_4`` on the same net. The other two are
+  ``u_context.ctx_word[0]`` and ``[256]`` under the context word's gate,
+  whose feed passes a delay buffer (``delaybuf_9_clk``, 85.4 ps) at the end
+  of a 31.8 fF net. After the clock tree all clk port registers lay within
+  29.9 ps of their mean.
 - Slew and capacitance: the repair step left no pin over 320 ps on the
   global routes; the 7 slew pins and the capacitance pin appear on the
   detailed routes with extracted parasitics.
