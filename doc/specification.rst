@@ -478,23 +478,28 @@ new state.
 
 The new covariance of every step is bounded before it is written back::
 
-    v_i        = max(C(i,i), 0)                        each variance
+    v_i        = max(C(i,i), 1)                        each variance
     C(i,j)     = min(max(C(i,j), -L), L)               each covariance, i < j
-    L          = min(a << s, b >> s)                   0 when v_i or v_j is 0
+    L          = min(a << s, b >> s)
 
 Here ``a`` is the one of ``v_i`` and ``v_j`` whose highest set bit is lower,
 ``b`` the other, and ``s`` half the distance between the two highest set
 bits, rounded down. The shifts keep ``(a << s) (b >> s) <= v_i v_j``, so
 ``L <= sqrt(v_i v_j)`` and every pair within its limit is positive
 semidefinite. The two shifted values lie within a factor of 4 of each other,
-so ``L`` is at least half of ``sqrt(v_i v_j)``. A positive semidefinite pair
-whose correlation exceeds ``L / sqrt(v_i v_j)``, which lies between 0.5 and
-1 by the ratio of the two shifted values, is limited as well. Once the posterior variance
-along some direction reaches the last bits of its format, the rounding of
-the update can leave the covariance indefinite: a variance below 0, which
-would refuse the next ``S``, or a covariance beside a variance of 0, which
-gives a parameter a gain that its variance does not allow and pulls the
-estimate off its track.
+so ``L`` is at least half of ``sqrt(v_i v_j)``, and since ``s`` is at most the
+place of ``b``'s highest set bit, ``L`` is at least 1. A positive semidefinite
+pair whose correlation exceeds ``L / sqrt(v_i v_j)``, which lies between 0.5
+and 1 by the ratio of the two shifted values, is limited as well.
+
+The bound keeps each pair positive semidefinite, not the matrix as a whole.
+Once the posterior variance along some direction reaches the last bits of its
+format, the rounding of the update can leave the 5x5 covariance indefinite
+with every pair within its limit. The floor of 1 keeps every variance, and so
+every gain, away from 0: a parameter whose variance is 0 is no longer
+corrected, and an estimate whose slope or curvature is off then leaves its
+line. Which measurement covariances keep every cluster under this bound is
+measured on line tracks (Which ``S`` are refused).
 
 The bound adds no cycle. The limits are formed between the update's result
 registers and the write-back word, and are applied to the write-back word on

@@ -65,3 +65,7 @@ proc repair_timing_helper {args} {
 # block is slower. With no margin the routed block of 560a299 had 320 pins over the 320 ps
 # limit at SS in sign-off's extraction (runs/route_fourth.rst).
 set ::env(SLEW_MARGIN) 20
+# Repair load capacitance to 20% under the limit for the same reason: the routed block of
+# 971c91a had one pin over its limit in sign-off's extraction (29.7 fF against 23.04 fF,
+# runs/limit_modules.rst), which appeared only on the detailed routes.
+set ::env(CAP_MARGIN) 20

@@ -9,7 +9,7 @@ from fractions import Fraction
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(os.path.dirname(HERE), "tests"))
-from gen_low_variance import DEFAULTS, SEED_VARIANCE, line_event
+from gen_low_variance import DEFAULTS, SEED_VARIANCE, line_event, precision_line
 
 ROWS = 63
 SMALLEST_KEPT = 4
@@ -18,8 +18,19 @@ DIRECTED_SETTINGS = [(6, 6, 0), (16, 16, 10), (128, 128, 127), (164, 164, 163), 
                      (160, 160, 156), (200, 200, 198), (400, 400, 396), (500, 500, 495), (25, 25, -21),
                      (32, 43, 30), (30, 48, -32)]
 DIRECTED_RANDOM_LINES = 12
-# A track at 4 units that loses clusters, from a sweep of random tracks: setting, line, seed variances
-KNOWN_LOSS = ((5, 5, 1), (28.0033, 0.06351, 28.24, -0.06468), [615, 4027, 862, 2659, 1929])
+# Tracks at exactly 4 units that lost clusters under a variance floor of 0: setting, line, seed
+# fields (None: the line's own, rounded) and seed variances
+EDGE_TRACKS = [
+    ((5, 5, 1), (28.0033, 0.06351, 28.24, -0.06468), None, [615, 4027, 862, 2659, 1929]),
+    ((5, 5, -1), (28.24368, -0.03230, 16.99813, 0.08492), [1850978, 1113990, -33866, 89043, 0],
+     [537, 3144, 1246, 542, 1951]),
+    ((5, 5, -1), (34.43214, 0.09274, 20.88058, -0.04389), [2256545, 1368430, 97245, -46018, 0],
+     [402, 1494, 1597, 4470, 1942]),
+    ((5, 5, -1), (38.00330, 0.04308, 38.02366, 0.05474), [2490584, 2491919, 45172, 57403, 0],
+     [4429, 5042, 1862, 1365, 1876]),
+    ((5, 5, 1), (37.06659, -0.09186, 38.64641, -0.01460), [2429196, 2532731, -96319, -15310, 0],
+     [644, 2482, 1958, 1115, 1558]),
+]
 RANDOM_TRACKS = 6000
 LINES = [("sloped", 30.3, 0.05, 25.7, -0.03), ("exact", 20.5, 52 / 1024, 40.25, 41 / 1024),
          ("steep", 10.2, 0.6, 54.9, -0.7), ("reversed", 58.6, -0.35, 3.3, 0.85)]
@@ -224,15 +235,22 @@ def check_line_tracks(model, failures):
         SMALLEST_KEPT, large_count - len(lost), large_count))
     print("  smaller eigenvalue below %d: %d of %d settings lose clusters on some line" % (
         SMALLEST_KEPT, small_lost, small_count))
-    # Report the known loss at 4 units, which the sampled tracks above do not meet
-    (var_y, var_z, cov_yz), (y0, slope_y, z0, slope_z), variances = KNOWN_LOSS
-    event = line_event(0, y0, slope_y, z0, slope_z, seed_params(y0, slope_y, z0, slope_z))
-    event["seeds"][0]["var"] = list(variances)
-    track = model.follow(model.Track(event["seeds"][0]), event["grid"],
-                         dict(DEFAULTS, var_y=var_y, var_z=var_z, cov_yz=cov_yz))
-    print("  known loss at MEAS_VAR_Y %d, MEAS_VAR_Z %d, MEAS_COV_YZ %d (smaller eigenvalue %.2f): %d hits, %d misses, "
-          "end reason %d at row %d" % (var_y, var_z, cov_yz, smaller_eigenvalue(var_y, var_z, cov_yz), track.hits,
-                                       track.misses, track.end, track.row))
+    # Follow the tracks at exactly 4 units that a variance floor of 0 lost, which the sampled
+    # tracks above do not meet
+    for (var_y, var_z, cov_yz), (y0, slope_y, z0, slope_z), params, variances in EDGE_TRACKS:
+        if params is None:
+            event = line_event(0, y0, slope_y, z0, slope_z, seed_params(y0, slope_y, z0, slope_z))
+            event["seeds"][0]["var"] = list(variances)
+        else:
+            event = precision_line(0, y0, slope_y, z0, slope_z, params, variances)
+        track = model.follow(model.Track(event["seeds"][0]), event["grid"],
+                             dict(DEFAULTS, var_y=var_y, var_z=var_z, cov_yz=cov_yz))
+        text = "MEAS_VAR_Y %d, MEAS_VAR_Z %d, MEAS_COV_YZ %d on y = %.5f %+.5f r, z = %.5f %+.5f r: %d hits, %d misses, " \
+               "end reason %d at row %d" % (var_y, var_z, cov_yz, y0, slope_y, z0, slope_z, track.hits, track.misses,
+                                           track.end, track.row)
+        print("  edge track at " + text)
+        if not (track.hits == ROWS and track.misses == 0 and track.end == 0 and track.row == ROWS):
+            lost.append(text)
     for text in lost[:40]:
         failures.append("line track lost clusters at " + text)
     if len(lost) > 40:

@@ -240,11 +240,10 @@ def update(pred, residual_y, residual_z):
 def pair_limit(first, second):
     """Smaller of 2^s first and 2^-s second, with s chosen from their highest set bits.
 
-    The product of the two stays at or below first * second, so the smaller one
-    lies at or below sqrt(first * second). s is half the distance between the
-    highest set bits, so the two end within a factor of 4 of each other."""
-    if first == 0 or second == 0:
-        return 0
+    Both are at least 1. The product of the two stays at or below first * second,
+    so the smaller one lies at or below sqrt(first * second), and it is at least 1.
+    s is half the distance between the highest set bits, so the two end within a
+    factor of 4 of each other."""
     if first.bit_length() > second.bit_length():
         first, second = second, first
     shift = (second.bit_length() - first.bit_length()) >> 1
@@ -252,10 +251,10 @@ def pair_limit(first, second):
 
 
 def bound_cov(cov):
-    """Floor each variance at 0 and hold each covariance within pair_limit of its variances.
+    """Floor each variance at 1 and hold each covariance within pair_limit of its variances.
 
-    Every pair within its limit is positive semidefinite."""
-    variance = [max(0, cov[COV_INDEX[(i, i)]]) for i in range(5)]
+    Every pair within its limit is positive semidefinite, and no limit is 0."""
+    variance = [max(1, cov[COV_INDEX[(i, i)]]) for i in range(5)]
     bounded = []
     for (i, j) in COV_PAIRS:
         if i == j:

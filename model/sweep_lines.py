@@ -1,4 +1,5 @@
-"""Line tracks under random measurement covariances"""
+"""Line tracks under random measurement covariances, under one fixed covariance, or under every
+covariance of a grid"""
 import argparse
 import os
 import random
@@ -13,10 +14,11 @@ import ktf_model as model
 ROWS = 63
 
 
-def follow(number):
-    """Follow one random line under one random setting, both drawn from the track's own seed."""
+def follow_line(number, setting):
+    """Follow one random line, drawn from the track's own seed, under the setting, or under a
+    random setting drawn from the same seed when none is given."""
     rng = random.Random(1000003 * number + 33)
-    var_y, var_z, cov_yz = check_model.random_setting(rng)
+    var_y, var_z, cov_yz = setting if setting else check_model.random_setting(rng)
     _, event = check_model.random_line(rng, "random")
     settings = dict(check_model.DEFAULTS, var_y=var_y, var_z=var_z, cov_yz=cov_yz)
     track = model.follow(model.Track(event["seeds"][0]), event["grid"], settings)
@@ -24,19 +26,51 @@ def follow(number):
     return number, (var_y, var_z, cov_yz), kept, (track.hits, track.misses, track.end, track.row)
 
 
+def follow(job):
+    number, setting = job
+    return follow_line(number, setting)
+
+
+def grid_settings(low, high, bound):
+    """Every setting with both variances from low to high whose smaller eigenvalue is at least bound."""
+    settings = []
+    for var_y in range(low, high + 1):
+        for var_z in range(low, high + 1):
+            for cov_yz in range(-min(var_y, var_z), min(var_y, var_z) + 1):
+                if check_model.eigenvalues_at_least(var_y, var_z, cov_yz, bound):
+                    settings.append((var_y, var_z, cov_yz))
+    return settings
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--tracks", type=int, default=100000)
+    parser.add_argument("--tracks", type=int, default=100000, help="tracks in all, or on each setting of a grid")
     parser.add_argument("--workers", type=int, default=4)
+    parser.add_argument("--setting", help="MEAS_VAR_Y,MEAS_VAR_Z,MEAS_COV_YZ for every track, in place of random ones")
+    parser.add_argument("--grid", help="LOW,HIGH: every setting with both variances from LOW to HIGH and a smaller "
+                                       "eigenvalue of at least the bound, each on --tracks random lines")
     args = parser.parse_args()
+
+    # Pair each track with its setting: none (a random one), the fixed one, or each of the grid's
+    if args.grid:
+        low, high = (int(value) for value in args.grid.split(","))
+        settings = grid_settings(low, high, check_model.SMALLEST_KEPT)
+        print("%d settings with both variances from %d to %d and a smaller eigenvalue of at least %d" % (
+            len(settings), low, high, check_model.SMALLEST_KEPT))
+        jobs = [(number, setting) for setting in settings for number in range(args.tracks)]
+    elif args.setting:
+        setting = tuple(int(value) for value in args.setting.split(","))
+        jobs = [(number, setting) for number in range(args.tracks)]
+    else:
+        jobs = [(number, None) for number in range(args.tracks)]
 
     # Follow the tracks in chunks, so that progress shows
     results = []
     with Pool(args.workers) as pool:
-        for result in pool.imap(follow, range(args.tracks), chunksize=100):
+        for result in pool.imap(follow, jobs, chunksize=100):
             results.append(result)
             if len(results) % 10000 == 0:
-                print("  %d of %d tracks followed" % (len(results), args.tracks), flush=True)
+                print("  %d of %d tracks followed" % (len(results), len(jobs)), flush=True)
 
     # Count the losses by the smaller eigenvalue of the setting
     bound = check_model.SMALLEST_KEPT
@@ -50,7 +84,8 @@ def main():
         print("  track %d at MEAS_VAR_Y %d, MEAS_VAR_Z %d, MEAS_COV_YZ %d (smaller eigenvalue %.2f): %d hits, %d misses, "
               "end reason %d at row %d" % (number, var_y, var_z, cov_yz,
                                            check_model.smaller_eigenvalue(var_y, var_z, cov_yz), hits, misses, end, row))
+    return 1 if large_lost else 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

@@ -1,16 +1,21 @@
 // Shifted variances of one covariance pair
-// The covariance of the pair is limited to the smaller of the two outputs
-// (ktf_cov_limit). Synthesis keeps this module whole, so that its mapping is
-// timed on its own shifts and not against the slowest path of the block.
+// Each variance is held at 1 or more, as at write-back, and the covariance of
+// the pair is limited to the smaller of the two outputs (ktf_cov_limit). Each
+// instance holds its own floor of the two updated variances, so that their
+// registers drive the floors of four instances beside the written word rather
+// than one floor that drives all four. Synthesis keeps this module whole, so
+// that its mapping is timed on its own shifts and not against the slowest path
+// of the block.
 module ktf_pair_bound (
-    input  wire [16:0] first,
-    input  wire [16:0] second,
+    input  wire [17:0] first_term,
+    input  wire [17:0] second_term,
     output wire [33:0] limits
 );
 
+    wire [16:0] first = variance_floor(first_term);
+    wire [16:0] second = variance_floor(second_term);
     wire [4:0]  first_top = top_bit(first);
     wire [4:0]  second_top = top_bit(second);
-    wire        empty = ~|first | ~|second;
 
     // Bring the two within a factor of 4 without raising their product
     wire        swap = first_top > second_top;
@@ -20,7 +25,15 @@ module ktf_pair_bound (
     wire [16:0] raised = lesser << spread[4:1];
     wire [16:0] lowered = greater >> spread[4:1];
 
-    assign limits = empty ? 34'd0 : {lowered, raised};
+    assign limits = {lowered, raised};
+
+    // A variance below 1 reads 1
+    function [16:0] variance_floor;
+        input [17:0] term;
+        begin
+            variance_floor = (term[17] | ~|term[16:0]) ? 17'd1 : term[16:0];
+        end
+    endfunction
 
     function [4:0] top_bit;
         input [16:0] value;

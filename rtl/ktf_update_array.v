@@ -461,21 +461,18 @@ module ktf_update_array #(
     endgenerate
 
     // Bound the new covariance
-    // A variance below 0 reads 0, and each covariance is limited to the smaller
-    // of 2^s v_i and 2^-s v_j, which lies at or below sqrt(v_i v_j). The two
-    // shifted variances are formed by ktf_pair_bound, and ktf_cov_limit takes the smaller
-    // and applies it in the write-back cycle, since the shifts, the choice and
-    // the test do not fit into the cycle ahead of LAST.
-    // The rounding of the update can otherwise leave the covariance indefinite.
-    wire [84:0] variances;
-
+    // A variance below 1 reads 1, and each covariance is limited to the smaller
+    // of 2^s v_i and 2^-s v_j, which lies at or below sqrt(v_i v_j) and is at
+    // least 1. The two shifted variances are formed by ktf_pair_bound from the
+    // result registers, and ktf_cov_limit takes the smaller and applies it in
+    // the write-back cycle, since the shifts, the choice and the test do not
+    // fit into the cycle ahead of LAST.
     genvar d;
     generate
         for (d = 0; d < 5; d = d + 1) begin : gen_variance
             wire [17:0] term = cov_result[18*cov_index(d, d) +: 18];
 
-            assign variances[17*d +: 17] = term[17] ? 17'd0 : term[16:0];
-            assign upd_cov[18*cov_index(d, d) +: 18] = {1'b0, variances[17*d +: 17]};
+            assign upd_cov[18*cov_index(d, d) +: 18] = (term[17] | ~|term[16:0]) ? 18'd1 : term;
         end
     endgenerate
 
@@ -488,9 +485,9 @@ module ktf_update_array #(
                 assign upd_limits[34*c +: 34] = 34'd0;
             end else begin : gen_pair
                 ktf_pair_bound u_bound (
-                    .first  (variances[17*ROW +: 17]),
-                    .second (variances[17*COLUMN +: 17]),
-                    .limits (upd_limits[34*c +: 34])
+                    .first_term  (cov_result[18*cov_index(ROW, ROW) +: 18]),
+                    .second_term (cov_result[18*cov_index(COLUMN, COLUMN) +: 18]),
+                    .limits      (upd_limits[34*c +: 34])
                 );
 
                 assign upd_cov[18*c +: 18] = cov_result[18*c +: 18];

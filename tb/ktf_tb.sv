@@ -6,7 +6,7 @@
 
 module ktf_tb;
 
-  localparam int SOURCES = 17;
+  localparam int SOURCES = 21;
   localparam int PENDING = 1;
   localparam int COMPLETE = 2;
   localparam int CLEARED = 3;
@@ -289,6 +289,7 @@ module ktf_tb;
   int lost_end_jobs [LOST_END_ROUNDS];
   int sweep_source;
   int line_source;
+  int precision_end;
 
   // Reset values and field widths of WINDOW to MAX_MISSES
   localparam logic [31:0] DEFAULTS [6] = '{32'd36, 32'd164, 32'd164, 32'd0, 32'd96, 32'd8};
@@ -2525,6 +2526,10 @@ module ktf_tb;
         need_interleave = 1'b1;
       end
       "saturate": begin
+        // Line tracks under a measurement covariance whose smaller eigenvalue is 4 units come
+        // first, and each of them and of the later line cases must keep every cluster
+        load_case("precision_lines");
+        precision_end = source_count;
         load_case("saturate");
         load_case("lane_edge");
         load_case("gains");
@@ -2533,7 +2538,7 @@ module ktf_tb;
         load_case("correlated_lines");
         for (int s = 0; s < source_count; s++) begin
           job = add_job(s, source_event[s]);
-          jobs[job].keep_all = s >= line_source;
+          jobs[job].keep_all = s < precision_end || s >= line_source;
         end
         min_checked = source_count;
       end

@@ -46,6 +46,20 @@ def rounded_line(event, y0, slope_y, z0, slope_z):
                       [round(y0 * 65536), round(z0 * 65536), round(slope_y * (1 << 20)), round(slope_z * (1 << 20)), 0])
 
 
+def precision_line(event, y0, slope_y, z0, slope_z, params, variances):
+    """A line whose clusters are its F16 positions rounded to integers, less their low 6 bits,
+    with the seed's own fields and variances."""
+    grid = [[model.EMPTY_CLUSTER | (model.EMPTY_CLUSTER << 32) for _ in range(16)] for _ in range(64)]
+    for row in range(1, 64):
+        y, z = y0 + slope_y * row, z0 + slope_z * row
+        cluster = ((round(z * 65536) >> 6) << 16) | (round(y * 65536) >> 6)
+        index = 4 * int(y // 16) + int(z // 16)
+        assert grid[row][index] & 0xFFFFFFFF == model.EMPTY_CLUSTER
+        grid[row][index] = (grid[row][index] & ~0xFFFFFFFF) | cluster
+    seed = {"event": event, "index": 0, "row": 0, "params": params, "var": list(variances)}
+    return {"event": event, "grid": grid, "seeds": [seed]}
+
+
 def hexline(value, bits):
     return format(value & ((1 << bits) - 1), "0%dx" % (bits // 4))
 
@@ -108,6 +122,19 @@ def main():
         (rounded_line(98, 30.3, 0.05, 25.7, -0.03), dict(DEFAULTS, var_y=25, var_z=25, cov_yz=-21)),
         (rounded_line(99, 19.0, -0.07, 26.0, 0.01), dict(DEFAULTS, var_y=32, var_z=43, cov_yz=30)),
         (rounded_line(100, 22.5, -0.1, 31.5, -0.04), dict(DEFAULTS, var_y=30, var_z=48, cov_yz=-32)),
+    ])
+
+    # Build lines under a measurement covariance whose smaller eigenvalue is exactly 4 units,
+    # on which a variance floor of 0 let the covariance go indefinite and the track lose clusters
+    write_case("precision_lines", [
+        (precision_line(3, 28.24368, -0.03230, 16.99813, 0.08492, [1850978, 1113990, -33866, 89043, 0],
+                        [537, 3144, 1246, 542, 1951]), dict(DEFAULTS, var_y=5, var_z=5, cov_yz=-1)),
+        (precision_line(4, 34.43214, 0.09274, 20.88058, -0.04389, [2256545, 1368430, 97245, -46018, 0],
+                        [402, 1494, 1597, 4470, 1942]), dict(DEFAULTS, var_y=5, var_z=5, cov_yz=-1)),
+        (precision_line(5, 38.00330, 0.04308, 38.02366, 0.05474, [2490584, 2491919, 45172, 57403, 0],
+                        [4429, 5042, 1862, 1365, 1876]), dict(DEFAULTS, var_y=5, var_z=5, cov_yz=-1)),
+        (precision_line(6, 37.06659, -0.09186, 38.64641, -0.01460, [2429196, 2532731, -96319, -15310, 0],
+                        [644, 2482, 1958, 1115, 1558]), dict(DEFAULTS, var_y=5, var_z=5, cov_yz=1)),
     ])
 
 
