@@ -84,8 +84,8 @@ First review
      - A ceiling of 100,000 cells lets 150,000 pass the size check.
      - Minor
      - The ceiling is the required 50,000 cells, which sign-off allows 1.5
-       times. The block synthesizes to 112,684 cells and misses it, so the
-       size check stays open.
+       times. The block misses it (specification, section Measured cell
+       counts), so the size check stays open.
      - First synthesis record in runs/
    * - R10
      - A goal of 8 cycles per step rules out 6 and 7 multipliers.

@@ -10,8 +10,7 @@ are in Scapolite-KTF interface, and this document does not repeat them.
 The block is a flat hard macro on ASAP7. It closes at 1.06 GHz (943 ps) at the
 SS corner, 0.63 V and 100 C, and meets hold at SS and FF. It holds ten SRAM
 macros. The required size is about 50,000 placed cells, and the block misses
-it: at MULTIPLIERS 8 it synthesizes to 112,684 cells (section Measured cell
-counts).
+it (section Measured cell counts).
 
 The arithmetic is defined bit for bit by ``model/ktf_model.py``. The RTL must
 give exactly the same integers. Every format and rule of the model is stated
@@ -676,8 +675,9 @@ Fewer than 8 misses the throughput goal, though 6 and 7 stay legal.
 Measured cell counts
 ~~~~~~~~~~~~~~~~~~~~
 
-At MULTIPLIERS 8 the block synthesizes to 112,684 cells, over twice the
-required size, and fewer multipliers would miss one row step every 8 cycles. Each
+At MULTIPLIERS 8 the RTL of ``dc2eb08`` synthesizes to 115,599 cells (23,787.5
+um2 with the macros, ``make synth``), over twice the required size, and fewer
+multipliers would miss one row step every 8 cycles. Each
 shared 18x18 multiplier maps to about 2,030 cells, and the step pipelines carry
 the predicted state and covariance (390 bits) in flip-flops for up to 31
 cycles. The block had 105,045 cells before the covariance bound. The units

@@ -64,7 +64,7 @@ to the same freeze, is not merged (below).
 | SLVT share | at most 25% | 7.7% (9,840 of 127,704 cells), routed | final checks, `971c91a` |
 | Flops and clock cells LVT | all | 0 SLVT flops, 0 SLVT buffers, gates or dummy loads in the clock trees | final checks, `971c91a` |
 | Sliced registers off their place | 0 | 0 of 1,269, routed | final checks, `971c91a` |
-| Size | about 50,000 placed cells (sign-off allows 75,000 synthesized) | missed: 115,114 synthesized, 107,170 without buffers and ties (23,714 um2 with the macros) | `make synth`, sign-off `size`, `971c91a` |
+| Size | about 50,000 placed cells (sign-off allows 75,000 synthesized) | missed: 115,599 synthesized, 107,759 without buffers and ties (23,787.5 um2 with the macros) | `make synth`, sign-off `size`, `dc2eb08` |
 | Outline | 253.80 x 170.64 um die | 249.48 x 166.32 um core, 61.2% placed, 64.4% routed | `make place`, final checks, `971c91a` |
 | Line and branch coverage | 90% | 100% and 99.6% | sign-off `coverage`, `971c91a` |
 | Mutants caught | 85%, 70% of control | 29 of 30, 19 of 20 control | sign-off `mutants`, `971c91a` |
@@ -133,11 +133,11 @@ Open, each listed in `signoff/pending`:
   one of the latency bound, the Jacobian's precision or the outline has to
   move first.
 - Size. The requirement is about 50,000 placed cells, which sign-off's size
-  check allows up to 75,000 synthesized. The block synthesizes to 112,684 cells
-  at MULTIPLIERS 8, the fewest that give one row step every 8 cycles: each
-  shared multiplier maps to about 2,030 cells, and the step pipelines carry
-  390 bits of state and covariance for up to 31 cycles
-  (runs/first_synthesis.rst).
+  check allows up to 75,000 synthesized, and the block misses it: its count at
+  MULTIPLIERS 8, the fewest that give one row step every 8 cycles, is in the
+  specification, section Measured cell counts. Each shared multiplier maps to
+  about 2,030 cells, and the step pipelines carry 390 bits of state and
+  covariance for up to 31 cycles (runs/first_synthesis.rst).
 - The ECOs' detailed route, on the earlier RTL's layout: the first ECO routed
   the whole block again, and the second and third routed only their nets but
   still visited every tile on each router pass (48 to 77 min, 42 to 44 GB),
