@@ -5,7 +5,7 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the fix that the
 plan or the design now carries, and the bench run or run record that covers it.
 Bench runs are named by their ``+test`` argument. R1 to R21 come from the first
-review of the plan, S1 to S5 from a second one, T1 to T3 from cases run on
+review of the plan, S1 to S5 from a second one, T1 to T6 from cases run on
 the RTL.
 
 First review
@@ -289,8 +289,7 @@ Third review
        same way.
      - Serious
      - The new covariance is bounded before write-back: each variance is
-       floored at 0, each covariance is limited by its two variances, and
-       the y-z pair is tested exactly and taken inside when it lies outside
+       floored at 1 and each covariance is limited by its two variances
        (Specification, Update).
      - ``saturate`` (line tracks at MEAS_VAR 6, 1, 16 with 10, 164 with 163
        and 128 with 127), unit vectors of the update array, and the model
@@ -310,3 +309,17 @@ Third review
        is replaced by the same limit.
      - ``saturate`` (line tracks at these three settings), unit vectors of
        the update array, and the model check's random lines
+   * - T6
+     - ``MEAS_VAR_Y`` = ``MEAS_VAR_Z`` = 5, ``MEAS_COV_YZ`` = -1 (smaller
+       eigenvalue 4 units), one line track from row 0. After the step into
+       row 12 every pair lies within its limit but the covariance is
+       indefinite; C(phi,phi) reaches 0 after row 23 and C(kappa,kappa) after
+       row 46, the estimate leaves the line, and the track ends with reason 2
+       at row 63 after 55 hits. Three more lines at -1 and +1 lose clusters.
+     - Serious
+     - Each variance is floored at 1 instead of 0, so that no limit is 0 and
+       no parameter loses its gain (Specification, Update; Which S are
+       refused gives the measured region that keeps every cluster).
+     - ``saturate`` (the four lines of this case, each asserted to keep 63
+       clusters), the model check's edge tracks, and ``model/sweep_lines.py``
+       at these two settings

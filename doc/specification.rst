@@ -271,7 +271,7 @@ Which ``S`` are refused
     and has no inverse. Such an ``S`` comes from a predicted covariance that
     is not positive definite along the direction of the measurement
     covariance's smaller eigenvalue. The bound on the new covariance
-    (Update) keeps each variance at 0 or more and every pair of terms
+    (Update) keeps each variance at 1 or more and every pair of terms
     positive semidefinite, though not the matrix as a whole. The model check
     (``make model-check``) follows 6,976 line tracks under 6,208 settings:
     the reported settings on four fixed lines and 12 random ones, every pair
@@ -287,17 +287,27 @@ Which ``S`` are refused
       is 4 units of F14 or more keeps every cluster, and the check fails if
       one does not;
     * below 4 units, where the smaller eigenvalue lies in the last bits of
-      the format, 463 of the 3,636 settings lose clusters on some line.
+      the format, 167 of the 3,636 settings lose clusters on some line.
 
-    ``model/sweep_lines.py`` follows 100,000 such random tracks, one setting
-    each: none of the 40,714 at 4 units or more loses a cluster, and 7,365
-    of the 59,286 below 4 units do. One track at exactly 4 units is known to
-    lose clusters: ``MEAS_VAR_Y`` = ``MEAS_VAR_Z`` = 5 with ``MEAS_COV_YZ`` =
-    1, on y = 28.0033 + 0.06351 r, z = 28.24 - 0.06468 r with seed variances
-    615, 4027, 862, 2659 and 1929, keeps 53 clusters and ends with reason 2
-    at row 61 (the model check reports it). These are measured figures on
-    these tracks, not a proof for every setting, and the bound at 4 units
-    has this exception.
+    The model check also follows five tracks at exactly 4 units, at
+    ``MEAS_VAR_Y`` = ``MEAS_VAR_Z`` = 5 with ``MEAS_COV_YZ`` = 1 or -1, on
+    which a floor of 0 lost clusters, and fails if one loses a cluster.
+    ``model/sweep_lines.py`` follows such random tracks:
+
+    * 100,000 tracks, each under its own random setting: none of the 40,714
+      at 4 units or more loses a cluster, and 2,789 of the 59,286 below 4
+      units do;
+    * 200,000 random lines under each of ``MEAS_VAR`` 5 with ``MEAS_COV_YZ``
+      -1 and with +1 (``--setting 5,5,-1``, ``--setting 5,5,1``), where the
+      smaller eigenvalue is exactly 4 units: none loses a cluster;
+    * 20 random lines under each of the 3,993 settings with both variances
+      from 4 to 20 and a smaller eigenvalue of 4 units or more
+      (``--grid 4,20 --tracks 20``), 79,860 tracks: none loses a cluster.
+
+    Every setting whose smaller eigenvalue is 4 units or more keeps every
+    cluster on all of these tracks, with no exception; below 4 units some
+    tracks lose clusters. These are measured figures on these tracks, not a
+    proof for every setting.
 
     When ``down`` is 1 to 3, some term of ``S`` is at least ``2^16``, and the
     rounding by ``down`` places can make a positive definite ``S`` singular.

@@ -76,7 +76,7 @@ MULTIPLIERS = 8 with every register computed once, the self-checking bench
 with twelve runs (with the order of the track link against the seed link and
 the buffers, `trk_ready` falling in each phase of a two-beat track, a core
 reset that catches an end-of-event beat, line tracks at small and correlated
-measurement variances down to `MEAS_VAR` 1 and to 164 with `MEAS_COV_YZ` 163, a sweep of `axi_rst_n` across the settings copy, and
+measurement variances down to `MEAS_VAR` 1 and to 164 with `MEAS_COV_YZ` 163, four lines at `MEAS_VAR` 5 with `MEAS_COV_YZ` -1 and +1, a sweep of `axi_rst_n` across the settings copy, and
 AXI requests taken while a response waits), coverage and mutants, the
 constraints of both modes, scan insertion and stitching with the shift
 simulation, the chains ordered again by clock-tree leaf after the tree, the
@@ -113,18 +113,18 @@ Open, each listed in `signoff/pending`:
   hold -15.3 ps, 40 slew pins, every port register in its band) the port
   registers are worse, and the axi_clk tree's +28.1 ps is within its 30 ps
   but above the -19.4 ps of `2029c73`. No release run has been made.
-- Nearly singular measurement covariances. With the pair limit, the model
-  check (`make model-check`) follows 6,976 line tracks under 6,208 settings,
-  most of them on random lines with random seed variances: every
-  uncorrelated setting and all 2,572 settings whose smaller eigenvalue of the
-  measurement covariance is 4 units of F14 or more keep every cluster, while
-  463 of the 3,636 settings below 4 units lose clusters on some line, where
-  that eigenvalue lies in the last bits of the format (specification, Which S
-  are refused). `model/sweep_lines.py` finds no loss on 40,714 random tracks
-  at 4 units or more, but one track at exactly 4 units (`MEAS_VAR` 5 with
-  `MEAS_COV_YZ` 1) is known to keep only 53 clusters. These are measured
-  figures, not a proof for every setting, and the limit keeps each pair
-  positive semidefinite, not the matrix as a whole.
+- Nearly singular measurement covariances. The bound on the new covariance
+  floors each variance at 1 and keeps each pair positive semidefinite, not
+  the matrix as a whole. On the model check's 6,976 line tracks under 6,208
+  settings (`make model-check`), most of them on random lines with random
+  seed variances, every uncorrelated setting and all 2,572 settings whose
+  smaller eigenvalue of the measurement covariance is 4 units of F14 or more
+  keep every cluster, while 167 of the 3,636 settings below 4 units lose
+  clusters on some line (specification, Which S are refused).
+  `model/sweep_lines.py` finds no loss at 4 units or more on 40,714 random
+  tracks, on 200,000 random lines each at `MEAS_VAR` 5 with `MEAS_COV_YZ` -1
+  and +1, or on 20 lines under each of the 3,993 settings with both variances
+  from 4 to 20. These are measured figures, not a proof for every setting.
 - The helix step. The predictor on main steps a parabola in x with slopes per
   row. The helix step with its exact Jacobian is specified, modelled, built
   and tested, and it passes the function checks of sign-off, but it
