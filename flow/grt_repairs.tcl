@@ -262,6 +262,106 @@ proc ktf_grt_own_clock_buffer {iterm name reason} {
     return 1
 }
 
+# Port registers of a clock later than the band after its mean at SS move onto an earlier leaf
+# of the same gated clock: a net driven by a buffer with the same port or clock gate above it,
+# within 40 um of the register, whose own registers lie within the band less 10 ps of the
+# mean, and which has taken fewer than 4 moved registers. Leaves that the repairs here made are left out, since their nets have no routes yet. A late leaf lies below a clock net that the global router detoured, or behind a
+# delay buffer; a buffer of the register's own would hang below the same late net.
+proc ktf_grt_advance_late_port_registers {clock band} {
+    set block [ord::get_db_block]
+    set micron [expr {double([$block getDbUnitsPerMicron])}]
+    set mean [mean_clock_arrival $clock slow]
+
+    # Index the buffered leaves of each port or clock gate, with the mean latency at SS of the
+    # registers that each clocks
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [ktf_eco_driver_iterm $net]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+            || [string match ktf_* [[$driver getInst] getName]]} {
+            continue
+        }
+        set place [ktf_tree_place $net]
+        if {$place eq ""} {
+            continue
+        }
+        set sum 0.0
+        set count 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || ![ktf_is_register [$iterm getInst]]} {
+                continue
+            }
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {[catch {ktf_clock_latency $pin $clock slow} latency]} {
+                continue
+            }
+            set sum [expr {$sum + $latency}]
+            incr count
+        }
+        if {$count} {
+            dict lappend leaves [lindex $place 0] [list $net [expr {$sum / $count}] $driver]
+        }
+    }
+
+    set moved 0
+    set left 0
+    set taken {}
+    dict for {name port} $::ktf_grt_port_registers {
+        set pin [sta::find_pin "$name/CLK"]
+        if {$pin eq "" || [llength [get_property $pin clocks]] != 1
+            || [get_full_name [get_property $pin clocks]] ne $clock} {
+            continue
+        }
+        set offset [expr {[ktf_clock_latency $pin $clock slow] - $mean}]
+        if {$offset <= $band} {
+            continue
+        }
+        set iterm [[$block findInst $name] findITerm CLK]
+        set net [$iterm getNet]
+        set place [ktf_tree_place $net]
+        if {$place eq "" || ![dict exists $leaves [lindex $place 0]]} {
+            puts [format "Global route repairs: %s, %+.1f ps from the %s mean, is on no buffered leaf, left as it is" \
+                      $name $offset $clock]
+            incr left
+            continue
+        }
+        lassign [ktf_iterm_xy $iterm] x y
+        set best NULL
+        set best_distance 40.0
+        foreach leaf [dict get $leaves [lindex $place 0]] {
+            lassign $leaf other latency driver
+            if {$other eq $net || abs($latency - $mean) > $band - 10.0
+                || ([dict exists $taken $other] && [dict get $taken $other] >= 4)} {
+                continue
+            }
+            lassign [ktf_iterm_xy $driver] other_x other_y
+            set distance [expr {(abs($x - $other_x) + abs($y - $other_y)) / $micron}]
+            if {$distance < $best_distance} {
+                set best $other
+                set best_distance $distance
+                set best_latency $latency
+            }
+        }
+        if {$best eq "NULL"} {
+            puts [format "Global route repairs: %s, %+.1f ps from the %s mean, has no leaf of %s within 40 um in the band, left as it is" \
+                      $name $offset $clock [lindex $place 0]]
+            incr left
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $best
+        dict incr taken $best
+        incr moved
+        puts [format "Global route repairs: %s, %+.1f ps from the %s mean on %s, moved to %s (%.1f um, its registers %+.1f ps)" \
+                  $name $offset $clock [$net getName] [$best getName] $best_distance [expr {$best_latency - $mean}]]
+    }
+    puts "Global route repairs: $moved late $clock port registers moved to an earlier leaf, $left left"
+    return $moved
+}
+
 # Clock pins of registers over the clock slew limit at SS each get a clock buffer of their own.
 # Port registers are left out, since an own buffer moves them out of their band.
 proc ktf_grt_speed_clock_pins {slew_limit prefix} {
@@ -344,8 +444,9 @@ ktf_grt_step "setup by flavour swaps" {
     puts "Global route repairs: [dict size $swapped] data cells swapped to SLVT, $restored given back for hold"
 }
 
-# Give slow clock pins a clock buffer of their own, and delay port registers earlier than
-# sign-off's band less 5 ps by a clock buffer for each group, then route them
+# Give slow clock pins a clock buffer of their own, delay port registers earlier than
+# sign-off's band less 5 ps by a clock buffer for each group, move those later than it onto
+# an earlier leaf, then route them
 ktf_grt_step "clock pins" {
     ktf_grt_scan_held 1
     global_route -start_incremental
@@ -353,6 +454,7 @@ ktf_grt_step "clock pins" {
     foreach clock {clk axi_clk} {
         set band [expr {0.05 * [get_property [get_clocks $clock] period] - 5.0}]
         ktf_delay_early_port_registers $clock $band 3 ktf_grt_port_$clock
+        ktf_grt_advance_late_port_registers $clock $band
     }
     detailed_placement
     check_placement
