@@ -91,6 +91,12 @@ limit_modules        971c91a  global route    -11.5     -22       -        128  
 limit_modules        971c91a  repair step     -24.4     -314      +15.0    -         -    -
 limit_modules        971c91a  detailed route  -         -         -        -         0    -
 limit_modules        971c91a  sign-off        -27.4     -627      +2.5     -         0    -
+variance_floor       5517796  synthesis       -         -         -        -         -    23,788
+variance_floor       5517796  global place    -63.9     -1,953    -        -         -    -
+variance_floor       5517796  place repair    -8.8      -17       -        -         -    -
+variance_floor       5517796  clock tree      -19.3     -48       +15.0    -         -    -
+variance_floor       5517796  global route    -61.3     -867      -        81        -    -
+variance_floor       5517796  repair step     -75.5     -1,764    +15.0    -         -    -
 ===================  =======  ==============  ========  ========  =======  ========  ===  ==========
 
 Overflow is the share of global-placement tiles whose routing estimate
@@ -134,4 +140,6 @@ the flow's own mode (the clock tree's hold is the repair's result against its
 15 ps margin, and its global route row is the flow's setup repair before its
 hold repair), its repair step row is the step at the end of global routing in
 sign-off's functional mode with global-route parasitics, and its sign-off
-row gives setup over every endpoint (outputs met).
+row gives setup over every endpoint (outputs met). The variance_floor rows
+are the layout of the RTL with each variance floored at 1, timed as the
+limit_modules rows.

@@ -10,20 +10,20 @@ OpenROAD-flow-scripts and the Tcl hooks in `flow/`, and aimed at 1.06 GHz
 
 ![Routed layout](runs/ktf_route.png)
 
-**The block is not signed off.** The RTL changed at `ccc97c7`: the update
-array holds every covariance within the smaller of `2^s v_i` and `2^-s v_j`
-of its two variances, which lies at or below `sqrt(v_i v_j)`, so every pair
-of the new covariance is positive semidefinite and a variance of 0 no longer
-carries covariances that pull the estimate off its track. The limit replaces
-the mean limit and the exact y-z test of `02a2107`. The step interval (8
-cycles) and the write-back cycle (39) are unchanged. The track queue's read
-pointer is kept in 16 copies, one per 16 bits of `trk_data` (`7e60844`).
-Synthesis keeps the limit's two modules whole (`971c91a`, no change of
-function), so that ABC does not trade their delay for area. The layout of
-`971c91a` was built by the flow's stages from synthesis to the final layout
-with no ECO, and its whole sign-off run ends SIGNOFF OPEN with 24 checks
-passed and size, slack, clocks and electrical open (runs/limit_modules.rst).
-The picture above and every routed figure below are of that layout.
+**The block is not signed off.** The RTL changed at `dc2eb08`: the bound on
+the new covariance floors each variance at 1 and holds every covariance
+within the smaller of `2^s v_i` and `2^-s v_j` of its two variances, which
+lies at or below `sqrt(v_i v_j)` and is at least 1, so every pair of the new
+covariance is positive semidefinite and no parameter's variance reaches 0.
+The step interval (8 cycles) and the write-back cycle (39) are unchanged.
+Synthesis keeps the limit's two modules whole. The layout of the current RTL
+(stage inputs of `5517796`) is built by the flow's stages through global
+routing, where it misses setup by more than the layout before it
+(runs/variance_floor.rst); its detailed route had not ended at the commit of
+this text. The picture above and every routed figure below are of the last
+finished layout, that of `971c91a`, whose RTL floored each variance at 0; its
+whole sign-off run ends SIGNOFF OPEN with 24 checks passed and size, slack,
+clocks and electrical open (runs/limit_modules.rst).
 
 The routed layouts of the earlier RTL (`5db9d0b`), the last of them the third
 ECO's (`fe8cd46`, runs/eco3.rst), do not describe the current block. The ECO
@@ -39,7 +39,8 @@ its synthesis: a core of 249.48 x 166.32 um in a die of 253.80 x 170.64 um
 the outline and the ports: the track link sends from a two-entry queue
 (`293d45e`), the seed intake's input gate no longer sees `seed_valid`
 (`5db9d0b`), three mends (`2029c73`), the covariance bound (`02a2107`),
-its pair limit (`ccc97c7`) and the limit's two modules (`971c91a`).
+its pair limit (`ccc97c7`), the limit's two modules (`971c91a`) and the
+variance floor of 1 (`dc2eb08`).
 The freeze is not declared
 again at a new commit, because the helix step of the predictor, which belongs
 to the same freeze, is not merged (below).
