@@ -47,8 +47,8 @@ to the same freeze, is not merged (below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Row-step throughput | 8 cycles per step | 8.0 | sign-off `bench`, `971c91a` |
-| Row-step latency | write-back by c40 | 39 cycles | sign-off `bench`, `971c91a` |
+| Row-step throughput | 8 cycles per step | 8.0 | sign-off `bench`, `dc2eb08` |
+| Row-step latency | write-back by c40 | 39 cycles | sign-off `bench`, `dc2eb08` |
 | Setup at SS, placed | 0 | -0.6 ps, TNS -1.6 ps after the placement repair (flow's functional mode, derates and uncertainty) | `make place`, `971c91a` |
 | Setup and hold, clock tree | 0 | setup met after the repair (-33.8 ps before it), hold met with its 15 ps margin (8,269 hold buffers) | `make cts`, `971c91a` |
 | Global routing | no overflow | 128 tracks after the first route (116 on M6), left to the detailed route | `make grt`, `971c91a` |
@@ -67,8 +67,8 @@ to the same freeze, is not merged (below).
 | Sliced registers off their place | 0 | 0 of 1,269, routed | final checks, `971c91a` |
 | Size | about 50,000 placed cells (sign-off allows 75,000 synthesized) | missed: 115,599 synthesized, 107,759 without buffers and ties (23,787.5 um2 with the macros) | `make synth`, sign-off `size`, `dc2eb08` |
 | Outline | 253.80 x 170.64 um die | 249.48 x 166.32 um core, 61.2% placed, 64.4% routed | `make place`, final checks, `971c91a` |
-| Line and branch coverage | 90% | 100% and 99.6% | sign-off `coverage`, `971c91a` |
-| Mutants caught | 85%, 70% of control | 29 of 30, 19 of 20 control | sign-off `mutants`, `971c91a` |
+| Line and branch coverage | 90% | 100% and 99.6% | sign-off `coverage`, `dc2eb08` |
+| Mutants caught | 85%, 70% of control | 29 of 30, 19 of 20 control | sign-off `mutants`, `dc2eb08` |
 
 ## What is closed and what is open
 
