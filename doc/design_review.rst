@@ -5,7 +5,7 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the fix that the
 plan or the design now carries, and the bench run or run record that covers it.
 Bench runs are named by their ``+test`` argument. R1 to R21 come from the first
-review of the plan, S1 to S5 from a second one, T1 to T6 from cases run on
+review of the plan, S1 to S5 from a second one, T1 to T7 from cases run on
 the RTL.
 
 First review
@@ -323,3 +323,20 @@ Third review
      - ``saturate`` (the four lines of this case, each asserted to keep 63
        clusters), the model check's edge tracks, and ``model/sweep_lines.py``
        at these two settings
+   * - T7
+     - ``MEAS_VAR_Y`` = ``MEAS_VAR_Z`` = 128, ``MEAS_COV_YZ`` = 124 (smaller
+       eigenvalue 4 units), one line track from row 0, under the floor of 1.
+       The posterior variance along ``y - z`` rounds to 0 while C(y,kappa)
+       and C(z,kappa) differ, every pair within its limit and the matrix
+       indefinite; C(kappa,kappa) stays at the floor, kappa takes a gain
+       along ``y - z``, and the track keeps 58 of 63 clusters. 200 with 196
+       keeps 56, and three random lines at 164 with 160 and 128 with 124
+       keep 60 to 62.
+     - Serious
+     - Each written variance carries an allowance of 1 over the step's
+       result, at every step (Specification, Update; Which S are refused
+       gives the measured region that keeps every cluster and the steps
+       that still write an indefinite covariance).
+     - ``saturate`` (the six lines of ``correlated_edge``, each asserted to
+       keep 63 clusters), the model check's edge tracks and random settings
+       on the edge, and ``model/sweep_lines.py --edge``

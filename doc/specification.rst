@@ -487,28 +487,40 @@ new state.
 
 The new covariance of every step is bounded before it is written back::
 
-    v_i        = max(C(i,i), 1)                        each variance
-    C(i,j)     = min(max(C(i,j), -L), L)               each covariance, i < j
+    v_i        = max(C(i,i), 1)                        each variance, for the limits
+    C(i,i)'    = min(max(C(i,i), 0) + 1, 2^17 - 1)     each variance, as written
+    C(i,j)'    = min(max(C(i,j), -L), L)               each covariance, i < j
     L          = min(a << s, b >> s)
 
 Here ``a`` is the one of ``v_i`` and ``v_j`` whose highest set bit is lower,
 ``b`` the other, and ``s`` half the distance between the two highest set
 bits, rounded down. The shifts keep ``(a << s) (b >> s) <= v_i v_j``, so
 ``L <= sqrt(v_i v_j)`` and every pair within its limit is positive
-semidefinite. The two shifted values lie within a factor of 4 of each other,
+semidefinite; since each written variance is at least ``v_i``, the written
+pair is too. The two shifted values lie within a factor of 4 of each other,
 so ``L`` is at least half of ``sqrt(v_i v_j)``, and since ``s`` is at most the
 place of ``b``'s highest set bit, ``L`` is at least 1. A positive semidefinite
 pair whose correlation exceeds ``L / sqrt(v_i v_j)``, which lies between 0.5
 and 1 by the ratio of the two shifted values, is limited as well.
 
-The bound keeps each pair positive semidefinite, not the matrix as a whole.
-Once the posterior variance along some direction reaches the last bits of its
-format, the rounding of the update can leave the 5x5 covariance indefinite
-with every pair within its limit. The floor of 1 keeps every variance, and so
-every gain, away from 0: a parameter whose variance is 0 is no longer
-corrected, and an estimate whose slope or curvature is off then leaves its
-line. Which measurement covariances keep every cluster under this bound is
-measured on line tracks (Which ``S`` are refused).
+Each written variance carries an allowance of 1 over the step's result, and a
+result below 0 is written as 1. The allowance adds at least the identity to
+the written matrix at every step, hit or miss: a process noise of one unit in
+the last place of each variance. Without it, once the posterior variance
+along some direction reaches the last bits of its format, the rounding of
+the update leaves the 5x5 covariance indefinite with every pair within its
+limit. Under large, highly correlated measurement variances the variance
+along ``y - z`` then rounds to 0 while the covariances of ``y`` and ``z`` with
+``kappa`` differ, and ``kappa`` takes a gain along a direction in which the
+measurement does not move it, so that curvature and slope leave the line. A
+floor alone does not mend that, and a floor of 0 stops the correction of a
+parameter whose variance reaches 0, whose slope or curvature then leaves its
+line. The allowance holds the variance along every direction above the
+rounding of one step. It does not make the bound a test of the whole matrix:
+a limited pair of a matrix with strong correlations can still leave it
+indefinite, and so can the rounding (the number of such steps is measured in
+Which ``S`` are refused). Which measurement covariances keep every cluster
+under this bound is measured on line tracks there.
 
 The bound adds no cycle. The limits are formed between the update's result
 registers and the write-back word, and are applied to the write-back word on

@@ -31,6 +31,24 @@ EDGE_TRACKS = [
     ((5, 5, 1), (37.06659, -0.09186, 38.64641, -0.01460), [2429196, 2532731, -96319, -15310, 0],
      [644, 2482, 1958, 1115, 1558]),
 ]
+# Tracks at exactly 4 units under large, highly correlated variances that lost clusters under a
+# variance floor of 1 with no allowance (the case correlated_edge)
+EDGE_TRACKS += [
+    ((164, 164, 160), (31.08471, 0.05276, 44.18294, -0.05960), [2037167, 2895573, 55318, -62491, 0],
+     SEED_VARIANCE),
+    ((128, 128, 124), (22.99068, -0.09517, 20.79934, -0.08270), [1506717, 1363105, -99789, -86716, 0],
+     [550, 1350, 2012, 750, 4056]),
+    ((200, 200, 196), (25.73714, -0.01843, 16.55218, -0.00189), [1686709, 1084763, -19326, -1980, 0],
+     [1382, 376, 5590, 3732, 846]),
+    ((164, 164, 160), (27.17121392118799, -0.027780434076989755, 36.224696425807025, 0.003971239764143514), None,
+     [1357, 786, 6162, 2940, 1893]),
+    ((164, 164, 160), (38.168120501237134, -0.05325605812464589, 32.13309429168873, 0.09086787788980213), None,
+     [2132, 917, 2078, 986, 584]),
+    ((128, 128, 124), (30.187111536517488, -0.023720664403046765, 18.980295156801127, 0.032144469226409594), None,
+     [2005, 1416, 1929, 1090, 720]),
+]
+# Random settings on the edge of the kept region, each on a random line
+EDGE_RANDOM_TRACKS = 2000
 RANDOM_TRACKS = 6000
 LINES = [("sloped", 30.3, 0.05, 25.7, -0.03), ("exact", 20.5, 52 / 1024, 40.25, 41 / 1024),
          ("steep", 10.2, 0.6, 54.9, -0.7), ("reversed", 58.6, -0.35, 3.3, 0.85)]
@@ -181,6 +199,16 @@ def eigenvalues_at_least(var_y, var_z, cov_yz, bound):
     return var_y >= bound and var_z >= bound and (var_y - bound) * (var_z - bound) >= cov_yz * cov_yz
 
 
+def edge_setting(rng):
+    """A setting whose smaller eigenvalue lies at 4 units or just above: variances log-uniform from
+    5 to 3000, equal in half of the draws, and the largest covariance of either sign that keeps
+    both eigenvalues at 4 units or more."""
+    var_y = max(5, round(math.exp(rng.uniform(math.log(5), math.log(3000)))))
+    var_z = var_y if rng.random() < 0.5 else max(5, round(math.exp(rng.uniform(math.log(5), math.log(3000)))))
+    cov_yz = math.isqrt((var_y - SMALLEST_KEPT) * (var_z - SMALLEST_KEPT))
+    return var_y, var_z, rng.choice([-1, 1]) * cov_yz
+
+
 def random_setting(rng):
     """Variances log-uniform from 1 to 3000, equal in a third of the draws, and correlations up to 0.9997."""
     var_y = max(1, round(math.exp(rng.uniform(0, math.log(3000)))))
@@ -205,6 +233,7 @@ def check_line_tracks(model, failures):
     runs = [(setting, directed_lines) for setting in DIRECTED_SETTINGS]
     runs += [((var_y, var_z, 0), lines) for var_y in UNCORRELATED_VARIANCES for var_z in UNCORRELATED_VARIANCES]
     runs += [(random_setting(rng), [random_line(rng, "random")]) for _ in range(RANDOM_TRACKS)]
+    runs += [(edge_setting(rng), [random_line(rng, "edge")]) for _ in range(EDGE_RANDOM_TRACKS)]
 
     # Follow each line under each setting
     large_count = small_count = small_lost = tracks = 0

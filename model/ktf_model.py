@@ -6,6 +6,7 @@ COV_BITS = 18
 PARAM_FRAC = (16, 16, 20, 20, 20)
 UPDATE_SHIFT = (8, 8, 8, 8, 12)
 UP_LIMIT = 15
+VARIANCE_TOP = (1 << 17) - 1
 SECTOR = 64 << 16
 EMPTY_CLUSTER = 0xFFFFFFFF
 
@@ -251,16 +252,20 @@ def pair_limit(first, second):
 
 
 def bound_cov(cov):
-    """Floor each variance at 1 and hold each covariance within pair_limit of its variances.
+    """Write each variance as its value at 0 or more plus 1, and hold each covariance within
+    pair_limit of the two variances at 1 or more.
 
-    Every pair within its limit is positive semidefinite, and no limit is 0."""
-    variance = [max(1, cov[COV_INDEX[(i, i)]]) for i in range(5)]
+    The 1 added to each variance of every step is more than the rounding leaves on the matrix
+    along a direction that the measurement fixes, so that the written covariance stays positive
+    definite there. Every pair within its limit is positive semidefinite, and no limit is 0."""
+    written = [min(VARIANCE_TOP, max(0, cov[COV_INDEX[(i, i)]]) + 1) for i in range(5)]
+    floored = [max(1, cov[COV_INDEX[(i, i)]]) for i in range(5)]
     bounded = []
     for (i, j) in COV_PAIRS:
         if i == j:
-            bounded.append(variance[i])
+            bounded.append(written[i])
             continue
-        limit = pair_limit(variance[i], variance[j])
+        limit = pair_limit(floored[i], floored[j])
         bounded.append(max(-limit, min(limit, cov[COV_INDEX[(i, j)]])))
     return bounded
 

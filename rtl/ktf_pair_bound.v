@@ -1,5 +1,5 @@
 // Shifted variances of one covariance pair
-// Each variance is held at 1 or more, as at write-back, and the covariance of
+// Each variance is held at 1 or more (write-back adds 1 to it), and the covariance of
 // the pair is limited to the smaller of the two outputs (ktf_cov_limit). Each
 // instance holds its own floor of the two updated variances, so that their
 // registers drive the floors of four instances beside the written word rather

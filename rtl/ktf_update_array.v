@@ -461,9 +461,10 @@ module ktf_update_array #(
     endgenerate
 
     // Bound the new covariance
-    // A variance below 1 reads 1, and each covariance is limited to the smaller
-    // of 2^s v_i and 2^-s v_j, which lies at or below sqrt(v_i v_j) and is at
-    // least 1. The two shifted variances are formed by ktf_pair_bound from the
+    // Each variance is written as its value at 0 or more plus 1, held at
+    // 2^17 - 1. Each covariance is limited to the smaller of 2^s v_i and
+    // 2^-s v_j, where v is the variance at 1 or more, which lies at or below
+    // sqrt(v_i v_j) and is at least 1. The two shifted variances are formed by ktf_pair_bound from the
     // result registers, and ktf_cov_limit takes the smaller and applies it in
     // the write-back cycle, since the shifts, the choice and the test do not
     // fit into the cycle ahead of LAST.
@@ -472,7 +473,7 @@ module ktf_update_array #(
         for (d = 0; d < 5; d = d + 1) begin : gen_variance
             wire [17:0] term = cov_result[18*cov_index(d, d) +: 18];
 
-            assign upd_cov[18*cov_index(d, d) +: 18] = (term[17] | ~|term[16:0]) ? 18'd1 : term;
+            assign upd_cov[18*cov_index(d, d) +: 18] = term[17] ? 18'd1 : (&term[16:0]) ? term : term + 18'd1;
         end
     endgenerate
 

@@ -6,7 +6,7 @@
 
 module ktf_tb;
 
-  localparam int SOURCES = 21;
+  localparam int SOURCES = 27;
   localparam int PENDING = 1;
   localparam int COMPLETE = 2;
   localparam int CLEARED = 3;
@@ -2536,6 +2536,7 @@ module ktf_tb;
         line_source = source_count;
         load_case("low_variance");
         load_case("correlated_lines");
+        load_case("correlated_edge");
         for (int s = 0; s < source_count; s++) begin
           job = add_job(s, source_event[s]);
           jobs[job].keep_all = s < precision_end || s >= line_source;

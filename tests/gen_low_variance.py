@@ -60,6 +60,14 @@ def precision_line(event, y0, slope_y, z0, slope_z, params, variances):
     return {"event": event, "grid": grid, "seeds": [seed]}
 
 
+def random_line(event, y0, slope_y, z0, slope_z, params, variances):
+    """A line drawn as model/sweep_lines.py draws one: clusters rounded to the nearest F10 value,
+    and the seed's own fields and variances."""
+    line = line_event(event, y0, slope_y, z0, slope_z, params)
+    line["seeds"][0]["var"] = list(variances)
+    return line
+
+
 def hexline(value, bits):
     return format(value & ((1 << bits) - 1), "0%dx" % (bits // 4))
 
@@ -135,6 +143,27 @@ def main():
                         [4429, 5042, 1862, 1365, 1876]), dict(DEFAULTS, var_y=5, var_z=5, cov_yz=-1)),
         (precision_line(6, 37.06659, -0.09186, 38.64641, -0.01460, [2429196, 2532731, -96319, -15310, 0],
                         [644, 2482, 1958, 1115, 1558]), dict(DEFAULTS, var_y=5, var_z=5, cov_yz=1)),
+    ])
+
+    # Build lines under large, highly correlated measurement variances whose smaller eigenvalue is
+    # exactly 4 units, on which a variance floor of 1 with no allowance let the covariance go
+    # indefinite and the curvature take a gain along y - z
+    write_case("correlated_edge", [
+        (precision_line(101, 31.08471, 0.05276, 44.18294, -0.05960, [2037167, 2895573, 55318, -62491, 0],
+                        SEED_VARIANCE), dict(DEFAULTS, var_y=164, var_z=164, cov_yz=160)),
+        (precision_line(102, 22.99068, -0.09517, 20.79934, -0.08270, [1506717, 1363105, -99789, -86716, 0],
+                        [550, 1350, 2012, 750, 4056]), dict(DEFAULTS, var_y=128, var_z=128, cov_yz=124)),
+        (precision_line(103, 25.73714, -0.01843, 16.55218, -0.00189, [1686709, 1084763, -19326, -1980, 0],
+                        [1382, 376, 5590, 3732, 846]), dict(DEFAULTS, var_y=200, var_z=200, cov_yz=196)),
+        (random_line(104, 27.17121392118799, -0.027780434076989755, 36.224696425807025, 0.003971239764143514,
+                     [1780693, 2374022, -29130, 4164, 0], [1357, 786, 6162, 2940, 1893]),
+         dict(DEFAULTS, var_y=164, var_z=164, cov_yz=160)),
+        (random_line(105, 38.168120501237134, -0.05325605812464589, 32.13309429168873, 0.09086787788980213,
+                     [2501386, 2105874, -55843, 95282, 0], [2132, 917, 2078, 986, 584]),
+         dict(DEFAULTS, var_y=164, var_z=164, cov_yz=160)),
+        (random_line(106, 30.187111536517488, -0.023720664403046765, 18.980295156801127, 0.032144469226409594,
+                     [1978343, 1243893, -24873, 33706, 0], [2005, 1416, 1929, 1090, 720]),
+         dict(DEFAULTS, var_y=128, var_z=128, cov_yz=124)),
     ])
 
 
