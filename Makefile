@@ -26,7 +26,7 @@ LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_LEFS = $(addprefix $(LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_64x256.lef)
 
-.PHONY: synth floorplan place cts grt grt_timing route finish views view_files view_check final_checks signoff check_floorplan check_slice scan_shift_sim x_reset_sim place_image route_image cases model-check unit function early ci
+.PHONY: synth floorplan place cts grt grt_timing route finish eco_vt views view_files view_check final_checks signoff check_floorplan check_slice scan_shift_sim x_reset_sim place_image route_image cases model-check unit function early ci
 
 # Each stage is built again when the content of what it reads changes, not its date
 # (scripts/stages.py): results whose key still holds are stamped current first.
@@ -45,6 +45,19 @@ cts: place
 grt: cts
 route: grt
 finish: route
+
+# Threshold-voltage ECO on the routed block (flow/eco_vt.tcl): swaps between LVT and SLVT twins,
+# which change no wire, then the final report and GDS of variant eco_vt. The flow's own rules
+# would build this variant again from synthesis, so its steps run directly.
+ECO_VT = $(FLOW_WORK)/results/asap7/ktf/eco_vt
+
+eco_vt: route
+	$(STAGE_KEYS) prepare eco_vt
+	$(STAGE_KEYS) current eco_vt || { \
+		$(ORFS) FLOW_VARIANT=eco_vt run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt && \
+		test -f $(ECO_VT)/5_route.odb && \
+		$(ORFS) FLOW_VARIANT=eco_vt do-finish do-gds && \
+		$(STAGE_KEYS) record eco_vt; }
 
 # Timing of the globally routed block in the functional mode, with the scan controls held as
 # sign-off holds them

@@ -271,35 +271,48 @@ Which ``S`` are refused
     and has no inverse. Such an ``S`` comes from a predicted covariance that
     is not positive definite along the direction of the measurement
     covariance's smaller eigenvalue. The bound on the new covariance
-    (Update) keeps each variance at 1 or more and every pair of terms
-    positive semidefinite, though not the matrix as a whole. The model check
-    (``make model-check``) follows 6,976 line tracks under 6,208 settings:
-    the reported settings on four fixed lines and 12 random ones, every pair
-    of the variances 1 to 8, 12, 16, 50, 164, 1000 and 3000 without
-    correlation on the four fixed lines, and 6,000 random settings
-    (variances of 1 to 3000, correlations up to 0.9997), each on its own
-    random line (positions of 16 to 48, slopes up to 0.1) with seed variances
-    of a quarter to four times the usual. On them:
+    (Update) writes each variance with an allowance of 1 and keeps every
+    pair of terms positive semidefinite, though not the matrix as a whole.
+    The model check (``make model-check``) follows 8,976 line tracks under
+    8,208 settings: the reported settings on four fixed lines and 12 random
+    ones, every pair of the variances 1 to 8, 12, 16, 50, 164, 1000 and 3000
+    without correlation on the four fixed lines, 6,000 random settings
+    (variances of 1 to 3000, correlations up to 0.9997) and 2,000 random
+    settings on the edge of the region below (variances of 5 to 3000, equal
+    in half of them, with the largest covariance of either sign whose
+    smaller eigenvalue is still 4 units or more), each on its own random
+    line (positions of 16 to 48, slopes up to 0.1) with seed variances of a
+    quarter to four times the usual. On them:
 
     * every uncorrelated setting keeps every cluster;
-    * every one of the 2,572 settings whose smaller eigenvalue of the
+    * every one of the 4,572 settings whose smaller eigenvalue of the
       measurement covariance (``MEAS_VAR * (1 - |rho|)`` at equal variances)
       is 4 units of F14 or more keeps every cluster, and the check fails if
       one does not;
     * below 4 units, where the smaller eigenvalue lies in the last bits of
-      the format, 167 of the 3,636 settings lose clusters on some line.
+      the format, 1 of the 3,636 settings loses clusters on some line.
 
-    The model check also follows five tracks at exactly 4 units, at
-    ``MEAS_VAR_Y`` = ``MEAS_VAR_Z`` = 5 with ``MEAS_COV_YZ`` = 1 or -1, on
-    which a floor of 0 lost clusters, and fails if one loses a cluster.
-    ``model/sweep_lines.py`` follows such random tracks:
+    The model check also follows eleven tracks at exactly 4 units, and fails
+    if one loses a cluster: five at ``MEAS_VAR_Y`` = ``MEAS_VAR_Z`` = 5 with
+    ``MEAS_COV_YZ`` = 1 or -1, on which a floor of 0 lost clusters, and six at
+    164 with 160, 128 with 124 and 200 with 196, on which a floor of 1
+    without the allowance lost clusters (the bench case ``correlated_edge``).
+    ``model/sweep_lines.py`` follows such random tracks, each on its own
+    random line with random seed variances:
 
+    * 200,000 tracks, each under its own random setting on the edge
+      (``--edge``): none loses a cluster;
+    * 600,000 tracks at 164 with 160 and 200,000 at each of 128 with 124,
+      128 with -124, 200 with 196 and 100 with 96 (``--setting``), large,
+      highly correlated variances at exactly 4 units: none loses a cluster
+      (on the model of ``e24966f``, a floor
+      of 1 without the allowance, 3 of 100,000 lines at 164 with 160 lose
+      clusters, keeping 61, 61 and 62, and the sweep exits 1);
     * 100,000 tracks, each under its own random setting: none of the 40,714
-      at 4 units or more loses a cluster, and 2,789 of the 59,286 below 4
-      units do;
-    * 200,000 random lines under each of ``MEAS_VAR`` 5 with ``MEAS_COV_YZ``
-      -1 and with +1 (``--setting 5,5,-1``, ``--setting 5,5,1``), where the
-      smaller eigenvalue is exactly 4 units: none loses a cluster;
+      at 4 units or more loses a cluster, and 5 of the 59,286 below 4 units
+      do (2,789 under the floor of 1 without the allowance);
+    * 200,000 tracks under each of ``MEAS_VAR`` 5 with ``MEAS_COV_YZ`` -1 and
+      with +1: none loses a cluster;
     * 20 random lines under each of the 3,993 settings with both variances
       from 4 to 20 and a smaller eigenvalue of 4 units or more
       (``--grid 4,20 --tracks 20``), 79,860 tracks: none loses a cluster.
@@ -308,6 +321,17 @@ Which ``S`` are refused
     cluster on all of these tracks, with no exception; below 4 units some
     tracks lose clusters. These are measured figures on these tracks, not a
     proof for every setting.
+
+    The written covariance can still be indefinite. On the first 2,000
+    tracks of ``--edge`` (``--edge --tracks 2000 --indefinite``) it has a
+    negative eigenvalue after 8,711 of the 126,000 steps, on 352 tracks;
+    under the floor of 1 without the allowance (``--model`` with the model of
+    ``e24966f``) after 54,494, on 1,905 tracks. Most of what is left comes
+    from the pair limit, which holds a correlation above ``L / sqrt(v_i
+    v_j)`` (0.5 to 1) to it: with the limit at the exact ``sqrt(v_i v_j)``
+    (``--trial-limit 1``, a study that the RTL does not build) 29 steps on
+    11 tracks are left, and with it at 0.9 of that (``--trial-limit 0.9``)
+    17,393 on 506. No track of these runs lost a cluster.
 
     When ``down`` is 1 to 3, some term of ``S`` is at least ``2^16``, and the
     rounding by ``down`` places can make a positive definite ``S`` singular.
@@ -697,7 +721,7 @@ Fewer than 8 misses the throughput goal, though 6 and 7 stay legal.
 Measured cell counts
 ~~~~~~~~~~~~~~~~~~~~
 
-At MULTIPLIERS 8 the RTL of ``dc2eb08`` synthesizes to 115,599 cells (23,787.5
+At MULTIPLIERS 8 the RTL of ``c10cd0b`` synthesizes to 116,380 cells (23,867.1
 um2 with the macros, ``make synth``), over twice the required size, and fewer
 multipliers would miss one row step every 8 cycles. Each
 shared 18x18 multiplier maps to about 2,030 cells, and the step pipelines carry

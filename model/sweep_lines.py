@@ -1,6 +1,7 @@
 """Line tracks under random measurement covariances, under one fixed covariance, or under every
 covariance of a grid"""
 import argparse
+import math
 import os
 import random
 import sys
@@ -74,11 +75,17 @@ def main():
     parser.add_argument("--indefinite", action="store_true", help="count the steps whose written covariance has a "
                                                                        "negative eigenvalue")
     parser.add_argument("--model", help="the model to follow, in place of model/ktf_model.py")
+    parser.add_argument("--trial-limit", type=float, help="a study of the bound: the pair limit is this fraction of "
+                                                         "sqrt(v_i v_j), rounded down, in place of the shifted one")
     args = parser.parse_args()
     global model, COUNT_INDEFINITE
     COUNT_INDEFINITE = args.indefinite
     if args.model:
         model = check_model.load(args.model)
+    if args.trial_limit:
+        fraction = args.trial_limit
+        model.pair_limit = lambda first, second: int(fraction * math.sqrt(first * second)) if fraction < 1 \
+            else math.isqrt(first * second)
 
     # Pair each track with its setting: none (a random one), the fixed one, or each of the grid's
     if args.grid:

@@ -58,6 +58,10 @@ STAGES = [
          names=[], inputs=[]),
     dict(name="finish", after="route", variant="base", marker="6_final.gds", prefixes=["6_"], names=[],
          inputs=["flow/final_pre.tcl"]),
+    # Threshold-voltage ECO on the routed block, with its own final report and GDS
+    dict(name="eco_vt", after="route", variant="eco_vt", marker="6_final.gds", prefixes=None, names=[],
+         inputs=["flow/eco_vt.tcl", "flow/eco/vt_swap.tcl", "flow/eco/eco_parasitics.tcl",
+                 "flow/eco/eco3_edits.tcl", "flow/final_pre.tcl"]),
 ]
 NAMES = [stage["name"] for stage in STAGES]
 

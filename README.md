@@ -10,20 +10,21 @@ OpenROAD-flow-scripts and the Tcl hooks in `flow/`, and aimed at 1.06 GHz
 
 ![Routed layout](runs/ktf_route.png)
 
-**The block is not signed off.** The RTL changed at `dc2eb08`: the bound on
-the new covariance floors each variance at 1 and holds every covariance
-within the smaller of `2^s v_i` and `2^-s v_j` of its two variances, which
-lies at or below `sqrt(v_i v_j)` and is at least 1, so every pair of the new
-covariance is positive semidefinite and no parameter's variance reaches 0.
-The step interval (8 cycles) and the write-back cycle (39) are unchanged.
-Synthesis keeps the limit's two modules whole. The layout of the current RTL
-(stage inputs of `5517796`) is built by the flow's stages through global
-routing, where it misses setup by more than the layout before it
-(runs/variance_floor.rst); its detailed route had not ended at the commit of
-this text. The picture above and every routed figure below are of the last
-finished layout, that of `971c91a`, whose RTL floored each variance at 0; its
-whole sign-off run ends SIGNOFF OPEN with 24 checks passed and size, slack,
-clocks and electrical open (runs/limit_modules.rst).
+**The block is not signed off.** The RTL changed at `c10cd0b`: the bound on
+the new covariance writes each variance as its value at 0 or more plus an
+allowance of 1, and holds every covariance within the smaller of `2^s v_i`
+and `2^-s v_j` of its two variances at 1 or more, which lies at or below
+`sqrt(v_i v_j)` and is at least 1, so every pair of the new covariance is
+positive semidefinite and the variance along every direction stays above
+the rounding of one step. The step interval (8 cycles) and the write-back
+cycle (39) are unchanged. Synthesis keeps the limit's two modules whole. No
+layout of the current RTL has finished at the commit of this text. The
+picture above and every routed figure below are of the last finished layout,
+that of `971c91a`, whose RTL floored each variance at 0; its whole sign-off
+run ends SIGNOFF OPEN with 24 checks passed and size, slack, clocks and
+electrical open (runs/limit_modules.rst). The layout of `dc2eb08`, whose RTL
+floored each variance at 1, was built through global routing and not routed
+(runs/variance_floor.rst).
 
 The routed layouts of the earlier RTL (`5db9d0b`), the last of them the third
 ECO's (`fe8cd46`, runs/eco3.rst), do not describe the current block. The ECO
@@ -40,15 +41,15 @@ the outline and the ports: the track link sends from a two-entry queue
 (`293d45e`), the seed intake's input gate no longer sees `seed_valid`
 (`5db9d0b`), three mends (`2029c73`), the covariance bound (`02a2107`),
 its pair limit (`ccc97c7`), the limit's two modules (`971c91a`) and the
-variance floor of 1 (`dc2eb08`).
+variance floor of 1 (`dc2eb08`) and its allowance (`c10cd0b`).
 The freeze is not declared
 again at a new commit, because the helix step of the predictor, which belongs
 to the same freeze, is not merged (below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Row-step throughput | 8 cycles per step | 8.0 | sign-off `bench`, `dc2eb08` |
-| Row-step latency | write-back by c40 | 39 cycles | sign-off `bench`, `dc2eb08` |
+| Row-step throughput | 8 cycles per step | 8.0 | sign-off `bench`, `c10cd0b` |
+| Row-step latency | write-back by c40 | 39 cycles | sign-off `bench`, `c10cd0b` |
 | Setup at SS, placed | 0 | -0.6 ps, TNS -1.6 ps after the placement repair (flow's functional mode, derates and uncertainty) | `make place`, `971c91a` |
 | Setup and hold, clock tree | 0 | setup met after the repair (-33.8 ps before it), hold met with its 15 ps margin (8,269 hold buffers) | `make cts`, `971c91a` |
 | Global routing | no overflow | 128 tracks after the first route (116 on M6), left to the detailed route | `make grt`, `971c91a` |
@@ -65,10 +66,10 @@ to the same freeze, is not merged (below).
 | SLVT share | at most 25% | 7.7% (9,840 of 127,704 cells), routed | final checks, `971c91a` |
 | Flops and clock cells LVT | all | 0 SLVT flops, 0 SLVT buffers, gates or dummy loads in the clock trees | final checks, `971c91a` |
 | Sliced registers off their place | 0 | 0 of 1,269, routed | final checks, `971c91a` |
-| Size | about 50,000 placed cells (sign-off allows 75,000 synthesized) | missed: 115,599 synthesized, 107,759 without buffers and ties (23,787.5 um2 with the macros) | `make synth`, sign-off `size`, `dc2eb08` |
+| Size | about 50,000 placed cells (sign-off allows 75,000 synthesized) | missed: 116,380 synthesized, 108,424 without buffers and ties (23,867.1 um2 with the macros) | `make synth`, sign-off `size`, `c10cd0b` |
 | Outline | 253.80 x 170.64 um die | 249.48 x 166.32 um core, 61.2% placed, 64.4% routed | `make place`, final checks, `971c91a` |
-| Line and branch coverage | 90% | 100% and 99.6% | sign-off `coverage`, `dc2eb08` |
-| Mutants caught | 85%, 70% of control | 29 of 30, 19 of 20 control | sign-off `mutants`, `dc2eb08` |
+| Line and branch coverage | 90% | 100% and 99.6% | sign-off `coverage`, `c10cd0b` |
+| Mutants caught | 85%, 70% of control | 29 of 30, 19 of 20 control | sign-off `mutants`, `c10cd0b` |
 
 ## What is closed and what is open
 
@@ -77,7 +78,9 @@ MULTIPLIERS = 8 with every register computed once, the self-checking bench
 with twelve runs (with the order of the track link against the seed link and
 the buffers, `trk_ready` falling in each phase of a two-beat track, a core
 reset that catches an end-of-event beat, line tracks at small and correlated
-measurement variances down to `MEAS_VAR` 1 and to 164 with `MEAS_COV_YZ` 163, four lines at `MEAS_VAR` 5 with `MEAS_COV_YZ` -1 and +1, a sweep of `axi_rst_n` across the settings copy, and
+measurement variances down to `MEAS_VAR` 1 and to 164 with `MEAS_COV_YZ` 163, four lines at `MEAS_VAR` 5 with `MEAS_COV_YZ` -1 and +1, six lines at
+large, highly correlated variances at exactly 4 units (164 with 160, 128
+with 124, 200 with 196), a sweep of `axi_rst_n` across the settings copy, and
 AXI requests taken while a response waits), coverage and mutants, the
 constraints of both modes, scan insertion and stitching with the shift
 simulation, the chains ordered again by clock-tree leaf after the tree, the
@@ -115,17 +118,24 @@ Open, each listed in `signoff/pending`:
   registers are worse, and the axi_clk tree's +28.1 ps is within its 30 ps
   but above the -19.4 ps of `2029c73`. No release run has been made.
 - Nearly singular measurement covariances. The bound on the new covariance
-  floors each variance at 1 and keeps each pair positive semidefinite, not
-  the matrix as a whole. On the model check's 6,976 line tracks under 6,208
-  settings (`make model-check`), most of them on random lines with random
-  seed variances, every uncorrelated setting and all 2,572 settings whose
-  smaller eigenvalue of the measurement covariance is 4 units of F14 or more
-  keep every cluster, while 167 of the 3,636 settings below 4 units lose
-  clusters on some line (specification, Which S are refused).
-  `model/sweep_lines.py` finds no loss at 4 units or more on 40,714 random
-  tracks, on 200,000 random lines each at `MEAS_VAR` 5 with `MEAS_COV_YZ` -1
-  and +1, or on 20 lines under each of the 3,993 settings with both variances
-  from 4 to 20. These are measured figures, not a proof for every setting.
+  writes each variance with an allowance of 1 over the step's result and
+  keeps each pair positive semidefinite, not the matrix as a whole. On the
+  model check's 8,976 line tracks under 8,208 settings (`make model-check`),
+  most of them on random lines with random seed variances, every
+  uncorrelated setting and all 4,572 settings whose smaller eigenvalue of the
+  measurement covariance is 4 units of F14 or more keep every cluster (2,000
+  of them on the edge of that region), while 1 of the 3,636 settings below 4
+  units loses clusters on some line (specification, Which S are refused).
+  `model/sweep_lines.py` finds no loss at 4 units or more on 200,000 random
+  settings on the edge, on 600,000 random lines at `MEAS_VAR` 164 with
+  `MEAS_COV_YZ` 160 and 200,000 at each of 128 with 124 and -124, 200 with
+  196 and 100 with 96, on 40,714 random tracks (5 of the 59,286 below 4
+  units lose clusters), on 200,000 random lines each at 5 with -1 and +1,
+  or on 20 random lines under each of the 3,993 settings with both variances
+  from 4 to 20. The written covariance is still
+  indefinite after 8,711 of 126,000 steps on 2,000 edge tracks, most of it
+  from the pair limit, which holds correlations above 0.5 to 1 of the
+  exact limit. These are measured figures, not a proof for every setting.
 - The helix step. The predictor on main steps a parabola in x with slopes per
   row. The helix step with its exact Jacobian is specified, modelled, built
   and tested, and it passes the function checks of sign-off, but it
@@ -177,6 +187,7 @@ a `signoff` run that ends in SIGNOFF PASS signs the block off.
 | `make unit` | Unit benches of the datapath at every legal MULTIPLIERS |
 | `make function` | `signoff run` for design, bench, coverage and mutants |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | The flow, stage by stage, in `build/flow/work`; a stage whose inputs' content is unchanged is not run again |
+| `make eco_vt` | A threshold-voltage ECO on the routed block (`flow/eco_vt.tcl`): LVT data cells on setup paths and drivers of slow nets go to their SLVT twins, which keep every wire, then the final report and GDS of variant `eco_vt`; not part of the build until it is made the final stage |
 | `make grt_timing` | Sign-off's functional-mode timing on the global routes, with the failing endpoints grouped |
 | `make check_floorplan`, `check_slice`, `scan_shift_sim`, `x_reset_sim` | The project's own checks of the placed design and the synthesized netlist |
 | `make views` | The hand-off views of the final layout, each corner and mode in a session of its own, then read back by OpenROAD, OpenSTA and KLayout (`view_files`, `view_check`) |
