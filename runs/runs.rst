@@ -97,6 +97,12 @@ variance_floor       5517796  place repair    -8.8      -17       -        -    
 variance_floor       5517796  clock tree      -19.3     -48       +15.0    -         -    -
 variance_floor       5517796  global route    -61.3     -867      -        81        -    -
 variance_floor       5517796  repair step     -75.5     -1,764    +15.0    -         -    -
+variance_allowance   8d4a434  synthesis       -         -         -        -         -    23,867
+variance_allowance   8d4a434  global place    -20.3     -134      -        -         -    -
+variance_allowance   8d4a434  place repair    -5.9      -10       -        -         -    -
+variance_allowance   8d4a434  clock tree      +0.03     0         +15.0    -         -    -
+variance_allowance   8d4a434  global route    +0.07     0         -        133       -    -
+variance_allowance   8d4a434  repair step     -240.7    -1,679    +14.5    -         -    -
 ===================  =======  ==============  ========  ========  =======  ========  ===  ==========
 
 Overflow is the share of global-placement tiles whose routing estimate
@@ -142,4 +148,5 @@ hold repair), its repair step row is the step at the end of global routing in
 sign-off's functional mode with global-route parasitics, and its sign-off
 row gives setup over every endpoint (outputs met). The variance_floor rows
 are the layout of the RTL with each variance floored at 1, timed as the
-limit_modules rows.
+limit_modules rows, and so are the variance_allowance rows, the layout of the
+RTL whose written variances carry an allowance of 1.

@@ -1,0 +1,133 @@
+Variance allowance of 1, and the layout of its RTL
+==================================================
+
+Under large, highly correlated measurement variances whose smaller eigenvalue
+is exactly 4 units of F14 (``MEAS_VAR_Y`` = ``MEAS_VAR_Z`` = 128 with
+``MEAS_COV_YZ`` 124, 200 with 196, 164 with 160), the bound of ``dc2eb08``
+(each variance floored at 1) let straight tracks lose clusters. The posterior
+variance along ``y - z`` rounded to 0 while C(y,kappa) and C(z,kappa)
+differed, every pair within its limit and the matrix indefinite;
+C(kappa,kappa) stayed at the floor where the update took it to 0 or below,
+and kappa took a gain along ``y - z``, a direction in which the measurement
+does not move it. On the line y = 22.99068 - 0.09517 r, z = 20.79934 -
+0.08270 r at 128 with 124 the track kept 58 of 63 clusters.
+
+Change (``c10cd0b``): each written variance is its value at 0 or more plus 1
+(held at ``2^17 - 1``), at every step, in the model, the specification and
+the RTL. The pair limits are still formed from the variances at 1 or more,
+so ``ktf_pair_bound`` and ``ktf_cov_limit`` are unchanged; only the update
+array's written variance adds 1. No cycle changes.
+
+Function
+--------
+
+=====================================  ===========================================
+Check                                  Result
+=====================================  ===========================================
+Bench, ``saturate`` with the six       RTL of ``e24966f`` (vectors of its own
+lines of ``correlated_edge``           model): fails, events 102 to 106 keep 58,
+(events 101 to 106)                    56, 62, 61 and 60 clusters (event 101, the
+                                       first line at 164 with 160 as drawn here,
+                                       keeps 63); RTL of ``c10cd0b``: passes, 63
+                                       each
+Sign-off function checks               all pass at ``c10cd0b`` (``signoff run
+                                       --only lock,design,bench,coverage,mutants``):
+                                       bench 16 of 16 (one row step every 8
+                                       cycles, write-back at cycle 39), 100% of
+                                       lines and 99.63% of branches, mutants 29 of
+                                       30 and 19 of 20 control with the same
+                                       survivors as before
+Unit bench of the update array         passes at MULTIPLIERS 6 to 12
+Model check                            MODEL PASS; 4,572 of 4,572 settings at 4
+                                       units or more keep every cluster, 2,000 of
+                                       them on the edge of the region, and so do
+                                       the eleven edge tracks; 1 of 3,636 below 4
+                                       units loses clusters on some line (167
+                                       under the floor of 1 alone)
+``model/sweep_lines.py``               no loss at 4 units or more: 200,000 edge
+                                       settings (``--edge``), 600,000 lines at 164
+                                       with 160, 200,000 each at 128 with 124 and
+                                       -124, 200 with 196, 100 with 96, 5 with -1
+                                       and +1, 40,714 random tracks (5 of 59,286
+                                       below 4 units lose, 2,789 before), 79,860
+                                       on the grid 4 to 20; the model of
+                                       ``e24966f`` loses 3 of 100,000 lines at 164
+                                       with 160 and the sweep exits 1
+Written covariance indefinite          after 8,711 of 126,000 steps on the first
+                                       2,000 edge tracks (``--indefinite``),
+                                       54,494 on the model of ``e24966f``; with
+                                       the pair limit at the exact limit
+                                       (``--trial-limit`` 1, not built) 29, at
+                                       0.9 of it 17,393
+=====================================  ===========================================
+
+Layout
+------
+
+Built from synthesis on the fixed outline by the flow's stages (``make
+finish``, 12 threads), with no ECO, at ``8d4a434``: the RTL of ``c10cd0b``
+and the flow of ``5517796``.
+
+=====================================  ===========================================
+Stage                                  Result (layout of ``dc2eb08`` in brackets)
+=====================================  ===========================================
+Synthesis (6 min 9 s)                  116,380 cells, 23,867.1 um2 with the macros
+                                       [115,599, 23,787.5]; ``ktf_pair_bound`` 517
+                                       cells, 54.8 um2 each [517, 54.8],
+                                       ``ktf_cov_limit`` 4,958 cells, 585.3 um2
+                                       [4,680, 549.4]
+Global placement (29 min 28 s)         -20.3 ps (TNS -133.5 ps) at SS with
+                                       placement parasitics [-63.9, -1,953.0]
+Placement repair                       -5.9 ps (TNS -9.5 ps) [-8.8, -16.8]; 61.6%
+                                       of the core [61.5%]; floorplan, slice,
+                                       shift simulation, four-state reset
+                                       simulation and the early sign-off run pass
+Clock tree (15 min 53 s)               setup +0.03 ps after its repair on 178
+                                       endpoints [-19.3 on 6]; hold met with its
+                                       15 ps margin, 8,125 hold buffers inserted
+                                       [8,483]; clk port registers at most 50.6 ps
+                                       from their mean (411.4 ps) after the
+                                       tree's four passes, one group still
+                                       earlier than their 37.2 ps target [36.6];
+                                       axi_clk mean 417.7 ps with 14 balance
+                                       buffers
+Global routes (1 h 26 min 50 s)        133 overflowed tracks [81], 1,223,877 um
+                                       [1,205,750]; setup -343.4 ps before the
+                                       flow's repair [-342.7]; its load repair
+                                       with the 20% margins mended 832 slew and 13
+                                       capacitance violations with 1,483 buffers
+                                       and 144 resized cells (33 min) [616, 22,
+                                       1,104]; its timing repair took setup from
+                                       -155.8 ps to +0.07 ps on 1,127 endpoints
+                                       [-163.9 to -61.3 on 32], and added 401
+                                       hold buffers [400]
+Repair step after global routing       before: setup -12.0 ps (TNS -49.1 ps)
+(sign-off's functional mode)           [-62.4, -888.4], hold +7.2 ps at FF, 76
+                                       pins over 320 ps at SS and 67 at FF [25,
+                                       -], 3 clk port registers beyond their band
+                                       (-57.2 to +69.7 ps) [7]; 1,212 and 610 data
+                                       cells to SLVT, one early port register on a
+                                       BUFx8 of its own, 77 nets buffered for
+                                       slew, 509 hold buffers. After it, in the
+                                       step's own session: setup -240.7 ps (TNS
+                                       -1,679.2 ps) [-75.5, -1,763.7], hold +14.5
+                                       ps at FF, 16 slew pins at SS and 7 at FF
+                                       [24, 6], 2 clk port registers beyond the
+                                       band, ``u_context.ctx_word[0]`` and
+                                       ``[257]`` at +69.9 and +67.7 ps (no leaf of
+                                       their gate within 40 um in the band); an
+                                       own OpenSTA session (not in the tree) that
+                                       read the written block and its guides:
+                                       setup -14.3 ps (TNS -17.7 ps) on 2
+                                       endpoints, ``u_predictor.params_c3[0]`` to
+                                       ``pred_bin_y[0]``, 870 ps of SLVT logic
+                                       whose capture clock arrives 53 ps before
+                                       the launch clock
+=====================================  ===========================================
+
+The difference between the repair step's own figure after it (-240.7 ps) and
+the session that read its written block again (-14.3 ps) is not explained
+here.
+
+The detailed route of this layout had not ended at the commit of this
+record.

@@ -99,24 +99,30 @@ design and the early sign-off run (`make ci`).
 
 Open, each listed in `signoff/pending`:
 
-- The layout of the current RTL (`971c91a`, runs/limit_modules.rst), built
-  by the flow's stages with no ECO, misses setup by 27.4 ps at SS on 71
-  register endpoints, the shifted variances into the covariance limit's
-  registers (outputs, TT and FF met; hold met at every corner); 12 of 861
-  clk port registers lie beyond their band at SS, 10 of them seed intake
-  registers on one leaf of the intake's gated tree; 7 pins exceed the slew
-  limit at SS and one the capacitance limit. Its whole sign-off run
-  (`signoff run signoff/ktf.toml -j 10 --record`, figures in
-  `runs/signoff.csv`) ended SIGNOFF OPEN with 24 checks passed and size,
-  slack, clocks and electrical open. Against the last routed layout of the
-  previous RTL (`02a2107`, stage inputs of `7dc056d`,
-  runs/covariance_bound.rst: setup -281.0 ps on outputs and -67.2 ps on
-  registers, hold -7.4 ps, 22 slew pins, 32 port registers, 126.2 ps of clock
-  slew, axi_clk +30.6 ps) every figure is better, and the capacitance pin is
-  new; against the third ECO of the earlier RTL (`fe8cd46`: setup -36.8 ps,
-  hold -15.3 ps, 40 slew pins, every port register in its band) the port
-  registers are worse, and the axi_clk tree's +28.1 ps is within its 30 ps
-  but above the -19.4 ps of `2029c73`. No release run has been made.
+- The layout of the current RTL (`c10cd0b`, stage inputs of `8d4a434`,
+  runs/variance_allowance.rst) is built by the flow's stages through global
+  routing: the flow's repair there met setup (+0.07 ps), and the repair step
+  after it left 2 clk port registers beyond their band (`u_context.ctx_word[0]`
+  and `[257]`, +69.9 and +67.7 ps at SS) and 16 pins over the slew limit at
+  SS, and its own session reported setup at -240.7 ps (TNS -1,679.2 ps), from
+  -12.0 ps before it; a session that read the written block and its guides
+  again measured -14.3 ps on 2 predictor endpoints, and the record leaves the
+  difference unexplained. Its detailed route had not ended at the commit of
+  this text, so it has no sign-off.
+- The last finished layout is that of `971c91a` (runs/limit_modules.rst),
+  whose RTL floored each variance at 0, built by the flow's stages with no
+  ECO. It misses setup by 27.4 ps at SS on 71 register endpoints, the shifted
+  variances into the covariance limit's registers (outputs, TT and FF met;
+  hold met at every corner); 12 of 861 clk port registers lie beyond their
+  band at SS, 10 of them seed intake registers on one leaf of the intake's
+  gated tree; 7 pins exceed the slew limit at SS and one the capacitance
+  limit. Its whole sign-off run (`signoff run signoff/ktf.toml -j 10
+  --record`, figures in `runs/signoff.csv`) ended SIGNOFF OPEN with 24 checks
+  passed and size, slack, clocks and electrical open. Against the third ECO of
+  the earlier RTL (`fe8cd46`: setup -36.8 ps on 3 endpoints, hold -15.3 ps,
+  40 slew pins, every port register in its band, no capacitance pin) its
+  setup and hold are better, its failing endpoints, port registers and the
+  capacitance pin worse. No release run has been made.
 - Nearly singular measurement covariances. The bound on the new covariance
   writes each variance with an allowance of 1 over the step's result and
   keeps each pair positive semidefinite, not the matrix as a whole. On the
