@@ -50,9 +50,9 @@ to the same freeze, is not merged (below).
 |---|---|---|---|
 | Row-step throughput | 8 cycles per step | 8.0 | sign-off `bench`, `c10cd0b` |
 | Row-step latency | write-back by c40 | 39 cycles | sign-off `bench`, `c10cd0b` |
-| Setup at SS, placed | 0 | -0.6 ps, TNS -1.6 ps after the placement repair (flow's functional mode, derates and uncertainty) | `make place`, `971c91a` |
-| Setup and hold, clock tree | 0 | setup met after the repair (-33.8 ps before it), hold met with its 15 ps margin (8,269 hold buffers) | `make cts`, `971c91a` |
-| Global routing | no overflow | 128 tracks after the first route (116 on M6), left to the detailed route | `make grt`, `971c91a` |
+| Setup at SS, placed | 0 | -5.9 ps, TNS -9.5 ps after the placement repair (flow's functional mode, derates and uncertainty) | `make place`, `c10cd0b` |
+| Setup and hold, clock tree | 0 | setup met after the repair (+0.03 ps), hold met with its 15 ps margin (8,125 hold buffers) | `make cts`, `c10cd0b` |
+| Global routing | no overflow | 133 tracks after the first route, left to the detailed route | `make grt`, `c10cd0b` |
 | Setup at SS, routed | 0 | missed: -27.4 ps on 71 register endpoints (TNS -0.627 ns), worst into the covariance limit's registers `u_scheduler.u_cov_limit/*`; outputs met (+23.3 ps); met at TT (+130.9 ps) and FF (+177.8 ps) | sign-off `slack`, `971c91a` |
 | Hold, routed | 0 | met: +20.0 ps at SS, +10.3 ps at TT, +2.5 ps at FF | sign-off `slack`, `971c91a` |
 | Detailed routing | no violation | no violation, short or open, 941,621 um of signal wire; GDS rules and LVS passed | sign-off `routing`, `drc`, `lvs`, `971c91a` |
