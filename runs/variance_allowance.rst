@@ -115,19 +115,39 @@ Repair step after global routing       before: setup -12.0 ps (TNS -49.1 ps)
                                        [24, 6], 2 clk port registers beyond the
                                        band, ``u_context.ctx_word[0]`` and
                                        ``[257]`` at +69.9 and +67.7 ps (no leaf of
-                                       their gate within 40 um in the band); an
-                                       own OpenSTA session (not in the tree) that
-                                       read the written block and its guides:
-                                       setup -14.3 ps (TNS -17.7 ps) on 2
-                                       endpoints, ``u_predictor.params_c3[0]`` to
-                                       ``pred_bin_y[0]``, 870 ps of SLVT logic
-                                       whose capture clock arrives 53 ps before
-                                       the launch clock
+                                       their gate within 40 um in the band);
+                                       ``make grt_timing`` on the written block
+                                       measures the same setup, on 72 endpoints
 =====================================  ===========================================
 
-The difference between the repair step's own figure after it (-240.7 ps) and
-the session that read its written block again (-14.3 ps) is not explained
-here.
+What the repair step cost
+-------------------------
 
-The detailed route of this layout had not ended at the commit of this
-record.
+``make grt_timing`` groups the 72 failing endpoints of the written block.
+Into the context macros: ``_185533_`` to ``u_context.u_half0.u_macro/addr_in``
+-240.7 ps and to ``u_half1`` -232.1 ps; ``u_scheduler.phase`` to ``wd_in``
+-167.1 ps (``u_half1``, 1 endpoint) and -92.2 ps (``u_half0``, 12);
+``u_scheduler.retired_word`` to ``wd_in`` -21.1 ps (3). Into the covariance
+limit's registers from ``u_update.gen_cov[*].result_q``: -43.6 ps to
+``raised_q`` (15) and -40.3 ps to ``lowered_q`` (25). In the predictor, from
+``params_c3``: -12.4 ps (7), -11.5 ps and -9.5 ps. The worst two paths, read
+point by point in the same session:
+
+* ``_185533_`` to ``addr_in[4]`` of ``u_half0``: the placement's buffer
+  ``place10986`` (BUFx5, at 165.0, 50.2 um) drives ``place10985`` (BUFx2, at
+  58.0, 41.3 um) over 330 ps of wire, and the BUFx2 takes 160 ps into the
+  macro pin.
+* ``u_scheduler.phase[3]`` to ``wd_in[211]`` of ``u_half0``: behind two hold
+  buffers of the flow's repair, the step's first hold mend added
+  ``ktf_grt_hold_165`` and its mend on the new routes four more in series
+  (``ktf_grt_hold_again_0``, ``_54``, ``_80``, ``_89``), about 115 ps in all,
+  each admitted on 10 ps of setup room timed before the buffers had routes.
+
+Before the step the same block had -12.0 ps (TNS -49.1 ps), so the step
+cost the macro inputs their setup: on ``wd_in`` through its hold buffers; on
+``addr_in`` this record has not found which of its edits lengthened the
+wire.
+
+The detailed route ended with no violation after its iterations (42,680,
+6,751, 5,396, 223, 17, 0), in 1 h 44 min 52 s with a peak of 43.9 GB. Its
+sign-off run had not ended at the commit of this record.

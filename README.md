@@ -17,8 +17,9 @@ and `2^-s v_j` of its two variances at 1 or more, which lies at or below
 `sqrt(v_i v_j)` and is at least 1, so every pair of the new covariance is
 positive semidefinite and the variance along every direction stays above
 the rounding of one step. The step interval (8 cycles) and the write-back
-cycle (39) are unchanged. Synthesis keeps the limit's two modules whole. No
-layout of the current RTL has finished at the commit of this text. The
+cycle (39) are unchanged. Synthesis keeps the limit's two modules whole. The
+layout of the current RTL is routed, and its sign-off run had not ended at
+the commit of this text. The
 picture above and every routed figure below are of the last finished layout,
 that of `971c91a`, whose RTL floored each variance at 0; its whole sign-off
 run ends SIGNOFF OPEN with 24 checks passed and size, slack, clocks and
@@ -104,11 +105,11 @@ Open, each listed in `signoff/pending`:
   routing: the flow's repair there met setup (+0.07 ps), and the repair step
   after it left 2 clk port registers beyond their band (`u_context.ctx_word[0]`
   and `[257]`, +69.9 and +67.7 ps at SS) and 16 pins over the slew limit at
-  SS, and its own session reported setup at -240.7 ps (TNS -1,679.2 ps), from
-  -12.0 ps before it; a session that read the written block and its guides
-  again measured -14.3 ps on 2 predictor endpoints, and the record leaves the
-  difference unexplained. Its detailed route had not ended at the commit of
-  this text, so it has no sign-off.
+  SS, and took setup from -12.0 ps to -240.7 ps (TNS -1,679.2 ps, 72
+  endpoints, `make grt_timing`), worst into the context macros' address and
+  data inputs, where its hold mend stacked five buffers on one `wd_in` pin.
+  Its detailed route ended with no violation (1 h 45 min, 43.9 GB); its
+  sign-off run had not ended at the commit of this text.
 - The last finished layout is that of `971c91a` (runs/limit_modules.rst),
   whose RTL floored each variance at 0, built by the flow's stages with no
   ECO. It misses setup by 27.4 ps at SS on 71 register endpoints, the shifted
