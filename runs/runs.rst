@@ -103,6 +103,8 @@ variance_allowance   8d4a434  place repair    -5.9      -10       -        -    
 variance_allowance   8d4a434  clock tree      +0.03     0         +15.0    -         -    -
 variance_allowance   8d4a434  global route    +0.07     0         -        133       -    -
 variance_allowance   8d4a434  repair step     -240.7    -1,679    +14.5    -         -    -
+variance_allowance   8d4a434  detailed route  -         -         -        -         0    -
+variance_allowance   8d4a434  sign-off        -222.2    -2,122    +3.0     -         0    -
 ===================  =======  ==============  ========  ========  =======  ========  ===  ==========
 
 Overflow is the share of global-placement tiles whose routing estimate

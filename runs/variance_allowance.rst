@@ -66,7 +66,7 @@ Layout
 
 Built from synthesis on the fixed outline by the flow's stages (``make
 finish``, 12 threads), with no ECO, at ``8d4a434``: the RTL of ``c10cd0b``
-and the flow of ``5517796``.
+and the flow of ``5517796``. The picture is runs/ktf_route.png.
 
 =====================================  ===========================================
 Stage                                  Result (layout of ``dc2eb08`` in brackets)
@@ -149,5 +149,40 @@ cost the macro inputs their setup: on ``wd_in`` through its hold buffers; on
 wire.
 
 The detailed route ended with no violation after its iterations (42,680,
-6,751, 5,396, 223, 17, 0), in 1 h 44 min 52 s with a peak of 43.9 GB. Its
-sign-off run had not ended at the commit of this record.
+6,751, 5,396, 223, 17, 0), in 1 h 44 min 52 s with a peak of 43.9 GB.
+
+Sign-off
+--------
+
+The whole run (``signoff run signoff/ktf.toml -j 10 --record``, 34 min, on
+the layout of ``make finish``) ends SIGNOFF OPEN: 24 checks pass (among them
+routing, drc, lvs, ir, power, gatesim, equiv, mutants, corners, sdc), and
+size, slack, clocks and electrical are open. The own final checks and the
+views (``make views final_checks``) pass.
+
+=====================================  ===========================================
+Figure                                 Result (layout of ``971c91a`` in brackets)
+=====================================  ===========================================
+Setup                                  -222.2 ps at SS on 82 of 36,754 endpoints
+                                       (TNS -2.122 ns), worst ``_185533_/QN`` to
+                                       ``u_context.u_half0.u_macro/addr_in[4]``;
+                                       -48.1 ps at TT on 2; +50.1 ps at FF
+                                       [-27.4 on 71, TNS -0.627 ns]
+Hold                                   +20.7 ps at SS, +11.0 at TT, +3.0 at FF
+                                       [+20.0, +10.3, +2.5]
+Slew                                   18 pins over 320 ps at SS (worst 932.8 ps
+                                       on ``place10985/A``), 7 at TT, 5 at FF [7,
+                                       0, 0]
+Capacitance                            no pin over its limit [1]
+clk port registers                     2 of 864 beyond 47.15 ps at SS
+                                       (``u_context.ctx_word[0]`` 84.0 ps after
+                                       the mean of 387.9 ps, and ``[257]``), 2 at
+                                       TT and FF [12 of 861]; axi_clk 0 of 172
+Clock slew                             48.2 ps at TT [36.7]
+axi_clk tree                           415.8 against 387.9 ps, +27.9 ps [+28.1]
+Wire, power, drop                      998,490 um; 108.5 mW at TT on the
+                                       workload; 1.39% VDD (9.76 mV), 1.30% VSS
+                                       (9.13 mV) [941,621; 107.7; 1.40%, 1.31%]
+Cells                                  129,614 placed, 65.1% of the core routed,
+                                       7.2% SLVT [127,704, 64.4%, 7.7%]
+=====================================  ===========================================

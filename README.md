@@ -18,14 +18,15 @@ and `2^-s v_j` of its two variances at 1 or more, which lies at or below
 positive semidefinite and the variance along every direction stays above
 the rounding of one step. The step interval (8 cycles) and the write-back
 cycle (39) are unchanged. Synthesis keeps the limit's two modules whole. The
-layout of the current RTL is routed, and its sign-off run had not ended at
-the commit of this text. The
-picture above and every routed figure below are of the last finished layout,
-that of `971c91a`, whose RTL floored each variance at 0; its whole sign-off
-run ends SIGNOFF OPEN with 24 checks passed and size, slack, clocks and
-electrical open (runs/limit_modules.rst). The layout of `dc2eb08`, whose RTL
-floored each variance at 1, was built through global routing and not routed
-(runs/variance_floor.rst).
+layout of the current RTL (stage inputs of `8d4a434`,
+runs/variance_allowance.rst) is built by the flow's stages with no ECO and
+routed with no violation. Its whole sign-off run (`signoff run
+signoff/ktf.toml -j 10 --record`, figures in `runs/signoff.csv`) ends
+SIGNOFF OPEN with 24 checks passed and size, slack, clocks and electrical
+open, as did that of the layout before it (`971c91a`, runs/limit_modules.rst,
+whose RTL floored each variance at 0): setup misses by 222.2 ps at SS,
+through the repair step after global routing (below). The picture above and
+every routed figure below are of the layout of `c10cd0b`.
 
 The routed layouts of the earlier RTL (`5db9d0b`), the last of them the third
 ECO's (`fe8cd46`, runs/eco3.rst), do not describe the current block. The ECO
@@ -54,21 +55,21 @@ to the same freeze, is not merged (below).
 | Setup at SS, placed | 0 | -5.9 ps, TNS -9.5 ps after the placement repair (flow's functional mode, derates and uncertainty) | `make place`, `c10cd0b` |
 | Setup and hold, clock tree | 0 | setup met after the repair (+0.03 ps), hold met with its 15 ps margin (8,125 hold buffers) | `make cts`, `c10cd0b` |
 | Global routing | no overflow | 133 tracks after the first route, left to the detailed route | `make grt`, `c10cd0b` |
-| Setup at SS, routed | 0 | missed: -27.4 ps on 71 register endpoints (TNS -0.627 ns), worst into the covariance limit's registers `u_scheduler.u_cov_limit/*`; outputs met (+23.3 ps); met at TT (+130.9 ps) and FF (+177.8 ps) | sign-off `slack`, `971c91a` |
-| Hold, routed | 0 | met: +20.0 ps at SS, +10.3 ps at TT, +2.5 ps at FF | sign-off `slack`, `971c91a` |
-| Detailed routing | no violation | no violation, short or open, 941,621 um of signal wire; GDS rules and LVS passed | sign-off `routing`, `drc`, `lvs`, `971c91a` |
-| Port registers against the mean clock arrival | within 47.15 ps | missed: 12 of 861 clk port registers over at SS (worst `u_context.ctx_word[0]`, 83.3 ps late), 12 at TT, 2 at FF; axi_clk 0 of 172 | sign-off `clocks`, `971c91a` |
-| Clock slew | 60 ps | 36.7 ps at TT | sign-off `clocks`, `971c91a` |
-| Slew | 320 ps | missed: 7 pins over at SS (worst 337.6 ps on `_125753_/B`), none at TT and FF | sign-off `electrical`, `971c91a` |
-| Capacitance | Liberty limits | missed: 1 pin over at every corner, `u_scheduler.u_cov_limit/_6757_/Y` (29.7 fF against 23.04 fF) | sign-off `electrical`, `971c91a` |
-| axi_clk tree against the core tree | within 30 ps of its mean | 415.1 against 387.0 ps, +28.1 ps, routed | final checks, `971c91a` |
-| Scan | 8 core chains and 1 AXI chain | 8 of 2,209 or 2,210 flops and 1 of 176, each flop in its place on every shift of the routed netlist; four-state reset simulation of that netlist passes | final checks, `971c91a` |
-| Static IR drop | 3% | 1.40% VDD (9.78 mV), 1.31% VSS (9.15 mV); power 107.7 mW at TT on the workload (estimate) | sign-off `ir`, `power`, `971c91a` |
-| SLVT share | at most 25% | 7.7% (9,840 of 127,704 cells), routed | final checks, `971c91a` |
-| Flops and clock cells LVT | all | 0 SLVT flops, 0 SLVT buffers, gates or dummy loads in the clock trees | final checks, `971c91a` |
-| Sliced registers off their place | 0 | 0 of 1,269, routed | final checks, `971c91a` |
+| Setup at SS, routed | 0 | missed: -222.2 ps on 82 endpoints (TNS -2.122 ns), worst `_185533_/QN` to `u_context.u_half0.u_macro/addr_in[4]`; -48.1 ps at TT on 2 endpoints; met at FF | sign-off `slack`, `c10cd0b` |
+| Hold, routed | 0 | met: +20.7 ps at SS, +11.0 ps at TT, +3.0 ps at FF | sign-off `slack`, `c10cd0b` |
+| Detailed routing | no violation | no violation, short or open, 998,490 um of signal wire; GDS rules and LVS passed | sign-off `routing`, `drc`, `lvs`, `c10cd0b` |
+| Port registers against the mean clock arrival | within 47.15 ps | missed: 2 of 864 clk port registers over at SS (worst `u_context.ctx_word[0]`, 84.0 ps after the mean of 387.9 ps), 2 at TT, 2 at FF; axi_clk 0 of 172 | sign-off `clocks`, `c10cd0b` |
+| Clock slew | 60 ps | 48.2 ps at TT | sign-off `clocks`, `c10cd0b` |
+| Slew | 320 ps | missed: 18 pins over at SS (worst 932.8 ps on `place10985/A`, the wire into a context macro's address buffer), 7 at TT, 5 at FF | sign-off `electrical`, `c10cd0b` |
+| Capacitance | Liberty limits | met at every corner | sign-off `electrical`, `c10cd0b` |
+| axi_clk tree against the core tree | within 30 ps of its mean | 415.8 against 387.9 ps, +27.9 ps, routed | final checks, `c10cd0b` |
+| Scan | 8 core chains and 1 AXI chain | 8 of 2,209 or 2,210 flops and 1 of 176, each flop in its place on every shift of the routed netlist; four-state reset simulation of that netlist passes | final checks, `c10cd0b` |
+| Static IR drop | 3% | 1.39% VDD (9.76 mV), 1.30% VSS (9.13 mV); power 108.5 mW at TT on the workload (estimate) | sign-off `ir`, `power`, `c10cd0b` |
+| SLVT share | at most 25% | 7.2% (9,340 of 129,614 cells), routed | final checks, `c10cd0b` |
+| Flops and clock cells LVT | all | 0 SLVT flops, 0 SLVT buffers, gates or dummy loads in the clock trees | final checks, `c10cd0b` |
+| Sliced registers off their place | 0 | 0 of 1,269, routed | final checks, `c10cd0b` |
 | Size | about 50,000 placed cells (sign-off allows 75,000 synthesized) | missed: 116,380 synthesized, 108,424 without buffers and ties (23,867.1 um2 with the macros) | `make synth`, sign-off `size`, `c10cd0b` |
-| Outline | 253.80 x 170.64 um die | 249.48 x 166.32 um core, 61.2% placed, 64.4% routed | `make place`, final checks, `971c91a` |
+| Outline | 253.80 x 170.64 um die | 249.48 x 166.32 um core, 61.6% placed, 65.1% routed | `make place`, final checks, `c10cd0b` |
 | Line and branch coverage | 90% | 100% and 99.6% | sign-off `coverage`, `c10cd0b` |
 | Mutants caught | 85%, 70% of control | 29 of 30, 19 of 20 control | sign-off `mutants`, `c10cd0b` |
 
@@ -101,18 +102,34 @@ design and the early sign-off run (`make ci`).
 Open, each listed in `signoff/pending`:
 
 - The layout of the current RTL (`c10cd0b`, stage inputs of `8d4a434`,
-  runs/variance_allowance.rst) is built by the flow's stages through global
-  routing: the flow's repair there met setup (+0.07 ps), and the repair step
-  after it left 2 clk port registers beyond their band (`u_context.ctx_word[0]`
-  and `[257]`, +69.9 and +67.7 ps at SS) and 16 pins over the slew limit at
-  SS, and took setup from -12.0 ps to -240.7 ps (TNS -1,679.2 ps, 72
-  endpoints, `make grt_timing`), worst into the context macros' address and
-  data inputs, where its hold mend stacked five buffers on one `wd_in` pin.
-  Its detailed route ended with no violation (1 h 45 min, 43.9 GB); its
-  sign-off run had not ended at the commit of this text.
-- The last finished layout is that of `971c91a` (runs/limit_modules.rst),
-  whose RTL floored each variance at 0, built by the flow's stages with no
-  ECO. It misses setup by 27.4 ps at SS on 71 register endpoints, the shifted
+  runs/variance_allowance.rst), built by the flow's stages with no ECO and
+  routed with no violation, misses setup by 222.2 ps at SS on 82 endpoints
+  (TNS -2.122 ns) and by 48.1 ps at TT; hold is met at every corner and no
+  pin is over its capacitance limit, but 18 pins exceed the slew limit at SS
+  and 2 of 864 clk port registers lie beyond their band (`u_context.ctx_word[0]`
+  84.0 ps late at SS); clock slew is 48.2 ps and the axi_clk tree +27.9 ps.
+  The flow's repair on the global routes had met setup (+0.07 ps), and the
+  repair step after it (`flow/grt_repairs.tcl`) took setup from -12.0 ps to
+  -240.7 ps (TNS -1,679.2 ps, 72 endpoints, `make grt_timing`): worst into
+  the context macros' address inputs, behind a 330 ps wire into a BUFx2 at
+  the macro (the 932.8 ps slew pin), and data inputs, where the step's hold
+  mend stacked five buffers on one `wd_in` pin, each admitted on 10 ps of
+  setup room timed before it had a route; the two late port registers had no
+  leaf of their gate within 40 um in the band for the step to move them to.
+  The covariance limit's registers miss by about 44 ps and the predictor by
+  about 12 ps on the global routes. Against the third ECO of the earlier RTL
+  (`fe8cd46`: setup -36.8 ps on 3 endpoints, every port register in its band)
+  and the layout of `971c91a` (-27.4 ps on 71, 12 port registers beyond) setup
+  and slew are worse, the port registers better than on `971c91a`, and the
+  capacitance pin of `971c91a` is gone. The mend belongs in the repair step
+  (hold buffers timed with their routes, at most one a pin a round) and a
+  rebuilt layout; neither is made yet. The ECO stage `make eco_vt` (LVT to
+  SLVT swaps that keep every wire) has not been run on this layout. The
+  integration notes and the release notes still give the hand-off figures of
+  the layout of `971c91a`; the views of `make views` are of this layout.
+- The layout before it, of `971c91a` (runs/limit_modules.rst), whose RTL
+  floored each variance at 0, built by the flow's stages with no ECO,
+  misses setup by 27.4 ps at SS on 71 register endpoints, the shifted
   variances into the covariance limit's registers (outputs, TT and FF met;
   hold met at every corner); 12 of 861 clk port registers lie beyond their
   band at SS, 10 of them seed intake registers on one leaf of the intake's
