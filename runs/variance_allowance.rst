@@ -186,3 +186,16 @@ Wire, power, drop                      998,490 um; 108.5 mW at TT on the
 Cells                                  129,614 placed, 65.1% of the core routed,
                                        7.2% SLVT [127,704, 64.4%, 7.7%]
 =====================================  ===========================================
+
+Threshold-voltage ECO
+---------------------
+
+``make eco_vt`` (``flow/eco_vt.tcl``) on this routed layout, in sign-off's
+functional mode on its own extraction: before the swaps setup -222.2 ps at SS
+(TNS -2,122.2 ps), hold +3.0 ps at FF and +20.7 ps at SS, as sign-off
+measured; 292 LVT data cells on paths under 5 ps went to SLVT in four rounds
+and 10 drivers of slow nets, none given back for hold; after them setup
+-178.4 ps (TNS -1,072.1 ps), hold unchanged, 15 pins over 320 ps of slew at
+the corners loaded where there were 19. The worst paths are SLVT already or
+wire and hold-buffer delay, which a swap does not change. The layout of
+variant ``eco_vt`` is not the final one, and sign-off has not judged it.

@@ -124,7 +124,11 @@ Open, each listed in `signoff/pending`:
   capacitance pin of `971c91a` is gone. The mend belongs in the repair step
   (hold buffers timed with their routes, at most one a pin a round) and a
   rebuilt layout; neither is made yet. The ECO stage `make eco_vt` (LVT to
-  SLVT swaps that keep every wire) has not been run on this layout. The
+  SLVT swaps that keep every wire), run on this layout, timed its own
+  extraction at sign-off's -222.2 ps (TNS -2.122 ns) before the swaps and
+  at -178.4 ps (TNS -1.072 ns) after 302 swaps, with 15 pins over the slew
+  limit where there were 19 and hold unchanged; its layout is not the
+  final one and sign-off has not judged it. The
   integration notes and the release notes still give the hand-off figures of
   the layout of `971c91a`; the views of `make views` are of this layout.
 - The layout before it, of `971c91a` (runs/limit_modules.rst), whose RTL
