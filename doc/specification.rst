@@ -539,8 +539,11 @@ along ``y - z`` then rounds to 0 while the covariances of ``y`` and ``z`` with
 measurement does not move it, so that curvature and slope leave the line. A
 floor alone does not mend that, and a floor of 0 stops the correction of a
 parameter whose variance reaches 0, whose slope or curvature then leaves its
-line. The allowance holds the variance along every direction above the
-rounding of one step. It does not make the bound a test of the whole matrix:
+line. Since each written variance is at least the bounded term plus 1, the
+allowance lifts every eigenvalue of the bounded matrix by at least 1, which
+outweighs the rounding of one step along a direction that the measurement
+fixes on the measured tracks. It does not make the bound a test of the whole
+matrix:
 a limited pair of a matrix with strong correlations can still leave it
 indefinite, and so can the rounding (the number of such steps is measured in
 Which ``S`` are refused). Which measurement covariances keep every cluster

@@ -255,9 +255,10 @@ def bound_cov(cov):
     """Write each variance as its value at 0 or more plus 1, and hold each covariance within
     pair_limit of the two variances at 1 or more.
 
-    The 1 added to each variance of every step is more than the rounding leaves on the matrix
-    along a direction that the measurement fixes, so that the written covariance stays positive
-    definite there. Every pair within its limit is positive semidefinite, and no limit is 0."""
+    The 1 added to each variance of every step lifts every eigenvalue of the bounded matrix by
+    at least 1, against the rounding of the update along a direction that the measurement
+    fixes; the matrix as a whole is not tested. Every pair within its limit is positive
+    semidefinite, and no limit is 0."""
     written = [min(VARIANCE_TOP, max(0, cov[COV_INDEX[(i, i)]]) + 1) for i in range(5)]
     floored = [max(1, cov[COV_INDEX[(i, i)]]) for i in range(5)]
     bounded = []

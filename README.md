@@ -15,8 +15,9 @@ the new covariance writes each variance as its value at 0 or more plus an
 allowance of 1, and holds every covariance within the smaller of `2^s v_i`
 and `2^-s v_j` of its two variances at 1 or more, which lies at or below
 `sqrt(v_i v_j)` and is at least 1, so every pair of the new covariance is
-positive semidefinite and the variance along every direction stays above
-the rounding of one step. The step interval (8 cycles) and the write-back
+positive semidefinite; the allowance lifts every eigenvalue of the bounded
+matrix by at least 1, and the matrix as a whole is still not tested (below).
+The step interval (8 cycles) and the write-back
 cycle (39) are unchanged. Synthesis keeps the limit's two modules whole. The
 layout of the current RTL (stage inputs of `8d4a434`,
 runs/variance_allowance.rst) is built by the flow's stages with no ECO and
