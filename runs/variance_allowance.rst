@@ -197,5 +197,11 @@ measured; 292 LVT data cells on paths under 5 ps went to SLVT in four rounds
 and 10 drivers of slow nets, none given back for hold; after them setup
 -178.4 ps (TNS -1,072.1 ps), hold unchanged, 15 pins over 320 ps of slew at
 the corners loaded where there were 19. The worst paths are SLVT already or
-wire and hold-buffer delay, which a swap does not change. The layout of
-variant ``eco_vt`` is not the final one, and sign-off has not judged it.
+wire and hold-buffer delay, which a swap does not change. Sign-off on the
+layout of variant ``eco_vt`` (``signoff run signoff/ktf.toml --only
+slack,electrical,clocks -D variant=eco_vt -j 6``): setup -178.5 ps at SS on
+40 endpoints (TNS -1.072 ns), worst still ``_185533_/QN`` to
+``u_context.u_half0.u_macro/addr_in[4]``, -22.3 ps at TT on 2; hold met; 14
+slew pins at SS, 5 at TT and FF; no capacitance pin. Its clocks check had not
+ended at the commit of this record. The layout of variant ``eco_vt`` is not
+made the final one.

@@ -128,8 +128,12 @@ Open, each listed in `signoff/pending`:
   SLVT swaps that keep every wire), run on this layout, timed its own
   extraction at sign-off's -222.2 ps (TNS -2.122 ns) before the swaps and
   at -178.4 ps (TNS -1.072 ns) after 302 swaps, with 15 pins over the slew
-  limit where there were 19 and hold unchanged; its layout is not the
-  final one and sign-off has not judged it. The
+  limit where there were 19 and hold unchanged. Sign-off's slack and
+  electrical checks on its layout (`--only slack,electrical,clocks -D
+  variant=eco_vt`) give setup -178.5 ps at SS on 40 endpoints (TNS -1.072
+  ns) and -22.3 ps at TT, hold met, 14 slew pins at SS, no capacitance pin;
+  its clocks check had not ended at the commit of this text. Its layout is
+  not made the final one. The
   integration notes and the release notes still give the hand-off figures of
   the layout of `971c91a`; the views of `make views` are of this layout.
 - The layout before it, of `971c91a` (runs/limit_modules.rst), whose RTL
